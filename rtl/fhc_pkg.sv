@@ -1,15 +1,18 @@
 package fhc_pkg;
 
   // sizing
-  localparam int EB_DEPTH = 8;
+  localparam int EB_DEPTH = 6;
   localparam int LANES = 8;
   localparam int LANE_AXC = 8;
 
-  // scan chains
+  // scan chains, in port order: lane clock, core clock, ring clock
   localparam int LANE_CLOCK_CHAINS = 10;
-  localparam int LANE_CHAINS = LANE_CLOCK_CHAINS + 2;
+  localparam int LANE_CORE_CHAINS = 1;
+  localparam int LANE_RING_CHAINS = 1;
+  localparam int LANE_CHAINS = LANE_CLOCK_CHAINS + LANE_CORE_CHAINS + LANE_RING_CHAINS;
   localparam int TOP_CORE_CHAINS = 6;
-  localparam int TOP_CHAINS = TOP_CORE_CHAINS + 1;
+  localparam int TOP_RING_CHAINS = 1;
+  localparam int TOP_CHAINS = TOP_CORE_CHAINS + TOP_RING_CHAINS;
   localparam int SCAN_CHAINS = LANES * LANE_CHAINS + TOP_CHAINS;
 
   // entry and frame position

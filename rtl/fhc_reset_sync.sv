@@ -5,21 +5,21 @@ module fhc_reset_sync (
   output logic rst_out_n
 );
 
-  logic stage1;
-  logic stage2;
+  logic reset_first;
+  logic reset_second;
 
   // asserts at once, releases after two edges
   always_ff @(posedge clk or negedge rst_in_n) begin
     if (!rst_in_n) begin
-      stage1 <= 1'b0;
-      stage2 <= 1'b0;
+      reset_first <= 1'b0;
+      reset_second <= 1'b0;
     end else begin
-      stage1 <= 1'b1;
-      stage2 <= stage1;
+      reset_first <= 1'b1;
+      reset_second <= reset_first;
     end
   end
 
   // in test mode the reset follows its port, so scan controls it
-  assign rst_out_n = test_mode ? rst_in_n : stage2;
+  assign rst_out_n = test_mode ? rst_in_n : reset_second;
 
 endmodule

@@ -6,15 +6,15 @@ module fhc_sync #(
   output logic [WIDTH-1:0] sync_out
 );
 
-  logic [WIDTH-1:0] stage1;
-  logic [WIDTH-1:0] stage2;
+  logic [WIDTH-1:0] sync_first;
+  logic [WIDTH-1:0] sync_second;
 
   // two stages, no reset and no scan
   always_ff @(posedge clk) begin
-    stage1 <= async_in;
-    stage2 <= stage1;
+    sync_first <= async_in;
+    sync_second <= sync_first;
   end
 
-  assign sync_out = stage2;
+  assign sync_out = sync_second;
 
 endmodule

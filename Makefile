@@ -1,0 +1,56 @@
+FLOW_HOME ?= /opt/orfs/flow
+THREADS ?= 8
+PROJECT_ROOT := $(CURDIR)
+STAGE := flow/scripts/stage.sh
+OPENROAD := openroad -no_init -no_splash -exit -threads $(THREADS)
+RTL_fhc_top := $(sort $(wildcard rtl/*.sv))
+RTL_fhc_lane := rtl/fhc_pkg.sv rtl/fhc_sync.sv rtl/fhc_reset_sync.sv rtl/fhc_clock_gate.sv rtl/fhc_ring_node.sv \
+  rtl/fhc_cfg_handshake.sv rtl/fhc_status_capture.sv $(sort $(wildcard rtl/fhc_lane*.sv))
+
+export FLOW_HOME PROJECT_ROOT
+
+.PHONY: all test lane top place-lane place-top synth-lane synth-top views-lane signoff clean
+
+all: place-lane place-top
+
+# synthesis by OpenROAD-flow-scripts, one level at a time
+define synthesis
+build/$(1)/synth.v: $(RTL_$(1)) flow/$(1)/config.mk constraints/$(1).func.sdc flow/scripts/synthesize.sh
+	$(STAGE) $$@ build/$(1)/logs/1_synth.log $(RTL_$(1)) flow/scripts/synthesize.sh flow/$(1)/config.mk constraints/$(1).func.sdc -- \
+	  flow/scripts/synthesize.sh $(1) $(THREADS)
+endef
+$(eval $(call synthesis,fhc_lane))
+$(eval $(call synthesis,fhc_top))
+
+# the project's own stages, one database each
+define stage
+build/$(1)/$(2): $(3) flow/$(1)/$(4).tcl flow/scripts/platform.tcl $(5)
+	$(STAGE) $$@ build/$(1)/logs/$(basename $(2)).log $(3) flow/$(1)/$(4).tcl flow/scripts/platform.tcl $(5) -- \
+	  env LEVEL=$(1) $(OPENROAD) flow/$(1)/$(4).tcl
+endef
+$(eval $(call stage,fhc_lane,2_floorplan.odb,build/fhc_lane/synth.v,floorplan,constraints/fhc_lane.func.sdc))
+$(eval $(call stage,fhc_lane,3_pdn.odb,build/fhc_lane/2_floorplan.odb,pdn,))
+$(eval $(call stage,fhc_lane,5_place.odb,build/fhc_lane/4_scan.odb,place,flow/scripts/scan_stitch.tcl flow/scripts/report_stage.tcl flow/scripts/dont_use.tcl rtl/fhc_pkg.sv constraints/fhc_lane.func.sdc))
+
+$(eval $(call stage,fhc_top,2_floorplan.odb,build/fhc_top/synth.v build/fhc_lane/views/fhc_lane.lef build/fhc_lane/views/fhc_lane_slow.lib build/fhc_lane/views/fhc_lane_fast.lib,floorplan,constraints/fhc_top.func.sdc))
+$(eval $(call stage,fhc_top,3_pdn.odb,build/fhc_top/2_floorplan.odb,pdn,))
+$(eval $(call stage,fhc_top,5_place.odb,build/fhc_top/4_scan.odb,place,flow/scripts/scan_stitch.tcl flow/scripts/report_stage.tcl flow/scripts/dont_use.tcl rtl/fhc_pkg.sv constraints/fhc_top.func.sdc))
+
+build/%/4_scan.odb: build/%/3_pdn.odb flow/scripts/scan_swap.tcl
+	$(STAGE) $@ build/$*/logs/4_scan.log $^ -- env LEVEL=$* $(OPENROAD) flow/scripts/scan_swap.tcl
+
+# the partition's views for the top: abstract and one timing view per corner
+LANE_VIEW_SOURCE ?= 5_place.odb
+build/fhc_lane/views/fhc_lane_%.lib: build/fhc_lane/$(LANE_VIEW_SOURCE) flow/fhc_lane/views.tcl constraints/fhc_lane.func.sdc
+	$(STAGE) $@ build/fhc_lane/logs/views_$*.log $^ -- \
+	  env LEVEL=fhc_lane VIEW_CORNER=$* VIEW_SOURCE=$(LANE_VIEW_SOURCE) $(OPENROAD) flow/fhc_lane/views.tcl
+build/fhc_lane/views/fhc_lane.lef: build/fhc_lane/views/fhc_lane_slow.lib
+
+synth-lane: build/fhc_lane/synth.v
+place-lane: build/fhc_lane/5_place.odb
+synth-top: build/fhc_top/synth.v
+place-top: build/fhc_top/5_place.odb
+views-lane: build/fhc_lane/views/fhc_lane_slow.lib build/fhc_lane/views/fhc_lane_fast.lib
+
+clean:
+	rm -rf build/fhc_lane build/fhc_top

@@ -1,0 +1,59 @@
+source /opt/signoff/sdc.tcl
+
+# clocks
+create_clock -name clk_lane -period 4069 [get_ports clk_lane]
+create_clock -name clk_core -period 888.8 [get_ports clk_core]
+create_clock -name clk_ring -period 10000 [get_ports clk_ring]
+set_clock_uncertainty -setup 122.1 [get_clocks clk_lane]
+set_clock_uncertainty -setup 26.7 [get_clocks clk_core]
+set_clock_uncertainty -setup 300 [get_clocks clk_ring]
+set_clock_uncertainty -hold 10 [all_clocks]
+
+# mode
+set_case_analysis 0 [get_ports test_mode]
+set_case_analysis 0 [get_ports scan_en]
+
+# derates
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+
+# drivers and loads; the partition's timing views are written without the driver, which
+# write_timing_model would otherwise count into every arc
+if {![info exists ::timing_view]} {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+}
+set_load 4 [all_outputs]
+
+# lane input, against the forwarded clock at the pin
+set_input_delay -clock clk_lane -max 2000 [get_ports rx_data*]
+set_input_delay -clock clk_lane -min 0 [get_ports rx_data*]
+
+# core side, against the mean clock arrival
+set core_clock [at_mean_arrival clk_core]
+set core_inputs [get_ports ent_ready]
+set core_outputs [get_ports {ent_* lane_pos* lane_hfn* lane_bfn* lane_up}]
+set_input_delay {*}$core_clock -max 450 $core_inputs
+set_input_delay {*}$core_clock -min 0 $core_inputs
+set_output_delay {*}$core_clock -max 450 $core_outputs
+set_output_delay {*}$core_clock -min 0 $core_outputs
+
+# ring
+set ring_clock [at_mean_arrival clk_ring]
+set_input_delay {*}$ring_clock -max 4000 [get_ports ring_in_*]
+set_input_delay {*}$ring_clock -min 0 [get_ports ring_in_*]
+set_output_delay {*}$ring_clock -max 4000 [get_ports ring_out_*]
+set_output_delay {*}$ring_clock -min 0 [get_ports ring_out_*]
+
+# the three resets are asynchronous inputs into their reset synchronizers; bounded, hold not timed
+set_max_delay 800 -ignore_clock_latency -from [get_ports {rst_lane_n rst_core_n rst_ring_n}]
+set_false_path -hold -from [get_ports {rst_lane_n rst_core_n rst_ring_n}]
+
+# clock-domain crossings: Gray pointers, the frame-position count and handshake toggles into two-stage
+# synchronizers, and held data qualified by them. Bounded from launch to capture, hold not timed.
+foreach launch {clk_lane clk_core clk_ring} {
+  foreach capture {clk_lane clk_core clk_ring} {
+    if {$launch eq $capture} continue
+    set_max_delay 800 -ignore_clock_latency -from [get_clocks $launch] -to [get_clocks $capture]
+    set_false_path -hold -from [get_clocks $launch] -to [get_clocks $capture]
+  }
+}

@@ -1,0 +1,27 @@
+source /opt/signoff/sdc.tcl
+
+# one test clock on every clock port
+create_clock -name test_clk -period 10000 [get_ports {clk_lane clk_core clk_ring}]
+set_clock_uncertainty -setup 300 [get_clocks test_clk]
+set_clock_uncertainty -hold 10 [get_clocks test_clk]
+
+# mode
+set_case_analysis 1 [get_ports test_mode]
+set_case_analysis 1 [get_ports scan_en]
+
+# derates
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+
+# drivers and loads
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 4 [all_outputs]
+
+# scan and functional ports, against the mean test clock arrival
+set test_clock [at_mean_arrival test_clk]
+set inputs [get_ports {scan_in* rx_data* ent_ready ring_in_* rst_lane_n rst_core_n rst_ring_n}]
+set outputs [get_ports {scan_out* ent_* lane_pos* lane_hfn* lane_bfn* lane_up ring_out_*}]
+set_input_delay {*}$test_clock -max 4000 $inputs
+set_input_delay {*}$test_clock -min 0 $inputs
+set_output_delay {*}$test_clock -max 4000 $outputs
+set_output_delay {*}$test_clock -min 0 $outputs

@@ -1,0 +1,29 @@
+source /opt/signoff/sdc.tcl
+
+# one test clock on every clock port
+create_clock -name test_clk -period 10000 [get_ports {clk_core clk_lane* clk_ring}]
+set_clock_uncertainty -setup 300 [get_clocks test_clk]
+set_clock_uncertainty -hold 10 [get_clocks test_clk]
+
+# mode
+set_case_analysis 1 [get_ports test_mode]
+set_case_analysis 1 [get_ports scan_en]
+
+# derates, and 10% on the SRAMs, which have a typical view only
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+set_timing_derate -cell_delay -early 0.90 [get_lib_cells */fakeram_256x*]
+set_timing_derate -cell_delay -late 1.10 [get_lib_cells */fakeram_256x*]
+
+# drivers and loads
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 4 [all_outputs]
+
+# scan and functional ports, against the mean test clock arrival
+set test_clock [at_mean_arrival test_clk]
+set inputs [get_ports {scan_in* lane*_rxd* mac_ready cpl_valid cpl_data* cpl_last fftr_* ring_rx_* rst_*}]
+set outputs [get_ports {scan_out* mac_valid mac_data* mac_sop mac_eop mac_empty* cpl_ready ffts_* ring_tx_*}]
+set_input_delay {*}$test_clock -max 4000 $inputs
+set_input_delay {*}$test_clock -min 0 $inputs
+set_output_delay {*}$test_clock -max 4000 $outputs
+set_output_delay {*}$test_clock -min 0 $outputs

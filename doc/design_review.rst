@@ -1,0 +1,129 @@
+Mauve-FHC design review
+=======================
+
+The plan was reviewed against the requirements before design work began. The reviewers worked concrete cases
+through it and reported only faults they could show with a failing case. Eleven findings (DR-1 to DR-11) came from
+the first review and four (R2-1 to R2-4) from a second one. Each is fixed in the plan or the interface document.
+Bench runs are named by their plusargs. ``fhc_top_tb`` and ``fhc_lane_tb`` are the top and partition testbenches.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 8 35 30 20
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - DR-1
+     - high
+     - The full frame position (HFN, basic frame, half) as one Gray count wraps at 76,800 entries and changes 7
+       bits at once. A synchronizer can catch a mixed code, the deskew minimum jumps ahead by up to 123 samples,
+       and a sweep reads entries the slowest lane has not written.
+     - Only {basic frame, half} crosses, as a 9-bit Gray count wrapping at 512. HFN and BFN cross as held data
+       qualified by it, and positions are compared modulo 512.
+     - ``fhc_top_tb +test=skew4us_hyperframe``, the Gray-bus spread table
+   * - DR-2
+     - high
+     - ASAP7 has no scan flop with an asynchronous reset. Reset flops map to a cell without a scan input and stay
+       off the chains or lose their reset.
+     - One unscanned reset synchronizer per domain, synchronous reset everywhere else, outputs that must go safe
+       with a stopped clock gated by the synchronizer output.
+     - scan shift simulation with the count of flops off the chains, ``fhc_lane_tb +test=lane_reset``
+   * - DR-3
+     - high
+     - After an odd number of configuration writes to a lane, a ring reset alone clears the request toggle and the
+       lane takes it as a new request and writes 0 into a register.
+     - The receiving side of each handshake is also reset by the ring reset synchronized into its domain, and it
+       follows the request in every cycle. Configuration registers are not reset by the ring.
+     - ``fhc_top_tb +test=ring_reset_odd_writes``, ``fhc_lane_tb +test=ring_reset``
+   * - DR-4
+     - medium
+     - A lane that regains sync inside burst 29 of symbol 0 sends bursts 29 to 31, and burst 29 holds 32 samples
+       never written. After a core reset all 64 AxC restart in mid-symbol.
+     - A lane joins, and every lane restarts after a core reset, only at a symbol it has written whole.
+     - ``fhc_top_tb +test=lane_reset_midtraffic``, ``+test=core_reset_midtraffic``
+   * - DR-5
+     - medium
+     - With ``mac_ready`` low for about 850 cycles at full return rate the 512-beat staging fills. A dropped beat
+       breaks the payload size in the header or merges two messages.
+     - A message's whole length is reserved before its header is written. A message that does not fit is dropped
+       whole and counted.
+     - ``fhc_top_tb +test=backpressure``
+   * - DR-6
+     - high
+     - A 7-symbol slot swaps section tables every 0.5 ms, but a numerology-0 slot is 1 ms and 14 symbols. A section
+       of 14 symbols covers only symbols 0 to 6, and symbolId counts 0 to 6 twice.
+     - A slot of 14 symbols with a 160-sample prefix before symbols 0 and 7. Tags and the table period follow it.
+     - ``fhc_top_tb +test=slot14_sections``
+   * - DR-7
+     - high
+     - The 128-bit staging words leave no room for ``mac_sop``, ``mac_eop`` and ``mac_empty``. After backpressure
+       the end of a 177-beat message is lost and two messages run together.
+     - The read side rebuilds the flags from each message's payload size. With an 18-byte header and 28-byte
+       PRBs a last beat holds 2, 6, 10 or 14 bytes, so ``mac_empty`` takes only 14, 10, 6 and 2.
+     - ``fhc_top_tb +test=backpressure`` with all four values of ``mac_empty``
+   * - DR-8
+     - medium
+     - Two sections in one message make the end of PRB 3 wait about 280 cycles for PRB 96. A pause in
+       ``fftr_valid`` inside a section adds a cycle for each idle cycle. Both break the 16-cycle latency.
+     - One section per message, closed at its last PRB. The 300 return beats of an AxC and symbol come back to
+       back. The stage budget counts the 3-cycle wait for the next PRB's exponent.
+     - ``fhc_top_tb +test=latency_layouts``, ``FIGURE return_latency_cycles`` of ``+test=workload``
+   * - DR-9
+     - high
+     - By the plan's own estimate the nearest-to-22,000-cells rule picks ``EB_DEPTH`` 9, which fills the fixed
+       partition outline to 60.5% and puts 956 flops on a lane chain against a limit of 900.
+     - The outline, the die and the chain count follow the measured area and flops at the chosen depth. The plan's
+       figures are first estimates.
+     - first synthesis table at each candidate depth in ``runs/``, placement run with utilization measured
+   * - DR-10
+     - medium
+     - With each bank pair centred behind its partition the staging pair does not fit left of pair 0 (33.4 um
+       needed, 26.3 um free), and the right-end column of 9.6 um cannot hold the compressor, packer and tables.
+     - Ten SRAM groups on an even pitch with eleven logic columns sized by their logic, each bank pair within about
+       70 um of its partition's centre, a band deep enough for halos.
+     - floorplan run in ``runs/`` and the floorplan check
+   * - DR-11
+     - medium
+     - No event was defined for the section-table swap. Swapping on the scheduler's slot count lets descriptors
+       for slot n + 2 overwrite slot n's table while its last symbol is still being packed.
+     - The packer changes tables at the first return beat of a new slot, and a table in use is never written.
+     - ``fhc_top_tb +test=cplane_early``
+   * - R2-1
+     - high
+     - A lane clock stops without a lane reset. The lane's sync and position freeze with the lane still marked
+       up, the scheduler waits for it forever, all 64 AxC stop and no alarm is raised.
+     - The core side watches each lane's position. After 512 core cycles without a step ``lane_up`` falls, LOS is
+       raised from the core side, and the lane must lose and regain sync before it is up again.
+     - ``fhc_top_tb +test=lane_clock_stop``
+   * - R2-2
+     - high
+     - Section tables without slot identity stay on the wrong slot. After a core reset the tables run one slot
+       ahead, and after five slots without return beats they run five slots late.
+     - Each descriptor carries frameId and subframeId and each table stores them. A table is used only for return
+       beats of its slot. Expired tables and late descriptors are discarded by scheduler time, which runs on
+       without lanes.
+     - ``fhc_top_tb +test=cplane_early``
+   * - R2-3
+     - medium
+     - The returning-lane rule read as position lets a late lane start at burst 1, and read as time lets an early
+       lane send words it never wrote.
+     - A lane joins at a symbol only when its body starts at or after the first sample the lane has written for all
+       eight AxC and the symbol's first burst has not started.
+     - ``fhc_top_tb +test=lane_reset_midtraffic``, ``+test=core_reset_midtraffic``
+   * - R2-4
+     - medium
+     - A lane reset after burst 10 of a symbol leaves the FFT with 11 of 32 bursts for eight AxC, which it joins to
+       the next symbol.
+     - A lane that drops inside a symbol keeps its place in the sweeps, and its remaining bursts of that symbol are
+       sent as zeros with normal tags.
+     - ``fhc_top_tb +test=lane_reset_midtraffic``, ``+test=core_reset_midtraffic``
+
+The remaining budgets were recomputed and hold: the regroup read path (about 670 of 862 ps), the MAC, FFT and
+C-plane port paths, the lane input budget, the crossing bounds, the lane tree insertion (about 290 ps), core
+insertion and skew, the 1.5% and 1.0% IR split, and the right-corner pin count (about 431 pins in 28 um of M7). The
+40-second limit on each bench could not be shown to fail.
+
+The partition testbench also runs ``+test=sync_alarms``, ``+test=core_reset`` and ``+test=workload``, and the top
+testbench ``+test=workload``, which prints the throughput and latency figures.

@@ -1,0 +1,1077 @@
+Mauve-FHC interface
+===================
+
+Mauve-FHC takes eight CPRI option-7 uplink links and sends their antenna-carrier (AxC) samples, deskewed and cut
+into symbol-aligned bursts, to the FFT cluster. The frequency-domain PRBs that come back are compressed to block
+floating point and leave as eCPRI messages with O-RAN split-7.2 headers on a 128-bit stream to the Ethernet MAC.
+This document specifies what is seen at the ports of the top ``fhc_top`` and of the lane partition ``fhc_lane``,
+and the registers reached through the register ring. A testbench can be written from it alone. The design behind
+these ports, its sizes, floorplan and clocking are in the plan.
+
+Numbers used throughout:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 50
+
+   * - quantity
+     - value
+     - note
+   * - lane clock
+     - 245.76 MHz
+     - 40 line bits per cycle, 9.8304 Gbit/s
+   * - core clock
+     - 1.125 GHz
+     - 888.8 ps
+   * - ring clock
+     - 100 MHz
+     -
+   * - basic frame
+     - 64 lane cycles
+     - 260.4 ns, 8 samples per AxC
+   * - hyperframe
+     - 256 basic frames
+     - 16,384 lane cycles, 66.67 us, 2,048 samples per AxC
+   * - radio frame
+     - 150 hyperframes
+     - 10 ms, HFN 0 to 149, BFN 0 to 4095
+   * - slot
+     - 15 hyperframes
+     - 1 ms, 30,720 samples, 14 symbols
+   * - AxC
+     - 8 per lane, 64 in all
+     - global number g = 8L + k for AxC k of lane L
+
+Clock domains and resets
+------------------------
+
+The block has ten functional clock domains, all asynchronous to each other: the core domain (``clk_core``), one lane
+domain per lane (``clk_lane0`` to ``clk_lane7``) and the ring domain (``clk_ring``). Each has its own active-low
+reset port. A reset is asserted at once and released inside the block after two rising edges of the domain's clock.
+The domain's logic is therefore out of reset from the third rising edge of its clock after the reset port rises,
+and that edge is called the first edge after the reset in this document. A reset must be held low for at least
+four cycles of its own clock and, for ``rst_ring_n``, also for at least four cycles of every running lane clock.
+
+No port takes a transfer while the logic behind it is in reset. Inputs sampled before the first edge after the
+reset are ignored, valid outputs are low, and ready outputs are low. Section `Resets of one domain`_ gives what each
+reset alone does.
+
+Top ports
+---------
+
+Every top port belongs to one clock domain. Widths follow ``fhc_pkg`` (``RING_BITS`` = 16, ``SCAN_CHAINS`` = 103).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 8 8 12 52
+
+   * - port
+     - width
+     - dir
+     - clock
+     - meaning
+   * - ``clk_core``
+     - 1
+     - in
+     -
+     - core clock
+   * - ``rst_core_n``
+     - 1
+     - in
+     - async
+     - core reset, both levels
+   * - ``clk_lane<L>``
+     - 1
+     - in
+     -
+     - recovered clock of lane L (L = 0 to 7), forwarded with its data
+   * - ``rst_lane<L>_n``
+     - 1
+     - in
+     - async
+     - reset of lane L's lane domain
+   * - ``lane<L>_rxd``
+     - 40
+     - in
+     - ``clk_lane<L>``
+     - four 8B/10B symbols of lane L, see `CPRI option-7 input`_
+   * - ``mac_valid``
+     - 1
+     - out
+     - ``clk_core``
+     - MAC beat valid
+   * - ``mac_ready``
+     - 1
+     - in
+     - ``clk_core``
+     - MAC takes the beat
+   * - ``mac_data``
+     - 128
+     - out
+     - ``clk_core``
+     - 16 message bytes, byte 0 in [127:120]
+   * - ``mac_sop``
+     - 1
+     - out
+     - ``clk_core``
+     - first beat of a message
+   * - ``mac_eop``
+     - 1
+     - out
+     - ``clk_core``
+     - last beat of a message
+   * - ``mac_empty``
+     - 4
+     - out
+     - ``clk_core``
+     - unused bytes at the low end of the last beat, 0 on other beats
+   * - ``cpl_valid``
+     - 1
+     - in
+     - ``clk_core``
+     - C-plane descriptor valid
+   * - ``cpl_ready``
+     - 1
+     - out
+     - ``clk_core``
+     - block takes the descriptor
+   * - ``cpl_data``
+     - 64
+     - in
+     - ``clk_core``
+     - section descriptor, see `C-plane descriptors`_
+   * - ``cpl_last``
+     - 1
+     - in
+     - ``clk_core``
+     - last descriptor of a slot
+   * - ``fftr_valid``
+     - 1
+     - in
+     - ``clk_core``
+     - FFT return beat valid (no ready)
+   * - ``fftr_data``
+     - 128
+     - in
+     - ``clk_core``
+     - four subcarriers, see `FFT return`_
+   * - ``fftr_sop``
+     - 1
+     - in
+     - ``clk_core``
+     - first of the 300 beats of one AxC and symbol
+   * - ``fftr_eop``
+     - 1
+     - in
+     - ``clk_core``
+     - last of the 300 beats
+   * - ``fftr_frame``
+     - 8
+     - in
+     - ``clk_core``
+     - frameId, sampled with ``fftr_sop``
+   * - ``fftr_subframe``
+     - 4
+     - in
+     - ``clk_core``
+     - subframeId, sampled with ``fftr_sop``
+   * - ``fftr_symbol``
+     - 4
+     - in
+     - ``clk_core``
+     - symbolId 0 to 13, sampled with ``fftr_sop``
+   * - ``fftr_axc``
+     - 6
+     - in
+     - ``clk_core``
+     - g, sampled with ``fftr_sop``
+   * - ``ffts_valid``
+     - 1
+     - out
+     - ``clk_core``
+     - FFT send beat valid (no ready)
+   * - ``ffts_data``
+     - 128
+     - out
+     - ``clk_core``
+     - four time-domain samples, see `FFT send`_
+   * - ``ffts_sop``
+     - 1
+     - out
+     - ``clk_core``
+     - first beat of a burst
+   * - ``ffts_eop``
+     - 1
+     - out
+     - ``clk_core``
+     - 16th beat of a burst
+   * - ``ffts_frame``
+     - 8
+     - out
+     - ``clk_core``
+     - frameId, held for the burst
+   * - ``ffts_subframe``
+     - 4
+     - out
+     - ``clk_core``
+     - subframeId, held for the burst
+   * - ``ffts_symbol``
+     - 4
+     - out
+     - ``clk_core``
+     - symbolId 0 to 13, held for the burst
+   * - ``ffts_burst``
+     - 5
+     - out
+     - ``clk_core``
+     - burst 0 to 31 within the symbol, held for the burst
+   * - ``ffts_axc``
+     - 6
+     - out
+     - ``clk_core``
+     - g, held for the burst
+   * - ``clk_ring``
+     - 1
+     - in
+     -
+     - ring clock
+   * - ``rst_ring_n``
+     - 1
+     - in
+     - async
+     - ring reset, both levels
+   * - ``ring_rx_valid``
+     - 1
+     - in
+     - ``clk_ring``
+     - ring flit valid
+   * - ``ring_rx_data``
+     - 16
+     - in
+     - ``clk_ring``
+     - ring flit into the top node
+   * - ``ring_tx_valid``
+     - 1
+     - out
+     - ``clk_ring``
+     - ring flit valid
+   * - ``ring_tx_data``
+     - 16
+     - out
+     - ``clk_ring``
+     - ring flit out of ``u_lane7``
+   * - ``test_mode``
+     - 1
+     - in
+     - static
+     - 1 in mode ``shift``
+   * - ``scan_en``
+     - 1
+     - in
+     - static
+     - 1 in mode ``shift``
+   * - ``scan_in``
+     - 103
+     - in
+     - ``test_clk``
+     - scan chain inputs, see `Modes`_
+   * - ``scan_out``
+     - 103
+     - out
+     - ``test_clk``
+     - scan chain outputs
+
+Port timing is given in the plan (section Timing budgets). Every output of the core and ring domains is driven by a
+register. No output depends combinationally on an input.
+
+Partition ports
+---------------
+
+``fhc_lane`` is placed eight times as ``u_lane0`` to ``u_lane7``. Partition L receives ``clk_lane<L>``,
+``rst_lane<L>_n`` and ``lane<L>_rxd`` on ``clk_lane``, ``rst_lane_n`` and ``rx_data``, and the top's ``clk_core``,
+``rst_core_n``, ``clk_ring``, ``rst_ring_n``, ``test_mode`` and ``scan_en`` unchanged.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 8 8 12 52
+
+   * - port
+     - width
+     - dir
+     - clock
+     - meaning
+   * - ``clk_lane``
+     - 1
+     - in
+     -
+     - recovered lane clock
+   * - ``rst_lane_n``
+     - 1
+     - in
+     - async
+     - lane domain reset
+   * - ``rx_data``
+     - 40
+     - in
+     - ``clk_lane``
+     - line symbols
+   * - ``clk_core``
+     - 1
+     - in
+     -
+     - core clock
+   * - ``rst_core_n``
+     - 1
+     - in
+     - async
+     - core reset
+   * - ``ent_valid``
+     - 1
+     - out
+     - ``clk_core``
+     - entry valid
+   * - ``ent_ready``
+     - 1
+     - in
+     - ``clk_core``
+     - top takes the entry
+   * - ``ent_axc``
+     - 3
+     - out
+     - ``clk_core``
+     - AxC k of the entry
+   * - ``ent_pos``
+     - 17
+     - out
+     - ``clk_core``
+     - {HFN[7:0], X[7:0], h} of the entry
+   * - ``ent_data``
+     - 120
+     - out
+     - ``clk_core``
+     - entry {s3, s2, s1, s0}
+   * - ``lane_pos``
+     - 9
+     - out
+     - ``clk_core``
+     - write position of the lane, see `Lane position and lane_up`_
+   * - ``lane_hfn``
+     - 8
+     - out
+     - ``clk_core``
+     - HFN of the hyperframe that ``lane_pos`` is in
+   * - ``lane_bfn``
+     - 12
+     - out
+     - ``clk_core``
+     - BFN of that hyperframe
+   * - ``lane_up``
+     - 1
+     - out
+     - ``clk_core``
+     - the lane delivers entries
+   * - ``clk_ring``
+     - 1
+     - in
+     -
+     - ring clock
+   * - ``rst_ring_n``
+     - 1
+     - in
+     - async
+     - ring reset
+   * - ``ring_in_valid``
+     - 1
+     - in
+     - ``clk_ring``
+     - flit valid from the previous node
+   * - ``ring_in_data``
+     - 16
+     - in
+     - ``clk_ring``
+     - flit from the previous node
+   * - ``ring_out_valid``
+     - 1
+     - out
+     - ``clk_ring``
+     - flit valid to the next node
+   * - ``ring_out_data``
+     - 16
+     - out
+     - ``clk_ring``
+     - flit to the next node
+   * - ``test_mode``
+     - 1
+     - in
+     - static
+     - 1 in mode ``shift``
+   * - ``scan_en``
+     - 1
+     - in
+     - static
+     - 1 in mode ``shift``
+   * - ``scan_in``
+     - 12
+     - in
+     - ``test_clk``
+     - chains 0 to 9 lane domain, 10 core, 11 ring
+   * - ``scan_out``
+     - 12
+     - out
+     - ``test_clk``
+     - as ``scan_in``
+
+CPRI option-7 input
+-------------------
+
+Line format
+~~~~~~~~~~~
+
+``rx_data`` carries four 10-bit 8B/10B symbols per lane cycle at an arbitrary bit alignment. Bit 0 is first on the
+line, and a symbol is sent in the order a b c d e i f g h j, bit a first. A decoded byte has bit A in bit 0. After
+comma alignment and decoding the lane has one 32-bit word D per lane cycle with the byte first in time in D[7:0].
+
+A basic frame is 64 lane cycles. Read as a little-endian bit string F of 2,048 bits, in which lane cycle c of the
+basic frame occupies F[32c +: 32], it holds:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - bits
+     - content
+   * - F[127:0]
+     - control word CW of basic frame X, byte Y (#Z.X.Y, Y = 0 to 15) in CW[8Y +: 8]
+   * - F[2047:128]
+     - IQ payload P
+   * - P[240k + 30n +: 30]
+     - sample n (0 to 7) of AxC k (0 to 7), {Q[14:0], I[14:0]}, 15-bit two's complement each
+   * - P[240k + 120h +: 120]
+     - entry of AxC k and half h, {s3, s2, s1, s0}, s0 the earliest sample
+
+Control words
+~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - byte
+     - content
+   * - #Z.0.0
+     - K28.5, the only K character on the line
+   * - #Z.64.0
+     - HFN (0 to 149)
+   * - #Z.128.0
+     - BFN[7:0]
+   * - #Z.192.0
+     - {4'b0, BFN[11:8]}
+   * - #Z.130.0
+     - far end's layer-1 inband byte: bit 1 RAI, bit 2 SDI, bit 3 LOS, bit 4 LOF
+   * - all others
+     - D characters of any value
+
+Synchronization
+~~~~~~~~~~~~~~~
+
+The lane starts in state HUNT after its reset. The sync states are numbered as in the ``STATUS`` register.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 8 74
+
+   * - state
+     - code
+     - behaviour
+   * - HUNT
+     - 0
+     - The aligner searches every bit offset for K28.5. When it is found the offset is locked and the state moves
+       to HF_CHECK.
+   * - HF_CHECK
+     - 1
+     - K28.5 must appear again at the locked offset exactly 16,384 lane cycles later. If it does, the lane is in
+       hyperframe sync and moves to FRAME_NUMBER, otherwise back to HUNT.
+   * - FRAME_NUMBER
+     - 2
+     - HFN and BFN are taken from #Z.64.0, #Z.128.0 and #Z.192.0 of the hyperframe that began with the second
+       K28.5. After #Z.192.0 the lane moves to RF_SYNC.
+   * - RF_SYNC
+     - 3
+     - Radio-frame sync. Entries are written from the next basic frame (X = 193 of the first hyperframe). HFN and
+       BFN then count locally, HFN modulo 150, and BFN (modulo 4096) steps when HFN returns to 0.
+
+Sync is lost, and the lane returns to HUNT, after three consecutive hyperframes in which K28.5 is missing at its
+place, on LOS, on the stall set by the core side (see `Lane position and lane_up`_), and when the lane enable bit is
+cleared. A single or double miss of K28.5 has no effect.
+
+Alarms
+~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 88
+
+   * - alarm
+     - rule
+   * - LOS
+     - Set as soon as the count of violations within the current window exceeds the LOS limit (register
+       ``CONTROL``, reset value 16). Violations are counted only at a bit offset that the aligner has locked since
+       the lane reset, so LOS stays 0 until the first K28.5 is found. The window is the hyperframe of the locked
+       offset, and in HUNT it keeps the 16,384-cycle phase of the last lock. LOS clears at the end of the first
+       whole window with no more violations than the limit. While LOS is set the aligner may lock a new offset but
+       the lane does not leave HUNT. The status bit also shows the stall of the core side.
+   * - LOF
+     - Set when sync is lost through three missing K28.5, cleared when the lane next reaches hyperframe sync.
+   * - RAI, SDI
+     - Bits 1 and 2 of #Z.130.0, taken once per hyperframe in FRAME_NUMBER and RF_SYNC and held for the next
+       hyperframe. They read 0 in HUNT and HF_CHECK.
+   * - far LOS, far LOF
+     - Bits 3 and 4 of #Z.130.0, held as RAI and SDI.
+
+A received symbol that is not a valid 8B/10B code group, or is one of the wrong running disparity, counts as one
+violation, in the LOS window and in ``CODE_VIOLATIONS``. A change of the LOS limit applies from the next window.
+
+Entries and the elastic buffer
+------------------------------
+
+In RF_SYNC the lane writes each entry into the FIFO of its AxC as soon as its last sample has arrived. An entry's
+position is ``ent_pos`` = {HFN[7:0], X[7:0], h}. The 9-bit part pos = {X, h} (0 to 511) is the position within the
+hyperframe, and sample s_i of the entry is sample 4 pos + i (0 to 2047) of the hyperframe. The first entry written
+after entering RF_SYNC, and after the lane side sees the core side leave reset, has h = 0, and it is the same
+position for all eight AxC of the lane.
+
+Each AxC FIFO holds ``EB_DEPTH`` entries. An entry that finds its FIFO full is dropped and counted in
+``EB_OVERFLOWS``. The entry port then reads the FIFOs in the core domain.
+
+Entry port
+~~~~~~~~~~
+
+A transfer takes place at a rising edge of ``clk_core`` at which ``ent_valid`` and ``ent_ready`` are both high, at
+most one entry per cycle. ``ent_axc``, ``ent_pos`` and ``ent_data`` are stable while ``ent_valid`` is high until the
+transfer. ``ent_valid`` falls without a transfer only when ``lane_up`` falls or a reset begins. The entries of one
+AxC come in position order with no position skipped other than those dropped by an overflow. The entries of
+different AxC are interleaved in any order. ``ent_ready`` may stay low for any number of cycles. Entries then
+collect in the elastic buffer and overflow as above.
+
+``ent_valid`` is low while ``lane_up`` is low, and so while the lane or core side of the partition is in reset.
+The top holds ``ent_ready`` low while its core logic is in reset.
+
+Lane position and lane_up
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``lane_pos`` is the lane's write position in the core domain. Every entry of every AxC with a position from the
+first one of the lane's current run of writing up to ``lane_pos`` - 1 has been written into the elastic buffer or
+dropped and counted as an overflow. A run of writing begins when the lane enters RF_SYNC or sees the core side leave
+reset. ``lane_pos`` comes from a 9-bit Gray count wrapping at 512, so it steps by
+exactly one, twice per basic frame in RF_SYNC, and steps are never more than 64 lane cycles (293 core cycles) apart.
+Normal steps come every 147 core cycles on average. ``lane_hfn`` and ``lane_bfn`` give the hyperframe that
+``lane_pos`` is in. They change only in the cycle in which ``lane_pos`` steps from 511 to 0, and when ``lane_up``
+rises. Positions are compared by their difference modulo 512. ``lane_pos``, ``lane_hfn`` and ``lane_bfn`` have no
+meaning while ``lane_up`` is low.
+
+``lane_up`` is high when the lane is in RF_SYNC, both the lane and the core side are out of reset, no stall is set,
+and ``lane_pos`` is moving. It rises at the first step of ``lane_pos`` after writing has started, which is at most
+293 core cycles after the first entry is written. It falls:
+
+* by the third rising edge of ``clk_core`` after ``rst_lane_n`` or ``rst_core_n`` falls, whether or not
+  ``clk_lane`` runs,
+* within four core cycles after the lane side leaves RF_SYNC,
+* when ``lane_pos`` has not stepped for 512 core cycles. This sets the stall.
+
+The stall stands for a stopped lane clock. It raises LOS as seen in ``STATUS`` at once and keeps ``lane_up`` low.
+When the lane clock runs again the lane side sees the stall through a synchronizer, raises its own LOS and returns to
+HUNT. The core side clears the stall once it sees the lane out of RF_SYNC, and the lane can then hunt again. So
+``lane_up`` stays low until the lane has lost and regained RF sync. A lane reset or a core reset clears the stall.
+
+Radio-frame arrival time
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each partition counts core cycles in a 32-bit counter that starts at 0 in the first cycle after the core reset, so
+the counters of all partitions agree within one cycle. ``RF_ARRIVAL`` holds the count of the cycle in which
+``lane_pos`` last stepped from 511 to 0 while ``lane_hfn`` became 0, which is the arrival of a radio-frame boundary.
+It reads 0 until the first boundary.
+
+Regroup and burst schedule
+--------------------------
+
+The top writes every entry it takes from lane L into bank 2L + k[2] at word {k[1:0], pos[5:0]}, with a tag
+{HFN[4:0], pos[8:6]} beside the 120 entry bits. Each AxC so keeps the latest 256 samples of its timeline.
+
+Slot and symbol timing
+~~~~~~~~~~~~~~~~~~~~~~
+
+Time is counted in samples of the lanes' common timeline, the absolute sample index a = (BFN x 150 + HFN) x 2048 +
+4 pos + i. A slot starts at every HFN that is a multiple of 15. Its tags are frameId = BFN mod 256, subframeId =
+HFN / 15 (0 to 9) and slotId = 0. Symbol y (0 to 13) has a cyclic prefix of 160 samples for y = 0 and 7 and of 144
+samples otherwise, followed by a body of 2,048 samples. The body of symbol y starts at sample
+B(y) = 160 + 2192 y + 16 [y >= 7] of the slot. Burst b (0 to 31) of symbol y covers samples B(y) + 64 b to
+B(y) + 64 b + 63, which are 16 entries. Cyclic prefix samples are never sent.
+
+Sweeps
+~~~~~~
+
+The lanes in the sweep are those with ``lane_up`` high, their ``LANE_MASK`` bit set, that have joined by the rule
+below and have not been dropped. The scheduler sends the bursts in time order. It starts the sweep of a burst once
+every entry of that burst from every lane in the sweep has been written into its bank. A sweep sends the burst of
+every AxC of the lanes in the sweep, and of the lanes finishing a symbol as zeros, in increasing g, 16 beats per AxC,
+one beat per cycle, with no gap inside the sweep.
+
+Each beat reads one regroup word. A word whose tag differs from the one expected for its position is a stale entry.
+Its beat is sent as zeros with the normal tags and counted in ``STALE_ENTRIES``. Stale entries appear only when an
+entry was dropped by an elastic-buffer overflow or the lanes are skewed by more than the regroup banks hold (about
+5.3 us, see the plan).
+
+A lane joins the sweep at the first symbol y for which both conditions hold:
+
+* the body of symbol y starts at or after the first sample of the lane's current run of writing, which is the
+  same for all eight of its AxC,
+* the scheduler has not yet started the sweep of burst 0 of symbol y.
+
+The same rule brings every lane back after a core reset. Until a lane has joined, its AxC are left out of the
+sweeps, and no beat of them is sent.
+
+A lane leaves the sweep when ``lane_up`` falls or its ``LANE_MASK`` bit is cleared. It is removed from the deskew at
+once, so it never holds the other lanes back. If that happens inside a symbol, its AxC keep their place in the
+sweeps for the rest of that symbol and their remaining bursts are sent as zeros with normal tags (not counted as
+stale). The state of each lane is taken at the start of each sweep, so a lane's eight AxC are all data or all
+zeros within one sweep. From the next symbol on they are left out. So the FFT cluster always receives all 32 bursts of a symbol for
+an AxC, or none. When no lane is left in the sweep, the remaining zero bursts of the symbol are sent one sweep after
+another without waiting.
+
+Scheduler time
+~~~~~~~~~~~~~~
+
+The scheduler time is the slot, symbol and burst of the next sweep. While a lane is in the sweep it follows the
+lanes' timeline. When no lane is in the sweep it advances by one slot every 1,125,000 core cycles (1 ms) from its
+last value, and after a core reset it is unknown until the first lane joins. It is read in ``SCHEDULER_TIME`` and
+decides which C-plane descriptors are late and which section tables have expired.
+
+FFT send
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - signal
+     - content
+   * - ``ffts_data[32j +: 32]``
+     - {Q_j, I_j} of sample s_j of the entry (j = 0 to 3), each sign-extended from 15 to 16 bits
+   * - ``ffts_sop``, ``ffts_eop``
+     - first and 16th beat of a burst
+   * - ``ffts_frame``, ``ffts_subframe``
+     - frameId and subframeId of the slot
+   * - ``ffts_symbol``, ``ffts_burst``
+     - symbol and burst
+   * - ``ffts_axc``
+     - g
+
+Beat m (0 to 15) of a burst carries the entry at samples B(y) + 64 b + 4 m to B(y) + 64 b + 4 m + 3. The tags are
+held over the 16 beats. ``ffts_valid`` is high on each beat and there is no ready. Outside beats ``ffts_valid`` is
+low and the other ``ffts_*`` outputs have no meaning. With all 64 AxC in the sweep a sweep is 1,024 consecutive beats,
+and the bus is busy 41% of the time on average.
+
+FFT return
+----------
+
+The FFT cluster returns 300 beats per AxC and symbol (100 PRBs of 12 subcarriers), back to back with ``fftr_valid``
+high, ``fftr_sop`` on the first and ``fftr_eop`` on the last. ``fftr_frame``, ``fftr_subframe``, ``fftr_symbol`` and
+``fftr_axc`` are sampled on the ``fftr_sop`` beat. Beat n (0 to 299) carries subcarriers 4n to 4n + 3, with
+``fftr_data[32j +: 32]`` = {Q, I} of subcarrier 4n + j as 16-bit two's complement. PRB p is beats 3p to 3p + 2.
+The block takes one beat in every cycle and has no ready. A stream with a gap, a missing ``fftr_sop`` or a length
+other than 300 is outside this interface, and the U-plane content that follows from it is not specified. Beats
+outside a stream that began with ``fftr_sop`` after the first edge after the core reset are ignored.
+
+Streams come in slot order. Return beats of a slot for which no section table holds descriptors, and of an AxC and
+symbol that no section covers, produce no message.
+
+C-plane descriptors
+-------------------
+
+One 64-bit descriptor per section is taken at a rising edge of ``clk_core`` with ``cpl_valid`` and ``cpl_ready``
+high. The source holds ``cpl_valid`` and ``cpl_data`` until then.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 20 65
+
+   * - bits
+     - field
+     - rule
+   * - [63:56]
+     - frameId
+     - slot identity
+   * - [55:52]
+     - subframeId
+     - slot identity, 0 to 9
+   * - [51:48]
+     - startSymbolId
+     - 0 to 13
+   * - [47:44]
+     - numSymbol
+     - 1 to 14, startSymbolId + numSymbol at most 14
+   * - [43:32]
+     - sectionId
+     - copied into the message
+   * - [31:22]
+     - startPrb
+     - 0 to 99
+   * - [21:14]
+     - numPrb
+     - 1 to 100, startPrb + numPrb at most 100
+   * - [13:8]
+     - eAxC
+     - g
+   * - [7:0]
+     - reserved
+     - 0, ignored
+
+Section tables
+~~~~~~~~~~~~~~
+
+Two section tables hold the descriptors of two slots, each marked with its slot identity (frameId, subframeId).
+Slots are compared as s = 10 frameId + subframeId modulo 2,560, against the scheduler time T. A descriptor of slot
+S is handled in this order:
+
+#. It is discarded and counted in ``DROPPED_DESCRIPTORS`` if a field breaks its rule, if S is earlier than T or
+   later than T + 2, if the table of slot S is closed or in use by the packer, or if its AxC already has four
+   sections in slot S.
+#. It is written into the table of slot S if there is one.
+#. It is written into a free table, which then takes slot S.
+#. Otherwise it is held inside the block and ``cpl_ready`` stays low until a table is free.
+
+While the scheduler time is unknown the window check of step 1 is skipped. A table is in use from the first return
+beat of its slot until it is released. It is released when the first return beat of a later slot arrives and no
+message of its slot is open, or when T passes S + 1, whichever comes first. A released table is free and empty. The
+descriptors of one AxC and slot take indexes 0 to 3 in arrival order. The sections of one AxC and symbol must not
+overlap in PRBs, and if they do, the messages that follow are not specified beyond being well formed.
+
+A descriptor with ``cpl_last`` high is handled as above and then closes the table of its slot, so later
+descriptors of that slot are discarded. ``cpl_ready`` is low while the core side is in reset and while a descriptor
+waits for a table.
+
+U-plane messages
+----------------
+
+For every return stream of AxC g and symbol y of slot S, each section of slot S's table with eAxC g and
+startSymbolId <= y < startSymbolId + numSymbol gives one message. It carries PRBs startPrb to startPrb + numPrb - 1
+of that stream. The message is 18 + 28 numPrb bytes:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 30 58
+
+   * - bytes
+     - field
+     - value
+   * - 0
+     - eCPRI revision, C
+     - 0x10
+   * - 1
+     - message type
+     - 0x00 (IQ data)
+   * - 2, 3
+     - payload size
+     - message bytes - 4, high byte first
+   * - 4, 5
+     - ecpriPcid
+     - 0x00, {2'b0, g}
+   * - 6, 7
+     - ecpriSeqid
+     - sequence number of g (8 bits), 0x80
+   * - 8
+     - direction, version, filter
+     - 0x10 (uplink, version 1, filter 0)
+   * - 9
+     - frameId
+     - from the return tags
+   * - 10
+     - subframeId, slotId[5:2]
+     - {subframeId, 4'b0}
+   * - 11
+     - slotId[1:0], symbolId
+     - {2'b0, 6-bit symbolId}
+   * - 12 to 15
+     - section header
+     - {sectionId[11:0], rb = 0, symInc = 0, startPrb[9:0], numPrb[7:0]}, most significant bit first
+   * - 16, 17
+     - udCompHdr, reserved
+     - 0x91 (9-bit mantissas, block floating point), 0x00
+   * - 18 + 28 q
+     - udCompParam of PRB q
+     - {4'b0, exponent}
+   * - next 27
+     - mantissas of PRB q
+     - I0, Q0, I1, Q1 to I11, Q11 of its subcarriers, 9 bits each, packed most significant bit first
+
+The sequence number of g starts at 0 after a core reset and steps by one for every message of g that is built,
+including messages dropped for lack of staging space, so a receiver sees a drop as a gap.
+
+Block floating point
+~~~~~~~~~~~~~~~~~~~~
+
+The exponent of a PRB is the smallest e in 0 to 7 for which every one of its 24 values shifted right arithmetically
+by e fits in 9-bit two's complement (-256 to 255). Each mantissa is the value shifted right arithmetically by e,
+which truncates toward minus infinity. Any 16-bit value fits at e = 7.
+
+MAC port
+~~~~~~~~
+
+A beat is taken at a rising edge of ``clk_core`` with ``mac_valid`` and ``mac_ready`` high. While ``mac_valid`` is
+high the beat and its flags are stable until taken. Byte i of a beat is ``mac_data[127 - 8i -: 8]``. A message
+occupies ceil((18 + 28 numPrb) / 16) beats, from 3 beats (one PRB) to 177 beats (100 PRBs). Messages are never
+interleaved and leave in the order their last PRB was returned. Because the header is 18 bytes and a PRB 28, the
+last beat holds 2, 14, 10 or 6 bytes for numPrb modulo 4 equal to 0, 1, 2 or 3, so ``mac_empty`` on a last beat is
+14, 2, 6 or 10. The unused bytes have no meaning.
+
+With ``mac_ready`` high, the MAC beat that carries the last byte of a return beat's data is taken at most 16
+rising edges of ``clk_core`` after the edge that sampled the return beat. A message closes at its last PRB, and its last beat leaves without
+waiting for more return beats.
+
+MAC staging
+~~~~~~~~~~~
+
+Built messages wait in a staging buffer of 512 beats while ``mac_ready`` is low. When a message starts (at its
+first PRB) the block reserves its whole length. If the free space, less what is reserved, is smaller, the whole
+message is dropped, counted in ``DROPPED_MESSAGES``, and still takes a sequence number. A message is never cut.
+With the FFT returning one beat per cycle the compressed stream is at most 0.6 beats per cycle, so the staging
+absorbs ``mac_ready`` low for about 850 cycles before messages are dropped.
+
+Register ring
+-------------
+
+The ring carries 16-bit flits on ``clk_ring``. The host sends a frame into ``ring_rx_*`` and receives the response at
+``ring_tx_*``. The frame passes the top node (hop 0) and then ``u_lane0`` (hop 1) to ``u_lane7`` (hop 8). Registers
+are 32 bits.
+
+Frames
+~~~~~~
+
+A frame is three flits on consecutive cycles with valid high: the header, data[31:16] and data[15:0].
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 85
+
+   * - header bits
+     - meaning
+   * - [15:14]
+     - type: 01 write request, 10 read request, 11 response, 00 dropped whole
+   * - [13:10]
+     - hop count
+   * - [9]
+     - error (responses)
+   * - [8]
+     - reserved, 0
+   * - [7:0]
+     - register address
+
+A node passes each flit on one ring cycle later. It passes a request with hop > 0 on with hop - 1, and a response
+unchanged. A request with hop 0 is held by the node, which makes the access and then sends a response (type 11, hop
+0) with the register's data for a read or the written data for a write. The error bit is set for an unmapped
+address, a write to a read-only register, a register whose domain is in reset, and an access not answered by its
+domain within 32 ring cycles. A read with the error bit set returns 0. A request with a hop count above 8 leaves at
+``ring_tx`` with hop - 9 and no response.
+
+The host has one transaction outstanding at a time and leaves at least one idle cycle between frames. A node drops
+whole every frame that arrives while it holds a request. A gap in valid inside a frame restarts framing, so the next
+valid flit is taken as a header. A node takes a flit as a header only after a cycle with valid low, counting the
+cycles in which it was in reset, so a frame cut by a reset is never taken in part.
+
+A ring-domain register answers in one ring cycle. A register of the core or lane domain is reached through a
+toggle handshake and answers after about 4 (core) or 5 (lane) ring cycles. A write that times out after 32 ring
+cycles because the domain's clock is stopped is answered with the error bit, and it still takes effect if the clock
+comes back without a reset. A read that times out returns 0 with the error bit. Configuration registers hold their
+value through a ring reset.
+
+Top node registers (hop 0)
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Counters wrap at their width and are reset by their domain's reset only. Reserved bits read 0 and ignore writes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 9 22 8 10 51
+
+   * - address
+     - name
+     - access
+     - domain
+     - content
+   * - 0x00
+     - ``IDENTITY``
+     - RO
+     - ring
+     - 0x4648_4301
+   * - 0x01
+     - ``CONTROL``
+     - RW
+     - core
+     - [0] send enable, reset 1. [1] U-plane enable, reset 1.
+   * - 0x02
+     - ``LANE_MASK``
+     - RW
+     - core
+     - [7:0] lane L may join the sweep when bit L is 1, reset 0xFF
+   * - 0x03
+     - ``LANE_STATUS``
+     - RO
+     - core
+     - [7:0] ``lane_up`` of each lane. [15:8] lane in the sweep.
+   * - 0x04
+     - ``STALE_ENTRIES``
+     - RO
+     - core
+     - [31:0] beats sent as zeros because of a tag mismatch
+   * - 0x05
+     - ``DROPPED_MESSAGES``
+     - RO
+     - core
+     - [15:0] messages dropped for lack of staging space
+   * - 0x06
+     - ``DROPPED_DESCRIPTORS``
+     - RO
+     - core
+     - [15:0] C-plane descriptors discarded
+   * - 0x07
+     - ``SCHEDULER_TIME``
+     - RO
+     - core
+     - [31] known. [23:16] frameId. [15:12] subframeId. [11:8] symbolId. [4:0] burst.
+   * - 0x08
+     - ``SECTION_TABLES``
+     - RO
+     - core
+     - [13:0] table 0, [29:16] table 1, each {state[1:0], subframeId[3:0], frameId[7:0]}. State 0 free, 1 open,
+       2 closed, 3 in use.
+
+Addresses 0x09 to 0xFF are unmapped. Send enable at 0 acts as a cleared ``LANE_MASK`` for every lane. Clearing a mask bit removes the lane as a drop
+does, with zero bursts to the end of the symbol, and setting it lets the lane join by the join rule. U-plane enable
+at 0 makes the block ignore return streams that begin afterwards.
+
+Lane node registers (hop L + 1)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 9 22 8 10 51
+
+   * - address
+     - name
+     - access
+     - domain
+     - content
+   * - 0x00
+     - ``IDENTITY``
+     - RO
+     - ring
+     - 0x4648_4C01
+   * - 0x01
+     - ``CONTROL``
+     - RW
+     - lane
+     - [0] lane enable, reset 1. [31:16] LOS limit, reset 16.
+   * - 0x02
+     - ``STATUS``
+     - RO
+     - core
+     - [1:0] sync state. [4] LOS. [5] LOF. [6] RAI. [7] SDI. [8] far LOS. [9] far LOF. [12] stall. [13]
+       ``lane_up``.
+   * - 0x03
+     - ``CODE_VIOLATIONS``
+     - RO
+     - lane
+     - [31:0] violations since the lane reset
+   * - 0x04
+     - ``RF_ARRIVAL``
+     - RO
+     - core
+     - [31:0] core-cycle time of the latest radio-frame boundary
+   * - 0x05
+     - ``EB_OVERFLOWS``
+     - RO
+     - lane
+     - [31:0] entries dropped at a full FIFO, one per entry
+
+Addresses 0x06 to 0xFF are unmapped. ``STATUS`` is sampled in the core domain from lane-side flags that each pass a synchronizer, so it can be read while
+the lane clock is stopped. Its sync state field is Gray-coded in the crossing and reads either the old or the new
+state. With the lane enable at 0 the lane stays in HUNT, writes no entries and keeps ``lane_up`` low.
+
+Resets of one domain
+--------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 43 43
+
+   * - reset
+     - what it does
+     - what it leaves
+   * - lane L
+     - Resets partition L's lane logic, the write side of its elastic buffer and its lane configuration.
+       ``lane<L>_rxd`` is ignored. ``lane_up`` and ``ent_valid`` fall and the core side empties the lane's FIFOs.
+       The lane's AxC finish the current symbol as zeros and rejoin by the join rule after the lane regains RF sync.
+       Ring accesses to lane-domain registers are answered with the error bit.
+     - The other lanes, the core and ring domains, the lane's core-side counters.
+   * - core
+     - Resets all core logic of both levels, core configuration, counters, section tables, staging and sequence
+       numbers. ``ffts_valid`` and ``mac_valid`` fall (a burst or message in progress is cut), ``cpl_ready`` is low
+       and ``fftr_*`` is ignored. Each lane side holds its write pointers at zero and discards entries until it sees
+       the core side out of reset, then restarts at the next basic frame. Lanes rejoin by the join rule.
+     - Lane sync, lane configuration and counters, the ring.
+   * - ring
+     - Resets the ring nodes and transport. A frame in flight is lost without a response. ``ring_tx_valid`` is low.
+     - The data path and every configuration register.
+
+The first edge after a reset is the first at which its port takes a transfer: a flit on ``ring_rx_*`` or
+``ring_in_*`` (a header there is taken if valid was low in the cycle before), a return beat with ``fftr_sop``, a
+descriptor as soon as ``cpl_ready`` is high (by the second edge after the first), or line data on ``rx_data``.
+An entry is offered only after ``lane_up`` rises.
+
+Where requests meet
+-------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 68
+
+   * - case
+     - outcome
+   * - regroup write and burst read of the same bank
+     - The read goes first and the write waits. Both may address one word only when a lane is ahead of the read by
+       256 samples, and then the read returns the old word or zeros counted as stale (order free).
+   * - C-plane descriptor for the table in use
+     - Discarded and counted. The table in use is never written.
+   * - C-plane descriptor with no free table
+     - Held, ``cpl_ready`` low until a table is released.
+   * - staging full at a message start
+     - The whole message is dropped and counted. Space freed by the MAC in the same cycle may or may not count.
+   * - ring access during a reset of its domain
+     - Answered with the error bit. A write is not performed. A write that meets the start of the reset either
+       takes effect before it, and the reset then clears it, or is answered with the error bit.
+   * - ring frame during a ring reset
+     - Lost, no response.
+   * - configuration write and ring reset
+     - The write takes effect or not (order free). The register holds either its old or its new value, and no write
+       occurs after the ring reset.
+   * - lane clock stopped with the lane up
+     - ``lane_up`` falls after 512 core cycles without a step, the stall and LOS are set, the other lanes go on.
+       Lane-domain registers answer with the error bit after 32 ring cycles.
+   * - lane drop inside a symbol
+     - Zero bursts with normal tags to the end of the symbol.
+   * - lane join
+     - Only at a symbol boundary, by the two-condition rule.
+
+Modes
+-----
+
+In mode ``func`` ``test_mode`` and ``scan_en`` are 0 and the functional clocks run. In mode ``shift``
+``test_mode`` and ``scan_en`` are 1 and one test clock of 10 ns is applied to every clock port. Every reset then
+follows its port without synchronization, every clock gate is open, and the scan chains shift from ``scan_in`` to
+``scan_out``. Partition L's chains are top chains 12 L to 12 L + 11 in the partition's order (10 lane-domain chains,
+core, ring). Top chains 96 to 101 are core chains and 102 is the ring chain. No chain mixes domains or holds more
+than about 900 flops. Functional outputs have no meaning in ``shift`` and functional inputs are ignored.
+
+``test_mode`` and ``scan_en`` change only while every reset port is low. After a return from ``shift`` to
+``func`` every domain must be reset before the block is used, because the flops hold scan data. The synchronizer
+stages are not on the chains and start from any value.

@@ -1,0 +1,126 @@
+source $::env(PROJECT_ROOT)/flow/scripts/platform.tcl
+read_netlist $build_dir/synth.v fhc_top
+read_sdc $project_root/constraints/fhc_top.func.sdc
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# partition and sram sizes, from their views
+proc master_size {name} {
+  global dbu
+  set master [[ord::get_db] findMaster $name]
+  return [list [expr {[$master getWidth] / double($dbu)}] [expr {[$master getHeight] / double($dbu)}]]
+}
+lassign [master_size fhc_lane] lane_width lane_height
+lassign [master_size fakeram_256x128] sram_width sram_height
+
+# outline: the partition row on the south edge, the sram band behind it
+set site_width 0.054
+set row_height 0.270
+set edge 5.0
+set channel 2.0
+set band_gap 3.0
+set band_depth 96.0
+set row_width [expr {8 * $lane_width + 7 * $channel}]
+set die_width [expr {ceil((2 * $edge + $row_width) / $site_width) * $site_width}]
+set die_height [expr {ceil(($edge + $lane_height + $band_gap + $band_depth) / $row_height) * $row_height}]
+set margin [expr {4 * $row_height}]
+initialize_floorplan -site asap7sc7p5t \
+  -die_area [list 0 0 $die_width $die_height] \
+  -core_area [list $margin $margin [expr {$die_width - $margin}] [expr {$die_height - $margin}]]
+source $platform_dir/openRoad/make_tracks.tcl
+
+proc place_at {inst x y orient} {
+  global dbu
+  $inst setOrient $orient
+  $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+  $inst setPlacementStatus FIRM
+}
+
+# partitions u_lane0 to u_lane7, left to right on the south edge
+for {set lane 0} {$lane < 8} {incr lane} {
+  set x [expr {$edge + $lane * ($lane_width + $channel)}]
+  place_at [$block findInst u_lane$lane] [expr {round($x / $site_width) * $site_width}] $edge R0
+}
+
+# sram groups on an even pitch: staging pair, bank pairs 0 to 7, the two section tables stacked.
+# In each pair the left sram keeps its pins to the left (R0), the right one is mirrored (MY).
+set staging {}
+set banks {}
+set tables {}
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  set name [$inst getName]
+  if {$master eq "fakeram_256x64"} {
+    lappend tables $name
+  } elseif {$master eq "fakeram_256x128" && [string match *staging* $name]} {
+    lappend staging $name
+  } elseif {$master eq "fakeram_256x128"} {
+    regexp {(\d+)\D*$} $name -> index
+    lappend banks [list $index $name]
+  }
+}
+if {[llength $staging] != 2 || [llength $banks] != 16 || [llength $tables] != 2} {
+  error "floorplan: expected 2 staging, 16 bank and 2 table srams, found [llength $staging], [llength $banks], [llength $tables]"
+}
+set groups [list [lsort $staging]]
+set ordered [lsort -integer -index 0 $banks]
+for {set pair 0} {$pair < 8} {incr pair} {
+  lappend groups [list [lindex $ordered [expr {2 * $pair}] 1] [lindex $ordered [expr {2 * $pair + 1}] 1]]
+}
+set band_bottom [expr {$edge + $lane_height + $band_gap}]
+set sram_y [expr {$band_bottom + 2.0}]
+set pitch [expr {$die_width / 10.0}]
+foreach group $groups index {0 1 2 3 4 5 6 7 8} {
+  set centre [expr {($index + 0.5) * $pitch}]
+  place_at [$block findInst [lindex $group 0]] [expr {$centre - $sram_width}] $sram_y R0
+  place_at [$block findInst [lindex $group 1]] $centre $sram_y MY
+}
+set centre [expr {9.5 * $pitch}]
+lassign [master_size fakeram_256x64] table_width table_height
+foreach name [lsort $tables] y [list $sram_y [expr {$sram_y + $table_height}]] {
+  place_at [$block findInst $name] [expr {$centre - $table_width / 2}] $y R0
+}
+
+# no standard cells in the channels between and beside the partitions, nor south of them
+set blockage_top [expr {$edge + $lane_height + 1.0}]
+odb::dbBlockage_create $block 0 0 [expr {round($die_width * $dbu)}] [expr {round($edge * $dbu)}]
+for {set lane 0} {$lane <= 8} {incr lane} {
+  set right [expr {$edge + $lane * ($lane_width + $channel)}]
+  set left [expr {$lane == 0 ? 0 : $right - $channel}]
+  set right [expr {$lane == 8 ? $die_width : $right}]
+  odb::dbBlockage_create $block [expr {round($left * $dbu)}] 0 [expr {round($right * $dbu)}] [expr {round($blockage_top * $dbu)}]
+}
+
+# south edge, left to right in the neighbour's order: mac, lanes 0 to 7 in their own
+# partitions' spans at the partitions' own pin positions, c-plane, fft return, fft send
+set mac [concat mac_valid mac_ready mac_sop mac_eop [bus_bits mac_empty 4] [bus_bits mac_data 128]]
+place_pin_row $mac south M7 1.024 0.128
+for {set lane 0} {$lane < 8} {incr lane} {
+  set lane_x [[$block findInst u_lane$lane] getLocation]
+  set lane_x [expr {[lindex $lane_x 0] / double($dbu)}]
+  set pins [concat [bus_bits lane${lane}_rxd 40] clk_lane$lane rst_lane${lane}_n]
+  place_pin_row $pins south M5 [expr {$lane_x + 14.0}] 0.288
+}
+set right [concat cpl_valid cpl_ready cpl_last [bus_bits cpl_data 64] \
+  fftr_valid fftr_sop fftr_eop [bus_bits fftr_frame 8] [bus_bits fftr_subframe 4] [bus_bits fftr_symbol 4] \
+  [bus_bits fftr_axc 6] [bus_bits fftr_data 128] \
+  ffts_valid ffts_sop ffts_eop [bus_bits ffts_frame 8] [bus_bits ffts_subframe 4] [bus_bits ffts_symbol 4] \
+  [bus_bits ffts_burst 5] [bus_bits ffts_axc 6] [bus_bits ffts_data 128]]
+set first [expr {$die_width - 1.024 - [llength $right] * 0.128}]
+place_pin_row $right south M7 [expr {floor($first / 0.064) * 0.064}] 0.128
+
+# north edge: core clock at the centre, ring to its left, test and scan to its right
+set chains [llength [get_ports scan_in*]]
+set ring [concat clk_ring rst_ring_n ring_rx_valid [bus_bits ring_rx_data 16] ring_tx_valid [bus_bits ring_tx_data 16]]
+set test [concat test_mode scan_en [bus_bits scan_in $chains] [bus_bits scan_out $chains]]
+set centre [expr {floor($die_width / 2 / 0.064) * 0.064}]
+place_pin_row [list clk_core rst_core_n] north M7 $centre 0.256
+place_pin_row $ring north M7 [expr {$centre - 2.0 - [llength $ring] * 0.256}] 0.256
+place_pin_row $test north M7 [expr {$centre + 2.0}] 0.256
+
+# taps, with halos around the macros
+tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_L -endcap_master TAPCELL_ASAP7_75t_L \
+  -halo_width_x 2 -halo_width_y 2
+
+write_db $build_dir/2_floorplan.odb
+report_design_area

@@ -1,0 +1,36 @@
+source $::env(PROJECT_ROOT)/flow/scripts/platform.tcl
+read_db $build_dir/2_floorplan.odb
+
+# supplies, on cells, srams and partitions
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# rails in the band, M5 straps, and the M8 and M9 mesh that the bumps feed
+define_pdn_grid -name top -voltage_domains CORE -pins M9
+add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 1.6 -pitch 12.0 -offset 3.0
+add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 1.6 -pitch 12.0 -offset 3.0
+add_pdn_connect -grid top -layers {M1 M2}
+add_pdn_connect -grid top -layers {M2 M5}
+add_pdn_connect -grid top -layers {M5 M8} -cut_pitch {0.34 0.08}
+add_pdn_connect -grid top -layers {M8 M9} -cut_pitch {0.114 0.114}
+
+# srams: M5 straps over their M4 supply pins, joined up to the mesh
+define_pdn_grid -name srams -voltage_domains CORE -macro -cells {fakeram_256x128 fakeram_256x64} \
+  -halo {2.0 2.0 2.0 2.0}
+add_pdn_stripe -grid srams -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 0.6
+add_pdn_connect -grid srams -layers {M4 M5}
+add_pdn_connect -grid srams -layers {M5 M8} -cut_pitch {0.34 0.08}
+
+# partitions: their M5 supply pins straight up to the M8 straps
+define_pdn_grid -name partitions -voltage_domains CORE -macro -cells fhc_lane
+add_pdn_connect -grid partitions -layers {M5 M8} -cut_pitch {0.34 0.08}
+
+pdngen
+check_power_grid -net VDD
+check_power_grid -net VSS
+write_db $build_dir/3_pdn.odb

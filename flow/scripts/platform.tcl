@@ -1,0 +1,89 @@
+set platform_dir $::env(FLOW_HOME)/platforms/asap7
+set lib_dir $platform_dir/lib/NLDM
+set project_root $::env(PROJECT_ROOT)
+set level $::env(LEVEL)
+set build_dir $project_root/build/$level
+
+# libraries of the slow and fast corners, three threshold flavors
+proc corner_libs {corner} {
+  global lib_dir
+  set libs {}
+  foreach vt {LVT RVT SLVT} {
+    foreach group {AO INVBUF OA SIMPLE} {
+      lappend libs {*}[glob $lib_dir/asap7sc7p5t_${group}_${vt}_${corner}_nldm_*.lib*]
+    }
+    lappend libs $lib_dir/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
+  }
+  return $libs
+}
+
+proc load_libraries {} {
+  global lib_dir project_root level platform_dir
+  source $platform_dir/liberty_suppressions.tcl
+  define_corners slow fast
+  foreach corner {slow fast} kit {SS FF} {
+    foreach lib [corner_libs $kit] {
+      read_liberty -corner $corner $lib
+    }
+  }
+
+  # the SRAMs have one typical view, derated in the SDC
+  if {$level eq "fhc_top"} {
+    foreach corner {slow fast} {
+      read_liberty -corner $corner $lib_dir/fakeram_256x128.lib
+      read_liberty -corner $corner $lib_dir/fakeram_256x64.lib
+      read_liberty -corner $corner $project_root/build/fhc_lane/views/fhc_lane_$corner.lib
+    }
+  }
+}
+
+proc load_stage {odb} {
+  global platform_dir project_root level
+  read_db $odb
+  load_libraries
+  read_sdc $project_root/constraints/$level.func.sdc
+  source $platform_dir/setRC.tcl
+
+  # clock wires are planned on M5
+  set_wire_rc -clock -layer M5
+}
+
+proc read_netlist {netlist top} {
+  global platform_dir project_root level
+  read_lef $platform_dir/lef/asap7_tech_1x_201209.lef
+  foreach vt {L R SL} {
+    read_lef $platform_dir/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+  }
+  if {$level eq "fhc_top"} {
+    read_lef $platform_dir/lef/fakeram_256x128.lef
+    read_lef $platform_dir/lef/fakeram_256x64.lef
+    read_lef $project_root/build/fhc_lane/views/fhc_lane.lef
+  }
+  load_libraries
+  read_verilog $netlist
+  link_design $top
+}
+
+# evenly spaced pins along one edge, in the order given
+proc place_pin_row {pins edge layer first step} {
+  global die_width die_height
+  set position $first
+  foreach pin $pins {
+    switch $edge {
+      south { set location [list $position 0] }
+      north { set location [list $position $die_height] }
+    }
+    place_pin -pin_name $pin -layer $layer -location $location -pin_size {0.048 0.384}
+    set position [expr {$position + $step}]
+  }
+  return $position
+}
+
+# bus bits in index order
+proc bus_bits {name width} {
+  set bits {}
+  for {set index 0} {$index < $width} {incr index} {
+    lappend bits "${name}\[$index\]"
+  }
+  return $bits
+}

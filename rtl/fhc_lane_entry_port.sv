@@ -1,0 +1,75 @@
+module fhc_lane_entry_port
+  import fhc_pkg::*;
+(
+  input  logic                     clk,
+  input  logic                     rst_n,
+  input  logic                     up,
+  input  logic                     lane_up,
+  input  logic [LANE_AXC-1:0]      head_valid,
+  input  logic [ENTRY_BITS-1:0]    head_data [LANE_AXC],
+  input  logic [POS_BITS-1:0]      head_pos [LANE_AXC],
+  input  logic [HFN_BITS-1:0]      head_hfn [LANE_AXC],
+  output logic [LANE_AXC-1:0]      take,
+  output logic                     ent_valid,
+  input  logic                     ent_ready,
+  output logic [2:0]               ent_axc,
+  output logic [ENT_POS_BITS-1:0]  ent_pos,
+  output logic [ENTRY_BITS-1:0]    ent_data
+);
+
+  logic                  valid;
+  logic                  accept;
+  logic [LANE_AXC-1:0]   priority_mask;
+  logic [LANE_AXC-1:0]   masked;
+  logic [LANE_AXC-1:0]   candidates;
+  logic [LANE_AXC-1:0]   grant;
+  logic [2:0]            grant_index;
+  logic [ENTRY_BITS-1:0] selected_data;
+  logic [ENT_POS_BITS-1:0] selected_pos;
+
+  // round robin: the lowest ready fifo at or above the mask, else the lowest
+  assign masked = head_valid & priority_mask;
+  assign candidates = (masked != '0) ? masked : head_valid;
+  assign grant = candidates & (~candidates + LANE_AXC'(1));
+
+  assign accept = up && (!valid || ent_ready);
+  assign take = accept ? grant : '0;
+
+  always_comb begin
+    grant_index = '0;
+    selected_data = '0;
+    selected_pos = '0;
+    for (int axc = 0; axc < LANE_AXC; axc++) begin
+      if (grant[axc]) begin
+        grant_index = grant_index | 3'(axc);
+      end
+      selected_data = selected_data | ({ENTRY_BITS{grant[axc]}} & head_data[axc]);
+      selected_pos = selected_pos | ({ENT_POS_BITS{grant[axc]}} & {head_hfn[axc], head_pos[axc]});
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      valid <= 1'b0;
+      priority_mask <= '1;
+    end else if (!up) begin
+      valid <= 1'b0;
+    end else if (accept) begin
+      valid <= (grant != '0);
+      if (grant != '0) begin
+        priority_mask <= ~((grant << 1) - LANE_AXC'(1));
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (accept && grant != '0) begin
+      ent_axc <= grant_index;
+      ent_pos <= selected_pos;
+      ent_data <= selected_data;
+    end
+  end
+
+  assign ent_valid = valid && lane_up;
+
+endmodule

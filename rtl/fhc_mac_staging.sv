@@ -1,0 +1,270 @@
+module fhc_mac_staging (
+  input  logic         clk,
+  input  logic         rst_n,
+
+  // packed beats
+  input  logic         beat_valid,
+  input  logic [127:0] beat_data,
+  input  logic         beat_start,
+  input  logic [7:0]   beat_count,
+
+  // mac
+  output logic         mac_valid,
+  input  logic         mac_ready,
+  output logic [127:0] mac_data,
+  output logic         mac_sop,
+  output logic         mac_eop,
+  output logic [3:0]   mac_empty,
+
+  // status
+  output logic [15:0]  dropped_messages
+);
+
+  localparam logic [9:0] CAPACITY = 10'd512;
+
+  // input register
+  logic         input_valid;
+  logic [127:0] input_data;
+  logic         input_start;
+  logic [7:0]   input_count;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      input_valid <= 1'b0;
+    end else begin
+      input_valid <= beat_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    input_data <= beat_data;
+    input_start <= beat_start;
+    input_count <= beat_count;
+  end
+
+  // space reservation per message
+  logic [9:0] free_beats;
+  logic       departed;
+  logic       fits;
+  logic       message_taken;
+  logic       take;
+
+  assign fits = {2'b00, input_count} <= free_beats;
+  assign take = input_valid && (input_start ? fits : message_taken);
+
+  // free_beats counts a departure one cycle late, which only underestimates the space
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      free_beats <= CAPACITY;
+      message_taken <= 1'b0;
+      dropped_messages <= 16'd0;
+    end else begin
+      if (input_valid && input_start) begin
+        message_taken <= fits;
+        if (!fits) begin
+          dropped_messages <= dropped_messages + 16'd1;
+        end
+      end
+      free_beats <= free_beats - ((input_valid && input_start && fits) ? {2'b00, input_count} : 10'd0)
+                    + {9'd0, departed};
+    end
+  end
+
+  // output queue, entry 0 drives the mac port
+  logic [127:0] queue_data [3];
+  logic [2:0]   queue_valid;
+  logic         queue_sop [3];
+  logic         queue_eop [3];
+  logic [3:0]   queue_empty [3];
+  logic [1:0]   occupancy;
+
+  always_comb begin
+    case (queue_valid)
+      3'b001: occupancy = 2'd1;
+      3'b011: occupancy = 2'd2;
+      3'b111: occupancy = 2'd3;
+      default: occupancy = 2'd0;
+    endcase
+  end
+
+  // sram fifo, even and odd addresses in separate macros
+  logic [8:0] write_pointer;
+  logic [8:0] read_pointer;
+  logic [9:0] stored;
+  logic       in_flight;
+  logic       in_flight_odd;
+  logic       bypass;
+  logic       store;
+  logic       fetch;
+
+  assign bypass = take && stored == 10'd0 && !in_flight && occupancy != 2'd3;
+  assign store = take && !bypass;
+  assign fetch = stored != 10'd0
+                 && ({1'b0, occupancy} + {2'b00, in_flight}) < 3'd3
+                 && !(input_valid && write_pointer[0] == read_pointer[0]);
+
+  logic         ram_enable [2];
+  logic         ram_write [2];
+  logic [7:0]   ram_address [2];
+  logic [127:0] ram_read_data [2];
+
+  for (genvar k = 0; k < 2; k++) begin : g_port
+    assign ram_write[k] = store && write_pointer[0] == 1'(k);
+    assign ram_enable[k] = ram_write[k] || (fetch && read_pointer[0] == 1'(k));
+    assign ram_address[k] = ram_write[k] ? write_pointer[8:1] : read_pointer[8:1];
+  end
+
+  fhc_sram_256x128 u_staging_even (
+    .clk        (clk),
+    .enable     (ram_enable[0]),
+    .write      (ram_write[0]),
+    .address    (ram_address[0]),
+    .write_data (input_data),
+    .read_data  (ram_read_data[0])
+  );
+
+  fhc_sram_256x128 u_staging_odd (
+    .clk        (clk),
+    .enable     (ram_enable[1]),
+    .write      (ram_write[1]),
+    .address    (ram_address[1]),
+    .write_data (input_data),
+    .read_data  (ram_read_data[1])
+  );
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      write_pointer <= 9'd0;
+      read_pointer <= 9'd0;
+      stored <= 10'd0;
+      in_flight <= 1'b0;
+      in_flight_odd <= 1'b0;
+    end else begin
+      if (store) begin
+        write_pointer <= write_pointer + 9'd1;
+      end
+      if (fetch) begin
+        read_pointer <= read_pointer + 9'd1;
+      end
+      stored <= stored + {9'd0, store} - {9'd0, fetch};
+      in_flight <= fetch;
+      in_flight_odd <= read_pointer[0];
+    end
+  end
+
+  // message framing rebuilt from the ecpri payload size of each first beat
+  logic         insert;
+  logic [127:0] insert_data;
+  logic [7:0]   beat_index;
+  logic [11:0]  payload_size;
+  logic [7:0]   last_index;
+  logic [3:0]   last_empty;
+  logic         insert_sop;
+  logic         insert_eop;
+
+  assign insert = bypass || in_flight;
+  assign insert_data = in_flight ? ram_read_data[in_flight_odd] : input_data;
+  assign insert_sop = beat_index == 8'd0;
+  // a message has at least three beats, so the second beat never ends one
+  assign insert_eop = beat_index >= 8'd2 && beat_index >= last_index;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      beat_index <= 8'd0;
+    end else if (insert) begin
+      beat_index <= insert_eop ? 8'd0 : beat_index + 8'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (insert && insert_sop) begin
+      payload_size <= insert_data[107:96];
+    end
+    last_index <= 8'((payload_size + 12'd3) >> 4);
+    last_empty <= 4'd12 - payload_size[3:0];
+  end
+
+  // queue update; mac_ready only selects between the two prepared outcomes
+  logic         departing;
+  logic [2:0]   hold_valid;
+  logic [2:0]   shift_valid;
+  logic [127:0] hold_data [3];
+  logic [127:0] shift_data [3];
+  logic         hold_sop [3];
+  logic         shift_sop [3];
+  logic         hold_eop [3];
+  logic         shift_eop [3];
+  logic [3:0]   hold_empty [3];
+  logic [3:0]   shift_empty [3];
+
+  assign departing = queue_valid[0] && mac_ready;
+
+  always_comb begin
+    for (int i = 0; i < 3; i++) begin
+      if (insert && occupancy == 2'(i)) begin
+        hold_valid[i] = 1'b1;
+        hold_data[i] = insert_data;
+        hold_sop[i] = insert_sop;
+        hold_eop[i] = insert_eop;
+        hold_empty[i] = insert_eop ? last_empty : 4'd0;
+      end else begin
+        hold_valid[i] = queue_valid[i];
+        hold_data[i] = queue_data[i];
+        hold_sop[i] = queue_sop[i];
+        hold_eop[i] = queue_eop[i];
+        hold_empty[i] = queue_empty[i];
+      end
+      if (insert && occupancy == 2'(i + 1)) begin
+        shift_valid[i] = 1'b1;
+        shift_data[i] = insert_data;
+        shift_sop[i] = insert_sop;
+        shift_eop[i] = insert_eop;
+        shift_empty[i] = insert_eop ? last_empty : 4'd0;
+      end else if (i < 2) begin
+        shift_valid[i] = queue_valid[i+1];
+        shift_data[i] = queue_data[i+1];
+        shift_sop[i] = queue_sop[i+1];
+        shift_eop[i] = queue_eop[i+1];
+        shift_empty[i] = queue_empty[i+1];
+      end else begin
+        shift_valid[i] = 1'b0;
+        shift_data[i] = queue_data[i];
+        shift_sop[i] = queue_sop[i];
+        shift_eop[i] = queue_eop[i];
+        shift_empty[i] = queue_empty[i];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      queue_valid <= 3'd0;
+    end else begin
+      queue_valid <= departing ? shift_valid : hold_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < 3; i++) begin
+      queue_data[i] <= departing ? shift_data[i] : hold_data[i];
+      queue_sop[i] <= departing ? shift_sop[i] : hold_sop[i];
+      queue_eop[i] <= departing ? shift_eop[i] : hold_eop[i];
+      queue_empty[i] <= departing ? shift_empty[i] : hold_empty[i];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      departed <= 1'b0;
+    end else begin
+      departed <= departing;
+    end
+  end
+
+  assign mac_valid = queue_valid[0] && rst_n;
+  assign mac_data = queue_data[0];
+  assign mac_sop = queue_sop[0];
+  assign mac_eop = queue_eop[0];
+  assign mac_empty = queue_empty[0];
+
+endmodule

@@ -1,0 +1,34 @@
+include = "signoff/fhc_top.limits.toml"
+design = "design.json"
+patience = 4
+
+[files]
+synth = "build/fhc_top/synth.v"
+odb = "build/fhc_top/final.odb"
+gds = "build/fhc_top/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/fhc_top.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/fhc_top.shift.sdc"]
+
+[[macro]]
+name = "fakeram_256x128"
+
+[[macro]]
+name = "fakeram_256x64"
+
+[[macro]]
+name = "fhc_lane"
+lef = "build/fhc_lane/views/fhc_lane.lef"
+gds = "build/fhc_lane/final.gds"
+lib = { slow = "build/fhc_lane/views/fhc_lane_slow.lib", fast = "build/fhc_lane/views/fhc_lane_fast.lib" }
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and stitched by location after placement; the RTL declares the ports and ties the outputs low"

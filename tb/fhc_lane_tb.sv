@@ -1,0 +1,1148 @@
+module fhc_lane_tb;
+  import fhc_pkg::*;
+  import fhc_tb_pkg::*;
+
+  localparam int LANE_ID = 5;
+  localparam int unsigned HYPERFRAME_WRAP = BFN_COUNT * HFN_COUNT;
+  localparam int unsigned POSITION_WRAP = HYPERFRAME_WRAP * 512;
+  localparam int unsigned FRAME_WRAP = HYPERFRAME_WRAP * 256;
+  localparam longint CYCLE_WRAP = longint'(HYPERFRAME_WRAP) * HYPERFRAME_CYCLES;
+
+  // lane node registers
+  localparam logic [7:0] IDENTITY = 8'h00;
+  localparam logic [7:0] CONTROL = 8'h01;
+  localparam logic [7:0] STATUS = 8'h02;
+  localparam logic [7:0] CODE_VIOLATIONS = 8'h03;
+  localparam logic [7:0] RF_ARRIVAL = 8'h04;
+  localparam logic [7:0] EB_OVERFLOWS = 8'h05;
+  localparam logic [31:0] LANE_IDENTITY = 32'h4648_4c01;
+  localparam logic [31:0] CONTROL_RESET = 32'h0010_0001;
+
+  // status fields
+  localparam int LOS_BIT = 4;
+  localparam int LOF_BIT = 5;
+  localparam int RAI_BIT = 6;
+  localparam int SDI_BIT = 7;
+  localparam int FAR_LOS_BIT = 8;
+  localparam int FAR_LOF_BIT = 9;
+  localparam int STALL_BIT = 12;
+  localparam int UP_BIT = 13;
+  localparam logic [1:0] HUNT = 2'd0;
+  localparam logic [1:0] HF_CHECK = 2'd1;
+  localparam logic [1:0] FRAME_NUMBER = 2'd2;
+  localparam logic [1:0] RF_SYNC = 2'd3;
+
+  // first-entry rules
+  localparam int FIRST_ANY = 0;
+  localparam int FIRST_EXACT = 1;
+  localparam int FIRST_AT_193 = 2;
+  localparam int FIRST_FRAME_START = 3;
+
+  // ent_ready modes
+  localparam int READY_HIGH = 0;
+  localparam int READY_LOW = 1;
+  localparam int READY_RANDOM = 2;
+
+  logic clk_lane = 1'b0;
+  logic clk_core = 1'b0;
+  logic clk_ring = 1'b0;
+  logic lane_clock_on = 1'b1;
+  logic rst_lane_n = 1'b0;
+  logic rst_core_n = 1'b0;
+  logic rst_ring_n = 1'b0;
+
+  logic [39:0] rx_data;
+  logic ent_valid;
+  logic ent_ready = 1'b0;
+  logic [2:0] ent_axc;
+  logic [ENT_POS_BITS-1:0] ent_pos;
+  logic [ENTRY_BITS-1:0] ent_data;
+  logic [POS_BITS-1:0] lane_pos;
+  logic [HFN_BITS-1:0] lane_hfn;
+  logic [BFN_BITS-1:0] lane_bfn;
+  logic lane_up;
+  logic ring_in_valid = 1'b0;
+  logic [RING_BITS-1:0] ring_in_data = '0;
+  logic ring_out_valid;
+  logic [RING_BITS-1:0] ring_out_data;
+  logic [LANE_CHAINS-1:0] scan_out;
+
+  logic source_start = 1'b0;
+  logic [7:0] source_hfn = 8'd0;
+  logic [11:0] source_bfn = 12'd0;
+  logic [13:0] source_cycle_start = 14'd0;
+  logic [5:0] source_offset = 6'd0;
+  logic [7:0] layer1 = 8'h00;
+  logic [7:0] violations = 8'd0;
+  logic drop_comma = 1'b0;
+  logic source_running;
+  logic [7:0] src_hfn;
+  logic [11:0] src_bfn;
+  logic [13:0] src_cycle;
+
+  // clocks: lane 4.069 ns, core 0.8888 ns, ring 10 ns
+  always begin
+    #2.0345ns;
+    if (lane_clock_on || clk_lane)
+      clk_lane = ~clk_lane;
+  end
+
+  always #0.4444ns clk_core = ~clk_core;
+
+  always #5ns clk_ring = ~clk_ring;
+
+  fhc_cpri_source u_source (
+    .clk         (clk_lane),
+    .start       (source_start),
+    .lane        (3'(LANE_ID)),
+    .start_hfn   (source_hfn),
+    .start_bfn   (source_bfn),
+    .start_cycle (source_cycle_start),
+    .bit_offset  (source_offset),
+    .layer1      (layer1),
+    .violations  (violations),
+    .drop_comma  (drop_comma),
+    .rx_data     (rx_data),
+    .running     (source_running),
+    .hfn         (src_hfn),
+    .bfn         (src_bfn),
+    .cycle       (src_cycle)
+  );
+
+  fhc_lane dut (
+    .clk_lane       (clk_lane),
+    .rst_lane_n     (rst_lane_n),
+    .rx_data        (rx_data),
+    .clk_core       (clk_core),
+    .rst_core_n     (rst_core_n),
+    .ent_valid      (ent_valid),
+    .ent_ready      (ent_ready),
+    .ent_axc        (ent_axc),
+    .ent_pos        (ent_pos),
+    .ent_data       (ent_data),
+    .lane_pos       (lane_pos),
+    .lane_hfn       (lane_hfn),
+    .lane_bfn       (lane_bfn),
+    .lane_up        (lane_up),
+    .clk_ring       (clk_ring),
+    .rst_ring_n     (rst_ring_n),
+    .ring_in_valid  (ring_in_valid),
+    .ring_in_data   (ring_in_data),
+    .ring_out_valid (ring_out_valid),
+    .ring_out_data  (ring_out_data),
+    .test_mode      (1'b0),
+    .scan_en        (1'b0),
+    .scan_in        ('0),
+    .scan_out       (scan_out)
+  );
+
+  // verdict
+  string test_name = "workload";
+  bit finished = 1'b0;
+
+  function automatic void fail(input string reason);
+    if (!finished) begin
+      finished = 1'b1;
+      $display("BENCH FAIL %s: %s at %0t", test_name, reason, $time);
+      $finish;
+    end
+  endfunction
+
+  function automatic void note(input string text);
+    if (!finished)
+      $display("%s", text);
+  endfunction
+
+  task automatic pass();
+    if (!finished) begin
+      finished = 1'b1;
+      $display("BENCH PASS");
+      $finish;
+    end
+  endtask
+
+  // frame arithmetic
+  function automatic int unsigned hyperframe_number(input int unsigned bfn, input int unsigned hfn);
+    return (bfn % BFN_COUNT) * HFN_COUNT + hfn;
+  endfunction
+
+  function automatic int unsigned wrap_difference(input int unsigned later, input int unsigned earlier,
+                                                  input int unsigned modulus);
+    return (later + modulus - earlier) % modulus;
+  endfunction
+
+  function automatic int unsigned source_hyperframe();
+    return hyperframe_number(src_bfn, src_hfn);
+  endfunction
+
+  function automatic longint source_cycle_number();
+    return longint'(source_hyperframe()) * HYPERFRAME_CYCLES + src_cycle;
+  endfunction
+
+  function automatic int unsigned source_frame();
+    return source_hyperframe() * 256 + src_cycle / 64;
+  endfunction
+
+  // positions whose entries have fully arrived at the lane
+  function automatic int unsigned source_completed_position();
+    int unsigned frame;
+    int unsigned word;
+    frame = src_cycle / 64;
+    word = src_cycle % 64;
+    return source_hyperframe() * 512 + 2 * frame + ((word >= 61) ? 1 : 0);
+  endfunction
+
+  // reset edge counts
+  int core_edges_in_lane_reset = 0;
+  int core_edges_in_core_reset = 0;
+  int core_edges_after_core_reset = 0;
+  int ring_edges_in_ring_reset = 0;
+
+  always @(posedge clk_core) begin
+    core_edges_in_lane_reset <= rst_lane_n ? 0 : core_edges_in_lane_reset + 1;
+    core_edges_in_core_reset <= rst_core_n ? 0 : core_edges_in_core_reset + 1;
+    core_edges_after_core_reset <= rst_core_n ? core_edges_after_core_reset + 1 : 0;
+  end
+
+  always @(posedge clk_ring)
+    ring_edges_in_ring_reset <= rst_ring_n ? 0 : ring_edges_in_ring_reset + 1;
+
+  // core cycle count from the first edge after the core reset
+  int unsigned core_time = 0;
+
+  always @(posedge clk_core)
+    core_time <= (core_edges_after_core_reset >= 2) ? core_time + 1 : 0;
+
+  // ent_ready, held low while the core side is in reset
+  int ready_mode = READY_HIGH;
+  int ready_percent = 100;
+  logic [15:0] lfsr = 16'hace1;
+
+  always @(posedge clk_core) begin
+    lfsr <= {lfsr[14:0], lfsr[15] ^ lfsr[13] ^ lfsr[12] ^ lfsr[10]};
+    if (!rst_core_n || core_edges_after_core_reset < 1)
+      ent_ready <= 1'b0;
+    else if (ready_mode == READY_LOW)
+      ent_ready <= 1'b0;
+    else if (ready_mode == READY_RANDOM)
+      ent_ready <= (int'(lfsr[6:0]) * 100 / 128) < ready_percent;
+    else
+      ent_ready <= 1'b1;
+  end
+
+  // entry checker state
+  bit have_last [8];
+  int unsigned last_index [8];
+  bit gap_allowed [8];
+  int first_rule [8];
+  int unsigned first_expected [8];
+  int unsigned frame_start_index = 0;
+  bit frame_start_known = 1'b0;
+  int unsigned entries_checked = 0;
+  int unsigned skipped_entries = 0;
+  int unsigned first_entry_count = 0;
+  int unsigned delivered_after_last [8];
+  bit overflow_expected = 1'b0;
+  bit gap_seen [8];
+  int unsigned run_before_gap [8];
+
+  // workload window of basic frames
+  bit window_open = 1'b0;
+  int unsigned window_first_frame = 0;
+  int unsigned window_frames = 0;
+  int unsigned window_entries = 0;
+
+  // lane_up expectations
+  bit lane_must_be_down = 1'b0;
+  bit lane_must_stay_up = 1'b0;
+  bit check_up_rise = 1'b0;
+  int unsigned up_rise_hyperframe = 0;
+
+  function automatic void expect_first(input int rule, input int unsigned index);
+    for (int k = 0; k < 8; k++) begin
+      first_rule[k] = rule;
+      first_expected[k] = index;
+      gap_allowed[k] = 1'b1;
+    end
+    frame_start_known = 1'b0;
+  endfunction
+
+  function automatic void check_entry(input logic [2:0] axc, input logic [16:0] position, input logic [119:0] data);
+    int unsigned k;
+    int unsigned hfn;
+    int unsigned pos;
+    int unsigned distance;
+    int unsigned bfn;
+    int unsigned index;
+    int unsigned step;
+    longint age;
+    logic [119:0] expected;
+
+    k = axc;
+    hfn = position[16:9];
+    pos = position[8:0];
+    if (hfn >= HFN_COUNT)
+      fail($sformatf("entry AxC %0d with HFN %0d", k, hfn));
+    distance = wrap_difference(src_hfn, hfn, HFN_COUNT);
+    if (distance > 2)
+      fail($sformatf("entry AxC %0d HFN %0d far from the stream's HFN %0d", k, hfn, src_hfn));
+    bfn = src_bfn;
+    if (hfn > src_hfn)
+      bfn = (src_bfn + BFN_COUNT - 1) % BFN_COUNT;
+    index = hyperframe_number(bfn, hfn) * 512 + pos;
+
+    expected = entry_data(8 * LANE_ID + k, bfn, hfn, pos);
+    if (data !== expected)
+      fail($sformatf("entry AxC %0d HFN %0d pos %0d data %h expected %h", k, hfn, pos, data, expected));
+    // lane cycle in which the entry's last bit was sent
+    age = source_cycle_number() - (longint'(hyperframe_number(bfn, hfn)) * HYPERFRAME_CYCLES + 64 * (pos / 2) +
+                                   (128 + 240 * k + 120 * (pos % 2) + 119) / 32);
+    age = (age + CYCLE_WRAP) % CYCLE_WRAP;
+    if (age == 0 || age > 64 * 40)
+      fail($sformatf("entry AxC %0d HFN %0d pos %0d not yet sent or too old (%0d lane cycles)", k, hfn, pos, age));
+
+    if (have_last[k]) begin
+      step = wrap_difference(index, last_index[k], POSITION_WRAP);
+      if (step == 0 || step > 4 * 512)
+        fail($sformatf("entry AxC %0d HFN %0d pos %0d out of order after index %0d", k, hfn, pos, last_index[k]));
+      if (step != 1 && !gap_allowed[k] && !overflow_expected)
+        fail($sformatf("entry AxC %0d HFN %0d pos %0d skips %0d positions", k, hfn, pos, step - 1));
+      if (step != 1 && overflow_expected) begin
+        skipped_entries += step - 1;
+        if (!gap_seen[k])
+          run_before_gap[k] = delivered_after_last[k];
+        gap_seen[k] = 1'b1;
+      end
+    end
+
+    if (first_rule[k] == FIRST_EXACT && index != first_expected[k])
+      fail($sformatf("first entry AxC %0d at HFN %0d pos %0d, expected pos %0d of hyperframe %0d", k, hfn, pos,
+                     first_expected[k] % 512, first_expected[k] / 512));
+    if (first_rule[k] == FIRST_AT_193 && pos != 386)
+      fail($sformatf("first entry AxC %0d after sync at pos %0d, expected 386", k, pos));
+    if (first_rule[k] == FIRST_FRAME_START) begin
+      if (pos % 2 != 0)
+        fail($sformatf("first entry AxC %0d after core reset at pos %0d, h = 1", k, pos));
+      if (!frame_start_known) begin
+        frame_start_known = 1'b1;
+        frame_start_index = index;
+      end
+      else if (index != frame_start_index) begin
+        fail($sformatf("first entry AxC %0d after core reset at pos %0d, other AxC at %0d", k, pos,
+                       frame_start_index % 512));
+      end
+    end
+    if (first_rule[k] != FIRST_ANY)
+      first_entry_count++;
+
+    first_rule[k] = FIRST_ANY;
+    gap_allowed[k] = 1'b0;
+    have_last[k] = 1'b1;
+    last_index[k] = index;
+    delivered_after_last[k]++;
+    entries_checked++;
+    if (window_open && wrap_difference(index / 2, window_first_frame, FRAME_WRAP) < window_frames)
+      window_entries++;
+  endfunction
+
+  // port checks in the core domain
+  logic previous_valid = 1'b0;
+  logic previous_ready = 1'b0;
+  logic [2:0] previous_axc;
+  logic [16:0] previous_pos;
+  logic [119:0] previous_data;
+  logic previous_up = 1'b0;
+  logic [8:0] previous_lane_pos;
+  logic [7:0] previous_lane_hfn;
+  logic [11:0] previous_lane_bfn;
+  int unsigned cycles_since_step = 0;
+  int unsigned up_rise_time = 0;
+  int unsigned up_fall_time = 0;
+  int unsigned radio_frame_step_time = 0;
+  bit radio_frame_step_seen = 1'b0;
+
+  always @(posedge clk_core) begin
+    if (ent_valid && !lane_up)
+      fail("ent_valid high while lane_up is low");
+    if (core_edges_in_lane_reset >= 3 && (lane_up || ent_valid))
+      fail("lane_up or ent_valid high three core edges into a lane reset");
+    if (core_edges_in_core_reset >= 3 && (lane_up || ent_valid))
+      fail("lane_up or ent_valid high three core edges into a core reset");
+    if (lane_must_be_down && lane_up)
+      fail("lane_up high before fresh sync");
+    if (lane_must_stay_up && !lane_up)
+      fail("lane_up fell during steady traffic");
+
+    // handshake stability
+    if (previous_valid && !previous_ready && rst_core_n && rst_lane_n) begin
+      if (ent_valid && (ent_axc !== previous_axc || ent_pos !== previous_pos || ent_data !== previous_data))
+        fail("entry changed while ent_valid was high without a transfer");
+      if (!ent_valid && lane_up)
+        fail("ent_valid fell without a transfer while lane_up stayed high");
+    end
+
+    if (ent_valid && ent_ready)
+      check_entry(ent_axc, ent_pos, ent_data);
+
+    // lane position
+    if (lane_up && !previous_up) begin
+      up_rise_time = core_time;
+      cycles_since_step = 0;
+      if (check_up_rise) begin
+        check_up_rise = 1'b0;
+        if (source_hyperframe() != up_rise_hyperframe || src_cycle < 64 * 193 || src_cycle > 64 * 194 + 40)
+          fail($sformatf("lane_up rose at stream hyperframe %0d cycle %0d, expected after the first entries of %0d",
+                         source_hyperframe(), src_cycle, up_rise_hyperframe));
+      end
+    end
+    if (!lane_up && previous_up)
+      up_fall_time = core_time;
+    if (lane_up) begin
+      if (lane_hfn >= HFN_COUNT)
+        fail($sformatf("lane_hfn %0d", lane_hfn));
+      if (wrap_difference(source_completed_position(), hyperframe_number(lane_bfn, lane_hfn) * 512 + lane_pos,
+                          POSITION_WRAP) > 16)
+        fail($sformatf("lane_pos %0d of HFN %0d BFN %0d is not behind the stream (HFN %0d cycle %0d)", lane_pos,
+                       lane_hfn, lane_bfn, src_hfn, src_cycle));
+    end
+    if (lane_up && previous_up) begin
+      if (lane_pos != previous_lane_pos) begin
+        if (lane_pos != 9'(previous_lane_pos + 1))
+          fail($sformatf("lane_pos stepped from %0d to %0d", previous_lane_pos, lane_pos));
+        if (lane_pos == 0) begin
+          if (hyperframe_number(lane_bfn, lane_hfn) !=
+              (hyperframe_number(previous_lane_bfn, previous_lane_hfn) + 1) % HYPERFRAME_WRAP)
+            fail("lane_hfn or lane_bfn did not advance with lane_pos");
+          if (lane_hfn == 0) begin
+            radio_frame_step_seen = 1'b1;
+            radio_frame_step_time = core_time;
+          end
+        end
+        else if (lane_hfn != previous_lane_hfn || lane_bfn != previous_lane_bfn) begin
+          fail("lane_hfn or lane_bfn changed without a hyperframe step");
+        end
+        cycles_since_step = 0;
+      end
+      else begin
+        if (lane_hfn != previous_lane_hfn || lane_bfn != previous_lane_bfn)
+          fail("lane_hfn or lane_bfn changed without a hyperframe step");
+        cycles_since_step++;
+        if (lane_clock_on && cycles_since_step > 296)
+          fail("lane_pos did not step for more than 293 core cycles");
+        if (cycles_since_step > 520)
+          fail("lane_up still high 512 core cycles after the last step");
+      end
+    end
+
+    previous_valid = ent_valid;
+    previous_ready = ent_ready;
+    previous_axc = ent_axc;
+    previous_pos = ent_pos;
+    previous_data = ent_data;
+    previous_up = lane_up;
+    previous_lane_pos = lane_pos;
+    previous_lane_hfn = lane_hfn;
+    previous_lane_bfn = lane_bfn;
+  end
+
+  // ring output: frames of three flits
+  logic [47:0] ring_frames [$];
+  longint unsigned ring_frame_times [$];
+  logic [15:0] ring_flits [3];
+  int ring_flit_count = 0;
+  longint unsigned ring_cycle = 0;
+
+  bit verbose = 1'b0;
+
+  always @(posedge clk_ring) begin
+    if (verbose && (ring_in_valid || ring_out_valid))
+      note($sformatf("ring %0d: in %b %h out %b %h", ring_cycle, ring_in_valid, ring_in_data, ring_out_valid,
+                     ring_out_data));
+    ring_cycle <= ring_cycle + 1;
+    if (ring_edges_in_ring_reset >= 2 && ring_out_valid)
+      fail("ring_out_valid high during a ring reset");
+    if (!rst_ring_n) begin
+      ring_flit_count = 0;
+    end
+    else if (ring_out_valid) begin
+      ring_flits[ring_flit_count] = ring_out_data;
+      ring_flit_count++;
+      if (ring_flit_count == 3) begin
+        ring_frames.push_back({ring_flits[0], ring_flits[1], ring_flits[2]});
+        ring_frame_times.push_back(ring_cycle);
+        ring_flit_count = 0;
+      end
+    end
+    else if (ring_flit_count != 0) begin
+      fail("partial frame at ring_out");
+    end
+  end
+
+  // ring host
+  longint unsigned last_sent_cycle = 0;
+
+  task automatic ring_send(input logic [15:0] header, input logic [31:0] data);
+    @(posedge clk_ring);
+    ring_in_valid <= 1'b1;
+    ring_in_data <= header;
+    @(posedge clk_ring);
+    ring_in_data <= data[31:16];
+    @(posedge clk_ring);
+    ring_in_data <= data[15:0];
+    last_sent_cycle = ring_cycle + 1;
+    @(posedge clk_ring);
+    ring_in_valid <= 1'b0;
+    ring_in_data <= '0;
+  endtask
+
+  task automatic ring_receive(output logic [47:0] frame, output int unsigned latency, input int timeout);
+    for (int cycle = 0; cycle < timeout; cycle++) begin
+      if (ring_frames.size() != 0) begin
+        frame = ring_frames.pop_front();
+        latency = int'(ring_frame_times.pop_front() - last_sent_cycle);
+        return;
+      end
+      @(posedge clk_ring);
+    end
+    fail("no frame at ring_out");
+  endtask
+
+  task automatic ring_expect_nothing(input int cycles);
+    repeat (cycles) @(posedge clk_ring);
+    if (ring_frames.size() != 0)
+      fail($sformatf("unexpected frame %h at ring_out", ring_frames[0]));
+  endtask
+
+  int unsigned worst_lane_latency = 0;
+  int unsigned worst_ring_latency = 0;
+
+  task automatic ring_access(input logic write, input logic [7:0] address, input logic [31:0] data,
+                             output logic [31:0] read_data, output logic error);
+    logic [47:0] frame;
+    int unsigned latency;
+    ring_frames.delete();
+    ring_frame_times.delete();
+    ring_send(ring_header(write ? RING_WRITE : RING_READ, 4'd0, address), data);
+    ring_receive(frame, latency, 80);
+    if (frame[47:46] != RING_RESPONSE || frame[45:42] != 4'd0 || frame[40] != 1'b0 || frame[39:32] != address)
+      fail($sformatf("bad response header %h to address %h", frame[47:32], address));
+    error = frame[41];
+    read_data = frame[31:0];
+    if (write && read_data != data)
+      fail($sformatf("write response data %h, written %h", read_data, data));
+    if (!write && error && read_data != 0)
+      fail($sformatf("read with error returned %h", read_data));
+    if (!error && address == IDENTITY && latency > worst_ring_latency)
+      worst_ring_latency = latency;
+    if (!error && address != IDENTITY && latency > worst_lane_latency)
+      worst_lane_latency = latency;
+    @(posedge clk_ring);
+  endtask
+
+  task automatic read_register(input logic [7:0] address, output logic [31:0] value);
+    logic error;
+    ring_access(1'b0, address, '0, value, error);
+    if (error)
+      fail($sformatf("read of register %h answered with error", address));
+  endtask
+
+  task automatic write_register(input logic [7:0] address, input logic [31:0] value);
+    logic [31:0] echo;
+    logic error;
+    ring_access(1'b1, address, value, echo, error);
+    if (error)
+      fail($sformatf("write of register %h answered with error", address));
+  endtask
+
+  task automatic expect_register(input logic [7:0] address, input logic [31:0] value, input string what);
+    logic [31:0] read_value;
+    read_register(address, read_value);
+    if (read_value !== value)
+      fail($sformatf("%s: register %h reads %h, expected %h", what, address, read_value, value));
+  endtask
+
+  task automatic expect_error(input logic write, input logic [7:0] address, input logic [31:0] data,
+                              input string what);
+    logic [31:0] read_value;
+    logic error;
+    ring_access(write, address, data, read_value, error);
+    if (!error)
+      fail($sformatf("%s: access to %h answered without error", what, address));
+  endtask
+
+  task automatic check_status(input logic [31:0] mask, input logic [31:0] value, input string what);
+    logic [31:0] status;
+    read_register(STATUS, status);
+    if ((status & mask) !== value)
+      fail($sformatf("%s: STATUS %h, expected %h under mask %h", what, status, value, mask));
+  endtask
+
+  function automatic logic [31:0] status_bit(input int bit_number);
+    return 32'(1) << bit_number;
+  endfunction
+
+  localparam logic [31:0] ALARM_MASK = 32'h0000_33f3;
+
+  // waiting on the stream
+  task automatic wait_frame(input int unsigned target);
+    while (!(source_running && wrap_difference(source_frame(), target, FRAME_WRAP) < FRAME_WRAP / 2))
+      @(negedge clk_lane);
+  endtask
+
+  task automatic wait_lane_up(input int unsigned limit_us);
+    for (int cycle = 0; cycle < limit_us * 1125; cycle++) begin
+      if (lane_up)
+        return;
+      @(posedge clk_core);
+    end
+    fail($sformatf("lane_up not high within %0d us", limit_us));
+  endtask
+
+  task automatic wait_lane_down(input int unsigned limit_core_cycles);
+    for (int cycle = 0; cycle < limit_core_cycles; cycle++) begin
+      if (!lane_up)
+        return;
+      @(posedge clk_core);
+    end
+    fail($sformatf("lane_up still high after %0d core cycles", limit_core_cycles));
+  endtask
+
+  task automatic wait_all_first_entries();
+    for (int cycle = 0; cycle < 4000; cycle++) begin
+      bit pending;
+      pending = 1'b0;
+      for (int k = 0; k < 8; k++)
+        if (first_rule[k] != FIRST_ANY)
+          pending = 1'b1;
+      if (!pending)
+        return;
+      @(posedge clk_core);
+    end
+    fail("not every AxC delivered its first entry within 4000 core cycles of lane_up");
+  endtask
+
+  task automatic wait_core_cycles(input int cycles);
+    repeat (cycles) @(posedge clk_core);
+  endtask
+
+  // bring-up: core and ring first, lane reset released so that the first hyperframe's K28.5 arrives at the first
+  // edge after the reset; sync follows in the hyperframe after it
+  int unsigned sync_hyperframe = 0;
+
+  task automatic bring_up(input int unsigned hfn, input int unsigned bfn, input int unsigned offset,
+                          input logic [7:0] layer1_byte, input bit link);
+    rst_lane_n = 1'b0;
+    rst_core_n = 1'b0;
+    rst_ring_n = 1'b0;
+    layer1 = layer1_byte;
+    source_hfn = 8'(hfn);
+    source_bfn = 12'(bfn);
+    source_offset = 6'(offset);
+    source_cycle_start = 14'(HYPERFRAME_CYCLES - 8);
+    #60ns;
+    @(negedge clk_core);
+    rst_core_n = 1'b1;
+    @(negedge clk_ring);
+    rst_ring_n = 1'b1;
+    if (!link) begin
+      @(negedge clk_lane);
+      rst_lane_n = 1'b1;
+      repeat (4) @(posedge clk_ring);
+      return;
+    end
+    @(negedge clk_lane);
+    source_start = 1'b1;
+    lane_must_be_down = 1'b1;
+    @(negedge clk_lane);
+    while (src_cycle != 14'(HYPERFRAME_CYCLES - 2))
+      @(negedge clk_lane);
+    rst_lane_n = 1'b1;
+    sync_hyperframe = (hyperframe_number(bfn, hfn) + 2) % HYPERFRAME_WRAP;
+    expect_first(FIRST_EXACT, sync_hyperframe * 512 + 386);
+    up_rise_hyperframe = sync_hyperframe;
+    check_up_rise = 1'b1;
+  endtask
+
+  // first sync and its first entries
+  task automatic reach_sync();
+    wait_frame(sync_hyperframe * 256 + 190);
+    lane_must_be_down = 1'b0;
+    wait_lane_up(20);
+    wait_all_first_entries();
+    lane_must_stay_up = 1'b1;
+    note($sformatf("sync at hyperframe %0d (HFN %0d), lane_up at stream cycle %0d", sync_hyperframe, src_hfn,
+                   src_cycle));
+  endtask
+
+  // runs
+
+  task automatic run_sync_alarms();
+    logic [31:0] count_before;
+    logic [31:0] count_after;
+    logic [31:0] arrival;
+    int unsigned lof_hyperframe;
+
+    // HFN 147 and BFN 4095: sync in HFN 149, then the radio-frame and BFN wrap
+    bring_up(147, 4095, 23, 8'h0a, 1'b1);
+    wait_frame(((sync_hyperframe + HYPERFRAME_WRAP - 1) % HYPERFRAME_WRAP) * 256 + 100);
+    check_status(32'h0000_0003 | status_bit(RAI_BIT) | status_bit(UP_BIT), {30'd0, HF_CHECK}, "in HF_CHECK");
+    wait_frame(sync_hyperframe * 256 + 100);
+    check_status(32'h0000_0003 | status_bit(UP_BIT), {30'd0, FRAME_NUMBER}, "in FRAME_NUMBER");
+    reach_sync();
+    if (lane_hfn != 149 || lane_bfn != 4095)
+      fail($sformatf("lane_hfn %0d lane_bfn %0d after sync, expected 149 and 4095", lane_hfn, lane_bfn));
+
+    // radio-frame boundary into HFN 0, BFN 0
+    wait_frame((sync_hyperframe + 1) * 256 + 20);
+    if (lane_hfn != 0 || lane_bfn != 0)
+      fail($sformatf("lane_hfn %0d lane_bfn %0d, expected 0 and 0", lane_hfn, lane_bfn));
+    if (!radio_frame_step_seen)
+      fail("no radio-frame step of lane_pos seen");
+    read_register(RF_ARRIVAL, arrival);
+    if (arrival + 3 < radio_frame_step_time || arrival > radio_frame_step_time + 3)
+      fail($sformatf("RF_ARRIVAL %0d, lane_pos stepped into HFN 0 at core cycle %0d", arrival,
+                     radio_frame_step_time));
+    read_register(CODE_VIOLATIONS, count_before);
+    violations = 8'd6;
+
+    // far-end bits of #Z.130.0, unchanged since before sync: RAI and far LOS
+    wait_frame((sync_hyperframe + 1) * 256 + 210);
+    check_status(ALARM_MASK, {30'd0, RF_SYNC} | status_bit(RAI_BIT) | status_bit(FAR_LOS_BIT) | status_bit(UP_BIT),
+                 "RAI and far LOS");
+    layer1 = 8'h14;
+
+    // SDI and far LOF; six violations in each of two hyperframes stay under the limit
+    wait_frame((sync_hyperframe + 3) * 256 + 210);
+    violations = 8'd0;
+    check_status(ALARM_MASK, {30'd0, RF_SYNC} | status_bit(SDI_BIT) | status_bit(FAR_LOF_BIT) | status_bit(UP_BIT),
+                 "SDI and far LOF");
+    read_register(CODE_VIOLATIONS, count_after);
+    if (count_after - count_before < 12 || count_after - count_before > 24)
+      fail($sformatf("CODE_VIOLATIONS rose by %0d for 12 injected", count_after - count_before));
+    layer1 = 8'h02;
+
+    // LOF: K28.5 missing in three hyperframes
+    drop_comma = 1'b1;
+    lof_hyperframe = (sync_hyperframe + 6) % HYPERFRAME_WRAP;
+    wait_frame(((lof_hyperframe + HYPERFRAME_WRAP - 1) % HYPERFRAME_WRAP) * 256 + 250);
+    if (!lane_up)
+      fail("lane dropped after two missing K28.5");
+    lane_must_stay_up = 1'b0;
+    wait_frame(lof_hyperframe * 256 + 4);
+    if (lane_up)
+      fail("lane_up still high after three missing K28.5");
+    drop_comma = 1'b0;
+    expect_first(FIRST_EXACT, ((lof_hyperframe + 2) % HYPERFRAME_WRAP) * 512 + 386);
+    lane_must_be_down = 1'b1;
+    wait_frame(lof_hyperframe * 256 + 100);
+    check_status(ALARM_MASK, {30'd0, HUNT} | status_bit(LOF_BIT), "LOF in HUNT");
+    wait_frame(((lof_hyperframe + 2) % HYPERFRAME_WRAP) * 256 + 100);
+    check_status(32'h0000_0003 | status_bit(LOF_BIT), {30'd0, FRAME_NUMBER}, "LOF cleared at hyperframe sync");
+    wait_frame(((lof_hyperframe + 2) % HYPERFRAME_WRAP) * 256 + 190);
+    lane_must_be_down = 1'b0;
+    up_rise_hyperframe = (lof_hyperframe + 2) % HYPERFRAME_WRAP;
+    check_up_rise = 1'b1;
+    wait_lane_up(20);
+    wait_all_first_entries();
+    lane_must_stay_up = 1'b1;
+
+    // LOS: 40 violations in one hyperframe
+    wait_frame(((lof_hyperframe + 2) % HYPERFRAME_WRAP) * 256 + 220);
+    check_status(32'h0000_0003 | status_bit(LOS_BIT) | status_bit(LOF_BIT) | status_bit(STALL_BIT) |
+                 status_bit(UP_BIT), {30'd0, RF_SYNC} | status_bit(UP_BIT), "resync after LOF");
+    violations = 8'd40;
+    wait_frame(((lof_hyperframe + 3) % HYPERFRAME_WRAP) * 256 + 8);
+    if (!lane_up)
+      fail("LOS before the limit of 16 violations was passed");
+    lane_must_stay_up = 1'b0;
+    wait_frame(((lof_hyperframe + 3) % HYPERFRAME_WRAP) * 256 + 42);
+    violations = 8'd0;
+    if (lane_up)
+      fail("lane_up still high after 40 violations in a hyperframe");
+    lane_must_be_down = 1'b1;
+    check_status(status_bit(LOS_BIT) | 32'h0000_0003 | status_bit(UP_BIT), status_bit(LOS_BIT), "LOS");
+
+    // LOS clears after a whole clean window, at most two hyperframes on
+    wait_frame(((lof_hyperframe + 5) % HYPERFRAME_WRAP) * 256 + 50);
+    check_status(status_bit(LOS_BIT), 32'd0, "LOS cleared after a clean window");
+    lane_must_be_down = 1'b0;
+  endtask
+
+  task automatic run_lane_reset();
+    int unsigned reset_hyperframe;
+    bring_up(20, 300, 7, 8'h00, 1'b1);
+    reach_sync();
+    write_register(CONTROL, 32'h0028_0001);
+    expect_register(CONTROL, 32'h0028_0001, "CONTROL before lane reset");
+
+    // reset in mid-traffic, released so that K28.5 meets the first edge after it
+    wait_frame(sync_hyperframe * 256 + 230);
+    #1.3ns;
+    lane_must_stay_up = 1'b0;
+    rst_lane_n = 1'b0;
+    reset_hyperframe = source_hyperframe();
+    wait_core_cycles(3);
+    if (lane_up)
+      fail("lane_up high at the third core edge of a lane reset");
+    expect_error(1'b0, CODE_VIOLATIONS, '0, "lane-domain read during lane reset");
+    expect_error(1'b1, CONTROL, 32'h0033_0001, "lane-domain write during lane reset");
+    check_status(status_bit(UP_BIT), 32'd0, "lane_up in STATUS during lane reset");
+    @(negedge clk_lane);
+    while (src_cycle != 14'(HYPERFRAME_CYCLES - 2))
+      @(negedge clk_lane);
+    lane_must_be_down = 1'b1;
+    rst_lane_n = 1'b1;
+    expect_first(FIRST_EXACT, ((reset_hyperframe + 2) % HYPERFRAME_WRAP) * 512 + 386);
+    up_rise_hyperframe = (reset_hyperframe + 2) % HYPERFRAME_WRAP;
+    check_up_rise = 1'b1;
+    repeat (8) @(posedge clk_ring);
+    expect_register(CONTROL, CONTROL_RESET, "CONTROL after lane reset");
+    wait_frame(((reset_hyperframe + 2) % HYPERFRAME_WRAP) * 256 + 190);
+    lane_must_be_down = 1'b0;
+    wait_lane_up(20);
+    wait_all_first_entries();
+    lane_must_stay_up = 1'b1;
+    wait_frame(((reset_hyperframe + 2) % HYPERFRAME_WRAP) * 256 + 210);
+  endtask
+
+  task automatic run_core_reset();
+    int unsigned release_frame;
+    logic [31:0] violations_before;
+    bring_up(60, 1000, 31, 8'h00, 1'b1);
+    reach_sync();
+    write_register(CONTROL, 32'h0021_0001);
+    read_register(CODE_VIOLATIONS, violations_before);
+
+    // reset in mid-traffic
+    wait_frame(sync_hyperframe * 256 + 205);
+    #17.2ns;
+    lane_must_stay_up = 1'b0;
+    rst_core_n = 1'b0;
+    wait_core_cycles(3);
+    if (lane_up)
+      fail("lane_up high at the third core edge of a core reset");
+    wait_core_cycles(30);
+    @(negedge clk_core);
+    rst_core_n = 1'b1;
+    release_frame = source_frame();
+    expect_first(FIRST_FRAME_START, 0);
+    wait_lane_up(3);
+    wait_all_first_entries();
+    lane_must_stay_up = 1'b1;
+    if (wrap_difference(frame_start_index / 2, release_frame, FRAME_WRAP) > 3)
+      fail($sformatf("entries restarted at frame %0d, core reset released in frame %0d", frame_start_index / 2,
+                     release_frame));
+    expect_register(CONTROL, 32'h0021_0001, "lane configuration after core reset");
+    expect_register(CODE_VIOLATIONS, violations_before, "lane counter after core reset");
+    check_status(32'h0000_0003 | status_bit(UP_BIT) | status_bit(LOS_BIT) | status_bit(STALL_BIT),
+                 {30'd0, RF_SYNC} | status_bit(UP_BIT), "after core reset");
+    wait_frame(sync_hyperframe * 256 + 220);
+
+    // lane enable cleared: HUNT, no entries, lane_up low
+    lane_must_stay_up = 1'b0;
+    write_register(CONTROL, 32'h0021_0000);
+    wait_lane_down(600);
+    lane_must_be_down = 1'b1;
+    check_status(32'h0000_0003 | status_bit(UP_BIT), {30'd0, HUNT}, "lane disabled");
+    wait_frame(sync_hyperframe * 256 + 226);
+  endtask
+
+  task automatic run_ring_reset();
+    logic [31:0] count_before;
+    logic [31:0] count_after;
+    bring_up(100, 17, 11, 8'h00, 1'b1);
+    reach_sync();
+
+    // three writes, so the request toggle is left at one
+    write_register(CONTROL, 32'h0020_0001);
+    write_register(CONTROL, 32'h0030_0001);
+    write_register(CONTROL, 32'h0064_0001);
+    read_register(CODE_VIOLATIONS, count_before);
+
+    // ring reset alone in mid-traffic, a read at the first edge after it
+    wait_frame(sync_hyperframe * 256 + 215);
+    @(negedge clk_ring);
+    rst_ring_n = 1'b0;
+    repeat (5) @(negedge clk_ring);
+    rst_ring_n = 1'b1;
+    @(posedge clk_ring);
+    expect_register(CONTROL, 32'h0064_0001, "CONTROL read at the first edge after a ring reset");
+    repeat (20) @(posedge clk_ring);
+    expect_register(CONTROL, 32'h0064_0001, "CONTROL after a ring reset");
+
+    // 40 violations in one hyperframe stay under the limit of 100
+    violations = 8'd40;
+    wait_frame((sync_hyperframe + 1) * 256 + 45);
+    violations = 8'd0;
+    check_status(status_bit(LOS_BIT) | status_bit(UP_BIT), status_bit(UP_BIT), "40 violations under a limit of 100");
+    read_register(CODE_VIOLATIONS, count_after);
+    if (count_after - count_before < 40 || count_after - count_before > 80)
+      fail($sformatf("CODE_VIOLATIONS rose by %0d for 40 injected", count_after - count_before));
+  endtask
+
+  task automatic run_ring();
+    logic [47:0] frame;
+    int unsigned latency;
+    logic [31:0] value;
+    logic error;
+    bring_up(0, 0, 0, 8'h00, 1'b0);
+
+    expect_register(IDENTITY, LANE_IDENTITY, "IDENTITY");
+    expect_register(CONTROL, CONTROL_RESET, "CONTROL reset value");
+    write_register(CONTROL, 32'h1234_5679);
+    expect_register(CONTROL, 32'h1234_0001, "CONTROL with reserved bits");
+    write_register(CONTROL, 32'h0040_0000);
+    expect_register(CONTROL, 32'h0040_0000, "CONTROL written");
+    expect_error(1'b1, IDENTITY, 32'h0000_0000, "write to IDENTITY");
+    expect_register(IDENTITY, LANE_IDENTITY, "IDENTITY after a refused write");
+    expect_error(1'b1, STATUS, 32'hffff_ffff, "write to STATUS");
+    expect_error(1'b1, EB_OVERFLOWS, 32'h0000_0001, "write to EB_OVERFLOWS");
+    expect_error(1'b0, 8'h06, '0, "unmapped 0x06");
+    expect_error(1'b0, 8'h80, '0, "unmapped 0x80");
+    expect_error(1'b1, 8'hff, 32'h5a5a_a5a5, "unmapped 0xff");
+    check_status(32'h0000_0003 | status_bit(UP_BIT) | status_bit(LOF_BIT), {30'd0, HUNT}, "no link");
+    expect_register(EB_OVERFLOWS, 32'd0, "EB_OVERFLOWS");
+    expect_register(RF_ARRIVAL, 32'd0, "RF_ARRIVAL before any boundary");
+
+    // requests for later nodes pass with hop - 1, one cycle per flit, and do nothing here
+    for (int hop = 1; hop < 16; hop += 7) begin
+      ring_frames.delete();
+      ring_frame_times.delete();
+      ring_send(ring_header(RING_WRITE, 4'(hop), CONTROL), 32'h0011_0001);
+      ring_receive(frame, latency, 20);
+      if (frame !== {ring_header(RING_WRITE, 4'(hop - 1), CONTROL), 32'h0011_0001})
+        fail($sformatf("write with hop %0d passed as %h", hop, frame));
+      if (latency != 1)
+        fail($sformatf("pass-through took %0d ring cycles", latency));
+      @(posedge clk_ring);
+    end
+    ring_frames.delete();
+    ring_frame_times.delete();
+    ring_send(ring_header(RING_READ, 4'd3, STATUS), 32'hdead_beef);
+    ring_receive(frame, latency, 20);
+    if (frame !== {ring_header(RING_READ, 4'd2, STATUS), 32'hdead_beef})
+      fail($sformatf("read with hop 3 passed as %h", frame));
+    expect_register(CONTROL, 32'h0040_0000, "CONTROL after passing requests");
+
+    // responses pass unchanged, type 00 is dropped
+    ring_frames.delete();
+    ring_frame_times.delete();
+    ring_send({RING_RESPONSE, 4'd5, 1'b1, 1'b0, 8'h42}, 32'h0123_4567);
+    ring_receive(frame, latency, 20);
+    if (frame !== {RING_RESPONSE, 4'd5, 1'b1, 1'b0, 8'h42, 32'h0123_4567})
+      fail($sformatf("response passed as %h", frame));
+    @(posedge clk_ring);
+    ring_send({2'b00, 4'd0, 1'b0, 1'b0, CONTROL}, 32'h0000_0000);
+    ring_expect_nothing(20);
+    expect_register(CONTROL, 32'h0040_0000, "CONTROL after a type-00 frame");
+
+    // a frame cut by a gap in valid is not taken in part
+    @(posedge clk_ring);
+    ring_in_valid <= 1'b1;
+    ring_in_data <= ring_header(RING_WRITE, 4'd0, CONTROL);
+    @(posedge clk_ring);
+    ring_in_data <= 16'h0077;
+    @(posedge clk_ring);
+    ring_in_valid <= 1'b0;
+    ring_in_data <= '0;
+    ring_expect_nothing(20);
+    expect_register(CONTROL, 32'h0040_0000, "CONTROL after a cut frame");
+
+    // a frame arriving while the node holds a request is dropped whole
+    ring_frames.delete();
+    ring_frame_times.delete();
+    ring_send(ring_header(RING_READ, 4'd0, CODE_VIOLATIONS), '0);
+    ring_send(ring_header(RING_READ, 4'd4, CONTROL), 32'h0000_1111);
+    ring_receive(frame, latency, 60);
+    if (frame[47:46] != RING_RESPONSE || frame[39:32] != CODE_VIOLATIONS)
+      fail($sformatf("expected the response to the held read, got %h", frame));
+    ring_expect_nothing(30);
+
+    // lane domain in reset: error, write not performed
+    @(negedge clk_lane);
+    rst_lane_n = 1'b0;
+    repeat (2) @(posedge clk_ring);
+    expect_error(1'b1, CONTROL, 32'h0050_0001, "write during lane reset");
+    expect_error(1'b0, CONTROL, '0, "read during lane reset");
+    expect_register(IDENTITY, LANE_IDENTITY, "IDENTITY during lane reset");
+    @(negedge clk_lane);
+    rst_lane_n = 1'b1;
+    repeat (4) @(posedge clk_ring);
+    expect_register(CONTROL, CONTROL_RESET, "CONTROL after lane reset");
+
+    // core domain in reset: STATUS answers with error
+    @(negedge clk_core);
+    rst_core_n = 1'b0;
+    repeat (2) @(posedge clk_ring);
+    expect_error(1'b0, STATUS, '0, "STATUS during core reset");
+    expect_register(CONTROL, CONTROL_RESET, "CONTROL during core reset");
+    @(negedge clk_core);
+    rst_core_n = 1'b1;
+    repeat (2) @(posedge clk_ring);
+    check_status(32'h0000_0003 | status_bit(UP_BIT), {30'd0, HUNT}, "after core reset");
+    note($sformatf("ring latency: ring-domain register %0d cycles, lane or core register at most %0d cycles",
+                   worst_ring_latency, worst_lane_latency));
+    if (worst_ring_latency > 8 || worst_lane_latency > 32)
+      fail("ring register latency");
+  endtask
+
+  task automatic run_lane_clock_stop();
+    logic [31:0] value;
+    int unsigned stop_time;
+    int unsigned restart_hyperframe;
+    logic [47:0] frame;
+    bring_up(2, 77, 39, 8'h00, 1'b1);
+    reach_sync();
+
+    // stop the lane clock, no reset
+    wait_frame(sync_hyperframe * 256 + 207);
+    #1.1ns;
+    lane_must_stay_up = 1'b0;
+    lane_clock_on = 1'b0;
+    stop_time = core_time;
+    wait_lane_down(560);
+    if (up_fall_time - stop_time < 200)
+      fail($sformatf("lane_up fell %0d core cycles after the lane clock stopped", up_fall_time - stop_time));
+    note($sformatf("lane_up fell %0d core cycles after the lane clock stopped", up_fall_time - stop_time));
+    lane_must_be_down = 1'b1;
+    check_status(32'h0000_0003 | status_bit(UP_BIT) | status_bit(LOS_BIT) | status_bit(STALL_BIT),
+                 status_bit(LOS_BIT) | status_bit(STALL_BIT) | 32'(RF_SYNC), "stall");
+    expect_error(1'b0, CODE_VIOLATIONS, '0, "lane-domain read with the lane clock stopped");
+    expect_error(1'b1, CONTROL, 32'h0018_0001, "lane-domain write with the lane clock stopped");
+    repeat (30) @(posedge clk_ring);
+
+    // clock back: the stall forces a fresh sync
+    lane_clock_on = 1'b1;
+    restart_hyperframe = source_hyperframe();
+    expect_first(FIRST_AT_193, 0);
+    repeat (40) @(posedge clk_ring);
+    expect_register(CONTROL, 32'h0018_0001, "write that timed out takes effect when the clock returns");
+    wait_frame(((restart_hyperframe + 1) % HYPERFRAME_WRAP) * 256 + 10);
+    check_status(32'h0000_0003 | status_bit(LOS_BIT) | status_bit(UP_BIT), {30'd0, HUNT} | status_bit(LOS_BIT),
+                 "lane side LOS after the stall");
+    wait_lane_up(5 * 67);
+    wait_all_first_entries();
+    lane_must_be_down = 1'b0;
+    lane_must_stay_up = 1'b1;
+    check_status(status_bit(LOS_BIT) | status_bit(STALL_BIT) | status_bit(UP_BIT) | 32'h0000_0003,
+                 status_bit(UP_BIT) | 32'(RF_SYNC), "after fresh sync");
+    note($sformatf("fresh sync %0d hyperframes after the clock returned",
+                   wrap_difference(source_hyperframe(), restart_hyperframe, HYPERFRAME_WRAP)));
+  endtask
+
+  task automatic run_backpressure();
+    logic [31:0] overflow_before;
+    logic [31:0] overflow_after;
+    int unsigned skipped_before;
+    bring_up(75, 2048, 5, 8'h00, 1'b1);
+    reach_sync();
+    read_register(EB_OVERFLOWS, overflow_before);
+    if (overflow_before != 0)
+      fail("EB_OVERFLOWS not 0 after sync");
+
+    // ent_ready low for 16 basic frames, 12 of them beyond the depth
+    wait_frame(sync_hyperframe * 256 + 200);
+    for (int k = 0; k < 8; k++) begin
+      gap_seen[k] = 1'b0;
+      delivered_after_last[k] = 0;
+    end
+    skipped_before = skipped_entries;
+    overflow_expected = 1'b1;
+    ready_mode = READY_LOW;
+    wait_frame(sync_hyperframe * 256 + 216);
+    ready_mode = READY_HIGH;
+
+    // each AxC gives its buffered entries, then the gap
+    wait_frame(sync_hyperframe * 256 + 219);
+    overflow_expected = 1'b0;
+    for (int k = 0; k < 8; k++) begin
+      if (!gap_seen[k])
+        fail($sformatf("AxC %0d shows no dropped entries after the stall", k));
+      if (run_before_gap[k] < EB_DEPTH || run_before_gap[k] > EB_DEPTH + 1)
+        fail($sformatf("AxC %0d gave %0d entries after the stall, EB_DEPTH is %0d", k, run_before_gap[k],
+                       EB_DEPTH));
+    end
+    read_register(EB_OVERFLOWS, overflow_after);
+    note($sformatf("overflow: %0d entries skipped, EB_OVERFLOWS %0d, buffered per AxC %0d", 
+                   skipped_entries - skipped_before, overflow_after, run_before_gap[0]));
+    if (skipped_entries - skipped_before < 8 * 20)
+      fail($sformatf("only %0d entries dropped in a 16-frame stall", skipped_entries - skipped_before));
+    if (overflow_after - overflow_before != skipped_entries - skipped_before)
+      fail($sformatf("EB_OVERFLOWS rose by %0d, %0d positions were skipped", overflow_after - overflow_before,
+                     skipped_entries - skipped_before));
+
+    // slow reader above the entry rate: nothing lost
+    ready_mode = READY_RANDOM;
+    ready_percent = 12;
+    wait_frame(sync_hyperframe * 256 + 240);
+    ready_mode = READY_HIGH;
+    wait_core_cycles(200);
+    expect_register(EB_OVERFLOWS, overflow_after, "EB_OVERFLOWS with a slow reader");
+  endtask
+
+  task automatic run_workload();
+    real figure;
+    bring_up(30, 123, 17, 8'h00, 1'b1);
+    reach_sync();
+    ready_mode = READY_RANDOM;
+    ready_percent = 75;
+    window_first_frame = (sync_hyperframe * 256 + 196) % FRAME_WRAP;
+    window_frames = 160;
+    window_open = 1'b1;
+    wait_frame(window_first_frame + window_frames + 4);
+    ready_mode = READY_HIGH;
+    wait_core_cycles(300);
+    window_open = 1'b0;
+    figure = real'(4 * window_entries) / real'(64 * window_frames);
+    $display("FIGURE lane_samples_per_cycle %0.3f", figure);
+    note($sformatf("workload: %0d entries checked, %0d in the window of %0d basic frames", entries_checked,
+                   window_entries, window_frames));
+    if (figure < 1.0)
+      fail("fewer than one intact sample per lane cycle");
+  endtask
+
+  // run selection and watchdog
+  initial begin
+    int unsigned limit_us;
+    void'($value$plusargs("test=%s", test_name));
+    verbose = $test$plusargs("verbose");
+    for (int k = 0; k < 8; k++) begin
+      have_last[k] = 1'b0;
+      gap_allowed[k] = 1'b1;
+      first_rule[k] = FIRST_ANY;
+      delivered_after_last[k] = 0;
+    end
+    case (test_name)
+      "sync_alarms": limit_us = 1000;
+      "lane_reset": limit_us = 320;
+      "core_reset": limit_us = 200;
+      "ring_reset": limit_us = 300;
+      "ring": limit_us = 40;
+      "lane_clock_stop": limit_us = 600;
+      "backpressure": limit_us = 200;
+      "workload": limit_us = 250;
+      default: limit_us = 0;
+    endcase
+    if (limit_us == 0)
+      fail("unknown test");
+    fork
+      begin
+        #(realtime'(limit_us) * 1us);
+        fail("watchdog");
+      end
+    join_none
+    case (test_name)
+      "sync_alarms": run_sync_alarms();
+      "lane_reset": run_lane_reset();
+      "core_reset": run_core_reset();
+      "ring_reset": run_ring_reset();
+      "ring": run_ring();
+      "lane_clock_stop": run_lane_clock_stop();
+      "backpressure": run_backpressure();
+      default: run_workload();
+    endcase
+    note($sformatf("%s: %0d entries checked", test_name, entries_checked));
+    pass();
+  end
+
+endmodule

@@ -1,0 +1,1168 @@
+module fhc_top_tb;
+  import fhc_pkg::*;
+  import fhc_tb_pkg::*;
+  import fhc_top_check_pkg::*;
+
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  localparam real CORE_HALF = 0.4444;
+  localparam real LANE_HALF = 2.0345;
+  localparam real RING_HALF = 5.0;
+  localparam real HYPERFRAME_NS = 66666.7;
+
+  // 4 us in lane cycles
+  localparam int SKEW_CYCLES = 983;
+
+  // top registers
+  localparam logic [7:0] TOP_IDENTITY = 8'h00;
+  localparam logic [7:0] TOP_CONTROL = 8'h01;
+  localparam logic [7:0] TOP_LANE_MASK = 8'h02;
+  localparam logic [7:0] TOP_LANE_STATUS = 8'h03;
+  localparam logic [7:0] TOP_STALE_ENTRIES = 8'h04;
+  localparam logic [7:0] TOP_DROPPED_MESSAGES = 8'h05;
+  localparam logic [7:0] TOP_DROPPED_DESCRIPTORS = 8'h06;
+  localparam logic [7:0] TOP_SCHEDULER_TIME = 8'h07;
+  localparam logic [7:0] TOP_SECTION_TABLES = 8'h08;
+
+  // lane registers, at hop L + 1
+  localparam logic [7:0] LANE_IDENTITY = 8'h00;
+  localparam logic [7:0] LANE_CONTROL = 8'h01;
+  localparam logic [7:0] LANE_STATUS = 8'h02;
+  localparam logic [7:0] LANE_EB_OVERFLOWS = 8'h05;
+
+  localparam logic [31:0] TOP_IDENTITY_VALUE = 32'h4648_4301;
+  localparam logic [31:0] LANE_IDENTITY_VALUE = 32'h4648_4C01;
+
+  string test_name;
+  real watchdog_ns;
+  logic sleep_core;
+
+  // clocks
+  logic clk_core;
+  logic clk_ring;
+  logic clk_lane [8];
+  logic core_clock_on;
+  logic lane_clock_on [8];
+
+  initial begin
+    clk_core = 1'b0;
+    core_clock_on = 1'b1;
+    forever begin
+      if (!core_clock_on) begin
+        clk_core = 1'b0;
+        wait (core_clock_on);
+      end
+      #(CORE_HALF * 1ns);
+      clk_core = ~clk_core;
+    end
+  end
+
+  initial begin
+    clk_ring = 1'b0;
+    forever begin
+      #(RING_HALF * 1ns);
+      clk_ring = ~clk_ring;
+    end
+  end
+
+  for (genvar lane = 0; lane < 8; lane++) begin : g_lane_clock
+    initial begin
+      clk_lane[lane] = 1'b0;
+      lane_clock_on[lane] = 1'b1;
+      #(0.37ns * lane);
+      forever begin
+        if (!lane_clock_on[lane]) begin
+          clk_lane[lane] = 1'b0;
+          wait (lane_clock_on[lane]);
+        end
+        #(LANE_HALF * 1ns);
+        clk_lane[lane] = ~clk_lane[lane];
+      end
+    end
+  end
+
+  // resets
+  logic rst_core_n;
+  logic rst_ring_n;
+  logic rst_lane_n [8];
+
+  // core cycle count
+  longint cycle;
+  initial cycle = 0;
+  always @(posedge clk_core)
+    cycle <= cycle + 1;
+
+  // lane sources
+  logic source_start [8];
+  logic [7:0] source_hfn [8];
+  logic [11:0] source_bfn [8];
+  logic [13:0] source_cycle [8];
+  logic [5:0] source_offset [8];
+  logic [7:0] source_layer1 [8];
+  logic [7:0] source_violations [8];
+  logic source_drop_comma [8];
+  logic [39:0] lane_rxd [8];
+  logic source_running [8];
+  logic [7:0] source_now_hfn [8];
+  logic [11:0] source_now_bfn [8];
+  logic [13:0] source_now_cycle [8];
+
+  for (genvar lane = 0; lane < 8; lane++) begin : g_source
+    fhc_cpri_source u_source (
+      .clk         (clk_lane[lane]),
+      .start       (source_start[lane]),
+      .lane        (3'(lane)),
+      .start_hfn   (source_hfn[lane]),
+      .start_bfn   (source_bfn[lane]),
+      .start_cycle (source_cycle[lane]),
+      .bit_offset  (source_offset[lane]),
+      .layer1      (source_layer1[lane]),
+      .violations  (source_violations[lane]),
+      .drop_comma  (source_drop_comma[lane]),
+      .rx_data     (lane_rxd[lane]),
+      .running     (source_running[lane]),
+      .hfn         (source_now_hfn[lane]),
+      .bfn         (source_now_bfn[lane]),
+      .cycle       (source_now_cycle[lane])
+    );
+  end
+
+  // block ports
+  logic mac_valid;
+  logic mac_ready;
+  logic [127:0] mac_data;
+  logic mac_sop;
+  logic mac_eop;
+  logic [3:0] mac_empty;
+  logic cpl_valid;
+  logic cpl_ready;
+  logic [63:0] cpl_data;
+  logic cpl_last;
+  logic fftr_valid;
+  logic [127:0] fftr_data;
+  logic fftr_sop;
+  logic fftr_eop;
+  logic [7:0] fftr_frame;
+  logic [3:0] fftr_subframe;
+  logic [3:0] fftr_symbol;
+  logic [5:0] fftr_axc;
+  logic ffts_valid;
+  logic [127:0] ffts_data;
+  logic ffts_sop;
+  logic ffts_eop;
+  logic [7:0] ffts_frame;
+  logic [3:0] ffts_subframe;
+  logic [3:0] ffts_symbol;
+  logic [4:0] ffts_burst;
+  logic [5:0] ffts_axc;
+  logic ring_rx_valid;
+  logic [RING_BITS-1:0] ring_rx_data;
+  logic ring_tx_valid;
+  logic [RING_BITS-1:0] ring_tx_data;
+  logic [SCAN_CHAINS-1:0] scan_out;
+
+  fhc_top dut (
+    .clk_core      (clk_core),
+    .rst_core_n    (rst_core_n),
+    .clk_lane0     (clk_lane[0]),
+    .rst_lane0_n   (rst_lane_n[0]),
+    .lane0_rxd     (lane_rxd[0]),
+    .clk_lane1     (clk_lane[1]),
+    .rst_lane1_n   (rst_lane_n[1]),
+    .lane1_rxd     (lane_rxd[1]),
+    .clk_lane2     (clk_lane[2]),
+    .rst_lane2_n   (rst_lane_n[2]),
+    .lane2_rxd     (lane_rxd[2]),
+    .clk_lane3     (clk_lane[3]),
+    .rst_lane3_n   (rst_lane_n[3]),
+    .lane3_rxd     (lane_rxd[3]),
+    .clk_lane4     (clk_lane[4]),
+    .rst_lane4_n   (rst_lane_n[4]),
+    .lane4_rxd     (lane_rxd[4]),
+    .clk_lane5     (clk_lane[5]),
+    .rst_lane5_n   (rst_lane_n[5]),
+    .lane5_rxd     (lane_rxd[5]),
+    .clk_lane6     (clk_lane[6]),
+    .rst_lane6_n   (rst_lane_n[6]),
+    .lane6_rxd     (lane_rxd[6]),
+    .clk_lane7     (clk_lane[7]),
+    .rst_lane7_n   (rst_lane_n[7]),
+    .lane7_rxd     (lane_rxd[7]),
+    .mac_valid     (mac_valid),
+    .mac_ready     (mac_ready),
+    .mac_data      (mac_data),
+    .mac_sop       (mac_sop),
+    .mac_eop       (mac_eop),
+    .mac_empty     (mac_empty),
+    .cpl_valid     (cpl_valid),
+    .cpl_ready     (cpl_ready),
+    .cpl_data      (cpl_data),
+    .cpl_last      (cpl_last),
+    .fftr_valid    (fftr_valid),
+    .fftr_data     (fftr_data),
+    .fftr_sop      (fftr_sop),
+    .fftr_eop      (fftr_eop),
+    .fftr_frame    (fftr_frame),
+    .fftr_subframe (fftr_subframe),
+    .fftr_symbol   (fftr_symbol),
+    .fftr_axc      (fftr_axc),
+    .ffts_valid    (ffts_valid),
+    .ffts_data     (ffts_data),
+    .ffts_sop      (ffts_sop),
+    .ffts_eop      (ffts_eop),
+    .ffts_frame    (ffts_frame),
+    .ffts_subframe (ffts_subframe),
+    .ffts_symbol   (ffts_symbol),
+    .ffts_burst    (ffts_burst),
+    .ffts_axc      (ffts_axc),
+    .clk_ring      (clk_ring),
+    .rst_ring_n    (rst_ring_n),
+    .ring_rx_valid (ring_rx_valid),
+    .ring_rx_data  (ring_rx_data),
+    .ring_tx_valid (ring_tx_valid),
+    .ring_tx_data  (ring_tx_data),
+    .test_mode     (1'b0),
+    .scan_en       (1'b0),
+    .scan_in       ('0),
+    .scan_out      (scan_out)
+  );
+
+  // fft return source
+  int return_beats_sent;
+
+  fhc_top_fft_return u_fft_return (
+    .clk           (clk_core),
+    .fftr_valid    (fftr_valid),
+    .fftr_data     (fftr_data),
+    .fftr_sop      (fftr_sop),
+    .fftr_eop      (fftr_eop),
+    .fftr_frame    (fftr_frame),
+    .fftr_subframe (fftr_subframe),
+    .fftr_symbol   (fftr_symbol),
+    .fftr_axc      (fftr_axc),
+    .beats_sent    (return_beats_sent)
+  );
+
+  // c-plane source
+  int cpl_accepted;
+  longint cpl_last_accept_cycle;
+
+  fhc_top_cplane_source u_cplane (
+    .clk               (clk_core),
+    .cycle             (cycle),
+    .cpl_ready         (cpl_ready),
+    .cpl_valid         (cpl_valid),
+    .cpl_data          (cpl_data),
+    .cpl_last          (cpl_last),
+    .accepted          (cpl_accepted),
+    .last_accept_cycle (cpl_last_accept_cycle)
+  );
+
+  // mac sink and message checker
+  logic drops_allowed;
+  logic latency_checked;
+  int mac_ready_mode;
+  int messages_checked;
+  int messages_dropped;
+  int beats_delivered;
+  int max_latency;
+  int empty_seen;
+  int descriptors_discarded;
+  longint first_return_cycle;
+  longint last_return_cycle;
+
+  always @(posedge clk_core) begin
+    case (mac_ready_mode)
+      0: mac_ready <= 1'b1;
+      1: mac_ready <= 1'b0;
+      default: mac_ready <= ($urandom % 100) < mac_ready_mode;
+    endcase
+  end
+
+  fhc_top_mac_checker u_mac_checker (
+    .clk                   (clk_core),
+    .rst_core_n            (rst_core_n),
+    .cycle                 (cycle),
+    .drops_allowed         (drops_allowed),
+    .drop_takes_sequence   (1'b1),
+    .latency_checked       (latency_checked),
+    .cpl_valid             (cpl_valid),
+    .cpl_ready             (cpl_ready),
+    .cpl_data              (cpl_data),
+    .cpl_last              (cpl_last),
+    .fftr_valid            (fftr_valid),
+    .fftr_data             (fftr_data),
+    .fftr_sop              (fftr_sop),
+    .fftr_eop              (fftr_eop),
+    .fftr_frame            (fftr_frame),
+    .fftr_subframe         (fftr_subframe),
+    .fftr_symbol           (fftr_symbol),
+    .fftr_axc              (fftr_axc),
+    .mac_valid             (mac_valid),
+    .mac_ready             (mac_ready),
+    .mac_data              (mac_data),
+    .mac_sop               (mac_sop),
+    .mac_eop               (mac_eop),
+    .mac_empty             (mac_empty),
+    .messages_checked      (messages_checked),
+    .messages_dropped      (messages_dropped),
+    .beats_delivered       (beats_delivered),
+    .max_latency           (max_latency),
+    .empty_seen            (empty_seen),
+    .descriptors_discarded (descriptors_discarded),
+    .first_return_cycle    (first_return_cycle),
+    .last_return_cycle     (last_return_cycle)
+  );
+
+  // burst checker
+  int reference_bfn;
+  logic [7:0] zero_allowed;
+  logic continuous;
+  logic sweep_done;
+  logic [63:0] sweep_mask;
+  int sweep_time;
+  int sweep_hfn;
+  int sweeps;
+  int bursts_checked;
+  int zero_bursts;
+  int lane_good_bursts [8];
+  longint first_burst_cycle;
+  longint last_burst_cycle;
+
+  fhc_top_burst_checker u_burst_checker (
+    .clk              (clk_core),
+    .rst_core_n       (rst_core_n),
+    .cycle            (cycle),
+    .reference_bfn    (reference_bfn),
+    .zero_allowed     (zero_allowed),
+    .continuous       (continuous),
+    .ffts_valid       (ffts_valid),
+    .ffts_data        (ffts_data),
+    .ffts_sop         (ffts_sop),
+    .ffts_eop         (ffts_eop),
+    .ffts_frame       (ffts_frame),
+    .ffts_subframe    (ffts_subframe),
+    .ffts_symbol      (ffts_symbol),
+    .ffts_burst       (ffts_burst),
+    .ffts_axc         (ffts_axc),
+    .sweep_done       (sweep_done),
+    .sweep_mask       (sweep_mask),
+    .sweep_time       (sweep_time),
+    .sweep_hfn        (sweep_hfn),
+    .sweeps           (sweeps),
+    .bursts_checked   (bursts_checked),
+    .zero_bursts      (zero_bursts),
+    .lane_good_bursts (lane_good_bursts),
+    .first_beat_cycle (first_burst_cycle),
+    .last_beat_cycle  (last_burst_cycle)
+  );
+
+  // register ring host
+  fhc_top_ring_master u_ring (
+    .clk           (clk_ring),
+    .rst_n         (rst_ring_n),
+    .ring_rx_valid (ring_rx_valid),
+    .ring_rx_data  (ring_rx_data),
+    .ring_tx_valid (ring_tx_valid),
+    .ring_tx_data  (ring_tx_data)
+  );
+
+  // sweep rules of the running test
+  logic [63:0] sweep_required;
+  logic [63:0] sweep_forbidden;
+  int sweeps_seen;
+  int first_sweep_time;
+  logic [63:0] first_sweep_mask;
+  int sweep_log_time [$];
+  logic [63:0] sweep_log_mask [$];
+
+  initial begin
+    sweep_required = '0;
+    sweep_forbidden = '0;
+    sweeps_seen = 0;
+    first_sweep_time = -1;
+  end
+
+  always @(posedge clk_core) begin
+    if (sweep_done) begin
+      if ((sweep_mask & sweep_required) != sweep_required)
+        fail($sformatf("sweep at burst time %0d misses AxC %h", sweep_time, sweep_required & ~sweep_mask));
+      if ((sweep_mask & sweep_forbidden) != '0)
+        fail($sformatf("sweep at burst time %0d holds AxC %h", sweep_time, sweep_mask & sweep_forbidden));
+      if (first_sweep_time < 0) begin
+        first_sweep_time = sweep_time;
+        first_sweep_mask = sweep_mask;
+      end
+      sweep_log_time.push_back(sweep_time);
+      sweep_log_mask.push_back(sweep_mask);
+      sweeps_seen = sweeps_seen + 1;
+    end
+  end
+
+  // failure, watchdog and the last line
+  task automatic finish_run();
+    if (errors == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL %s", first_error);
+    $finish;
+  endtask
+
+  initial begin
+    forever begin
+      #1us;
+      if (errors > 0) begin
+        #1us;
+        $display("test %s: %0d errors", test_name, errors);
+        finish_run();
+      end
+      if ($realtime > watchdog_ns) begin
+        fail($sformatf("watchdog at %0.1f us in test %s", $realtime / 1000.0, test_name));
+        finish_run();
+      end
+    end
+  end
+
+  // helpers
+  function automatic int burst_time(input int frame, input int subframe, input int symbol, input int burst);
+    return ((frame * 10 + subframe) * SYMBOLS + symbol) * BURSTS + burst;
+  endfunction
+
+  function automatic string time_text(input int value);
+    return $sformatf("frame %0d subframe %0d symbol %0d burst %0d", value / (10 * SYMBOLS * BURSTS),
+                     (value / (SYMBOLS * BURSTS)) % 10, (value / BURSTS) % SYMBOLS, value % BURSTS);
+  endfunction
+
+  function automatic logic [63:0] lane_axc(input int lane);
+    return 64'hff << (8 * lane);
+  endfunction
+
+  task automatic core_cycles(input int count);
+    repeat (count) @(posedge clk_core);
+  endtask
+
+  task automatic ring_cycles(input int count);
+    repeat (count) @(posedge clk_ring);
+  endtask
+
+  task automatic expect_register(input int hop, input logic [7:0] address, input logic [31:0] mask,
+                                 input logic [31:0] value, input string what);
+    logic [31:0] data;
+    u_ring.read_register(hop, address, data);
+    if ((data & mask) != (value & mask))
+      fail($sformatf("%s: hop %0d register %h reads %h, expected %h under mask %h", what, hop, address, data,
+                     value, mask));
+  endtask
+
+  task automatic wait_sweeps(input int count);
+    int target;
+    target = sweeps_seen + count;
+    while (sweeps_seen < target)
+      @(posedge clk_ring);
+  endtask
+
+  task automatic wait_sweep_at(input int time_value);
+    int index;
+    index = 0;
+    forever begin
+      while (sweep_log_time.size() <= index)
+        @(posedge clk_ring);
+      if (sweep_log_time[index] >= time_value)
+        return;
+      index = index + 1;
+    end
+  endtask
+
+  // first sweep at or after time_value that holds any of mask; -1 if none yet
+  function automatic int first_sweep_with(input int from_time, input logic [63:0] mask);
+    foreach (sweep_log_time[i])
+      if (sweep_log_time[i] >= from_time && (sweep_log_mask[i] & mask) != '0)
+        return sweep_log_time[i];
+    return -1;
+  endfunction
+
+  // power-on: every domain in reset with its clock running
+  task automatic power_on();
+    rst_core_n = 1'b0;
+    rst_ring_n = 1'b0;
+    for (int lane = 0; lane < 8; lane++) begin
+      rst_lane_n[lane] = 1'b0;
+      source_start[lane] = 1'b0;
+      source_hfn[lane] = '0;
+      source_bfn[lane] = '0;
+      source_cycle[lane] = '0;
+      source_offset[lane] = 6'((13 * lane + 5) % 40);
+      source_layer1[lane] = '0;
+      source_violations[lane] = '0;
+      source_drop_comma[lane] = 1'b0;
+    end
+    mac_ready_mode = 0;
+    drops_allowed = 1'b0;
+    latency_checked = 1'b1;
+    reference_bfn = 0;
+    zero_allowed = '0;
+    continuous = 1'b1;
+    #200ns;
+    rst_ring_n = 1'b1;
+    #3ns;
+    rst_core_n = 1'b1;
+    ring_cycles(4);
+    expect_register(0, TOP_IDENTITY, '1, TOP_IDENTITY_VALUE, "top identity");
+    expect_register(1, LANE_IDENTITY, '1, LANE_IDENTITY_VALUE, "lane 0 identity");
+  endtask
+
+  // lanes not in use keep their reset and lose their clock
+  task automatic park_lanes(input logic [7:0] lanes);
+    for (int lane = 0; lane < 8; lane++)
+      if (lanes[lane])
+        lane_clock_on[lane] = 1'b0;
+  endtask
+
+  // start lane links: lane L sends from the given point, lag[L] lane cycles behind lane 0
+  task automatic start_links(input logic [7:0] lanes, input int hfn, input int bfn, input int start_cycle,
+                             input int lag [8]);
+    int position;
+    int lane_hfn;
+    int lane_bfn;
+
+    reference_bfn = bfn;
+    for (int lane = 0; lane < 8; lane++) begin
+      if (!lanes[lane])
+        continue;
+      position = start_cycle - lag[lane];
+      lane_hfn = hfn;
+      lane_bfn = bfn;
+      while (position < 0) begin
+        position = position + HYPERFRAME_CYCLES;
+        lane_hfn = lane_hfn - 1;
+        if (lane_hfn < 0) begin
+          lane_hfn = HFN_COUNT - 1;
+          lane_bfn = (lane_bfn + BFN_COUNT - 1) % BFN_COUNT;
+        end
+      end
+      source_hfn[lane] = 8'(lane_hfn);
+      source_bfn[lane] = 12'(lane_bfn);
+      source_cycle[lane] = 14'(position);
+      lane_clock_on[lane] = 1'b1;
+      rst_lane_n[lane] = 1'b1;
+    end
+    #20ns;
+    for (int lane = 0; lane < 8; lane++)
+      if (lanes[lane])
+        source_start[lane] = 1'b1;
+  endtask
+
+  // descriptors: one section per listed AxC over all 14 symbols
+  task automatic load_full_sections(input logic [7:0] frame, input logic [3:0] subframe, input int first_g,
+                                    input int count);
+    for (int g = first_g; g < first_g + count; g++)
+      u_cplane.push(descriptor(frame, subframe, 0, 14, 12'h300 + g, 0, 100, g), g == first_g + count - 1, 0);
+  endtask
+
+  task automatic wait_return_idle();
+    while (u_fft_return.pending() != 0)
+      @(posedge clk_core);
+    core_cycles(4);
+  endtask
+
+  task automatic wait_cplane_idle();
+    while (u_cplane.pending() != 0)
+      @(posedge clk_core);
+    core_cycles(4);
+  endtask
+
+  // every expected message out, then nothing left over
+  task automatic drain_messages(input int limit_cycles);
+    int waited;
+    waited = 0;
+    while (u_mac_checker.outstanding() > 0 && waited < limit_cycles) begin
+      core_cycles(16);
+      waited = waited + 16;
+    end
+    if (u_mac_checker.outstanding() > 0 && !drops_allowed)
+      fail($sformatf("%0d expected messages did not leave the MAC port", u_mac_checker.outstanding()));
+  endtask
+
+  // lane checks at the end of a run with links
+  task automatic check_lanes_up(input logic [7:0] lanes);
+    expect_register(0, TOP_LANE_STATUS, 32'hffff, {16'b0, lanes, lanes}, "lane status");
+    expect_register(0, TOP_STALE_ENTRIES, '1, 32'h0, "stale entries");
+    for (int lane = 0; lane < 8; lane++)
+      if (lanes[lane]) begin
+        expect_register(lane + 1, LANE_STATUS, 32'h3033, 32'h2003, $sformatf("lane %0d status", lane));
+        expect_register(lane + 1, LANE_EB_OVERFLOWS, '1, 32'h0, $sformatf("lane %0d overflows", lane));
+      end
+  endtask
+
+
+  // lane timelines: sources start 96 lane cycles before a hyperframe, so the first K28.5 comes at once and
+  // radio-frame sync follows 1.75 hyperframes later
+  localparam int LEAD_CYCLES = 96;
+
+  task automatic lag_spread(output int lag [8], input int total);
+    for (int lane = 0; lane < 8; lane++)
+      lag[lane] = lane * total / 7;
+  endtask
+
+  // core held in reset with its clock stopped while the links hunt, to save simulation time
+  task automatic core_asleep();
+    rst_core_n = 1'b0;
+    #5ns;
+    core_clock_on = 1'b0;
+  endtask
+
+  task automatic core_awake();
+    core_clock_on = 1'b1;
+    core_cycles(8);
+    #0.2ns;
+    rst_core_n = 1'b1;
+  endtask
+
+  // wait in lane 0's time until it sends the given hyperframe and cycle
+  task automatic wait_lane_position(input int lane, input int hfn, input int position);
+    forever begin
+      @(posedge clk_lane[lane]);
+      if (source_now_hfn[lane] == 8'(hfn) && source_now_cycle[lane] >= 14'(position))
+        return;
+    end
+  endtask
+
+  task automatic check_first_sweep(input int expected_time, input logic [63:0] expected_mask);
+    if (first_sweep_time != expected_time)
+      fail($sformatf("first sweep at %s, expected %s", time_text(first_sweep_time), time_text(expected_time)));
+    if (first_sweep_mask != expected_mask)
+      fail($sformatf("first sweep holds AxC %h, expected %h", first_sweep_mask, expected_mask));
+  endtask
+
+  task automatic test_skew4us_hyperframe();
+    int lag [8];
+    int frame;
+
+    // lanes 0 to 7 spread over 4 us; symbol 12 of subframe 9 crosses from HFN 147 to 148 at burst 2
+    watchdog_ns = 3.2 * HYPERFRAME_NS;
+    frame = 679 % 256;
+    lag_spread(lag, SKEW_CYCLES);
+    sweep_required = '1;
+    start_links(8'hff, 145, 679, HYPERFRAME_CYCLES - LEAD_CYCLES, lag);
+    if (sleep_core) begin
+      core_asleep();
+      wait_lane_position(0, 147, 190 * 64);
+      core_awake();
+    end
+    wait_sweep_at(burst_time(frame, 9, 12, 7));
+    check_first_sweep(burst_time(frame, 9, 12, 0), '1);
+    $display("skew: %0d sweeps of 64 AxC from %s, through HFN 147 to 148", sweeps_seen, time_text(first_sweep_time));
+    check_lanes_up(8'hff);
+  endtask
+
+  task automatic test_lane_reset_midtraffic();
+    int lag [8];
+    int frame;
+    int rejoin;
+
+    // lane 3 trails the others by 4 us; reset in symbol 11, rejoin by the join rule at symbol 13
+    watchdog_ns = 4.6 * HYPERFRAME_NS;
+    frame = 1234 % 256;
+    for (int lane = 0; lane < 8; lane++)
+      lag[lane] = lane * 40;
+    lag[3] = SKEW_CYCLES;
+    sweep_required = '1;
+    start_links(8'hff, 9, 1234, HYPERFRAME_CYCLES - LEAD_CYCLES, lag);
+    if (sleep_core) begin
+      core_asleep();
+      wait_lane_position(0, 11, 190 * 64);
+      core_awake();
+    end
+    wait_sweep_at(burst_time(frame, 0, 11, 0));
+    check_first_sweep(burst_time(frame, 0, 11, 0), '1);
+
+    // reset lane 3 alone, in mid-symbol
+    sweep_required = ~lane_axc(3);
+    zero_allowed[3] = 1'b1;
+    rst_lane_n[3] = 1'b0;
+    #100ns;
+    rst_lane_n[3] = 1'b1;
+    $display("lane 3 reset at %0.3f us, lane 3 at HFN %0d cycle %0d", $realtime / 1000.0, source_now_hfn[3],
+             source_now_cycle[3]);
+    if (source_now_hfn[3] != 8'd11 || source_now_cycle[3] > 14'(HYPERFRAME_CYCLES - 200))
+      fail("lane 3 reset released too close to its next K28.5");
+
+    // lane domain access right after the reset
+    u_ring.write_register(4, LANE_CONTROL, {16'd17, 16'h0001});
+    expect_register(4, LANE_CONTROL, '1, {16'd17, 16'h0001}, "lane 3 control after reset");
+    expect_register(4, LANE_STATUS, 32'h2000, 32'h0, "lane 3 down");
+    expect_register(0, TOP_LANE_STATUS, 32'h0808, 32'h0, "lane 3 out of the sweep");
+
+    // symbol 12 without lane 3, symbol 13 with it again
+    wait_sweep_at(burst_time(frame, 0, 11, 31));
+    sweep_forbidden = lane_axc(3);
+    wait_sweep_at(burst_time(frame, 0, 12, 31));
+    sweep_forbidden = '0;
+    sweep_required = '1;
+    wait_sweep_at(burst_time(frame, 0, 13, 4));
+    rejoin = first_sweep_with(burst_time(frame, 0, 12, 0), lane_axc(3));
+    if (rejoin != burst_time(frame, 0, 13, 0))
+      fail($sformatf("lane 3 rejoins at %s", time_text(rejoin)));
+    if (zero_bursts != 8 * 31 && zero_bursts != 8 * 30)
+      fail($sformatf("%0d zero bursts for lane 3 after its reset in burst 1", zero_bursts));
+    $display("lane reset: %0d zero bursts, rejoin at %s", zero_bursts, time_text(rejoin));
+    check_lanes_up(8'hff);
+  endtask
+
+  task automatic test_core_reset_midtraffic();
+    int lag [8];
+    int frame;
+    int restart;
+
+    // core reset in symbol 11; every lane restarts and joins at symbol 12
+    watchdog_ns = 3.6 * HYPERFRAME_NS;
+    frame = 1234 % 256;
+    for (int lane = 0; lane < 8; lane++)
+      lag[lane] = lane * 60;
+    sweep_required = '1;
+    start_links(8'hff, 9, 1234, HYPERFRAME_CYCLES - LEAD_CYCLES, lag);
+
+    if (sleep_core) begin
+      core_asleep();
+      wait_lane_position(0, 11, 190 * 64);
+      core_awake();
+    end
+
+    // messages of slot 0 in flight at the reset
+    load_full_sections(8'(frame), 4'd0, 0, 64);
+    wait_sweep_at(burst_time(frame, 0, 11, 2));
+    for (int g = 0; g < 64; g++)
+      u_fft_return.push(8'(frame), 4'd0, g % 14, g, 40);
+    wait_sweep_at(burst_time(frame, 0, 11, 8));
+    check_first_sweep(burst_time(frame, 0, 11, 0), '1);
+    if (messages_checked == 0)
+      fail("no messages before the core reset");
+
+    // descriptor waiting through the reset, taken by the second edge after the first
+    u_cplane.push(descriptor(8'(frame), 4'd1, 0, 14, 12'h7a1, 3, 40, 9), 1'b0, 0);
+    rst_core_n = 1'b0;
+    $display("core reset at %0.3f us, %0d messages checked", $realtime / 1000.0, messages_checked);
+    core_cycles(200);
+    #0.2ns;
+    rst_core_n = 1'b1;
+    core_cycles(2);
+    #0.1ns;
+    if (u_cplane.pending() != 1)
+      fail("descriptor taken before the first edge after the core reset");
+    core_cycles(3);
+    #0.1ns;
+    if (u_cplane.pending() != 0)
+      fail("descriptor not taken by the second edge after the first after the core reset");
+
+    // slot 1 messages after the reset
+    for (int g = 0; g < 64; g++)
+      if (g != 9)
+        u_cplane.push(descriptor(8'(frame), 4'd1, 0, 14, 12'h7a1, 3, 40, g), g == 63, 0);
+    wait_cplane_idle();
+    for (int g = 0; g < 64; g += 5)
+      u_fft_return.push(8'(frame), 4'd1, g % 14, g, 0);
+
+    wait_sweep_at(burst_time(frame, 0, 12, 4));
+    restart = first_sweep_with(burst_time(frame, 0, 11, 9), '1);
+    if (restart != burst_time(frame, 0, 12, 0))
+      fail($sformatf("bursts restart at %s after the core reset", time_text(restart)));
+    wait_return_idle();
+    drain_messages(2000);
+    $display("core reset: restart at %s, %0d messages checked", time_text(restart), messages_checked);
+    check_lanes_up(8'hff);
+  endtask
+
+  task automatic test_ring_reset_odd_writes();
+    int lag [8];
+    logic [31:0] data;
+    logic error;
+    logic answered;
+
+    // every lane hunts on an idle line (lane clocks run); return traffic flows through the ring reset
+    watchdog_ns = 200000.0;
+    for (int lane = 0; lane < 8; lane++)
+      rst_lane_n[lane] = 1'b1;
+    load_full_sections(8'h44, 4'd3, 0, 64);
+    wait_cplane_idle();
+    for (int g = 0; g < 40; g++)
+      u_fft_return.push(8'h44, 4'd3, g % 14, g, 7);
+
+    // odd number of writes to every configuration register
+    for (int lane = 0; lane < 8; lane++) begin
+      u_ring.write_register(lane + 1, LANE_CONTROL, {16'd40, 16'h0001});
+      u_ring.write_register(lane + 1, LANE_CONTROL, {16'd31, 16'h0001});
+      u_ring.write_register(lane + 1, LANE_CONTROL, {16'(20 + lane), 16'h0001});
+    end
+    u_ring.write_register(0, TOP_CONTROL, 32'h3);
+    u_ring.write_register(0, TOP_LANE_MASK, 32'h5a);
+    u_ring.write_register(0, TOP_LANE_MASK, 32'h00);
+    u_ring.write_register(0, TOP_LANE_MASK, 32'hff);
+
+    // ring reset alone, a frame in flight
+    fork
+      u_ring.send_frame({2'b10, 4'd5, 2'b00, LANE_CONTROL}, 32'h0);
+    join_none
+    ring_cycles(1);
+    rst_ring_n = 1'b0;
+    ring_cycles(6);
+    #1ns;
+    rst_ring_n = 1'b1;
+
+    // header flit taken at the first edge after the reset
+    @(posedge clk_ring);
+    u_ring.access(1'b0, 0, TOP_IDENTITY, 32'h0, data, error, answered);
+    if (!answered || error || data != TOP_IDENTITY_VALUE)
+      fail($sformatf("read at the first edge after the ring reset: answered %0d error %0d data %h", answered, error,
+                     data));
+    expect_register(0, TOP_IDENTITY, '1, TOP_IDENTITY_VALUE, "top identity after ring reset");
+    for (int lane = 0; lane < 8; lane++)
+      expect_register(lane + 1, LANE_CONTROL, '1, {16'(20 + lane), 16'h0001},
+                      $sformatf("lane %0d control after ring reset", lane));
+    expect_register(0, TOP_CONTROL, 32'h3, 32'h3, "top control after ring reset");
+    expect_register(0, TOP_LANE_MASK, 32'hff, 32'hff, "lane mask after ring reset");
+
+    // lane configuration still acts: limits stay as written
+    wait_return_idle();
+    drain_messages(2000);
+    if (messages_checked != 40)
+      fail($sformatf("%0d messages through the ring reset, expected 40", messages_checked));
+    expect_register(0, TOP_DROPPED_MESSAGES, 32'hffff, 32'h0, "dropped messages");
+  endtask
+
+  task automatic test_backpressure();
+    int layouts [4];
+    logic [31:0] dropped;
+    int total_dropped;
+
+    // return path only
+    watchdog_ns = 200000.0;
+    park_lanes(8'hff);
+    drops_allowed = 1'b1;
+
+    // sections of 100, 1, 2 and 3 PRBs give mac_empty 14, 2, 6 and 10
+    layouts = '{100, 1, 2, 3};
+    for (int g = 0; g < 16; g++)
+      u_cplane.push(descriptor(8'h31, 4'd2, 0, 14, 12'h100 + g, (g * 7) % (101 - layouts[g % 4]), layouts[g % 4],
+                               g), 1'b0, 0);
+    for (int g = 16; g < 20; g++) begin
+      u_cplane.push(descriptor(8'h31, 4'd2, 0, 7, 12'h200 + g, 0, 1, g), 1'b0, 0);
+      u_cplane.push(descriptor(8'h31, 4'd2, 0, 7, 12'h210 + g, 10, 2, g), 1'b0, 0);
+      u_cplane.push(descriptor(8'h31, 4'd2, 0, 7, 12'h220 + g, 20, 3, g), 1'b0, 0);
+      u_cplane.push(descriptor(8'h31, 4'd2, 0, 7, 12'h230 + g, 30, 70, g), g == 19, 0);
+    end
+    wait_cplane_idle();
+
+    // mac_ready low past the staging capacity: 12 messages of 177 beats against 512 beats
+    mac_ready_mode = 1;
+    for (int n = 0; n < 12; n++)
+      u_fft_return.push(8'h31, 4'd2, n, 4 * (n % 4), 0);
+    wait_return_idle();
+    core_cycles(100);
+    mac_ready_mode = 0;
+    core_cycles(1500);
+    if (messages_checked < 2)
+      fail($sformatf("only %0d messages left the staging", messages_checked));
+
+    // ready toggling at random with every message length
+    mac_ready_mode = 45;
+    for (int n = 0; n < 60; n++)
+      u_fft_return.push(8'h31, 4'd2, n % 7, 1 + n % 19, n % 3);
+    wait_return_idle();
+
+    // a long stop with small messages queued
+    mac_ready_mode = 1;
+    for (int n = 0; n < 20; n++)
+      u_fft_return.push(8'h31, 4'd2, 7 + n % 7, 1 + 4 * (n % 4) + (n / 4) % 4, 0);
+    wait_return_idle();
+    core_cycles(300);
+    mac_ready_mode = 0;
+    core_cycles(3000);
+
+    // everything that left was whole; what is missing is counted
+    total_dropped = messages_dropped + u_mac_checker.outstanding();
+    u_ring.read_register(0, TOP_DROPPED_MESSAGES, dropped);
+    if (dropped[15:0] != 16'(total_dropped))
+      fail($sformatf("DROPPED_MESSAGES reads %0d, the MAC port lacks %0d messages", dropped[15:0], total_dropped));
+    if (total_dropped == 0)
+      fail("backpressure dropped no message");
+    foreach (layouts[i])
+      if (!empty_seen[empty_bytes(message_bytes(layouts[i]))])
+        fail($sformatf("mac_empty %0d never seen", empty_bytes(message_bytes(layouts[i]))));
+    $display("backpressure: %0d messages whole, %0d dropped, empty values seen %b", messages_checked, total_dropped,
+             empty_seen[15:0]);
+  endtask
+
+  task automatic test_slot14_sections();
+    int streams;
+
+    // one section over all 14 symbols for every AxC; return path only
+    watchdog_ns = 400000.0;
+    park_lanes(8'hff);
+    for (int g = 0; g < 64; g++)
+      u_cplane.push(descriptor(8'h52, 4'd4, 0, 14, 12'h400 + g, g % 37, 1 + (g * 13) % (100 - g % 37), g), g == 63,
+                    0);
+    wait_cplane_idle();
+
+    // every symbol for eight AxC, symbols 0, 6, 7 and 13 for the rest, in symbol order
+    streams = 0;
+    for (int symbol = 0; symbol < 14; symbol++)
+      for (int g = 0; g < 64; g++)
+        if (g % 9 == 0 || symbol == 0 || symbol == 6 || symbol == 7 || symbol == 13) begin
+          u_fft_return.push(8'h52, 4'd4, symbol, g, 0);
+          streams = streams + 1;
+        end
+    wait_return_idle();
+    drain_messages(4000);
+    if (messages_checked != streams)
+      fail($sformatf("%0d messages for %0d return streams", messages_checked, streams));
+    expect_register(0, TOP_DROPPED_DESCRIPTORS, 32'hffff, 32'h0, "dropped descriptors");
+    $display("slot14: %0d messages, symbolId 0 to 13", messages_checked);
+  endtask
+
+  task automatic test_latency_layouts();
+    int layout_streams;
+
+    // return path only, mac_ready high
+    watchdog_ns = 100000.0;
+    park_lanes(8'hff);
+    u_cplane.push(descriptor(8'h10, 4'd3, 0, 14, 12'h001, 0, 100, 0), 1'b0, 0);
+    u_cplane.push(descriptor(8'h10, 4'd3, 0, 14, 12'h011, 0, 4, 1), 1'b0, 0);
+    u_cplane.push(descriptor(8'h10, 4'd3, 0, 14, 12'h012, 96, 4, 1), 1'b0, 0);
+    u_cplane.push(descriptor(8'h10, 4'd3, 0, 14, 12'h021, 0, 1, 2), 1'b0, 0);
+    u_cplane.push(descriptor(8'h10, 4'd3, 0, 14, 12'h022, 1, 25, 2), 1'b0, 0);
+    u_cplane.push(descriptor(8'h10, 4'd3, 0, 14, 12'h023, 26, 50, 2), 1'b0, 0);
+    u_cplane.push(descriptor(8'h10, 4'd3, 0, 14, 12'h024, 76, 24, 2), 1'b0, 0);
+    u_cplane.push(descriptor(8'h10, 4'd3, 0, 14, 12'h031, 99, 1, 3), 1'b0, 0);
+    u_cplane.push(descriptor(8'h10, 4'd3, 0, 14, 12'h041, 10, 5, 4), 1'b0, 0);
+    u_cplane.push(descriptor(8'h10, 4'd3, 0, 14, 12'h042, 40, 7, 4), 1'b0, 0);
+    u_cplane.push(descriptor(8'h10, 4'd3, 0, 14, 12'h043, 60, 13, 4), 1'b0, 0);
+    u_cplane.push(descriptor(8'h10, 4'd3, 0, 14, 12'h044, 99, 1, 4), 1'b0, 0);
+    u_cplane.push(descriptor(8'h10, 4'd3, 0, 14, 12'h051, 0, 1, 5), 1'b0, 0);
+    u_cplane.push(descriptor(8'h10, 4'd3, 0, 14, 12'h052, 1, 1, 5), 1'b0, 0);
+    u_cplane.push(descriptor(8'h10, 4'd3, 0, 14, 12'h053, 2, 1, 5), 1'b0, 0);
+    u_cplane.push(descriptor(8'h10, 4'd3, 0, 14, 12'h054, 3, 1, 5), 1'b0, 0);
+    u_cplane.push(descriptor(8'h10, 4'd3, 0, 14, 12'h061, 0, 2, 6), 1'b0, 0);
+    u_cplane.push(descriptor(8'h10, 4'd3, 0, 14, 12'h062, 2, 3, 6), 1'b0, 0);
+    u_cplane.push(descriptor(8'h10, 4'd3, 0, 14, 12'h063, 5, 4, 6), 1'b0, 0);
+    u_cplane.push(descriptor(8'h10, 4'd3, 0, 14, 12'h064, 9, 91, 6), 1'b0, 0);
+    u_cplane.push(descriptor(8'h10, 4'd3, 3, 3, 12'h071, 0, 100, 7), 1'b0, 0);
+    u_cplane.push(descriptor(8'h10, 4'd3, 13, 1, 12'h081, 98, 2, 8), 1'b0, 0);
+    u_cplane.push(descriptor(8'h10, 4'd3, 0, 14, 12'h091, 33, 33, 9), 1'b0, 0);
+    u_cplane.push(descriptor(8'h10, 4'd3, 0, 14, 12'h092, 66, 34, 9), 1'b1, 0);
+    wait_cplane_idle();
+
+    // symbols 2, 3 and 13 of every layout, back to back
+    layout_streams = 0;
+    for (int symbol = 2; symbol < 14; symbol++)
+      if (symbol == 2 || symbol == 3 || symbol == 13)
+        for (int g = 0; g < 10; g++) begin
+          u_fft_return.push(8'h10, 4'd3, symbol, g, 0);
+          layout_streams = layout_streams + 1;
+        end
+    wait_return_idle();
+    drain_messages(1000);
+    $display("latency layouts: %0d streams, %0d messages", layout_streams, messages_checked);
+    $display("FIGURE return_latency_cycles %0d", max_latency);
+  endtask
+
+  task automatic test_cplane_early();
+    int before_next;
+    int before_reset;
+    logic [31:0] tables;
+
+    // slots n = 5, n + 1 = 6, n + 2 = 7 of frame 0x20 sent at once; return path only
+    watchdog_ns = 200000.0;
+    park_lanes(8'hff);
+    for (int slot = 5; slot < 8; slot++) begin
+      for (int g = 0; g < 4; g++)
+        u_cplane.push(descriptor(8'h20, 4'(slot), 0, 14, 12'h500 + 16 * slot + g, 10 * (slot - 5) + g,
+                                 5 + 3 * g + slot, g), g == 3, 0);
+      // a late addition to a closed slot is discarded and counted
+      if (slot == 5)
+        u_cplane.push(descriptor(8'h20, 4'd5, 0, 14, 12'h5ff, 90, 5, 7), 1'b0, 0);
+    end
+    core_cycles(400);
+
+    // slots n and n + 1 fill both tables; the first descriptor of n + 2 waits inside
+    if (cpl_accepted != 10)
+      fail($sformatf("%0d descriptors taken with both tables full, expected 10", cpl_accepted));
+    u_ring.read_register(0, TOP_SECTION_TABLES, tables);
+    if (!((tables[13:0] == {2'd2, 4'd5, 8'h20} && tables[29:16] == {2'd2, 4'd6, 8'h20})
+          || (tables[13:0] == {2'd2, 4'd6, 8'h20} && tables[29:16] == {2'd2, 4'd5, 8'h20})))
+      fail($sformatf("SECTION_TABLES reads %h with slots 5 and 6 closed", tables));
+
+    // slot n returns; n + 2 still waits
+    for (int g = 0; g < 4; g++)
+      u_fft_return.push(8'h20, 4'd5, g, g, 0);
+    wait_return_idle();
+    core_cycles(200);
+    before_next = cpl_accepted;
+    if (before_next != 10)
+      fail($sformatf("%0d descriptors taken before the first return beat of slot n + 1", before_next));
+
+    // slot n + 1 returns and frees slot n's table for n + 2
+    for (int g = 0; g < 4; g++)
+      u_fft_return.push(8'h20, 4'd6, 13 - g, g, 0);
+    wait_return_idle();
+    wait_cplane_idle();
+    for (int g = 0; g < 4; g++)
+      u_fft_return.push(8'h20, 4'd7, 7, g, 0);
+    wait_return_idle();
+    drain_messages(1000);
+    if (messages_checked != 12)
+      fail($sformatf("%0d messages for slots n to n + 2, expected 12", messages_checked));
+    expect_register(0, TOP_DROPPED_DESCRIPTORS, 32'hffff, 32'h1, "dropped descriptors");
+
+    // second review case 2: n + 3 delivered, n + 4 waiting, then a core reset
+    for (int slot = 8; slot < 10; slot++)
+      for (int g = 0; g < 4; g++)
+        u_cplane.push(descriptor(8'h20, 4'(slot), 0, 14, 12'h500 + 16 * slot + g, 20 + g, 7 + g + slot, g),
+                      g == 3, 0);
+    core_cycles(300);
+    before_reset = messages_checked;
+    rst_core_n = 1'b0;
+    core_cycles(100);
+    #0.2ns;
+    rst_core_n = 1'b1;
+    wait_cplane_idle();
+
+    // n + 3 lost its table with the reset: no messages; n + 4 uses its own descriptors
+    for (int g = 0; g < 4; g++)
+      u_fft_return.push(8'h20, 4'd8, 2, g, 0);
+    for (int g = 0; g < 4; g++)
+      u_fft_return.push(8'h20, 4'd9, 5, g, 0);
+    wait_return_idle();
+    drain_messages(1000);
+    $display("cplane early: %0d messages before and %0d after the core reset", before_reset,
+             messages_checked - before_reset);
+    if (messages_checked - before_reset != 3)
+      fail($sformatf("%0d messages after the core reset, expected 3 of slot n + 4", messages_checked - before_reset));
+  endtask
+
+  task automatic test_lane_clock_stop();
+    int lag [8];
+    int frame;
+    logic [31:0] data;
+    logic error;
+    logic answered;
+
+    // lane 5's clock stops in symbol 11 without a reset
+    watchdog_ns = 3.0 * HYPERFRAME_NS;
+    frame = 1234 % 256;
+    for (int lane = 0; lane < 8; lane++)
+      lag[lane] = (lane * 97) % 300;
+    sweep_required = '1;
+    start_links(8'hff, 9, 1234, HYPERFRAME_CYCLES - LEAD_CYCLES, lag);
+    if (sleep_core) begin
+      core_asleep();
+      wait_lane_position(0, 11, 190 * 64);
+      core_awake();
+    end
+    wait_sweep_at(burst_time(frame, 0, 11, 3));
+    check_first_sweep(burst_time(frame, 0, 11, 0), '1);
+    sweep_required = ~lane_axc(5);
+    zero_allowed[5] = 1'b1;
+    lane_clock_on[5] = 1'b0;
+    $display("lane 5 clock stopped at %0.3f us", $realtime / 1000.0);
+
+    // stall after 512 core cycles: lane_up low, LOS raised from the core side
+    core_cycles(700);
+    expect_register(6, LANE_STATUS, 32'h3010, 32'h1010, "lane 5 status with its clock stopped");
+    expect_register(0, TOP_LANE_STATUS, 32'h2020, 32'h0, "lane 5 out of the sweep");
+    u_ring.access(1'b0, 6, LANE_CONTROL, 32'h0, data, error, answered);
+    if (!answered || !error)
+      fail("lane-domain register of a stopped lane answered without the error bit");
+
+    // the other lanes go on
+    wait_sweep_at(burst_time(frame, 0, 11, 14));
+    if (zero_bursts == 0)
+      fail("no zero bursts for lane 5 after its clock stopped");
+    $display("lane clock stop: %0d zero bursts for lane 5, %0d sweeps", zero_bursts, sweeps_seen);
+    check_lanes_up(8'hdf);
+  endtask
+
+  task automatic test_workload();
+    int lag [8];
+    int frame;
+    real lane_rate;
+    real worst_lane;
+    int window_sweeps;
+    int good_at_start [8];
+
+    // all lanes spread over 4 us, joining at symbol 0 of subframe 1; the FFT returns a beat every cycle
+    watchdog_ns = 3.3 * HYPERFRAME_NS;
+    frame = 341 % 256;
+    lag_spread(lag, SKEW_CYCLES);
+    sweep_required = '1;
+    start_links(8'hff, 12, 341, HYPERFRAME_CYCLES - LEAD_CYCLES, lag);
+    if (sleep_core) begin
+      core_asleep();
+      wait_lane_position(0, 14, 190 * 64);
+      core_awake();
+    end
+    load_full_sections(8'(frame), 4'd1, 0, 64);
+    wait_cplane_idle();
+
+    // back-to-back return streams over the whole run
+    for (int n = 0; n < 896; n++)
+      u_fft_return.push(8'(frame), 4'd1, n / 64, n % 64, 0);
+
+    wait_sweep_at(burst_time(frame, 1, 0, 0));
+    window_sweeps = sweeps_seen;
+    for (int lane = 0; lane < 8; lane++)
+      good_at_start[lane] = lane_good_bursts[lane];
+    wait_sweep_at(burst_time(frame, 1, 0, 16));
+    window_sweeps = sweeps_seen - window_sweeps;
+    check_first_sweep(burst_time(frame, 1, 0, 0), '1);
+
+    // lanes: intact samples per lane cycle over the sweeps seen, 64 samples of 8 AxC per 512 lane cycles
+    worst_lane = 2.0;
+    for (int lane = 0; lane < 8; lane++) begin
+      lane_rate = real'(lane_good_bursts[lane] - good_at_start[lane]) / (8.0 * window_sweeps);
+      if (lane_rate < worst_lane)
+        worst_lane = lane_rate;
+    end
+
+    // return: beats whose data reached the MAC, per cycle from the first return beat to the last
+    if (u_fft_return.pending() == 0)
+      fail("the return source ran dry inside the window");
+    u_fft_return.stop();
+    wait_return_idle();
+    drain_messages(400);
+    $display("FIGURE lane_samples_per_cycle %0.3f", worst_lane);
+    $display("FIGURE return_beats_per_cycle %0.3f",
+             real'(beats_delivered) / real'(last_return_cycle - first_return_cycle + 1));
+    if (beats_delivered != return_beats_sent)
+      fail($sformatf("%0d of %0d return beats reached the MAC", beats_delivered, return_beats_sent));
+    $display("FIGURE return_latency_cycles %0d", max_latency);
+    if (worst_lane < 1.0)
+      fail($sformatf("lane samples per cycle %0.3f", worst_lane));
+    if (max_latency > 16)
+      fail($sformatf("return latency %0d cycles", max_latency));
+    check_lanes_up(8'hff);
+  endtask
+
+  initial begin
+    watchdog_ns = 60000.0;
+    sleep_core = $test$plusargs("sleep_core");
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "workload";
+    power_on();
+    case (test_name)
+      "skew4us_hyperframe": test_skew4us_hyperframe();
+      "lane_reset_midtraffic": test_lane_reset_midtraffic();
+      "core_reset_midtraffic": test_core_reset_midtraffic();
+      "ring_reset_odd_writes": test_ring_reset_odd_writes();
+      "backpressure": test_backpressure();
+      "slot14_sections": test_slot14_sections();
+      "latency_layouts": test_latency_layouts();
+      "cplane_early": test_cplane_early();
+      "lane_clock_stop": test_lane_clock_stop();
+      "workload": test_workload();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+    finish_run();
+  end
+
+endmodule

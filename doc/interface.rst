@@ -41,6 +41,9 @@ Numbers used throughout:
    * - AxC
      - 8 per lane, 64 in all
      - global number g = 8L + k for AxC k of lane L
+   * - elastic buffer
+     - 6 entries per AxC
+     - ``EB_DEPTH`` in ``fhc_pkg``
 
 Clock domains and resets
 ------------------------
@@ -474,7 +477,7 @@ Control words
 Synchronization
 ~~~~~~~~~~~~~~~
 
-The lane starts in state HUNT after its reset. The sync states are numbered as in the ``STATUS`` register.
+The lane starts in state HUNT after its reset. The sync states are numbered as in ``LANE_STATUS``.
 
 .. list-table::
    :header-rows: 1
@@ -485,24 +488,28 @@ The lane starts in state HUNT after its reset. The sync states are numbered as i
      - behaviour
    * - HUNT
      - 0
-     - The aligner searches every bit offset for K28.5. When it is found the offset is locked and the state moves
-       to HF_CHECK.
-   * - HF_CHECK
+     - The aligner searches all 40 bit offsets for K28.5 of either running disparity and follows every new find.
+       When a decoded word has K28.5 in its first byte, the offset is locked, that word becomes word 0 of basic
+       frame 0 and the state moves to ALIGNED.
+   * - ALIGNED
      - 1
-     - K28.5 must appear again at the locked offset exactly 16,384 lane cycles later. If it does, the lane is in
-       hyperframe sync and moves to FRAME_NUMBER, otherwise back to HUNT.
-   * - FRAME_NUMBER
+     - K28.5 must appear again, without a violation, in word 0 exactly 16,384 lane cycles later. If it does, the
+       lane is in hyperframe sync and moves to HF_SYNC, otherwise it returns to HUNT without raising LOF.
+   * - HF_SYNC
      - 2
      - HFN and BFN are taken from #Z.64.0, #Z.128.0 and #Z.192.0 of the hyperframe that began with the second
-       K28.5. After #Z.192.0 the lane moves to RF_SYNC.
+       K28.5. At #Z.192.0 the lane moves to RF_SYNC.
    * - RF_SYNC
      - 3
-     - Radio-frame sync. Entries are written from the next basic frame (X = 193 of the first hyperframe). HFN and
-       BFN then count locally, HFN modulo 150, and BFN (modulo 4096) steps when HFN returns to 0.
+     - Radio-frame sync. Entries are written from basic frame X = 193 of the first hyperframe on. HFN and BFN then
+       count locally, HFN modulo 150, and BFN (modulo 4096) steps when HFN returns to 0.
 
-Sync is lost, and the lane returns to HUNT, after three consecutive hyperframes in which K28.5 is missing at its
-place, on LOS, on the stall set by the core side (see `Lane position and lane_up`_), and when the lane enable bit is
-cleared. A single or double miss of K28.5 has no effect.
+In HF_SYNC and RF_SYNC sync is lost, and the lane returns to HUNT, after three consecutive hyperframes in which
+K28.5 is missing from word 0. A K28.5 received with a violation counts as missing. A single or double miss has no
+effect. In every state but HUNT the lane also returns to HUNT on LOS, on the stall set by the core side (see
+`Lane position and lane_up`_) and when the lane enable bit is cleared. The stall and a cleared lane enable hold the
+lane in HUNT for as long as they last. Every return from HF_SYNC or RF_SYNC to HUNT, whatever its cause, is counted
+in ``SYNC_LOSSES``.
 
 Alarms
 ~~~~~~
@@ -514,34 +521,40 @@ Alarms
    * - alarm
      - rule
    * - LOS
-     - Set as soon as the count of violations within the current window exceeds the LOS limit (register
-       ``CONTROL``, reset value 16). Violations are counted only at a bit offset that the aligner has locked since
-       the lane reset, so LOS stays 0 until the first K28.5 is found. The window is the hyperframe of the locked
-       offset, and in HUNT it keeps the 16,384-cycle phase of the last lock. LOS clears at the end of the first
-       whole window with no more violations than the limit. While LOS is set the aligner may lock a new offset but
-       the lane does not leave HUNT. The status bit also shows the stall of the core side.
+     - Set in ALIGNED, HF_SYNC or RF_SYNC when the count of violations in the current window exceeds the LOS limit
+       (``CONTROL[7:0]``, reset value 16) or the lane side sees the stall. The lane then returns to HUNT.
+       The window is the hyperframe counted from the lock, so it restarts at every word 0 of basic frame 0. The
+       limit is compared in every cycle, so a new limit applies at once. LOS stays set until the lane next reaches
+       RF_SYNC. While it is set the lane hunts and synchronizes as usual.
    * - LOF
-     - Set when sync is lost through three missing K28.5, cleared when the lane next reaches hyperframe sync.
+     - Set when sync is lost through three missing K28.5, cleared when the lane next reaches RF_SYNC.
    * - RAI, SDI
-     - Bits 1 and 2 of #Z.130.0, taken once per hyperframe in FRAME_NUMBER and RF_SYNC and held for the next
-       hyperframe. They read 0 in HUNT and HF_CHECK.
+     - Bits 1 and 2 of #Z.130.0, taken once per hyperframe in HF_SYNC and RF_SYNC and held until the next time they
+       are taken, also through HUNT. They are 0 after the lane reset.
    * - far LOS, far LOF
-     - Bits 3 and 4 of #Z.130.0, held as RAI and SDI.
+     - Bits 3 and 4 of #Z.130.0, taken and held as RAI and SDI.
 
 A received symbol that is not a valid 8B/10B code group, or is one of the wrong running disparity, counts as one
-violation, in the LOS window and in ``CODE_VIOLATIONS``. A change of the LOS limit applies from the next window.
+violation. Violations are counted, in the LOS window and in ``VIOLATIONS``, only in ALIGNED, HF_SYNC and RF_SYNC
+and in symbols 1 to 3 of the word that locks the offset. In HUNT nothing is counted, so an idle or unaligned line
+never raises LOS.
 
 Entries and the elastic buffer
 ------------------------------
 
-In RF_SYNC the lane writes each entry into the FIFO of its AxC as soon as its last sample has arrived. An entry's
-position is ``ent_pos`` = {HFN[7:0], X[7:0], h}. The 9-bit part pos = {X, h} (0 to 511) is the position within the
-hyperframe, and sample s_i of the entry is sample 4 pos + i (0 to 2047) of the hyperframe. The first entry written
-after entering RF_SYNC, and after the lane side sees the core side leave reset, has h = 0, and it is the same
-position for all eight AxC of the lane.
+The lane writes each entry into the FIFO of its AxC as soon as its last sample has arrived. An entry's position is
+``ent_pos`` = {HFN[7:0], X[7:0], h}. The 9-bit part pos = {X, h} (0 to 511) is the position within the hyperframe,
+and sample s_i of the entry is sample 4 pos + i (0 to 2047) of the hyperframe.
 
-Each AxC FIFO holds ``EB_DEPTH`` entries. An entry that finds its FIFO full is dropped and counted in
-``EB_OVERFLOWS``. The entry port then reads the FIFOs in the core domain.
+The lane writes in runs. A run begins at the start of a basic frame, so its first position is {X, 0} and is the
+same for all eight AxC. After the lane reaches RF_SYNC the first run begins at X = 193, position 386. After the
+core side of the partition leaves reset the lane begins a new run at the next basic frame whose start it sees with
+the core side ready, and never at X = 192. A run ends at once when the lane leaves RF_SYNC, when it sees the stall
+and when it sees the core side in reset. Entries outside a run are discarded and not counted.
+
+Each AxC FIFO holds ``EB_DEPTH`` (6) entries. An entry that finds its FIFO full is dropped and counted in
+``OVERFLOWS``, one count per dropped entry. The entry port reads the FIFOs in the core domain. While ``lane_up`` is
+low the core side empties the FIFOs.
 
 Entry port
 ~~~~~~~~~~
@@ -553,43 +566,52 @@ AxC come in position order with no position skipped other than those dropped by 
 different AxC are interleaved in any order. ``ent_ready`` may stay low for any number of cycles. Entries then
 collect in the elastic buffer and overflow as above.
 
+The FIFO keeps only the parity of each entry's HFN, and the HFN in ``ent_pos`` is rebuilt from ``lane_hfn`` and
+the distance between pos and ``lane_pos`` when the entry reaches the head of its FIFO. It is exact for every entry
+that reaches the head less than 480 positions (about 62 us) after it was written. Only when ``ent_ready`` is held
+low for longer, with a FIFO full, can the HFN of the entries then held in that FIFO be wrong.
+
 ``ent_valid`` is low while ``lane_up`` is low, and so while the lane or core side of the partition is in reset.
 The top holds ``ent_ready`` low while its core logic is in reset.
 
 Lane position and lane_up
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-``lane_pos`` is the lane's write position in the core domain. Every entry of every AxC with a position from the
-first one of the lane's current run of writing up to ``lane_pos`` - 1 has been written into the elastic buffer or
-dropped and counted as an overflow. A run of writing begins when the lane enters RF_SYNC or sees the core side leave
-reset. ``lane_pos`` comes from a 9-bit Gray count wrapping at 512, so it steps by
-exactly one, twice per basic frame in RF_SYNC, and steps are never more than 64 lane cycles (293 core cycles) apart.
-Normal steps come every 147 core cycles on average. ``lane_hfn`` and ``lane_bfn`` give the hyperframe that
-``lane_pos`` is in. They change only in the cycle in which ``lane_pos`` steps from 511 to 0, and when ``lane_up``
-rises. Positions are compared by their difference modulo 512. ``lane_pos``, ``lane_hfn`` and ``lane_bfn`` have no
-meaning while ``lane_up`` is low.
+``lane_pos`` is the lane's write position in the core domain, taken in every core cycle from a 9-bit Gray count
+wrapping at 512 through a two-stage synchronizer. The count steps to {X, h} + 1 one lane cycle after the entry of
+AxC 7 at position {X, h} is written, so it steps by exactly one, twice per basic frame, about 12 and 281 core
+cycles apart (147 on average) and never more than 64 lane cycles (293 core cycles) apart. While ``lane_up`` is high,
+every entry of every AxC with a position from the first one of the current run up to ``lane_pos`` - 1 has been
+written into the elastic buffer or dropped and counted as an overflow. When ``lane_up`` rises ``lane_pos`` is the
+first position of the run, 386 after RF sync, and no entry of the run has been written yet. Positions are compared
+by their difference modulo 512.
 
-``lane_up`` is high when the lane is in RF_SYNC, both the lane and the core side are out of reset, no stall is set,
-and ``lane_pos`` is moving. It rises at the first step of ``lane_pos`` after writing has started, which is at most
-293 core cycles after the first entry is written. It falls:
+``lane_hfn`` and ``lane_bfn`` give the hyperframe that ``lane_pos`` is in. While ``lane_up`` is high they change
+only at the edge at which ``lane_pos`` steps from 511 to 0, together with it. While ``lane_up`` is low, ``lane_pos``,
+``lane_hfn`` and ``lane_bfn`` have no meaning.
+
+``lane_up`` is high when the lane writes a run, both the lane and the core side are out of reset, and no stall is
+set. It rises a few core cycles (at most six) after the lane side begins a run, which it does three lane cycles
+after the start of the run's first basic frame. It falls:
 
 * by the third rising edge of ``clk_core`` after ``rst_lane_n`` or ``rst_core_n`` falls, whether or not
   ``clk_lane`` runs,
-* within four core cycles after the lane side leaves RF_SYNC,
+* within one lane cycle and four core cycles after the run ends, for example when the lane leaves RF_SYNC,
 * when ``lane_pos`` has not stepped for 512 core cycles. This sets the stall.
 
-The stall stands for a stopped lane clock. It raises LOS as seen in ``STATUS`` at once and keeps ``lane_up`` low.
-When the lane clock runs again the lane side sees the stall through a synchronizer, raises its own LOS and returns to
-HUNT. The core side clears the stall once it sees the lane out of RF_SYNC, and the lane can then hunt again. So
-``lane_up`` stays low until the lane has lost and regained RF sync. A lane reset or a core reset clears the stall.
+The stall stands for a stopped lane clock. It is shown at once as the core-side LOS in ``CORE_STATUS`` and keeps
+``lane_up`` low. When the lane clock runs again the lane side sees the stall through a synchronizer, sets LOS, ends
+the run and returns to HUNT, where it stays while the stall is set. The core side clears the stall once it sees
+that the run has ended, and the lane can then hunt again. So ``lane_up`` stays low until the lane has lost and
+regained RF sync. A lane reset or a core reset also clears the stall.
 
 Radio-frame arrival time
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-Each partition counts core cycles in a 32-bit counter that starts at 0 in the first cycle after the core reset, so
-the counters of all partitions agree within one cycle. ``RF_ARRIVAL`` holds the count of the cycle in which
-``lane_pos`` last stepped from 511 to 0 while ``lane_hfn`` became 0, which is the arrival of a radio-frame boundary.
-It reads 0 until the first boundary.
+Each partition counts core cycles in a 32-bit counter that is 0 in the first cycle after the core reset, so the
+counters of all partitions agree within one cycle. ``ARRIVAL`` takes the count one cycle after ``lane_pos`` steps
+from 511 to 0 with ``lane_hfn`` becoming 0 while ``lane_up`` is high, which is the arrival of a radio-frame
+boundary. It reads 0 until the first boundary after the core reset.
 
 Regroup and burst schedule
 --------------------------
@@ -633,10 +655,10 @@ sweeps, and no beat of them is sent.
 A lane leaves the sweep when ``lane_up`` falls or its ``LANE_MASK`` bit is cleared. It is removed from the deskew at
 once, so it never holds the other lanes back. If that happens inside a symbol, its AxC keep their place in the
 sweeps for the rest of that symbol and their remaining bursts are sent as zeros with normal tags (not counted as
-stale). The state of each lane is taken at the start of each sweep, so a lane's eight AxC are all data or all
-zeros within one sweep. From the next symbol on they are left out. So the FFT cluster always receives all 32 bursts of a symbol for
-an AxC, or none. When no lane is left in the sweep, the remaining zero bursts of the symbol are sent one sweep after
-another without waiting.
+stale). The state of each lane is taken at the start of each sweep, so a lane's eight AxC are all data or all zeros
+within one sweep. From the next symbol on they are left out. So the FFT cluster always receives all 32 bursts of a
+symbol for an AxC, or none. When no lane is left in the sweep, the remaining zero bursts of the symbol are sent one
+sweep after another without waiting.
 
 Scheduler time
 ~~~~~~~~~~~~~~
@@ -738,17 +760,20 @@ S is handled in this order:
    sections in slot S.
 #. It is written into the table of slot S if there is one.
 #. It is written into a free table, which then takes slot S.
-#. Otherwise it is held inside the block and ``cpl_ready`` stays low until a table is free.
+#. Otherwise it is held inside the block until a table is free.
 
 While the scheduler time is unknown the window check of step 1 is skipped. A table is in use from the first return
-beat of its slot until it is released. It is released when the first return beat of a later slot arrives and no
-message of its slot is open, or when T passes S + 1, whichever comes first. A released table is free and empty. The
+beat of its slot until it is released. It is released a few cycles after the ``fftr_sop`` beat of a stream of a
+later slot, or once T is S + 2 or later, whichever comes first. A released table is free and empty. The
 descriptors of one AxC and slot take indexes 0 to 3 in arrival order. The sections of one AxC and symbol must not
 overlap in PRBs, and if they do, the messages that follow are not specified beyond being well formed.
 
 A descriptor with ``cpl_last`` high is handled as above and then closes the table of its slot, so later
-descriptors of that slot are discarded. ``cpl_ready`` is low while the core side is in reset and while a descriptor
-waits for a table.
+descriptors of that slot are discarded, also when the descriptor itself is discarded while its slot has a table.
+Descriptors are taken into a queue of two in front of the table logic, so ``cpl_ready`` stays high while they flow.
+When a descriptor waits for a table, the block still takes one more descriptor behind it and then holds
+``cpl_ready`` low until the waiting one has been placed. ``cpl_ready`` is low while the core side is in reset and in
+the first cycle after it.
 
 U-plane messages
 ----------------
@@ -824,9 +849,9 @@ interleaved and leave in the order their last PRB was returned. Because the head
 last beat holds 2, 14, 10 or 6 bytes for numPrb modulo 4 equal to 0, 1, 2 or 3, so ``mac_empty`` on a last beat is
 14, 2, 6 or 10. The unused bytes have no meaning.
 
-With ``mac_ready`` high, the MAC beat that carries the last byte of a return beat's data is taken at most 16
-rising edges of ``clk_core`` after the edge that sampled the return beat. A message closes at its last PRB, and its last beat leaves without
-waiting for more return beats.
+With ``mac_ready`` high, the MAC beat that carries the last byte of a return beat's data is taken at most 16 rising
+edges of ``clk_core`` after the edge that sampled the return beat. A message closes at its last PRB, and its last
+beat leaves without waiting for more return beats.
 
 MAC staging
 ~~~~~~~~~~~
@@ -869,20 +894,26 @@ A frame is three flits on consecutive cycles with valid high: the header, data[3
 A node passes each flit on one ring cycle later. It passes a request with hop > 0 on with hop - 1, and a response
 unchanged. A request with hop 0 is held by the node, which makes the access and then sends a response (type 11, hop
 0) with the register's data for a read or the written data for a write. The error bit is set for an unmapped
-address, a write to a read-only register, a register whose domain is in reset, and an access not answered by its
-domain within 32 ring cycles. A read with the error bit set returns 0. A request with a hop count above 8 leaves at
-``ring_tx`` with hop - 9 and no response.
+address, a write to a read-only register, a register whose domain is in reset (or still holds the ring reset), and
+an access not answered by its domain within 32 ring cycles. A read with the error bit set returns 0, and a write
+with the error bit set is not performed. A request with a hop count above 8 leaves at ``ring_tx`` with hop - 9 and
+no response.
 
 The host has one transaction outstanding at a time and leaves at least one idle cycle between frames. A node drops
-whole every frame that arrives while it holds a request. A gap in valid inside a frame restarts framing, so the next
-valid flit is taken as a header. A node takes a flit as a header only after a cycle with valid low, counting the
-cycles in which it was in reset, so a frame cut by a reset is never taken in part.
+whole every frame that arrives while it holds a request, from the third flit of its request until the last flit of
+its response has left. A gap in valid inside a frame restarts framing. A node takes a flit as a header only after a
+cycle with valid low or directly after the third flit of a frame, counting the cycles in which it was in reset, so
+a frame cut by a reset is never taken in part. Valid flits that follow a cut frame without a gap are dropped until
+valid is low for a cycle.
 
-A ring-domain register answers in one ring cycle. A register of the core or lane domain is reached through a
-toggle handshake and answers after about 4 (core) or 5 (lane) ring cycles. A write that times out after 32 ring
-cycles because the domain's clock is stopped is answered with the error bit, and it still takes effect if the clock
-comes back without a reset. A read that times out returns 0 with the error bit. Configuration registers hold their
-value through a ring reset.
+A ring-domain register, an unmapped address and a write to a read-only register are answered within one ring
+cycle. A register of the core or lane domain is reached through a toggle handshake and answers after about 4 (core)
+or 5 (lane) ring cycles. The 32 ring cycles count from the cycle after the request's third flit. A write that times
+out because the domain's clock is stopped is answered with the error bit, and it still takes effect if the clock
+comes back without a reset. A read that times out returns 0 with the error bit. A further access to that domain
+waits for the first one to complete inside the domain, so while the clock stays stopped it also ends with the error
+bit after 32 ring cycles. An access in the first frame after the domain's reset ends is performed normally.
+Configuration registers hold their value through a ring reset.
 
 Top node registers (hop 0)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -945,16 +976,19 @@ Counters wrap at their width and are reset by their domain's reset only. Reserve
      - [13:0] table 0, [29:16] table 1, each {state[1:0], subframeId[3:0], frameId[7:0]}. State 0 free, 1 open,
        2 closed, 3 in use.
 
-Addresses 0x09 to 0xFF are unmapped. Send enable at 0 acts as a cleared ``LANE_MASK`` for every lane. Clearing a mask bit removes the lane as a drop
-does, with zero bursts to the end of the symbol, and setting it lets the lane join by the join rule. U-plane enable
-at 0 makes the block ignore return streams that begin afterwards.
+Addresses 0x09 to 0xFF are unmapped. Send enable at 0 acts as a cleared ``LANE_MASK`` for every lane. Clearing a
+mask bit removes the lane as a drop does, with zero bursts to the end of the symbol, and setting it lets the lane
+join by the join rule. U-plane enable at 0 makes the block ignore return streams that begin afterwards.
 
 Lane node registers (hop L + 1)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
+Counters are 16 bits wide in bits [15:0], wrap, and are reset by the lane reset only. Bits not listed read 0 and
+ignore writes.
+
 .. list-table::
    :header-rows: 1
-   :widths: 9 22 8 10 51
+   :widths: 9 18 8 10 55
 
    * - address
      - name
@@ -965,37 +999,56 @@ Lane node registers (hop L + 1)
      - ``IDENTITY``
      - RO
      - ring
-     - 0x4648_4C01
+     - {16'h464C, 8'h01, ``EB_DEPTH``}, 0x464C_0106
    * - 0x01
      - ``CONTROL``
      - RW
      - lane
-     - [0] lane enable, reset 1. [31:16] LOS limit, reset 16.
+     - [7:0] LOS limit, reset 16. [8] lane enable, reset 1. Reset value 0x0000_0110.
    * - 0x02
-     - ``STATUS``
+     - ``LANE_STATUS``
      - RO
-     - core
-     - [1:0] sync state. [4] LOS. [5] LOF. [6] RAI. [7] SDI. [8] far LOS. [9] far LOF. [12] stall. [13]
-       ``lane_up``.
+     - lane
+     - [1:0] sync state (0 HUNT, 1 ALIGNED, 2 HF_SYNC, 3 RF_SYNC). [2] LOS. [3] LOF. [4] RAI. [5] SDI. [6] far
+       LOS. [7] far LOF. [13:8] locked bit offset of the aligner (0 to 39). [14] the lane writes a run. [15] the
+       lane sees the core side ready. [23:16] HFN of the lane's frame count.
    * - 0x03
-     - ``CODE_VIOLATIONS``
+     - ``VIOLATIONS``
      - RO
      - lane
-     - [31:0] violations since the lane reset
+     - [15:0] received symbols with a code or disparity violation, one per symbol
    * - 0x04
-     - ``RF_ARRIVAL``
+     - ``SYNC_LOSSES``
+     - RO
+     - lane
+     - [15:0] returns from HF_SYNC or RF_SYNC to HUNT, for any cause
+   * - 0x05
+     - ``OVERFLOWS``
+     - RO
+     - lane
+     - [15:0] entries dropped at a full FIFO, one per entry
+   * - 0x06
+     - ``CORE_STATUS``
      - RO
      - core
-     - [31:0] core-cycle time of the latest radio-frame boundary
-   * - 0x05
-     - ``EB_OVERFLOWS``
+     - [8:0] ``lane_pos``. [9] ``lane_up``. [10] core-side LOS, the stall. [11] core side ready. [19:12]
+       ``lane_hfn``. [31:20] ``lane_bfn``.
+   * - 0x07
+     - ``ARRIVAL``
      - RO
-     - lane
-     - [31:0] entries dropped at a full FIFO, one per entry
+     - core
+     - [31:0] core-cycle count of the latest radio-frame boundary, see `Radio-frame arrival time`_
 
-Addresses 0x06 to 0xFF are unmapped. ``STATUS`` is sampled in the core domain from lane-side flags that each pass a synchronizer, so it can be read while
-the lane clock is stopped. Its sync state field is Gray-coded in the crossing and reads either the old or the new
-state. With the lane enable at 0 the lane stays in HUNT, writes no entries and keeps ``lane_up`` low.
+Addresses 0x08 to 0xFF are unmapped. A write to any address other than 0x01 is answered at once with the error bit
+and has no effect. ``CONTROL`` and the registers at 0x02 to 0x05 are read in the lane domain. While the lane clock
+is stopped they answer with the error bit after 32 ring cycles, and while the lane domain is in reset they answer
+with the error bit after the usual handshake time. ``CORE_STATUS`` and ``ARRIVAL`` are read in the core domain, so
+they can be read while the lane clock is stopped. Each read returns the bits of one edge of its domain's clock.
+
+With the lane enable at 0 the lane returns to HUNT and stays there, writes no entries and keeps ``lane_up`` low.
+The core side is ready once it has seen the lane's run end after the core reset, and the lane begins a run only
+while it sees the core side ready. ``LANE_STATUS`` shows the lane's own LOS, which includes the stall once the lane
+clock runs again. The stall itself is in ``CORE_STATUS``.
 
 Resets of one domain
 --------------------
@@ -1008,16 +1061,19 @@ Resets of one domain
      - what it does
      - what it leaves
    * - lane L
-     - Resets partition L's lane logic, the write side of its elastic buffer and its lane configuration.
-       ``lane<L>_rxd`` is ignored. ``lane_up`` and ``ent_valid`` fall and the core side empties the lane's FIFOs.
+     - Resets partition L's lane logic, the write side of its elastic buffer, ``CONTROL`` and the lane-domain
+       counters. ``lane<L>_rxd`` is ignored. ``lane_up`` and ``ent_valid`` fall and the core side empties the
+       lane's FIFOs.
        The lane's AxC finish the current symbol as zeros and rejoin by the join rule after the lane regains RF sync.
        Ring accesses to lane-domain registers are answered with the error bit.
-     - The other lanes, the core and ring domains, the lane's core-side counters.
+     - The other lanes, the core and ring domains, the lane's ``ARRIVAL``.
    * - core
      - Resets all core logic of both levels, core configuration, counters, section tables, staging and sequence
-       numbers. ``ffts_valid`` and ``mac_valid`` fall (a burst or message in progress is cut), ``cpl_ready`` is low
-       and ``fftr_*`` is ignored. Each lane side holds its write pointers at zero and discards entries until it sees
-       the core side out of reset, then restarts at the next basic frame. Lanes rejoin by the join rule.
+       numbers, and in each partition the core side, its cycle counter and ``ARRIVAL``. ``ffts_valid`` and
+       ``mac_valid`` fall (a burst or message in progress is cut), ``cpl_ready`` is low and ``fftr_*`` is ignored.
+       Each lane side ends its run, holds its write pointers at zero and discards entries until it sees the core
+       side ready again, then begins a new run at a basic frame (see `Entries and the elastic buffer`_). Lanes
+       rejoin by the join rule.
      - Lane sync, lane configuration and counters, the ring.
    * - ring
      - Resets the ring nodes and transport. A frame in flight is lost without a response. ``ring_tx_valid`` is low.
@@ -1043,7 +1099,7 @@ Where requests meet
    * - C-plane descriptor for the table in use
      - Discarded and counted. The table in use is never written.
    * - C-plane descriptor with no free table
-     - Held, ``cpl_ready`` low until a table is released.
+     - Held until a table is released. One more descriptor is taken, then ``cpl_ready`` is low.
    * - staging full at a message start
      - The whole message is dropped and counted. Space freed by the MAC in the same cycle may or may not count.
    * - ring access during a reset of its domain
@@ -1055,8 +1111,9 @@ Where requests meet
      - The write takes effect or not (order free). The register holds either its old or its new value, and no write
        occurs after the ring reset.
    * - lane clock stopped with the lane up
-     - ``lane_up`` falls after 512 core cycles without a step, the stall and LOS are set, the other lanes go on.
-       Lane-domain registers answer with the error bit after 32 ring cycles.
+     - ``lane_up`` falls after 512 core cycles without a step and the stall is set, the other lanes go on. The
+       lane sets LOS when its clock returns. Lane-domain registers answer with the error bit after 32 ring cycles,
+       and ``CORE_STATUS`` and ``ARRIVAL`` read normally.
    * - lane drop inside a symbol
      - Zero bursts with normal tags to the end of the symbol.
    * - lane join

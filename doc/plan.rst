@@ -33,7 +33,7 @@ floorplan.
    * - lane partition
      - ``fhc_lane``
      - 8, ``u_lane0`` to ``u_lane7``, all R0
-     - 22,000 each
+     - 22,000 each, 30,589 at first synthesis
      - M1 to M5
      - M5
 
@@ -101,22 +101,25 @@ Lane partition
      - four 8B/10B decoders with running disparity, counts code and disparity violations
    * - frame sync
      - lane
-     - HUNT, HF_CHECK, FRAME_NUMBER, RF_SYNC, HFN and BFN, control-word extraction, LOS, LOF, RAI, SDI
+     - HUNT, ALIGNED, HF_SYNC, RF_SYNC, HFN and BFN, control-word extraction, LOS, LOF, RAI, SDI, counters
    * - demapper
      - lane
      - cuts each AxC into entries of four samples, tags them with {HFN, X, h}
    * - elastic buffer, write side
      - lane
-     - 8 AxC FIFOs of ``EB_DEPTH`` entries in flops, one clock gate per entry row, Gray write pointers
+     - 8 AxC FIFOs of ``EB_DEPTH`` (6) entries of 130 bits in flops, one clock gate per entry row, Gray write
+       pointers
    * - position count
      - lane
-     - 9-bit Gray count of the written position, HFN and BFN held for its hyperframe
+     - start and end of a run of writing, 9-bit Gray count of the written position, HFN and BFN held for its
+       hyperframe
    * - elastic buffer, read side
      - core
-     - Gray read pointers, picks one ready AxC and drives ``ent_*``
+     - Gray read pointers, a head register per AxC that rebuilds the HFN, round robin over the heads into
+       ``ent_*``
    * - lane monitor
      - core
-     - ``lane_up``, the 512-cycle stall watchdog, ``STATUS`` capture
+     - ``lane_up``, the 512-cycle stall watchdog, the core-side ready flag
    * - delay measurement
      - core
      - 32-bit core-cycle counter, radio-frame arrival time
@@ -135,10 +138,36 @@ needs two entries for that pair, one for a pair that arrives while the previous 
 pointer crossing of about three core cycles, so four entries in all. Every depth from 6 to 12 that the requirements
 accept leaves a margin of at least two entries.
 
-Each step of depth costs 8 x (120 + 17) = 1,096 flops and their read multiplexers, so the depth dominates the
-partition's size. **EB_DEPTH is chosen by the cell count of the first synthesis: it is the depth from 6 to 12 that
-brings** ``fhc_lane`` **nearest 22,000 cells. The planned value 8 stands in** ``fhc_pkg`` **until then.** The outline,
-the die and the number of lane-domain scan chains follow the measured area and flop count at that depth.
+An entry is stored with its 9-bit position and the parity of its HFN, 130 bits in all, so each step of depth costs
+8 x 130 = 1,040 flops and their read multiplexers, and the depth dominates the partition's size. The depth is the one
+from 6 to 12 that brings ``fhc_lane`` nearest 22,000 cells in the first synthesis. Every candidate lies above that
+estimate, so the rule picks the smallest, and ``EB_DEPTH`` is 6.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 30 40
+
+   * - ``EB_DEPTH``
+     - cells, first synthesis
+     - cells per depth step (derived)
+   * - 6
+     - 30,589
+     -
+   * - 7
+     - 33,852
+     - 3,263
+   * - 8
+     - 37,641
+     - 3,789
+   * - 10
+     - 42,576
+     - 2,468
+   * - 12
+     - 52,267
+     - 4,846
+
+The steps from 8 to 10 and from 10 to 12 are the mean over two depth steps. The outline, the die and the number of
+lane-domain scan chains follow the area and flop count at this depth.
 
 Top
 ---
@@ -355,13 +384,13 @@ synchronized count or toggle.
    * - HFN and BFN of the position's hyperframe
      - lane, core
      - held data, qualified by the position count
-   * - sync state and alarm flags
+   * - run of writing
      - lane, core
-     - one flag per synchronizer, sync state Gray-coded
+     - level, two stages
    * - stall
      - core, lane
      - level, two stages
-   * - core side out of reset
+   * - core side ready
      - core, lane
      - level, two stages
    * - lane reset
@@ -388,10 +417,13 @@ Resets
 ------
 
 Each domain at each level has one ``fhc_reset_sync`` of asynchronous-clear cells, which asserts at once and releases
-after two edges of its clock. It is not scanned. Every other flop takes the synchronized reset synchronously and maps
-to an ``SDFH`` scan flop, because ASAP7 has no scan flop with an asynchronous reset. Datapath registers with no
-functional need for a reset have none. Signals that must go safe while their clock may be stopped are gated by a
-synchronizer output directly. In ``shift`` (``test_mode`` = 1) each synchronized reset follows its port.
+after two edges of its clock. It is not scanned. The ring reset also reaches every domain that holds the receiving
+side of a handshake through a further ``fhc_reset_sync`` clocked by that domain and fed from the ring's synchronized
+reset: the core domain at the top, and the lane and core domains in each partition. Every other flop takes the
+synchronized reset synchronously and maps to an ``SDFH`` scan flop, because ASAP7 has no scan flop with an
+asynchronous reset. Datapath registers with no functional need for a reset have none. Signals that must go safe
+while their clock may be stopped are gated by a synchronizer output directly. In ``shift`` (``test_mode`` = 1) each
+synchronized reset follows its port.
 
 What each reset alone does at the ports is specified in the interface document (Resets of one domain). In short:
 
@@ -417,30 +449,42 @@ Scan
 
 Every flop except synchronizer and reset-synchronizer stages is a scan flop. Chains never mix domains, never end on a
 synchronizer's first stage and hold at most about 900 flops, so their number follows the flop count of each domain.
+The partition flop counts below are derived from the RTL elaborated at ``EB_DEPTH`` 6 (Yosys, before synthesis), so
+synthesis can still remove some. The final chain count of each domain comes from the placed netlist.
 
 .. list-table::
    :header-rows: 1
-   :widths: 24 20 56
+   :widths: 20 14 16 50
 
    * - level, domain
-     - chains
+     - chains in ``fhc_pkg``
+     - scan flops (derived)
      - basis
    * - partition, lane
-     - 10 at ``EB_DEPTH`` 8
-     - about 8,500 lane-domain flops, at most 900 a chain, redone from the first synthesis
+     - 10
+     - 6,882
+     - 6,240 in the entry rows (8 x 6 x 130) and 642 in the aligner, decoder, frame sync, demapper, pointers and
+       handshakes, so at least 8 chains of at most 900
    * - partition, core
      - 1
-     - elastic-buffer read side, lane monitor, counter
+     - 1,428
+     - elastic-buffer head and read side, entry port, lane monitor, counter, so at least 2 chains of at most 900
    * - partition, ring
      - 1
+     - 171
      - lane node and registers
    * - top, core
      - 6
+     -
      - up to 5,400 core flops, redone from the first synthesis
    * - top, ring
      - 1
+     -
      - top node and registers
 
+A partition also holds 166 synchronizer stages and 10 reset-synchronizer flops (derived as above), which stay off
+the chains. The partition's 12 scan ports cover the derived need of 11 chains (8 lane, 2 core, 1 ring), but the
+split of the ports between the lane and core domains is the one in ``fhc_pkg`` until the placed netlist fixes it.
 The top passes each partition's 12 chains to its own ``scan_in`` and ``scan_out`` pins, 103 chains in all. Scan
 ports are declared in the RTL with outputs tied low, and the flow swaps flops for ``SDFH`` cells and stitches the
 chains by location in its own script. A scan shift simulation runs through every chain and counts flops left off.
@@ -500,12 +544,13 @@ levels, because their drops add: 1.5% for the top and 1.0% inside a partition. I
 Floorplan
 ---------
 
-The figures in this section are a first estimate and are redone from the first synthesis at the chosen
-``EB_DEPTH``.
-
-At ``EB_DEPTH`` 8 a partition holds about 9,300 flops and 12,000 other cells, about 4,800 um2 after tree and repair,
-so 8,300 um2 at 58% utilization. The top holds 26,700 um2 of SRAM and about 3,000 um2 of cells, about 57,000 um2 of
-its own area at 52%. Top utilization counts top cells and SRAMs over the core less the partition footprints.
+The figures in this section are a first estimate, made before synthesis for a partition of about 9,300 flops and
+12,000 other cells at ``EB_DEPTH`` 8, about 4,800 um2 after tree and repair, so 8,300 um2 at 58% utilization. The
+first synthesis gives 30,589 cells at ``EB_DEPTH`` 6, 1.44 times the 21,300 cells assumed (derived), and about 8,660
+flops (derived from the elaborated RTL as in Scan). The partition outline and the die are redone from the
+synthesized area at depth 6, and the placement run measures the utilization. The top holds 26,700 um2 of SRAM and
+about 3,000 um2 of cells, about 57,000 um2 of its own area at 52%. Top utilization counts top cells and SRAMs over
+the core less the partition footprints.
 
 .. list-table::
    :header-rows: 1

@@ -19,7 +19,7 @@ module fhc_bank_select
     end
   end
 
-  // sram clock to q, the wire to here and this and-or fill the cycle: add nothing to it
+  // the sram read, the wire to here and this select fill the whole cycle, so add nothing to it
   always_comb begin
     selected = '0;
     for (int bank = 0; bank < 2 * LANES; bank++) begin

@@ -91,7 +91,8 @@ module fhc_lane_registers
   assign reg_done = immediate || control_done || lane_done || core_done;
   assign reg_error = immediate ? !(reg_address == ADDRESS_IDENTITY && !reg_write)
                    : (control_done && control_error) || (lane_done && lane_error) || (core_done && core_error);
-  assign reg_read_data = immediate ? IDENTITY
+  assign reg_read_data = immediate && reg_address == ADDRESS_IDENTITY ? IDENTITY
+                       : immediate ? '0
                        : lane_done ? lane_data
                        : core_done ? core_data
                        : '0;

@@ -27,6 +27,8 @@ module fhc_mac_staging (
   logic [127:0] input_data;
   logic         input_start;
   logic [7:0]   input_count;
+  logic         input_fits;
+  logic [9:0]   free_beats;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -40,16 +42,17 @@ module fhc_mac_staging (
     input_data <= beat_data;
     input_start <= beat_start;
     input_count <= beat_count;
+    // message starts are at least three beats apart, so free_beats already holds the last reservation
+    input_fits <= {2'b00, beat_count} <= free_beats;
   end
 
   // space reservation per message
-  logic [9:0] free_beats;
-  logic       departed;
-  logic       fits;
-  logic       message_taken;
-  logic       take;
+  logic departed;
+  logic fits;
+  logic message_taken;
+  logic take;
 
-  assign fits = {2'b00, input_count} <= free_beats;
+  assign fits = input_fits;
   assign take = input_valid && (input_start ? fits : message_taken);
 
   // free_beats counts a departure one cycle late, which only underestimates the space

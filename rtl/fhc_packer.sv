@@ -103,15 +103,6 @@ module fhc_packer (
 
   assign sequence_read = sequence_number[delay_axc];
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      for (int axc = 0; axc < 64; axc++) begin
-        sequence_number[axc] <= 8'd0;
-      end
-    end else if (delay_valid && starting) begin
-      sequence_number[delay_axc] <= sequence_read + 8'd1;
-    end
-  end
 
   // decided prb
   logic         pack_valid;
@@ -131,8 +122,24 @@ module fhc_packer (
     end
   end
 
+  // stepped one cycle after the read; the next prb is decided two cycles later at the earliest
+  logic [5:0] pack_axc;
+  logic [7:0] pack_sequence;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      for (int axc = 0; axc < 64; axc++) begin
+        sequence_number[axc] <= 8'd0;
+      end
+    end else if (pack_valid && pack_start) begin
+      sequence_number[pack_axc] <= pack_sequence + 8'd1;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (delay_valid) begin
+      pack_axc <= delay_axc;
+      pack_sequence <= sequence_read;
       pack_start <= starting;
       pack_end <= ending;
       pack_data <= delay_data;

@@ -6,8 +6,8 @@ package fhc_pkg;
   localparam int LANE_AXC = 8;
 
   // scan chains, in port order: lane clock, core clock, ring clock
-  localparam int LANE_CLOCK_CHAINS = 10;
-  localparam int LANE_CORE_CHAINS = 1;
+  localparam int LANE_CLOCK_CHAINS = 9;
+  localparam int LANE_CORE_CHAINS = 2;
   localparam int LANE_RING_CHAINS = 1;
   localparam int LANE_CHAINS = LANE_CLOCK_CHAINS + LANE_CORE_CHAINS + LANE_RING_CHAINS;
   localparam int TOP_CORE_CHAINS = 6;

@@ -18,7 +18,7 @@ module fhc_regroup_banks
   output logic [2*LANES-1:0][127:0]        read_data
 );
 
-  // a read goes first; the write of that lane waits
+  // reads go first, so a write waits
   always_comb begin
     for (int lane = 0; lane < LANES; lane++) begin
       write_accept[lane] = write_valid[lane] && !read_enable[2*lane + int'(write_upper[lane])];

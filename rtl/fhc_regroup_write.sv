@@ -82,7 +82,7 @@ module fhc_regroup_write
     event_pos <= stage_pos;
   end
 
-  // per AxC: started, and the low bits of the next position to write
+  // per AxC started flag and low bits of the next position
   logic [7:0] started;
   logic [7:0][5:0] next_low;
   logic tracking;
@@ -113,7 +113,7 @@ module fhc_regroup_write
     end
   end
 
-  // scan the AxC one per cycle; the position steps when all eight have written it
+  // one AxC per cycle, the position steps once all eight have written it
   logic [2:0] scan_axc;
   logic [2:0] candidate_axc;
   logic [5:0] candidate;

@@ -79,7 +79,7 @@ module fhc_scheduler
     endcase
   endfunction
 
-  // a >= b for positions {hfn, pos}, hfn modulo 150; a.hfn - b.hfn comes in as 9 bits
+  // position a not before b, with hfn modulo 150 and a.hfn - b.hfn given in 9 bits
   function automatic logic not_before(input logic [8:0] hfn_difference, input logic pos_not_below);
     logic signed [8:0] difference;
     difference = $signed(hfn_difference);
@@ -122,7 +122,7 @@ module fhc_scheduler
   assign tracked = lane_up_q & written_valid;
   assign alive = tracked & lane_enable_q;
 
-  // target: the next burst to sweep
+  // next burst to sweep
   logic [3:0] target_symbol;
   logic [4:0] target_burst;
   logic [ENTRY_INDEX_BITS-1:0] target_entry;
@@ -294,7 +294,7 @@ module fhc_scheduler
     end
   end
 
-  // deskew minimum: lead of each member lane over the burst end, modulo 512 entries
+  // deskew minimum of the member leads over the burst end, modulo 512 entries
   logic [LANES-1:0] members_q;
   logic [LANES-1:0] members_previous;
   logic [LANES-1:0][8:0] lead;
@@ -452,6 +452,24 @@ module fhc_scheduler
     end
   end
 
+  // candidates are valid only while the lanes are scanned
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      setup_found <= 1'b0;
+    end else if (state == STATE_UNKNOWN || need_setup) begin
+      setup_found <= 1'b0;
+    end else if (setup_candidate_valid) begin
+      setup_found <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (setup_candidate_valid && (!setup_found || setup_difference < 10'sd0)) begin
+      setup_best <= setup_candidate;
+      setup_lane <= setup_candidate_lane;
+    end
+  end
+
   // state machine and target
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -466,7 +484,6 @@ module fhc_scheduler
       sweep_mask <= '0;
       gather_count <= 10'd0;
       setup_index <= 4'd0;
-      setup_found <= 1'b0;
       setup_candidate_valid <= 1'b0;
       setup_symbol <= 4'd0;
       setup_next_slot <= 1'b0;
@@ -484,7 +501,6 @@ module fhc_scheduler
             gather_count <= 10'd0;
             state <= STATE_SETUP_SCAN;
             setup_index <= 4'd0;
-            setup_found <= 1'b0;
             setup_candidate_valid <= 1'b0;
           end
         end
@@ -498,11 +514,6 @@ module fhc_scheduler
             setup_candidate <= first_pos[setup_index[2:0]];
           end else begin
             setup_candidate <= written_pos[setup_index[2:0]];
-          end
-          if (setup_candidate_valid && (!setup_found || setup_difference < 10'sd0)) begin
-            setup_found <= 1'b1;
-            setup_best <= setup_candidate;
-            setup_lane <= setup_candidate_lane;
           end
           if (setup_index == 4'd8) begin
             state <= STATE_SETUP_LATCH;
@@ -580,7 +591,6 @@ module fhc_scheduler
           end else if (need_setup) begin
             state <= STATE_SETUP_SCAN;
             setup_index <= 4'd0;
-            setup_found <= 1'b0;
             setup_candidate_valid <= 1'b0;
             sweep_mask <= '0;
           end else if (lost_lanes) begin
@@ -596,7 +606,7 @@ module fhc_scheduler
     end
   end
 
-  // sweep: every lane of the mask in order, eight AxC each, sixteen beats each
+  // every lane of the mask in order, eight AxC each, sixteen beats each
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       sweep_pending <= 1'b0;
@@ -680,7 +690,7 @@ module fhc_scheduler
     beat_tag <= {beat_hfn, sweep_entry[8:6]};
   end
 
-  // scheduler time: follows the target while a lane is in the sweep, else steps a slot per millisecond
+  // scheduler time follows the target while a lane is in the sweep, else steps a slot per millisecond
   logic [20:0] idle_cycles;
 
   always_ff @(posedge clk) begin

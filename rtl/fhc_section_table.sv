@@ -312,8 +312,9 @@ module fhc_section_table (
   logic [6:0]  place_prbs;
   logic [11:0] place_prb_bytes;
   logic [2:0]  place_count [2];
+  logic [1:0]  place_slot_equal;
+  logic [1:0]  place_full;
 
-  logic [1:0]  slot_equal;
   logic [1:0]  open_match;
   logic [1:0]  blocked;
   logic [1:0]  table_free;
@@ -328,11 +329,10 @@ module fhc_section_table (
   logic [1:0]  close_table;
   logic [1:0]  commit;
 
+  // slot comparison and full flags come registered from the queue head
   for (genvar k = 0; k < 2; k++) begin : g_place
-    assign slot_equal[k] = slot_frame[k] == place_frame && slot_subframe[k] == place_subframe;
-    assign open_match[k] = slot_equal[k] && state[k] == TABLE_OPEN && !(lookup_start && lookup_match[k]);
-    assign blocked[k] = slot_equal[k] && (state[k] == TABLE_CLOSED || state[k] == TABLE_IN_USE
-                                          || (lookup_start && lookup_match[k]));
+    assign open_match[k] = place_slot_equal[k] && state[k] == TABLE_OPEN;
+    assign blocked[k] = place_slot_equal[k] && (state[k] == TABLE_CLOSED || state[k] == TABLE_IN_USE);
     assign table_free[k] = state[k] == TABLE_FREE;
   end
 
@@ -340,19 +340,20 @@ module fhc_section_table (
   assign target = open_match[0] ? 1'b0 : (open_match[1] ? 1'b1 : !table_free[0]);
   assign target_count = place_count[target];
 
+  // a lookup start pauses placement for one cycle; the table it reads is in use from the next cycle
   always_comb begin
     discard = 1'b0;
     place = 1'b0;
     if (place_valid) begin
-      if (!place_good || blocked != 2'b00 || (open_match != 2'b00 && target_count == 3'd4)) begin
+      if (!place_good || blocked != 2'b00 || (open_match != 2'b00 && place_full[target])) begin
         discard = 1'b1;
-      end else if (have_target && !retire[target] && !reading[target]) begin
+      end else if (have_target && !lookup_start && !retire[target] && !(read_busy && read_table[target])) begin
         place = 1'b1;
       end
     end
   end
 
-  assign wait_table = place_valid && !discard && !place;
+  assign wait_table = place_valid && !discard && !have_target;
   assign done = discard || place;
   assign take = queue_count != 2'd0 && (!place_valid || done);
   assign claim = place && table_free[target];
@@ -362,8 +363,12 @@ module fhc_section_table (
     assign close_table[k] = place_last && ((place && target == 1'(k)) || (discard && open_match[k]));
   end
 
-  // counts seen by the next descriptor include this cycle's placement and releases
+  // the next descriptor sees this cycle's placement, claim and releases
   logic [2:0] head_count [2];
+  logic [1:0] head_slot_equal;
+  logic       head_same_slot;
+
+  assign head_same_slot = head[63:52] == {place_frame, place_subframe};
 
   always_comb begin
     for (int k = 0; k < 2; k++) begin
@@ -373,6 +378,11 @@ module fhc_section_table (
         head_count[k] = target_count + 3'd1;
       end else begin
         head_count[k] = section_count[k][head_axc];
+      end
+      if (claim && target == 1'(k)) begin
+        head_slot_equal[k] = head_same_slot;
+      end else begin
+        head_slot_equal[k] = head[63:52] == {slot_frame[k], slot_subframe[k]};
       end
     end
   end
@@ -407,12 +417,19 @@ module fhc_section_table (
       place_end_prb <= 7'(head_prb_limit - 11'd1);
       place_prbs <= head_prbs[6:0];
       place_prb_bytes <= {head_prbs[6:0], 5'd0} - {3'd0, head_prbs[6:0], 2'd0};
-      place_count[0] <= head_count[0];
-      place_count[1] <= head_count[1];
+      for (int k = 0; k < 2; k++) begin
+        place_count[k] <= head_count[k];
+        place_full[k] <= head_count[k] == 3'd4;
+        place_slot_equal[k] <= head_slot_equal[k];
+      end
     end else begin
       for (int k = 0; k < 2; k++) begin
         if (retire[k]) begin
           place_count[k] <= 3'd0;
+          place_full[k] <= 1'b0;
+        end
+        if (claim && target == 1'(k)) begin
+          place_slot_equal[k] <= 1'b1;
         end
       end
     end

@@ -61,7 +61,8 @@ module fhc_cpri_source
     return {1'b0, frame[7:0] ^ 8'(y * 37)};
   endfunction
 
-  always @(posedge clk) begin
+  // changes at the falling edge, half a cycle before the rising edge that samples it
+  always @(negedge clk) begin
     logic [31:0] word;
     logic [39:0] symbols;
     logic [79:0] line;

@@ -213,22 +213,10 @@ module fhc_lane_tb;
   always @(posedge clk_core)
     core_time <= (core_edges_after_core_reset >= 2) ? core_time + 1 : 0;
 
-  // ent_ready, held low while the core side is in reset
+  // ent_ready modes
   int ready_mode = READY_HIGH;
   int ready_percent = 100;
   logic [15:0] lfsr = 16'hace1;
-
-  always @(posedge clk_core) begin
-    lfsr <= {lfsr[14:0], lfsr[15] ^ lfsr[13] ^ lfsr[12] ^ lfsr[10]};
-    if (!rst_core_n || core_edges_after_core_reset < 1)
-      ent_ready <= 1'b0;
-    else if (ready_mode == READY_LOW)
-      ent_ready <= 1'b0;
-    else if (ready_mode == READY_RANDOM)
-      ent_ready <= (int'(lfsr[6:0]) * 100 / 128) < ready_percent;
-    else
-      ent_ready <= 1'b1;
-  end
 
   // entry checker state
   bit have_last [8];
@@ -345,7 +333,8 @@ module fhc_lane_tb;
       window_entries++;
   endfunction
 
-  // port checks in the core domain
+  // port checks in the core domain: inputs are driven and outputs sampled at the falling edge, so each
+  // check sees the values that the next rising edge takes
   logic previous_valid = 1'b0;
   logic previous_ready = 1'b0;
   logic [2:0] previous_axc;
@@ -361,7 +350,7 @@ module fhc_lane_tb;
   int unsigned radio_frame_step_time = 0;
   bit radio_frame_step_seen = 1'b0;
 
-  always @(posedge clk_core) begin
+  always @(negedge clk_core) begin
     if (ent_valid && !lane_up)
       fail("ent_valid high while lane_up is low");
     if (core_edges_in_lane_reset >= 3 && (lane_up || ent_valid))
@@ -443,22 +432,35 @@ module fhc_lane_tb;
     previous_lane_pos = lane_pos;
     previous_lane_hfn = lane_hfn;
     previous_lane_bfn = lane_bfn;
+
+    // ent_ready for the next rising edge, low until the first edge after the core reset
+    lfsr = {lfsr[14:0], lfsr[15] ^ lfsr[13] ^ lfsr[12] ^ lfsr[10]};
+    if (!rst_core_n || core_edges_after_core_reset < 2)
+      ent_ready = 1'b0;
+    else if (ready_mode == READY_LOW)
+      ent_ready = 1'b0;
+    else if (ready_mode == READY_RANDOM)
+      ent_ready = (int'(lfsr[6:0]) * 100 / 128) < ready_percent;
+    else
+      ent_ready = 1'b1;
   end
 
-  // ring output: frames of three flits
+  // ring host: one process drives ring_in and samples ring_out at the falling edge
   logic [47:0] ring_frames [$];
   longint unsigned ring_frame_times [$];
+  logic [17:0] ring_send_queue [$];
   logic [15:0] ring_flits [3];
   int ring_flit_count = 0;
   longint unsigned ring_cycle = 0;
-
+  longint unsigned last_sent_cycle = 0;
   bit verbose = 1'b0;
 
-  always @(posedge clk_ring) begin
+  always @(negedge clk_ring) begin
+    logic [17:0] flit;
+    ring_cycle = ring_cycle + 1;
     if (verbose && (ring_in_valid || ring_out_valid))
       note($sformatf("ring %0d: in %b %h out %b %h", ring_cycle, ring_in_valid, ring_in_data, ring_out_valid,
                      ring_out_data));
-    ring_cycle <= ring_cycle + 1;
     if (ring_edges_in_ring_reset >= 2 && ring_out_valid)
       fail("ring_out_valid high during a ring reset");
     if (!rst_ring_n) begin
@@ -476,23 +478,24 @@ module fhc_lane_tb;
     else if (ring_flit_count != 0) begin
       fail("partial frame at ring_out");
     end
+
+    // flit for the next rising edge: {last flit of a frame, valid, data}
+    flit = '0;
+    if (ring_send_queue.size() != 0)
+      flit = ring_send_queue.pop_front();
+    ring_in_valid = flit[16];
+    ring_in_data = flit[15:0];
+    if (flit[17])
+      last_sent_cycle = ring_cycle;
   end
 
-  // ring host
-  longint unsigned last_sent_cycle = 0;
-
   task automatic ring_send(input logic [15:0] header, input logic [31:0] data);
-    @(posedge clk_ring);
-    ring_in_valid <= 1'b1;
-    ring_in_data <= header;
-    @(posedge clk_ring);
-    ring_in_data <= data[31:16];
-    @(posedge clk_ring);
-    ring_in_data <= data[15:0];
-    last_sent_cycle = ring_cycle + 1;
-    @(posedge clk_ring);
-    ring_in_valid <= 1'b0;
-    ring_in_data <= '0;
+    ring_send_queue.push_back({2'b01, header});
+    ring_send_queue.push_back({2'b01, data[31:16]});
+    ring_send_queue.push_back({2'b11, data[15:0]});
+    ring_send_queue.push_back({2'b00, 16'h0000});
+    while (ring_send_queue.size() != 0)
+      @(posedge clk_ring);
   endtask
 
   task automatic ring_receive(output logic [47:0] frame, output int unsigned latency, input int timeout);
@@ -586,14 +589,14 @@ module fhc_lane_tb;
   // waiting on the stream
   task automatic wait_frame(input int unsigned target);
     while (!(source_running && wrap_difference(source_frame(), target, FRAME_WRAP) < FRAME_WRAP / 2))
-      @(negedge clk_lane);
+      @(posedge clk_lane);
   endtask
 
   task automatic wait_lane_up(input int unsigned limit_us);
     for (int cycle = 0; cycle < limit_us * 1125; cycle++) begin
       if (lane_up)
         return;
-      @(posedge clk_core);
+      @(negedge clk_core);
     end
     fail($sformatf("lane_up not high within %0d us", limit_us));
   endtask
@@ -602,7 +605,7 @@ module fhc_lane_tb;
     for (int cycle = 0; cycle < limit_core_cycles; cycle++) begin
       if (!lane_up)
         return;
-      @(posedge clk_core);
+      @(negedge clk_core);
     end
     fail($sformatf("lane_up still high after %0d core cycles", limit_core_cycles));
   endtask
@@ -623,6 +626,15 @@ module fhc_lane_tb;
 
   task automatic wait_core_cycles(input int cycles);
     repeat (cycles) @(posedge clk_core);
+  endtask
+
+  // rx_data at the rising edge after the reset's two release edges is word 0 of a hyperframe
+  task automatic release_lane_reset();
+    @(posedge clk_lane);
+    while (!(source_running && src_cycle == 14'(HYPERFRAME_CYCLES - 3)))
+      @(posedge clk_lane);
+    #1ns;
+    rst_lane_n = 1'b1;
   endtask
 
   // bring-up: core and ring first, lane reset released so that the first hyperframe's K28.5 arrives at the first
@@ -650,13 +662,10 @@ module fhc_lane_tb;
       repeat (4) @(posedge clk_ring);
       return;
     end
-    @(negedge clk_lane);
+    @(posedge clk_lane);
     source_start = 1'b1;
     lane_must_be_down = 1'b1;
-    @(negedge clk_lane);
-    while (src_cycle != 14'(HYPERFRAME_CYCLES - 2))
-      @(negedge clk_lane);
-    rst_lane_n = 1'b1;
+    release_lane_reset();
     sync_hyperframe = (hyperframe_number(bfn, hfn) + 2) % HYPERFRAME_WRAP;
     expect_first(FIRST_EXACT, sync_hyperframe * 512 + 386);
     up_rise_hyperframe = sync_hyperframe;
@@ -781,17 +790,11 @@ module fhc_lane_tb;
     lane_must_stay_up = 1'b0;
     rst_lane_n = 1'b0;
     reset_hyperframe = source_hyperframe();
-    wait_core_cycles(3);
-    if (lane_up)
-      fail("lane_up high at the third core edge of a lane reset");
     expect_error(1'b0, CODE_VIOLATIONS, '0, "lane-domain read during lane reset");
     expect_error(1'b1, CONTROL, 32'h0033_0001, "lane-domain write during lane reset");
     check_status(status_bit(UP_BIT), 32'd0, "lane_up in STATUS during lane reset");
-    @(negedge clk_lane);
-    while (src_cycle != 14'(HYPERFRAME_CYCLES - 2))
-      @(negedge clk_lane);
     lane_must_be_down = 1'b1;
-    rst_lane_n = 1'b1;
+    release_lane_reset();
     expect_first(FIRST_EXACT, ((reset_hyperframe + 2) % HYPERFRAME_WRAP) * 512 + 386);
     up_rise_hyperframe = (reset_hyperframe + 2) % HYPERFRAME_WRAP;
     check_up_rise = 1'b1;
@@ -818,9 +821,6 @@ module fhc_lane_tb;
     #17.2ns;
     lane_must_stay_up = 1'b0;
     rst_core_n = 1'b0;
-    wait_core_cycles(3);
-    if (lane_up)
-      fail("lane_up high at the third core edge of a core reset");
     wait_core_cycles(30);
     @(negedge clk_core);
     rst_core_n = 1'b1;
@@ -865,7 +865,7 @@ module fhc_lane_tb;
     rst_ring_n = 1'b0;
     repeat (5) @(negedge clk_ring);
     rst_ring_n = 1'b1;
-    @(posedge clk_ring);
+    repeat (2) @(posedge clk_ring);
     expect_register(CONTROL, 32'h0064_0001, "CONTROL read at the first edge after a ring reset");
     repeat (20) @(posedge clk_ring);
     expect_register(CONTROL, 32'h0064_0001, "CONTROL after a ring reset");
@@ -937,14 +937,9 @@ module fhc_lane_tb;
     expect_register(CONTROL, 32'h0040_0000, "CONTROL after a type-00 frame");
 
     // a frame cut by a gap in valid is not taken in part
-    @(posedge clk_ring);
-    ring_in_valid <= 1'b1;
-    ring_in_data <= ring_header(RING_WRITE, 4'd0, CONTROL);
-    @(posedge clk_ring);
-    ring_in_data <= 16'h0077;
-    @(posedge clk_ring);
-    ring_in_valid <= 1'b0;
-    ring_in_data <= '0;
+    ring_send_queue.push_back({2'b01, ring_header(RING_WRITE, 4'd0, CONTROL)});
+    ring_send_queue.push_back({2'b01, 16'h0077});
+    ring_send_queue.push_back({2'b00, 16'h0000});
     ring_expect_nothing(20);
     expect_register(CONTROL, 32'h0040_0000, "CONTROL after a cut frame");
 

@@ -26,8 +26,13 @@ module fhc_top_ring_master
     frames_out = 0;
   end
 
+  logic trace;
+  initial trace = $test$plusargs("ring_trace");
+
   // frames leaving the ring
   always @(posedge clk) begin
+    if (trace && (ring_rx_valid || ring_tx_valid))
+      $display("ring %0t rx %0d %h tx %0d %h", $time, ring_rx_valid, ring_rx_data, ring_tx_valid, ring_tx_data);
     frame_done <= 1'b0;
     if (!rst_n) begin
       flit = 0;

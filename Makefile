@@ -15,8 +15,8 @@ all: place-lane place-top
 
 # synthesis by OpenROAD-flow-scripts, one level at a time
 define synthesis
-build/$(1)/synth.v: $(RTL_$(1)) flow/$(1)/config.mk constraints/$(1).func.sdc flow/scripts/synthesize.sh
-	$(STAGE) $$@ build/$(1)/logs/1_synth.log $(RTL_$(1)) flow/scripts/synthesize.sh flow/$(1)/config.mk constraints/$(1).func.sdc -- \
+build/$(1)/synth.v: $(RTL_$(1)) flow/$(1)/config.mk flow/scripts/synthesize.sh
+	$(STAGE) $$@ build/$(1)/logs/1_synth.log $(RTL_$(1)) flow/scripts/synthesize.sh flow/$(1)/config.mk -- \
 	  flow/scripts/synthesize.sh $(1) $(THREADS)
 endef
 $(eval $(call synthesis,fhc_lane))
@@ -28,13 +28,16 @@ build/$(1)/$(2): $(3) flow/$(1)/$(4).tcl flow/scripts/platform.tcl $(5)
 	$(STAGE) $$@ build/$(1)/logs/$(basename $(2)).log $(3) flow/$(1)/$(4).tcl flow/scripts/platform.tcl $(5) -- \
 	  env LEVEL=$(1) $(OPENROAD) flow/$(1)/$(4).tcl
 endef
-$(eval $(call stage,fhc_lane,2_floorplan.odb,build/fhc_lane/synth.v,floorplan,constraints/fhc_lane.func.sdc))
+$(eval $(call stage,fhc_lane,2_floorplan.odb,build/fhc_lane/synth.v,floorplan,))
 $(eval $(call stage,fhc_lane,3_pdn.odb,build/fhc_lane/2_floorplan.odb,pdn,))
 $(eval $(call stage,fhc_lane,5_place.odb,build/fhc_lane/4_scan.odb,place,flow/scripts/scan_stitch.tcl flow/scripts/report_stage.tcl flow/scripts/dont_use.tcl rtl/fhc_pkg.sv constraints/fhc_lane.func.sdc))
 
-$(eval $(call stage,fhc_top,2_floorplan.odb,build/fhc_top/synth.v build/fhc_lane/views/fhc_lane.lef build/fhc_lane/views/fhc_lane_slow.lib build/fhc_lane/views/fhc_lane_fast.lib,floorplan,constraints/fhc_top.func.sdc))
+$(eval $(call stage,fhc_top,2_floorplan.odb,build/fhc_top/synth.v build/fhc_lane/views/fhc_lane.lef build/fhc_lane/views/fhc_lane_slow.lib build/fhc_lane/views/fhc_lane_fast.lib,floorplan,))
 $(eval $(call stage,fhc_top,3_pdn.odb,build/fhc_top/2_floorplan.odb,pdn,))
 $(eval $(call stage,fhc_top,5_place.odb,build/fhc_top/4_scan.odb,place,flow/scripts/scan_stitch.tcl flow/scripts/report_stage.tcl flow/scripts/dont_use.tcl rtl/fhc_pkg.sv constraints/fhc_top.func.sdc))
+
+$(eval $(call stage,fhc_lane,6_cts.odb,build/fhc_lane/5_place.odb,cts,flow/scripts/report_stage.tcl flow/scripts/dont_use.tcl constraints/fhc_lane.func.sdc))
+$(eval $(call stage,fhc_lane,final.odb,build/fhc_lane/6_cts.odb,route,flow/scripts/report_stage.tcl flow/scripts/dont_use.tcl constraints/fhc_lane.func.sdc))
 
 build/%/4_scan.odb: build/%/3_pdn.odb flow/scripts/scan_swap.tcl
 	$(STAGE) $@ build/$*/logs/4_scan.log $^ -- env LEVEL=$* $(OPENROAD) flow/scripts/scan_swap.tcl
@@ -48,6 +51,8 @@ build/fhc_lane/views/fhc_lane.lef: build/fhc_lane/views/fhc_lane_slow.lib
 
 synth-lane: build/fhc_lane/synth.v
 place-lane: build/fhc_lane/5_place.odb
+cts-lane: build/fhc_lane/6_cts.odb
+route-lane: build/fhc_lane/final.odb
 synth-top: build/fhc_top/synth.v
 place-top: build/fhc_top/5_place.odb
 views-lane: build/fhc_lane/views/fhc_lane_slow.lib build/fhc_lane/views/fhc_lane_fast.lib

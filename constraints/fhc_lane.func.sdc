@@ -9,8 +9,9 @@ set_clock_uncertainty -setup 26.7 [get_clocks clk_core]
 set_clock_uncertainty -setup 300 [get_clocks clk_ring]
 set_clock_uncertainty -hold 10 [all_clocks]
 
-# mode
+# functional mode: test mode and scan enable held low by the chip's test controller
 set_case_analysis 0 [get_ports test_mode]
+# functional mode: scan enable low, every scan flop takes its functional input
 set_case_analysis 0 [get_ports scan_en]
 
 # derates
@@ -26,12 +27,12 @@ set_load 4 [all_outputs]
 
 # lane input, against the forwarded clock at the pin
 set_input_delay -clock clk_lane -max 2000 [get_ports rx_data*]
-set_input_delay -clock clk_lane -min 0 [get_ports rx_data*]
+set_input_delay -clock clk_lane -min 1800 [get_ports rx_data*]
 
 # core side, against the mean clock arrival
 set core_clock [at_mean_arrival clk_core]
 set core_inputs [get_ports ent_ready]
-set core_outputs [get_ports {ent_* lane_pos* lane_hfn* lane_bfn* lane_up}]
+set core_outputs [get_ports {ent_valid ent_axc* ent_pos* ent_data* lane_pos* lane_hfn* lane_bfn* lane_up}]
 set_input_delay {*}$core_clock -max 450 $core_inputs
 set_input_delay {*}$core_clock -min 0 $core_inputs
 set_output_delay {*}$core_clock -max 450 $core_outputs
@@ -57,3 +58,22 @@ foreach launch {clk_lane clk_core clk_ring} {
     set_false_path -hold -from [get_clocks $launch] -to [get_clocks $capture]
   }
 }
+
+# scan ports in functional mode: static while scan enable is low, timed against the clock of
+# their chain (chains 0 to 8 lane clock, 9 and 10 core clock, 11 ring clock) with half a period
+set lane_chains {}
+for {set chain 0} {$chain < 9} {incr chain} {
+  lappend lane_chains "scan_in\[$chain\]"
+}
+set_input_delay -clock clk_lane -max 2000 [get_ports $lane_chains]
+set_input_delay -clock clk_lane -min 0 [get_ports $lane_chains]
+set_output_delay -clock clk_lane -max 2000 [get_ports [string map {scan_in scan_out} $lane_chains]]
+set_output_delay -clock clk_lane -min 0 [get_ports [string map {scan_in scan_out} $lane_chains]]
+set_input_delay {*}$core_clock -max 440 [get_ports {scan_in[9] scan_in[10]}]
+set_input_delay {*}$core_clock -min 0 [get_ports {scan_in[9] scan_in[10]}]
+set_output_delay {*}$core_clock -max 440 [get_ports {scan_out[9] scan_out[10]}]
+set_output_delay {*}$core_clock -min 0 [get_ports {scan_out[9] scan_out[10]}]
+set_input_delay {*}$ring_clock -max 5000 [get_ports {scan_in[11]}]
+set_input_delay {*}$ring_clock -min 0 [get_ports {scan_in[11]}]
+set_output_delay {*}$ring_clock -max 5000 [get_ports {scan_out[11]}]
+set_output_delay {*}$ring_clock -min 0 [get_ports {scan_out[11]}]

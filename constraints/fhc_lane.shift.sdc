@@ -5,8 +5,9 @@ create_clock -name test_clk -period 10000 [get_ports {clk_lane clk_core clk_ring
 set_clock_uncertainty -setup 300 [get_clocks test_clk]
 set_clock_uncertainty -hold 10 [get_clocks test_clk]
 
-# mode
+# shift mode: test mode high, so every synchronized reset follows its port
 set_case_analysis 1 [get_ports test_mode]
+# shift mode: scan enable high, every scan flop takes its scan input
 set_case_analysis 1 [get_ports scan_en]
 
 # derates
@@ -20,7 +21,7 @@ set_load 4 [all_outputs]
 # scan and functional ports, against the mean test clock arrival
 set test_clock [at_mean_arrival test_clk]
 set inputs [get_ports {scan_in* rx_data* ent_ready ring_in_* rst_lane_n rst_core_n rst_ring_n}]
-set outputs [get_ports {scan_out* ent_* lane_pos* lane_hfn* lane_bfn* lane_up ring_out_*}]
+set outputs [get_ports {scan_out* ent_valid ent_axc* ent_pos* ent_data* lane_pos* lane_hfn* lane_bfn* lane_up ring_out_*}]
 set_input_delay {*}$test_clock -max 4000 $inputs
 set_input_delay {*}$test_clock -min 0 $inputs
 set_output_delay {*}$test_clock -max 4000 $outputs

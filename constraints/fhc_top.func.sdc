@@ -16,8 +16,9 @@ set_clock_uncertainty -setup 122.1 [get_clocks clk_lane*]
 set_clock_uncertainty -setup 300 [get_clocks clk_ring]
 set_clock_uncertainty -hold 10 [all_clocks]
 
-# mode
+# functional mode: test mode and scan enable held low by the chip's test controller
 set_case_analysis 0 [get_ports test_mode]
+# functional mode: scan enable low, every scan flop takes its functional input
 set_case_analysis 0 [get_ports scan_en]
 
 # derates, and 10% on the SRAMs, which have a typical view only
@@ -32,21 +33,21 @@ set_load 4 [all_outputs]
 
 # lane inputs, against each forwarded clock at its pin
 set_input_delay -clock clk_lane0 -max 1800 [get_ports lane0_rxd*]
-set_input_delay -clock clk_lane0 -min 0 [get_ports lane0_rxd*]
+set_input_delay -clock clk_lane0 -min 1800 [get_ports lane0_rxd*]
 set_input_delay -clock clk_lane1 -max 1800 [get_ports lane1_rxd*]
-set_input_delay -clock clk_lane1 -min 0 [get_ports lane1_rxd*]
+set_input_delay -clock clk_lane1 -min 1800 [get_ports lane1_rxd*]
 set_input_delay -clock clk_lane2 -max 1800 [get_ports lane2_rxd*]
-set_input_delay -clock clk_lane2 -min 0 [get_ports lane2_rxd*]
+set_input_delay -clock clk_lane2 -min 1800 [get_ports lane2_rxd*]
 set_input_delay -clock clk_lane3 -max 1800 [get_ports lane3_rxd*]
-set_input_delay -clock clk_lane3 -min 0 [get_ports lane3_rxd*]
+set_input_delay -clock clk_lane3 -min 1800 [get_ports lane3_rxd*]
 set_input_delay -clock clk_lane4 -max 1800 [get_ports lane4_rxd*]
-set_input_delay -clock clk_lane4 -min 0 [get_ports lane4_rxd*]
+set_input_delay -clock clk_lane4 -min 1800 [get_ports lane4_rxd*]
 set_input_delay -clock clk_lane5 -max 1800 [get_ports lane5_rxd*]
-set_input_delay -clock clk_lane5 -min 0 [get_ports lane5_rxd*]
+set_input_delay -clock clk_lane5 -min 1800 [get_ports lane5_rxd*]
 set_input_delay -clock clk_lane6 -max 1800 [get_ports lane6_rxd*]
-set_input_delay -clock clk_lane6 -min 0 [get_ports lane6_rxd*]
+set_input_delay -clock clk_lane6 -min 1800 [get_ports lane6_rxd*]
 set_input_delay -clock clk_lane7 -max 1800 [get_ports lane7_rxd*]
-set_input_delay -clock clk_lane7 -min 0 [get_ports lane7_rxd*]
+set_input_delay -clock clk_lane7 -min 1800 [get_ports lane7_rxd*]
 
 # core interfaces, against the mean clock arrival
 set core_clock [at_mean_arrival clk_core]
@@ -83,4 +84,27 @@ set_false_path -hold -from $resets
 foreach {launch capture} {clk_core clk_ring clk_ring clk_core} {
   set_max_delay 800 -ignore_clock_latency -from [get_clocks $launch] -to [get_clocks $capture]
   set_false_path -hold -from [get_clocks $launch] -to [get_clocks $capture]
+}
+
+# scan ports in functional mode: static while scan enable is low, timed against the clock of
+# their chain with half a period. Each partition has chains 0 to 8 on its lane clock, 9 and 10
+# on the core clock and 11 on the ring clock; the top's own chains 96 to 104 are on the core
+# clock and 105 on the ring clock.
+for {set index 0} {$index < 106} {incr index} {
+  set lane [expr {$index / 12}]
+  set chain [expr {$index % 12}]
+  if {$index < 96 && $chain < 9} {
+    set clock [list -clock clk_lane$lane]
+    set budget 2000
+  } elseif {($index < 96 && $chain < 11) || ($index >= 96 && $index < 105)} {
+    set clock $core_clock
+    set budget 440
+  } else {
+    set clock $ring_clock
+    set budget 5000
+  }
+  set_input_delay {*}$clock -max $budget [get_ports "scan_in\[$index\]"]
+  set_input_delay {*}$clock -min 0 [get_ports "scan_in\[$index\]"]
+  set_output_delay {*}$clock -max $budget [get_ports "scan_out\[$index\]"]
+  set_output_delay {*}$clock -min 0 [get_ports "scan_out\[$index\]"]
 }

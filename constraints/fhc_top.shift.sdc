@@ -5,8 +5,9 @@ create_clock -name test_clk -period 10000 [get_ports {clk_core clk_lane* clk_rin
 set_clock_uncertainty -setup 300 [get_clocks test_clk]
 set_clock_uncertainty -hold 10 [get_clocks test_clk]
 
-# mode
+# shift mode: test mode high, so every synchronized reset follows its port
 set_case_analysis 1 [get_ports test_mode]
+# shift mode: scan enable high, every scan flop takes its scan input
 set_case_analysis 1 [get_ports scan_en]
 
 # derates, and 10% on the SRAMs, which have a typical view only

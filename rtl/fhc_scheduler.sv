@@ -315,7 +315,7 @@ module fhc_scheduler
   always_ff @(posedge clk) begin
     for (int lane = 0; lane < LANES; lane++) begin
       if (members_q[lane]) begin
-        lead[lane] <= written_pos[lane][8:0] - target_end;
+        lead[lane] <= 9'(written_pos[lane]) - target_end;
       end else begin
         lead[lane] <= 9'd255;
       end
@@ -527,7 +527,7 @@ module fhc_scheduler
             state <= STATE_SETUP_DIVIDE;
           end
           setup_lane_hfn <= lane_hfn[setup_lane];
-          setup_lane_bfn <= lane_bfn[setup_lane][7:0];
+          setup_lane_bfn <= 8'(lane_bfn[setup_lane]);
           setup_remainder <= setup_best[16:9];
           setup_quotient <= 4'd0;
         end

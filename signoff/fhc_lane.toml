@@ -14,12 +14,13 @@ sdc = ["constraints/fhc_lane.func.sdc"]
 name = "shift"
 sdc = ["constraints/fhc_lane.shift.sdc"]
 
-# the partition's own port budgets, from the top's: the serdes bus keeps the top's 1.8 ns and
-# 0.2 ns of wire to the partition edge; the core side leaves half the period to the top's register
+# the partition's own port budgets, from the top's: the serdes bus keeps the top's 1.8 ns, which
+# is also its earliest change, and 0.2 ns of wire to the partition edge; the core side leaves
+# half the period to the top's register
 [[timing.port]]
 name = "rx_data*"
 modes = ["func"]
-input_ns = [0.0, 2.0]
+input_ns = [1.8, 2.0]
 against = "pin"
 
 [[timing.port]]
@@ -38,6 +39,26 @@ name = "ring_*"
 modes = ["func"]
 input_ns = [0.0, 4.0]
 output_ns = [0.0, 4.0]
+
+# scan ports in functional mode, against their chain's clock; in shift mode every port
+# against the test clock
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.44]
+output_ns = [0.0, 0.44]
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+
+# drivers and loads of the neighbours
+[[timing.port]]
+name = "*"
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }

@@ -27,6 +27,26 @@ lef = "build/fhc_lane/views/fhc_lane.lef"
 gds = "build/fhc_lane/final.gds"
 lib = { slow = "build/fhc_lane/views/fhc_lane_slow.lib", fast = "build/fhc_lane/views/fhc_lane_fast.lib" }
 
+# scan ports in functional mode, against their chain's clock; in shift mode every port
+# against the test clock
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.44]
+output_ns = [0.0, 0.44]
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+
+# drivers and loads of the neighbours
+[[timing.port]]
+name = "*"
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4
+
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]

@@ -46,7 +46,7 @@ module fhc_cpri_source
     return bits;
   endfunction
 
-  // control byte Y of basic frame X; second result bit marks K28.5
+  // control byte Y of basic frame X, bit 8 marks K28.5
   function automatic logic [8:0] control_byte(input int unsigned frame, input int unsigned y);
     if (y == 0 && frame == 0)
       return {!drop_comma, 8'hbc};
@@ -63,7 +63,6 @@ module fhc_cpri_source
 
   // changes at the falling edge, half a cycle before the rising edge that samples it
   always @(negedge clk) begin
-    logic [31:0] word;
     logic [39:0] symbols;
     logic [79:0] line;
     logic [10:0] coded;
@@ -102,8 +101,10 @@ module fhc_cpri_source
         if (slot < 4) begin
           control = control_byte(frame, 4 * slot + b);
           coded = encode_8b10b(control[7:0], control[8], disparity);
+          // the sub-blocks of the invalid symbol end at the running disparity it replaces, so a decoder counts
+          // one violation whether it keeps or recomputes the disparity after it
           if (4 * slot + b == 1 && frame >= 1 && frame <= violations)
-            coded = {disparity, CODE_VIOLATION};
+            coded = {disparity, disparity ? ~CODE_VIOLATION : CODE_VIOLATION};
         end
         else begin
           coded = encode_8b10b(payload[32*(slot-4) + 8*b +: 8], 1'b0, disparity);

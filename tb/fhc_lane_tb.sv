@@ -11,26 +11,36 @@ module fhc_lane_tb;
   // lane node registers
   localparam logic [7:0] IDENTITY = 8'h00;
   localparam logic [7:0] CONTROL = 8'h01;
-  localparam logic [7:0] STATUS = 8'h02;
-  localparam logic [7:0] CODE_VIOLATIONS = 8'h03;
-  localparam logic [7:0] RF_ARRIVAL = 8'h04;
-  localparam logic [7:0] EB_OVERFLOWS = 8'h05;
-  localparam logic [31:0] LANE_IDENTITY = 32'h4648_4c01;
-  localparam logic [31:0] CONTROL_RESET = 32'h0010_0001;
+  localparam logic [7:0] LANE_STATUS = 8'h02;
+  localparam logic [7:0] VIOLATIONS = 8'h03;
+  localparam logic [7:0] SYNC_LOSSES = 8'h04;
+  localparam logic [7:0] OVERFLOWS = 8'h05;
+  localparam logic [7:0] CORE_STATUS = 8'h06;
+  localparam logic [7:0] ARRIVAL = 8'h07;
+  localparam logic [31:0] LANE_IDENTITY = {16'h464c, 8'h01, 8'(EB_DEPTH)};
+  localparam logic [31:0] CONTROL_RESET = 32'h0000_0110;
 
-  // status fields
-  localparam int LOS_BIT = 4;
-  localparam int LOF_BIT = 5;
-  localparam int RAI_BIT = 6;
-  localparam int SDI_BIT = 7;
-  localparam int FAR_LOS_BIT = 8;
-  localparam int FAR_LOF_BIT = 9;
-  localparam int STALL_BIT = 12;
-  localparam int UP_BIT = 13;
+  // LANE_STATUS fields
+  localparam logic [31:0] STATE_MASK = 32'h0000_0003;
+  localparam int LOS_BIT = 2;
+  localparam int LOF_BIT = 3;
+  localparam int RAI_BIT = 4;
+  localparam int SDI_BIT = 5;
+  localparam int FAR_LOS_BIT = 6;
+  localparam int FAR_LOF_BIT = 7;
+  localparam int RUN_BIT = 14;
+  localparam int READY_BIT = 15;
+  localparam logic [31:0] ALARM_MASK = 32'h0000_00ff;
+  localparam logic [31:0] FAR_MASK = 32'h0000_00f0;
   localparam logic [1:0] HUNT = 2'd0;
-  localparam logic [1:0] HF_CHECK = 2'd1;
-  localparam logic [1:0] FRAME_NUMBER = 2'd2;
+  localparam logic [1:0] ALIGNED = 2'd1;
+  localparam logic [1:0] HF_SYNC = 2'd2;
   localparam logic [1:0] RF_SYNC = 2'd3;
+
+  // CORE_STATUS fields
+  localparam int UP_BIT = 9;
+  localparam int STALL_BIT = 10;
+  localparam int CORE_READY_BIT = 11;
 
   // first-entry rules
   localparam int FIRST_ANY = 0;
@@ -168,7 +178,7 @@ module fhc_lane_tb;
 
   function automatic int unsigned wrap_difference(input int unsigned later, input int unsigned earlier,
                                                   input int unsigned modulus);
-    return (later + modulus - earlier) % modulus;
+    return (later % modulus + modulus - earlier % modulus) % modulus;
   endfunction
 
   function automatic int unsigned source_hyperframe();
@@ -213,7 +223,6 @@ module fhc_lane_tb;
   always @(posedge clk_core)
     core_time <= (core_edges_after_core_reset >= 2) ? core_time + 1 : 0;
 
-  // ent_ready modes
   int ready_mode = READY_HIGH;
   int ready_percent = 100;
   logic [15:0] lfsr = 16'hace1;
@@ -228,7 +237,6 @@ module fhc_lane_tb;
   bit frame_start_known = 1'b0;
   int unsigned entries_checked = 0;
   int unsigned skipped_entries = 0;
-  int unsigned first_entry_count = 0;
   int unsigned delivered_after_last [8];
   bit overflow_expected = 1'b0;
   bit gap_seen [8];
@@ -240,11 +248,18 @@ module fhc_lane_tb;
   int unsigned window_frames = 0;
   int unsigned window_entries = 0;
 
+  // outputs are judged only after the resets have acted
+  bit checks_on = 1'b0;
+
   // lane_up expectations
   bit lane_must_be_down = 1'b0;
   bit lane_must_stay_up = 1'b0;
   bit check_up_rise = 1'b0;
   int unsigned up_rise_hyperframe = 0;
+
+  // the first entry of every AxC in a run is at the lane_pos seen when lane_up rose
+  bit run_first_pending [8];
+  int unsigned run_first_index = 0;
 
   function automatic void expect_first(input int rule, input int unsigned index);
     for (int k = 0; k < 8; k++) begin
@@ -303,14 +318,18 @@ module fhc_lane_tb;
       end
     end
 
+    if (run_first_pending[k] && index != run_first_index)
+      fail($sformatf("first entry AxC %0d of a run at HFN %0d pos %0d, lane_pos was %0d when lane_up rose", k, hfn,
+                     pos, run_first_index % 512));
+    run_first_pending[k] = 1'b0;
     if (first_rule[k] == FIRST_EXACT && index != first_expected[k])
       fail($sformatf("first entry AxC %0d at HFN %0d pos %0d, expected pos %0d of hyperframe %0d", k, hfn, pos,
                      first_expected[k] % 512, first_expected[k] / 512));
     if (first_rule[k] == FIRST_AT_193 && pos != 386)
       fail($sformatf("first entry AxC %0d after sync at pos %0d, expected 386", k, pos));
     if (first_rule[k] == FIRST_FRAME_START) begin
-      if (pos % 2 != 0)
-        fail($sformatf("first entry AxC %0d after core reset at pos %0d, h = 1", k, pos));
+      if (pos % 2 != 0 || pos == 384)
+        fail($sformatf("first entry AxC %0d after core reset at pos %0d", k, pos));
       if (!frame_start_known) begin
         frame_start_known = 1'b1;
         frame_start_index = index;
@@ -320,9 +339,6 @@ module fhc_lane_tb;
                        frame_start_index % 512));
       end
     end
-    if (first_rule[k] != FIRST_ANY)
-      first_entry_count++;
-
     first_rule[k] = FIRST_ANY;
     gap_allowed[k] = 1'b0;
     have_last[k] = 1'b1;
@@ -345,12 +361,11 @@ module fhc_lane_tb;
   logic [7:0] previous_lane_hfn;
   logic [11:0] previous_lane_bfn;
   int unsigned cycles_since_step = 0;
-  int unsigned up_rise_time = 0;
   int unsigned up_fall_time = 0;
   int unsigned radio_frame_step_time = 0;
   bit radio_frame_step_seen = 1'b0;
 
-  always @(negedge clk_core) begin
+  function automatic void check_core_side();
     if (ent_valid && !lane_up)
       fail("ent_valid high while lane_up is low");
     if (core_edges_in_lane_reset >= 3 && (lane_up || ent_valid))
@@ -375,13 +390,19 @@ module fhc_lane_tb;
 
     // lane position
     if (lane_up && !previous_up) begin
-      up_rise_time = core_time;
       cycles_since_step = 0;
+      if (ent_valid)
+        fail("ent_valid high as lane_up rose");
+      run_first_index = hyperframe_number(lane_bfn, lane_hfn) * 512 + lane_pos;
+      for (int k = 0; k < 8; k++)
+        run_first_pending[k] = 1'b1;
       if (check_up_rise) begin
         check_up_rise = 1'b0;
-        if (source_hyperframe() != up_rise_hyperframe || src_cycle < 64 * 193 || src_cycle > 64 * 194 + 40)
-          fail($sformatf("lane_up rose at stream hyperframe %0d cycle %0d, expected after the first entries of %0d",
+        if (source_hyperframe() != up_rise_hyperframe || src_cycle < 64 * 193 || src_cycle > 64 * 194)
+          fail($sformatf("lane_up rose at stream hyperframe %0d cycle %0d, expected in basic frame 193 of %0d",
                          source_hyperframe(), src_cycle, up_rise_hyperframe));
+        if (lane_pos != 386)
+          fail($sformatf("lane_pos %0d as lane_up rose after sync, expected 386", lane_pos));
       end
     end
     if (!lane_up && previous_up)
@@ -422,17 +443,9 @@ module fhc_lane_tb;
           fail("lane_up still high 512 core cycles after the last step");
       end
     end
+  endfunction
 
-    previous_valid = ent_valid;
-    previous_ready = ent_ready;
-    previous_axc = ent_axc;
-    previous_pos = ent_pos;
-    previous_data = ent_data;
-    previous_up = lane_up;
-    previous_lane_pos = lane_pos;
-    previous_lane_hfn = lane_hfn;
-    previous_lane_bfn = lane_bfn;
-
+  always @(negedge clk_core) begin
     // ent_ready for the next rising edge, low until the first edge after the core reset
     lfsr = {lfsr[14:0], lfsr[15] ^ lfsr[13] ^ lfsr[12] ^ lfsr[10]};
     if (!rst_core_n || core_edges_after_core_reset < 2)
@@ -443,6 +456,19 @@ module fhc_lane_tb;
       ent_ready = (int'(lfsr[6:0]) * 100 / 128) < ready_percent;
     else
       ent_ready = 1'b1;
+
+    if (checks_on)
+      check_core_side();
+
+    previous_valid = ent_valid;
+    previous_ready = ent_ready;
+    previous_axc = ent_axc;
+    previous_pos = ent_pos;
+    previous_data = ent_data;
+    previous_up = lane_up;
+    previous_lane_pos = lane_pos;
+    previous_lane_hfn = lane_hfn;
+    previous_lane_bfn = lane_bfn;
   end
 
   // ring host: one process drives ring_in and samples ring_out at the falling edge
@@ -461,9 +487,9 @@ module fhc_lane_tb;
     if (verbose && (ring_in_valid || ring_out_valid))
       note($sformatf("ring %0d: in %b %h out %b %h", ring_cycle, ring_in_valid, ring_in_data, ring_out_valid,
                      ring_out_data));
-    if (ring_edges_in_ring_reset >= 2 && ring_out_valid)
+    if (checks_on && ring_edges_in_ring_reset >= 2 && ring_out_valid)
       fail("ring_out_valid high during a ring reset");
-    if (!rst_ring_n) begin
+    if (!rst_ring_n || !checks_on) begin
       ring_flit_count = 0;
     end
     else if (ring_out_valid) begin
@@ -516,8 +542,9 @@ module fhc_lane_tb;
       fail($sformatf("unexpected frame %h at ring_out", ring_frames[0]));
   endtask
 
+  // ring cycles from the request's last flit to the response's last flit
+  int unsigned last_latency = 0;
   int unsigned worst_lane_latency = 0;
-  int unsigned worst_ring_latency = 0;
 
   task automatic ring_access(input logic write, input logic [7:0] address, input logic [31:0] data,
                              output logic [31:0] read_data, output logic error);
@@ -535,8 +562,7 @@ module fhc_lane_tb;
       fail($sformatf("write response data %h, written %h", read_data, data));
     if (!write && error && read_data != 0)
       fail($sformatf("read with error returned %h", read_data));
-    if (!error && address == IDENTITY && latency > worst_ring_latency)
-      worst_ring_latency = latency;
+    last_latency = latency;
     if (!error && address != IDENTITY && latency > worst_lane_latency)
       worst_lane_latency = latency;
     @(posedge clk_ring);
@@ -573,18 +599,68 @@ module fhc_lane_tb;
       fail($sformatf("%s: access to %h answered without error", what, address));
   endtask
 
-  task automatic check_status(input logic [31:0] mask, input logic [31:0] value, input string what);
+  task automatic check_lane_status(input logic [31:0] mask, input logic [31:0] value, input string what);
     logic [31:0] status;
-    read_register(STATUS, status);
+    read_register(LANE_STATUS, status);
     if ((status & mask) !== value)
-      fail($sformatf("%s: STATUS %h, expected %h under mask %h", what, status, value, mask));
+      fail($sformatf("%s: LANE_STATUS %h, expected %h under mask %h", what, status, value, mask));
+  endtask
+
+  task automatic check_core_status(input logic [31:0] mask, input logic [31:0] value, input string what);
+    logic [31:0] status;
+    read_register(CORE_STATUS, status);
+    if ((status & mask) !== value)
+      fail($sformatf("%s: CORE_STATUS %h, expected %h under mask %h", what, status, value, mask));
   endtask
 
   function automatic logic [31:0] status_bit(input int bit_number);
     return 32'(1) << bit_number;
   endfunction
 
-  localparam logic [31:0] ALARM_MASK = 32'h0000_33f3;
+  function automatic logic [31:0] control_value(input int unsigned limit, input bit enable);
+    return {23'd0, enable, 8'(limit)};
+  endfunction
+
+  // ring-domain answers, and errors given at once
+  localparam int IMMEDIATE_LATENCY = 4;
+
+  task automatic expect_immediate(input string what);
+    if (last_latency > IMMEDIATE_LATENCY)
+      fail($sformatf("%s answered after %0d ring cycles", what, last_latency));
+  endtask
+
+  // errors after the 32-cycle timeout of a stopped clock
+  task automatic expect_timeout(input string what);
+    if (last_latency < 32 || last_latency > 32 + IMMEDIATE_LATENCY + 2)
+      fail($sformatf("%s: error after %0d ring cycles, expected 32", what, last_latency));
+  endtask
+
+  // steady RF_SYNC as LANE_STATUS shows it
+  task automatic check_steady(input logic [31:0] far_bits, input string what);
+    logic [31:0] status;
+    read_register(LANE_STATUS, status);
+    if ((status & (ALARM_MASK | status_bit(RUN_BIT) | status_bit(READY_BIT))) !==
+        ({30'd0, RF_SYNC} | far_bits | status_bit(RUN_BIT) | status_bit(READY_BIT)))
+      fail($sformatf("%s: LANE_STATUS %h, expected RF_SYNC, run, core ready and far-end bits %h", what, status,
+                     far_bits));
+    if (status[23:16] != src_hfn)
+      fail($sformatf("%s: LANE_STATUS HFN %0d, stream HFN %0d", what, status[23:16], src_hfn));
+    if (status[13:8] != source_offset)
+      fail($sformatf("%s: LANE_STATUS offset %0d, stream offset %0d", what, status[13:8], source_offset));
+    read_register(CORE_STATUS, status);
+    if (status[CORE_READY_BIT:UP_BIT] != 3'b101)
+      fail($sformatf("%s: CORE_STATUS %h, expected lane_up and core ready without stall", what, status));
+    if (status[19:12] != lane_hfn || status[31:20] != lane_bfn)
+      fail($sformatf("%s: CORE_STATUS %h, lane_hfn %0d lane_bfn %0d", what, status, lane_hfn, lane_bfn));
+  endtask
+
+  task automatic expect_count(input logic [7:0] address, input logic [31:0] earlier, input int unsigned delta,
+                              input string what);
+    logic [31:0] value;
+    read_register(address, value);
+    if (value - earlier != delta)
+      fail($sformatf("%s: register %h rose by %0d, expected %0d", what, address, value - earlier, delta));
+  endtask
 
   // waiting on the stream
   task automatic wait_frame(input int unsigned target);
@@ -652,6 +728,7 @@ module fhc_lane_tb;
     source_offset = 6'(offset);
     source_cycle_start = 14'(HYPERFRAME_CYCLES - 8);
     #60ns;
+    checks_on = 1'b1;
     @(negedge clk_core);
     rst_core_n = 1'b1;
     @(negedge clk_ring);
@@ -685,21 +762,38 @@ module fhc_lane_tb;
 
   // runs
 
+  task automatic arm_up_rise(input int unsigned hyperframe);
+    up_rise_hyperframe = hyperframe % HYPERFRAME_WRAP;
+    check_up_rise = 1'b1;
+  endtask
+
+  // lane_up and the first entries of a fresh sync in the given hyperframe
+  task automatic rejoin(input int unsigned hyperframe);
+    wait_frame((hyperframe % HYPERFRAME_WRAP) * 256 + 190);
+    lane_must_be_down = 1'b0;
+    wait_lane_up(20);
+    wait_all_first_entries();
+    lane_must_stay_up = 1'b1;
+  endtask
+
   task automatic run_sync_alarms();
-    logic [31:0] count_before;
-    logic [31:0] count_after;
+    logic [31:0] violations_before;
+    logic [31:0] losses_before;
     logic [31:0] arrival;
     int unsigned lof_hyperframe;
+    int unsigned los_hyperframe;
 
-    // HFN 147 and BFN 4095: sync in HFN 149, then the radio-frame and BFN wrap
+    // HFN 147 and BFN 4095: sync in HFN 149, then the radio-frame and BFN wrap; far-end RAI and LOS on the line
     bring_up(147, 4095, 23, 8'h0a, 1'b1);
     wait_frame(((sync_hyperframe + HYPERFRAME_WRAP - 1) % HYPERFRAME_WRAP) * 256 + 100);
-    check_status(32'h0000_0003 | status_bit(RAI_BIT) | status_bit(UP_BIT), {30'd0, HF_CHECK}, "in HF_CHECK");
+    check_lane_status(ALARM_MASK | status_bit(RUN_BIT), {30'd0, ALIGNED}, "ALIGNED");
     wait_frame(sync_hyperframe * 256 + 100);
-    check_status(32'h0000_0003 | status_bit(UP_BIT), {30'd0, FRAME_NUMBER}, "in FRAME_NUMBER");
+    check_lane_status(ALARM_MASK | status_bit(RUN_BIT), {30'd0, HF_SYNC}, "HF_SYNC before #Z.130.0");
     reach_sync();
     if (lane_hfn != 149 || lane_bfn != 4095)
       fail($sformatf("lane_hfn %0d lane_bfn %0d after sync, expected 149 and 4095", lane_hfn, lane_bfn));
+    wait_frame(sync_hyperframe * 256 + 200);
+    check_steady(status_bit(RAI_BIT) | status_bit(FAR_LOS_BIT), "RAI and far LOS");
 
     // radio-frame boundary into HFN 0, BFN 0
     wait_frame((sync_hyperframe + 1) * 256 + 20);
@@ -707,30 +801,26 @@ module fhc_lane_tb;
       fail($sformatf("lane_hfn %0d lane_bfn %0d, expected 0 and 0", lane_hfn, lane_bfn));
     if (!radio_frame_step_seen)
       fail("no radio-frame step of lane_pos seen");
-    read_register(RF_ARRIVAL, arrival);
+    read_register(ARRIVAL, arrival);
     if (arrival + 3 < radio_frame_step_time || arrival > radio_frame_step_time + 3)
-      fail($sformatf("RF_ARRIVAL %0d, lane_pos stepped into HFN 0 at core cycle %0d", arrival,
-                     radio_frame_step_time));
-    read_register(CODE_VIOLATIONS, count_before);
-    violations = 8'd6;
+      fail($sformatf("ARRIVAL %0d, lane_pos stepped into HFN 0 at core cycle %0d", arrival, radio_frame_step_time));
+    read_register(VIOLATIONS, violations_before);
+    read_register(SYNC_LOSSES, losses_before);
+    if (losses_before != 0)
+      fail($sformatf("SYNC_LOSSES %0d after the first sync", losses_before));
 
-    // far-end bits of #Z.130.0, unchanged since before sync: RAI and far LOS
+    // 16 violations in each of two hyperframes, exactly the limit: no LOS
+    violations = 8'd16;
     wait_frame((sync_hyperframe + 1) * 256 + 210);
-    check_status(ALARM_MASK, {30'd0, RF_SYNC} | status_bit(RAI_BIT) | status_bit(FAR_LOS_BIT) | status_bit(UP_BIT),
-                 "RAI and far LOS");
+    check_steady(status_bit(RAI_BIT) | status_bit(FAR_LOS_BIT), "RAI and far LOS after the radio-frame boundary");
     layer1 = 8'h14;
-
-    // SDI and far LOF; six violations in each of two hyperframes stay under the limit
     wait_frame((sync_hyperframe + 3) * 256 + 210);
     violations = 8'd0;
-    check_status(ALARM_MASK, {30'd0, RF_SYNC} | status_bit(SDI_BIT) | status_bit(FAR_LOF_BIT) | status_bit(UP_BIT),
-                 "SDI and far LOF");
-    read_register(CODE_VIOLATIONS, count_after);
-    if (count_after - count_before < 12 || count_after - count_before > 24)
-      fail($sformatf("CODE_VIOLATIONS rose by %0d for 12 injected", count_after - count_before));
+    check_steady(status_bit(SDI_BIT) | status_bit(FAR_LOF_BIT), "SDI and far LOF, 16 violations per hyperframe");
+    expect_count(VIOLATIONS, violations_before, 32, "16 violations in each of two hyperframes");
     layer1 = 8'h02;
 
-    // LOF: K28.5 missing in three hyperframes
+    // LOF: K28.5 missing in three hyperframes; RAI is taken while the lane is still in RF_SYNC
     drop_comma = 1'b1;
     lof_hyperframe = (sync_hyperframe + 6) % HYPERFRAME_WRAP;
     wait_frame(((lof_hyperframe + HYPERFRAME_WRAP - 1) % HYPERFRAME_WRAP) * 256 + 250);
@@ -741,83 +831,105 @@ module fhc_lane_tb;
     if (lane_up)
       fail("lane_up still high after three missing K28.5");
     drop_comma = 1'b0;
-    expect_first(FIRST_EXACT, ((lof_hyperframe + 2) % HYPERFRAME_WRAP) * 512 + 386);
     lane_must_be_down = 1'b1;
+    expect_first(FIRST_EXACT, ((lof_hyperframe + 2) % HYPERFRAME_WRAP) * 512 + 386);
     wait_frame(lof_hyperframe * 256 + 100);
-    check_status(ALARM_MASK, {30'd0, HUNT} | status_bit(LOF_BIT), "LOF in HUNT");
+    check_lane_status(ALARM_MASK | status_bit(RUN_BIT), {30'd0, HUNT} | status_bit(LOF_BIT) | status_bit(RAI_BIT),
+                      "LOF in HUNT, far-end bits held");
+    expect_count(SYNC_LOSSES, losses_before, 1, "sync loss by LOF");
+    wait_frame(((lof_hyperframe + 1) % HYPERFRAME_WRAP) * 256 + 100);
+    check_lane_status(ALARM_MASK, {30'd0, ALIGNED} | status_bit(LOF_BIT) | status_bit(RAI_BIT), "LOF in ALIGNED");
     wait_frame(((lof_hyperframe + 2) % HYPERFRAME_WRAP) * 256 + 100);
-    check_status(32'h0000_0003 | status_bit(LOF_BIT), {30'd0, FRAME_NUMBER}, "LOF cleared at hyperframe sync");
-    wait_frame(((lof_hyperframe + 2) % HYPERFRAME_WRAP) * 256 + 190);
-    lane_must_be_down = 1'b0;
-    up_rise_hyperframe = (lof_hyperframe + 2) % HYPERFRAME_WRAP;
-    check_up_rise = 1'b1;
-    wait_lane_up(20);
-    wait_all_first_entries();
-    lane_must_stay_up = 1'b1;
+    check_lane_status(ALARM_MASK, {30'd0, HF_SYNC} | status_bit(LOF_BIT) | status_bit(RAI_BIT), "LOF in HF_SYNC");
+    arm_up_rise(lof_hyperframe + 2);
+    rejoin(lof_hyperframe + 2);
+    wait_frame(((lof_hyperframe + 2) % HYPERFRAME_WRAP) * 256 + 215);
+    check_steady(status_bit(RAI_BIT), "LOF cleared at RF_SYNC");
 
-    // LOS: 40 violations in one hyperframe
-    wait_frame(((lof_hyperframe + 2) % HYPERFRAME_WRAP) * 256 + 220);
-    check_status(32'h0000_0003 | status_bit(LOS_BIT) | status_bit(LOF_BIT) | status_bit(STALL_BIT) |
-                 status_bit(UP_BIT), {30'd0, RF_SYNC} | status_bit(UP_BIT), "resync after LOF");
-    violations = 8'd40;
-    wait_frame(((lof_hyperframe + 3) % HYPERFRAME_WRAP) * 256 + 8);
-    if (!lane_up)
-      fail("LOS before the limit of 16 violations was passed");
+    // LOS: 17 violations in one hyperframe, one above the limit
+    read_register(VIOLATIONS, violations_before);
+    violations = 8'd17;
+    los_hyperframe = (lof_hyperframe + 3) % HYPERFRAME_WRAP;
+    wait_frame(los_hyperframe * 256 + 17);
     lane_must_stay_up = 1'b0;
-    wait_frame(((lof_hyperframe + 3) % HYPERFRAME_WRAP) * 256 + 42);
+    wait_frame(los_hyperframe * 256 + 20);
     violations = 8'd0;
     if (lane_up)
-      fail("lane_up still high after 40 violations in a hyperframe");
+      fail("lane_up still high after 17 violations in a hyperframe");
     lane_must_be_down = 1'b1;
-    check_status(status_bit(LOS_BIT) | 32'h0000_0003 | status_bit(UP_BIT), status_bit(LOS_BIT), "LOS");
+    expect_first(FIRST_EXACT, ((los_hyperframe + 2) % HYPERFRAME_WRAP) * 512 + 386);
+    check_lane_status(ALARM_MASK, {30'd0, HUNT} | status_bit(LOS_BIT) | status_bit(RAI_BIT), "LOS in HUNT");
+    expect_count(VIOLATIONS, violations_before, 17, "17 violations");
+    expect_count(SYNC_LOSSES, losses_before, 2, "sync loss by LOS");
 
-    // LOS clears after a whole clean window, at most two hyperframes on
-    wait_frame(((lof_hyperframe + 5) % HYPERFRAME_WRAP) * 256 + 50);
-    check_status(status_bit(LOS_BIT), 32'd0, "LOS cleared after a clean window");
-    lane_must_be_down = 1'b0;
+    // the lane hunts with LOS set; LOS clears at RF_SYNC
+    wait_frame(((los_hyperframe + 1) % HYPERFRAME_WRAP) * 256 + 100);
+    check_lane_status(ALARM_MASK, {30'd0, ALIGNED} | status_bit(LOS_BIT) | status_bit(RAI_BIT), "LOS in ALIGNED");
+    wait_frame(((los_hyperframe + 2) % HYPERFRAME_WRAP) * 256 + 100);
+    check_lane_status(ALARM_MASK, {30'd0, HF_SYNC} | status_bit(LOS_BIT) | status_bit(RAI_BIT), "LOS in HF_SYNC");
+    arm_up_rise(los_hyperframe + 2);
+    rejoin(los_hyperframe + 2);
+    wait_frame(((los_hyperframe + 2) % HYPERFRAME_WRAP) * 256 + 215);
+    check_steady(status_bit(RAI_BIT), "LOS cleared at RF_SYNC");
+    expect_count(VIOLATIONS, violations_before, 17, "no violations after LOS");
   endtask
 
   task automatic run_lane_reset();
     int unsigned reset_hyperframe;
-    bring_up(20, 300, 7, 8'h00, 1'b1);
+    logic [31:0] arrival;
+    bring_up(147, 300, 7, 8'h1e, 1'b1);
     reach_sync();
-    write_register(CONTROL, 32'h0028_0001);
-    expect_register(CONTROL, 32'h0028_0001, "CONTROL before lane reset");
+    write_register(CONTROL, control_value(40, 1'b1));
+    expect_register(CONTROL, control_value(40, 1'b1), "CONTROL before lane reset");
+    wait_frame((sync_hyperframe + 1) * 256 + 20);
+    read_register(ARRIVAL, arrival);
+    if (!radio_frame_step_seen || arrival + 3 < radio_frame_step_time || arrival > radio_frame_step_time + 3)
+      fail($sformatf("ARRIVAL %0d, lane_pos stepped into HFN 0 at core cycle %0d", arrival, radio_frame_step_time));
+    check_steady(FAR_MASK, "far-end bits before lane reset");
 
     // reset in mid-traffic, released so that K28.5 meets the first edge after it
-    wait_frame(sync_hyperframe * 256 + 230);
+    wait_frame((sync_hyperframe + 1) * 256 + 230);
     #1.3ns;
     lane_must_stay_up = 1'b0;
     rst_lane_n = 1'b0;
     reset_hyperframe = source_hyperframe();
-    expect_error(1'b0, CODE_VIOLATIONS, '0, "lane-domain read during lane reset");
-    expect_error(1'b1, CONTROL, 32'h0033_0001, "lane-domain write during lane reset");
-    check_status(status_bit(UP_BIT), 32'd0, "lane_up in STATUS during lane reset");
+    expect_error(1'b0, VIOLATIONS, '0, "lane-domain read during lane reset");
+    expect_error(1'b1, CONTROL, control_value(51, 1'b1), "lane-domain write during lane reset");
+    expect_error(1'b0, LANE_STATUS, '0, "LANE_STATUS during lane reset");
+    check_core_status(status_bit(UP_BIT) | status_bit(STALL_BIT), 32'd0, "CORE_STATUS during lane reset");
+    expect_register(ARRIVAL, arrival, "ARRIVAL during lane reset");
     lane_must_be_down = 1'b1;
     release_lane_reset();
     expect_first(FIRST_EXACT, ((reset_hyperframe + 2) % HYPERFRAME_WRAP) * 512 + 386);
-    up_rise_hyperframe = (reset_hyperframe + 2) % HYPERFRAME_WRAP;
-    check_up_rise = 1'b1;
+    arm_up_rise(reset_hyperframe + 2);
     repeat (8) @(posedge clk_ring);
     expect_register(CONTROL, CONTROL_RESET, "CONTROL after lane reset");
-    wait_frame(((reset_hyperframe + 2) % HYPERFRAME_WRAP) * 256 + 190);
-    lane_must_be_down = 1'b0;
-    wait_lane_up(20);
-    wait_all_first_entries();
-    lane_must_stay_up = 1'b1;
+    expect_register(VIOLATIONS, 32'd0, "VIOLATIONS after lane reset");
+    expect_register(SYNC_LOSSES, 32'd0, "SYNC_LOSSES after lane reset");
+    expect_register(OVERFLOWS, 32'd0, "OVERFLOWS after lane reset");
+    check_lane_status(ALARM_MASK | status_bit(RUN_BIT), {30'd0, ALIGNED}, "far-end bits cleared by lane reset");
+    rejoin(reset_hyperframe + 2);
     wait_frame(((reset_hyperframe + 2) % HYPERFRAME_WRAP) * 256 + 210);
+    check_steady(FAR_MASK, "far-end bits after resync");
+    expect_register(ARRIVAL, arrival, "ARRIVAL kept through a lane reset");
   endtask
 
   task automatic run_core_reset();
     int unsigned release_frame;
+    int unsigned enable_hyperframe;
     logic [31:0] violations_before;
-    bring_up(60, 1000, 31, 8'h00, 1'b1);
+    logic [31:0] arrival;
+    bring_up(147, 1000, 31, 8'h00, 1'b1);
     reach_sync();
-    write_register(CONTROL, 32'h0021_0001);
-    read_register(CODE_VIOLATIONS, violations_before);
+    write_register(CONTROL, control_value(33, 1'b1));
+    wait_frame((sync_hyperframe + 1) * 256 + 20);
+    read_register(ARRIVAL, arrival);
+    if (arrival == 0)
+      fail("ARRIVAL 0 after a radio-frame boundary");
+    read_register(VIOLATIONS, violations_before);
 
     // reset in mid-traffic
-    wait_frame(sync_hyperframe * 256 + 205);
+    wait_frame((sync_hyperframe + 1) * 256 + 205);
     #17.2ns;
     lane_must_stay_up = 1'b0;
     rst_core_n = 1'b0;
@@ -832,32 +944,49 @@ module fhc_lane_tb;
     if (wrap_difference(frame_start_index / 2, release_frame, FRAME_WRAP) > 3)
       fail($sformatf("entries restarted at frame %0d, core reset released in frame %0d", frame_start_index / 2,
                      release_frame));
-    expect_register(CONTROL, 32'h0021_0001, "lane configuration after core reset");
-    expect_register(CODE_VIOLATIONS, violations_before, "lane counter after core reset");
-    check_status(32'h0000_0003 | status_bit(UP_BIT) | status_bit(LOS_BIT) | status_bit(STALL_BIT),
-                 {30'd0, RF_SYNC} | status_bit(UP_BIT), "after core reset");
-    wait_frame(sync_hyperframe * 256 + 220);
+    expect_register(CONTROL, control_value(33, 1'b1), "lane configuration after core reset");
+    expect_register(VIOLATIONS, violations_before, "lane counter after core reset");
+    expect_register(ARRIVAL, 32'd0, "ARRIVAL after core reset");
+    check_steady(32'd0, "after core reset");
+    expect_register(SYNC_LOSSES, 32'd0, "SYNC_LOSSES after core reset");
+    wait_frame((sync_hyperframe + 1) * 256 + 220);
 
-    // lane enable cleared: HUNT, no entries, lane_up low
+    // lane enable cleared: HUNT, no entries, lane_up low, nothing counted
     lane_must_stay_up = 1'b0;
-    write_register(CONTROL, 32'h0021_0000);
+    write_register(CONTROL, control_value(33, 1'b0));
     wait_lane_down(600);
     lane_must_be_down = 1'b1;
-    check_status(32'h0000_0003 | status_bit(UP_BIT), {30'd0, HUNT}, "lane disabled");
-    wait_frame(sync_hyperframe * 256 + 226);
+    check_lane_status(ALARM_MASK | status_bit(RUN_BIT), {30'd0, HUNT}, "lane disabled");
+    expect_register(SYNC_LOSSES, 32'd1, "SYNC_LOSSES after lane disable");
+    read_register(VIOLATIONS, violations_before);
+    violations = 8'd40;
+    wait_frame((sync_hyperframe + 2) * 256 + 50);
+    violations = 8'd0;
+    check_lane_status(ALARM_MASK | status_bit(RUN_BIT), {30'd0, HUNT}, "lane disabled over a K28.5 and violations");
+    expect_register(VIOLATIONS, violations_before, "violations counted in HUNT");
+
+    // lane enable set again: fresh sync from the next K28.5
+    enable_hyperframe = source_hyperframe();
+    write_register(CONTROL, control_value(33, 1'b1));
+    expect_first(FIRST_EXACT, ((enable_hyperframe + 2) % HYPERFRAME_WRAP) * 512 + 386);
+    arm_up_rise(enable_hyperframe + 2);
+    wait_frame(((enable_hyperframe + 1) % HYPERFRAME_WRAP) * 256 + 100);
+    check_lane_status(ALARM_MASK, {30'd0, ALIGNED}, "lane enabled again");
+    rejoin(enable_hyperframe + 2);
+    wait_frame(((enable_hyperframe + 2) % HYPERFRAME_WRAP) * 256 + 210);
+    check_steady(32'd0, "after lane enable");
   endtask
 
   task automatic run_ring_reset();
     logic [31:0] count_before;
-    logic [31:0] count_after;
     bring_up(100, 17, 11, 8'h00, 1'b1);
     reach_sync();
 
     // three writes, so the request toggle is left at one
-    write_register(CONTROL, 32'h0020_0001);
-    write_register(CONTROL, 32'h0030_0001);
-    write_register(CONTROL, 32'h0064_0001);
-    read_register(CODE_VIOLATIONS, count_before);
+    write_register(CONTROL, control_value(32, 1'b1));
+    write_register(CONTROL, control_value(48, 1'b1));
+    write_register(CONTROL, control_value(100, 1'b1));
+    read_register(VIOLATIONS, count_before);
 
     // ring reset alone in mid-traffic, a read at the first edge after it
     wait_frame(sync_hyperframe * 256 + 215);
@@ -866,51 +995,58 @@ module fhc_lane_tb;
     repeat (5) @(negedge clk_ring);
     rst_ring_n = 1'b1;
     repeat (2) @(posedge clk_ring);
-    expect_register(CONTROL, 32'h0064_0001, "CONTROL read at the first edge after a ring reset");
+    expect_register(CONTROL, control_value(100, 1'b1), "CONTROL read at the first edge after a ring reset");
     repeat (20) @(posedge clk_ring);
-    expect_register(CONTROL, 32'h0064_0001, "CONTROL after a ring reset");
+    expect_register(CONTROL, control_value(100, 1'b1), "CONTROL after a ring reset");
 
-    // 40 violations in one hyperframe stay under the limit of 100
-    violations = 8'd40;
-    wait_frame((sync_hyperframe + 1) * 256 + 45);
+    // 100 violations in one hyperframe, exactly the written limit: no LOS
+    violations = 8'd100;
+    wait_frame((sync_hyperframe + 1) * 256 + 105);
     violations = 8'd0;
-    check_status(status_bit(LOS_BIT) | status_bit(UP_BIT), status_bit(UP_BIT), "40 violations under a limit of 100");
-    read_register(CODE_VIOLATIONS, count_after);
-    if (count_after - count_before < 40 || count_after - count_before > 80)
-      fail($sformatf("CODE_VIOLATIONS rose by %0d for 40 injected", count_after - count_before));
+    check_steady(32'd0, "100 violations at a limit of 100");
+    expect_count(VIOLATIONS, count_before, 100, "100 violations");
   endtask
 
   task automatic run_ring();
     logic [47:0] frame;
     int unsigned latency;
-    logic [31:0] value;
-    logic error;
     bring_up(0, 0, 0, 8'h00, 1'b0);
 
     expect_register(IDENTITY, LANE_IDENTITY, "IDENTITY");
+    expect_immediate("IDENTITY");
     expect_register(CONTROL, CONTROL_RESET, "CONTROL reset value");
     write_register(CONTROL, 32'h1234_5679);
-    expect_register(CONTROL, 32'h1234_0001, "CONTROL with reserved bits");
-    write_register(CONTROL, 32'h0040_0000);
-    expect_register(CONTROL, 32'h0040_0000, "CONTROL written");
+    expect_register(CONTROL, 32'h0000_0179, "CONTROL with reserved bits");
+    write_register(CONTROL, control_value(64, 1'b0));
+    expect_register(CONTROL, control_value(64, 1'b0), "CONTROL written");
     expect_error(1'b1, IDENTITY, 32'h0000_0000, "write to IDENTITY");
+    expect_immediate("write to IDENTITY");
     expect_register(IDENTITY, LANE_IDENTITY, "IDENTITY after a refused write");
-    expect_error(1'b1, STATUS, 32'hffff_ffff, "write to STATUS");
-    expect_error(1'b1, EB_OVERFLOWS, 32'h0000_0001, "write to EB_OVERFLOWS");
-    expect_error(1'b0, 8'h06, '0, "unmapped 0x06");
+    for (int address = 2; address < 8; address++) begin
+      expect_error(1'b1, 8'(address), 32'hffff_ffff, "write to a read-only register");
+      expect_immediate("write to a read-only register");
+    end
+    expect_error(1'b0, 8'h08, '0, "unmapped 0x08");
+    expect_immediate("unmapped 0x08");
     expect_error(1'b0, 8'h80, '0, "unmapped 0x80");
     expect_error(1'b1, 8'hff, 32'h5a5a_a5a5, "unmapped 0xff");
-    check_status(32'h0000_0003 | status_bit(UP_BIT) | status_bit(LOF_BIT), {30'd0, HUNT}, "no link");
-    expect_register(EB_OVERFLOWS, 32'd0, "EB_OVERFLOWS");
-    expect_register(RF_ARRIVAL, 32'd0, "RF_ARRIVAL before any boundary");
+    expect_immediate("unmapped 0xff");
+
+    // an idle line: HUNT, nothing counted
+    check_lane_status(ALARM_MASK | status_bit(RUN_BIT), {30'd0, HUNT}, "no link");
+    check_core_status(status_bit(UP_BIT) | status_bit(STALL_BIT), 32'd0, "no link");
+    expect_register(VIOLATIONS, 32'd0, "VIOLATIONS on an idle line");
+    expect_register(SYNC_LOSSES, 32'd0, "SYNC_LOSSES");
+    expect_register(OVERFLOWS, 32'd0, "OVERFLOWS");
+    expect_register(ARRIVAL, 32'd0, "ARRIVAL before any boundary");
 
     // requests for later nodes pass with hop - 1, one cycle per flit, and do nothing here
     for (int hop = 1; hop < 16; hop += 7) begin
       ring_frames.delete();
       ring_frame_times.delete();
-      ring_send(ring_header(RING_WRITE, 4'(hop), CONTROL), 32'h0011_0001);
+      ring_send(ring_header(RING_WRITE, 4'(hop), CONTROL), 32'h0000_0111);
       ring_receive(frame, latency, 20);
-      if (frame !== {ring_header(RING_WRITE, 4'(hop - 1), CONTROL), 32'h0011_0001})
+      if (frame !== {ring_header(RING_WRITE, 4'(hop - 1), CONTROL), 32'h0000_0111})
         fail($sformatf("write with hop %0d passed as %h", hop, frame));
       if (latency != 1)
         fail($sformatf("pass-through took %0d ring cycles", latency));
@@ -918,11 +1054,11 @@ module fhc_lane_tb;
     end
     ring_frames.delete();
     ring_frame_times.delete();
-    ring_send(ring_header(RING_READ, 4'd3, STATUS), 32'hdead_beef);
+    ring_send(ring_header(RING_READ, 4'd3, LANE_STATUS), 32'hdead_beef);
     ring_receive(frame, latency, 20);
-    if (frame !== {ring_header(RING_READ, 4'd2, STATUS), 32'hdead_beef})
+    if (frame !== {ring_header(RING_READ, 4'd2, LANE_STATUS), 32'hdead_beef})
       fail($sformatf("read with hop 3 passed as %h", frame));
-    expect_register(CONTROL, 32'h0040_0000, "CONTROL after passing requests");
+    expect_register(CONTROL, control_value(64, 1'b0), "CONTROL after passing requests");
 
     // responses pass unchanged, type 00 is dropped
     ring_frames.delete();
@@ -934,22 +1070,22 @@ module fhc_lane_tb;
     @(posedge clk_ring);
     ring_send({2'b00, 4'd0, 1'b0, 1'b0, CONTROL}, 32'h0000_0000);
     ring_expect_nothing(20);
-    expect_register(CONTROL, 32'h0040_0000, "CONTROL after a type-00 frame");
+    expect_register(CONTROL, control_value(64, 1'b0), "CONTROL after a type-00 frame");
 
     // a frame cut by a gap in valid is not taken in part
     ring_send_queue.push_back({2'b01, ring_header(RING_WRITE, 4'd0, CONTROL)});
     ring_send_queue.push_back({2'b01, 16'h0077});
     ring_send_queue.push_back({2'b00, 16'h0000});
     ring_expect_nothing(20);
-    expect_register(CONTROL, 32'h0040_0000, "CONTROL after a cut frame");
+    expect_register(CONTROL, control_value(64, 1'b0), "CONTROL after a cut frame");
 
     // a frame arriving while the node holds a request is dropped whole
     ring_frames.delete();
     ring_frame_times.delete();
-    ring_send(ring_header(RING_READ, 4'd0, CODE_VIOLATIONS), '0);
+    ring_send(ring_header(RING_READ, 4'd0, VIOLATIONS), '0);
     ring_send(ring_header(RING_READ, 4'd4, CONTROL), 32'h0000_1111);
     ring_receive(frame, latency, 60);
-    if (frame[47:46] != RING_RESPONSE || frame[39:32] != CODE_VIOLATIONS)
+    if (frame[47:46] != RING_RESPONSE || frame[39:32] != VIOLATIONS)
       fail($sformatf("expected the response to the held read, got %h", frame));
     ring_expect_nothing(30);
 
@@ -957,37 +1093,39 @@ module fhc_lane_tb;
     @(negedge clk_lane);
     rst_lane_n = 1'b0;
     repeat (2) @(posedge clk_ring);
-    expect_error(1'b1, CONTROL, 32'h0050_0001, "write during lane reset");
+    expect_error(1'b1, CONTROL, control_value(80, 1'b1), "write during lane reset");
     expect_error(1'b0, CONTROL, '0, "read during lane reset");
     expect_register(IDENTITY, LANE_IDENTITY, "IDENTITY during lane reset");
+    check_core_status(status_bit(UP_BIT) | status_bit(STALL_BIT), 32'd0, "CORE_STATUS during lane reset");
     @(negedge clk_lane);
     rst_lane_n = 1'b1;
     repeat (4) @(posedge clk_ring);
     expect_register(CONTROL, CONTROL_RESET, "CONTROL after lane reset");
 
-    // core domain in reset: STATUS answers with error
+    // core domain in reset: core registers answer with error
     @(negedge clk_core);
     rst_core_n = 1'b0;
     repeat (2) @(posedge clk_ring);
-    expect_error(1'b0, STATUS, '0, "STATUS during core reset");
+    expect_error(1'b0, CORE_STATUS, '0, "CORE_STATUS during core reset");
+    expect_error(1'b0, ARRIVAL, '0, "ARRIVAL during core reset");
     expect_register(CONTROL, CONTROL_RESET, "CONTROL during core reset");
     @(negedge clk_core);
     rst_core_n = 1'b1;
     repeat (2) @(posedge clk_ring);
-    check_status(32'h0000_0003 | status_bit(UP_BIT), {30'd0, HUNT}, "after core reset");
-    note($sformatf("ring latency: ring-domain register %0d cycles, lane or core register at most %0d cycles",
-                   worst_ring_latency, worst_lane_latency));
-    if (worst_ring_latency > 8 || worst_lane_latency > 32)
+    check_core_status(status_bit(UP_BIT) | status_bit(STALL_BIT), 32'd0, "after core reset");
+    note($sformatf("ring latency: lane or core register at most %0d cycles", worst_lane_latency));
+    if (worst_lane_latency > 32)
       fail("ring register latency");
   endtask
 
   task automatic run_lane_clock_stop();
-    logic [31:0] value;
     int unsigned stop_time;
     int unsigned restart_hyperframe;
-    logic [47:0] frame;
+    logic [31:0] status;
     bring_up(2, 77, 39, 8'h00, 1'b1);
     reach_sync();
+    wait_frame(sync_hyperframe * 256 + 200);
+    check_steady(32'd0, "before the clock stops");
 
     // stop the lane clock, no reset
     wait_frame(sync_hyperframe * 256 + 207);
@@ -996,33 +1134,39 @@ module fhc_lane_tb;
     lane_clock_on = 1'b0;
     stop_time = core_time;
     wait_lane_down(560);
+    up_fall_time = core_time;
     if (up_fall_time - stop_time < 200)
       fail($sformatf("lane_up fell %0d core cycles after the lane clock stopped", up_fall_time - stop_time));
     note($sformatf("lane_up fell %0d core cycles after the lane clock stopped", up_fall_time - stop_time));
     lane_must_be_down = 1'b1;
-    check_status(32'h0000_0003 | status_bit(UP_BIT) | status_bit(LOS_BIT) | status_bit(STALL_BIT),
-                 status_bit(LOS_BIT) | status_bit(STALL_BIT) | 32'(RF_SYNC), "stall");
-    expect_error(1'b0, CODE_VIOLATIONS, '0, "lane-domain read with the lane clock stopped");
-    expect_error(1'b1, CONTROL, 32'h0018_0001, "lane-domain write with the lane clock stopped");
+    check_core_status(status_bit(UP_BIT) | status_bit(STALL_BIT), status_bit(STALL_BIT), "stall");
+    expect_register(ARRIVAL, 32'd0, "ARRIVAL with the lane clock stopped");
+    expect_error(1'b0, VIOLATIONS, '0, "lane-domain read with the lane clock stopped");
+    expect_timeout("lane-domain read with the lane clock stopped");
+    expect_error(1'b1, CONTROL, control_value(24, 1'b1), "lane-domain write with the lane clock stopped");
+    expect_timeout("lane-domain write with the lane clock stopped");
+    expect_error(1'b0, LANE_STATUS, '0, "second lane-domain read with the lane clock stopped");
+    expect_timeout("second lane-domain read with the lane clock stopped");
+    read_register(CORE_STATUS, status);
+    if (!status[STALL_BIT] || status[UP_BIT])
+      fail($sformatf("CORE_STATUS %h with the lane clock stopped", status));
     repeat (30) @(posedge clk_ring);
 
-    // clock back: the stall forces a fresh sync
+    // clock back: the stall forces a fresh sync from the next K28.5
     lane_clock_on = 1'b1;
     restart_hyperframe = source_hyperframe();
-    expect_first(FIRST_AT_193, 0);
+    expect_first(FIRST_EXACT, ((restart_hyperframe + 2) % HYPERFRAME_WRAP) * 512 + 386);
+    arm_up_rise(restart_hyperframe + 2);
     repeat (40) @(posedge clk_ring);
-    expect_register(CONTROL, 32'h0018_0001, "write that timed out takes effect when the clock returns");
+    expect_register(CONTROL, control_value(24, 1'b1), "write that timed out takes effect when the clock returns");
     wait_frame(((restart_hyperframe + 1) % HYPERFRAME_WRAP) * 256 + 10);
-    check_status(32'h0000_0003 | status_bit(LOS_BIT) | status_bit(UP_BIT), {30'd0, HUNT} | status_bit(LOS_BIT),
-                 "lane side LOS after the stall");
-    wait_lane_up(5 * 67);
-    wait_all_first_entries();
-    lane_must_be_down = 1'b0;
-    lane_must_stay_up = 1'b1;
-    check_status(status_bit(LOS_BIT) | status_bit(STALL_BIT) | status_bit(UP_BIT) | 32'h0000_0003,
-                 status_bit(UP_BIT) | 32'(RF_SYNC), "after fresh sync");
-    note($sformatf("fresh sync %0d hyperframes after the clock returned",
-                   wrap_difference(source_hyperframe(), restart_hyperframe, HYPERFRAME_WRAP)));
+    check_lane_status(ALARM_MASK | status_bit(RUN_BIT), {30'd0, ALIGNED} | status_bit(LOS_BIT),
+                      "lane side LOS after the stall");
+    check_core_status(status_bit(UP_BIT) | status_bit(STALL_BIT), 32'd0, "stall cleared");
+    expect_register(SYNC_LOSSES, 32'd1, "SYNC_LOSSES after the stall");
+    rejoin(restart_hyperframe + 2);
+    wait_frame(((restart_hyperframe + 2) % HYPERFRAME_WRAP) * 256 + 215);
+    check_steady(32'd0, "after fresh sync");
   endtask
 
   task automatic run_backpressure();
@@ -1031,11 +1175,11 @@ module fhc_lane_tb;
     int unsigned skipped_before;
     bring_up(75, 2048, 5, 8'h00, 1'b1);
     reach_sync();
-    read_register(EB_OVERFLOWS, overflow_before);
+    read_register(OVERFLOWS, overflow_before);
     if (overflow_before != 0)
-      fail("EB_OVERFLOWS not 0 after sync");
+      fail("OVERFLOWS not 0 after sync");
 
-    // ent_ready low for 16 basic frames, 12 of them beyond the depth
+    // ent_ready low for 16 basic frames; every AxC gives at least its FIFO's entries before the gap
     wait_frame(sync_hyperframe * 256 + 200);
     for (int k = 0; k < 8; k++) begin
       gap_seen[k] = 1'b0;
@@ -1053,17 +1197,17 @@ module fhc_lane_tb;
     for (int k = 0; k < 8; k++) begin
       if (!gap_seen[k])
         fail($sformatf("AxC %0d shows no dropped entries after the stall", k));
-      if (run_before_gap[k] < EB_DEPTH || run_before_gap[k] > EB_DEPTH + 1)
+      if (run_before_gap[k] < EB_DEPTH)
         fail($sformatf("AxC %0d gave %0d entries after the stall, EB_DEPTH is %0d", k, run_before_gap[k],
                        EB_DEPTH));
     end
-    read_register(EB_OVERFLOWS, overflow_after);
-    note($sformatf("overflow: %0d entries skipped, EB_OVERFLOWS %0d, buffered per AxC %0d", 
+    read_register(OVERFLOWS, overflow_after);
+    note($sformatf("overflow: %0d entries skipped, OVERFLOWS %0d, buffered per AxC %0d",
                    skipped_entries - skipped_before, overflow_after, run_before_gap[0]));
     if (skipped_entries - skipped_before < 8 * 20)
       fail($sformatf("only %0d entries dropped in a 16-frame stall", skipped_entries - skipped_before));
     if (overflow_after - overflow_before != skipped_entries - skipped_before)
-      fail($sformatf("EB_OVERFLOWS rose by %0d, %0d positions were skipped", overflow_after - overflow_before,
+      fail($sformatf("OVERFLOWS rose by %0d, %0d positions were skipped", overflow_after - overflow_before,
                      skipped_entries - skipped_before));
 
     // slow reader above the entry rate: nothing lost
@@ -1072,7 +1216,7 @@ module fhc_lane_tb;
     wait_frame(sync_hyperframe * 256 + 240);
     ready_mode = READY_HIGH;
     wait_core_cycles(200);
-    expect_register(EB_OVERFLOWS, overflow_after, "EB_OVERFLOWS with a slow reader");
+    expect_register(OVERFLOWS, overflow_after, "OVERFLOWS with a slow reader");
   endtask
 
   task automatic run_workload();
@@ -1090,8 +1234,7 @@ module fhc_lane_tb;
     window_open = 1'b0;
     figure = real'(4 * window_entries) / real'(64 * window_frames);
     $display("FIGURE lane_samples_per_cycle %0.3f", figure);
-    note($sformatf("workload: %0d entries checked, %0d in the window of %0d basic frames", entries_checked,
-                   window_entries, window_frames));
+    note($sformatf("workload: %0d entries in the window of %0d basic frames", window_entries, window_frames));
     if (figure < 1.0)
       fail("fewer than one intact sample per lane cycle");
   endtask
@@ -1105,12 +1248,13 @@ module fhc_lane_tb;
       have_last[k] = 1'b0;
       gap_allowed[k] = 1'b1;
       first_rule[k] = FIRST_ANY;
+      run_first_pending[k] = 1'b0;
       delivered_after_last[k] = 0;
     end
     case (test_name)
-      "sync_alarms": limit_us = 1000;
-      "lane_reset": limit_us = 320;
-      "core_reset": limit_us = 200;
+      "sync_alarms": limit_us = 1100;
+      "lane_reset": limit_us = 380;
+      "core_reset": limit_us = 500;
       "ring_reset": limit_us = 300;
       "ring": limit_us = 40;
       "lane_clock_stop": limit_us = 600;

@@ -1,12 +1,11 @@
 package fhc_tb_pkg;
 
   localparam int HYPERFRAME_CYCLES = 16384;
-  localparam int BASIC_FRAME_CYCLES = 64;
   localparam int HFN_COUNT = 150;
   localparam int BFN_COUNT = 4096;
   localparam int SAMPLES_PER_HYPERFRAME = 2048;
 
-  // invalid symbol, balanced and free of commas (abcdei fghj = 111101 0000)
+  // invalid symbol, balanced and free of commas (abcdei fghj = 111101 0000), its complement after a positive disparity
   localparam logic [9:0] CODE_VIOLATION = 10'b0000101111;
 
   // line order: code[0] = a, code[5] = i, code[6] = f, code[9] = j
@@ -64,7 +63,7 @@ package fhc_tb_pkg;
     return {fghj[0], fghj[1], fghj[2], fghj[3]};
   endfunction
 
-  // returns {running disparity after, code}; disparity 1 = positive
+  // result {running disparity after, code}, disparity 1 is positive
   function automatic logic [10:0] encode_8b10b(input logic [7:0] data, input logic control, input logic disparity);
     logic [5:0] low;
     logic [3:0] high;
@@ -101,7 +100,8 @@ package fhc_tb_pkg;
   endfunction
 
   // sample content, as the reference model defines it
-  function automatic int unsigned absolute_index(input int unsigned bfn, input int unsigned hfn, input int unsigned sample);
+  function automatic int unsigned absolute_index(input int unsigned bfn, input int unsigned hfn,
+                                                 input int unsigned sample);
     return (bfn * HFN_COUNT + hfn) * SAMPLES_PER_HYPERFRAME + sample;
   endfunction
 

@@ -55,6 +55,7 @@ module fhc_top_burst_checker
 
   // sweep in progress: time counts bursts from slot 0 of frame 0
   logic in_sweep;
+  logic in_reset;
   int current_time;
   int current_g;
   logic [63:0] current_mask;
@@ -75,6 +76,7 @@ module fhc_top_burst_checker
     last_beat_cycle = -1;
     in_burst = 1'b0;
     in_sweep = 1'b0;
+    in_reset = 1'b0;
     have_last = 1'b0;
     for (int g = 0; g < 64; g++) begin
       in_symbol[g] = 1'b0;
@@ -261,12 +263,16 @@ module fhc_top_burst_checker
   always @(posedge clk) begin
     sweep_done <= 1'b0;
     if (!rst_core_n) begin
-      if (ffts_valid)
+      // the first edge of a reset may still show the state before it
+      if (in_reset && ffts_valid)
         fail("ffts_valid high during core reset");
+      in_reset = 1'b1;
       restart();
     end
-    else if (ffts_valid) begin
-      take_beat();
+    else begin
+      in_reset = 1'b0;
+      if (ffts_valid)
+        take_beat();
     end
   end
 

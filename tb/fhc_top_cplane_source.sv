@@ -18,6 +18,9 @@ module fhc_top_cplane_source (
   item_t items[$];
   int idle;
   logic holding;
+  logic trace;
+
+  initial trace = $test$plusargs("cpl_trace");
 
   initial begin
     cpl_valid = 1'b0;
@@ -45,6 +48,8 @@ module fhc_top_cplane_source (
     item_t item;
 
     if (holding && cpl_ready) begin
+      if (trace)
+        $display("cpl %0t taken %h last %0d", $time, cpl_data, cpl_last);
       holding = 1'b0;
       accepted <= accepted + 1;
       last_accept_cycle <= cycle;

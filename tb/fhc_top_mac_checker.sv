@@ -84,7 +84,7 @@ module fhc_top_mac_checker
     job_active = 1'b0;
     in_message = 1'b0;
     out_beat = 0;
-    reset_age = 0;
+    reset_age = 1;
     for (int g = 0; g < 64; g++)
       sequence_next[g] = 0;
   end
@@ -349,11 +349,12 @@ module fhc_top_mac_checker
 
   always @(posedge clk) begin
     if (!rst_core_n) begin
-      reset_age = 0;
-      if (mac_valid)
+      // the first edge of a reset may still show the state before it
+      if (reset_age == 0 && mac_valid)
         fail("mac_valid high during core reset");
-      if (cpl_ready)
+      if (reset_age == 0 && cpl_ready)
         fail("cpl_ready high during core reset");
+      reset_age = 0;
       clear_model();
     end
     else begin

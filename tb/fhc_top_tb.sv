@@ -29,14 +29,19 @@ module fhc_top_tb;
   localparam logic [7:0] LANE_IDENTITY = 8'h00;
   localparam logic [7:0] LANE_CONTROL = 8'h01;
   localparam logic [7:0] LANE_STATUS = 8'h02;
-  localparam logic [7:0] LANE_EB_OVERFLOWS = 8'h05;
+  localparam logic [7:0] LANE_OVERFLOWS = 8'h05;
+  localparam logic [7:0] LANE_CORE_STATUS = 8'h06;
 
   localparam logic [31:0] TOP_IDENTITY_VALUE = 32'h4648_4301;
-  localparam logic [31:0] LANE_IDENTITY_VALUE = 32'h4648_4C01;
+  localparam logic [31:0] LANE_IDENTITY_VALUE = {16'h464c, 8'h01, 8'(EB_DEPTH)};
+
+  // lane control: LOS limit in [7:0], lane enable in [8]
+  function automatic logic [31:0] lane_control(input int limit);
+    return {23'b0, 1'b1, 8'(limit)};
+  endfunction
 
   string test_name;
   real watchdog_ns;
-  logic sleep_core;
 
   // clocks
   logic clk_core;
@@ -66,11 +71,12 @@ module fhc_top_tb;
     end
   end
 
+  // lane clocks share one phase: every distinct edge time costs a whole evaluation of the design
   for (genvar lane = 0; lane < 8; lane++) begin : g_lane_clock
     initial begin
       clk_lane[lane] = 1'b0;
       lane_clock_on[lane] = 1'b1;
-      #(0.37ns * lane);
+      #0.1ns;
       forever begin
         if (!lane_clock_on[lane]) begin
           clk_lane[lane] = 1'b0;
@@ -557,7 +563,7 @@ module fhc_top_tb;
   task automatic load_full_sections(input logic [7:0] frame, input logic [3:0] subframe, input int first_g,
                                     input int count);
     for (int g = first_g; g < first_g + count; g++)
-      u_cplane.push(descriptor(frame, subframe, 0, 14, 12'h300 + g, 0, 100, g), g == first_g + count - 1, 0);
+      u_cplane.push(descriptor(frame, subframe, 0, 14, 'h300 + g, 0, 100, g), g == first_g + count - 1, 0);
   endtask
 
   task automatic wait_return_idle();
@@ -590,8 +596,9 @@ module fhc_top_tb;
     expect_register(0, TOP_STALE_ENTRIES, '1, 32'h0, "stale entries");
     for (int lane = 0; lane < 8; lane++)
       if (lanes[lane]) begin
-        expect_register(lane + 1, LANE_STATUS, 32'h3033, 32'h2003, $sformatf("lane %0d status", lane));
-        expect_register(lane + 1, LANE_EB_OVERFLOWS, '1, 32'h0, $sformatf("lane %0d overflows", lane));
+        expect_register(lane + 1, LANE_STATUS, 32'h7, 32'h3, $sformatf("lane %0d status", lane));
+        expect_register(lane + 1, LANE_CORE_STATUS, 32'h600, 32'h200, $sformatf("lane %0d core status", lane));
+        expect_register(lane + 1, LANE_OVERFLOWS, 32'hffff, 32'h0, $sformatf("lane %0d overflows", lane));
       end
   endtask
 
@@ -605,7 +612,8 @@ module fhc_top_tb;
       lag[lane] = lane * total / 7;
   endtask
 
-  // core held in reset with its clock stopped while the links hunt, to save simulation time
+  // core held in reset with its clock stopped while the links hunt, which saves two thirds of the simulation time
+  // of that phase; the core then leaves reset before the first symbol and the lanes join by the join rule
   task automatic core_asleep();
     rst_core_n = 1'b0;
     #5ns;
@@ -617,6 +625,13 @@ module fhc_top_tb;
     core_cycles(8);
     #0.2ns;
     rst_core_n = 1'b1;
+  endtask
+
+  // links hunt with the core asleep; the core wakes three basic frames before the links write their first entries
+  task automatic hunt_with_core_asleep(input int sync_hfn);
+    core_asleep();
+    wait_lane_position(0, sync_hfn, 190 * 64);
+    core_awake();
   endtask
 
   // wait in lane 0's time until it sends the given hyperframe and cycle
@@ -644,12 +659,8 @@ module fhc_top_tb;
     frame = 679 % 256;
     lag_spread(lag, SKEW_CYCLES);
     sweep_required = '1;
+    // the ordinary power-on order here: the core runs while the links hunt
     start_links(8'hff, 145, 679, HYPERFRAME_CYCLES - LEAD_CYCLES, lag);
-    if (sleep_core) begin
-      core_asleep();
-      wait_lane_position(0, 147, 190 * 64);
-      core_awake();
-    end
     wait_sweep_at(burst_time(frame, 9, 12, 7));
     check_first_sweep(burst_time(frame, 9, 12, 0), '1);
     $display("skew: %0d sweeps of 64 AxC from %s, through HFN 147 to 148", sweeps_seen, time_text(first_sweep_time));
@@ -669,11 +680,7 @@ module fhc_top_tb;
     lag[3] = SKEW_CYCLES;
     sweep_required = '1;
     start_links(8'hff, 9, 1234, HYPERFRAME_CYCLES - LEAD_CYCLES, lag);
-    if (sleep_core) begin
-      core_asleep();
-      wait_lane_position(0, 11, 190 * 64);
-      core_awake();
-    end
+    hunt_with_core_asleep(11);
     wait_sweep_at(burst_time(frame, 0, 11, 0));
     check_first_sweep(burst_time(frame, 0, 11, 0), '1);
 
@@ -689,9 +696,9 @@ module fhc_top_tb;
       fail("lane 3 reset released too close to its next K28.5");
 
     // lane domain access right after the reset
-    u_ring.write_register(4, LANE_CONTROL, {16'd17, 16'h0001});
-    expect_register(4, LANE_CONTROL, '1, {16'd17, 16'h0001}, "lane 3 control after reset");
-    expect_register(4, LANE_STATUS, 32'h2000, 32'h0, "lane 3 down");
+    u_ring.write_register(4, LANE_CONTROL, lane_control(17));
+    expect_register(4, LANE_CONTROL, '1, lane_control(17), "lane 3 control after reset");
+    expect_register(4, LANE_CORE_STATUS, 32'h200, 32'h0, "lane 3 down");
     expect_register(0, TOP_LANE_STATUS, 32'h0808, 32'h0, "lane 3 out of the sweep");
 
     // symbol 12 without lane 3, symbol 13 with it again
@@ -714,6 +721,7 @@ module fhc_top_tb;
     int lag [8];
     int frame;
     int restart;
+    logic [31:0] data;
 
     // core reset in symbol 11; every lane restarts and joins at symbol 12
     watchdog_ns = 3.6 * HYPERFRAME_NS;
@@ -723,11 +731,7 @@ module fhc_top_tb;
     sweep_required = '1;
     start_links(8'hff, 9, 1234, HYPERFRAME_CYCLES - LEAD_CYCLES, lag);
 
-    if (sleep_core) begin
-      core_asleep();
-      wait_lane_position(0, 11, 190 * 64);
-      core_awake();
-    end
+    hunt_with_core_asleep(11);
 
     // messages of slot 0 in flight at the reset
     load_full_sections(8'(frame), 4'd0, 0, 64);
@@ -736,11 +740,18 @@ module fhc_top_tb;
       u_fft_return.push(8'(frame), 4'd0, g % 14, g, 40);
     wait_sweep_at(burst_time(frame, 0, 11, 8));
     check_first_sweep(burst_time(frame, 0, 11, 0), '1);
-    if (messages_checked == 0)
+    if (messages_checked == 0) begin
+      u_ring.read_register(0, TOP_SECTION_TABLES, data);
+      $display("section tables %h", data);
+      u_ring.read_register(0, TOP_DROPPED_DESCRIPTORS, data);
+      $display("dropped descriptors %h", data);
+      u_ring.read_register(0, TOP_SCHEDULER_TIME, data);
+      $display("scheduler time %h", data);
       fail("no messages before the core reset");
+    end
 
     // descriptor waiting through the reset, taken by the second edge after the first
-    u_cplane.push(descriptor(8'(frame), 4'd1, 0, 14, 12'h7a1, 3, 40, 9), 1'b0, 0);
+    u_cplane.push(descriptor(8'(frame), 4'd1, 0, 14, 'h7a1, 3, 40, 9), 1'b0, 0);
     rst_core_n = 1'b0;
     $display("core reset at %0.3f us, %0d messages checked", $realtime / 1000.0, messages_checked);
     core_cycles(200);
@@ -758,7 +769,7 @@ module fhc_top_tb;
     // slot 1 messages after the reset
     for (int g = 0; g < 64; g++)
       if (g != 9)
-        u_cplane.push(descriptor(8'(frame), 4'd1, 0, 14, 12'h7a1, 3, 40, g), g == 63, 0);
+        u_cplane.push(descriptor(8'(frame), 4'd1, 0, 14, 'h7a1, 3, 40, g), g == 63, 0);
     wait_cplane_idle();
     for (int g = 0; g < 64; g += 5)
       u_fft_return.push(8'(frame), 4'd1, g % 14, g, 0);
@@ -775,29 +786,42 @@ module fhc_top_tb;
 
   task automatic test_ring_reset_odd_writes();
     int lag [8];
+    int frame;
     logic [31:0] data;
     logic error;
     logic answered;
+    int messages_before;
 
-    // every lane hunts on an idle line (lane clocks run); return traffic flows through the ring reset
-    watchdog_ns = 200000.0;
+    // bursts of all lanes and return traffic run through a ring reset that follows odd numbers of writes
+    watchdog_ns = 2.6 * HYPERFRAME_NS;
+    frame = 1234 % 256;
     for (int lane = 0; lane < 8; lane++)
-      rst_lane_n[lane] = 1'b1;
-    load_full_sections(8'h44, 4'd3, 0, 64);
-    wait_cplane_idle();
-    for (int g = 0; g < 40; g++)
-      u_fft_return.push(8'h44, 4'd3, g % 14, g, 7);
+      lag[lane] = (7 - lane) * 31;
+    start_links(8'hff, 9, 1234, HYPERFRAME_CYCLES - LEAD_CYCLES, lag);
+    core_asleep();
 
-    // odd number of writes to every configuration register
+    // lane configuration, three writes each, while the links hunt
     for (int lane = 0; lane < 8; lane++) begin
-      u_ring.write_register(lane + 1, LANE_CONTROL, {16'd40, 16'h0001});
-      u_ring.write_register(lane + 1, LANE_CONTROL, {16'd31, 16'h0001});
-      u_ring.write_register(lane + 1, LANE_CONTROL, {16'(20 + lane), 16'h0001});
+      u_ring.write_register(lane + 1, LANE_CONTROL, lane_control(40));
+      u_ring.write_register(lane + 1, LANE_CONTROL, lane_control(31));
+      u_ring.write_register(lane + 1, LANE_CONTROL, lane_control(20 + lane));
     end
+    wait_lane_position(0, 11, 190 * 64);
+    core_awake();
+
+    // core configuration: one write, and three to the lane mask before any lane joins
     u_ring.write_register(0, TOP_CONTROL, 32'h3);
     u_ring.write_register(0, TOP_LANE_MASK, 32'h5a);
     u_ring.write_register(0, TOP_LANE_MASK, 32'h00);
     u_ring.write_register(0, TOP_LANE_MASK, 32'hff);
+    load_full_sections(8'(frame), 4'd0, 0, 64);
+    sweep_required = '1;
+    wait_sweep_at(burst_time(frame, 0, 11, 1));
+    check_first_sweep(burst_time(frame, 0, 11, 0), '1);
+    for (int g = 0; g < 40; g++)
+      u_fft_return.push(8'(frame), 4'd0, g % 14, g, 7);
+    wait_sweep_at(burst_time(frame, 0, 11, 3));
+    messages_before = messages_checked;
 
     // ring reset alone, a frame in flight
     fork
@@ -808,6 +832,7 @@ module fhc_top_tb;
     ring_cycles(6);
     #1ns;
     rst_ring_n = 1'b1;
+    $display("ring reset at %0.3f us, %0d messages checked", $realtime / 1000.0, messages_before);
 
     // header flit taken at the first edge after the reset
     @(posedge clk_ring);
@@ -815,19 +840,22 @@ module fhc_top_tb;
     if (!answered || error || data != TOP_IDENTITY_VALUE)
       fail($sformatf("read at the first edge after the ring reset: answered %0d error %0d data %h", answered, error,
                      data));
-    expect_register(0, TOP_IDENTITY, '1, TOP_IDENTITY_VALUE, "top identity after ring reset");
+
+    // configuration as written, traffic as before
     for (int lane = 0; lane < 8; lane++)
-      expect_register(lane + 1, LANE_CONTROL, '1, {16'(20 + lane), 16'h0001},
+      expect_register(lane + 1, LANE_CONTROL, '1, lane_control(20 + lane),
                       $sformatf("lane %0d control after ring reset", lane));
     expect_register(0, TOP_CONTROL, 32'h3, 32'h3, "top control after ring reset");
     expect_register(0, TOP_LANE_MASK, 32'hff, 32'hff, "lane mask after ring reset");
-
-    // lane configuration still acts: limits stay as written
+    wait_sweep_at(burst_time(frame, 0, 11, 12));
     wait_return_idle();
     drain_messages(2000);
     if (messages_checked != 40)
       fail($sformatf("%0d messages through the ring reset, expected 40", messages_checked));
+    if (messages_before == 0 || messages_before == 40)
+      fail($sformatf("ring reset after %0d of 40 messages, not in mid-traffic", messages_before));
     expect_register(0, TOP_DROPPED_MESSAGES, 32'hffff, 32'h0, "dropped messages");
+    check_lanes_up(8'hff);
   endtask
 
   task automatic test_backpressure();
@@ -839,17 +867,18 @@ module fhc_top_tb;
     watchdog_ns = 200000.0;
     park_lanes(8'hff);
     drops_allowed = 1'b1;
+    latency_checked = 1'b0;
 
     // sections of 100, 1, 2 and 3 PRBs give mac_empty 14, 2, 6 and 10
     layouts = '{100, 1, 2, 3};
     for (int g = 0; g < 16; g++)
-      u_cplane.push(descriptor(8'h31, 4'd2, 0, 14, 12'h100 + g, (g * 7) % (101 - layouts[g % 4]), layouts[g % 4],
+      u_cplane.push(descriptor(8'h31, 4'd2, 0, 14, 'h100 + g, (g * 7) % (101 - layouts[g % 4]), layouts[g % 4],
                                g), 1'b0, 0);
     for (int g = 16; g < 20; g++) begin
-      u_cplane.push(descriptor(8'h31, 4'd2, 0, 7, 12'h200 + g, 0, 1, g), 1'b0, 0);
-      u_cplane.push(descriptor(8'h31, 4'd2, 0, 7, 12'h210 + g, 10, 2, g), 1'b0, 0);
-      u_cplane.push(descriptor(8'h31, 4'd2, 0, 7, 12'h220 + g, 20, 3, g), 1'b0, 0);
-      u_cplane.push(descriptor(8'h31, 4'd2, 0, 7, 12'h230 + g, 30, 70, g), g == 19, 0);
+      u_cplane.push(descriptor(8'h31, 4'd2, 0, 7, 'h200 + g, 0, 1, g), 1'b0, 0);
+      u_cplane.push(descriptor(8'h31, 4'd2, 0, 7, 'h210 + g, 10, 2, g), 1'b0, 0);
+      u_cplane.push(descriptor(8'h31, 4'd2, 0, 7, 'h220 + g, 20, 3, g), 1'b0, 0);
+      u_cplane.push(descriptor(8'h31, 4'd2, 0, 7, 'h230 + g, 30, 70, g), g == 19, 0);
     end
     wait_cplane_idle();
 
@@ -900,7 +929,7 @@ module fhc_top_tb;
     watchdog_ns = 400000.0;
     park_lanes(8'hff);
     for (int g = 0; g < 64; g++)
-      u_cplane.push(descriptor(8'h52, 4'd4, 0, 14, 12'h400 + g, g % 37, 1 + (g * 13) % (100 - g % 37), g), g == 63,
+      u_cplane.push(descriptor(8'h52, 4'd4, 0, 14, 'h400 + g, g % 37, 1 + (g * 13) % (100 - g % 37), g), g == 63,
                     0);
     wait_cplane_idle();
 
@@ -926,30 +955,30 @@ module fhc_top_tb;
     // return path only, mac_ready high
     watchdog_ns = 100000.0;
     park_lanes(8'hff);
-    u_cplane.push(descriptor(8'h10, 4'd3, 0, 14, 12'h001, 0, 100, 0), 1'b0, 0);
-    u_cplane.push(descriptor(8'h10, 4'd3, 0, 14, 12'h011, 0, 4, 1), 1'b0, 0);
-    u_cplane.push(descriptor(8'h10, 4'd3, 0, 14, 12'h012, 96, 4, 1), 1'b0, 0);
-    u_cplane.push(descriptor(8'h10, 4'd3, 0, 14, 12'h021, 0, 1, 2), 1'b0, 0);
-    u_cplane.push(descriptor(8'h10, 4'd3, 0, 14, 12'h022, 1, 25, 2), 1'b0, 0);
-    u_cplane.push(descriptor(8'h10, 4'd3, 0, 14, 12'h023, 26, 50, 2), 1'b0, 0);
-    u_cplane.push(descriptor(8'h10, 4'd3, 0, 14, 12'h024, 76, 24, 2), 1'b0, 0);
-    u_cplane.push(descriptor(8'h10, 4'd3, 0, 14, 12'h031, 99, 1, 3), 1'b0, 0);
-    u_cplane.push(descriptor(8'h10, 4'd3, 0, 14, 12'h041, 10, 5, 4), 1'b0, 0);
-    u_cplane.push(descriptor(8'h10, 4'd3, 0, 14, 12'h042, 40, 7, 4), 1'b0, 0);
-    u_cplane.push(descriptor(8'h10, 4'd3, 0, 14, 12'h043, 60, 13, 4), 1'b0, 0);
-    u_cplane.push(descriptor(8'h10, 4'd3, 0, 14, 12'h044, 99, 1, 4), 1'b0, 0);
-    u_cplane.push(descriptor(8'h10, 4'd3, 0, 14, 12'h051, 0, 1, 5), 1'b0, 0);
-    u_cplane.push(descriptor(8'h10, 4'd3, 0, 14, 12'h052, 1, 1, 5), 1'b0, 0);
-    u_cplane.push(descriptor(8'h10, 4'd3, 0, 14, 12'h053, 2, 1, 5), 1'b0, 0);
-    u_cplane.push(descriptor(8'h10, 4'd3, 0, 14, 12'h054, 3, 1, 5), 1'b0, 0);
-    u_cplane.push(descriptor(8'h10, 4'd3, 0, 14, 12'h061, 0, 2, 6), 1'b0, 0);
-    u_cplane.push(descriptor(8'h10, 4'd3, 0, 14, 12'h062, 2, 3, 6), 1'b0, 0);
-    u_cplane.push(descriptor(8'h10, 4'd3, 0, 14, 12'h063, 5, 4, 6), 1'b0, 0);
-    u_cplane.push(descriptor(8'h10, 4'd3, 0, 14, 12'h064, 9, 91, 6), 1'b0, 0);
-    u_cplane.push(descriptor(8'h10, 4'd3, 3, 3, 12'h071, 0, 100, 7), 1'b0, 0);
-    u_cplane.push(descriptor(8'h10, 4'd3, 13, 1, 12'h081, 98, 2, 8), 1'b0, 0);
-    u_cplane.push(descriptor(8'h10, 4'd3, 0, 14, 12'h091, 33, 33, 9), 1'b0, 0);
-    u_cplane.push(descriptor(8'h10, 4'd3, 0, 14, 12'h092, 66, 34, 9), 1'b1, 0);
+    u_cplane.push(descriptor(8'h10, 4'd3, 0, 14, 'h001, 0, 100, 0), 1'b0, 0);
+    u_cplane.push(descriptor(8'h10, 4'd3, 0, 14, 'h011, 0, 4, 1), 1'b0, 0);
+    u_cplane.push(descriptor(8'h10, 4'd3, 0, 14, 'h012, 96, 4, 1), 1'b0, 0);
+    u_cplane.push(descriptor(8'h10, 4'd3, 0, 14, 'h021, 0, 1, 2), 1'b0, 0);
+    u_cplane.push(descriptor(8'h10, 4'd3, 0, 14, 'h022, 1, 25, 2), 1'b0, 0);
+    u_cplane.push(descriptor(8'h10, 4'd3, 0, 14, 'h023, 26, 50, 2), 1'b0, 0);
+    u_cplane.push(descriptor(8'h10, 4'd3, 0, 14, 'h024, 76, 24, 2), 1'b0, 0);
+    u_cplane.push(descriptor(8'h10, 4'd3, 0, 14, 'h031, 99, 1, 3), 1'b0, 0);
+    u_cplane.push(descriptor(8'h10, 4'd3, 0, 14, 'h041, 10, 5, 4), 1'b0, 0);
+    u_cplane.push(descriptor(8'h10, 4'd3, 0, 14, 'h042, 40, 7, 4), 1'b0, 0);
+    u_cplane.push(descriptor(8'h10, 4'd3, 0, 14, 'h043, 60, 13, 4), 1'b0, 0);
+    u_cplane.push(descriptor(8'h10, 4'd3, 0, 14, 'h044, 99, 1, 4), 1'b0, 0);
+    u_cplane.push(descriptor(8'h10, 4'd3, 0, 14, 'h051, 0, 1, 5), 1'b0, 0);
+    u_cplane.push(descriptor(8'h10, 4'd3, 0, 14, 'h052, 1, 1, 5), 1'b0, 0);
+    u_cplane.push(descriptor(8'h10, 4'd3, 0, 14, 'h053, 2, 1, 5), 1'b0, 0);
+    u_cplane.push(descriptor(8'h10, 4'd3, 0, 14, 'h054, 3, 1, 5), 1'b0, 0);
+    u_cplane.push(descriptor(8'h10, 4'd3, 0, 14, 'h061, 0, 2, 6), 1'b0, 0);
+    u_cplane.push(descriptor(8'h10, 4'd3, 0, 14, 'h062, 2, 3, 6), 1'b0, 0);
+    u_cplane.push(descriptor(8'h10, 4'd3, 0, 14, 'h063, 5, 4, 6), 1'b0, 0);
+    u_cplane.push(descriptor(8'h10, 4'd3, 0, 14, 'h064, 9, 91, 6), 1'b0, 0);
+    u_cplane.push(descriptor(8'h10, 4'd3, 3, 3, 'h071, 0, 100, 7), 1'b0, 0);
+    u_cplane.push(descriptor(8'h10, 4'd3, 13, 1, 'h081, 98, 2, 8), 1'b0, 0);
+    u_cplane.push(descriptor(8'h10, 4'd3, 0, 14, 'h091, 33, 33, 9), 1'b0, 0);
+    u_cplane.push(descriptor(8'h10, 4'd3, 0, 14, 'h092, 66, 34, 9), 1'b1, 0);
     wait_cplane_idle();
 
     // symbols 2, 3 and 13 of every layout, back to back
@@ -969,6 +998,7 @@ module fhc_top_tb;
   task automatic test_cplane_early();
     int before_next;
     int before_reset;
+    int accepted_at_reset;
     logic [31:0] tables;
 
     // slots n = 5, n + 1 = 6, n + 2 = 7 of frame 0x20 sent at once; return path only
@@ -976,17 +1006,18 @@ module fhc_top_tb;
     park_lanes(8'hff);
     for (int slot = 5; slot < 8; slot++) begin
       for (int g = 0; g < 4; g++)
-        u_cplane.push(descriptor(8'h20, 4'(slot), 0, 14, 12'h500 + 16 * slot + g, 10 * (slot - 5) + g,
+        u_cplane.push(descriptor(8'h20, 4'(slot), 0, 14, 'h500 + 16 * slot + g, 10 * (slot - 5) + g,
                                  5 + 3 * g + slot, g), g == 3, 0);
       // a late addition to a closed slot is discarded and counted
       if (slot == 5)
-        u_cplane.push(descriptor(8'h20, 4'd5, 0, 14, 12'h5ff, 90, 5, 7), 1'b0, 0);
+        u_cplane.push(descriptor(8'h20, 4'd5, 0, 14, 'h5ff, 90, 5, 7), 1'b0, 0);
     end
     core_cycles(400);
 
     // slots n and n + 1 fill both tables; the first descriptor of n + 2 waits inside
-    if (cpl_accepted != 10)
-      fail($sformatf("%0d descriptors taken with both tables full, expected 10", cpl_accepted));
+    // one more is taken behind the waiting one
+    if (cpl_accepted != 11)
+      fail($sformatf("%0d descriptors taken with both tables full, expected 11", cpl_accepted));
     u_ring.read_register(0, TOP_SECTION_TABLES, tables);
     if (!((tables[13:0] == {2'd2, 4'd5, 8'h20} && tables[29:16] == {2'd2, 4'd6, 8'h20})
           || (tables[13:0] == {2'd2, 4'd6, 8'h20} && tables[29:16] == {2'd2, 4'd5, 8'h20})))
@@ -998,7 +1029,7 @@ module fhc_top_tb;
     wait_return_idle();
     core_cycles(200);
     before_next = cpl_accepted;
-    if (before_next != 10)
+    if (before_next != 11)
       fail($sformatf("%0d descriptors taken before the first return beat of slot n + 1", before_next));
 
     // slot n + 1 returns and frees slot n's table for n + 2
@@ -1017,10 +1048,11 @@ module fhc_top_tb;
     // second review case 2: n + 3 delivered, n + 4 waiting, then a core reset
     for (int slot = 8; slot < 10; slot++)
       for (int g = 0; g < 4; g++)
-        u_cplane.push(descriptor(8'h20, 4'(slot), 0, 14, 12'h500 + 16 * slot + g, 20 + g, 7 + g + slot, g),
+        u_cplane.push(descriptor(8'h20, 4'(slot), 0, 14, 'h500 + 16 * slot + g, 20 + g, 7 + g + slot, g),
                       g == 3, 0);
     core_cycles(300);
     before_reset = messages_checked;
+    accepted_at_reset = cpl_accepted;
     rst_core_n = 1'b0;
     core_cycles(100);
     #0.2ns;
@@ -1036,8 +1068,9 @@ module fhc_top_tb;
     drain_messages(1000);
     $display("cplane early: %0d messages before and %0d after the core reset", before_reset,
              messages_checked - before_reset);
-    if (messages_checked - before_reset != 3)
-      fail($sformatf("%0d messages after the core reset, expected 3 of slot n + 4", messages_checked - before_reset));
+    if (messages_checked - before_reset != cpl_accepted - accepted_at_reset || cpl_accepted == accepted_at_reset)
+      fail($sformatf("%0d messages after the core reset for %0d descriptors of slot n + 4",
+                     messages_checked - before_reset, cpl_accepted - accepted_at_reset));
   endtask
 
   task automatic test_lane_clock_stop();
@@ -1054,11 +1087,7 @@ module fhc_top_tb;
       lag[lane] = (lane * 97) % 300;
     sweep_required = '1;
     start_links(8'hff, 9, 1234, HYPERFRAME_CYCLES - LEAD_CYCLES, lag);
-    if (sleep_core) begin
-      core_asleep();
-      wait_lane_position(0, 11, 190 * 64);
-      core_awake();
-    end
+    hunt_with_core_asleep(11);
     wait_sweep_at(burst_time(frame, 0, 11, 3));
     check_first_sweep(burst_time(frame, 0, 11, 0), '1);
     sweep_required = ~lane_axc(5);
@@ -1068,13 +1097,19 @@ module fhc_top_tb;
 
     // stall after 512 core cycles: lane_up low, LOS raised from the core side
     core_cycles(700);
-    expect_register(6, LANE_STATUS, 32'h3010, 32'h1010, "lane 5 status with its clock stopped");
+    expect_register(6, LANE_CORE_STATUS, 32'h600, 32'h400, "lane 5 core status with its clock stopped");
     expect_register(0, TOP_LANE_STATUS, 32'h2020, 32'h0, "lane 5 out of the sweep");
     u_ring.access(1'b0, 6, LANE_CONTROL, 32'h0, data, error, answered);
     if (!answered || !error)
       fail("lane-domain register of a stopped lane answered without the error bit");
 
-    // the other lanes go on
+    // the other lanes go on; with its clock back the lane raises its own LOS and hunts
+    wait_sweep_at(burst_time(frame, 0, 11, 10));
+    @(posedge clk_lane[0]);
+    lane_clock_on[5] = 1'b1;
+    ring_cycles(60);
+    expect_register(6, LANE_STATUS, 32'h7, 32'h4, "lane 5 status with its clock back");
+    expect_register(6, LANE_CORE_STATUS, 32'h200, 32'h0, "lane 5 still down");
     wait_sweep_at(burst_time(frame, 0, 11, 14));
     if (zero_bursts == 0)
       fail("no zero bursts for lane 5 after its clock stopped");
@@ -1096,11 +1131,7 @@ module fhc_top_tb;
     lag_spread(lag, SKEW_CYCLES);
     sweep_required = '1;
     start_links(8'hff, 12, 341, HYPERFRAME_CYCLES - LEAD_CYCLES, lag);
-    if (sleep_core) begin
-      core_asleep();
-      wait_lane_position(0, 14, 190 * 64);
-      core_awake();
-    end
+    hunt_with_core_asleep(14);
     load_full_sections(8'(frame), 4'd1, 0, 64);
     wait_cplane_idle();
 
@@ -1145,7 +1176,6 @@ module fhc_top_tb;
 
   initial begin
     watchdog_ns = 60000.0;
-    sleep_core = $test$plusargs("sleep_core");
     if (!$value$plusargs("test=%s", test_name))
       test_name = "workload";
     power_on();

@@ -1,6 +1,5 @@
 source $::env(PROJECT_ROOT)/flow/scripts/platform.tcl
 read_netlist $build_dir/synth.v fhc_lane
-read_sdc $project_root/constraints/fhc_lane.func.sdc
 
 # outline from the synthesized area: scan flops replace plain ones, placement repair and the
 # clock tree add about a tenth, and the partition is planned at 58% utilization, 1.47 times as

@@ -1,6 +1,5 @@
 source $::env(PROJECT_ROOT)/flow/scripts/platform.tcl
 read_netlist $build_dir/synth.v fhc_top
-read_sdc $project_root/constraints/fhc_top.func.sdc
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 

@@ -4,6 +4,17 @@ load_stage $build_dir/4_scan.odb
 source $project_root/flow/scripts/dont_use.tcl
 set_routing_layers -signal M2-M7 -clock M4-M7
 
+# port buffers first, so that the placer puts those of the wide buses behind the partition
+# row. The lane buses, clocks and resets go straight into their partitions, which buffer
+# them inside, 5 um from the pin.
+set direct_nets {}
+for {set lane 0} {$lane < 8} {incr lane} {
+  lappend direct_nets {*}[get_nets "lane${lane}_rxd* clk_lane$lane rst_lane${lane}_n"]
+}
+set_dont_touch $direct_nets
+buffer_ports
+unset_dont_touch $direct_nets
+
 # timing-driven global placement around the fixed partitions and srams
 global_placement -timing_driven -density 0.60 -pad_left 1 -pad_right 1
 
@@ -17,7 +28,6 @@ stitch_chains [ord::get_db_block] [list \
 
 # electrical repair, legalization, setup repair
 estimate_parasitics -placement
-buffer_ports
 repair_design
 detailed_placement
 estimate_parasitics -placement

@@ -4,7 +4,7 @@ source $::env(PROJECT_ROOT)/flow/scripts/platform.tcl
 source $project_root/flow/scripts/scan_stitch.tcl
 read_db $::env(CHECK_DB)
 set block [ord::get_db_block]
-set dbu [double [$block getDbUnitsPerMicron]]
+set dbu [expr {double([$block getDbUnitsPerMicron])}]
 set misses 0
 
 proc verdict {name ok text} {
@@ -118,7 +118,13 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     foreach iterm [$net getITerms] {
       if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
     }
-    if {$driver eq "" || ![string match SDFH* [[$driver getMaster] getName]]} break
+    if {$driver eq ""} break
+    set driver_master [[$driver getMaster] getName]
+    if {[string match BUF* $driver_master]} {
+      set net [[$driver findITerm A] getNet]
+      continue
+    }
+    if {![string match SDFH* $driver_master]} break
     incr length
     dict set clocks [clock_source [[$driver findITerm CLK] getNet]] 1
     set net [[$driver findITerm SI] getNet]

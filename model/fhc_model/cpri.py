@@ -183,17 +183,19 @@ class LaneStream:
     """Symbol stream of one lane, from cycle start_cycle of basic frame start_x of hyperframe (start_bfn, start_hfn).
 
     inband maps (bfn, hfn) to the #Z.130.0 byte; omit_comma holds (bfn, hfn) whose K28.5 is sent as D28.5;
+    bad_comma holds (bfn, hfn) whose K28.5 is sent in the code of the wrong running disparity (one violation);
     violations holds (stream cycle, byte 0..3) of symbols replaced by an illegal code.
     """
 
     def __init__(self, lane, start_bfn=0, start_hfn=0, start_x=0, start_cycle=0, bit_offset=0,
-                 inband=None, omit_comma=(), violations=(), running=-1):
+                 inband=None, omit_comma=(), bad_comma=(), violations=(), running=-1):
         self.lane = lane
         self.start = (start_bfn, start_hfn, start_x)
         self.start_cycle = start_cycle
         self.bit_offset = bit_offset
         self.inband = dict(inband or {})
         self.omit_comma = set(omit_comma)
+        self.bad_comma = set(bad_comma)
         self.violations = set(violations)
         self.running = running
 
@@ -211,7 +213,12 @@ class LaneStream:
             for byte_index in range(4):
                 position = 4 * cycle_in_frame + byte_index
                 control = x == 0 and position == 0 and (bfn, hfn) not in self.omit_comma
-                code = encoder.encode(frame_bytes[position], control)
+                if control and (bfn, hfn) in self.bad_comma:
+                    # the disparity after the wrong code follows the code, so only the comma is a violation
+                    code = ENCODE[(K28_5, True, -encoder.running)][0]
+                    encoder.running = CODE_DISPARITY[code][0 if encoder.running < 0 else 1]
+                else:
+                    code = encoder.encode(frame_bytes[position], control)
                 if (cycle, byte_index) in self.violations:
                     code = violation_code(encoder.running)
                 word |= code << (10 * byte_index)

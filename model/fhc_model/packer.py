@@ -127,36 +127,53 @@ def mac_beats(message):
 
 @dataclass
 class SectionTables:
-    """Descriptors per slot (frameId, subframeId) and AxC, in arrival order, at most four each."""
+    """Descriptors per slot (frameId, subframeId) and AxC, in arrival order, at most four each.
+
+    Scheduler time, table states and release are not modelled; a table is closed by a descriptor with cpl_last.
+    """
 
     tables: dict = field(default_factory=dict)
+    closed: set = field(default_factory=set)
     discarded: int = 0
 
-    def write(self, word):
+    def write(self, word, last=False):
         section = Section.from_word(word)
-        if not section.valid():
+        slot = (section.frame, section.subframe)
+        accepted = self.place(section, slot)
+        if not accepted:
             self.discarded += 1
+        if last and slot in self.tables:
+            self.closed.add(slot)
+        return accepted
+
+    def place(self, section, slot):
+        if not section.valid() or slot in self.closed:
             return False
-        entries = self.tables.setdefault((section.frame, section.subframe), {}).setdefault(section.axc, [])
+        entries = self.tables.setdefault(slot, {}).setdefault(section.axc, [])
         if len(entries) == SECTIONS_PER_AXC:
-            self.discarded += 1
             return False
         entries.append(section)
         return True
 
     def served(self, frame, subframe, symbol, axc):
-        """Sections packed for one return block: table order, each starting at or after the end of the last."""
+        """Sections packed for one return block, in PRB order.
+
+        At each PRB with no message open the lowest-index section that starts there is served; a section that starts
+        inside a served one is skipped. The specification leaves overlapping sections open, so benches must not
+        rely on which of them is served.
+        """
+        covering = [(section.start_prb, index, section)
+                    for index, section in enumerate(self.tables.get((frame, subframe), {}).get(axc, []))
+                    if section.covers(symbol)]
         served = []
         skipped = 0
         end = 0
-        for section in self.tables.get((frame, subframe), {}).get(axc, []):
-            if not section.covers(symbol):
-                continue
-            if section.start_prb < end:
+        for start_prb, index, section in sorted(covering, key=lambda item: item[:2]):
+            if start_prb < end:
                 skipped += 1
                 continue
             served.append(section)
-            end = section.start_prb + section.prbs
+            end = start_prb + section.prbs
         return served, skipped
 
 

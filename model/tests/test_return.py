@@ -133,3 +133,33 @@ def test_sequence_wraps_per_axc():
     assert sequences[:3] == [0, 1, 2]
     assert sequences[256] == 0 and sequences[255] == 255
     assert [message.sequence for message in pack.messages if message.axc == 3] == [0]
+
+
+def test_sections_served_in_prb_order():
+    tables = packer.SectionTables()
+    for section in (packer.Section(1, 0, 0, 14, 10, 50, 6, 9), packer.Section(1, 0, 0, 14, 11, 0, 3, 9),
+                    packer.Section(1, 0, 0, 14, 12, 20, 10, 9), packer.Section(1, 0, 0, 14, 13, 20, 5, 9)):
+        tables.write(section.word())
+    pack = packer.Packer(tables)
+    _, beats = return_block(3)
+    made = pack.block(1, 0, 6, 9, beats)
+    assert [message.section.section_id for message in made] == [11, 12, 10]
+    assert [message.sequence for message in made] == [0, 1, 2]
+    assert pack.skipped == 1
+
+
+def test_last_descriptor_closes_table():
+    tables = packer.SectionTables()
+    assert tables.write(packer.Section(2, 1, 0, 14, 1, 0, 10, 4).word())
+    assert tables.write(packer.Section(2, 1, 0, 14, 2, 10, 10, 4).word(), last=True)
+    assert not tables.write(packer.Section(2, 1, 0, 14, 3, 20, 10, 4).word())
+    assert tables.write(packer.Section(2, 2, 0, 14, 4, 0, 10, 4).word())
+
+    # a discarded last descriptor still closes a slot that has a table, not one without
+    for index in range(4):
+        assert tables.write(packer.Section(3, 0, 0, 14, index, 10 * index, 10, 5).word())
+    assert not tables.write(packer.Section(3, 0, 0, 14, 4, 50, 10, 5).word(), last=True)
+    assert not tables.write(packer.Section(3, 0, 0, 14, 5, 60, 10, 6).word())
+    assert not tables.write(packer.Section(4, 0, 0, 14, 6, 0, 0, 5).word(), last=True)
+    assert tables.write(packer.Section(4, 0, 0, 14, 7, 0, 10, 5).word())
+    assert tables.discarded == 4

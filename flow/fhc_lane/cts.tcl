@@ -1,0 +1,29 @@
+source $::env(PROJECT_ROOT)/flow/scripts/platform.tcl
+load_stage $build_dir/5_place.odb
+source $project_root/flow/scripts/dont_use.tcl
+set_routing_layers -signal M2-M5 -clock M4-M5
+
+# one tree per clock from the partition pins, trunks on double spacing: the lane tree within
+# 350 ps and 80 ps of skew, the core tree short, since the top's tree starts it early by this insertion
+clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_L -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
+  -sink_clustering_enable -sink_clustering_size 20 -sink_clustering_max_diameter 40 \
+  -apply_ndr root_only -dont_use_dummy_load
+repair_clock_nets
+
+# port budgets follow the tree: read the constraints again with the built tree
+set ::clock_tree_built 1
+set_propagated_clock [all_clocks]
+read_sdc $project_root/constraints/$level.func.sdc
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+report_clock_skew
+report_clock_latency
+
+# setup, then hold with a margin for the top's flat timing
+repair_timing -setup -repair_tns 100
+repair_timing -hold -hold_margin 15
+detailed_placement
+check_placement -verbose
+
+source $project_root/flow/scripts/report_stage.tcl
+write_db $build_dir/6_cts.odb

@@ -1,0 +1,175 @@
+source [file join [file dirname [info script]] flat_design.tcl]
+
+set top_netlist [input_path TOP_NETLIST build/fhc_top/final.v]
+set lane_netlist [input_path LANE_NETLIST build/fhc_lane/final.v]
+set top_spef [input_path TOP_SPEF build/fhc_top/final.spef]
+set lane_spef [input_path LANE_SPEF build/fhc_lane/final.spef]
+foreach {path what} [list $top_netlist "top netlist" $lane_netlist "partition netlist" \
+                         $top_spef "top parasitics" $lane_spef "partition parasitics"] {
+  require_input $path $what
+}
+if {$in_openroad} {
+  stop "the flat design is read by sta, which needs no LEF: run this script with sta"
+}
+
+# one sta session for each mode, since a mode's constraints can't be taken back
+if {![info exists ::env(FLAT_MODE)]} {
+  set modes [expr {[info exists ::env(FLAT_MODES)] ? $::env(FLAT_MODES) : "func shift"}]
+  set sessions {}
+  foreach mode $modes {
+    set ::env(FLAT_MODE) $mode
+    lappend sessions $mode [open "|[info nameofexecutable] -no_splash -exit [file normalize [info script]] 2>@1" r]
+  }
+  unset ::env(FLAT_MODE)
+  set passed 0
+  set failed 0
+  foreach {mode channel} $sessions {
+    set counted 0
+    while {[gets $channel line] >= 0} {
+      if {[regexp {^(\d+) passed, (\d+) failed$} $line -> mode_passed mode_failed]} {
+        incr passed $mode_passed
+        incr failed $mode_failed
+        set counted 1
+      } elseif {![regexp {^(Warning|\[WARNING)} $line]} {
+        puts "$mode: $line"
+      }
+    }
+    if {[catch {close $channel}] && !$counted} {
+      puts "$mode: session ended without a result"
+      incr failed
+    }
+  }
+  puts "$passed passed, $failed failed"
+  exit [expr {$failed > 0}]
+}
+
+set mode $::env(FLAT_MODE)
+set sdc $project_root/constraints/fhc_top.$mode.sdc
+require_input $sdc "constraints of mode $mode"
+set corners {slow fast}
+attempt {
+  read_flat $top_netlist $lane_netlist $corners
+  read_flat_parasitics $top_spef $lane_spef $corners
+  set ::clock_tree_built 1
+  read_sdc $sdc
+  bound_partition_crossings
+  set_propagated_clock [all_clocks]
+}
+
+# the top's output loads are set after its parasitics were read
+attempt {
+  read_corner_spef $top_spef $corners
+}
+
+set passed 0
+set failed 0
+proc judge {pass text} {
+  global passed failed
+  incr [expr {$pass ? "passed" : "failed"}]
+  puts "[result_word $pass] $text"
+}
+
+# worst slack of every path group, setup and hold, at each corner
+foreach corner $corners {
+  foreach {side check} {max setup min hold} {
+    set worst ""
+    foreach end [find_timing_paths -path_delay $side -scenes $corner -sort_by_slack] {
+      set slack [get_property $end slack]
+      if {$worst eq "" || $slack < $worst} {
+        set worst $slack
+      }
+    }
+    if {$worst eq ""} {
+      judge 0 "$check $corner: no constrained path"
+    } else {
+      judge [expr {$worst >= 0}] [format "%s %s: worst slack %.1f ps" $check $corner $worst]
+    }
+  }
+}
+
+# sink latency midway between early and late; insertion is the late arrival
+proc clock_figures {sinks clock origin} {
+  set figures {}
+  foreach corner $::corners {
+    set latencies {}
+    set late {}
+    foreach pin $sinks {
+      set early [clock_arrival $pin $clock $corner min]
+      set latest [clock_arrival $pin $clock $corner max]
+      if {$early eq "" || $latest eq ""} continue
+      lappend latencies [expr {($early + $latest) / 2.0}]
+      lappend late $latest
+    }
+    if {![llength $late]} {
+      lappend figures $corner {}
+      continue
+    }
+    set start 0.0
+    if {$origin ne ""} {
+      set start [clock_arrival $origin $clock $corner max]
+    }
+    if {$start eq ""} {
+      set start 0.0
+    }
+    lappend figures $corner [list [llength $late] \
+      [expr {[tcl::mathfunc::max {*}$latencies] - [tcl::mathfunc::min {*}$latencies]}] \
+      [expr {[tcl::mathfunc::max {*}$late] - $start}]]
+  }
+  return $figures
+}
+
+# register and sram clock pins of a clock, clock gates aside
+proc clock_sinks {clock} {
+  set sinks {}
+  foreach pin [all_registers -clock $clock -edge_triggered -clock_pins] {
+    set cell [get_cells -of_objects $pin]
+    if {[string match ICG* [get_property $cell ref_name]]} continue
+    lappend sinks $pin
+  }
+  foreach cell [get_cells -hierarchical -quiet -filter "ref_name =~ fakeram*"] {
+    lappend sinks [pin_named $cell clk]
+  }
+  return $sinks
+}
+
+# the net's driver outside the partition: a top cell or, without one, the lane clock port
+proc partition_pin_driver {instance} {
+  set net [get_nets -of_objects [get_pins $instance/clk_lane]]
+  foreach pin [get_pins -quiet -of_objects $net] {
+    if {[get_property $pin direction] eq "output"} {
+      return $pin
+    }
+  }
+  return [sta::get_port_pin [lindex [get_ports -of_objects $net] 0]]
+}
+
+if {$mode eq "func"} {
+  set domains [list clk_core [clock_sinks clk_core] "" 100 595 "top pin"]
+  foreach instance $lane_instances {
+    set clock clk_lane[string index $instance end]
+    set sinks {}
+    foreach pin [clock_sinks $clock] {
+      if {[string match $instance/* [get_full_name $pin]]} {
+        lappend sinks $pin
+      }
+    }
+    lappend domains $clock $sinks [partition_pin_driver $instance] 80 350 "$instance/clk_lane"
+  }
+  foreach {clock sinks origin skew_limit insertion_limit from} $domains {
+    set skew_limit [limit FLAT_SKEW_PS $skew_limit]
+    set figures [clock_figures $sinks $clock $origin]
+    if {![llength [dict get $figures slow]]} {
+      judge 0 "$clock: no sink with a propagated arrival"
+      continue
+    }
+    lassign [dict get $figures slow] count skew insertion
+    set fast [dict get $figures fast]
+    set fast_text [expr {[llength $fast] ? [format "fast skew %.1f insertion %.1f" {*}[lrange $fast 1 2]] : "fast not timed"}]
+    judge [expr {$skew <= $skew_limit && $insertion <= $insertion_limit}] \
+      [format "%s over %d sinks, slow: skew %.1f ps (at most %g), insertion %.1f ps from %s (at most %g); %s" \
+        $clock $count $skew $skew_limit $insertion $from $insertion_limit $fast_text]
+  }
+}
+
+puts "$passed passed, $failed failed"
+exit [expr {$failed > 0}]

@@ -9,7 +9,7 @@ RTL_fhc_lane := rtl/fhc_pkg.sv rtl/fhc_sync.sv rtl/fhc_reset_sync.sv rtl/fhc_clo
 
 export FLOW_HOME PROJECT_ROOT
 
-.PHONY: all test lane top place-lane place-top synth-lane synth-top views-lane signoff clean
+.PHONY: all test test-model test-function test-flow test-scripts lane top place-lane place-top synth-lane synth-top views-lane signoff clean
 
 all: place-lane place-top
 
@@ -59,3 +59,22 @@ views-lane: build/fhc_lane/views/fhc_lane_slow.lib build/fhc_lane/views/fhc_lane
 
 clean:
 	rm -rf build/fhc_lane build/fhc_top
+
+# the README's test command, run by CI: model, benches and mutants on both levels, the
+# partition's flow through placement with its early sign-off and floorplan checks, and the
+# top's early sign-off on its netlist
+SIGNOFF_CI := build/ci
+test: test-model test-function test-flow
+
+test-model:
+	PYTHONPATH=model python3 -m pytest -q model/tests
+
+test-function:
+	signoff run signoff/fhc_lane.toml --only lock,design,bench,mutants --out $(SIGNOFF_CI)/fhc_lane -j $(THREADS)
+	signoff run signoff/fhc_top.toml --only lock,design,bench,mutants --out $(SIGNOFF_CI)/fhc_top -j $(THREADS)
+
+test-flow: build/fhc_lane/5_place.odb build/fhc_lane/views/fhc_lane_slow.lib build/fhc_lane/views/fhc_lane_fast.lib build/fhc_top/synth.v
+	signoff run signoff/fhc_lane.toml --early build/fhc_lane/5_place.odb --out $(SIGNOFF_CI)/fhc_lane.early -j $(THREADS)
+	signoff run signoff/fhc_top.toml --early build/fhc_top/synth.v --out $(SIGNOFF_CI)/fhc_top.early -j $(THREADS)
+	env LEVEL=fhc_lane CHECK_DB=build/fhc_lane/5_place.odb $(OPENROAD) flow/scripts/check_floorplan.tcl
+	tests/floorplan_check_fails.sh

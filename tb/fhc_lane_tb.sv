@@ -900,16 +900,27 @@ module fhc_lane_tb;
     expect_register(ARRIVAL, arrival, "ARRIVAL during lane reset");
     lane_must_be_down = 1'b1;
     release_lane_reset();
-    expect_first(FIRST_EXACT, ((reset_hyperframe + 2) % HYPERFRAME_WRAP) * 512 + 386);
-    arm_up_rise(reset_hyperframe + 2);
     repeat (8) @(posedge clk_ring);
     expect_register(CONTROL, CONTROL_RESET, "CONTROL after lane reset");
     expect_register(VIOLATIONS, 32'd0, "VIOLATIONS after lane reset");
     expect_register(SYNC_LOSSES, 32'd0, "SYNC_LOSSES after lane reset");
     expect_register(OVERFLOWS, 32'd0, "OVERFLOWS after lane reset");
     check_lane_status(ALARM_MASK | status_bit(RUN_BIT), {30'd0, ALIGNED}, "far-end bits cleared by lane reset");
-    rejoin(reset_hyperframe + 2);
-    wait_frame(((reset_hyperframe + 2) % HYPERFRAME_WRAP) * 256 + 210);
+
+    // the second K28.5 missing: back to HUNT without LOF, sync from the next pair
+    wait_frame(((reset_hyperframe + 1) % HYPERFRAME_WRAP) * 256 + 250);
+    drop_comma = 1'b1;
+    wait_frame(((reset_hyperframe + 2) % HYPERFRAME_WRAP) * 256 + 4);
+    drop_comma = 1'b0;
+    expect_first(FIRST_EXACT, ((reset_hyperframe + 4) % HYPERFRAME_WRAP) * 512 + 386);
+    arm_up_rise(reset_hyperframe + 4);
+    wait_frame(((reset_hyperframe + 2) % HYPERFRAME_WRAP) * 256 + 100);
+    check_lane_status(ALARM_MASK | status_bit(RUN_BIT), {30'd0, HUNT}, "second K28.5 missing");
+    wait_frame(((reset_hyperframe + 3) % HYPERFRAME_WRAP) * 256 + 100);
+    check_lane_status(ALARM_MASK | status_bit(RUN_BIT), {30'd0, ALIGNED}, "aligned again");
+    rejoin(reset_hyperframe + 4);
+    wait_frame(((reset_hyperframe + 4) % HYPERFRAME_WRAP) * 256 + 210);
+    expect_register(SYNC_LOSSES, 32'd0, "SYNC_LOSSES after a miss in ALIGNED");
     check_steady(FAR_MASK, "far-end bits after resync");
     expect_register(ARRIVAL, arrival, "ARRIVAL kept through a lane reset");
   endtask
@@ -1015,7 +1026,7 @@ module fhc_lane_tb;
     expect_register(IDENTITY, LANE_IDENTITY, "IDENTITY");
     expect_immediate("IDENTITY");
     expect_register(CONTROL, CONTROL_RESET, "CONTROL reset value");
-    write_register(CONTROL, 32'h1234_5679);
+    write_register(CONTROL, 32'hfedc_b179);
     expect_register(CONTROL, 32'h0000_0179, "CONTROL with reserved bits");
     write_register(CONTROL, control_value(64, 1'b0));
     expect_register(CONTROL, control_value(64, 1'b0), "CONTROL written");
@@ -1253,7 +1264,7 @@ module fhc_lane_tb;
     end
     case (test_name)
       "sync_alarms": limit_us = 1100;
-      "lane_reset": limit_us = 380;
+      "lane_reset": limit_us = 500;
       "core_reset": limit_us = 500;
       "ring_reset": limit_us = 300;
       "ring": limit_us = 40;

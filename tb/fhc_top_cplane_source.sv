@@ -44,16 +44,20 @@ module fhc_top_cplane_source (
     return items.size() + (holding ? 1 : 0);
   endfunction
 
+  // the transfer at the rising edge
   always @(posedge clk) begin
-    item_t item;
-
     if (holding && cpl_ready) begin
       if (trace)
         $display("cpl %0t taken %h last %0d", $time, cpl_data, cpl_last);
       holding = 1'b0;
-      accepted <= accepted + 1;
-      last_accept_cycle <= cycle;
+      accepted = accepted + 1;
+      last_accept_cycle = cycle;
     end
+  end
+
+  // outputs change at the falling edge
+  always @(negedge clk) begin
+    item_t item;
 
     if (!holding && idle > 0) begin
       idle = idle - 1;
@@ -65,11 +69,11 @@ module fhc_top_cplane_source (
     else if (!holding && items.size() > 0) begin
       item = items.pop_front();
       holding = 1'b1;
-      cpl_data <= item.data;
-      cpl_last <= item.last;
+      cpl_data = item.data;
+      cpl_last = item.last;
     end
 
-    cpl_valid <= holding;
+    cpl_valid = holding;
   end
 
 endmodule

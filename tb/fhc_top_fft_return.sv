@@ -82,7 +82,8 @@ module fhc_top_fft_return
     endcase
   endfunction
 
-  always @(posedge clk) begin
+  // outputs change at the falling edge, so every rising edge samples settled values
+  always @(negedge clk) begin
     logic [127:0] data;
 
     if (!active && idle == 0 && jobs.size() > 0) begin
@@ -94,33 +95,33 @@ module fhc_top_fft_return
 
     if (active && idle > 0) begin
       idle = idle - 1;
-      fftr_valid <= 1'b0;
-      fftr_sop <= 1'b0;
-      fftr_eop <= 1'b0;
+      fftr_valid = 1'b0;
+      fftr_sop = 1'b0;
+      fftr_eop = 1'b0;
     end
     else if (active) begin
       if (beat % 3 == 0)
         prb_class = $urandom % 10;
       for (int j = 0; j < 8; j++)
         data[16*j +: 16] = sample_value(prb_class);
-      fftr_valid <= 1'b1;
-      fftr_data <= data;
-      fftr_sop <= beat == 0;
-      fftr_eop <= beat == RETURN_BEATS - 1;
-      fftr_frame <= current.frame;
-      fftr_subframe <= current.subframe;
-      fftr_symbol <= current.symbol;
-      fftr_axc <= current.axc;
-      beats_sent <= beats_sent + 1;
+      fftr_valid = 1'b1;
+      fftr_data = data;
+      fftr_sop = beat == 0;
+      fftr_eop = beat == RETURN_BEATS - 1;
+      fftr_frame = current.frame;
+      fftr_subframe = current.subframe;
+      fftr_symbol = current.symbol;
+      fftr_axc = current.axc;
+      beats_sent = beats_sent + 1;
       beat = beat + 1;
       if (beat == RETURN_BEATS) begin
         active = 1'b0;
       end
     end
     else begin
-      fftr_valid <= 1'b0;
-      fftr_sop <= 1'b0;
-      fftr_eop <= 1'b0;
+      fftr_valid = 1'b0;
+      fftr_sop = 1'b0;
+      fftr_eop = 1'b0;
     end
   end
 

@@ -54,18 +54,19 @@ module fhc_top_ring_master
     end
   end
 
-  // frame onto ring_rx on three consecutive cycles
+  // frame onto ring_rx on three consecutive cycles, driven at the falling edge so that the rising edge after the
+  // call's next falling edge samples the header
   task automatic send_frame(input logic [15:0] header, input logic [31:0] data);
-    @(posedge clk);
-    ring_rx_valid <= 1'b1;
-    ring_rx_data <= header;
-    @(posedge clk);
-    ring_rx_data <= data[31:16];
-    @(posedge clk);
-    ring_rx_data <= data[15:0];
-    @(posedge clk);
-    ring_rx_valid <= 1'b0;
-    ring_rx_data <= '0;
+    @(negedge clk);
+    ring_rx_valid = 1'b1;
+    ring_rx_data = header;
+    @(negedge clk);
+    ring_rx_data = data[31:16];
+    @(negedge clk);
+    ring_rx_data = data[15:0];
+    @(negedge clk);
+    ring_rx_valid = 1'b0;
+    ring_rx_data = '0;
   endtask
 
   // one access; hop 0 is the top node, hop 1 + L lane L

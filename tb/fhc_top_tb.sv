@@ -278,11 +278,11 @@ module fhc_top_tb;
   longint first_return_cycle;
   longint last_return_cycle;
 
-  always @(posedge clk_core) begin
+  always @(negedge clk_core) begin
     case (mac_ready_mode)
-      0: mac_ready <= 1'b1;
-      1: mac_ready <= 1'b0;
-      default: mac_ready <= ($urandom % 100) < mac_ready_mode;
+      0: mac_ready = 1'b1;
+      1: mac_ready = 1'b0;
+      default: mac_ready = ($urandom % 100) < mac_ready_mode;
     endcase
   end
 
@@ -834,7 +834,8 @@ module fhc_top_tb;
     rst_ring_n = 1'b1;
     $display("ring reset at %0.3f us, %0d messages checked", $realtime / 1000.0, messages_before);
 
-    // header flit taken at the first edge after the reset
+    // header flit sampled at the first edge after the reset, the third rising edge after the release
+    @(posedge clk_ring);
     @(posedge clk_ring);
     u_ring.access(1'b0, 0, TOP_IDENTITY, 32'h0, data, error, answered);
     if (!answered || error || data != TOP_IDENTITY_VALUE)

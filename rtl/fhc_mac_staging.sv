@@ -239,20 +239,28 @@ module fhc_mac_staging (
     end
   end
 
+  // flags reset too, so no mac flag is unknown after reset
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       queue_valid <= 3'd0;
+      for (int i = 0; i < 3; i++) begin
+        queue_sop[i] <= 1'b0;
+        queue_eop[i] <= 1'b0;
+        queue_empty[i] <= 4'd0;
+      end
     end else begin
       queue_valid <= departing ? shift_valid : hold_valid;
+      for (int i = 0; i < 3; i++) begin
+        queue_sop[i] <= departing ? shift_sop[i] : hold_sop[i];
+        queue_eop[i] <= departing ? shift_eop[i] : hold_eop[i];
+        queue_empty[i] <= departing ? shift_empty[i] : hold_empty[i];
+      end
     end
   end
 
   always_ff @(posedge clk) begin
     for (int i = 0; i < 3; i++) begin
       queue_data[i] <= departing ? shift_data[i] : hold_data[i];
-      queue_sop[i] <= departing ? shift_sop[i] : hold_sop[i];
-      queue_eop[i] <= departing ? shift_eop[i] : hold_eop[i];
-      queue_empty[i] <= departing ? shift_empty[i] : hold_empty[i];
     end
   end
 

@@ -57,6 +57,8 @@ module fhc_packer (
 
   // section decision
   logic [3:0] hit;
+  logic [3:0] hit_first;
+  logic [3:0] end_here;
   logic       any_hit;
   logic [1:0] chosen;
   logic       section_open;
@@ -68,13 +70,15 @@ module fhc_packer (
 
   for (genvar i = 0; i < 4; i++) begin : g_hit
     assign hit[i] = section_valid[i] && section_start_prb[i] == delay_index;
+    assign end_here[i] = section_end_prb[i] == delay_index;
   end
 
+  assign hit_first = hit & ~{hit[2:0] | {hit[1:0], 1'b0} | {hit[0], 2'b00}, 1'b0};
   assign any_hit = hit != 4'd0;
   assign chosen = hit[0] ? 2'd0 : (hit[1] ? 2'd1 : (hit[2] ? 2'd2 : 2'd3));
   assign continuing = section_open && delay_index != 7'd0;
   assign starting = !continuing && any_hit;
-  assign ending = continuing ? open_end_prb == delay_index : section_end_prb[chosen] == delay_index;
+  assign ending = continuing ? open_end_prb == delay_index : (hit_first & end_here) != 4'd0;
 
   // position: the next prb starts at byte 2 + 4 * position of a beat
   always_ff @(posedge clk) begin

@@ -692,10 +692,16 @@ module fhc_scheduler
 
   // scheduler time follows the target while a lane is in the sweep, else steps a slot per millisecond
   logic [20:0] idle_cycles;
+  logic joined;
+  logic follow;
+
+  // a join reaches sweep_lanes two edges late; the target is valid after one
+  assign follow = joined || (sweep_lanes != '0);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       sweep_lanes <= '0;
+      joined <= 1'b0;
       time_known <= 1'b0;
       time_frame <= 8'd0;
       time_subframe <= 4'd0;
@@ -704,10 +710,9 @@ module fhc_scheduler
       idle_cycles <= 21'd0;
     end else begin
       sweep_lanes <= sweep_mask & alive;
-      if (start_first) begin
+      joined <= start_first;
+      if (follow) begin
         time_known <= 1'b1;
-      end
-      if (sweep_lanes != '0) begin
         time_frame <= target_frame;
         time_subframe <= target_subframe;
         time_symbol <= target_symbol;
@@ -722,6 +727,14 @@ module fhc_scheduler
           idle_cycles <= idle_cycles + 21'd1;
         end
       end
+    end
+  end
+
+  // known only together with the time of the next sweep
+  always_ff @(posedge clk) begin
+    if (rst_n && time_known && !$past(time_known)) begin
+      time_known_with_target: assert ({time_frame, time_subframe, time_symbol, time_burst}
+                                      == {target_frame, target_subframe, target_symbol, target_burst});
     end
   end
 

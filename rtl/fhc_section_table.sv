@@ -59,11 +59,12 @@ module fhc_section_table (
         || (difference >= low - SLOTS && difference < HALF_SLOTS - SLOTS);
   endfunction
 
-  function automatic logic [11:0] next_slot(input logic [11:0] slot);
-    if (slot[3:0] == 4'd9) begin
-      return {slot[11:4] + 8'd1, 4'd0};
+  // frame and subframe of the slot one or two steps ahead
+  function automatic logic [11:0] slot_ahead(input logic [11:0] slot, input logic [3:0] steps);
+    if (slot[3:0] + steps > 4'd9) begin
+      return {slot[11:4] + 8'd1, slot[3:0] + steps - 4'd10};
     end
-    return {slot[11:4], slot[3:0] + 4'd1};
+    return {slot[11:4], slot[3:0] + steps};
   endfunction
 
   // table state
@@ -229,22 +230,47 @@ module fhc_section_table (
   end
 
   // scheduler time and the next two slots
+  // a time is taken once the same slot has been seen in four cycles in a row, so a slot that is still settling
+  // when the time becomes known cannot release a table
+  logic [11:0] schedule_slot;
+  logic [11:0] schedule_sample;
+  logic [1:0]  schedule_steady;
+  logic        schedule_repeat;
   logic        time_known;
+  logic        time_linear_known;
   logic [11:0] time_slot [3];
   logic [11:0] time_linear;
 
+  assign schedule_slot = {schedule_frame, schedule_subframe};
+  assign schedule_repeat = schedule_known && schedule_slot == schedule_sample;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      schedule_steady <= 2'd0;
       time_known <= 1'b0;
+      time_linear_known <= 1'b0;
     end else begin
-      time_known <= schedule_known;
+      if (!schedule_repeat) begin
+        schedule_steady <= 2'd0;
+      end else if (schedule_steady != 2'd3) begin
+        schedule_steady <= schedule_steady + 2'd1;
+      end
+      if (!schedule_known) begin
+        time_known <= 1'b0;
+      end else if (schedule_repeat && schedule_steady >= 2'd2) begin
+        time_known <= 1'b1;
+      end
+      time_linear_known <= time_known;
     end
   end
 
   always_ff @(posedge clk) begin
-    time_slot[0] <= {schedule_frame, schedule_subframe};
-    time_slot[1] <= next_slot(time_slot[0]);
-    time_slot[2] <= next_slot(time_slot[1]);
+    schedule_sample <= schedule_slot;
+    if (schedule_repeat && schedule_steady >= 2'd2) begin
+      time_slot[0] <= schedule_slot;
+      time_slot[1] <= slot_ahead(schedule_slot, 4'd1);
+      time_slot[2] <= slot_ahead(schedule_slot, 4'd2);
+    end
     time_linear <= slot_number(time_slot[0][11:4], time_slot[0][3:0]);
   end
 
@@ -300,7 +326,6 @@ module fhc_section_table (
   logic        place_valid;
   logic [7:0]  place_frame;
   logic [3:0]  place_subframe;
-  logic [11:0] place_linear;
   logic [5:0]  place_axc;
   logic        place_last;
   logic        place_good;
@@ -401,7 +426,6 @@ module fhc_section_table (
     if (take) begin
       place_frame <= head_frame;
       place_subframe <= head_subframe;
-      place_linear <= slot_number(head_frame, head_subframe);
       place_axc <= head_axc;
       place_last <= queue_last[queue_read];
       place_good <= head_window
@@ -435,6 +459,23 @@ module fhc_section_table (
     end
   end
 
+  // ready prediction: the head waits if no table will be free and none will hold its slot
+  // placement's own claim this cycle is guessed from registered flags, so ready falls with exactly one descriptor
+  // queued behind a waiting one; a wrong guess costs one ready cycle, never a descriptor
+  logic [1:0] claim_guess;
+  logic [1:0] head_unplaceable;
+  logic       head_waits;
+
+  for (genvar k = 0; k < 2; k++) begin : g_guess
+    assign claim_guess[k] = place_valid && place_good && place_slot_equal == 2'b00
+                            && state[k] == TABLE_FREE && (k == 0 || state[0] != TABLE_FREE);
+    assign head_unplaceable[k] = claim_guess[k] ? !head_same_slot
+                                                : state[k] != TABLE_FREE && !retire[k]
+                                                  && head[63:52] != {slot_frame[k], slot_subframe[k]};
+  end
+
+  assign head_waits = head_unplaceable == 2'b11;
+
   // queue pointers and ready
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -454,7 +495,7 @@ module fhc_section_table (
       if (queue_count + {1'b0, accept} - {1'b0, take} == 2'd0) begin
         cpl_ready_register <= 1'b1;
       end else if (queue_count + {1'b0, accept} - {1'b0, take} == 2'd1) begin
-        cpl_ready_register <= !wait_table;
+        cpl_ready_register <= !wait_table && !(take && head_waits);
       end else begin
         cpl_ready_register <= 1'b0;
       end
@@ -480,12 +521,17 @@ module fhc_section_table (
   for (genvar k = 0; k < 2; k++) begin : g_port
     assign ram_write[k] = commit[k];
     assign ram_enable[k] = reading[k] || commit[k];
-    assign ram_address[k] = reading[k] ? {reading_axc, reading_index} : {place_axc, target_count[1:0]};
+    // no placement in a lookup start cycle, so the address need not wait for the slot match
+    assign ram_address[k] = (lookup_start || (read_busy && read_table[k])) ? {reading_axc, reading_index}
+                                                                             : {place_axc, target_count[1:0]};
   end
 
   // release: a return stream of a later slot, or the scheduler past the slot after
+  logic [11:0]        return_slot;
   logic [11:0]        return_linear;
   logic               return_pending;
+  logic               return_linear_valid;
+  logic [1:0]         epoch_delayed;
   logic signed [12:0] return_difference [2];
   logic signed [12:0] time_difference [2];
   logic               difference_return;
@@ -497,13 +543,15 @@ module fhc_section_table (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       return_pending <= 1'b0;
+      return_linear_valid <= 1'b0;
       difference_return <= 1'b0;
       difference_known <= 1'b0;
       retire_request <= 2'b00;
     end else begin
       return_pending <= lookup_start;
-      difference_return <= return_pending;
-      difference_known <= time_known;
+      return_linear_valid <= return_pending;
+      difference_return <= return_linear_valid;
+      difference_known <= time_linear_known;
       for (int k = 0; k < 2; k++) begin
         retire_request[k] <= state[k] != TABLE_FREE
                              && ((difference_return && slot_after(return_difference[k], 13'sd1))
@@ -514,16 +562,20 @@ module fhc_section_table (
 
   always_ff @(posedge clk) begin
     if (lookup_start) begin
-      return_linear <= slot_number(lookup_frame, lookup_subframe);
+      return_slot <= {lookup_frame, lookup_subframe};
     end
+    return_linear <= slot_number(return_slot[11:4], return_slot[3:0]);
     for (int k = 0; k < 2; k++) begin
+      slot_linear[k] <= slot_number(slot_frame[k], slot_subframe[k]);
       return_difference[k] <= slot_difference(return_linear, slot_linear[k]);
       time_difference[k] <= slot_difference(time_linear, slot_linear[k]);
     end
-    difference_epoch <= epoch;
+    epoch_delayed <= epoch;
+    difference_epoch <= epoch_delayed;
     retire_epoch <= difference_epoch;
   end
 
+  // slot_linear follows a claim one cycle late, so the epoch is compared from one cycle before the difference
   // a release computed before a claim or release of the same table is void
   for (genvar k = 0; k < 2; k++) begin : g_retire
     assign retire[k] = retire_request[k] && retire_epoch[k] == epoch[k];
@@ -570,7 +622,6 @@ module fhc_section_table (
       if (claim && target == 1'(k)) begin
         slot_frame[k] <= place_frame;
         slot_subframe[k] <= place_subframe;
-        slot_linear[k] <= place_linear;
       end
     end
   end

@@ -65,7 +65,7 @@ module fhc_top_fft_return
     return jobs.size() + (active ? 1 : 0);
   endfunction
 
-  // one value of a PRB whose class sets the magnitude; boundary values of each exponent now and then
+  // value of the PRB's magnitude class, with the boundary values of each exponent now and then
   function automatic logic [15:0] sample_value(input int value_class);
     int unsigned pick;
     int limit;

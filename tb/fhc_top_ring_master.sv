@@ -69,7 +69,7 @@ module fhc_top_ring_master
     ring_rx_data = '0;
   endtask
 
-  // one access; hop 0 is the top node, hop 1 + L lane L
+  // one access, hop 0 is the top node, hop 1 + L lane L
   task automatic access(input logic write, input int hop, input logic [7:0] address, input logic [31:0] write_data,
                         output logic [31:0] read_data, output logic error, output logic answered);
     logic [15:0] header;

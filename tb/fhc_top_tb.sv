@@ -480,7 +480,7 @@ module fhc_top_tb;
     end
   endtask
 
-  // first sweep at or after time_value that holds any of mask; -1 if none yet
+  // first sweep from time_value holding any of mask, or -1
   function automatic int first_sweep_with(input int from_time, input logic [63:0] mask);
     foreach (sweep_log_time[i])
       if (sweep_log_time[i] >= from_time && (sweep_log_mask[i] & mask) != '0)
@@ -613,7 +613,7 @@ module fhc_top_tb;
   endtask
 
   // core held in reset with its clock stopped while the links hunt, which saves two thirds of the simulation time
-  // of that phase; the core then leaves reset before the first symbol and the lanes join by the join rule
+  // of that phase, the core then leaves reset before the first symbol and the lanes join by the join rule
   task automatic core_asleep();
     rst_core_n = 1'b0;
     #5ns;
@@ -627,7 +627,7 @@ module fhc_top_tb;
     rst_core_n = 1'b1;
   endtask
 
-  // links hunt with the core asleep; the core wakes three basic frames before the links write their first entries
+  // links hunt with the core asleep, the core wakes three basic frames before the links write their first entries
   task automatic hunt_with_core_asleep(input int sync_hfn);
     core_asleep();
     wait_lane_position(0, sync_hfn, 190 * 64);
@@ -654,7 +654,7 @@ module fhc_top_tb;
     int lag [8];
     int frame;
 
-    // lanes 0 to 7 spread over 4 us; symbol 12 of subframe 9 crosses from HFN 147 to 148 at burst 2
+    // lanes spread over 4 us, symbol 12 of subframe 9 crossing from HFN 147 to 148 at burst 2
     watchdog_ns = 3.2 * HYPERFRAME_NS;
     frame = 679 % 256;
     lag_spread(lag, SKEW_CYCLES);
@@ -672,7 +672,7 @@ module fhc_top_tb;
     int frame;
     int rejoin;
 
-    // lane 3 trails the others by 4 us; reset in symbol 11, rejoin by the join rule at symbol 13
+    // lane 3 trails the others by 4 us, is reset in symbol 11 and rejoins at symbol 13
     watchdog_ns = 4.6 * HYPERFRAME_NS;
     frame = 1234 % 256;
     for (int lane = 0; lane < 8; lane++)
@@ -723,7 +723,7 @@ module fhc_top_tb;
     int restart;
     logic [31:0] data;
 
-    // core reset in symbol 11; every lane restarts and joins at symbol 12
+    // core reset in symbol 11, every lane joining again at symbol 12
     watchdog_ns = 3.6 * HYPERFRAME_NS;
     frame = 1234 % 256;
     for (int lane = 0; lane < 8; lane++)
@@ -909,7 +909,7 @@ module fhc_top_tb;
     mac_ready_mode = 0;
     core_cycles(3000);
 
-    // everything that left was whole; what is missing is counted
+    // everything that left was whole, what is missing is counted
     total_dropped = messages_dropped + u_mac_checker.outstanding();
     u_ring.read_register(0, TOP_DROPPED_MESSAGES, dropped);
     if (dropped[15:0] != 16'(total_dropped))
@@ -926,7 +926,7 @@ module fhc_top_tb;
   task automatic test_slot14_sections();
     int streams;
 
-    // one section over all 14 symbols for every AxC; return path only
+    // one section over all 14 symbols for every AxC, return path only
     watchdog_ns = 400000.0;
     park_lanes(8'hff);
     for (int g = 0; g < 64; g++)
@@ -1002,7 +1002,7 @@ module fhc_top_tb;
     int accepted_at_reset;
     logic [31:0] tables;
 
-    // slots n = 5, n + 1 = 6, n + 2 = 7 of frame 0x20 sent at once; return path only
+    // slots n = 5, n + 1 = 6, n + 2 = 7 of frame 0x20 sent at once, return path only
     watchdog_ns = 200000.0;
     park_lanes(8'hff);
     for (int slot = 5; slot < 8; slot++) begin
@@ -1015,7 +1015,7 @@ module fhc_top_tb;
     end
     core_cycles(400);
 
-    // slots n and n + 1 fill both tables; the first descriptor of n + 2 waits inside
+    // slots n and n + 1 fill both tables, the first descriptor of n + 2 waits inside
     // one more is taken behind the waiting one
     if (cpl_accepted != 11)
       fail($sformatf("%0d descriptors taken with both tables full, expected 11", cpl_accepted));
@@ -1024,7 +1024,7 @@ module fhc_top_tb;
           || (tables[13:0] == {2'd2, 4'd6, 8'h20} && tables[29:16] == {2'd2, 4'd5, 8'h20})))
       fail($sformatf("SECTION_TABLES reads %h with slots 5 and 6 closed", tables));
 
-    // slot n returns; n + 2 still waits
+    // slot n returns, n + 2 still waits
     for (int g = 0; g < 4; g++)
       u_fft_return.push(8'h20, 4'd5, g, g, 0);
     wait_return_idle();
@@ -1060,7 +1060,7 @@ module fhc_top_tb;
     rst_core_n = 1'b1;
     wait_cplane_idle();
 
-    // n + 3 lost its table with the reset: no messages; n + 4 uses its own descriptors
+    // n + 3 lost its table with the reset, no messages, n + 4 uses its own descriptors
     for (int g = 0; g < 4; g++)
       u_fft_return.push(8'h20, 4'd8, 2, g, 0);
     for (int g = 0; g < 4; g++)
@@ -1104,7 +1104,7 @@ module fhc_top_tb;
     if (!answered || !error)
       fail("lane-domain register of a stopped lane answered without the error bit");
 
-    // the other lanes go on; with its clock back the lane raises its own LOS and hunts
+    // the other lanes go on, with its clock back the lane raises its own LOS and hunts
     wait_sweep_at(burst_time(frame, 0, 11, 10));
     @(posedge clk_lane[0]);
     lane_clock_on[5] = 1'b1;
@@ -1126,7 +1126,7 @@ module fhc_top_tb;
     int window_sweeps;
     int good_at_start [8];
 
-    // all lanes spread over 4 us, joining at symbol 0 of subframe 1; the FFT returns a beat every cycle
+    // all lanes spread over 4 us, joining at symbol 0 of subframe 1, the FFT returns a beat every cycle
     watchdog_ns = 3.3 * HYPERFRAME_NS;
     frame = 341 % 256;
     lag_spread(lag, SKEW_CYCLES);

@@ -16,6 +16,8 @@ stitch_chains [ord::get_db_block] [list \
   clk_core $core_chains $lane_chains \
   clk_ring $ring_chains [expr {$lane_chains + $core_chains}]]
 
+write_db $build_dir/5_gpl.odb
+
 # electrical repair, legalization, setup repair
 estimate_parasitics -placement
 buffer_ports

@@ -80,14 +80,13 @@ foreach name [lsort $tables] y [list $sram_y [expr {$sram_y + $table_height}]] {
   place_at [$block findInst $name] [expr {$centre - $table_width / 2}] $y R0
 }
 
-# no standard cells in the channels between and beside the partitions, nor south of them
-set blockage_top [expr {$edge + $lane_height + 1.0}]
-odb::dbBlockage_create $block 0 0 [expr {round($die_width * $dbu)}] [expr {round($edge * $dbu)}]
-for {set lane 0} {$lane <= 8} {incr lane} {
-  set right [expr {$edge + $lane * ($lane_width + $channel)}]
-  set left [expr {$lane == 0 ? 0 : $right - $channel}]
-  set right [expr {$lane == 8 ? $die_width : $right}]
-  odb::dbBlockage_create $block [expr {round($left * $dbu)}] 0 [expr {round($right * $dbu)}] [expr {round($blockage_top * $dbu)}]
+# no standard-cell rows south of the band: the partition row, its channels and the strip along
+# the south edge hold only partitions and wires
+set row_floor [expr {round(($edge + $lane_height + 1.0) * $dbu)}]
+foreach row [$block getRows] {
+  if {[[$row getBBox] yMin] < $row_floor} {
+    odb::dbRow_destroy $row
+  }
 }
 
 # south edge, left to right in the neighbour's order: mac, lanes 0 to 7 in their own

@@ -18,6 +18,28 @@ unset_dont_touch $direct_nets
 # timing-driven global placement around the fixed partitions and srams
 global_placement -timing_driven -density 0.60 -pad_left 1 -pad_right 1
 
+# the buffers of the south-edge buses go to the first rows behind the partition row, straight
+# north of their pins: the wires cross the partitions on M6 and M7 without repeaters
+set block [ord::get_db_block]
+set row_top 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "fhc_lane"} {
+    set row_top [expr {max($row_top, [[$inst getBBox] yMax])}]
+  }
+}
+set band_row [expr {$row_top + 1080}]
+foreach bterm [$block getBTerms] {
+  set pin_box [$bterm getBBox]
+  if {[$pin_box yMin] > 0} continue
+  set net [$bterm getNet]
+  if {$net eq "NULL"} continue
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$inst isBlock] || ![string match BUF* [[$inst getMaster] getName]]} continue
+    $inst setLocation [$pin_box xMin] $band_row
+  }
+}
+
 # the top's own chains follow the partitions' chains on the scan ports
 set first [expr {[package_value LANES] * ([package_value LANE_CLOCK_CHAINS] + [package_value LANE_CORE_CHAINS] + [package_value LANE_RING_CHAINS])}]
 set core_chains [package_value TOP_CORE_CHAINS]
@@ -25,6 +47,8 @@ set ring_chains [package_value TOP_RING_CHAINS]
 stitch_chains [ord::get_db_block] [list \
   clk_core $core_chains $first \
   clk_ring $ring_chains [expr {$first + $core_chains}]]
+
+write_db $build_dir/5_gpl.odb
 
 # electrical repair, legalization, setup repair
 estimate_parasitics -placement

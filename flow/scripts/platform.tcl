@@ -4,15 +4,15 @@ set project_root $::env(PROJECT_ROOT)
 set level $::env(LEVEL)
 set build_dir $project_root/build/$level
 
-# libraries of the slow and fast corners, three threshold flavors
+# libraries of the slow and fast corners, three threshold flavors, the releases the platform uses
 proc corner_libs {corner} {
   global lib_dir
   set libs {}
   foreach vt {LVT RVT SLVT} {
-    foreach group {AO INVBUF OA SIMPLE} {
-      lappend libs {*}[glob $lib_dir/asap7sc7p5t_${group}_${vt}_${corner}_nldm_*.lib*]
+    foreach group {AO_%s_%s_nldm_211120.lib.gz INVBUF_%s_%s_nldm_220122.lib.gz OA_%s_%s_nldm_211120.lib.gz
+                   SIMPLE_%s_%s_nldm_211120.lib.gz SEQ_%s_%s_nldm_220123.lib} {
+      lappend libs $lib_dir/asap7sc7p5t_[format $group $vt $corner]
     }
-    lappend libs $lib_dir/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
   }
   return $libs
 }

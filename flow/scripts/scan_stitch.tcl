@@ -52,6 +52,35 @@ proc serpentine {insts} {
   return $ordered
 }
 
+# flops that share a clock net (one clock gate's row, or the ungated flops) stay together, so
+# that neighbours on a chain see little clock skew in shift; groups follow each other by the
+# serpentine order of their centres, and flops within a group by their own
+proc clock_groups {insts} {
+  set members {}
+  foreach inst $insts {
+    dict lappend members [[[$inst findITerm CLK] getNet] getName] $inst
+  }
+  set keyed {}
+  dict for {net group} $members {
+    set x 0
+    set y 0
+    foreach inst $group {
+      lassign [$inst getLocation] inst_x inst_y
+      incr x $inst_x
+      incr y $inst_y
+    }
+    set count [llength $group]
+    set band [expr {$y / $count / 10800}]
+    set along [expr {$band % 2 ? -$x / $count : $x / $count}]
+    lappend keyed [list $band $along $net]
+  }
+  set ordered {}
+  foreach item [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {
+    lappend ordered {*}[serpentine [dict get $members [lindex $item 2]]]
+  }
+  return $ordered
+}
+
 proc connect_scan_out {block bterm net} {
   set old_net [$bterm getNet]
   $bterm connect $net
@@ -90,7 +119,7 @@ proc stitch_chains {block domains} {
     if {![dict exists $flops_of $domain]} {
       error "scan: no scan flops on $domain"
     }
-    set ordered [serpentine [dict get $flops_of $domain]]
+    set ordered [clock_groups [dict get $flops_of $domain]]
     set total [llength $ordered]
     set length [expr {($total + $count - 1) / $count}]
     for {set chain 0} {$chain < $count} {incr chain} {

@@ -60,7 +60,8 @@ foreach launch {clk_lane clk_core clk_ring} {
 }
 
 # scan ports in functional mode: static while scan enable is low, timed against the clock of
-# their chain (chains 0 to 8 lane clock, 9 and 10 core clock, 11 ring clock) with half a period
+# their chain (chains 0 to 8 lane clock, 9 and 10 core clock, 11 ring clock): half a period for
+# the slow clocks and 100 ps for the core clock, for the chip's test multiplexers
 set lane_chains {}
 for {set chain 0} {$chain < 9} {incr chain} {
   lappend lane_chains "scan_in\[$chain\]"
@@ -69,9 +70,9 @@ set_input_delay -clock clk_lane -max 2000 [get_ports $lane_chains]
 set_input_delay -clock clk_lane -min 0 [get_ports $lane_chains]
 set_output_delay -clock clk_lane -max 2000 [get_ports [string map {scan_in scan_out} $lane_chains]]
 set_output_delay -clock clk_lane -min 0 [get_ports [string map {scan_in scan_out} $lane_chains]]
-set_input_delay {*}$core_clock -max 440 [get_ports {scan_in[9] scan_in[10]}]
+set_input_delay {*}$core_clock -max 100 [get_ports {scan_in[9] scan_in[10]}]
 set_input_delay {*}$core_clock -min 0 [get_ports {scan_in[9] scan_in[10]}]
-set_output_delay {*}$core_clock -max 440 [get_ports {scan_out[9] scan_out[10]}]
+set_output_delay {*}$core_clock -max 100 [get_ports {scan_out[9] scan_out[10]}]
 set_output_delay {*}$core_clock -min 0 [get_ports {scan_out[9] scan_out[10]}]
 set_input_delay {*}$ring_clock -max 5000 [get_ports {scan_in[11]}]
 set_input_delay {*}$ring_clock -min 0 [get_ports {scan_in[11]}]

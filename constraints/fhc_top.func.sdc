@@ -87,7 +87,8 @@ foreach {launch capture} {clk_core clk_ring clk_ring clk_core} {
 }
 
 # scan ports in functional mode: static while scan enable is low, timed against the clock of
-# their chain with half a period. Each partition has chains 0 to 8 on its lane clock, 9 and 10
+# their chain, half a period for the slow clocks and 100 ps for the core clock, for the chip's
+# test multiplexers. Each partition has chains 0 to 8 on its lane clock, 9 and 10
 # on the core clock and 11 on the ring clock; the top's own chains 96 to 104 are on the core
 # clock and 105 on the ring clock.
 for {set index 0} {$index < 106} {incr index} {
@@ -98,7 +99,7 @@ for {set index 0} {$index < 106} {incr index} {
     set budget 2000
   } elseif {($index < 96 && $chain < 11) || ($index >= 96 && $index < 105)} {
     set clock $core_clock
-    set budget 440
+    set budget 100
   } else {
     set clock $ring_clock
     set budget 5000

@@ -1,9 +1,9 @@
 Mauve-FHC design review
 =======================
 
-The plan was reviewed against the requirements before design work began. The reviewers worked concrete cases
-through it and reported only faults they could show with a failing case. Eleven findings (DR-1 to DR-11) came from
-the first review and four (R2-1 to R2-4) from a second one. Each is fixed in the plan or the interface document.
+The plan was reviewed against the requirements before design work began, by working concrete cases through it
+and keeping only the faults that a failing case shows. Eleven findings (DR-1 to DR-11) came from the first review
+and four (R2-1 to R2-4) from a second one. Each is fixed in the plan or the interface document.
 Bench runs are named by their plusargs. ``fhc_top_tb`` and ``fhc_lane_tb`` are the top and partition testbenches.
 
 .. list-table::
@@ -104,7 +104,8 @@ Bench runs are named by their plusargs. ``fhc_top_tb`` and ``fhc_lane_tb`` are t
      - Each descriptor carries frameId and subframeId and each table stores them. A table is used only for return
        beats of its slot. Expired tables and late descriptors are discarded by scheduler time, which runs on
        without lanes.
-     - ``fhc_top_tb +test=cplane_early``
+     - ``fhc_top_tb +test=cplane_early`` and ``+test=core_reset_midtraffic``. Expiry over several slots without
+       return beats needs milliseconds of scheduler time and is not run by the bench yet.
    * - R2-3
      - medium
      - The returning-lane rule read as position lets a late lane start at burst 1, and read as time lets an early

@@ -3,6 +3,7 @@ module fhc_fft_send
 (
   input  logic          clk,
   input  logic          rst_n,
+  input  logic          port_rst_n,
 
   // beat from the scheduler, in the cycle of the read issue
   input  logic          beat_valid,
@@ -113,7 +114,7 @@ module fhc_fft_send
   end
 
   // low from the first reset cycle on
-  assign ffts_valid = valid_q && rst_n;
+  assign ffts_valid = valid_q && port_rst_n;
 
   // stale count
   logic stale_q;

@@ -1,6 +1,7 @@
 module fhc_mac_staging (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         port_rst_n,
 
   // packed beats
   input  logic         beat_valid,
@@ -272,7 +273,7 @@ module fhc_mac_staging (
     end
   end
 
-  assign mac_valid = queue_valid[0] && rst_n;
+  assign mac_valid = queue_valid[0] && port_rst_n;
   assign mac_data = queue_data[0];
   assign mac_sop = queue_sop[0];
   assign mac_eop = queue_eop[0];

@@ -1,6 +1,7 @@
 module fhc_section_table (
   input  logic                  clk,
   input  logic                  rst_n,
+  input  logic                  port_rst_n,
 
   // c-plane section descriptors
   input  logic                  cpl_valid,
@@ -284,7 +285,7 @@ module fhc_section_table (
   logic        accept;
   logic        take;
 
-  assign cpl_ready = cpl_ready_register && rst_n;
+  assign cpl_ready = cpl_ready_register && port_rst_n;
   assign accept = cpl_valid && cpl_ready;
 
   always_ff @(posedge clk) begin

@@ -40,13 +40,13 @@ modes = ["func"]
 input_ns = [0.0, 4.0]
 output_ns = [0.0, 4.0]
 
-# scan ports in functional mode, against their chain's clock; in shift mode every port
-# against the test clock
+# scan ports in functional mode, against their chain's clock, with 100 ps outside for the chip's
+# test multiplexers; in shift mode every port against the test clock
 [[timing.port]]
 name = "scan_*"
 modes = ["func"]
-input_ns = [0.0, 0.44]
-output_ns = [0.0, 0.44]
+input_ns = [0.0, 0.1]
+output_ns = [0.0, 0.1]
 
 [[timing.port]]
 name = "*"

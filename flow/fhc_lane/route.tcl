@@ -17,7 +17,7 @@ global_route -end_incremental -congestion_report_file $build_dir/reports/congest
 write_db $build_dir/7_grt.odb
 
 # detailed route, with the kit's fill and decap cells in every row after it
-detailed_route -output_drc $build_dir/reports/route_drc.rpt -bottom_routing_layer M2 -top_routing_layer M5 \
+detailed_route -output_drc $build_dir/reports/route_drc.rpt \
   -droute_end_iter 64 -verbose 1
 filler_placement {DECAPx10_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx2_ASAP7_75t_L DECAPx1_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
 global_connect

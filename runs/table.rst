@@ -1,0 +1,90 @@
+Runs
+====
+
+Slow corner (SS, 0.63 V, 100 C) for setup, fast corner (FF) for hold, 5% OCV and the specification's uncertainty.
+Before the clock tree, clocks are ideal and parasitics are estimated from placement. Area is standard-cell area
+without the SRAMs and partitions. A dash means the stage was not reached.
+
+.. list-table::
+   :header-rows: 1
+
+   * - record
+     - commit
+     - level
+     - stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - hold WNS (ps)
+     - overflow
+     - DRC
+     - area (um2)
+   * - 01
+     - 49727b1
+     - fhc_lane
+     - synthesis, depths 6 to 12
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 4,628 at depth 6
+   * - 02
+     - 45abae4
+     - fhc_lane
+     - placement
+     - +1.70
+     - 0
+     - +9.59
+     - -
+     - -
+     - 5,255
+   * - 02
+     - dba3f07
+     - fhc_lane
+     - placement
+     - +0.26
+     - 0
+     - +2.96
+     - -
+     - -
+     - 5,266
+   * - 03
+     - 981b4c9
+     - fhc_top
+     - placement, failed in legalization
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - 03
+     - dba3f07
+     - fhc_top
+     - placement, failed in the placement check
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - 04
+     - 981b4c9
+     - fhc_lane
+     - clock tree, failed in hold repair
+     - -
+     - -
+     - -264
+     - -
+     - -
+     - -
+   * - 04
+     - dba3f07
+     - fhc_lane
+     - clock tree
+     - +0.10
+     - 0
+     - +15.0
+     - -
+     - -
+     - 5,843

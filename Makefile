@@ -9,7 +9,7 @@ RTL_fhc_lane := rtl/fhc_pkg.sv rtl/fhc_sync.sv rtl/fhc_reset_sync.sv rtl/fhc_clo
 
 export FLOW_HOME PROJECT_ROOT
 
-.PHONY: all test test-model test-function test-flow test-scripts lane top place-lane place-top synth-lane synth-top views-lane signoff clean
+.PHONY: all test test-model test-function test-flow lane top synth-lane synth-top place-lane place-top cts-lane cts-top route-lane route-top gds-lane views-lane signoff clean
 
 all: place-lane place-top
 
@@ -36,8 +36,15 @@ $(eval $(call stage,fhc_top,2_floorplan.odb,build/fhc_top/synth.v build/fhc_lane
 $(eval $(call stage,fhc_top,3_pdn.odb,build/fhc_top/2_floorplan.odb,pdn,))
 $(eval $(call stage,fhc_top,5_place.odb,build/fhc_top/4_scan.odb,place,flow/scripts/scan_stitch.tcl flow/scripts/report_stage.tcl flow/scripts/dont_use.tcl rtl/fhc_pkg.sv constraints/fhc_top.func.sdc))
 
+$(eval $(call stage,fhc_top,6_cts.odb,build/fhc_top/5_place.odb,cts,flow/scripts/report_stage.tcl flow/scripts/dont_use.tcl constraints/fhc_top.func.sdc))
+$(eval $(call stage,fhc_top,final.odb,build/fhc_top/6_cts.odb,route,flow/scripts/report_stage.tcl flow/scripts/dont_use.tcl constraints/fhc_top.func.sdc))
+build/fhc_top/final.gds: build/fhc_lane/final.gds
+
 $(eval $(call stage,fhc_lane,6_cts.odb,build/fhc_lane/5_place.odb,cts,flow/scripts/report_stage.tcl flow/scripts/dont_use.tcl constraints/fhc_lane.func.sdc))
 $(eval $(call stage,fhc_lane,final.odb,build/fhc_lane/6_cts.odb,route,flow/scripts/report_stage.tcl flow/scripts/dont_use.tcl constraints/fhc_lane.func.sdc))
+
+build/%/final.gds: build/%/final.odb flow/scripts/stream.sh
+	$(STAGE) $@ build/$*/logs/stream.log build/$*/final.odb flow/scripts/stream.sh -- flow/scripts/stream.sh $*
 
 build/%/4_scan.odb: build/%/3_pdn.odb flow/scripts/scan_swap.tcl
 	$(STAGE) $@ build/$*/logs/4_scan.log $^ -- env LEVEL=$* $(OPENROAD) flow/scripts/scan_swap.tcl
@@ -53,8 +60,11 @@ synth-lane: build/fhc_lane/synth.v
 place-lane: build/fhc_lane/5_place.odb
 cts-lane: build/fhc_lane/6_cts.odb
 route-lane: build/fhc_lane/final.odb
+gds-lane: build/fhc_lane/final.gds
 synth-top: build/fhc_top/synth.v
 place-top: build/fhc_top/5_place.odb
+cts-top: build/fhc_top/6_cts.odb
+route-top: build/fhc_top/final.odb
 views-lane: build/fhc_lane/views/fhc_lane_slow.lib build/fhc_lane/views/fhc_lane_fast.lib
 
 clean:
@@ -78,3 +88,13 @@ test-flow: build/fhc_lane/5_place.odb build/fhc_lane/views/fhc_lane_slow.lib bui
 	signoff run signoff/fhc_top.toml --early build/fhc_top/synth.v --out $(SIGNOFF_CI)/fhc_top.early -j $(THREADS)
 	env LEVEL=fhc_lane CHECK_DB=build/fhc_lane/5_place.odb $(OPENROAD) flow/scripts/check_floorplan.tcl
 	tests/floorplan_check_fails.sh
+
+# the whole sign-off: every level to GDS, the sign-off command on the partition and then the top,
+# and the project's own checks; it goes on past a failure and ends with the verdicts
+signoff:
+	$(MAKE) LANE_VIEW_SOURCE=final.odb build/fhc_lane/final.gds build/fhc_top/final.gds
+	status=0; \
+	signoff run signoff/fhc_lane.toml -j $(THREADS) || status=1; \
+	signoff run signoff/fhc_top.toml -j $(THREADS) || status=1; \
+	flow/scripts/own_checks.sh || status=1; \
+	exit $$status

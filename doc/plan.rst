@@ -535,8 +535,9 @@ budgets are derived from these and stand in its configuration.
 Power
 -----
 
-The partitions have M1 rails, M4 and M5 straps and supply pins on M5. The top has its own rails and straps in the
-band, M5 straps over the SRAMs' M4 pins, and an M8 and M9 mesh with via stacks to the partition and SRAM grids.
+The partitions have M1 and M2 rails, M5 straps on a 5.4 um pitch and supply pins on M5. M4 straps
+would run over the rails and block their via stacks to M5, so there are none. The top has its own rails and straps
+in the band, M5 straps over the SRAMs' M4 pins, and an M8 and M9 mesh with via stacks to the partition and SRAM grids.
 Supply enters at M9 bumps on a 50 um pitch per rail. The static IR drop limit of 2.5% per rail is split between the
 levels, because their drops add: 1.5% for the top and 1.0% inside a partition. IR analysis uses 2 mW for each
 256 x 128 and 1 mW for each 256 x 64 SRAM. SLVT cells are at most 35% of the cells at each level.
@@ -544,27 +545,28 @@ levels, because their drops add: 1.5% for the top and 1.0% inside a partition. I
 Floorplan
 ---------
 
-The figures in this section are a first estimate, made before synthesis for a partition of about 9,300 flops and
-12,000 other cells at ``EB_DEPTH`` 8, about 4,800 um2 after tree and repair, so 8,300 um2 at 58% utilization. The
-first synthesis gives 30,589 cells at ``EB_DEPTH`` 6, 1.44 times the 21,300 cells assumed (derived), and about 8,660
-flops (derived from the elaborated RTL as in Scan). The partition outline and the die are redone from the
-synthesized area at depth 6, and the placement run measures the utilization. The top holds 26,700 um2 of SRAM and
-about 3,000 um2 of cells, about 57,000 um2 of its own area at 52%. Top utilization counts top cells and SRAMs over
-the core less the partition footprints.
+The outline follows the synthesized area at ``EB_DEPTH`` 6. The partition has 5,267 um2 of cells with scan flops
+in place of plain ones; a tenth more for placement repair and the clock tree at 58% utilization gives a core of
+9,990 um2. The partition is 1.47 times as tall as wide, so that eight fit the south edge of a die of about 3 : 1,
+which gives 84.67 x 123.39 um with a 1.08 um margin for pins. The plan's first estimate of 76 x 112 um was made for
+4,800 um2 of cells at depth 8. The top holds 26,685 um2 of SRAM and about 5,000 um2 of its own cells at synthesis.
+Top utilization counts top cells and SRAMs over the core less the partition footprints.
 
 .. list-table::
    :header-rows: 1
    :widths: 30 70
 
    * - item
-     - first estimate
+     - derived from the synthesized area
    * - die
-     - about 632 x 214 um (3.0 : 1), the south long edge faces the SerDes and MAC subsystem
+     - 701.41 x 227.61 um (3.08 : 1), the south long edge faces the SerDes and MAC subsystem
    * - partitions
-     - ``u_lane0`` to ``u_lane7`` left to right in a row on the south edge, each about 76 x 112 um, 5 um from the
+     - ``u_lane0`` to ``u_lane7`` left to right in a row on the south edge, each 84.67 x 123.39 um, 5 um from the
        die edge, channels of 2 um (at most 12 um)
    * - SRAM band
-     - behind the row, about 96 um deep (SRAM 84 um, 2 um halos, a north margin for pins)
+     - 3 um behind the row, 96 um deep (SRAM 84 um, 2 um halos, a north margin for pins)
+   * - rows
+     - only in the band; the partition row, its channels and the south strip have none
 
 The 20 SRAMs stand in one row in the band, portrait, as ten groups on an even pitch from left to right: the staging
 pair, bank pairs 0 to 7, and the two section tables stacked. In each pair the left SRAM is R0 with its pins to the
@@ -578,8 +580,10 @@ output logic the left end. The packed stream crosses the band to the left in two
 
 The south edge carries every wide interface in the neighbour's order: the MAC port at the left corner, then each
 lane's bus, clock and reset within its own partition's span, then C-plane, FFT return and FFT send to the right
-corner, about 431 pins in 28 um of M7 there. The MAC and FFT buses cross partitions 0 and 7 on M6 and M7 without
-repeaters, about 115 um. The north edge carries ``clk_core`` at its centre, the ring, ``rst_core_n``, ``rst_ring_n``,
+corner. A partition has its lane pins 14 um from its left edge at a 0.288 um step, so the 136 MAC pins fit left
+of lane 0's and the 378 C-plane and FFT pins right of lane 7's, on M7 at a 0.128 um step (48 um). The MAC and FFT
+buses cross partitions 0 and 7 on M6 and M7 without repeaters, about 130 um; their port buffers stand in the first
+row behind the partition row, straight north of their pins. The north edge carries ``clk_core`` at its centre, the ring, ``rst_core_n``, ``rst_ring_n``,
 test and scan pins.
 
 Inside a partition the lane logic sits at the south edge near ``rx_data``, the elastic-buffer storage in the middle,
@@ -590,8 +594,8 @@ Verification
 ------------
 
 A Python reference model generates CPRI option-7 streams with chosen lane offsets and alarms and predicts the FFT
-send bursts and MAC messages. Two self-checking testbenches are written from the interface document by engineers
-other than the RTL's authors. ``fhc_lane_tb`` checks one partition (alignment, decoding, sync, alarms, demapping,
+send bursts and MAC messages. Two self-checking testbenches are written from the interface document, separately
+from the RTL. ``fhc_lane_tb`` checks one partition (alignment, decoding, sync, alarms, demapping,
 elastic buffer, lone resets). ``fhc_top_tb`` checks the whole block (deskew with lanes offset by 4 us, burst schedule
 and cyclic prefix, compression, packing, backpressure, C-plane tables, ring, lone resets and a sustained workload
 that prints the throughput and latency figures). The review findings and the run that covers each are listed in the

@@ -89,7 +89,8 @@ module fhc_top
 );
 
   logic                                rst_core_sync_n;
-  logic                                rst_port_sync_n;
+  logic                                rst_mac_port_n;
+  logic                                rst_fft_port_n;
 
   logic                                rst_ring_sync_n;
   logic                                rst_ring_core_n;
@@ -212,14 +213,22 @@ module fhc_top
     .rst_out_n (rst_ring_core_n)
   );
 
-  // a second core reset synchronizer for the valid and ready outputs alone: their gating must
-  // act within the port budget, which the core reset's distribution tree does not allow. It
-  // may release a cycle apart from the first one, while the logic behind the ports is still idle.
-  fhc_reset_sync u_port_reset (
+  // core reset synchronizers of their own for the valid and ready outputs: their gating must act
+  // within the port budget, which the core reset's distribution tree does not allow, and the MAC
+  // port and the FFT and C-plane ports sit at opposite corners. Each may release a cycle apart
+  // from the main one, while the logic behind its ports is still idle.
+  fhc_reset_sync u_mac_port_reset (
     .clk       (clk_core),
     .rst_in_n  (rst_core_n),
     .test_mode (test_mode),
-    .rst_out_n (rst_port_sync_n)
+    .rst_out_n (rst_mac_port_n)
+  );
+
+  fhc_reset_sync u_fft_port_reset (
+    .clk       (clk_core),
+    .rst_in_n  (rst_core_n),
+    .test_mode (test_mode),
+    .rst_out_n (rst_fft_port_n)
   );
 
   // top ring node and registers
@@ -708,7 +717,7 @@ module fhc_top
   fhc_fft_send u_fft_send (
     .clk            (clk_core),
     .rst_n          (rst_core_sync_n),
-    .port_rst_n     (rst_port_sync_n),
+    .port_rst_n     (rst_fft_port_n),
     .beat_valid     (beat_valid),
     .beat_sop       (beat_sop),
     .beat_eop       (beat_eop),
@@ -762,7 +771,7 @@ module fhc_top
   fhc_section_table u_section_table (
     .clk                  (clk_core),
     .rst_n                (rst_core_sync_n),
-    .port_rst_n           (rst_port_sync_n),
+    .port_rst_n           (rst_fft_port_n),
     .cpl_valid            (cpl_valid),
     .cpl_ready            (cpl_ready),
     .cpl_data             (cpl_data),
@@ -814,7 +823,7 @@ module fhc_top
   fhc_mac_staging u_mac_staging (
     .clk              (clk_core),
     .rst_n            (rst_core_sync_n),
-    .port_rst_n       (rst_port_sync_n),
+    .port_rst_n       (rst_mac_port_n),
     .beat_valid       (packed_valid),
     .beat_data        (packed_data),
     .beat_start       (packed_start),

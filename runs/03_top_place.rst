@@ -1,8 +1,8 @@
 Placement of the top
 ====================
 
-The top is placed around the eight partitions, abstracted from the placed partition, and the 20 SRAMs. Three runs
-failed before one passed.
+The top is placed around the eight partitions, abstracted from the placed partition, and the 20 SRAMs. Two runs
+failed; the third reached the end of placement with setup misses.
 
 Run 1 stopped in legalization::
 
@@ -25,3 +25,23 @@ rows of the channels and the south strip under hard placement blockages::
 
 The fix: the floorplan removes every row south of the band, so the partition row and its channels have no rows
 at all and need no blockages.
+
+Run 3 placed and legalized the whole top (commit dba3f07, picture
+``fhc_top_place.png``). The logic gathered in the columns between the SRAM groups as planned: MAC staging at the
+left end, the regroup write stages beside their bank pairs, the scheduler and the 16-bank select at the centre, the
+FFT send pipeline, compressor, packer and section tables at the right. Utilization is 44.8% of the band (target at
+most 52%), and the floorplan check passes.
+
+Setup after repair, slow corner, ideal clocks::
+
+    u_core_reset.reset_second$_DFF_PN0_  ->  mac_valid          -213.61
+    u_lane0 (clk_core)                    ->  scan_out[9]        -126.40
+    u_lane7                               ->  ...                 -95.03
+    scan_in[93]                           ->  u_lane7             -90.87
+    worst slack max -213.61, tns max -689.19, worst hold (ideal) -15.44
+
+``mac_valid``, ``ffts_valid`` and ``cpl_ready`` were gated by the core's synchronized reset, which reaches them
+only at the end of its distribution tree to 7,500 flops. They now take their gating from a second core reset
+synchronizer that drives nothing else. The partitions' core-clock scan chains were given half a core period
+outside in functional mode, a budget of our own; the chip's test multiplexers need far less, and the budget is now
+100 ps, which the paths across the band meet.

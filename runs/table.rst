@@ -59,7 +59,7 @@ without the SRAMs and partitions. A dash means the stage was not reached.
      - -
      - -
    * - 03
-     - dba3f07
+     - 981b4c9
      - fhc_top
      - placement, failed in the placement check
      - -
@@ -68,6 +68,16 @@ without the SRAMs and partitions. A dash means the stage was not reached.
      - -
      - -
      - -
+   * - 03
+     - dba3f07
+     - fhc_top
+     - placement
+     - -213.6
+     - -689.2
+     - -15.4
+     - -
+     - -
+     - 6,530
    * - 04
      - 981b4c9
      - fhc_lane

@@ -119,10 +119,64 @@ module fhc_lane_tb;
     .cycle       (src_cycle)
   );
 
+  // 8b/10b code-group swaps: a D.x.7 control byte of free value is sent with the other x.7 code of the same
+  // ones count (primary for alternate or the reverse), an invalid code group that leaves the running disparity as
+  // it was, so each swap is exactly one violation
+  logic [39:0] line_data = '0;
+  logic [39:0] swap_previous = '0;
+  bit swap_on = 1'b0;
+  int unsigned swaps = 0;
+  int unsigned swap_kinds [4][3];
+
+  function automatic bit swap_value(input logic [7:0] value);
+    int unsigned x;
+    x = value[4:0];
+    return value[7:5] == 3'd7 && (x == 11 || x == 13 || x == 14 || x == 17 || x == 18 || x == 20);
+  endfunction
+
+  always @(negedge clk_lane) begin
+    logic [39:0] flip;
+    logic [79:0] both;
+    logic [9:0] symbol;
+    logic [3:0] fghj;
+    int unsigned frame;
+    int unsigned slot;
+    int unsigned kind;
+    #0.5ns;
+    flip = '0;
+    frame = u_source.position / 64;
+    slot = u_source.position % 64;
+    // control bytes of free value only: not the K28.5 word, nor a word with HFN, BFN or the layer-1 byte
+    if (swap_on && source_running && slot < 4 && frame != 0 &&
+        !(slot == 0 && (frame == 64 || frame == 128 || frame == 130 || frame == 192))) begin
+      for (int b = 0; b < 4; b++) begin
+        if (swap_value(8'(frame) ^ 8'((4 * slot + b) * 37))) begin
+          symbol = u_source.previous[10*b +: 10];
+          fghj = {symbol[6], symbol[7], symbol[8], symbol[9]};
+          case (fghj)
+            4'b1110, 4'b0001: kind = 0;
+            4'b0111: kind = 1;
+            4'b1000: kind = 2;
+            default: begin
+              kind = 0;
+              fail($sformatf("bench: control byte of frame %0d slot %0d symbol %0d is not x.7", frame, slot, b));
+            end
+          endcase
+          flip[10*b + 6 +: 4] = symbol[9:6] ^ {symbol[6], symbol[7], symbol[8], symbol[9]};
+          swap_kinds[b][kind]++;
+          swaps++;
+        end
+      end
+    end
+    both = {flip, swap_previous};
+    line_data = rx_data ^ both[79 - u_source.offset -: 40];
+    swap_previous = flip;
+  end
+
   fhc_lane dut (
     .clk_lane       (clk_lane),
     .rst_lane_n     (rst_lane_n),
-    .rx_data        (rx_data),
+    .rx_data        (line_data),
     .clk_core       (clk_core),
     .rst_core_n     (rst_core_n),
     .ent_valid      (ent_valid),
@@ -217,7 +271,9 @@ module fhc_lane_tb;
   always @(posedge clk_ring)
     ring_edges_in_ring_reset <= rst_ring_n ? 0 : ring_edges_in_ring_reset + 1;
 
-  // core cycle count from the first edge after the core reset
+  // core cycle count from the first edge after the core reset. ARRIVAL must be within one of it at the step into
+  // HFN 0: "0 in the first cycle after the core reset" and "one cycle after the step" each leave one edge open,
+  // while a core side that left reset before the first edge after it would read two or more above
   int unsigned core_time = 0;
 
   always @(posedge clk_core)
@@ -629,9 +685,10 @@ module fhc_lane_tb;
       fail($sformatf("%s answered after %0d ring cycles", what, last_latency));
   endtask
 
-  // errors after the 32-cycle timeout of a stopped clock
+  // errors after the 32-cycle timeout of a stopped clock, counted from the cycle after the request's third flit:
+  // the response's header comes no earlier than the last of those cycles, its third flit two cycles later
   task automatic expect_timeout(input string what);
-    if (last_latency < 32 || last_latency > 32 + IMMEDIATE_LATENCY + 2)
+    if (last_latency < 34 || last_latency > 32 + IMMEDIATE_LATENCY + 2)
       fail($sformatf("%s: error after %0d ring cycles, expected 32", what, last_latency));
   endtask
 
@@ -782,6 +839,7 @@ module fhc_lane_tb;
     logic [31:0] arrival;
     int unsigned lof_hyperframe;
     int unsigned los_hyperframe;
+    int unsigned enable_hyperframe;
 
     // HFN 147 and BFN 4095: sync in HFN 149, then the radio-frame and BFN wrap; far-end RAI and LOS on the line
     bring_up(147, 4095, 23, 8'h0a, 1'b1);
@@ -802,7 +860,7 @@ module fhc_lane_tb;
     if (!radio_frame_step_seen)
       fail("no radio-frame step of lane_pos seen");
     read_register(ARRIVAL, arrival);
-    if (arrival + 3 < radio_frame_step_time || arrival > radio_frame_step_time + 3)
+    if (arrival + 1 < radio_frame_step_time || arrival > radio_frame_step_time + 1)
       fail($sformatf("ARRIVAL %0d, lane_pos stepped into HFN 0 at core cycle %0d", arrival, radio_frame_step_time));
     read_register(VIOLATIONS, violations_before);
     read_register(SYNC_LOSSES, losses_before);
@@ -872,6 +930,39 @@ module fhc_lane_tb;
     wait_frame(((los_hyperframe + 2) % HYPERFRAME_WRAP) * 256 + 215);
     check_steady(status_bit(RAI_BIT), "LOS cleared at RF_SYNC");
     expect_count(VIOLATIONS, violations_before, 17, "no violations after LOS");
+
+    // more losses, each counted once: lane disable in RF_SYNC, LOS in HF_SYNC, none for LOS in ALIGNED, lane
+    // disable in HF_SYNC
+    wait_frame(((los_hyperframe + 2) % HYPERFRAME_WRAP) * 256 + 230);
+    lane_must_stay_up = 1'b0;
+    write_register(CONTROL, control_value(16, 1'b0));
+    wait_lane_down(600);
+    lane_must_be_down = 1'b1;
+    check_lane_status(ALARM_MASK, {30'd0, HUNT} | status_bit(RAI_BIT), "lane disabled in RF_SYNC");
+    expect_count(SYNC_LOSSES, losses_before, 3, "sync loss by lane disable in RF_SYNC");
+    enable_hyperframe = (los_hyperframe + 3) % HYPERFRAME_WRAP;
+    wait_frame(enable_hyperframe * 256 + 20);
+    write_register(CONTROL, control_value(16, 1'b1));
+    wait_frame(((enable_hyperframe + 1) % HYPERFRAME_WRAP) * 256 + 100);
+    check_lane_status(ALARM_MASK, {30'd0, ALIGNED} | status_bit(RAI_BIT), "enabled again");
+    read_register(VIOLATIONS, violations_before);
+    violations = 8'd17;
+    wait_frame(((enable_hyperframe + 2) % HYPERFRAME_WRAP) * 256 + 20);
+    check_lane_status(ALARM_MASK, {30'd0, HUNT} | status_bit(LOS_BIT) | status_bit(RAI_BIT), "LOS in HF_SYNC");
+    expect_count(SYNC_LOSSES, losses_before, 4, "sync loss by LOS in HF_SYNC");
+    wait_frame(((enable_hyperframe + 3) % HYPERFRAME_WRAP) * 256 + 20);
+    violations = 8'd0;
+    check_lane_status(ALARM_MASK, {30'd0, HUNT} | status_bit(LOS_BIT) | status_bit(RAI_BIT), "LOS in ALIGNED");
+    expect_count(SYNC_LOSSES, losses_before, 4, "LOS in ALIGNED not counted");
+    expect_count(VIOLATIONS, violations_before, 34, "17 violations in HF_SYNC and 17 in ALIGNED");
+    wait_frame(((enable_hyperframe + 4) % HYPERFRAME_WRAP) * 256 + 100);
+    check_lane_status(ALARM_MASK, {30'd0, ALIGNED} | status_bit(LOS_BIT) | status_bit(RAI_BIT), "aligned after LOS");
+    wait_frame(((enable_hyperframe + 5) % HYPERFRAME_WRAP) * 256 + 100);
+    check_lane_status(ALARM_MASK, {30'd0, HF_SYNC} | status_bit(LOS_BIT) | status_bit(RAI_BIT), "HF_SYNC again");
+    write_register(CONTROL, control_value(16, 1'b0));
+    check_lane_status(ALARM_MASK, {30'd0, HUNT} | status_bit(LOS_BIT) | status_bit(RAI_BIT),
+                      "lane disabled in HF_SYNC");
+    expect_count(SYNC_LOSSES, losses_before, 5, "sync loss by lane disable in HF_SYNC");
   endtask
 
   task automatic run_lane_reset();
@@ -883,7 +974,7 @@ module fhc_lane_tb;
     expect_register(CONTROL, control_value(40, 1'b1), "CONTROL before lane reset");
     wait_frame((sync_hyperframe + 1) * 256 + 20);
     read_register(ARRIVAL, arrival);
-    if (!radio_frame_step_seen || arrival + 3 < radio_frame_step_time || arrival > radio_frame_step_time + 3)
+    if (!radio_frame_step_seen || arrival + 1 < radio_frame_step_time || arrival > radio_frame_step_time + 1)
       fail($sformatf("ARRIVAL %0d, lane_pos stepped into HFN 0 at core cycle %0d", arrival, radio_frame_step_time));
     check_steady(FAR_MASK, "far-end bits before lane reset");
 
@@ -1016,6 +1107,28 @@ module fhc_lane_tb;
     violations = 8'd0;
     check_steady(32'd0, "100 violations at a limit of 100");
     expect_count(VIOLATIONS, count_before, 100, "100 violations");
+
+    // x.7 code groups swapped on all four symbol lanes for one LOS window, at most 96, within the limit
+    read_register(VIOLATIONS, count_before);
+    wait_frame((sync_hyperframe + 2) * 256);
+    swaps = 0;
+    for (int b = 0; b < 4; b++)
+      for (int kind = 0; kind < 3; kind++)
+        swap_kinds[b][kind] = 0;
+    swap_on = 1'b1;
+    wait_frame((sync_hyperframe + 3) * 256);
+    swap_on = 1'b0;
+    note($sformatf("code-group swaps: %0d", swaps));
+    for (int b = 0; b < 4; b++) begin
+      note($sformatf("  symbol %0d: primary %0d, alternate after negative %0d, after positive %0d", b,
+                     swap_kinds[b][0], swap_kinds[b][1], swap_kinds[b][2]));
+      for (int kind = 0; kind < 3; kind++)
+        if (swap_kinds[b][kind] == 0)
+          fail($sformatf("bench: no swap of kind %0d on symbol %0d", kind, b));
+    end
+    wait_frame((sync_hyperframe + 3) * 256 + 10);
+    check_steady(32'd0, "x.7 code groups swapped");
+    expect_count(VIOLATIONS, count_before, swaps, "one violation per swapped code group");
   endtask
 
   task automatic run_ring();
@@ -1156,6 +1269,8 @@ module fhc_lane_tb;
     expect_timeout("lane-domain read with the lane clock stopped");
     expect_error(1'b1, CONTROL, control_value(24, 1'b1), "lane-domain write with the lane clock stopped");
     expect_timeout("lane-domain write with the lane clock stopped");
+    expect_error(1'b1, CONTROL, control_value(24, 1'b1), "second lane-domain write with the lane clock stopped");
+    expect_timeout("second lane-domain write with the lane clock stopped");
     expect_error(1'b0, LANE_STATUS, '0, "second lane-domain read with the lane clock stopped");
     expect_timeout("second lane-domain read with the lane clock stopped");
     read_register(CORE_STATUS, status);
@@ -1178,56 +1293,101 @@ module fhc_lane_tb;
     rejoin(restart_hyperframe + 2);
     wait_frame(((restart_hyperframe + 2) % HYPERFRAME_WRAP) * 256 + 215);
     check_steady(32'd0, "after fresh sync");
+
+    // clock stopped again, then a ring reset alone: a write at the first edge after it still waits the full
+    // 32 ring cycles for the stopped domain
+    lane_must_stay_up = 1'b0;
+    lane_clock_on = 1'b0;
+    repeat (4) @(negedge clk_ring);
+    rst_ring_n = 1'b0;
+    repeat (5) @(negedge clk_ring);
+    rst_ring_n = 1'b1;
+    repeat (2) @(posedge clk_ring);
+    expect_error(1'b1, CONTROL, control_value(40, 1'b1), "lane-domain write after a ring reset, lane clock stopped");
+    expect_timeout("lane-domain write after a ring reset, lane clock stopped");
+  endtask
+
+  // ent_ready low from a given basic frame and word: every AxC gives the same count before the gap, its FIFO's
+  // EB_DEPTH entries and at most one more held on the read side, in order; the AxC of the entry offered on
+  // ent_valid during the stall may give one more than the others
+  task automatic entry_stall(input int unsigned first_frame, input int unsigned first_word, input int unsigned frames);
+    logic [31:0] overflow_before;
+    logic [31:0] overflow_after;
+    int unsigned skipped_before;
+    int held_axc;
+    int buffered;
+    read_register(OVERFLOWS, overflow_before);
+    wait_frame(first_frame);
+    while (src_cycle % 64 != first_word)
+      @(posedge clk_lane);
+    overflow_expected = 1'b1;
+    ready_mode = READY_LOW;
+    @(negedge clk_core);
+    @(posedge clk_core);
+    for (int k = 0; k < 8; k++) begin
+      gap_seen[k] = 1'b0;
+      delivered_after_last[k] = 0;
+    end
+    skipped_before = skipped_entries;
+    wait_frame(first_frame + frames);
+    @(posedge clk_core);
+    held_axc = ent_valid ? int'(ent_axc) : -1;
+    ready_mode = READY_HIGH;
+
+    wait_frame(first_frame + frames + 3);
+    overflow_expected = 1'b0;
+    buffered = -1;
+    for (int k = 0; k < 8; k++) begin
+      if (!gap_seen[k])
+        fail($sformatf("AxC %0d shows no dropped entries after the stall at frame %0d", k, first_frame % 256));
+      if (k != held_axc && buffered < 0)
+        buffered = run_before_gap[k];
+    end
+    if (buffered < EB_DEPTH || buffered > EB_DEPTH + 1)
+      fail($sformatf("%0d entries buffered per AxC in the stall at frame %0d, EB_DEPTH is %0d", buffered,
+                     first_frame % 256, EB_DEPTH));
+    for (int k = 0; k < 8; k++)
+      if (run_before_gap[k] != buffered && !(k == held_axc && run_before_gap[k] == buffered + 1))
+        fail($sformatf("AxC %0d gave %0d entries after the stall at frame %0d word %0d, other AxC %0d (offered %0d)",
+                       k, run_before_gap[k], first_frame % 256, first_word, buffered, held_axc));
+    read_register(OVERFLOWS, overflow_after);
+    note($sformatf("stall at frame %0d word %0d: %0d buffered per AxC, %0d skipped, OVERFLOWS +%0d, offered AxC %0d",
+                   first_frame % 256, first_word, buffered, skipped_entries - skipped_before,
+                   overflow_after - overflow_before, held_axc));
+    if (overflow_after - overflow_before != skipped_entries - skipped_before)
+      fail($sformatf("OVERFLOWS rose by %0d, %0d positions were skipped", overflow_after - overflow_before,
+                     skipped_entries - skipped_before));
   endtask
 
   task automatic run_backpressure();
     logic [31:0] overflow_before;
-    logic [31:0] overflow_after;
-    int unsigned skipped_before;
+    int unsigned first_skipped;
     bring_up(75, 2048, 5, 8'h00, 1'b1);
     reach_sync();
     read_register(OVERFLOWS, overflow_before);
     if (overflow_before != 0)
       fail("OVERFLOWS not 0 after sync");
 
-    // ent_ready low for 16 basic frames; every AxC gives at least its FIFO's entries before the gap
-    wait_frame(sync_hyperframe * 256 + 200);
-    for (int k = 0; k < 8; k++) begin
-      gap_seen[k] = 1'b0;
-      delivered_after_last[k] = 0;
-    end
-    skipped_before = skipped_entries;
-    overflow_expected = 1'b1;
-    ready_mode = READY_LOW;
-    wait_frame(sync_hyperframe * 256 + 216);
-    ready_mode = READY_HIGH;
-
-    // each AxC gives its buffered entries, then the gap
-    wait_frame(sync_hyperframe * 256 + 219);
-    overflow_expected = 1'b0;
-    for (int k = 0; k < 8; k++) begin
-      if (!gap_seen[k])
-        fail($sformatf("AxC %0d shows no dropped entries after the stall", k));
-      if (run_before_gap[k] < EB_DEPTH)
-        fail($sformatf("AxC %0d gave %0d entries after the stall, EB_DEPTH is %0d", k, run_before_gap[k],
-                       EB_DEPTH));
-    end
-    read_register(OVERFLOWS, overflow_after);
-    note($sformatf("overflow: %0d entries skipped, OVERFLOWS %0d, buffered per AxC %0d",
-                   skipped_entries - skipped_before, overflow_after, run_before_gap[0]));
-    if (skipped_entries - skipped_before < 8 * 20)
-      fail($sformatf("only %0d entries dropped in a 16-frame stall", skipped_entries - skipped_before));
-    if (overflow_after - overflow_before != skipped_entries - skipped_before)
-      fail($sformatf("OVERFLOWS rose by %0d, %0d positions were skipped", overflow_after - overflow_before,
-                     skipped_entries - skipped_before));
+    // a long stall, then short ones at other words, so the read pointers stand at other values when full
+    first_skipped = skipped_entries;
+    entry_stall(sync_hyperframe * 256 + 200, 0, 16);
+    if (skipped_entries - first_skipped < 8 * 20)
+      fail($sformatf("only %0d entries dropped in a 16-frame stall", skipped_entries - first_skipped));
+    entry_stall(sync_hyperframe * 256 + 222, 55, 5);
+    entry_stall(sync_hyperframe * 256 + 232, 20, 5);
+    entry_stall(sync_hyperframe * 256 + 243, 55, 5);
+    entry_stall(sync_hyperframe * 256 + 253, 40, 5);
+    entry_stall(sync_hyperframe * 256 + 262, 55, 5);
+    entry_stall(sync_hyperframe * 256 + 273, 10, 5);
+    read_register(OVERFLOWS, overflow_before);
 
     // slow reader above the entry rate: nothing lost
     ready_mode = READY_RANDOM;
     ready_percent = 12;
-    wait_frame(sync_hyperframe * 256 + 240);
+    wait_frame(sync_hyperframe * 256 + 300);
     ready_mode = READY_HIGH;
     wait_core_cycles(200);
-    expect_register(OVERFLOWS, overflow_after, "OVERFLOWS with a slow reader");
+    expect_register(OVERFLOWS, overflow_before, "OVERFLOWS with a slow reader");
   endtask
 
   task automatic run_workload();
@@ -1263,13 +1423,13 @@ module fhc_lane_tb;
       delivered_after_last[k] = 0;
     end
     case (test_name)
-      "sync_alarms": limit_us = 1100;
+      "sync_alarms": limit_us = 1600;
       "lane_reset": limit_us = 500;
       "core_reset": limit_us = 500;
-      "ring_reset": limit_us = 300;
+      "ring_reset": limit_us = 400;
       "ring": limit_us = 40;
       "lane_clock_stop": limit_us = 600;
-      "backpressure": limit_us = 200;
+      "backpressure": limit_us = 300;
       "workload": limit_us = 250;
       default: limit_us = 0;
     endcase

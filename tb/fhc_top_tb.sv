@@ -430,7 +430,7 @@ module fhc_top_tb;
     end
   end
 
-  // helpers
+  // time and index arithmetic
   function automatic int burst_time(input int frame, input int subframe, input int symbol, input int burst);
     return ((frame * 10 + subframe) * SYMBOLS + symbol) * BURSTS + burst;
   endfunction

@@ -27,3 +27,9 @@ source $project_root/flow/scripts/report_stage.tcl
 write_db $build_dir/final.odb
 write_def $build_dir/final.def
 write_verilog $build_dir/final.v
+
+# parasitics for the partition's views and the project's own timing scripts; after the database
+# and the DEF are written, since extraction drops the router's patches
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $build_dir/final.spef

@@ -120,6 +120,19 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     }
     if {$driver eq ""} break
     set driver_master [[$driver getMaster] getName]
+
+    # a partition's chain: its own check counts the flops; here the chain must enter it on the
+    # scan input of the same index
+    if {$driver_master eq "fhc_lane"} {
+      foreach iterm [$net getITerms] {
+        if {[$iterm getInst] eq $driver && [$iterm isOutputSignal]} {
+          set partition_pin [string map {scan_out scan_in} [[$iterm getMTerm] getName]]
+        }
+      }
+      set net [[$driver findITerm $partition_pin] getNet]
+      dict set clocks "partition" 1
+      continue
+    }
     if {[string match BUF* $driver_master]} {
       set net [[$driver findITerm A] getNet]
       continue

@@ -83,7 +83,7 @@ def test_sync_across_radio_frame_and_entries():
         assert entry.data == lane.expected_entry(5, entry.axc, entry.bfn, entry.hfn, entry.pos)
 
 
-def test_frame_layout_matches_contract():
+def test_frame_layout_matches_specification():
     frame = cpri.basic_frame_bits(2, bfn=0x3A5, hfn=77, x=64, inband=0)
     assert frame & 0xFF == 77
     assert (cpri.basic_frame_bits(2, 0x3A5, 77, 128) & 0xFF) == 0xA5

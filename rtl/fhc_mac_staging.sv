@@ -74,7 +74,7 @@ module fhc_mac_staging (
     end
   end
 
-  // output queue, entry 0 drives the mac port
+  // output queue, entry 0 feeds the output stage
   logic [127:0] queue_data [3];
   logic [2:0]   queue_valid;
   logic         queue_sop [3];
@@ -188,8 +188,8 @@ module fhc_mac_staging (
     last_empty <= 4'd12 - payload_size[3:0];
   end
 
-  // queue update; mac_ready only selects between the two prepared outcomes
-  logic         departing;
+  // queue update, advanced by the output stage's registered ready
+  logic         advance;
   logic [2:0]   hold_valid;
   logic [2:0]   shift_valid;
   logic [127:0] hold_data [3];
@@ -200,8 +200,9 @@ module fhc_mac_staging (
   logic         shift_eop [3];
   logic [3:0]   hold_empty [3];
   logic [3:0]   shift_empty [3];
+  logic         skid_valid;
 
-  assign departing = queue_valid[0] && mac_ready;
+  assign advance = queue_valid[0] && !skid_valid;
 
   always_comb begin
     for (int i = 0; i < 3; i++) begin
@@ -250,33 +251,77 @@ module fhc_mac_staging (
         queue_empty[i] <= 4'd0;
       end
     end else begin
-      queue_valid <= departing ? shift_valid : hold_valid;
+      queue_valid <= advance ? shift_valid : hold_valid;
       for (int i = 0; i < 3; i++) begin
-        queue_sop[i] <= departing ? shift_sop[i] : hold_sop[i];
-        queue_eop[i] <= departing ? shift_eop[i] : hold_eop[i];
-        queue_empty[i] <= departing ? shift_empty[i] : hold_empty[i];
+        queue_sop[i] <= advance ? shift_sop[i] : hold_sop[i];
+        queue_eop[i] <= advance ? shift_eop[i] : hold_eop[i];
+        queue_empty[i] <= advance ? shift_empty[i] : hold_empty[i];
       end
     end
   end
 
   always_ff @(posedge clk) begin
     for (int i = 0; i < 3; i++) begin
-      queue_data[i] <= departing ? shift_data[i] : hold_data[i];
+      queue_data[i] <= advance ? shift_data[i] : hold_data[i];
+    end
+  end
+
+  // output stage with skid entry. mac_ready only enables the output flops, the skid valid flag
+  // and departed; the queue behind sees the registered skid_valid, because the port input has
+  // little of the cycle left.
+  logic         output_valid;
+  logic         output_load;
+  logic [127:0] output_data;
+  logic         output_sop;
+  logic         output_eop;
+  logic [3:0]   output_empty;
+  logic [127:0] skid_data;
+  logic         skid_sop;
+  logic         skid_eop;
+  logic [3:0]   skid_empty;
+
+  assign output_load = !output_valid || mac_ready;
+
+  // skid entry follows the queue head while empty
+  always_ff @(posedge clk) begin
+    if (!skid_valid) begin
+      skid_data <= queue_data[0];
+      skid_sop <= queue_sop[0];
+      skid_eop <= queue_eop[0];
+      skid_empty <= queue_empty[0];
     end
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      output_valid <= 1'b0;
+      output_sop <= 1'b0;
+      output_eop <= 1'b0;
+      output_empty <= 4'd0;
+      skid_valid <= 1'b0;
       departed <= 1'b0;
     end else begin
-      departed <= departing;
+      if (output_load) begin
+        output_valid <= skid_valid || queue_valid[0];
+        output_sop <= skid_valid ? skid_sop : queue_sop[0];
+        output_eop <= skid_valid ? skid_eop : queue_eop[0];
+        output_empty <= skid_valid ? skid_empty : queue_empty[0];
+      end
+      skid_valid <= !output_load && (skid_valid || queue_valid[0]);
+      departed <= output_valid && mac_ready;
     end
   end
 
-  assign mac_valid = queue_valid[0] && port_rst_n;
-  assign mac_data = queue_data[0];
-  assign mac_sop = queue_sop[0];
-  assign mac_eop = queue_eop[0];
-  assign mac_empty = queue_empty[0];
+  always_ff @(posedge clk) begin
+    if (output_load) begin
+      output_data <= skid_valid ? skid_data : queue_data[0];
+    end
+  end
+
+  assign mac_valid = output_valid && port_rst_n;
+  assign mac_data = output_data;
+  assign mac_sop = output_sop;
+  assign mac_eop = output_eop;
+  assign mac_empty = output_empty;
 
 endmodule

@@ -29,6 +29,10 @@ initialize_floorplan -site asap7sc7p5t \
   -core_area [list $margin $margin [expr {$die_width - $margin}] [expr {$die_height - $margin}]]
 source $platform_dir/openRoad/make_tracks.tcl
 
+# pins keep clear of the M5 supply straps, which the power grid extends to the die edge as pins:
+# pairs of 0.12 um straps 0.072 um apart, from 0.3 um into the core, every 5.4 um
+set strap_pattern [list [expr {$margin + 0.3}] 5.4 0.312]
+
 # south edge: serdes bus, clock and reset in the left third, so that the top's
 # mac port fits left of lane 0's and the fft and c-plane ports right of lane 7's
 set south [concat [bus_bits rx_data 40] clk_lane rst_lane_n]
@@ -41,7 +45,7 @@ set ring [concat clk_ring rst_ring_n ring_in_valid [bus_bits ring_in_data 16] ri
 set chains [llength [get_ports scan_in*]]
 set test [concat test_mode scan_en [bus_bits scan_in $chains] [bus_bits scan_out $chains]]
 set north [concat $ring $entry clk_core rst_core_n $status $test]
-set step [expr {floor(($die_width - 4.0) / [llength $north] / 0.048) * 0.048}]
+set step [expr {floor(($die_width - 4.0) / [llength $north] / 1.12 / 0.048) * 0.048}]
 place_pin_row $north north M5 2.0 $step
 
 # taps

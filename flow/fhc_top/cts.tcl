@@ -21,14 +21,23 @@ clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_L -buf_list {BUFx4_ASAP7_75t_L 
   -sink_clustering_enable -sink_clustering_size 20 -sink_clustering_max_diameter 40 \
   -apply_ndr root_only -dont_use_dummy_load
 
-# each sram on the leaf net of the register nearest to it
+# each sram on the leaf net of the core register nearest to it
+source $project_root/flow/scripts/scan_stitch.tcl
+set core_registers {}
+foreach inst [$block getInsts] {
+  if {![string match SDFH* [[$inst getMaster] getName]]} continue
+  set net [[$inst findITerm CLK] getNet]
+  if {[clock_source $net] eq "clk_core"} {
+    lappend core_registers $inst
+  }
+}
 foreach {inst net} $srams {
-  lassign [$inst getLocation] x y
+  set pin_box [[$inst findITerm clk] getBBox]
+  set x [$pin_box xMin]
+  set y [$pin_box yMin]
   set best ""
   set best_distance 1e12
-  foreach iterm [$net getITerms] {
-    set sink [$iterm getInst]
-    if {![string match SDFH* [[$sink getMaster] getName]]} continue
+  foreach sink $core_registers {
     lassign [$sink getLocation] sink_x sink_y
     set distance [expr {abs($sink_x - $x) + abs($sink_y - $y)}]
     if {$distance < $best_distance} {
@@ -37,7 +46,7 @@ foreach {inst net} $srams {
     }
   }
   if {$best eq ""} {
-    error "cts: no register on the clock of [$inst getName]"
+    error "cts: no core register for [$inst getName]"
   }
   [$inst findITerm clk] connect [[$best findITerm CLK] getNet]
 }

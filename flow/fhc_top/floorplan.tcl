@@ -90,14 +90,18 @@ foreach row [$block getRows] {
 }
 
 # south edge, left to right in the neighbour's order: mac, lanes 0 to 7 in their own
-# partitions' spans at the partitions' own pin positions, c-plane, fft return, fft send
+# partitions' spans straight below the partitions' own pins, c-plane, fft return, fft send
 set mac [concat mac_valid mac_ready mac_sop mac_eop [bus_bits mac_empty 4] [bus_bits mac_data 128]]
 place_pin_row $mac south M7 1.024 0.128
+set lane_master [[ord::get_db] findMaster fhc_lane]
 for {set lane 0} {$lane < 8} {incr lane} {
-  set lane_x [[$block findInst u_lane$lane] getLocation]
-  set lane_x [expr {[lindex $lane_x 0] / double($dbu)}]
-  set pins [concat [bus_bits lane${lane}_rxd 40] clk_lane$lane rst_lane${lane}_n]
-  place_pin_row $pins south M5 [expr {$lane_x + 14.0}] 0.288
+  set lane_x [lindex [[$block findInst u_lane$lane] getLocation] 0]
+  foreach top_pin [concat [bus_bits lane${lane}_rxd 40] clk_lane$lane rst_lane${lane}_n] \
+          partition_pin [concat [bus_bits rx_data 40] clk_lane rst_lane_n] {
+    set shape [lindex [[lindex [[$lane_master findMTerm $partition_pin] getMPins] 0] getGeometry] 0]
+    set x [expr {($lane_x + ([$shape xMin] + [$shape xMax]) / 2) / double($dbu)}]
+    place_pin -pin_name $top_pin -layer M5 -location [list $x 0] -pin_size {0.048 0.384}
+  }
 }
 set right [concat cpl_valid cpl_ready cpl_last [bus_bits cpl_data 64] \
   fftr_valid fftr_sop fftr_eop [bus_bits fftr_frame 8] [bus_bits fftr_subframe 4] [bus_bits fftr_symbol 4] \

@@ -64,11 +64,32 @@ proc read_netlist {netlist top} {
   link_design $top
 }
 
-# evenly spaced pins along one edge, in the order given
+# the first position at or after x that keeps a pin clear of the supply straps on its layer,
+# given as {first pitch width} in the global strap_pattern
+proc strap_clear {x} {
+  global strap_pattern
+  if {![info exists strap_pattern]} {
+    return $x
+  }
+  lassign $strap_pattern first pitch width
+  set clearance 0.1
+  set phase [expr {fmod($x - $first + $clearance, $pitch)}]
+  if {$phase < 0} {
+    set phase [expr {$phase + $pitch}]
+  }
+  if {$phase < $width + 2 * $clearance} {
+    set x [expr {$x + $width + 2 * $clearance - $phase}]
+    set x [expr {ceil($x / 0.048) * 0.048}]
+  }
+  return $x
+}
+
+# evenly spaced pins along one edge, in the order given, stepping over supply straps
 proc place_pin_row {pins edge layer first step} {
   global die_width die_height
   set position $first
   foreach pin $pins {
+    set position [strap_clear $position]
     switch $edge {
       south { set location [list $position 0] }
       north { set location [list $position $die_height] }

@@ -166,7 +166,8 @@
       "+test=latency_layouts",
       "+test=cplane_early",
       "+test=lane_clock_stop",
-      "+test=workload"
+      "+test=workload",
+      "+test=lane_registers"
     ]
   },
   "spec": "doc/plan.rst",

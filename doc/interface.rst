@@ -552,7 +552,8 @@ core side of the partition leaves reset the lane begins a new run at the next ba
 the core side ready, and never at X = 192. A run ends at once when the lane leaves RF_SYNC, when it sees the stall
 and when it sees the core side in reset. Entries outside a run are discarded and not counted.
 
-Each AxC FIFO holds ``EB_DEPTH`` (6) entries. An entry that finds its FIFO full is dropped and counted in
+Each AxC FIFO holds ``EB_DEPTH`` (6) entries, and its head register on the core side one more, so an AxC buffers
+``EB_DEPTH`` + 1 entries while ``ent_ready`` is low. An entry that finds its FIFO full is dropped and counted in
 ``OVERFLOWS``, one count per dropped entry. The entry port reads the FIFOs in the core domain. While ``lane_up`` is
 low the core side empties the FIFOs.
 
@@ -1011,7 +1012,8 @@ ignore writes.
      - lane
      - [1:0] sync state (0 HUNT, 1 ALIGNED, 2 HF_SYNC, 3 RF_SYNC). [2] LOS. [3] LOF. [4] RAI. [5] SDI. [6] far
        LOS. [7] far LOF. [13:8] locked bit offset of the aligner (0 to 39). [14] the lane writes a run. [15] the
-       lane sees the core side ready. [23:16] HFN of the lane's frame count.
+       lane sees the core side ready. [23:16] HFN of the lane's frame count, 0 from the lane reset until
+       the lane first takes the HFN at #Z.64.0.
    * - 0x03
      - ``VIOLATIONS``
      - RO

@@ -267,36 +267,37 @@ samples beat 0 of PRB p:
      - beats 0 to 2 of PRB p + 1 sampled (wait for its exponent)
      - 3
    * - 6
-     - per-value magnitude (sign-run length of each of 24 values)
+     - exponent of PRB p + 1 (largest of 24 magnitudes)
      - 1
    * - 7
-     - exponent (largest of 24), mantissa select
-     - 1
-   * - 8
      - 24 arithmetic shifts to 9 bits, 28-byte PRB record
      - 1
+   * - 8
+     - delay register, so that the section set of a new symbol is ready for its PRB 0
+     - 1
    * - 9
-     - byte alignment into the beat being filled, header merge
+     - section decision: message start, header, PRB or close
      - 1
    * - 10
-     - header insertion before the next message (at most one beat per message)
+     - byte window and the first beat out of the packer
      - 1
    * - 11
-     - staging write or bypass register
+     - staging input register, which is also the wire stage across the band
      - 1
-   * - 12, 13
-     - two transport registers across the band to the left end
-     - 2
-   * - 14
+   * - 12
+     - queue entry 0 behind the output stage
+     - 1
+   * - 13
      - ``mac_*`` output register, beat on the pins
      - 1
-   * - 15
+   * - 14
      - MAC takes the beat
      - 1
 
 The worst legal layout is four sections in one AxC and symbol, each followed directly by the next, where a message
-header must leave between two PRBs. It takes 15 of the 16 cycles. The last PRB of a section does not wait for a next
-exponent, so a closing message takes 12 cycles. One section per message and 300 return beats back to back are what
+header must leave between two PRBs. It takes 14 of the 16 cycles, as the return path's unit test measures; the
+top bench's section layouts reach 13. The last PRB of a section does not wait for a next exponent, so a closing
+message takes 3 cycles less. One section per message and 300 return beats back to back are what
 make the bound hold. Two sections in one message would make a beat wait for the next section's first PRB, and a
 pause in ``fftr_valid`` would add a cycle for each idle cycle.
 

@@ -14,6 +14,19 @@ module fhc_top_tb;
   // 4 us in lane cycles
   localparam int SKEW_CYCLES = 983;
 
+  // ARRIVAL after the line's radio-frame boundary, in core cycles: decoding, the entry write, the count step, the
+  // Gray synchronizer and the arrival register (measured 29 in every lane); the lanes agree within about a lane
+  // cycle, and a wrong count or a wrong boundary is off by hundreds of cycles
+  localparam int ARRIVAL_LATENCY_MIN = 0;
+  localparam int ARRIVAL_LATENCY_MAX = 200;
+  localparam int ARRIVAL_SPREAD = 12;
+  // lane 5's line cycle in HFN 0 at which test lane_registers takes every lane out of the sweep a second time:
+  // lane 5 is then at position 28 and back in the sweep at position 31 (lane 0 at 40), so when the scheduler
+  // takes its time after the 1024-cycle gather lane 5 is still before the body of symbol 0 (position 40) and
+  // lane 0 past it (measured: the RTL sweeps symbol 0 for toggles up to 32 x 32 cycles, a time base taken from
+  // lane 0 gives symbol 1 from 24 x 32 on)
+  localparam int TOGGLE_CYCLE = 28 * 32;
+
   // top registers
   localparam logic [7:0] TOP_IDENTITY = 8'h00;
   localparam logic [7:0] TOP_CONTROL = 8'h01;
@@ -29,8 +42,11 @@ module fhc_top_tb;
   localparam logic [7:0] LANE_IDENTITY = 8'h00;
   localparam logic [7:0] LANE_CONTROL = 8'h01;
   localparam logic [7:0] LANE_STATUS = 8'h02;
+  localparam logic [7:0] LANE_VIOLATIONS = 8'h03;
+  localparam logic [7:0] LANE_SYNC_LOSSES = 8'h04;
   localparam logic [7:0] LANE_OVERFLOWS = 8'h05;
   localparam logic [7:0] LANE_CORE_STATUS = 8'h06;
+  localparam logic [7:0] LANE_ARRIVAL = 8'h07;
 
   localparam logic [31:0] TOP_IDENTITY_VALUE = 32'h4648_4301;
   localparam logic [31:0] LANE_IDENTITY_VALUE = {16'h464c, 8'h01, 8'(EB_DEPTH)};
@@ -404,6 +420,16 @@ module fhc_top_tb;
       sweep_log_mask.push_back(sweep_mask);
       sweeps_seen = sweeps_seen + 1;
     end
+  end
+
+  // core cycle of each source's radio-frame boundary (HFN 0, cycle 0 on the line), latest one
+  longint boundary_cycle [8];
+
+  for (genvar lane = 0; lane < 8; lane++) begin : g_boundary
+    initial boundary_cycle[lane] = -1;
+    always @(posedge clk_lane[lane])
+      if (source_running[lane] && source_now_hfn[lane] == 8'd0 && source_now_cycle[lane] == 14'd0)
+        boundary_cycle[lane] = cycle;
   end
 
   // failure, watchdog and the last line
@@ -1081,7 +1107,7 @@ module fhc_top_tb;
     logic error;
     logic answered;
 
-    // lane 5's clock stops in symbol 11 without a reset
+    // the clocks of lanes 5 and 1 stop in symbol 11 without a reset
     watchdog_ns = 3.0 * HYPERFRAME_NS;
     frame = 1234 % 256;
     for (int lane = 0; lane < 8; lane++)
@@ -1091,15 +1117,18 @@ module fhc_top_tb;
     hunt_with_core_asleep(11);
     wait_sweep_at(burst_time(frame, 0, 11, 3));
     check_first_sweep(burst_time(frame, 0, 11, 0), '1);
-    sweep_required = ~lane_axc(5);
+    sweep_required = ~(lane_axc(5) | lane_axc(1));
     zero_allowed[5] = 1'b1;
+    zero_allowed[1] = 1'b1;
     lane_clock_on[5] = 1'b0;
-    $display("lane 5 clock stopped at %0.3f us", $realtime / 1000.0);
+    lane_clock_on[1] = 1'b0;
+    $display("lane 1 and 5 clocks stopped at %0.3f us", $realtime / 1000.0);
 
     // stall after 512 core cycles: lane_up low, LOS raised from the core side
     core_cycles(700);
     expect_register(6, LANE_CORE_STATUS, 32'h600, 32'h400, "lane 5 core status with its clock stopped");
-    expect_register(0, TOP_LANE_STATUS, 32'h2020, 32'h0, "lane 5 out of the sweep");
+    expect_register(2, LANE_CORE_STATUS, 32'h600, 32'h400, "lane 1 core status with its clock stopped");
+    expect_register(0, TOP_LANE_STATUS, 32'h2222, 32'h0, "lanes 1 and 5 out of the sweep");
     u_ring.access(1'b0, 6, LANE_CONTROL, 32'h0, data, error, answered);
     if (!answered || !error)
       fail("lane-domain register of a stopped lane answered without the error bit");
@@ -1108,14 +1137,17 @@ module fhc_top_tb;
     wait_sweep_at(burst_time(frame, 0, 11, 10));
     @(posedge clk_lane[0]);
     lane_clock_on[5] = 1'b1;
+    lane_clock_on[1] = 1'b1;
     ring_cycles(60);
     expect_register(6, LANE_STATUS, 32'h7, 32'h4, "lane 5 status with its clock back");
     expect_register(6, LANE_CORE_STATUS, 32'h200, 32'h0, "lane 5 still down");
+    expect_register(2, LANE_STATUS, 32'h7, 32'h4, "lane 1 status with its clock back");
+    expect_register(2, LANE_CORE_STATUS, 32'h200, 32'h0, "lane 1 still down");
     wait_sweep_at(burst_time(frame, 0, 11, 14));
     if (zero_bursts == 0)
-      fail("no zero bursts for lane 5 after its clock stopped");
-    $display("lane clock stop: %0d zero bursts for lane 5, %0d sweeps", zero_bursts, sweeps_seen);
-    check_lanes_up(8'hdf);
+      fail("no zero bursts for lanes 1 and 5 after their clocks stopped");
+    $display("lane clock stop: %0d zero bursts for lanes 1 and 5, %0d sweeps", zero_bursts, sweeps_seen);
+    check_lanes_up(8'hdd);
   endtask
 
   task automatic test_workload();
@@ -1175,6 +1207,130 @@ module fhc_top_tb;
     check_lanes_up(8'hff);
   endtask
 
+  // lane registers against the line: the links reach RF sync in HFN 149 and cross a radio-frame boundary
+  task automatic test_lane_registers();
+    int lag [8];
+    int frame;
+    longint release_cycle;
+    longint latency [8];
+    longint sorted [$];
+    longint lowest;
+    longint highest;
+    logic [31:0] data;
+    logic error;
+    logic answered;
+    int before_position [8];
+    int after_position [8];
+    int position;
+
+    watchdog_ns = 4.6 * HYPERFRAME_NS;
+    frame = 701 % 256;
+    for (int lane = 0; lane < 8; lane++)
+      lag[lane] = lane * 30;
+    // lane 5 trails the others, so the scheduler's time base comes from it
+    lag[5] = 300;
+    sweep_required = '1;
+    start_links(8'hff, 147, 700, HYPERFRAME_CYCLES - LEAD_CYCLES, lag);
+    hunt_with_core_asleep(149);
+    release_cycle = cycle;
+
+    // every lane: IDENTITY answered at once from the ring domain, a write to a read-only register fails at once
+    for (int lane = 0; lane < 8; lane++) begin
+      expect_register(lane + 1, LANE_IDENTITY, '1, LANE_IDENTITY_VALUE, $sformatf("lane %0d identity", lane));
+      u_ring.access(1'b1, lane + 1, LANE_STATUS, 32'h0, data, error, answered);
+      if (!answered || !error)
+        fail($sformatf("write to lane %0d LANE_STATUS answered %0d, error %0d", lane, answered, error));
+    end
+
+    // every lane up for more than 32 positions in HFN 149: all lanes leave the sweep and join again, so the
+    // scheduler takes its time again from the written positions, and the first sweep is still symbol 0 of the
+    // next slot with every lane
+    wait_lane_position(5, 149, 440 * 32);
+    expect_register(6, LANE_CORE_STATUS, 32'h000ffe00, {12'b0, 8'd149, 12'ha00}, "lane 5 up in HFN 149");
+    u_ring.write_register(0, TOP_LANE_MASK, 32'h0);
+    ring_cycles(4);
+    u_ring.write_register(0, TOP_LANE_MASK, 32'hff);
+
+    // lane 2 misses its K28.5 at the start of HFN 0 (sent as D.28.5): a single miss has no effect
+    wait_lane_position(2, 149, HYPERFRAME_CYCLES - 200);
+    source_drop_comma[2] = 1'b1;
+
+    // again at the start of HFN 0, with lane 5 written to just before the body of symbol 0 (position 40) and
+    // lane 0, nine positions ahead, just past it: the time base must come from the trailing lane, so symbol 0
+    // is still swept with every lane
+    wait_lane_position(5, 0, TOGGLE_CYCLE);
+    u_ring.write_register(0, TOP_LANE_MASK, 32'h0);
+    ring_cycles(4);
+    u_ring.write_register(0, TOP_LANE_MASK, 32'hff);
+    $display("lane registers: lanes back in the sweep with lane 5 at cycle %0d, lane 0 at cycle %0d of HFN 0",
+             source_now_cycle[5], source_now_cycle[0]);
+    source_drop_comma[2] = 1'b0;
+
+    // mid-hyperframe in HFN 0: lane position, numbers and status of every lane against its line
+    wait_lane_position(5, 0, 3000);
+    for (int lane = 0; lane < 8; lane++) begin
+      before_position[lane] = (source_now_hfn[lane] == 8'd0) ? int'(source_now_cycle[lane]) / 32 : -1;
+      u_ring.read_register(lane + 1, LANE_CORE_STATUS, data);
+      after_position[lane] = (source_now_hfn[lane] == 8'd0) ? int'(source_now_cycle[lane]) / 32 : -1;
+      position = int'(data[8:0]);
+      // the entry of a position is written after its last sample: lane_pos trails the line by one to three
+      if (before_position[lane] < 8 || position < before_position[lane] - 3 || position > after_position[lane])
+        fail($sformatf("lane %0d lane_pos %0d, line at positions %0d to %0d", lane, position,
+                       before_position[lane], after_position[lane]));
+      if (data[11:9] != 3'b101 || data[19:12] != 8'd0 || data[31:20] != 12'd701)
+        fail($sformatf("lane %0d core status %h: expected up, ready, no stall, HFN 0, BFN 701", lane, data));
+      expect_register(lane + 1, LANE_STATUS, 32'hffc0ff, 32'h00c003, $sformatf("lane %0d status in HFN 0", lane));
+      expect_register(lane + 1, LANE_VIOLATIONS, '1, 32'h0, $sformatf("lane %0d violations", lane));
+      expect_register(lane + 1, LANE_SYNC_LOSSES, '1, 32'h0, $sformatf("lane %0d sync losses", lane));
+      expect_register(lane + 1, LANE_OVERFLOWS, '1, 32'h0, $sformatf("lane %0d overflows", lane));
+    end
+    check_first_sweep(burst_time(frame, 0, 0, 0), '1);
+
+    // the scheduler time is known: descriptors of a slot before T and after T + 2 are discarded and counted
+    expect_register(0, TOP_SCHEDULER_TIME, 32'h80fff000, {1'b1, 7'b0, 8'(frame), 4'd0, 12'b0}, "scheduler time");
+    expect_register(0, TOP_DROPPED_DESCRIPTORS, '1, 32'h0, "dropped descriptors before the window test");
+    u_cplane.push(descriptor(8'(frame), 4'd3, 0, 14, 'h123, 0, 10, 1), 1'b0, 0);
+    u_cplane.push(descriptor(8'(frame - 1), 4'd9, 0, 14, 'h124, 0, 10, 2), 1'b0, 0);
+    wait_cplane_idle();
+    expect_register(0, TOP_DROPPED_DESCRIPTORS, '1, 32'h2, "descriptors of slots T - 1 and T + 3");
+
+    // after the whole of HFN 0: ARRIVAL of every lane is the core-cycle count at its step into HFN 0
+    wait_lane_position(5, 1, 400);
+    lowest = 64'h7fffffff;
+    highest = -64'h7fffffff;
+    for (int lane = 0; lane < 8; lane++) begin
+      u_ring.read_register(lane + 1, LANE_ARRIVAL, data);
+      latency[lane] = longint'(data) - (boundary_cycle[lane] - release_cycle);
+      if (latency[lane] < lowest)
+        lowest = latency[lane];
+      if (latency[lane] > highest)
+        highest = latency[lane];
+    end
+    $display("lane registers: ARRIVAL after the line boundary by %0d to %0d core cycles", lowest, highest);
+    foreach (latency[lane])
+      sorted.push_back(latency[lane]);
+    sorted.sort();
+    for (int lane = 0; lane < 8; lane++)
+      if (latency[lane] < ARRIVAL_LATENCY_MIN || latency[lane] > ARRIVAL_LATENCY_MAX
+          || latency[lane] > sorted[4] + ARRIVAL_SPREAD || latency[lane] < sorted[4] - ARRIVAL_SPREAD)
+        fail($sformatf("lane %0d ARRIVAL %0d core cycles after its line's boundary, the lanes' median %0d", lane,
+                       latency[lane], sorted[4]));
+    check_lanes_up(8'hff);
+
+    // a core reset while lane 3's clock is stopped in the middle of a run: the core side must not become ready
+    // before it has seen that run end, which it cannot while the clock is stopped
+    sweep_required = '0;
+    @(posedge clk_lane[3]);
+    lane_clock_on[3] = 1'b0;
+    core_cycles(20);
+    rst_core_n = 1'b0;
+    core_cycles(8);
+    #0.2ns;
+    rst_core_n = 1'b1;
+    core_cycles(100);
+    expect_register(4, LANE_CORE_STATUS, 32'ha00, 32'h0, "lane 3 core side after a core reset with its clock stopped");
+  endtask
+
   initial begin
     watchdog_ns = 60000.0;
     if (!$value$plusargs("test=%s", test_name))
@@ -1191,6 +1347,7 @@ module fhc_top_tb;
       "cplane_early": test_cplane_early();
       "lane_clock_stop": test_lane_clock_stop();
       "workload": test_workload();
+      "lane_registers": test_lane_registers();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();

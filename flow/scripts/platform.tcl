@@ -90,9 +90,10 @@ proc place_pin_row {pins edge layer first step} {
   set position $first
   foreach pin $pins {
     set position [strap_clear $position]
+    # the location is the pin's centre: keep its 0.384 um inside the die
     switch $edge {
-      south { set location [list $position 0] }
-      north { set location [list $position $die_height] }
+      south { set location [list $position 0.192] }
+      north { set location [list $position [expr {$die_height - 0.192}]] }
     }
     place_pin -pin_name $pin -layer $layer -location $location -pin_size {0.048 0.384}
     set position [expr {$position + $step}]

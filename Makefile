@@ -65,7 +65,7 @@ synth-top: build/fhc_top/synth.v
 place-top: build/fhc_top/5_place.odb
 cts-top: build/fhc_top/6_cts.odb
 route-top: build/fhc_top/final.odb
-views-lane: build/fhc_lane/views/fhc_lane_slow.lib build/fhc_lane/views/fhc_lane_fast.lib
+views-lane: build/fhc_lane/views/fhc_lane_slow.lib build/fhc_lane/views/fhc_lane_typical.lib build/fhc_lane/views/fhc_lane_fast.lib
 
 clean:
 	rm -rf build/fhc_lane build/fhc_top
@@ -83,7 +83,7 @@ test-function:
 	signoff run signoff/fhc_lane.toml --only lock,design,bench,mutants --out $(SIGNOFF_CI)/fhc_lane -j $(THREADS)
 	signoff run signoff/fhc_top.toml --only lock,design,bench,mutants --out $(SIGNOFF_CI)/fhc_top -j $(THREADS)
 
-test-flow: build/fhc_lane/5_place.odb build/fhc_lane/views/fhc_lane_slow.lib build/fhc_lane/views/fhc_lane_fast.lib build/fhc_top/synth.v
+test-flow: build/fhc_lane/5_place.odb build/fhc_lane/views/fhc_lane_slow.lib build/fhc_lane/views/fhc_lane_typical.lib build/fhc_lane/views/fhc_lane_fast.lib build/fhc_top/synth.v
 	signoff run signoff/fhc_lane.toml --early build/fhc_lane/5_place.odb --out $(SIGNOFF_CI)/fhc_lane.early -j $(THREADS)
 	signoff run signoff/fhc_top.toml --early build/fhc_top/synth.v --out $(SIGNOFF_CI)/fhc_top.early -j $(THREADS)
 	env LEVEL=fhc_lane CHECK_DB=build/fhc_lane/5_place.odb $(OPENROAD) flow/scripts/check_floorplan.tcl
@@ -92,7 +92,7 @@ test-flow: build/fhc_lane/5_place.odb build/fhc_lane/views/fhc_lane_slow.lib bui
 # the whole sign-off: every level to GDS, the sign-off command on the partition and then the top,
 # and the project's own checks; it goes on past a failure and ends with the verdicts
 signoff:
-	$(MAKE) LANE_VIEW_SOURCE=final.odb build/fhc_lane/final.gds build/fhc_top/final.gds
+	$(MAKE) LANE_VIEW_SOURCE=final.odb build/fhc_lane/final.gds build/fhc_lane/views/fhc_lane_typical.lib build/fhc_top/final.gds
 	status=0; \
 	signoff run signoff/fhc_lane.toml -j $(THREADS) || status=1; \
 	signoff run signoff/fhc_top.toml -j $(THREADS) || status=1; \

@@ -25,7 +25,7 @@ name = "fakeram_256x64"
 name = "fhc_lane"
 lef = "build/fhc_lane/views/fhc_lane.lef"
 gds = "build/fhc_lane/final.gds"
-lib = { slow = "build/fhc_lane/views/fhc_lane_slow.lib", fast = "build/fhc_lane/views/fhc_lane_fast.lib" }
+lib = { slow = "build/fhc_lane/views/fhc_lane_slow.lib", typical = "build/fhc_lane/views/fhc_lane_typical.lib", fast = "build/fhc_lane/views/fhc_lane_fast.lib" }
 
 # scan ports in functional mode, against their chain's clock, with 100 ps outside for the chip's
 # test multiplexers; in shift mode every port against the test clock

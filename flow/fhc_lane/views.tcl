@@ -2,7 +2,7 @@
 source $::env(PROJECT_ROOT)/flow/scripts/platform.tcl
 set corner $::env(VIEW_CORNER)
 set source_db $::env(VIEW_SOURCE)
-set kit [dict get {slow SS fast FF} $corner]
+set kit [dict get {slow SS typical TT fast FF} $corner]
 source $platform_dir/liberty_suppressions.tcl
 read_db $build_dir/$source_db
 foreach lib [corner_libs $kit] {

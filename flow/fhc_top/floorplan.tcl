@@ -35,10 +35,15 @@ proc place_at {inst x y orient} {
   $inst setPlacementStatus FIRM
 }
 
-# partitions u_lane0 to u_lane7, left to right on the south edge
+# partitions u_lane0 to u_lane7, left to right on the south edge. Each origin lies on the top's
+# M4 and M5 tracks (0.048 um) as well as on the site and row grid, so that the partition's pins
+# and wires line up with the top's: x on 0.432 um, y on 2.16 um
+set grid_x 0.432
+set grid_y 2.16
+set row_y [expr {round($edge / $grid_y) * $grid_y}]
 for {set lane 0} {$lane < 8} {incr lane} {
   set x [expr {$edge + $lane * ($lane_width + $channel)}]
-  place_at [$block findInst u_lane$lane] [expr {round($x / $site_width) * $site_width}] $edge R0
+  place_at [$block findInst u_lane$lane] [expr {round($x / $grid_x) * $grid_x}] $row_y R0
 }
 
 # sram groups on an even pitch: staging pair, bank pairs 0 to 7, the two section tables stacked.
@@ -66,7 +71,7 @@ set ordered [lsort -integer -index 0 $banks]
 for {set pair 0} {$pair < 8} {incr pair} {
   lappend groups [list [lindex $ordered [expr {2 * $pair}] 1] [lindex $ordered [expr {2 * $pair + 1}] 1]]
 }
-set band_bottom [expr {$edge + $lane_height + $band_gap}]
+set band_bottom [expr {$row_y + $lane_height + $band_gap}]
 set sram_y [expr {$band_bottom + 2.0}]
 set pitch [expr {$die_width / 10.0}]
 foreach group $groups index {0 1 2 3 4 5 6 7 8} {
@@ -82,7 +87,7 @@ foreach name [lsort $tables] y [list $sram_y [expr {$sram_y + $table_height}]] {
 
 # no standard-cell rows south of the band: the partition row, its channels and the strip along
 # the south edge hold only partitions and wires
-set row_floor [expr {round(($edge + $lane_height + 1.0) * $dbu)}]
+set row_floor [expr {round(($row_y + $lane_height + 1.0) * $dbu)}]
 foreach row [$block getRows] {
   if {[[$row getBBox] yMin] < $row_floor} {
     odb::dbRow_destroy $row

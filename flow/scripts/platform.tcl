@@ -88,8 +88,12 @@ proc strap_clear {x} {
 proc place_pin_row {pins edge layer first step} {
   global die_width die_height
   set position $first
+  # pin centres on the layer's routing tracks
+  set track [dict get {M5 {0.012 0.048} M7 {0.016 0.064}} $layer]
+  lassign $track track_offset track_pitch
   foreach pin $pins {
     set position [strap_clear $position]
+    set position [expr {$track_offset + ceil(($position - $track_offset) / $track_pitch - 0.001) * $track_pitch}]
     # the location is the pin's centre: keep its 0.384 um inside the die
     switch $edge {
       south { set location [list $position 0.192] }

@@ -24,6 +24,7 @@
     "rtl/fhc_regroup_banks.sv",
     "rtl/fhc_regroup_write.sv",
     "rtl/fhc_reset_sync.sv",
+    "rtl/fhc_reset_stage.sv",
     "rtl/fhc_ring_node.sv",
     "rtl/fhc_scheduler.sv",
     "rtl/fhc_section_table.sv",

@@ -1,3 +1,6 @@
+// kept as a module of its own: synchronizers with the same inputs that serve different corners
+// of the die must not be merged by synthesis
+(* keep_hierarchy *)
 module fhc_reset_sync (
   input  logic clk,
   input  logic rst_in_n,

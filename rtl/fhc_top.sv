@@ -196,6 +196,19 @@ module fhc_top
     .rst_out_n (rst_core_sync_n)
   );
 
+  // the core reset reaches each unit through a register of its own, placed with the unit, so
+  // that its distribution across the band takes a cycle of its own; every unit leaves reset on
+  // the same edge, one cycle after the synchronizer releases
+  logic [15:0] rst_unit_n;
+
+  for (genvar unit = 0; unit < 16; unit++) begin : g_reset_stage
+    fhc_reset_stage u_stage (
+      .clk       (clk_core),
+      .rst_in_n  (rst_core_sync_n),
+      .rst_out_n (rst_unit_n[unit])
+    );
+  end
+
   fhc_reset_sync u_ring_reset (
     .clk       (clk_ring),
     .rst_in_n  (rst_ring_n),
@@ -259,7 +272,7 @@ module fhc_top
     .reg_read_data       (reg_read_data),
     .reg_error           (reg_error),
     .clk_core            (clk_core),
-    .rst_core_n          (rst_core_sync_n),
+    .rst_core_n          (rst_unit_n[0]),
     .rst_ring_core_n     (rst_ring_core_n),
     .uplane_enable       (uplane_enable),
     .lane_enable         (lane_enable),
@@ -504,7 +517,7 @@ module fhc_top
   // regroup writes, one per lane
   fhc_regroup_write u_regroup_write0 (
     .clk                 (clk_core),
-    .rst_n               (rst_core_sync_n),
+    .rst_n               (rst_unit_n[1]),
     .lane_up             (lane_up[0]),
     .ent_valid           (ent_valid[0]),
     .ent_ready           (ent_ready[0]),
@@ -524,7 +537,7 @@ module fhc_top
 
   fhc_regroup_write u_regroup_write1 (
     .clk                 (clk_core),
-    .rst_n               (rst_core_sync_n),
+    .rst_n               (rst_unit_n[2]),
     .lane_up             (lane_up[1]),
     .ent_valid           (ent_valid[1]),
     .ent_ready           (ent_ready[1]),
@@ -544,7 +557,7 @@ module fhc_top
 
   fhc_regroup_write u_regroup_write2 (
     .clk                 (clk_core),
-    .rst_n               (rst_core_sync_n),
+    .rst_n               (rst_unit_n[3]),
     .lane_up             (lane_up[2]),
     .ent_valid           (ent_valid[2]),
     .ent_ready           (ent_ready[2]),
@@ -564,7 +577,7 @@ module fhc_top
 
   fhc_regroup_write u_regroup_write3 (
     .clk                 (clk_core),
-    .rst_n               (rst_core_sync_n),
+    .rst_n               (rst_unit_n[4]),
     .lane_up             (lane_up[3]),
     .ent_valid           (ent_valid[3]),
     .ent_ready           (ent_ready[3]),
@@ -584,7 +597,7 @@ module fhc_top
 
   fhc_regroup_write u_regroup_write4 (
     .clk                 (clk_core),
-    .rst_n               (rst_core_sync_n),
+    .rst_n               (rst_unit_n[5]),
     .lane_up             (lane_up[4]),
     .ent_valid           (ent_valid[4]),
     .ent_ready           (ent_ready[4]),
@@ -604,7 +617,7 @@ module fhc_top
 
   fhc_regroup_write u_regroup_write5 (
     .clk                 (clk_core),
-    .rst_n               (rst_core_sync_n),
+    .rst_n               (rst_unit_n[6]),
     .lane_up             (lane_up[5]),
     .ent_valid           (ent_valid[5]),
     .ent_ready           (ent_ready[5]),
@@ -624,7 +637,7 @@ module fhc_top
 
   fhc_regroup_write u_regroup_write6 (
     .clk                 (clk_core),
-    .rst_n               (rst_core_sync_n),
+    .rst_n               (rst_unit_n[7]),
     .lane_up             (lane_up[6]),
     .ent_valid           (ent_valid[6]),
     .ent_ready           (ent_ready[6]),
@@ -644,7 +657,7 @@ module fhc_top
 
   fhc_regroup_write u_regroup_write7 (
     .clk                 (clk_core),
-    .rst_n               (rst_core_sync_n),
+    .rst_n               (rst_unit_n[8]),
     .lane_up             (lane_up[7]),
     .ent_valid           (ent_valid[7]),
     .ent_ready           (ent_ready[7]),
@@ -677,7 +690,7 @@ module fhc_top
   // deskew, burst schedule and fft send
   fhc_scheduler u_scheduler (
     .clk                 (clk_core),
-    .rst_n               (rst_core_sync_n),
+    .rst_n               (rst_unit_n[9]),
     .lane_up             (lane_up),
     .lane_hfn            (lane_hfn),
     .lane_bfn            (lane_bfn),
@@ -708,7 +721,7 @@ module fhc_top
 
   fhc_bank_select u_bank_select (
     .clk         (clk_core),
-    .rst_n       (rst_core_sync_n),
+    .rst_n       (rst_unit_n[10]),
     .read_enable (read_enable),
     .read_data   (read_data),
     .word        (selected_word)
@@ -716,7 +729,7 @@ module fhc_top
 
   fhc_fft_send u_fft_send (
     .clk            (clk_core),
-    .rst_n          (rst_core_sync_n),
+    .rst_n          (rst_unit_n[11]),
     .port_rst_n     (rst_fft_port_n),
     .beat_valid     (beat_valid),
     .beat_sop       (beat_sop),
@@ -744,7 +757,7 @@ module fhc_top
   // compression, section tables, packing and mac staging
   fhc_compressor u_compressor (
     .clk             (clk_core),
-    .rst_n           (rst_core_sync_n),
+    .rst_n           (rst_unit_n[12]),
     .uplane_enable   (uplane_enable),
     .fftr_valid      (fftr_valid),
     .fftr_data       (fftr_data),
@@ -770,7 +783,7 @@ module fhc_top
 
   fhc_section_table u_section_table (
     .clk                  (clk_core),
-    .rst_n                (rst_core_sync_n),
+    .rst_n                (rst_unit_n[13]),
     .port_rst_n           (rst_fft_port_n),
     .cpl_valid            (cpl_valid),
     .cpl_ready            (cpl_ready),
@@ -799,7 +812,7 @@ module fhc_top
 
   fhc_packer u_packer (
     .clk                  (clk_core),
-    .rst_n                (rst_core_sync_n),
+    .rst_n                (rst_unit_n[14]),
     .prb_valid            (prb_valid),
     .prb_data             (prb_data),
     .prb_index            (prb_index),
@@ -822,7 +835,7 @@ module fhc_top
 
   fhc_mac_staging u_mac_staging (
     .clk              (clk_core),
-    .rst_n            (rst_core_sync_n),
+    .rst_n            (rst_unit_n[15]),
     .port_rst_n       (rst_mac_port_n),
     .beat_valid       (packed_valid),
     .beat_data        (packed_data),

@@ -45,3 +45,35 @@ only at the end of its distribution tree to 7,500 flops. They now take their gat
 synchronizer that drives nothing else. The partitions' core-clock scan chains were given half a core period
 outside in functional mode, a budget of our own; the chip's test multiplexers need far less, and the budget is now
 100 ps, which the paths across the band meet.
+
+Runs 4 to 6 followed the same paths to their causes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - WNS (ps)
+     - TNS (ps)
+     - worst path and its cause
+     - fix for the next run
+   * - 4
+     - -119.1
+     - -1,645
+     - one port reset synchronizer for ``mac_valid`` at the left corner and ``ffts_valid`` and ``cpl_ready`` at
+       the right; ``mac_ready`` into the staging credit flop (-83.9) and the output queue (about -20)
+     - one synchronizer per corner; an output register stage with a skid entry, so that ``mac_ready`` loads
+       only the output register
+   * - 5
+     - -46.2
+     - -46.2
+     - synthesis had merged the two new synchronizers, which have the same inputs, so ``mac_valid`` was again
+       gated from the right corner
+     - reset synchronizers kept as modules of their own
+   * - 6
+     - -136.5
+     - -1,585
+     - every failing path starts at the core reset synchronizer and crosses the band through eight buffers into
+       the MAC staging's synchronous resets
+     - the core reset reaches each of the 16 top units through a register stage of its own
+
+Run 5 is the best so far, 2 ps short of the bound of -44 ps (5% of the period) that the placement was to meet.

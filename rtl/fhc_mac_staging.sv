@@ -49,6 +49,7 @@ module fhc_mac_staging (
 
   // space reservation per message
   logic departed;
+  logic departed_counted;
   logic fits;
   logic message_taken;
   logic take;
@@ -70,7 +71,7 @@ module fhc_mac_staging (
         end
       end
       free_beats <= free_beats - ((input_valid && input_start && fits) ? {2'b00, input_count} : 10'd0)
-                    + {9'd0, departed};
+                    + {9'd0, departed_counted};
     end
   end
 
@@ -300,6 +301,7 @@ module fhc_mac_staging (
       output_empty <= 4'd0;
       skid_valid <= 1'b0;
       departed <= 1'b0;
+      departed_counted <= 1'b0;
     end else begin
       if (output_load) begin
         output_valid <= skid_valid || queue_valid[0];
@@ -309,6 +311,9 @@ module fhc_mac_staging (
       end
       skid_valid <= !output_load && (skid_valid || queue_valid[0]);
       departed <= output_valid && mac_ready;
+
+      // a second register, so that departed can sit at the port and this one at the counter
+      departed_counted <= departed;
     end
   end
 

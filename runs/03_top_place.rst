@@ -76,4 +76,20 @@ Runs 4 to 6 followed the same paths to their causes:
        the MAC staging's synchronous resets
      - the core reset reaches each of the 16 top units through a register stage of its own
 
-Run 5 is the best so far, 2 ps short of the bound of -44 ps (5% of the period) that the placement was to meet.
+   * - 7
+     - -86.0
+     - -86.0
+     - a single endpoint: ``mac_ready`` into the staging's ``departed`` flop, which placement kept beside the
+       free-beat counter that reads it, 185 ps of wire from the port's buffer
+     - the counter takes a second register of ``departed``, so that the first can sit at the port
+   * - 8
+     - -9.3
+     - -9.3
+     - a single endpoint: the MAC port's reset synchronizer into ``mac_valid``
+     - none yet; within the bound
+
+Run 8 (commit ec2a672) meets the bound of -44 ps, 5% of the period, that placement was to meet: WNS -9.3 ps, TNS
+-9.3 ps, hold -13.4 ps with ideal clocks, which the clock tree stage repairs. The floorplan check passes on it:
+utilization 44.9% (at most 52%), no cell in the partition row, channels of 1.94 um, every pin on its edge, partitions
+R0 and SRAMs R0 or MY, 7,822 scan flops on 106 chains of at most 853, one clock each. Standard-cell area is
+7,242 um2 (117,506 um2 with the partitions and SRAMs). The picture ``fhc_top_place.png`` is of this run.

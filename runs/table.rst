@@ -3,7 +3,8 @@ Runs
 
 Slow corner (SS, 0.63 V, 100 C) for setup, fast corner (FF) for hold, 5% OCV and the specification's uncertainty.
 Before the clock tree, clocks are ideal and parasitics are estimated from placement. Area is standard-cell area
-without the SRAMs and partitions. A dash means the stage was not reached.
+without the SRAMs and partitions. A dash means the stage was not reached. The commit is the last one before the run;
+a run may also include the change that the next commit records.
 
 .. list-table::
    :header-rows: 1
@@ -78,6 +79,56 @@ without the SRAMs and partitions. A dash means the stage was not reached.
      - -
      - -
      - 6,530
+   * - 03
+     - 313d423
+     - fhc_top
+     - placement, run 4
+     - -119.1
+     - -1,645.4
+     - -11.9
+     - -
+     - -
+     - -
+   * - 03
+     - 6679450
+     - fhc_top
+     - placement, run 5
+     - -46.2
+     - -46.2
+     - -15.2
+     - -
+     - -
+     - -
+   * - 03
+     - 9cb0907
+     - fhc_top
+     - placement, run 6
+     - -136.5
+     - -1,585.3
+     - -14.4
+     - -
+     - -
+     - -
+   * - 03
+     - c306327
+     - fhc_top
+     - placement, run 7
+     - -86.0
+     - -86.0
+     - -10.7
+     - -
+     - -
+     - -
+   * - 03
+     - ec2a672
+     - fhc_top
+     - placement, run 8
+     - -9.3
+     - -9.3
+     - -13.4
+     - -
+     - -
+     - 7,242
    * - 04
      - 981b4c9
      - fhc_lane

@@ -25,12 +25,12 @@ Closed:
   hyperframe boundary; lane throughput 1.000 sample per lane cycle, return throughput 1.000 beat per cycle, return
   latency 13 cycles (limit 16).
 - Synthesis, floorplan, power grid, scan swap and stitching, and placement of both levels at full size and
-  1.125 GHz, held to the floorplan and scan targets by `flow/scripts/check_floorplan.tcl`; the early sign-off
-  check of the partition's constraints and taps.
+  1.125 GHz, held to the floorplan and scan targets by `flow/scripts/check_floorplan.tcl`; placed setup slack at
+  the slow corner +0.74 ps in the partition and -9.3 ps at the top (ideal clocks, within 5% of the period); the
+  early sign-off checks of both levels' constraints.
 - The partition's clock tree and global route.
 
 Open (see `signoff/pending` and the runs records):
-- The top's placed timing misses the issue's bound of -44 ps (best run -46.2 ps, record 03).
 - The top's clock tree: the stock tree builder gives 280 ps of skew across the 700 um band (record 05).
 - The partition's detailed route, GDS and views from the routed partition; the top's route and GDS; the whole
   sign-off of both levels in both modes; coverage, gate-level simulation, equivalence, crossings, power and IR drop.
@@ -47,13 +47,13 @@ ideal clocks and parasitics estimated from placement, so it is an estimate.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, setup at SS with 5% OCV and 3% uncertainty | 1.125 GHz, slack >= 0 | partition +0.56 ps after its clock tree; top -46.2 ps best after placement | 04, 03 |
+| core clock, setup at SS with 5% OCV and 3% uncertainty | 1.125 GHz, slack >= 0 | partition +0.56 ps after its clock tree; top -9.3 ps after placement | 04, 03 |
 | lane clock skew, insertion | 80 ps, 350 ps | 158 ps (miss), 284 ps | 04 |
 | core skew, insertion over both levels | 100 ps, 595 ps | not measured; partition alone 113 ps | 04 |
 | partition utilization | 58% | 58% after clock tree | 04 |
-| top utilization | 52% | 44.8% after placement | 03 |
+| top utilization | 52% | 44.9% after placement | 03 |
 | partition cells | 44,000 (size check 66,000) | 30,589 at synthesis | 01 |
-| scan chains | at most about 900 flops | partition 786, top 821 | 02, 03 |
+| scan chains | at most about 900 flops | partition 786, top 853 | 02, 03 |
 | lane throughput | 1.0 sample per lane cycle | 1.000 | bench |
 | return throughput, latency | 1.0 beat per cycle, 16 cycles | 1.000, 13 cycles | bench |
 

@@ -52,7 +52,11 @@ The block has ten functional clock domains, all asynchronous to each other: the 
 domain per lane (``clk_lane0`` to ``clk_lane7``) and the ring domain (``clk_ring``). Each has its own active-low
 reset port. A reset is asserted at once and released inside the block after two rising edges of the domain's clock.
 The domain's logic is therefore out of reset from the third rising edge of its clock after the reset port rises,
-and that edge is called the first edge after the reset in this document. A reset must be held low for at least
+and that edge is called the first edge after the reset in this document. The top's own core logic takes the
+synchronized core reset through one more register, placed with each unit, so for the ports of the top's core domain
+(MAC, C-plane, FFT return, FFT send) the first edge after a core reset is the fourth rising edge of ``clk_core``. Their
+valid and ready outputs are gated from the reset port by synchronizers of their own and are low from the moment the
+port falls. A reset must be held low for at least
 four cycles of its own clock and, for ``rst_ring_n``, also for at least four cycles of every running lane clock.
 
 No port takes a transfer while the logic behind it is in reset. Inputs sampled before the first edge after the
@@ -62,7 +66,7 @@ reset alone does.
 Top ports
 ---------
 
-Every top port belongs to one clock domain. Widths follow ``fhc_pkg`` (``RING_BITS`` = 16, ``SCAN_CHAINS`` = 103).
+Every top port belongs to one clock domain. Widths follow ``fhc_pkg`` (``RING_BITS`` = 16, ``SCAN_CHAINS`` = 106).
 
 .. list-table::
    :header-rows: 1
@@ -274,12 +278,12 @@ Every top port belongs to one clock domain. Widths follow ``fhc_pkg`` (``RING_BI
      - static
      - 1 in mode ``shift``
    * - ``scan_in``
-     - 103
+     - 106
      - in
      - ``test_clk``
      - scan chain inputs, see `Modes`_
    * - ``scan_out``
-     - 103
+     - 106
      - out
      - ``test_clk``
      - scan chain outputs

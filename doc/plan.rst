@@ -420,7 +420,13 @@ Resets
 Each domain at each level has one ``fhc_reset_sync`` of asynchronous-clear cells, which asserts at once and releases
 after two edges of its clock. It is not scanned. The ring reset also reaches every domain that holds the receiving
 side of a handshake through a further ``fhc_reset_sync`` clocked by that domain and fed from the ring's synchronized
-reset: the core domain at the top, and the lane and core domains in each partition. Every other flop takes the
+reset: the core domain at the top, and the lane and core domains in each partition. At the top the core reset is
+distributed in two further ways. The valid and ready outputs of the MAC port and of the FFT and C-plane ports are
+gated by two more core reset synchronizers, one at each corner, because the main reset's distribution tree across
+the 700 um band is longer than their port budgets allow. And each of the 16 top units takes the synchronized core
+reset through a register of its own, placed with the unit, so that the distribution has a cycle of its own; every
+unit leaves reset on the same edge, one cycle after the synchronizer releases. The synchronizers and these stages
+are kept as modules of their own, so that synthesis does not merge those with equal inputs. Every other flop takes the
 synchronized reset synchronously and maps to an ``SDFH`` scan flop, because ASAP7 has no scan flop with an
 asynchronous reset. Datapath registers with no functional need for a reset have none. Signals that must go safe
 while their clock may be stopped are gated by a synchronizer output directly. In ``shift`` (``test_mode`` = 1) each
@@ -459,36 +465,36 @@ synthesis can still remove some. The final chain count of each domain comes from
 
    * - level, domain
      - chains in ``fhc_pkg``
-     - scan flops (derived)
-     - basis
+     - scan flops, placed netlist
+     - longest chain
    * - partition, lane
-     - 10
-     - 6,882
-     - 6,240 in the entry rows (8 x 6 x 130) and 642 in the aligner, decoder, frame sync, demapper, pointers and
-       handshakes, so at least 8 chains of at most 900
+     - 9
+     - 7,067
+     - 786
    * - partition, core
-     - 1
-     - 1,428
-     - elastic-buffer head and read side, entry port, lane monitor, counter, so at least 2 chains of at most 900
+     - 2
+     - 1,536
+     - 768
    * - partition, ring
      - 1
-     - 171
-     - lane node and registers
+     - 178
+     - 178
    * - top, core
-     - 6
-     -
-     - up to 5,400 core flops, redone from the first synthesis
+     - 9
+     - 7,673
+     - 853
    * - top, ring
      - 1
-     -
-     - top node and registers
+     - 149
+     - 149
 
-A partition also holds 166 synchronizer stages and 10 reset-synchronizer flops (derived as above), which stay off
-the chains. The partition's 12 scan ports cover the derived need of 11 chains (8 lane, 2 core, 1 ring), but the
-split of the ports between the lane and core domains is the one in ``fhc_pkg`` until the placed netlist fixes it.
-The top passes each partition's 12 chains to its own ``scan_in`` and ``scan_out`` pins, 103 chains in all. Scan
-ports are declared in the RTL with outputs tied low, and the flow swaps flops for ``SDFH`` cells and stitches the
-chains by location in its own script. A scan shift simulation runs through every chain and counts flops left off.
+The counts are those of the placed netlists (runs records 02 and 03). A partition also holds its synchronizer
+stages and reset-synchronizer flops, which stay off the chains. The top passes each partition's 12 chains to its own
+``scan_in`` and ``scan_out`` pins and adds its own 10, 106 chains in all. Scan ports are declared in the RTL with
+outputs tied low, and the flow swaps flops for ``SDFH`` cells and stitches the chains after global placement. Flops
+that share a clock net (one gated row of the elastic buffer, or the ungated flops of a domain) follow each other on
+a chain, in serpentine order by location, so that neighbours on a chain see little clock skew in shift. A scan shift
+simulation runs through every chain and counts flops left off.
 
 Timing budgets
 --------------

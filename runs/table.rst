@@ -149,3 +149,23 @@ a run may also include the change that the next commit records.
      - -
      - -
      - 5,843
+   * - 02
+     - 9cb0907
+     - fhc_lane
+     - placement
+     - +0.74
+     - 0
+     - -0.89
+     - -
+     - -
+     - 5,271
+   * - 04
+     - 9cb0907
+     - fhc_lane
+     - clock tree
+     - +0.56
+     - 0
+     - +15.0
+     - -
+     - -
+     - 5,832

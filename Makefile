@@ -37,11 +37,11 @@ $(eval $(call stage,fhc_top,3_pdn.odb,build/fhc_top/2_floorplan.odb,pdn,))
 $(eval $(call stage,fhc_top,5_place.odb,build/fhc_top/4_scan.odb,place,flow/scripts/scan_stitch.tcl flow/scripts/report_stage.tcl flow/scripts/dont_use.tcl rtl/fhc_pkg.sv constraints/fhc_top.func.sdc))
 
 $(eval $(call stage,fhc_top,6_cts.odb,build/fhc_top/5_place.odb,cts,flow/scripts/report_stage.tcl flow/scripts/dont_use.tcl constraints/fhc_top.func.sdc))
-$(eval $(call stage,fhc_top,final.odb,build/fhc_top/6_cts.odb,route,flow/scripts/report_stage.tcl flow/scripts/dont_use.tcl constraints/fhc_top.func.sdc))
+$(eval $(call stage,fhc_top,final.odb,build/fhc_top/6_cts.odb,route,flow/scripts/route.tcl flow/scripts/report_stage.tcl flow/scripts/dont_use.tcl constraints/fhc_top.func.sdc))
 build/fhc_top/final.gds: build/fhc_lane/final.gds
 
 $(eval $(call stage,fhc_lane,6_cts.odb,build/fhc_lane/5_place.odb,cts,flow/scripts/report_stage.tcl flow/scripts/dont_use.tcl constraints/fhc_lane.func.sdc))
-$(eval $(call stage,fhc_lane,final.odb,build/fhc_lane/6_cts.odb,route,flow/scripts/report_stage.tcl flow/scripts/dont_use.tcl constraints/fhc_lane.func.sdc))
+$(eval $(call stage,fhc_lane,final.odb,build/fhc_lane/6_cts.odb,route,flow/scripts/route.tcl flow/scripts/report_stage.tcl flow/scripts/dont_use.tcl constraints/fhc_lane.func.sdc))
 
 build/%/final.gds: build/%/final.odb flow/scripts/stream.sh
 	$(STAGE) $@ build/$*/logs/stream.log build/$*/final.odb flow/scripts/stream.sh -- flow/scripts/stream.sh $*

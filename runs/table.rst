@@ -169,3 +169,13 @@ a run may also include the change that the next commit records.
      - -
      - -
      - 5,832
+   * - 06
+     - 9cb0907
+     - fhc_lane
+     - global route; detailed route, first iteration
+     - -56.9
+     - -124.5
+     - -
+     - 0
+     - 26,144
+     - -

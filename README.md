@@ -28,12 +28,13 @@ Closed:
   1.125 GHz, held to the floorplan and scan targets by `flow/scripts/check_floorplan.tcl`; placed setup slack at
   the slow corner +0.74 ps in the partition and -9.3 ps at the top (ideal clocks, within 5% of the period); the
   early sign-off checks of both levels' constraints.
-- The partition's clock tree and global route.
+- The partition's clock tree (setup +0.56 ps, hold +15 ps) and global route without overflow.
 
 Open (see `signoff/pending` and the runs records):
 - The top's clock tree: the stock tree builder gives 280 ps of skew across the 700 um band (record 05).
-- The partition's detailed route, GDS and views from the routed partition; the top's route and GDS; the whole
-  sign-off of both levels in both modes; coverage, gate-level simulation, equivalence, crossings, power and IR drop.
+- The partition's detailed route: its first iteration leaves 26,144 markers (record 06); so no GDS or views from
+  the routed partition yet. The top's clock tree, route and GDS. The whole sign-off of both levels in both modes;
+  coverage, gate-level simulation, equivalence, crossings, power and IR drop have not been run.
 - The lane clock tree misses its skew target: 158 ps against 80 ps (record 04).
 - After every lane leaves the sweep and returns, the scheduler can start one symbol later than the join rule
   allows, when the trailing lane writes past the symbol's start during the 1,024-cycle gather; the top bench avoids

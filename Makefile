@@ -80,8 +80,8 @@ test-model:
 	PYTHONPATH=model python3 -m pytest -q model/tests
 
 test-function:
-	signoff run signoff/fhc_lane.toml --only lock,design,bench,mutants --out $(SIGNOFF_CI)/fhc_lane -j $(THREADS)
-	signoff run signoff/fhc_top.toml --only lock,design,bench,mutants --out $(SIGNOFF_CI)/fhc_top -j $(THREADS)
+	signoff run signoff/fhc_lane.toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_CI)/fhc_lane -j $(THREADS)
+	signoff run signoff/fhc_top.toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_CI)/fhc_top -j $(THREADS)
 
 test-flow: build/fhc_lane/5_place.odb build/fhc_lane/views/fhc_lane_slow.lib build/fhc_lane/views/fhc_lane_typical.lib build/fhc_lane/views/fhc_lane_fast.lib build/fhc_top/synth.v
 	signoff run signoff/fhc_lane.toml --early build/fhc_lane/5_place.odb --out $(SIGNOFF_CI)/fhc_lane.early -j $(THREADS)

@@ -18,9 +18,10 @@ registers coloured by unit.*
 The design is **not signed off**. No level has a GDS or a whole `signoff run` yet.
 
 Closed:
-- RTL of both levels at full size. Both benches pass on the RTL with the mutant check
-  (`signoff run --only lock,design,bench,mutants`): the partition 28 of 30 and 17 of 20 mutants caught, the top
-  27 of 30 and 19 of 20.
+- RTL of both levels at full size. Both benches pass on the RTL with coverage and the mutant check
+  (`signoff run --only lock,design,bench,coverage,mutants`): lines and branches covered 99.4% and 98.4% in the
+  partition and 97.6% and 96.1% at the top; mutants caught 28 of 30 and 17 of 20 in the partition, 27 of 30 and
+  19 of 20 at the top.
 - The 4 us lane-offset case: `fhc_top_tb +test=skew4us_hyperframe` gives aligned bursts over all 64 AxC across a
   hyperframe boundary; lane throughput 1.000 sample per lane cycle, return throughput 1.000 beat per cycle, return
   latency 13 cycles (limit 16).
@@ -34,7 +35,7 @@ Open (see `signoff/pending` and the runs records):
 - The top's clock tree: the stock tree builder gives 280 ps of skew across the 700 um band (record 05).
 - The partition's detailed route: its first iteration leaves 26,144 markers (record 06); so no GDS or views from
   the routed partition yet. The top's clock tree, route and GDS. The whole sign-off of both levels in both modes;
-  coverage, gate-level simulation, equivalence, crossings, power and IR drop have not been run.
+  gate-level simulation, equivalence, crossings, power and IR drop have not been run. RTL freeze is not declared.
 - The lane clock tree misses its skew target: 158 ps against 80 ps (record 04).
 - After every lane leaves the sweep and returns, the scheduler can start one symbol later than the join rule
   allows, when the trailing lane writes past the symbol's start during the 1,024-cycle gather; the top bench avoids
@@ -64,7 +65,7 @@ The tools are used as installed on the machine: OpenROAD and OpenROAD-flow-scrip
 `read_slang`, Verilator, Icarus Verilog, KLayout with its Python module (`$PYTHON_EXE`), and Python 3.11 with
 pytest. The `signoff` command is the project's sign-off.
 
-    make test          # what CI runs: model tests, benches and mutants, the partition through placement, early checks
+    make test          # what CI runs: model tests, benches, coverage and mutants, the partition through placement, early checks
     make place-top     # both levels through placement
     make route-lane    # the partition through routing
     make signoff       # both levels to GDS, the sign-off command on each, and the project's own checks

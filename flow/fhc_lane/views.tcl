@@ -18,6 +18,11 @@ if {[file exists $build_dir/final.spef] && $source_db eq "final.odb"} {
   estimate_parasitics -placement
 }
 
+# after the clock tree the views carry its insertion, which the top's tree makes up for
+if {$source_db ne "5_place.odb"} {
+  set_propagated_clock [all_clocks]
+}
+
 file mkdir $build_dir/views
 write_timing_model -library_name fhc_lane_$corner $build_dir/views/fhc_lane_$corner.lib
 if {$corner eq "slow"} {

@@ -48,3 +48,16 @@ sees 171 ps in all. The spread comes from such outlying sinks at the ends of lon
 Not yet tried: clock-net repair after the tree in these variants (the flow's stage has it), tighter cluster
 diameters near the port rows, and taps for the partitions' clock pins taken from the trunk at the latency that
 makes up for each partition's own 90 to 200 ps.
+
+Two more runs of the flow's own stage, on the placed top of run 8 of record 03, with the partitions' clock pins
+also taken off before the tree and hung afterwards, like the SRAMs, on the leaf net of the nearest core register:
+
+* With the partition views made from the placed partition, the partitions' ``clk_core`` pins came 1,103 to 1,158 ps
+  late. Those views carry the whole unbuffered clock net of the partition as the pin's load. Views are now written
+  from the partition after its clock tree (``clk_core`` pin 2.26 fF, clock tree path 88.5 ps at the slow corner),
+  with the clocks propagated.
+* With those views the top's registers span 173 to 560 ps and the SRAM clock pins reach 564 ps, a spread of 390 ps;
+  hold repair then stopped at the buffer limit on 5,288 endpoints (``RSZ-0060``).
+
+The top's core tree is the main open item of the physical design: it needs a trunk designed for the band and the
+partition and SRAM pins driven from taps at the latency each needs, not the stock tree with leaf hook-ups.

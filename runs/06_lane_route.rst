@@ -30,3 +30,9 @@ That is far more than the router clears in a few iterations, and the run did not
 started it, so the partition has no routed database, GDS or views from routing yet. Not yet examined: which rules
 and layers the markers fall on; the likely causes to test are pin access at 58% utilization with 8,800 scan flops,
 and the tracks that the dense pin rows take along the north edge.
+
+A second run reserved more of the lower layers in global routing (adjustments of 0.5 on M2, 0.4 on M3 and 0.2
+above, against 0.25 on all), to move wires from M2 and M3 (52% and 43% used with the new derating) to M4 and M5
+(25%). Global routing then could not clear its overflow: it was still in its extra iterations (22 of 50 of a
+second round) after 25 minutes and was stopped. The flow is back at 0.25 on every layer; the next attempt starts
+from the markers of the first run's detailed route.

@@ -5,12 +5,7 @@ source $project_root/flow/scripts/dont_use.tcl
 
 # global route from M2 to the level's top layer, clocks from M4
 set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
-# the partition's first route filled M2 and M3 to about 60% and M5 to 18%, and detailed routing
-# then left 26,144 markers after its first iteration: the global router reserves more of the lower
-# layers, so that it moves wires up to M4 and M5
-set_global_routing_layer_adjustment M2 0.5
-set_global_routing_layer_adjustment M3 0.4
-set_global_routing_layer_adjustment M4-$top_layer 0.2
+set_global_routing_layer_adjustment M2-$top_layer 0.25
 global_route -congestion_report_file $build_dir/reports/congestion.rpt -verbose
 estimate_parasitics -global_routing
 repair_timing -setup -repair_tns 100

@@ -26,8 +26,9 @@ With those fixes the first iteration of detailed routing (commit 9cb0907) ends w
     [INFO DRT-0199]   Number of violations = 26144.
     [INFO DRT-0267] cpu time = 04:17:03, elapsed time = 00:38:38, memory = 13157.42 (MB), peak = 14417.74 (MB)
 
-That is far more than the router clears in a few iterations, and the run did not finish in the session that
-started it, so the partition has no routed database, GDS or views from routing yet. Not yet examined: which rules
+That is far more than the router clears in a few iterations, at 38 minutes an iteration; the run was stopped in
+its second iteration to try the change below, so the partition has no routed database, GDS or views from routing
+yet. Not yet examined: which rules
 and layers the markers fall on; the likely causes to test are pin access at 58% utilization with 8,800 scan flops,
 and the tracks that the dense pin rows take along the north edge.
 

@@ -47,5 +47,8 @@ Open: the lane tree's latency spreads from 127 ps to 286 ps at the slow corner, 
 specification's 80 ps, and the partition's core tree from 89 ps to 202 ps. The spread comes from the 48 gated rows
 of the elastic buffer: each row's 130 flops lie across the whole buffer, because placement groups them by bit, so
 each gate drives a subtree as wide as the partition. Changing the tree builder's options (level balancing,
-clustering sizes, insertion-delay handling) left the spread within 10 ps of this figure, so the next attempt
-groups each row's flops by placement.
+clustering sizes, insertion-delay handling) left the spread within 10 ps of this figure. Grouping each FIFO's rows
+in a placement region of its own was tried next: with regions as wide as the FIFO's share of the partition, global
+placement refused the rest of the cells (``GPL-0301``, 124.5% utilization outside the regions); with regions of
+60% of that width, legalization could not fit the rows (``DPL-0017``). The grouping needs regions sized with the
+read multiplexers inside them, which is not done yet.

@@ -32,9 +32,10 @@ Closed:
 - The partition's clock tree (setup +0.56 ps, hold +15 ps) and global route without overflow.
 
 Open (see `signoff/pending` and the runs records):
-- The top's clock tree: the stock tree builder gives 280 ps of skew across the 700 um band (record 05).
+- The top's clock tree: the stock tree builder gives 280 to 390 ps of spread across the 700 um band, and hold
+  repair then runs out of buffers (record 05).
 - The partition's detailed route: its first iteration leaves 26,144 markers (record 06); so no GDS or views from
-  the routed partition yet. The top's clock tree, route and GDS. The whole sign-off of both levels in both modes;
+  the routed partition yet. At global route the partition's `lane_up` output misses its 450 ps budget by 56.9 ps. The top's clock tree, route and GDS. The whole sign-off of both levels in both modes;
   gate-level simulation, equivalence, crossings, power and IR drop have not been run. RTL freeze is not declared.
 - The lane clock tree misses its skew target: 158 ps against 80 ps (record 04).
 - After every lane leaves the sweep and returns, the scheduler can start one symbol later than the join rule

@@ -732,10 +732,9 @@ module fhc_scheduler
 
   // known only together with the time of the next sweep
   always_ff @(posedge clk) begin
-    if (rst_n && time_known && !$past(time_known)) begin
-      time_known_with_target: assert ({time_frame, time_subframe, time_symbol, time_burst}
-                                      == {target_frame, target_subframe, target_symbol, target_burst});
-    end
+    time_known_with_target: assert (!(rst_n && time_known && !$past(time_known))
+                                    || {time_frame, time_subframe, time_symbol, time_burst}
+                                       == {target_frame, target_subframe, target_symbol, target_burst});
   end
 
 endmodule

@@ -170,7 +170,8 @@ def main():
     sources = lane_inputs(ports, clocks, resets, build)
     write_bench(design["top"], ports, clocks, resets, checks, sources, build / "xprop_tb.sv")
 
-    command = ["iverilog", "-g2012", "-o", str(build / "xprop.vvp"), "-s", "xprop_tb"]
+    # assertions are left out: Icarus has no $past, and the benches check the assertions
+    command = ["iverilog", "-g2012", "-gno-assertions", "-o", str(build / "xprop.vvp"), "-s", "xprop_tb"]
     command += [str(path) for path in files + models] + [str(build / "xprop_tb.sv")]
     compiled = subprocess.run(command, capture_output=True, text=True)
     (build / "compile.log").write_text(compiled.stdout + compiled.stderr)

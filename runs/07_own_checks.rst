@@ -18,7 +18,7 @@ from ``build/fhc_lane/5_place.odb``, commit 9cb0907)::
     13 passed, 0 failed
 
 Four-state simulation of the RTL in Icarus, every reset together and then each alone, 150,231 core cycles at the
-top (``tests/xprop.py``, commit after 00ab8df): no control output is unknown. Partition 5 passed, 0 failed; top::
+top (``tests/xprop.py``, commit 7e7dcc8): no control output is unknown. Partition 5 passed, 0 failed; top::
 
     mac_valid        -                 150231       0       0  pass
     cpl_ready        -                 150231  150178       0  pass

@@ -30,6 +30,9 @@ Closed:
   the slow corner +0.74 ps in the partition and -9.3 ps at the top (ideal clocks, within 5% of the period); the
   early sign-off checks of both levels' constraints.
 - The partition's clock tree (setup +0.56 ps, hold +15 ps) and global route without overflow.
+- The project's own checks that need no routing (record 07): scan shift through all 12 chains of the placed
+  partition, every scan flop on a chain; the four-state reset simulation of both levels, no control output
+  unknown; the Gray-bus spread of the placed partition, at most 41 ps of spread and 126 ps from launch.
 
 Open (see `signoff/pending` and the runs records):
 - The top's clock tree: the stock tree builder gives 280 to 390 ps of spread across the 700 um band, and hold

@@ -17,44 +17,56 @@ all: place-lane place-top
 define synthesis
 build/$(1)/synth.v: $(RTL_$(1)) flow/$(1)/config.mk flow/scripts/synthesize.sh
 	$(STAGE) $$@ build/$(1)/logs/1_synth.log $(RTL_$(1)) flow/scripts/synthesize.sh flow/$(1)/config.mk -- \
-	  flow/scripts/synthesize.sh $(1) $(THREADS)
+	  env THREADS=$(THREADS) flow/scripts/synthesize.sh $(1)
 endef
 $(eval $(call synthesis,fhc_lane))
 $(eval $(call synthesis,fhc_top))
+
+# the partition's views for the top: abstract, one timing view per corner in a session each, and
+# the mean clock insertion. views_place (placed partition, ideal clocks) serve the top's floorplan
+# and placement, views_cts (after the partition's tree) the top's tree, views (routed partition)
+# the top's routing, sign-off and the project's own checks.
+define views
+build/fhc_lane/$(1)/fhc_lane_%.lib: build/fhc_lane/$(2) flow/fhc_lane/views.tcl flow/scripts/clock_arrival.tcl constraints/fhc_lane.func.sdc
+	$$(STAGE) $$@ build/fhc_lane/logs/$(1)_$$*.log $$^ -- \
+	  env LEVEL=fhc_lane VIEW_CORNER=$$* VIEW_SOURCE=$(2) VIEW_DIR=$(1) $$(OPENROAD) flow/fhc_lane/views.tcl
+build/fhc_lane/$(1)/fhc_lane.lef: build/fhc_lane/$(1)/fhc_lane_slow.lib
+endef
+$(eval $(call views,views_place,5_place.odb))
+$(eval $(call views,views_cts,6_cts.odb))
+$(eval $(call views,views,final.odb))
+LANE_VIEWS_PLACE := build/fhc_lane/views_place/fhc_lane.lef build/fhc_lane/views_place/fhc_lane_slow.lib build/fhc_lane/views_place/fhc_lane_fast.lib
+LANE_VIEWS_CTS := build/fhc_lane/views_cts/fhc_lane_slow.lib build/fhc_lane/views_cts/fhc_lane_fast.lib
+LANE_VIEWS_FINAL := build/fhc_lane/views/fhc_lane_slow.lib build/fhc_lane/views/fhc_lane_typical.lib build/fhc_lane/views/fhc_lane_fast.lib
 
 # the project's own stages, one database each
 define stage
 build/$(1)/$(2): $(3) flow/$(1)/$(4).tcl flow/scripts/platform.tcl $(5)
 	$(STAGE) $$@ build/$(1)/logs/$(basename $(2)).log $(3) flow/$(1)/$(4).tcl flow/scripts/platform.tcl $(5) -- \
-	  env LEVEL=$(1) $(OPENROAD) flow/$(1)/$(4).tcl
+	  env LEVEL=$(1) $(6) $(OPENROAD) flow/$(1)/$(4).tcl
 endef
 $(eval $(call stage,fhc_lane,2_floorplan.odb,build/fhc_lane/synth.v,floorplan,))
 $(eval $(call stage,fhc_lane,3_pdn.odb,build/fhc_lane/2_floorplan.odb,pdn,))
 $(eval $(call stage,fhc_lane,5_place.odb,build/fhc_lane/4_scan.odb,place,flow/scripts/scan_stitch.tcl flow/scripts/report_stage.tcl flow/scripts/dont_use.tcl rtl/fhc_pkg.sv constraints/fhc_lane.func.sdc))
 
-$(eval $(call stage,fhc_top,2_floorplan.odb,build/fhc_top/synth.v build/fhc_lane/views/fhc_lane.lef build/fhc_lane/views/fhc_lane_slow.lib build/fhc_lane/views/fhc_lane_fast.lib,floorplan,))
+$(eval $(call stage,fhc_top,2_floorplan.odb,build/fhc_top/synth.v $(LANE_VIEWS_PLACE),floorplan,,LANE_VIEWS=views_place))
 $(eval $(call stage,fhc_top,3_pdn.odb,build/fhc_top/2_floorplan.odb,pdn,))
-$(eval $(call stage,fhc_top,5_place.odb,build/fhc_top/4_scan.odb,place,flow/scripts/scan_stitch.tcl flow/scripts/report_stage.tcl flow/scripts/dont_use.tcl rtl/fhc_pkg.sv constraints/fhc_top.func.sdc))
+$(eval $(call stage,fhc_top,5_place.odb,build/fhc_top/4_scan.odb,place,flow/scripts/scan_stitch.tcl flow/scripts/report_stage.tcl flow/scripts/dont_use.tcl rtl/fhc_pkg.sv constraints/fhc_top.func.sdc $(LANE_VIEWS_PLACE),LANE_VIEWS=views_place))
 
-$(eval $(call stage,fhc_top,6_cts.odb,build/fhc_top/5_place.odb,cts,flow/scripts/report_stage.tcl flow/scripts/dont_use.tcl constraints/fhc_top.func.sdc))
-$(eval $(call stage,fhc_top,final.odb,build/fhc_top/6_cts.odb,route,flow/scripts/route.tcl flow/scripts/report_stage.tcl flow/scripts/dont_use.tcl constraints/fhc_top.func.sdc))
+$(eval $(call stage,fhc_top,6_cts.odb,build/fhc_top/5_place.odb,cts,flow/scripts/report_stage.tcl flow/scripts/dont_use.tcl flow/scripts/clock_arrival.tcl constraints/fhc_top.func.sdc $(LANE_VIEWS_CTS),LANE_VIEWS=views_cts))
+$(eval $(call stage,fhc_top,7_grt.odb,build/fhc_top/6_cts.odb,grt,flow/scripts/global_route.tcl flow/scripts/report_stage.tcl flow/scripts/dont_use.tcl constraints/fhc_top.func.sdc $(LANE_VIEWS_FINAL),LANE_VIEWS=views))
+$(eval $(call stage,fhc_top,final.odb,build/fhc_top/7_grt.odb,route,flow/scripts/route.tcl flow/scripts/report_stage.tcl flow/scripts/dont_use.tcl constraints/fhc_top.func.sdc $(LANE_VIEWS_FINAL),LANE_VIEWS=views))
 build/fhc_top/final.gds: build/fhc_lane/final.gds
 
 $(eval $(call stage,fhc_lane,6_cts.odb,build/fhc_lane/5_place.odb,cts,flow/scripts/report_stage.tcl flow/scripts/dont_use.tcl constraints/fhc_lane.func.sdc))
-$(eval $(call stage,fhc_lane,final.odb,build/fhc_lane/6_cts.odb,route,flow/scripts/route.tcl flow/scripts/report_stage.tcl flow/scripts/dont_use.tcl constraints/fhc_lane.func.sdc))
+$(eval $(call stage,fhc_lane,7_grt.odb,build/fhc_lane/6_cts.odb,grt,flow/scripts/global_route.tcl flow/scripts/report_stage.tcl flow/scripts/dont_use.tcl constraints/fhc_lane.func.sdc))
+$(eval $(call stage,fhc_lane,final.odb,build/fhc_lane/7_grt.odb,route,flow/scripts/route.tcl flow/scripts/report_stage.tcl flow/scripts/dont_use.tcl constraints/fhc_lane.func.sdc))
 
 build/%/final.gds: build/%/final.odb flow/scripts/stream.sh
 	$(STAGE) $@ build/$*/logs/stream.log build/$*/final.odb flow/scripts/stream.sh -- flow/scripts/stream.sh $*
 
 build/%/4_scan.odb: build/%/3_pdn.odb flow/scripts/scan_swap.tcl
 	$(STAGE) $@ build/$*/logs/4_scan.log $^ -- env LEVEL=$* $(OPENROAD) flow/scripts/scan_swap.tcl
-
-# the partition's views for the top: abstract and one timing view per corner
-LANE_VIEW_SOURCE ?= 5_place.odb
-build/fhc_lane/views/fhc_lane_%.lib: build/fhc_lane/$(LANE_VIEW_SOURCE) flow/fhc_lane/views.tcl constraints/fhc_lane.func.sdc
-	$(STAGE) $@ build/fhc_lane/logs/views_$*.log $^ -- \
-	  env LEVEL=fhc_lane VIEW_CORNER=$* VIEW_SOURCE=$(LANE_VIEW_SOURCE) $(OPENROAD) flow/fhc_lane/views.tcl
-build/fhc_lane/views/fhc_lane.lef: build/fhc_lane/views/fhc_lane_slow.lib
 
 synth-lane: build/fhc_lane/synth.v
 place-lane: build/fhc_lane/5_place.odb
@@ -65,7 +77,7 @@ synth-top: build/fhc_top/synth.v
 place-top: build/fhc_top/5_place.odb
 cts-top: build/fhc_top/6_cts.odb
 route-top: build/fhc_top/final.odb
-views-lane: build/fhc_lane/views/fhc_lane_slow.lib build/fhc_lane/views/fhc_lane_typical.lib build/fhc_lane/views/fhc_lane_fast.lib
+views-lane: $(LANE_VIEWS_FINAL)
 
 clean:
 	rm -rf build/fhc_lane build/fhc_top
@@ -83,7 +95,7 @@ test-function:
 	signoff run signoff/fhc_lane.toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_CI)/fhc_lane -j $(THREADS)
 	signoff run signoff/fhc_top.toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_CI)/fhc_top -j $(THREADS)
 
-test-flow: build/fhc_lane/5_place.odb build/fhc_lane/views/fhc_lane_slow.lib build/fhc_lane/views/fhc_lane_typical.lib build/fhc_lane/views/fhc_lane_fast.lib build/fhc_top/synth.v
+test-flow: build/fhc_lane/5_place.odb $(LANE_VIEWS_PLACE) build/fhc_top/synth.v
 	signoff run signoff/fhc_lane.toml --early build/fhc_lane/5_place.odb --out $(SIGNOFF_CI)/fhc_lane.early -j $(THREADS)
 	signoff run signoff/fhc_top.toml --early build/fhc_top/synth.v --out $(SIGNOFF_CI)/fhc_top.early -j $(THREADS)
 	env LEVEL=fhc_lane CHECK_DB=build/fhc_lane/5_place.odb $(OPENROAD) flow/scripts/check_floorplan.tcl
@@ -92,7 +104,7 @@ test-flow: build/fhc_lane/5_place.odb build/fhc_lane/views/fhc_lane_slow.lib bui
 # the whole sign-off: every level to GDS, the sign-off command on the partition and then the top,
 # and the project's own checks; it goes on past a failure and ends with the verdicts
 signoff:
-	$(MAKE) LANE_VIEW_SOURCE=final.odb build/fhc_lane/final.gds build/fhc_lane/views/fhc_lane_typical.lib build/fhc_top/final.gds
+	$(MAKE) build/fhc_lane/final.gds $(LANE_VIEWS_FINAL) build/fhc_top/final.gds
 	status=0; \
 	signoff run signoff/fhc_lane.toml -j $(THREADS) || status=1; \
 	signoff run signoff/fhc_top.toml -j $(THREADS) || status=1; \

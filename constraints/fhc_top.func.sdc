@@ -18,8 +18,13 @@ set_clock_uncertainty -hold 10 [all_clocks]
 
 # functional mode: test mode and scan enable held low by the chip's test controller
 set_case_analysis 0 [get_ports test_mode]
-# functional mode: scan enable low, every scan flop takes its functional input
-set_case_analysis 0 [get_ports scan_en]
+# The layout flow reads these constraints with ::flow_test_free set and leaves scan enable free,
+# so that repair buffers its net to every scan flop and times the scan paths in every stage;
+# sign-off holds it.
+if {![info exists ::flow_test_free]} {
+  # functional mode: scan enable low, every scan flop takes its functional input
+  set_case_analysis 0 [get_ports scan_en]
+}
 
 # derates, and 10% on the SRAMs, which have a typical view only
 set_timing_derate -early 0.95

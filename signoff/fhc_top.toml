@@ -1,4 +1,4 @@
-include = "signoff/fhc_top.limits.toml"
+include = ["signoff/fhc_top.limits.toml", "signoff/fhc_top.bumps.toml"]
 design = "design.json"
 patience = 4
 
@@ -52,3 +52,9 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched by location after placement; the RTL declares the ports and ties the outputs low"
+
+# the SRAMs' power for the drop analysis, from the specification; the supply feed points, on the
+# M9 straps under the bumps, stand in the included bumps file
+[power]
+macro_mw.fakeram_256x128 = 2.0
+macro_mw.fakeram_256x64 = 1.0

@@ -7,7 +7,7 @@ set_routing_layers -signal M2-M5 -clock M4-M5
 # 350 ps and 80 ps of skew, the core tree short, since the top's tree starts it early by this insertion
 clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_L -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
   -sink_clustering_enable -sink_clustering_size 20 -sink_clustering_max_diameter 40 \
-  -apply_ndr root_only -dont_use_dummy_load
+  -apply_ndr root_only -dont_use_dummy_load {*}[expr {[info exists ::env(CTS_EXTRA)] ? $::env(CTS_EXTRA) : ""}]
 repair_clock_nets
 
 # port budgets follow the tree: read the constraints again with the built tree
@@ -26,4 +26,4 @@ detailed_placement
 check_placement -verbose
 
 source $project_root/flow/scripts/report_stage.tcl
-write_db $build_dir/6_cts.odb
+write_db [expr {[info exists ::env(CTS_OUT)] ? $::env(CTS_OUT) : "$build_dir/6_cts.odb"}]

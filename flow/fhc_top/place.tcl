@@ -15,8 +15,18 @@ set_dont_touch $direct_nets
 buffer_ports
 unset_dont_touch $direct_nets
 
+# scan enable reaches 7,800 scan flops from its port buffer. The timing-driven placer's own
+# buffering stops on that net (RSZ-2008, then a crash), so the net is held through global
+# placement and buffered by repair_design after it.
+set scan_enable_nets {}
+foreach iterm [[[ord::get_db_block] findNet scan_en] getITerms] {
+  lappend scan_enable_nets [get_nets [[[[$iterm getInst] findITerm Y] getNet] getName]]
+}
+set_dont_touch $scan_enable_nets
+
 # timing-driven global placement around the fixed partitions and srams
 global_placement -timing_driven -density 0.60 -pad_left 1 -pad_right 1
+unset_dont_touch $scan_enable_nets
 
 # the buffers of the south-edge buses go to the first rows behind the partition row, straight
 # north of their pins: the wires cross the partitions on M6 and M7 without repeaters

@@ -4,6 +4,11 @@ set project_root $::env(PROJECT_ROOT)
 set level $::env(LEVEL)
 set build_dir $project_root/build/$level
 
+# the partition's views that the top reads: views_place (placed partition, ideal clocks) for the
+# top's floorplan and placement, views_cts (after the partition's tree) for the top's tree, views
+# (routed partition) for the top's routing, sign-off and the project's own checks
+set lane_views [expr {[info exists ::env(LANE_VIEWS)] ? $::env(LANE_VIEWS) : "views"}]
+
 # libraries of the slow and fast corners, three threshold flavors, the releases the platform uses
 proc corner_libs {corner} {
   global lib_dir
@@ -18,7 +23,7 @@ proc corner_libs {corner} {
 }
 
 proc load_libraries {} {
-  global lib_dir project_root level platform_dir
+  global lib_dir project_root level platform_dir lane_views
   source $platform_dir/liberty_suppressions.tcl
   define_corners slow fast
   foreach corner {slow fast} kit {SS FF} {
@@ -32,13 +37,15 @@ proc load_libraries {} {
     foreach corner {slow fast} {
       read_liberty -corner $corner $lib_dir/fakeram_256x128.lib
       read_liberty -corner $corner $lib_dir/fakeram_256x64.lib
-      read_liberty -corner $corner $project_root/build/fhc_lane/views/fhc_lane_$corner.lib
+      read_liberty -corner $corner $project_root/build/fhc_lane/$lane_views/fhc_lane_$corner.lib
     }
   }
 }
 
 proc load_stage {odb} {
   global platform_dir project_root level
+  # scan enable stays free in the flow (see the functional constraints)
+  set ::flow_test_free 1
   read_db $odb
   load_libraries
   read_sdc $project_root/constraints/$level.func.sdc
@@ -49,7 +56,7 @@ proc load_stage {odb} {
 }
 
 proc read_netlist {netlist top} {
-  global platform_dir project_root level
+  global platform_dir project_root level lane_views
   read_lef $platform_dir/lef/asap7_tech_1x_201209.lef
   foreach vt {L R SL} {
     read_lef $platform_dir/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
@@ -57,7 +64,7 @@ proc read_netlist {netlist top} {
   if {$level eq "fhc_top"} {
     read_lef $platform_dir/lef/fakeram_256x128.lef
     read_lef $platform_dir/lef/fakeram_256x64.lef
-    read_lef $project_root/build/fhc_lane/views/fhc_lane.lef
+    read_lef $project_root/build/fhc_lane/$lane_views/fhc_lane.lef
   }
   load_libraries
   read_verilog $netlist

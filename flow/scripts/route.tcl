@@ -1,24 +1,12 @@
 source $::env(PROJECT_ROOT)/flow/scripts/platform.tcl
-load_stage $build_dir/6_cts.odb
+load_stage $build_dir/7_grt.odb
 set_propagated_clock [all_clocks]
-source $project_root/flow/scripts/dont_use.tcl
-
-# global route from M2 to the level's top layer, clocks from M4
 set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
-set_global_routing_layer_adjustment M2-$top_layer 0.25
-global_route -congestion_report_file $build_dir/reports/congestion.rpt -verbose
-estimate_parasitics -global_routing
-repair_timing -setup -repair_tns 100
-repair_timing -hold -hold_margin 15
-detailed_placement
-check_placement
-global_route -start_incremental
-global_route -end_incremental -congestion_report_file $build_dir/reports/congestion_repair.rpt
-write_db $build_dir/7_grt.odb
 
 # detailed route, with the kit's fill and decap cells in every row after it
-detailed_route -output_drc $build_dir/reports/route_drc.rpt \
+detailed_route -output_drc $build_dir/reports/route_drc.rpt -drc_report_iter_step 1 \
   -droute_end_iter 64 -verbose 1
+write_db $build_dir/8_drt.odb
 filler_placement {DECAPx10_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx2_ASAP7_75t_L DECAPx1_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
 global_connect
 check_placement

@@ -1,6 +1,8 @@
 #!/bin/bash
 # run a flow stage unless its output exists and its inputs' content is unchanged
 # usage: stage.sh OUTPUT LOG INPUT... -- COMMAND...
+# The thread count is left out of the digest: runs with a pinned count repeat exactly, and a
+# stage made with another count stands.
 set -euo pipefail
 output=$1
 log=$2
@@ -12,7 +14,8 @@ while [ "$1" != "--" ]; do
 done
 shift
 stamp="$output.inputs"
-digest=$( { sha256sum "${inputs[@]}"; echo "$*"; } | sha256sum | cut -d' ' -f1)
+command_key=$(echo "$*" | sed -E 's/-threads [0-9]+//g; s/THREADS=[0-9]+//g')
+digest=$( { sha256sum "${inputs[@]}"; echo "$command_key"; } | sha256sum | cut -d' ' -f1)
 if [ -f "$output" ] && [ -f "$stamp" ] && [ "$(cat "$stamp")" = "$digest" ]; then
   echo "stage $(basename "$output"): inputs unchanged, kept"
   exit 0

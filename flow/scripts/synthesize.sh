@@ -2,7 +2,7 @@
 # synthesis of one level by OpenROAD-flow-scripts; the netlist is copied to build/LEVEL/synth.v
 set -euo pipefail
 level=$1
-threads=$2
+threads=${THREADS:?THREADS not set}
 work=$PROJECT_ROOT/build/$level/orfs
 rm -rf "$work"
 orfs=(make -f "$FLOW_HOME/Makefile" DESIGN_CONFIG="$PROJECT_ROOT/flow/$level/config.mk"

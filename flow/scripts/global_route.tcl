@@ -1,0 +1,17 @@
+source $::env(PROJECT_ROOT)/flow/scripts/platform.tcl
+load_stage $build_dir/6_cts.odb
+set_propagated_clock [all_clocks]
+source $project_root/flow/scripts/dont_use.tcl
+
+# global route from M2 to the level's top layer, clocks from M4
+set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
+set_global_routing_layer_adjustment M2-$top_layer 0.25
+global_route -congestion_report_file $build_dir/reports/congestion.rpt -verbose
+estimate_parasitics -global_routing
+repair_timing -setup -repair_tns 100
+repair_timing -hold -hold_margin 15
+detailed_placement
+check_placement
+global_route -start_incremental
+global_route -end_incremental -congestion_report_file $build_dir/reports/congestion_repair.rpt
+write_db $build_dir/7_grt.odb

@@ -27,7 +27,7 @@ $(eval $(call synthesis,fhc_top))
 # and placement, views_cts (after the partition's tree) the top's tree, views (routed partition)
 # the top's routing, sign-off and the project's own checks.
 define views
-build/fhc_lane/$(1)/fhc_lane_%.lib: build/fhc_lane/$(2) flow/fhc_lane/views.tcl flow/scripts/clock_arrival.tcl constraints/fhc_lane.func.sdc
+build/fhc_lane/$(1)/fhc_lane_%.lib: build/fhc_lane/$(2) flow/fhc_lane/views.tcl flow/scripts/clock_arrival.tcl flow/scripts/abstract_cutouts.py constraints/fhc_lane.func.sdc
 	$$(STAGE) $$@ build/fhc_lane/logs/$(1)_$$*.log $$^ -- \
 	  env LEVEL=fhc_lane VIEW_CORNER=$$* VIEW_SOURCE=$(2) VIEW_DIR=$(1) $$(OPENROAD) flow/fhc_lane/views.tcl
 build/fhc_lane/$(1)/fhc_lane.lef: build/fhc_lane/$(1)/fhc_lane_slow.lib

@@ -4,8 +4,9 @@ load_stage $build_dir/4_scan.odb
 source $project_root/flow/scripts/dont_use.tcl
 set_routing_layers -signal M2-M5 -clock M4-M5
 
-# timing-driven global placement
-global_placement -timing_driven -density 0.70 -pad_left 1 -pad_right 1
+# timing- and routability-driven global placement: the first detailed route's markers gathered
+# in the middle columns of the partition, over the elastic buffer's read multiplexers
+global_placement -timing_driven -routability_driven -density 0.70 -pad_left 1 -pad_right 1
 
 # chains by location, per clock domain
 set lane_chains [package_value LANE_CLOCK_CHAINS]

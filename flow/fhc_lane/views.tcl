@@ -29,6 +29,8 @@ file mkdir $view_dir
 write_timing_model -library_name fhc_lane_$corner $view_dir/fhc_lane_$corner.lib
 if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $view_dir/fhc_lane.lef
+  # the layer-wide obstructions cover the partition's own pins: cut them out for the top's router
+  puts [exec python3 $project_root/flow/scripts/abstract_cutouts.py $view_dir/fhc_lane.lef]
 }
 
 # the mean insertion from each clock pin to the partition's registers, for the top's tree,

@@ -99,30 +99,31 @@ foreach inst [$block getInsts] {
 puts "cts: [llength $taps] tap points on the core register tree"
 
 # a tap buffer's delay beside its tap point, and the delay of its wire to the sink, per um, at the
-# slow corner (the mean of a first trial's 28 sinks); each sink is then corrected by its measured miss
-set tap_master [[ord::get_db] findMaster BUFx8_ASAP7_75t_L]
+# slow corner: estimates that only rank the tap points; the choice among them is measured
+set tap_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
 set buffer_delay 45.0
 set wire_delay_per_um 0.25
 set reach 200.0
+set candidates_per_sink 6
 
-proc choose_tap {x y target} {
+# the tap points that best meet a target by the estimates, best first, at most n
+proc ranked_taps {x y target n} {
   global taps dbu buffer_delay wire_delay_per_um reach
-  set best ""
-  set best_score 1e9
+  set scored {}
   foreach tap $taps {
     lassign $tap net tap_x tap_y arrival
     set distance [expr {(abs($tap_x - $x) + abs($tap_y - $y)) / double($dbu)}]
     if {$distance > $reach} continue
-    set score [expr {abs($arrival + $buffer_delay + $wire_delay_per_um * $distance - $target) + 0.1 * $distance}]
-    if {$score < $best_score} {
-      set best_score $score
-      set best $tap
-    }
+    lappend scored [list [expr {abs($arrival + $buffer_delay + $wire_delay_per_um * $distance - $target) + 0.1 * $distance}] $tap]
   }
-  if {$best eq ""} {
+  if {![llength $scored]} {
     error "cts: no tap point within $reach um of ($x, $y)"
   }
-  return $best
+  set ranked {}
+  foreach entry [lrange [lsort -real -index 0 $scored] 0 [expr {$n - 1}]] {
+    lappend ranked [lindex $entry 1]
+  }
+  return $ranked
 }
 
 # the top's core registers with their locations, and the register nearest a point
@@ -149,35 +150,62 @@ proc nearest_register {x y} {
   return $best
 }
 
-# Each macro sink gets a buffer of its own beside its tap point. An SRAM is clocked with the
-# registers around it: its tap is the input of the leaf buffer that clocks the register nearest
-# to its clock pin, and its target that register's arrival. A partition's target is the
-# registers' mean less its own insertion, and its tap the point that best meets it by the delay
-# estimates above; in two more rounds a partition that missed by more than 20 ps moves to the
-# tap point chosen for its target less that miss, and each ends on the tap point of its
-# smallest miss.
-proc hook_sink {number pin kind target} {
-  global block tap_master
-  set box [$pin getBBox]
-  set x [expr {([$box xMin] + [$box xMax]) / 2}]
-  set y [expr {([$box yMin] + [$box yMax]) / 2}]
-  if {$kind eq "sram"} {
-    set register [nearest_register $x $y]
-    foreach iterm [[[$register findITerm CLK] getNet] getITerms] {
+# the mean arrival at the n registers nearest a point
+proc local_mean {x y n} {
+  global core_registers
+  set by_distance {}
+  foreach register $core_registers {
+    lassign $register inst register_x register_y
+    lappend by_distance [list [expr {abs($register_x - $x) + abs($register_y - $y)}] $inst]
+  }
+  set sum 0.0
+  set count 0
+  foreach entry [lrange [lsort -real -index 0 $by_distance] 0 [expr {$n - 1}]] {
+    set arrival [clock_arrival [get_pins [[lindex $entry 1] getName]/CLK] clk_core slow max]
+    if {$arrival ne ""} {
+      set sum [expr {$sum + $arrival}]
+      incr count
+    }
+  }
+  return [expr {$sum / $count}]
+}
+
+# the tree's path above a register, as tap points from its leaf buffer upwards
+proc taps_above {register} {
+  global dbu
+  set found {}
+  set net [[$register findITerm CLK] getNet]
+  for {set level 0} {$level < 5} {incr level} {
+    set driver ""
+    foreach iterm [$net getITerms] {
       if {[$iterm isOutputSignal]} {
-        set leaf [$iterm getInst]
+        set driver [$iterm getInst]
       }
     }
+    if {$driver eq ""} break
     # a clock gate's clock input where a gate drives the register
-    set input [$leaf findITerm A]
+    set input [$driver findITerm A]
     if {$input eq "NULL"} {
-      set input [$leaf findITerm CLK]
+      set input [$driver findITerm CLK]
     }
+    if {$input eq "NULL" || [$input getNet] eq "NULL"} break
     set net [$input getNet]
-    lassign [$leaf getLocation] tap_x tap_y
-  } else {
-    lassign [choose_tap $x $y $target] net tap_x tap_y arrival
+    lappend found [list $net {*}[$driver getLocation] 0]
   }
+  return $found
+}
+
+# Each macro sink gets a buffer of its own beside a tap point of the register tree, and the tap
+# point is chosen by measurement. An SRAM is clocked with the registers around it: its target is
+# the arrival at the register nearest to its clock pin, less a lead, and its candidates are the
+# points of the tree above that register, from its leaf buffer up. A partition's target is the mean arrival at
+# the 64 top registers nearest its clock pin, less its own insertion, so that its registers land
+# with those around it; its candidates are the tap points that best meet it by the estimates.
+# Each round hooks every sink on its next candidate and measures; each sink then ends on the
+# candidate of its smallest miss.
+proc hook_sink {number pin tap} {
+  global block tap_master
+  lassign $tap net tap_x tap_y
   set buffer [odb::dbInst_create $block $tap_master clktap_$number]
   set tap_net [odb::dbNet_create $block clktap_net_$number]
   $tap_net setSigType CLOCK
@@ -198,59 +226,162 @@ proc sink_arrival {pin} {
   return [clock_arrival [get_pins [[$pin getInst] getName]/[[$pin getMTerm] getName]] clk_core slow max]
 }
 
+# An SRAM's read path (access, bank select, register) is the band's longest, and its inputs
+# need hold: it is clocked 60 ps before the register nearest to it.
+set sram_lead 60.0
+
+# sinks: pin, target, candidates, best candidate, its miss, buffer, net
 set sinks {}
-set number 0
 foreach {pin old_net} $macro_sinks {
+  set box [$pin getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
   if {[[[$pin getInst] getMaster] getName] eq "fhc_lane"} {
-    set kind partition
-    set target [expr {$register_mean - $lane_core_insertion}]
+    set target [expr {[local_mean $x $y 64] - $lane_core_insertion}]
+    set candidates [ranked_taps $x $y $target $candidates_per_sink]
   } else {
-    set kind sram
-    set box [$pin getBBox]
-    set register [nearest_register [$box xMin] [$box yMin]]
-    set target [clock_arrival [get_pins [$register getName]/CLK] clk_core slow max]
+    set register [nearest_register $x $y]
+    set target [expr {[clock_arrival [get_pins [$register getName]/CLK] clk_core slow max] - $sram_lead}]
+    set candidates [taps_above $register]
   }
-  lappend sinks [list $pin $kind $target 0.0 {*}[hook_sink $number $pin $kind $target] "" 0.0]
-  incr number
+  lappend sinks [list $pin $target $candidates 0 "" "" ""]
 }
+
 set tap_report [open $build_dir/reports/clock_taps.rpt w]
-set rounds 4
-for {set round 1} {$round <= $rounds} {incr round} {
+set number 0
+for {set round 0} {$round <= $candidates_per_sink} {incr round} {
+  set final [expr {$round == $candidates_per_sink}]
+  set hooked {}
+  foreach sink $sinks {
+    lassign $sink pin target candidates best best_miss buffer tap_net
+    if {$buffer ne ""} {
+      unhook_sink $pin $buffer $tap_net
+    }
+    set choice [expr {$final ? $best : min($round, [llength $candidates] - 1)}]
+    lassign [hook_sink $number $pin [lindex $candidates $choice]] buffer tap_net
+    incr number
+    lappend hooked [list $pin $target $candidates $best $best_miss $buffer $tap_net $choice]
+  }
   detailed_placement
   estimate_parasitics -placement
   sta::find_timing_cmd 1
-  puts $tap_report "round $round"
+  puts $tap_report [expr {$final ? "final" : "round $round"}]
   puts $tap_report [spread_line "core registers" [core_register_arrivals]]
-  set moved {}
+  set sinks {}
   set worst 0.0
-  foreach sink $sinks {
-    lassign $sink pin kind target offset buffer tap_net best_miss best_offset
+  foreach entry $hooked {
+    lassign $entry pin target candidates best best_miss buffer tap_net choice
     set arrival [sink_arrival $pin]
-    set error [expr {$arrival - $target}]
-    set worst [expr {max($worst, abs($error))}]
-    puts $tap_report [format "  %-44s target %6.1f  arrival %6.1f  error %+6.1f ps" \
-      "[[$pin getInst] getName]/[[$pin getMTerm] getName]" $target $arrival $error]
-    if {$best_miss eq "" || abs($error) < abs($best_miss)} {
-      set best_miss $error
-      set best_offset $offset
+    set miss [expr {$arrival - $target}]
+    set worst [expr {max($worst, abs($miss))}]
+    puts $tap_report [format "  %-44s candidate %d  target %6.1f  arrival %6.1f  miss %+6.1f ps" \
+      "[[$pin getInst] getName]/[[$pin getMTerm] getName]" $choice $target $arrival $miss]
+    if {$best_miss eq "" || abs($miss) < abs($best_miss)} {
+      set best $choice
+      set best_miss $miss
     }
-    if {$kind eq "sram"} {
-      lappend moved $sink
-      continue
-    } elseif {$round < $rounds - 1 && abs($error) > 20.0} {
-      set offset [expr {$offset + $error}]
-    } elseif {$round == $rounds - 1 && $best_offset != $offset} {
-      set offset $best_offset
-    } else {
-      lappend moved [list $pin $kind $target $offset $buffer $tap_net $best_miss $best_offset]
-      continue
+    lappend sinks [list $pin $target $candidates $best $best_miss $buffer $tap_net]
+  }
+  puts $tap_report [format "  worst miss %.1f ps" $worst]
+}
+
+# A partition at the band's ends finds no tap point early enough within reach: it is driven by
+# a chain of buffers, one every 90 um, from the tap point whose arrival plus the chain's
+# estimated delay best meets its target. The estimate starts at 40 ps a buffer and, in each of
+# three rounds, takes up the measured miss spread over the chain's buffers. Each partition ends
+# on the chain or single tap of its smallest miss.
+set chain_pitch 90.0
+proc chain_sink {number pin target chain_stage_delay} {
+  global block tap_master taps dbu chain_pitch
+  set box [$pin getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set best ""
+  set best_score 1e9
+  foreach tap $taps {
+    lassign $tap net tap_x tap_y arrival
+    set distance [expr {(abs($tap_x - $x) + abs($tap_y - $y)) / double($dbu)}]
+    set stages [expr {max(1, int(ceil($distance / $chain_pitch)))}]
+    set score [expr {abs($arrival + $stages * $chain_stage_delay - $target) + 0.02 * $distance}]
+    if {$score < $best_score} {
+      set best_score $score
+      set best [list $net $tap_x $tap_y $stages]
     }
+  }
+  lassign $best net tap_x tap_y stages
+  set buffers {}
+  set nets {}
+  for {set stage 0} {$stage < $stages} {incr stage} {
+    set fraction [expr {double($stage) / $stages}]
+    set buffer [odb::dbInst_create $block $tap_master clkchain_${number}_$stage]
+    set out [odb::dbNet_create $block clkchain_net_${number}_$stage]
+    $out setSigType CLOCK
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $out
+    $buffer setLocation [expr {int($tap_x + $fraction * ($x - $tap_x))}] [expr {int($tap_y + $fraction * ($y - $tap_y))}]
+    $buffer setPlacementStatus PLACED
+    lappend buffers $buffer
+    lappend nets $out
+    set net $out
+  }
+  $pin connect $net
+  return [list $buffers $nets]
+}
+proc unchain_sink {pin buffers nets} {
+  $pin disconnect
+  foreach buffer $buffers {
+    odb::dbInst_destroy $buffer
+  }
+  foreach net $nets {
+    odb::dbNet_destroy $net
+  }
+}
+
+# chained: pin, target, tap candidates, best tap, best miss, stage delay, best chain stage delay
+# (empty while the single tap is best), buffers, nets
+set chained {}
+foreach sink $sinks {
+  lassign $sink pin target candidates best best_miss buffer tap_net
+  if {[[[$pin getInst] getMaster] getName] eq "fhc_lane" && abs($best_miss) > 30.0} {
     unhook_sink $pin $buffer $tap_net
-    lappend moved [list $pin $kind $target $offset {*}[hook_sink $number $pin $kind [expr {$target - $offset}]] $best_miss $best_offset]
+    lappend chained [list $pin $target $candidates $best $best_miss 40.0 "" {*}[chain_sink $number $pin $target 40.0]]
     incr number
   }
-  set sinks $moved
-  puts $tap_report [format "  worst miss %.1f ps" $worst]
+}
+for {set round 0} {$round < 4 && [llength $chained]} {incr round} {
+  set final [expr {$round == 3}]
+  detailed_placement
+  estimate_parasitics -placement
+  sta::find_timing_cmd 1
+  puts $tap_report [expr {$final ? "chains, final" : "chains, round $round"}]
+  set next {}
+  foreach entry $chained {
+    lassign $entry pin target candidates best best_miss stage_delay best_stage_delay buffers nets
+    set arrival [sink_arrival $pin]
+    set miss [expr {$arrival - $target}]
+    puts $tap_report [format "  %-44s chain of %d at %.0f ps a buffer  target %6.1f  arrival %6.1f  miss %+6.1f ps" \
+      "[[$pin getInst] getName]/[[$pin getMTerm] getName]" [llength $buffers] $stage_delay $target $arrival $miss]
+    if {$final} continue
+    if {abs($miss) < abs($best_miss)} {
+      set best_miss $miss
+      set best_stage_delay $stage_delay
+    }
+    unchain_sink $pin $buffers $nets
+    if {$round < 2} {
+      set stage_delay [expr {$stage_delay + $miss / [llength $buffers]}]
+      lappend next [list $pin $target $candidates $best $best_miss $stage_delay $best_stage_delay {*}[chain_sink $number $pin $target $stage_delay]]
+    } elseif {$best_stage_delay ne ""} {
+      lappend next [list $pin $target $candidates $best $best_miss $best_stage_delay $best_stage_delay {*}[chain_sink $number $pin $target $best_stage_delay]]
+    } else {
+      set single [hook_sink $number $pin [lindex $candidates $best]]
+      lappend next [list $pin $target $candidates $best $best_miss $stage_delay "" [lindex $single 0] [lindex $single 1]]
+      puts $tap_report "    back on tap candidate $best"
+    }
+    incr number
+  }
+  if {!$final} {
+    set chained $next
+  }
 }
 close $tap_report
 global_connect

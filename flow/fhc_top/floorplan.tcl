@@ -105,7 +105,7 @@ for {set lane 0} {$lane < 8} {incr lane} {
           partition_pin [concat [bus_bits rx_data 40] clk_lane rst_lane_n] {
     set shape [lindex [[lindex [[$lane_master findMTerm $partition_pin] getMPins] 0] getGeometry] 0]
     set x [expr {($lane_x + ([$shape xMin] + [$shape xMax]) / 2) / double($dbu)}]
-    place_pin -pin_name $top_pin -layer M5 -location [list $x 0.192] -pin_size {0.048 0.384}
+    place_pin -pin_name $top_pin -layer M5 -location [list $x 0.192] -pin_size {0.024 0.384}
   }
 }
 set right [concat cpl_valid cpl_ready cpl_last [bus_bits cpl_data 64] \

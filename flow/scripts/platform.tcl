@@ -95,9 +95,11 @@ proc strap_clear {x} {
 proc place_pin_row {pins edge layer first step} {
   global die_width die_height
   set position $first
-  # pin centres on the layer's routing tracks
-  set track [dict get {M5 {0.012 0.048} M7 {0.016 0.064}} $layer]
-  lassign $track track_offset track_pitch
+  # pin centres on the layer's routing tracks, each pin as wide as the layer's narrowest wire:
+  # the kit allows only the widths of its table on M5 and M7, and a router's wire onto a wider
+  # pin left a shape that was no rectangle (RECTONLY)
+  set track [dict get {M5 {0.012 0.048 0.024} M7 {0.016 0.064 0.032}} $layer]
+  lassign $track track_offset track_pitch pin_width
   foreach pin $pins {
     set position [strap_clear $position]
     set position [expr {$track_offset + ceil(($position - $track_offset) / $track_pitch - 0.001) * $track_pitch}]
@@ -106,7 +108,7 @@ proc place_pin_row {pins edge layer first step} {
       south { set location [list $position 0.192] }
       north { set location [list $position [expr {$die_height - 0.192}]] }
     }
-    place_pin -pin_name $pin -layer $layer -location $location -pin_size {0.048 0.384}
+    place_pin -pin_name $pin -layer $layer -location $location -pin_size [list $pin_width 0.384]
     set position [expr {$position + $step}]
   }
   return $position

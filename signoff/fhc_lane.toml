@@ -1,9 +1,13 @@
 include = "signoff/fhc_lane.limits.toml"
 design = "designs/fhc_lane.json"
 
+# the database to judge: the routed one, or an earlier stage's while working (-D stage=7_grt)
+[vars]
+stage = "final"
+
 [files]
 synth = "build/fhc_lane/synth.v"
-odb = "build/fhc_lane/final.odb"
+odb = "build/fhc_lane/$stage.odb"
 gds = "build/fhc_lane/final.gds"
 
 [[mode]]
@@ -65,3 +69,44 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched by location after placement; the RTL declares the ports and ties the outputs low"
+
+# clock-domain crossings and asynchronous inputs (specification, clock domains and resets)
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_elastic_buffer.read_gray", "u_elastic_buffer.write_gray", "u_position_crossing.count_gray", "u_position_crossing.running", "u_registers.u_control.acknowledge_toggle", "u_registers.u_control.request_toggle", "u_registers.u_core_status.acknowledge_toggle", "u_registers.u_core_status.request_toggle", "u_registers.u_lane_status.acknowledge_toggle", "u_registers.u_lane_status.request_toggle", "u_up_control.core_ready", "u_up_control.stalled"]
+reason = "the elastic buffer's Gray pointers, the frame-position Gray count and its running flag, the request and acknowledge toggles of the three register handshakes, and the lane-up controller's ready and stall flags, each into a two-stage synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_ring_n", "rst_lane_n", "rst_core_n"]
+reason = "each reset port is asserted asynchronously and released through its own two-stage reset synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_lane_reset.reset_second", "u_ring_reset.reset_second"]
+reason = "the synchronized lane and ring resets reach the core-side and lane-side copies only through reset synchronizers of the receiving clock"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_registers.u_lane_status.held_status", "u_registers.u_lane_status.refused", "u_registers.u_core_status.held_status", "u_registers.u_core_status.refused"]
+reason = "status held in its own clock and read in the ring clock once the synchronized acknowledge matches the request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_registers.u_node.reg_address"]
+reason = "the register address is held in the ring clock and sampled in the status clock on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_registers.u_control.held_data", "u_registers.u_control.refused"]
+reason = "configuration data held in the ring clock and taken in the lane clock on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_position_crossing.held_hfn", "u_position_crossing.held_bfn"]
+reason = "the frame numbers held beside the Gray position count and taken in the core clock when the synchronized count shows a new frame"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_elastic_buffer.g_fifo[*].g_row[*].row_word"]
+reason = "elastic-buffer entries written in the lane clock and read in the core clock only behind the synchronized Gray write pointer"

@@ -2,9 +2,13 @@ include = ["signoff/fhc_top.limits.toml", "signoff/fhc_top.bumps.toml"]
 design = "design.json"
 patience = 4
 
+# the database to judge: the routed one, or an earlier stage's while working (-D stage=7_grt)
+[vars]
+stage = "final"
+
 [files]
 synth = "build/fhc_top/synth.v"
-odb = "build/fhc_top/final.odb"
+odb = "build/fhc_top/$stage.odb"
 gds = "build/fhc_top/final.gds"
 
 [[mode]]

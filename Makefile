@@ -34,7 +34,7 @@ build/fhc_lane/$(1)/fhc_lane.lef: build/fhc_lane/$(1)/fhc_lane_slow.lib
 endef
 $(eval $(call views,views_place,5_place.odb))
 $(eval $(call views,views_cts,6_cts.odb))
-$(eval $(call views,views,final.odb))
+$(eval $(call views,views,routed.odb))
 LANE_VIEWS_PLACE := build/fhc_lane/views_place/fhc_lane.lef build/fhc_lane/views_place/fhc_lane_slow.lib build/fhc_lane/views_place/fhc_lane_fast.lib
 LANE_VIEWS_CTS := build/fhc_lane/views_cts/fhc_lane_slow.lib build/fhc_lane/views_cts/fhc_lane_fast.lib
 LANE_VIEWS_FINAL := build/fhc_lane/views/fhc_lane_slow.lib build/fhc_lane/views/fhc_lane_typical.lib build/fhc_lane/views/fhc_lane_fast.lib
@@ -54,16 +54,22 @@ $(eval $(call stage,fhc_top,3_pdn.odb,build/fhc_top/2_floorplan.odb,pdn,))
 $(eval $(call stage,fhc_top,5_place.odb,build/fhc_top/4_scan.odb,place,flow/scripts/scan_stitch.tcl flow/scripts/report_stage.tcl flow/scripts/dont_use.tcl rtl/fhc_pkg.sv constraints/fhc_top.func.sdc $(LANE_VIEWS_PLACE),LANE_VIEWS=views_place))
 
 $(eval $(call stage,fhc_top,6_cts.odb,build/fhc_top/5_place.odb,cts,flow/scripts/report_stage.tcl flow/scripts/dont_use.tcl flow/scripts/clock_arrival.tcl constraints/fhc_top.func.sdc $(LANE_VIEWS_CTS),LANE_VIEWS=views_cts))
-$(eval $(call stage,fhc_top,7_grt.odb,build/fhc_top/6_cts.odb,grt,flow/scripts/global_route.tcl flow/scripts/report_stage.tcl flow/scripts/dont_use.tcl constraints/fhc_top.func.sdc $(LANE_VIEWS_FINAL),LANE_VIEWS=views))
-$(eval $(call stage,fhc_top,final.odb,build/fhc_top/7_grt.odb,route,flow/scripts/route.tcl flow/scripts/report_stage.tcl flow/scripts/dont_use.tcl constraints/fhc_top.func.sdc $(LANE_VIEWS_FINAL),LANE_VIEWS=views))
-build/fhc_top/final.gds: build/fhc_lane/final.gds
+# the top routes against the partition's views after its tree, so that it need not wait for the
+# partition's detailed route; sign-off and the project's own checks read the routed partition's
+$(eval $(call stage,fhc_top,7_grt.odb,build/fhc_top/6_cts.odb,grt,flow/scripts/global_route.tcl flow/scripts/report_stage.tcl flow/scripts/dont_use.tcl constraints/fhc_top.func.sdc $(LANE_VIEWS_CTS),LANE_VIEWS=views_cts))
+$(eval $(call stage,fhc_top,8_drt.odb,build/fhc_top/7_grt.odb,route,flow/scripts/route.tcl flow/scripts/report_stage.tcl flow/scripts/dont_use.tcl constraints/fhc_top.func.sdc $(LANE_VIEWS_CTS),LANE_VIEWS=views_cts))
+# routing repair (the nets of the detailed route's last markers routed again) and fill: the routed database
+$(eval $(call stage,fhc_top,routed.odb,build/fhc_top/8_drt.odb,eco,flow/scripts/eco_route.tcl flow/scripts/report_stage.tcl flow/scripts/dont_use.tcl constraints/fhc_top.func.sdc $(LANE_VIEWS_CTS),LANE_VIEWS=views_cts))
+build/fhc_top/routed.gds: build/fhc_lane/routed.gds build/fhc_lane/views/fhc_lane.lef
 
 $(eval $(call stage,fhc_lane,6_cts.odb,build/fhc_lane/5_place.odb,cts,flow/scripts/report_stage.tcl flow/scripts/dont_use.tcl constraints/fhc_lane.func.sdc))
 $(eval $(call stage,fhc_lane,7_grt.odb,build/fhc_lane/6_cts.odb,grt,flow/scripts/global_route.tcl flow/scripts/report_stage.tcl flow/scripts/dont_use.tcl constraints/fhc_lane.func.sdc))
-$(eval $(call stage,fhc_lane,final.odb,build/fhc_lane/7_grt.odb,route,flow/scripts/route.tcl flow/scripts/report_stage.tcl flow/scripts/dont_use.tcl constraints/fhc_lane.func.sdc))
+$(eval $(call stage,fhc_lane,8_drt.odb,build/fhc_lane/7_grt.odb,route,flow/scripts/route.tcl flow/scripts/report_stage.tcl flow/scripts/dont_use.tcl constraints/fhc_lane.func.sdc))
+# routing repair (the nets of the detailed route's last markers routed again) and fill: the routed database
+$(eval $(call stage,fhc_lane,routed.odb,build/fhc_lane/8_drt.odb,eco,flow/scripts/eco_route.tcl flow/scripts/report_stage.tcl flow/scripts/dont_use.tcl constraints/fhc_lane.func.sdc))
 
-build/%/final.gds: build/%/final.odb flow/scripts/stream.sh
-	$(STAGE) $@ build/$*/logs/stream.log build/$*/final.odb flow/scripts/stream.sh -- flow/scripts/stream.sh $*
+build/%/routed.gds: build/%/routed.odb flow/scripts/stream.sh
+	$(STAGE) $@ build/$*/logs/stream.log build/$*/routed.odb flow/scripts/stream.sh -- flow/scripts/stream.sh $*
 
 build/%/4_scan.odb: build/%/3_pdn.odb flow/scripts/scan_swap.tcl
 	$(STAGE) $@ build/$*/logs/4_scan.log $^ -- env LEVEL=$* $(OPENROAD) flow/scripts/scan_swap.tcl
@@ -71,12 +77,12 @@ build/%/4_scan.odb: build/%/3_pdn.odb flow/scripts/scan_swap.tcl
 synth-lane: build/fhc_lane/synth.v
 place-lane: build/fhc_lane/5_place.odb
 cts-lane: build/fhc_lane/6_cts.odb
-route-lane: build/fhc_lane/final.odb
-gds-lane: build/fhc_lane/final.gds
+route-lane: build/fhc_lane/routed.odb
+gds-lane: build/fhc_lane/routed.gds
 synth-top: build/fhc_top/synth.v
 place-top: build/fhc_top/5_place.odb
 cts-top: build/fhc_top/6_cts.odb
-route-top: build/fhc_top/final.odb
+route-top: build/fhc_top/routed.odb
 views-lane: $(LANE_VIEWS_FINAL)
 
 clean:
@@ -104,7 +110,7 @@ test-flow: build/fhc_lane/5_place.odb $(LANE_VIEWS_PLACE) build/fhc_top/synth.v
 # the whole sign-off: every level to GDS, the sign-off command on the partition and then the top,
 # and the project's own checks; it goes on past a failure and ends with the verdicts
 signoff:
-	$(MAKE) build/fhc_lane/final.gds $(LANE_VIEWS_FINAL) build/fhc_top/final.gds
+	$(MAKE) build/fhc_lane/routed.gds $(LANE_VIEWS_FINAL) build/fhc_top/routed.gds
 	status=0; \
 	signoff run signoff/fhc_lane.toml -j $(THREADS) || status=1; \
 	signoff run signoff/fhc_top.toml -j $(THREADS) || status=1; \

@@ -179,3 +179,103 @@ a run may also include the change that the next commit records.
      - 0
      - 26,144
      - -
+   * - 08
+     - e24385b
+     - fhc_lane
+     - global route; detailed route to iteration 2, stopped
+     - -52.2 (output budgets from an ideal clock)
+     - -84.3
+     - +15.0
+     - 0
+     - 4,284
+     - -
+   * - 09
+     - e24385b
+     - fhc_top
+     - clock tree, macro taps on the register mean (run 3)
+     - -61.7
+     - -
+     - +15.0
+     - -
+     - -
+     - -
+   * - 09
+     - e24385b
+     - fhc_top
+     - clock tree, measured taps and chains (run 4)
+     - -5.28
+     - -5.28
+     - +15.0
+     - -
+     - -
+     - -
+   * - 09
+     - d7a52da
+     - fhc_top
+     - clock tree, local targets (run 5)
+     - +0.07
+     - 0
+     - +15.0
+     - -
+     - -
+     - -
+   * - 10
+     - d7a52da
+     - fhc_top
+     - global route trial, two congestion iterations
+     - -
+     - -
+     - -
+     - 63,551
+     - -
+     - -
+   * - 08
+     - d7a52da
+     - fhc_lane
+     - placement (routability-driven)
+     - +2.07
+     - 0
+     - +9.84
+     - -
+     - -
+     - 5,418
+   * - 08
+     - d7a52da
+     - fhc_lane
+     - clock tree
+     - +0.23
+     - 0
+     - +15.0
+     - -
+     - -
+     - 5,959
+   * - 08
+     - d7a52da
+     - fhc_lane
+     - global route, repair
+     - 0.00
+     - 0
+     - +15.0
+     - 0
+     - -
+     - -
+   * - 10
+     - d9f03e6
+     - fhc_top
+     - placement (bank select chain)
+     - +0.11
+     - 0
+     - -10.29
+     - -
+     - -
+     - -
+   * - 10
+     - d9f03e6
+     - fhc_top
+     - clock tree
+     - -20.54
+     - -20.54
+     - +15.0
+     - -
+     - -
+     - -

@@ -3,12 +3,12 @@ design = "designs/fhc_lane.json"
 
 # the database to judge: the routed one, or an earlier stage's while working (-D stage=7_grt)
 [vars]
-stage = "final"
+stage = "routed"
 
 [files]
 synth = "build/fhc_lane/synth.v"
 odb = "build/fhc_lane/$stage.odb"
-gds = "build/fhc_lane/final.gds"
+gds = "build/fhc_lane/routed.gds"
 
 [[mode]]
 name = "func"

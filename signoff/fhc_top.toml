@@ -4,12 +4,12 @@ patience = 4
 
 # the database to judge: the routed one, or an earlier stage's while working (-D stage=7_grt)
 [vars]
-stage = "final"
+stage = "routed"
 
 [files]
 synth = "build/fhc_top/synth.v"
 odb = "build/fhc_top/$stage.odb"
-gds = "build/fhc_top/final.gds"
+gds = "build/fhc_top/routed.gds"
 
 [[mode]]
 name = "func"
@@ -28,7 +28,7 @@ name = "fakeram_256x64"
 [[macro]]
 name = "fhc_lane"
 lef = "build/fhc_lane/views/fhc_lane.lef"
-gds = "build/fhc_lane/final.gds"
+gds = "build/fhc_lane/routed.gds"
 lib = { slow = "build/fhc_lane/views/fhc_lane_slow.lib", typical = "build/fhc_lane/views/fhc_lane_typical.lib", fast = "build/fhc_lane/views/fhc_lane_fast.lib" }
 
 # scan ports in functional mode, against their chain's clock, with 100 ps outside for the chip's

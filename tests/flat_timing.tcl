@@ -1,9 +1,9 @@
 source [file join [file dirname [info script]] flat_design.tcl]
 
-set top_netlist [input_path TOP_NETLIST build/fhc_top/final.v]
-set lane_netlist [input_path LANE_NETLIST build/fhc_lane/final.v]
-set top_spef [input_path TOP_SPEF build/fhc_top/final.spef]
-set lane_spef [input_path LANE_SPEF build/fhc_lane/final.spef]
+set top_netlist [input_path TOP_NETLIST build/fhc_top/routed.v]
+set lane_netlist [input_path LANE_NETLIST build/fhc_lane/routed.v]
+set top_spef [input_path TOP_SPEF build/fhc_top/routed.spef]
+set lane_spef [input_path LANE_SPEF build/fhc_lane/routed.spef]
 foreach {path what} [list $top_netlist "top netlist" $lane_netlist "partition netlist" \
                          $top_spef "top parasitics" $lane_spef "partition parasitics"] {
   require_input $path $what

@@ -42,8 +42,8 @@ if {$stage eq "routed"} {
   if {$in_openroad} {
     stop "the final netlists are read by sta: run this script with sta"
   }
-  set lane_netlist [input_path LANE_NETLIST build/fhc_lane/final.v]
-  set lane_spef [input_path LANE_SPEF build/fhc_lane/final.spef]
+  set lane_netlist [input_path LANE_NETLIST build/fhc_lane/routed.v]
+  set lane_spef [input_path LANE_SPEF build/fhc_lane/routed.spef]
   require_input $lane_netlist "partition netlist"
   require_input $lane_spef "partition parasitics"
   set ::clock_tree_built 1
@@ -57,8 +57,8 @@ if {$stage eq "routed"} {
     }
     set prefixes {""}
   } else {
-    set top_netlist [input_path TOP_NETLIST build/fhc_top/final.v]
-    set top_spef [input_path TOP_SPEF build/fhc_top/final.spef]
+    set top_netlist [input_path TOP_NETLIST build/fhc_top/routed.v]
+    set top_spef [input_path TOP_SPEF build/fhc_top/routed.spef]
     require_input $top_netlist "top netlist"
     require_input $top_spef "top parasitics"
     attempt {

@@ -347,8 +347,8 @@ def main():
         print("usage: scan_shift.py fhc_lane|fhc_top [NETLIST] [LANE_NETLIST]")
         sys.exit(2)
     level = sys.argv[1]
-    netlist = Path(sys.argv[2] if len(sys.argv) > 2 else root / f"build/{level}/final.v").resolve()
-    lane_netlist = Path(sys.argv[3] if len(sys.argv) > 3 else root / "build/fhc_lane/final.v").resolve()
+    netlist = Path(sys.argv[2] if len(sys.argv) > 2 else root / f"build/{level}/routed.v").resolve()
+    lane_netlist = Path(sys.argv[3] if len(sys.argv) > 3 else root / "build/fhc_lane/routed.v").resolve()
     build = root / "build/scan_shift" / level
     build.mkdir(parents=True, exist_ok=True)
     if not netlist.exists():

@@ -1,7 +1,7 @@
 source [file join [file dirname [info script]] flat_design.tcl]
 
 set level [expr {[info exists ::env(VT_LEVEL)] ? $::env(VT_LEVEL) : "fhc_lane"}]
-set database [input_path VT_DB build/$level/final.odb]
+set database [input_path VT_DB build/$level/routed.odb]
 set share_limit [limit VT_SLVT_PCT 35]
 if {!$in_openroad} {
   stop "the database is read by openroad: run this script with openroad"

@@ -19,8 +19,8 @@ set_wire_rc -clock -layer M5
 if {$source_db ne "5_place.odb"} {
   set_propagated_clock [all_clocks]
 }
-if {[file exists $build_dir/final.spef] && $source_db eq "final.odb"} {
-  read_spef $build_dir/final.spef
+if {[file exists $build_dir/routed.spef] && $source_db eq "routed.odb"} {
+  read_spef $build_dir/routed.spef
 } else {
   estimate_parasitics -placement
 }

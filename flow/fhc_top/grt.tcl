@@ -1,4 +1,10 @@
 set top_layer M7
 # after the tree, port budgets count from the registers' mean clock arrival (see the constraints)
 set ::clock_tree_built 1
+# Over the SRAM pairs and the partition row only M6 runs horizontally, and the band's long buses
+# (the packed words to the MAC staging, the read select's partial words) meet there: M6 keeps
+# 95% of its tracks (record 11). The route goes on where overflow is left after 30 rounds, so
+# that the detailed route and sign-off show where; a miss stands in the runs records.
+set layer_adjustments {M6 0.05}
+set global_route_options {-allow_congestion -congestion_iterations 30}
 source $::env(PROJECT_ROOT)/flow/scripts/global_route.tcl

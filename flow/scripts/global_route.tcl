@@ -6,7 +6,16 @@ source $project_root/flow/scripts/dont_use.tcl
 # global route from M2 to the level's top layer, clocks from M4
 set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
 set_global_routing_layer_adjustment M2-$top_layer 0.25
-global_route -congestion_report_file $build_dir/reports/congestion.rpt -verbose
+# a level may set its own adjustments ({layer value ...}) and global_route options
+if {[info exists layer_adjustments]} {
+  foreach {layer value} $layer_adjustments {
+    set_global_routing_layer_adjustment $layer $value
+  }
+}
+if {![info exists global_route_options]} {
+  set global_route_options {}
+}
+global_route -congestion_report_file $build_dir/reports/congestion.rpt -verbose {*}$global_route_options
 estimate_parasitics -global_routing
 repair_timing -setup -repair_tns 100
 repair_timing -hold -hold_margin 15

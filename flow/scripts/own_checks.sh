@@ -16,7 +16,7 @@ check() {
 }
 
 for level in fhc_lane fhc_top; do
-  check "floorplan and scan targets, $level" env LEVEL=$level CHECK_DB=build/$level/final.odb $openroad_run flow/scripts/check_floorplan.tcl
+  check "floorplan and scan targets, $level" env LEVEL=$level CHECK_DB=build/$level/routed.odb $openroad_run flow/scripts/check_floorplan.tcl
   check "threshold share, $level" env VT_LEVEL=$level $openroad_run tests/vt_share.tcl
   check "scan shift, $level" python3 tests/scan_shift.py $level
   check "four-state reset, $level" python3 tests/xprop.py $level

@@ -15,7 +15,7 @@ for flavor in L R SL; do
 done
 if [ "$level" = fhc_top ]; then
   lefs+=("$platform/lef/fakeram_256x128.lef" "$platform/lef/fakeram_256x64.lef" "$PROJECT_ROOT/build/fhc_lane/views/fhc_lane.lef")
-  gds+=("$PROJECT_ROOT/build/fhc_lane/final.gds")
+  gds+=("$PROJECT_ROOT/build/fhc_lane/routed.gds")
 fi
 
 # the technology file finds its LEFs relative to the DEF's folder
@@ -27,10 +27,10 @@ $PYTHON_EXE "$FLOW_HOME/util/generate_klayout_tech.py" \
 
 GDS_ALLOW_EMPTY='fakeram.*' klayout -zz \
   -rd design_name="$level" \
-  -rd in_def="$build/final.def" \
+  -rd in_def="$build/routed.def" \
   -rd in_files="${gds[*]}" \
   -rd seal_file="" \
-  -rd out_file="$build/final.gds" \
+  -rd out_file="$build/routed.gds" \
   -rd tech_file="$build/klayout.lyt" \
   -rd layer_map="" \
   -r "$FLOW_HOME/util/def2stream.py"

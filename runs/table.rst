@@ -279,3 +279,33 @@ a run may also include the change that the next commit records.
      - -
      - -
      - -
+   * - 11
+     - 591325f
+     - fhc_top
+     - global route (M6 at 0.05), repair
+     - -141.0
+     - -7,735
+     - +15.0
+     - 0
+     - -
+     - -
+   * - 12
+     - d7a52da
+     - fhc_lane
+     - detailed route, repair and fill; sign-off FAIL (slack, electrical, sdc)
+     - -29.2 (sign-off)
+     - -
+     - -140 (shift, sign-off)
+     - 0
+     - 0
+     - 5,994
+   * - 13
+     - 591325f
+     - fhc_top
+     - detailed route stopped, DRT-0255 at four SRAMs' pins
+     - -
+     - -
+     - -
+     - 0
+     - -
+     - -

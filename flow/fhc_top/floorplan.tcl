@@ -74,15 +74,23 @@ for {set pair 0} {$pair < 8} {incr pair} {
 set band_bottom [expr {$row_y + $lane_height + $band_gap}]
 set sram_y [expr {$band_bottom + 2.0}]
 set pitch [expr {$die_width / 10.0}]
+# The SRAMs' pins are 24 nm high on M4 at the edge, 0.012 um above a 0.048 um grid of their own:
+# each origin lies on the top's M4 tracks (y a multiple of 0.048 um) and puts its pin edge on an
+# M5 track (x 0.012 um from one), or the router finds no access to them (DRT-0255, runs record 13)
+set sram_y [expr {round($sram_y / 0.048) * 0.048}]
+set track_x 0.048
 foreach group $groups index {0 1 2 3 4 5 6 7 8} {
   set centre [expr {($index + 0.5) * $pitch}]
-  place_at [$block findInst [lindex $group 0]] [expr {$centre - $sram_width}] $sram_y R0
-  place_at [$block findInst [lindex $group 1]] $centre $sram_y MY
+  set left_x [expr {floor(($centre - $sram_width) / $track_x) * $track_x}]
+  set mirror_phase [expr {0.024 - fmod($sram_width, $track_x)}]
+  set right_x [expr {ceil(($centre - $mirror_phase) / $track_x) * $track_x + $mirror_phase}]
+  place_at [$block findInst [lindex $group 0]] $left_x $sram_y R0
+  place_at [$block findInst [lindex $group 1]] $right_x $sram_y MY
 }
 set centre [expr {9.5 * $pitch}]
 lassign [master_size fakeram_256x64] table_width table_height
 foreach name [lsort $tables] y [list $sram_y [expr {$sram_y + $table_height}]] {
-  place_at [$block findInst $name] [expr {$centre - $table_width / 2}] $y R0
+  place_at [$block findInst $name] [expr {floor(($centre - $table_width / 2) / $track_x) * $track_x}] $y R0
 }
 
 # no standard-cell rows south of the band: the partition row, its channels and the strip along

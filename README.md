@@ -8,58 +8,69 @@ the FFT cluster, compresses the returning PRBs to block floating point and packs
 Ethernet MAC. The specification is `doc/plan.rst` and `doc/interface.rst`; the review findings and the runs that
 cover them are in `doc/design_review.rst`.
 
-![fhc_top after placement](runs/fhc_top_place.png)
+![fhc_lane after routing](runs/fhc_lane_routed.png)
 
-*The top after placement (runs record 03): the partition row on the south edge, the SRAM band behind it, the top's
-registers coloured by unit.*
+*The lane partition after routing (runs record 12): 84.9 x 123.9 um, M1 to M5, 34,848 cells.*
 
 ## Status
 
-The design is **not signed off**. No level has a GDS or a whole `signoff run` yet.
+The design is **not signed off**. The partition has a GDS and a whole `signoff run` in both modes; the top is
+routed globally and its detailed route is open. RTL freeze is not declared. Figures below name their runs record
+(in `runs/`) and commit; the runs table `runs/table.rst` has every run.
 
 Closed:
-- RTL of both levels at full size. Both benches pass on the RTL with coverage and the mutant check
-  (`signoff run --only lock,design,bench,coverage,mutants`): lines and branches covered 99.4% and 98.4% in the
-  partition and 97.6% and 96.1% at the top; mutants caught 28 of 30 and 17 of 20 in the partition, 27 of 30 and
-  19 of 20 at the top.
-- The 4 us lane-offset case: `fhc_top_tb +test=skew4us_hyperframe` gives aligned bursts over all 64 AxC across a
-  hyperframe boundary; lane throughput 1.000 sample per lane cycle, return throughput 1.000 beat per cycle, return
-  latency 13 cycles (limit 16).
-- Synthesis, floorplan, power grid, scan swap and stitching, and placement of both levels at full size and
-  1.125 GHz, held to the floorplan and scan targets by `flow/scripts/check_floorplan.tcl`; placed setup slack at
-  the slow corner +0.74 ps in the partition and -9.3 ps at the top (ideal clocks, within 5% of the period); the
-  early sign-off checks of both levels' constraints.
-- The partition's clock tree (setup +0.56 ps, hold +15 ps) and global route without overflow.
-- The project's own checks that need no routing (record 07): scan shift through all 12 chains of the placed
-  partition, every scan flop on a chain; the four-state reset simulation of both levels, no control output
-  unknown; the Gray-bus spread of the placed partition, at most 41 ps of spread and 126 ps from launch.
+- RTL of both levels at full size; benches, coverage and mutants pass on both levels (`signoff run --only
+  design,bench,coverage,mutants`; partition in its whole run at commit 591325f, top at commit d9f03e6 after the
+  bank-select change). The 4 us lane-offset case: `fhc_top_tb +test=skew4us_hyperframe` gives aligned bursts over
+  all 64 AxC across a hyperframe boundary; lane throughput 1.000 sample per lane cycle, return throughput 1.000
+  beat per cycle, return latency 13 cycles (limit 16).
+- The partition from synthesis to GDS at 1.125 GHz (commit d7a52da for its stages, record 12): placement +2.07 ps,
+  clock tree +0.23 ps setup and +15 ps hold, global route without overflow, detailed route with no marker after
+  eight iterations, fill, GDS, and views per corner in a session each.
+- The partition's whole sign-off (`signoff run signoff/fhc_lane.toml --record`, commit 591325f): 24 checks pass,
+  among them routing, drc, lvs (traced; the kit has no LVS deck), grid, ir, power (5.02 mW), equiv, rtl, gatesim,
+  crossings, clocks, constrained and exceptions. It fails slack, electrical and sdc; each miss is a row of
+  `signoff/pending` (below).
+- The project's own checks on the routed partition (record 12): scan shift through all 12 chains (8,781 scan
+  flops); SLVT share 5.4%; Gray-bus spread at most 21.6 ps and 376 ps from launch at every synchronizer.
+- The top through global route at commit 591325f (records 09 to 11): the core tree with a buffer of its own for
+  each partition and SRAM at a measured tap point (setup +0.07 ps and hold +15 ps after repair on the placement
+  before the bank-select change), the bank select as a chain of one stage per bank pair, global route without
+  overflow with M6 keeping 95% of its tracks.
 
 Open (see `signoff/pending` and the runs records):
-- The top's clock tree: the stock tree builder gives 280 to 390 ps of spread across the 700 um band, and hold
-  repair then runs out of buffers (record 05).
-- The partition's detailed route: its first iteration leaves 26,144 markers (record 06); so no GDS or views from
-  the routed partition yet. At global route the partition's `lane_up` output misses its 450 ps budget by 56.9 ps. The top's clock tree, route and GDS. The whole sign-off of both levels in both modes;
-  gate-level simulation, equivalence, crossings, power and IR drop have not been run. RTL freeze is not declared.
-- The lane clock tree misses its skew target: 158 ps against 80 ps (record 04).
+- The top's detailed route stopped on SRAM pins 2 nm off the M4 tracks (record 13). The floorplan now snaps the
+  SRAMs to the tracks; the top's stages have not run again with it. No GDS, sign-off run or own checks of the top
+  yet, and so no flat timing, flat clock skew or top utilization measured after routing.
+- The partition's misses in its sign-off (record 12): setup -29.2 ps on `ent_ready` after extraction; shift-mode
+  hold (-140 ps), output hold (-59 ps) and removal (-41 ps), which the flow does not repair since it times the
+  functional mode only; slew on 55 scan-in pins (worst 499 ps against 320 ps); the lane-clock scan ports'
+  output delays written against the clock's edge instead of its mean arrival. The fixes are listed in record
+  12 and not run yet.
+- The partition's utilization after routing, 59.5% against 58%; the lane clock skew, 162 ps against 80 ps
+  (gated elastic-buffer rows); core skew over both levels not measured, the top's registers alone spread 112 ps.
+- The top's global-route stage: setup -141 ps on the FFT send outputs (21 endpoints); its hold repair takes an
+  hour.
 - After every lane leaves the sweep and returns, the scheduler can start one symbol later than the join rule
-  allows, when the trailing lane writes past the symbol's start during the 1,024-cycle gather; the top bench avoids
-  that window (found by the bench, not fixed).
+  allows, when the trailing lane writes past the symbol's start during the 1,024-cycle gather; the top bench
+  avoids that window (found by the bench, not fixed).
 - Expiry of section tables over several slots without return beats is specified but not run by the bench.
 
 ## Targets and results
 
-Figures come from the runs named, at the commit that the runs table gives. Timing before the clock tree uses
-ideal clocks and parasitics estimated from placement, so it is an estimate.
-
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, setup at SS with 5% OCV and 3% uncertainty | 1.125 GHz, slack >= 0 | partition +0.56 ps after its clock tree; top -9.3 ps after placement | 04, 03 |
-| lane clock skew, insertion | 80 ps, 350 ps | 158 ps (miss), 284 ps | 04 |
-| core skew, insertion over both levels | 100 ps, 595 ps | not measured; partition alone 113 ps | 04 |
-| partition utilization | 58% | 58% after clock tree | 04 |
-| top utilization | 52% | 44.9% after placement | 03 |
-| partition cells | 44,000 (size check 66,000) | 30,589 at synthesis | 01 |
-| scan chains | at most about 900 flops | partition 786, top 853 | 02, 03 |
+| core clock, setup at SS with 5% OCV and 3% uncertainty | 1.125 GHz, slack >= 0 | partition -29.2 ps in sign-off (one input's fan-out); top -141 ps at global route | 12, 11 |
+| hold, both modes | slack >= 0 | partition: func met, shift -140 ps in sign-off | 12 |
+| lane clock skew, insertion | 80 ps, 350 ps | 162 ps (miss), 291 ps after the partition's tree | 12 |
+| core skew, insertion over both levels | 100 ps, 595 ps | not measured flat; top registers 342 to 450 ps after its tree, partition core insertion 152 ps | 09, 12 |
+| partition utilization | 58% | 59.5% after routing (miss) | 12 |
+| top utilization | 52% | 44.9% after placement (run of record 03) | 03 |
+| partition cells | 44,000 | 30,648 at synthesis, 34,848 after routing | 12 |
+| scan chains | at most about 900 flops | partition 786, top 853 | 12, 03 |
+| SLVT share | at most 35% | partition 5.4% | 12 |
+| Gray-bus spread, launch | 150 ps, 800 ps | partition 21.6 ps, 376 ps | 12 |
+| static IR drop | 1.0% in the partition | passes in sign-off | 12 |
 | lane throughput | 1.0 sample per lane cycle | 1.000 | bench |
 | return throughput, latency | 1.0 beat per cycle, 16 cycles | 1.000, 13 cycles | bench |
 
@@ -71,7 +82,7 @@ pytest. The `signoff` command is the project's sign-off.
 
     make test          # what CI runs: model tests, benches, coverage and mutants, the partition through placement, early checks
     make place-top     # both levels through placement
-    make route-lane    # the partition through routing
+    make route-lane    # the partition through routing, repair and fill (build/fhc_lane/routed.odb)
     make signoff       # both levels to GDS, the sign-off command on each, and the project's own checks
 
 Build results go to `build/`, which may be a link to a folder outside the checkout. Each stage saves a database

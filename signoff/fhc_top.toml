@@ -62,3 +62,41 @@ reason = "scan flops are swapped in and stitched by location after placement; th
 [power]
 macro_mw.fakeram_256x128 = 2.0
 macro_mw.fakeram_256x64 = 1.0
+
+# clock-domain crossings and asynchronous inputs at the top (specification, clock domains and resets);
+# those inside the partitions are in the partition's own configuration
+[[crossing]]
+scheme = "other"
+from = ["rst_ring_n", "rst_core_n", "rst_lane*_n"]
+to = ["u_lane*.rst_ring_n", "u_lane*.rst_core_n", "u_lane*.rst_lane_n"]
+reason = "the reset ports go straight to the partitions' reset pins, each of which feeds only a reset synchronizer inside the partition; the partition's own sign-off checks that scheme (its crossings check)"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_top_regs.u_control.acknowledge_toggle", "u_top_regs.u_control.request_toggle", "u_top_regs.u_lane_mask.acknowledge_toggle", "u_top_regs.u_lane_mask.request_toggle", "u_top_regs.u_status.acknowledge_toggle", "u_top_regs.u_status.request_toggle"]
+reason = "the request and acknowledge toggles of the top's three register handshakes, each into a two-stage synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_ring_n", "rst_core_n"]
+reason = "each reset port is asserted asynchronously and released through reset synchronizers of its own clock: the core's, and one each for the MAC and FFT ports"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_ring_reset.reset_second"]
+reason = "the synchronized ring reset reaches the core clock only through a reset synchronizer of the core clock"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_top_regs.u_status.held_status", "u_top_regs.u_status.refused"]
+reason = "status held in the core clock and read in the ring clock once the synchronized acknowledge matches the request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_top_node.reg_address"]
+reason = "the register address is held in the ring clock and sampled in the core clock on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_top_regs.u_lane_mask.held_data", "u_top_regs.u_lane_mask.refused", "u_top_regs.u_control.held_data", "u_top_regs.u_control.refused"]
+reason = "configuration data held in the ring clock and taken in the core clock on the synchronized request"

@@ -24,3 +24,14 @@ The floorplan now puts each SRAM origin on a multiple of 0.048 um in y, and its 
 Trial (outside the stages, to see the route through): the same snapping applied by hand to the global-route
 database of this run, then the flow's detailed route on it (14 threads). Its figures are marked as a trial
 wherever they appear; the stages' own run with the new floorplan is the next one.
+
+The trial's detailed route (database of commit 591325f with the SRAMs snapped by hand, 14 threads) reached no
+marker in 58 minutes::
+
+    iteration   0       1      2     3    4    5    6    7    8   ...   16
+    markers     25,165  3,509  1,820 146  44   31   30   30   12  ...   0
+    minutes     15.8    18.3   5.5   3.7  1.6  2.3  2.1  1.8  2.7 ...   0.1
+
+The last markers were spacing on M6 to the supply via stacks that run from the SRAMs' M5 straps up to M8, around
+bank 13 and the bank-select stage of pair 6: over an SRAM those stacks are the only obstacles on the one
+horizontal layer there.

@@ -100,3 +100,8 @@ reason = "the register address is held in the ring clock and sampled in the core
 scheme = "qualified"
 from = ["u_top_regs.u_lane_mask.held_data", "u_top_regs.u_lane_mask.refused", "u_top_regs.u_control.held_data", "u_top_regs.u_control.refused"]
 reason = "configuration data held in the ring clock and taken in the core clock on the synchronized request"
+
+[[allow]]
+what = "unread_input"
+names = ["cpl_data[0]", "cpl_data[1]", "cpl_data[2]", "cpl_data[3]", "cpl_data[4]", "cpl_data[5]", "cpl_data[6]", "cpl_data[7]"]
+reason = "bits 7 to 0 of a C-plane descriptor are reserved and ignored (interface specification, C-plane descriptors)"

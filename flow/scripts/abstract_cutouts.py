@@ -1,9 +1,11 @@
 """Cut the partition's pins out of its abstract's layer-wide obstructions.
 
-write_abstract_lef -bloat_occupied_layers writes one obstruction the size of the block on every
-layer that holds metal, over the block's own pins too, so that the top's router cannot reach
-them. On each layer with pins, this script rewrites the obstruction as the block less each
-signal pin grown by one routing pitch and less each supply pin's own shapes.
+write_abstract_lef -bloat_occupied_layers writes one obstruction on every layer that holds metal,
+over the block's own pins too, so that the top's router cannot reach them, and only as wide as
+the metal found, which differs between the placed and the routed block. Every obstruction is
+widened to the whole block, so that each stage's abstract is the same; on each layer with pins it
+is then the block less each signal pin grown by one routing pitch and less each supply pin's own
+shapes.
 
 usage: python3 flow/scripts/abstract_cutouts.py LEF
 The LEF is rewritten in place; the script fails if it finds no obstruction or no pin.
@@ -38,12 +40,18 @@ for match in re.finditer(r"\n  PIN (\S+)\n(.*?)\n  END \1\n", text, re.S):
 if not signal:
     sys.exit("abstract_cutouts: no signal pin in " + path)
 
+size_match = re.search(r"\n  SIZE ([\d.]+) BY ([\d.]+) ;", text)
+if not size_match:
+    sys.exit("abstract_cutouts: no SIZE in " + path)
+block = db.Box(0, 0, round(float(size_match.group(1)) * DBU), round(float(size_match.group(2)) * DBU))
+
 obs_match = re.search(r"\n  OBS\n(.*?)\n  END\n", text, re.S)
 if not obs_match:
     sys.exit("abstract_cutouts: no obstruction in " + path)
 lines = []
 layer = None
 cut_layers = []
+done = set()
 for line in obs_match.group(1).split("\n"):
     layer_match = re.match(r"\s*LAYER (\S+) ;", line)
     if layer_match:
@@ -51,8 +59,15 @@ for line in obs_match.group(1).split("\n"):
         lines.append(line)
         continue
     rect_match = re.match(r"\s*RECT\s+([-\d.]+) ([-\d.]+) ([-\d.]+) ([-\d.]+) ;", line)
-    if rect_match and (layer in signal or layer in supply):
-        region = db.Region(db.Box(*[round(float(value) * DBU) for value in rect_match.groups()]))
+    if rect_match and layer in done:
+        continue
+    if rect_match and not (layer in signal or layer in supply):
+        lines.append("     RECT  %.3f %.3f %.3f %.3f ;" % (0, 0, block.right / DBU, block.top / DBU))
+        done.add(layer)
+        continue
+    if rect_match:
+        done.add(layer)
+        region = db.Region(block)
         if layer in signal:
             grow = round(PITCH[layer] * DBU)
             region -= signal[layer].sized(grow)

@@ -309,3 +309,13 @@ a run may also include the change that the next commit records.
      - 0
      - -
      - -
+   * - 14
+     - 6107550
+     - fhc_top
+     - trial detailed route, repair and fill; sign-off FAIL
+     - -84.1 (sign-off)
+     - -
+     - -145 (shift, sign-off)
+     - 0
+     - 0
+     - -

@@ -8,49 +8,58 @@ the FFT cluster, compresses the returning PRBs to block floating point and packs
 Ethernet MAC. The specification is `doc/plan.rst` and `doc/interface.rst`; the review findings and the runs that
 cover them are in `doc/design_review.rst`.
 
-![fhc_lane after routing](runs/fhc_lane_routed.png)
+![fhc_top after routing](runs/fhc_top_routed.png)
 
-*The lane partition after routing (runs record 12): 84.9 x 123.9 um, M1 to M5, 34,848 cells.*
+*The top after routing on the trial of runs record 13: the partition row along the south edge, the ten SRAM
+groups in the band behind it, the M8 and M9 supply mesh over all. The partition after routing is
+`runs/fhc_lane_routed.png`.*
 
 ## Status
 
-The design is **not signed off**. The partition has a GDS and a whole `signoff run` in both modes; the top is
-routed globally and its detailed route is open. RTL freeze is not declared. Figures below name their runs record
-(in `runs/`) and commit; the runs table `runs/table.rst` has every run.
+The design is **not signed off**. Both levels have a GDS and a whole `signoff run` in both modes: the partition's
+from the stages (record 12), the top's on a trial route (record 14), in which the SRAMs were moved onto the
+routing tracks by hand before the flow's detailed route; the floorplan now does that, and the top's stages have
+not run again with it. RTL freeze is not declared. Figures name their runs record (in `runs/`) and commit; the
+runs table `runs/table.rst` has every run.
 
 Closed:
-- RTL of both levels at full size; benches, coverage and mutants pass on both levels (`signoff run --only
-  design,bench,coverage,mutants`; partition in its whole run at commit 591325f, top at commit d9f03e6 after the
-  bank-select change). The 4 us lane-offset case: `fhc_top_tb +test=skew4us_hyperframe` gives aligned bursts over
-  all 64 AxC across a hyperframe boundary; lane throughput 1.000 sample per lane cycle, return throughput 1.000
-  beat per cycle, return latency 13 cycles (limit 16).
+- RTL of both levels at full size; benches, coverage and mutants pass on both levels in their whole runs (records
+  12 and 14). The 4 us lane-offset case: `fhc_top_tb +test=skew4us_hyperframe` gives aligned bursts over all 64
+  AxC across a hyperframe boundary; lane throughput 1.000 sample per lane cycle, return throughput 1.000 beat
+  per cycle, return latency 13 cycles (limit 16).
 - The partition from synthesis to GDS at 1.125 GHz (commit d7a52da for its stages, record 12): placement +2.07 ps,
   clock tree +0.23 ps setup and +15 ps hold, global route without overflow, detailed route with no marker after
   eight iterations, fill, GDS, and views per corner in a session each.
 - The partition's whole sign-off (`signoff run signoff/fhc_lane.toml --record`, commit 591325f): 24 checks pass,
   among them routing, drc, lvs (traced; the kit has no LVS deck), grid, ir, power (5.02 mW), equiv, rtl, gatesim,
-  crossings, clocks, constrained and exceptions. It fails slack, electrical and sdc; each miss is a row of
-  `signoff/pending` (below).
-- The project's own checks on the routed partition (record 12): scan shift through all 12 chains (8,781 scan
-  flops); SLVT share 5.4%; Gray-bus spread at most 21.6 ps and 376 ps from launch at every synchronizer.
+  crossings, clocks, constrained and exceptions. It fails slack, electrical and sdc.
 - The top through global route at commit 591325f (records 09 to 11): the core tree with a buffer of its own for
-  each partition and SRAM at a measured tap point (setup +0.07 ps and hold +15 ps after repair on the placement
-  before the bank-select change), the bank select as a chain of one stage per bank pair, global route without
-  overflow with M6 keeping 95% of its tracks.
+  each partition and SRAM at a measured tap point, the bank select as a chain of one stage per bank pair,
+  global route without overflow with M6 keeping 95% of its tracks; on the trial (records 13 and 14) detailed route
+  to no marker in 58 minutes, GDS, and a whole sign-off in which routing, lvs, sdc, constrained, exceptions,
+  crossings, equiv, gatesim, power, bench, coverage and mutants pass.
+- The project's own checks (`flow/scripts/own_checks.sh`, records 12 and 14): scan shift through all 106 chains of
+  the whole chip (78,070 scan flops) and all 12 of the partition; SLVT share 5.4% at both levels; Gray-bus
+  spread in the partition at most 21.6 ps and 376 ps from launch; the top's floorplan and scan check (46.0%
+  utilization against 52%).
 
-Open (see `signoff/pending` and the runs records):
-- The top's detailed route stopped on SRAM pins 2 nm off the M4 tracks (record 13). The floorplan now snaps the
-  SRAMs to the tracks; the top's stages have not run again with it. No GDS, sign-off run or own checks of the top
-  yet, and so no flat timing, flat clock skew or top utilization measured after routing.
-- The partition's misses in its sign-off (record 12): setup -29.2 ps on `ent_ready` after extraction; shift-mode
-  hold (-140 ps), output hold (-59 ps) and removal (-41 ps), which the flow does not repair since it times the
-  functional mode only; slew on 55 scan-in pins (worst 499 ps against 320 ps); the lane-clock scan ports'
-  output delays written against the clock's edge instead of its mean arrival. The fixes are listed in record
-  12 and not run yet.
+Open (each miss of a sign-off run is a row of `signoff/pending`, with its figure):
+- The top's stages with the snapped SRAMs and the widened partition abstract (commits 1c585a8 to a9db7f9) have
+  not run; the top's figures come from the trial.
+- Timing in both runs: partition setup -29.2 ps on `ent_ready` after extraction; top setup -22.9 ps into the
+  staging SRAM's address and -84 ps on FFT send outputs; top hold -18.6 ps (FF) on 16 endpoints; shift-mode hold
+  at both levels (-140 and -145 ps), output hold and removal, since the flow repairs the functional mode only.
+- Electrical: slew on 55 scan-in pins in the partition and on 1,381 pins of the top, worst `test_mode`, which the
+  flow leaves unbuffered while it holds it constant.
+- Top clocks: port skew 118 ps against 44 ps (FFT send registers on late leaves), clock slew 338 ps at TT on
+  85 pins; IR drop on VSS 1.60% against the top's 1.5% share.
+- Top `rtl` check: 8 outputs and 780 registers differ from the RTL over random cycles while equiv passes
+  (not examined); `levels` fails while the partition's run fails.
 - The partition's utilization after routing, 59.5% against 58%; the lane clock skew, 162 ps against 80 ps
-  (gated elastic-buffer rows); core skew over both levels not measured, the top's registers alone spread 112 ps.
-- The top's global-route stage: setup -141 ps on the FFT send outputs (21 endpoints); its hold repair takes an
-  hour.
+  (gated elastic-buffer rows); core skew over both levels not measured flat (the flat timing script had not
+  finished when this was written), the top's registers alone spread 112 ps.
+- The partition's lane-clock scan ports are constrained against the clock's edge instead of its mean arrival
+  (sdc check of record 12).
 - After every lane leaves the sweep and returns, the scheduler can start one symbol later than the join rule
   allows, when the trailing lane writes past the symbol's start during the 1,024-cycle gather; the top bench
   avoids that window (found by the bench, not fixed).
@@ -60,17 +69,17 @@ Open (see `signoff/pending` and the runs records):
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, setup at SS with 5% OCV and 3% uncertainty | 1.125 GHz, slack >= 0 | partition -29.2 ps in sign-off (one input's fan-out); top -141 ps at global route | 12, 11 |
-| hold, both modes | slack >= 0 | partition: func met, shift -140 ps in sign-off | 12 |
+| core clock, setup at SS with 5% OCV and 3% uncertainty | 1.125 GHz, slack >= 0 | partition -29.2 ps, top -84.1 ps (trial route), in sign-off | 12, 14 |
+| hold, both modes | slack >= 0 | partition: func met, shift -140 ps; top: func -18.6 ps, shift -145 ps; in sign-off | 12, 14 |
 | lane clock skew, insertion | 80 ps, 350 ps | 162 ps (miss), 291 ps after the partition's tree | 12 |
 | core skew, insertion over both levels | 100 ps, 595 ps | not measured flat; top registers 342 to 450 ps after its tree, partition core insertion 152 ps | 09, 12 |
 | partition utilization | 58% | 59.5% after routing (miss) | 12 |
-| top utilization | 52% | 44.9% after placement (run of record 03) | 03 |
+| top utilization | 52% | 46.0% after routing (trial) | 14 |
 | partition cells | 44,000 | 30,648 at synthesis, 34,848 after routing | 12 |
-| scan chains | at most about 900 flops | partition 786, top 853 | 12, 03 |
-| SLVT share | at most 35% | partition 5.4% | 12 |
+| scan chains | at most about 900 flops | partition 786, top 853; 78,070 scan flops shift through 106 chains | 12, 14 |
+| SLVT share | at most 35% | 5.4% at both levels | 12, 14 |
 | Gray-bus spread, launch | 150 ps, 800 ps | partition 21.6 ps, 376 ps | 12 |
-| static IR drop | 1.0% in the partition | passes in sign-off | 12 |
+| static IR drop | 1.0% in the partition, 1.5% at the top | partition passes; top VSS 1.60% (miss) | 12, 14 |
 | lane throughput | 1.0 sample per lane cycle | 1.000 | bench |
 | return throughput, latency | 1.0 beat per cycle, 16 cycles | 1.000, 13 cycles | bench |
 

@@ -28,6 +28,13 @@ corners, parasitics, constrained, exceptions, sdc. Failed, each a row of ``signo
     fail unread_input: 8 unread inputs not listed under [[allow]] what = "unread_input": cpl_data[0] ...
     fail outputs: 8 of 311 outputs differ from the RTL: ffts_data[14], ffts_data[30], ffts_data[46] ...
     fail registers: 780 of 7902 registers' next states differ from the RTL
+    fail rule/M6.W.2: 1199 of 'Max. vertical width of M6 : 640nm' at (406.38, 160.08) in fhc_top ...
+    fail levels: fhc_lane: build/signoff/fhc_lane/report.json says FAIL
+
+The verdict, after 40 minutes: ``SIGNOFF FAIL fhc_top (not signed off): 20 passed; failed: rtl, structure,
+macros, ir, drc, slack, clocks, electrical, levels``. Goals pass (return latency 13 cycles, 1.000 sample per lane
+cycle, 1.000 return beat per cycle); power 114.6 mW with the SRAMs' stated power; the deck ran on 327 of the die's
+1,633 windows.
 
 What each points to:
 
@@ -41,10 +48,13 @@ What each points to:
   (commit 1c585a8), after this run.
 * The partition abstract that the top was laid out with (from the placed partition) reaches less far than the
   routed partition's; abstracts are now widened to the whole block (commit a9db7f9), after this run.
+* ``drc``: the supply via stacks from the top's M5 straps up to its 1.6 um M8 straps leave M6 pads 1.6 um tall,
+  past the kit's 640 nm maximum; the grid needs narrower M8 straps or an M6 and M7 layer of its own.
 * ``rtl``: the final netlist equals the synthesized one (equiv passes), yet the check's random cycles see 8 FFT
   send outputs, 780 registers and 36 SRAM write inputs differ from the RTL. Not examined yet.
 
 The project's own checks on the same databases (``flow/scripts/own_checks.sh``): the floorplan and scan check of
 the top passes (utilization 46.0% against 52%, 7,822 scan flops on their chains, longest 853, widest channel
 1.94 um); the SLVT share is 5.4% at both levels; scan shift passes through all 106 chains of the whole chip
-(78,070 scan flops, 107 of 107).
+(78,070 scan flops, 107 of 107); the Gray-bus spread passes at all eight partitions' synchronizers with the
+top's parasitics (72 of 72); the four-state reset simulation of the top's RTL passes.

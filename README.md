@@ -40,7 +40,8 @@ Closed:
   crossings, equiv, gatesim, power, bench, coverage and mutants pass.
 - The project's own checks (`flow/scripts/own_checks.sh`, records 12 and 14): scan shift through all 106 chains of
   the whole chip (78,070 scan flops) and all 12 of the partition; SLVT share 5.4% at both levels; Gray-bus
-  spread in the partition at most 21.6 ps and 376 ps from launch; the top's floorplan and scan check (46.0%
+  spread at every synchronizer of all eight partitions (72 of 72), at most 21.6 ps and 376 ps from launch in the
+  partition alone; the four-state reset simulation of both levels; the top's floorplan and scan check (46.0%
   utilization against 52%).
 
 Open (each miss of a sign-off run is a row of `signoff/pending`, with its figure):
@@ -52,7 +53,8 @@ Open (each miss of a sign-off run is a row of `signoff/pending`, with its figure
 - Electrical: slew on 55 scan-in pins in the partition and on 1,381 pins of the top, worst `test_mode`, which the
   flow leaves unbuffered while it holds it constant.
 - Top clocks: port skew 118 ps against 44 ps (FFT send registers on late leaves), clock slew 338 ps at TT on
-  85 pins; IR drop on VSS 1.60% against the top's 1.5% share.
+  85 pins; IR drop on VSS 1.60% against the top's 1.5% share; drc: 1,199 M6 pads of the supply via stacks
+  taller than the kit's 640 nm (record 14).
 - Top `rtl` check: 8 outputs and 780 registers differ from the RTL over random cycles while equiv passes
   (not examined); `levels` fails while the partition's run fails.
 - The partition's utilization after routing, 59.5% against 58%; the lane clock skew, 162 ps against 80 ps

@@ -58,3 +58,10 @@ the top passes (utilization 46.0% against 52%, 7,822 scan flops on their chains,
 1.94 um); the SLVT share is 5.4% at both levels; scan shift passes through all 106 chains of the whole chip
 (78,070 scan flops, 107 of 107); the Gray-bus spread passes at all eight partitions' synchronizers with the
 top's parasitics (72 of 72); the four-state reset simulation of the top's RTL passes.
+
+Flat timing across both levels (``tests/flat_timing.tcl``: both routed netlists and parasitics, each of the eight
+partition copies annotated): functional setup -159.8 ps and hold -170.9 ps at the slow corner (-46.5 ps and
+-159.2 ps at the fast), shift-mode hold -248.5 ps; the core clock over 20,396 sinks of both levels spreads 343 ps
+(limit 100 ps) with 596.4 ps of insertion (limit 595 ps); each lane clock passes, 24.2 ps of skew and 207.1 ps of
+insertion. That lane figure disagrees with the partition's own tree report (162 ps, record 12); the two measures
+are not reconciled. The project's checks ended 9 passed, 2 failed (this one, and the partition's utilization).

@@ -57,9 +57,10 @@ Open (each miss of a sign-off run is a row of `signoff/pending`, with its figure
   taller than the kit's 640 nm (record 14).
 - Top `rtl` check: 8 outputs and 780 registers differ from the RTL over random cycles while equiv passes
   (not examined); `levels` fails while the partition's run fails.
-- The partition's utilization after routing, 59.5% against 58%; the lane clock skew, 162 ps against 80 ps
-  (gated elastic-buffer rows); core skew over both levels not measured flat (the flat timing script had not
-  finished when this was written), the top's registers alone spread 112 ps.
+- Flat timing over both levels (record 14): setup -159.8 ps, hold -170.9 ps, shift hold -248.5 ps; core skew
+  343 ps against 100 ps, insertion 596.4 ps against 595 ps.
+- The partition's utilization after routing, 59.5% against 58%; the lane clock skew reads 162 ps in the
+  partition's tree report and 24.2 ps in the flat script, not reconciled.
 - The partition's lane-clock scan ports are constrained against the clock's edge instead of its mean arrival
   (sdc check of record 12).
 - After every lane leaves the sweep and returns, the scheduler can start one symbol later than the join rule
@@ -73,8 +74,8 @@ Open (each miss of a sign-off run is a row of `signoff/pending`, with its figure
 |---|---|---|---|
 | core clock, setup at SS with 5% OCV and 3% uncertainty | 1.125 GHz, slack >= 0 | partition -29.2 ps, top -84.1 ps (trial route), in sign-off | 12, 14 |
 | hold, both modes | slack >= 0 | partition: func met, shift -140 ps; top: func -18.6 ps, shift -145 ps; in sign-off | 12, 14 |
-| lane clock skew, insertion | 80 ps, 350 ps | 162 ps (miss), 291 ps after the partition's tree | 12 |
-| core skew, insertion over both levels | 100 ps, 595 ps | not measured flat; top registers 342 to 450 ps after its tree, partition core insertion 152 ps | 09, 12 |
+| lane clock skew, insertion | 80 ps, 350 ps | 162 ps and 291 ps in the partition's tree report; 24.2 ps and 207 ps in the flat script (not reconciled) | 12, 14 |
+| core skew, insertion over both levels | 100 ps, 595 ps | 343 ps, 596.4 ps flat (miss) | 14 |
 | partition utilization | 58% | 59.5% after routing (miss) | 12 |
 | top utilization | 52% | 46.0% after routing (trial) | 14 |
 | partition cells | 44,000 | 30,648 at synthesis, 34,848 after routing | 12 |

@@ -51,7 +51,14 @@ What each points to:
 * ``drc``: the supply via stacks from the top's M5 straps up to its 1.6 um M8 straps leave M6 pads 1.6 um tall,
   past the kit's 640 nm maximum; the grid needs narrower M8 straps or an M6 and M7 layer of its own.
 * ``rtl``: the final netlist equals the synthesized one (equiv passes), yet the check's random cycles see 8 FFT
-  send outputs, 780 registers and 36 SRAM write inputs differ from the RTL. Not examined yet.
+  send outputs, 779 registers and 36 SRAM inputs differ from the RTL (its points file lists them). Read for the
+  outputs only: ``ffts_data`` bits 14 and 15 of each 16-bit sample are both loaded from the sample's sign bit
+  (``fhc_fft_send``, the sign extension of the 15-bit sample), so synthesis keeps one register for the two. From a
+  random start the RTL's two registers differ until the first load, which is what the check sees. The other
+  points (packer beat data, compressor positions, MAC staging empties, section-table write data, two bank
+  addresses) were not read; the likely common cause is the same merging of registers that always load the same
+  value. The fix is in the RTL (one register per loaded value) or in the check's view of merged registers; not
+  done.
 
 The project's own checks on the same databases (``flow/scripts/own_checks.sh``): the floorplan and scan check of
 the top passes (utilization 46.0% against 52%, 7,822 scan flops on their chains, longest 853, widest channel

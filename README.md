@@ -55,8 +55,9 @@ Open (each miss of a sign-off run is a row of `signoff/pending`, with its figure
 - Top clocks: port skew 118 ps against 44 ps (FFT send registers on late leaves), clock slew 338 ps at TT on
   85 pins; IR drop on VSS 1.60% against the top's 1.5% share; drc: 1,199 M6 pads of the supply via stacks
   taller than the kit's 640 nm (record 14).
-- Top `rtl` check: 8 outputs and 780 registers differ from the RTL over random cycles while equiv passes
-  (not examined); `levels` fails while the partition's run fails.
+- Top `rtl` check: 8 outputs and 779 registers differ from the RTL over random cycles while equiv passes; for
+  the outputs, synthesis keeps one register where the RTL loads two with the same sign bit (record 14), the
+  rest not read; `levels` fails while the partition's run fails.
 - Flat timing over both levels (record 14): setup -159.8 ps, hold -170.9 ps, shift hold -248.5 ps; core skew
   343 ps against 100 ps, insertion 596.4 ps against 595 ps.
 - The partition's utilization after routing, 59.5% against 58%; the lane clock skew reads 162 ps in the

@@ -42,3 +42,8 @@ top_supply_layer = "M5"
 [[goal]]
 figure = "bench_lane_samples_per_cycle"
 min = 1.0
+
+# outline at the specification's 58% utilization: 6,026 um2 of routed cells, with the pin margin
+[[goal]]
+figure = "die_area_um2"
+max = 10850

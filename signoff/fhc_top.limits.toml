@@ -85,3 +85,9 @@ min = 1.0
 [[goal]]
 figure = "bench_return_latency_cycles"
 max = 16
+
+# outline at the specification's 52% utilization: 33,961 um2 of routed top cells and SRAMs,
+# beside eight partition outlines of 10,850 um2, with the pin margin
+[[goal]]
+figure = "die_area_um2"
+max = 154100

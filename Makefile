@@ -56,14 +56,14 @@ $(eval $(call stage,fhc_top,5_place.odb,build/fhc_top/4_scan.odb,place,flow/scri
 $(eval $(call stage,fhc_top,6_cts.odb,build/fhc_top/5_place.odb,cts,flow/scripts/port_skew.tcl flow/scripts/shift_hold.tcl flow/scripts/report_stage.tcl flow/scripts/dont_use.tcl flow/scripts/clock_arrival.tcl constraints/fhc_top.func.sdc $(LANE_VIEWS_CTS),LANE_VIEWS=views_cts))
 # the top routes against the partition's views after its tree, so that it need not wait for the
 # partition's detailed route; sign-off and the project's own checks read the routed partition's
-$(eval $(call stage,fhc_top,7_grt.odb,build/fhc_top/6_cts.odb,grt,flow/scripts/global_route.tcl flow/scripts/report_stage.tcl flow/scripts/dont_use.tcl constraints/fhc_top.func.sdc $(LANE_VIEWS_CTS),LANE_VIEWS=views_cts))
+$(eval $(call stage,fhc_top,7_grt.odb,build/fhc_top/6_cts.odb,grt,flow/scripts/global_route.tcl flow/scripts/shift_hold.tcl flow/scripts/report_stage.tcl flow/scripts/dont_use.tcl constraints/fhc_top.func.sdc $(LANE_VIEWS_CTS),LANE_VIEWS=views_cts))
 $(eval $(call stage,fhc_top,8_drt.odb,build/fhc_top/7_grt.odb,route,flow/scripts/route.tcl flow/scripts/report_stage.tcl flow/scripts/dont_use.tcl constraints/fhc_top.func.sdc $(LANE_VIEWS_CTS),LANE_VIEWS=views_cts))
 # routing repair (the nets of the detailed route's last markers routed again) and fill: the routed database
 $(eval $(call stage,fhc_top,routed.odb,build/fhc_top/8_drt.odb,eco,flow/scripts/eco_route.tcl flow/scripts/extract.tcl flow/scripts/shift_report.tcl flow/scripts/report_stage.tcl flow/scripts/dont_use.tcl constraints/fhc_top.func.sdc $(LANE_VIEWS_CTS),LANE_VIEWS=views_cts))
 build/fhc_top/routed.gds: build/fhc_lane/routed.gds build/fhc_lane/views/fhc_lane.lef
 
 $(eval $(call stage,fhc_lane,6_cts.odb,build/fhc_lane/5_place.odb,cts,flow/scripts/shift_hold.tcl flow/scripts/report_stage.tcl flow/scripts/dont_use.tcl constraints/fhc_lane.func.sdc))
-$(eval $(call stage,fhc_lane,7_grt.odb,build/fhc_lane/6_cts.odb,grt,flow/scripts/global_route.tcl flow/scripts/report_stage.tcl flow/scripts/dont_use.tcl constraints/fhc_lane.func.sdc))
+$(eval $(call stage,fhc_lane,7_grt.odb,build/fhc_lane/6_cts.odb,grt,flow/scripts/global_route.tcl flow/scripts/shift_hold.tcl flow/scripts/report_stage.tcl flow/scripts/dont_use.tcl constraints/fhc_lane.func.sdc))
 $(eval $(call stage,fhc_lane,8_drt.odb,build/fhc_lane/7_grt.odb,route,flow/scripts/route.tcl flow/scripts/report_stage.tcl flow/scripts/dont_use.tcl constraints/fhc_lane.func.sdc))
 # routing repair (the nets of the detailed route's last markers routed again) and fill: the routed database
 $(eval $(call stage,fhc_lane,routed.odb,build/fhc_lane/8_drt.odb,eco,flow/scripts/eco_route.tcl flow/scripts/extract.tcl flow/scripts/shift_report.tcl flow/scripts/report_stage.tcl flow/scripts/dont_use.tcl constraints/fhc_lane.func.sdc))

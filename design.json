@@ -4,6 +4,7 @@
     "rtl/fhc_pkg.sv",
     "rtl/fhc_bank_select.sv",
     "rtl/fhc_bank_select_stage.sv",
+    "rtl/fhc_boundary.sv",
     "rtl/fhc_cfg_handshake.sv",
     "rtl/fhc_clock_gate.sv",
     "rtl/fhc_compressor.sv",

@@ -94,15 +94,15 @@ foreach {launch capture} {clk_core clk_ring clk_ring clk_core} {
 # scan ports in functional mode: static while scan enable is low, timed against the clock of
 # their chain, half a period for the slow clocks and 100 ps for the core clock, for the chip's
 # test multiplexers. Each partition has chains 0 to 8 on its lane clock, 9 and 10
-# on the core clock and 11 on the ring clock; the top's own chains 96 to 104 are on the core
-# clock and 105 on the ring clock.
-for {set index 0} {$index < 106} {incr index} {
+# on the core clock and 11 on the ring clock; the top's own chains 96 to 106 are on the core
+# clock and 107 on the ring clock.
+for {set index 0} {$index < 108} {incr index} {
   set lane [expr {$index / 12}]
   set chain [expr {$index % 12}]
   if {$index < 96 && $chain < 9} {
     set clock [list -clock clk_lane$lane]
     set budget 2000
-  } elseif {($index < 96 && $chain < 11) || ($index >= 96 && $index < 105)} {
+  } elseif {($index < 96 && $chain < 11) || ($index >= 96 && $index < 107)} {
     set clock $core_clock
     set budget 100
   } else {

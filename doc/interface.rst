@@ -66,7 +66,7 @@ reset alone does.
 Top ports
 ---------
 
-Every top port belongs to one clock domain. Widths follow ``fhc_pkg`` (``RING_BITS`` = 16, ``SCAN_CHAINS`` = 106).
+Every top port belongs to one clock domain. Widths follow ``fhc_pkg`` (``RING_BITS`` = 16, ``SCAN_CHAINS`` = 108).
 
 .. list-table::
    :header-rows: 1
@@ -278,12 +278,12 @@ Every top port belongs to one clock domain. Widths follow ``fhc_pkg`` (``RING_BI
      - static
      - 1 in mode ``shift``
    * - ``scan_in``
-     - 106
+     - 108
      - in
      - ``test_clk``
      - scan chain inputs, see `Modes`_
    * - ``scan_out``
-     - 106
+     - 108
      - out
      - ``test_clk``
      - scan chain outputs
@@ -336,12 +336,12 @@ Partition ports
      - 1
      - out
      - ``clk_core``
-     - entry valid
+     - one entry in this cycle
    * - ``ent_ready``
      - 1
      - in
      - ``clk_core``
-     - top takes the entry
+     - grant: the top has room for one entry
    * - ``ent_axc``
      - 3
      - out
@@ -564,20 +564,32 @@ low the core side empties the FIFOs.
 Entry port
 ~~~~~~~~~~
 
-A transfer takes place at a rising edge of ``clk_core`` at which ``ent_valid`` and ``ent_ready`` are both high, at
-most one entry per cycle. ``ent_axc``, ``ent_pos`` and ``ent_data`` are stable while ``ent_valid`` is high until the
-transfer. ``ent_valid`` falls without a transfer only when ``lane_up`` falls or a reset begins. The entries of one
-AxC come in position order with no position skipped other than those dropped by an overflow. The entries of
-different AxC are interleaved in any order. ``ent_ready`` may stay low for any number of cycles. Entries then
-collect in the elastic buffer and overflow as above.
+Every port of the entry interface is launched by a flop and captured by a flop on both sides of the partition
+edge, with only wire and port buffers between. Cycle n below is the core clock cycle that follows rising edge n.
+
+``ent_ready`` is a grant. The top drives it from a flop; a cycle in which it is high gives the partition room for
+one entry. The partition captures ``ent_ready`` in one flop and uses nothing else of it: ``ent_ready`` high in
+cycle n lets the partition take one entry from its FIFOs at edge n + 2, which it shows as one beat in cycle n + 2:
+``ent_valid`` high for that one cycle with ``ent_axc``, ``ent_pos`` and ``ent_data``. So ``ent_valid`` is high in
+cycle n + 2 only if ``ent_ready`` was high in cycle n. A grant that finds no entry at the head of any FIFO, or
+comes while the lane is down, lapses: it is not stored, and the partition sends nothing for it. There is no
+back-pressure on a beat. Every cycle in which ``ent_valid`` is high carries a different entry, and the top takes
+it at the next edge, so it must hold room for each entry it has granted and not yet received: at least the
+grants of the last three cycles at the partition's pins. A grant in every cycle gives one entry per cycle.
+
+The entries of one AxC come in position order with no position skipped other than those dropped by an overflow.
+The entries of different AxC are interleaved in round-robin order over the FIFOs that hold an entry at their
+head. ``ent_ready`` may stay low for any number of cycles. Entries then collect in the elastic buffer and overflow
+as above.
 
 The FIFO keeps only the parity of each entry's HFN, and the HFN in ``ent_pos`` is rebuilt from ``lane_hfn`` and
 the distance between pos and ``lane_pos`` when the entry reaches the head of its FIFO. It is exact for every entry
 that reaches the head less than 480 positions (about 62 us) after it was written. Only when ``ent_ready`` is held
 low for longer, with a FIFO full, can the HFN of the entries then held in that FIFO be wrong.
 
-``ent_valid`` is low while ``lane_up`` is low, and so while the lane or core side of the partition is in reset.
-The top holds ``ent_ready`` low while its core logic is in reset.
+``ent_valid`` is low while ``lane_up`` is low, and so while the lane or core side of the partition is in reset:
+both come from flops that take the same next state, so a beat is never shown in a cycle in which ``lane_up`` is
+low. The top holds ``ent_ready`` low while its core logic is in reset.
 
 Lane position and lane_up
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -624,6 +636,23 @@ Regroup and burst schedule
 The top writes every entry it takes from lane L into bank 2L + k[2] at word {k[1:0], pos[5:0]}, with a tag
 {HFN[4:0], pos[8:6]} beside the 120 entry bits. Each AxC so keeps the latest 256 samples of its timeline.
 
+Lane ports at the top
+~~~~~~~~~~~~~~~~~~~~~
+
+The top captures the core-clock outputs of each partition that it uses (``ent_valid``, ``ent_axc``, ``ent_pos``,
+``ent_data``, ``lane_hfn``, ``lane_bfn[7:0]`` and ``lane_up``) in boundary registers beside the partition, and
+drives ``ent_ready`` from a register there. Its logic sees each of these outputs one core cycle after the
+partition's pin, and the rules below for ``lane_up``, ``lane_hfn`` and ``lane_bfn`` apply to these copies.
+``lane_pos`` and ``lane_bfn[11:8]`` are not used by the top.
+
+The regroup write of lane L holds one entry, the one it writes into its bank. A grant that it issues is on
+``ent_ready`` one cycle later, and the beat for it, if there is one, reaches the regroup write four cycles after the
+grant was issued. It issues a grant only while it holds no entry and none of its grants of the four cycles before is
+still on its way, so every beat finds room. ``ent_ready`` is therefore high in at most one of any six consecutive
+cycles, and with its banks free the regroup write takes one entry in six cycles, three times the mean rate of 16
+entries per basic frame. While a burst reads the bank that its entry needs, that entry waits (see `Where requests
+meet`_), no grant goes out, and further entries collect in the elastic buffer.
+
 Slot and symbol timing
 ~~~~~~~~~~~~~~~~~~~~~~
 
@@ -653,6 +682,14 @@ A lane joins the sweep at the first symbol y for which both conditions hold:
 * the body of symbol y starts at or after the first sample of the lane's current run of writing, which is the
   same for all eight of its AxC,
 * the scheduler has not yet started the sweep of burst 0 of symbol y.
+
+While no lane is in the sweep (after a core reset, or after every lane has left), the scheduler takes each lane as
+it stood when it came back: the first cycle in which its ``lane_up`` is high, its run has been written for all eight
+AxC, its ``LANE_MASK`` bit is set and send enable is 1. A symbol whose body such a lane had already begun to
+write then counts as started, unless the lane had written fewer than 32 positions (128 samples) of its run. The
+scheduler waits 1,024 core cycles after the first lane comes back and then starts with the first symbol that a lane
+back by then may join. What the lanes write during that wait does not change the choice. A lane that comes back
+later joins by the two conditions above.
 
 The same rule brings every lane back after a core reset. Until a lane has joined, its AxC are left out of the
 sweeps, and no beat of them is sent.
@@ -1131,8 +1168,8 @@ Modes
 In mode ``func`` ``test_mode`` and ``scan_en`` are 0 and the functional clocks run. In mode ``shift``
 ``test_mode`` and ``scan_en`` are 1 and one test clock of 10 ns is applied to every clock port. Every reset then
 follows its port without synchronization, every clock gate is open, and the scan chains shift from ``scan_in`` to
-``scan_out``. Partition L's chains are top chains 12 L to 12 L + 11 in the partition's order (10 lane-domain chains,
-core, ring). Top chains 96 to 101 are core chains and 102 is the ring chain. No chain mixes domains or holds more
+``scan_out``. Partition L's chains are top chains 12 L to 12 L + 11 in the partition's order (9 lane-domain chains,
+2 core chains, 1 ring chain). Top chains 96 to 106 are core chains and 107 is the ring chain. No chain mixes domains or holds more
 than about 900 flops. Functional outputs have no meaning in ``shift`` and functional inputs are ignored.
 
 ``test_mode`` and ``scan_en`` change only while every reset port is low. After a return from ``shift`` to

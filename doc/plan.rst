@@ -130,13 +130,13 @@ Lane partition
 Elastic buffer depth
 ~~~~~~~~~~~~~~~~~~~~
 
-The two entries of one AxC in a basic frame complete 3.75 lane cycles apart (120 payload bits at 32 bits a cycle)
-and the next pair follows 60 lane cycles later. The read side must hold an entry back while the top's regroup write
-waits for a bank. A sweep reads bank 2L for 64 cycles and bank 2L + 1 for the next 64, so ``ent_ready`` can be low
-for up to 128 core cycles, or 29 lane cycles, in which at most one pair of entries per AxC arrives. A FIFO therefore
-needs two entries for that pair, one for a pair that arrives while the previous pair waits, and one for the
-pointer crossing of about three core cycles, so four entries in all. Every depth from 6 to 12 that the requirements
-accept leaves a margin of at least two entries.
+The two entries of one AxC in a basic frame complete 3.75 lane cycles apart (120 payload bits at 32 bits a cycle) and
+the next pair follows 60 lane cycles later. The read side must hold an entry back while the top's regroup write waits
+for a bank. A sweep reads bank 2L for 64 cycles and bank 2L + 1 for the next 64, so the top can stop granting for up
+to 128 core cycles and the few cycles of its grant loop, about 30 lane cycles, in which at most one pair of entries
+per AxC arrives. A FIFO therefore needs two entries for that pair, one for a pair that arrives while the previous pair
+waits, and one for the pointer crossing of about three core cycles, so four entries in all. Every depth from 6 to 12
+that the requirements accept leaves a margin of at least two entries.
 
 An entry is stored with its 9-bit position and the parity of its HFN, 130 bits in all, so each step of depth costs
 8 x 130 = 1,040 flops and their read multiplexers, and the depth dominates the partition's size. The depth is the one
@@ -179,9 +179,13 @@ Top
    * - unit
      - clock
      - function
+   * - lane boundary
+     - core
+     - ``u_boundaryL`` beside partition L, registers of its entry and status outputs and of its ``ent_ready``
    * - regroup write
      - core
-     - one pipeline per lane from ``u_laneL.ent_*`` to banks 2L and 2L + 1, waits while a burst reads the bank
+     - one per lane, grants entries one at a time and writes them to banks 2L and 2L + 1, waits while a burst
+       reads the bank
    * - regroup banks
      - core
      - 16 ``fhc_sram_256x128``, lane L owns banks 2L (AxC 0 to 3) and 2L + 1 (AxC 4 to 7)
@@ -241,8 +245,52 @@ Bank access
 
 Each bank is a single-port SRAM. Reads of a sweep have priority, because the FFT cluster expects a fixed read
 latency. A bank is read for 64 consecutive cycles per sweep and written at 8 entries per 293 core cycles, so a
-waiting write finds the bank free again at most 64 cycles later. The regroup write pipeline of a lane holds one
-entry and lowers ``ent_ready`` while that entry waits. The elastic buffer absorbs the wait as shown above.
+waiting write finds the bank free again at most 64 cycles later. The elastic buffer absorbs the wait as shown above.
+
+Regroup write
+~~~~~~~~~~~~~
+
+The partition sends an entry only for a grant on ``ent_ready`` and cannot hold a beat back, so the top must have room
+for every entry it has granted. Each partition port is registered on both sides of the edge, which makes the grant
+loop five registers long:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 40 50
+
+   * - edge
+     - register
+     - place
+   * - 1
+     - grant, ``u_regroup_writeL.ent_ready``
+     - beside bank pair L
+   * - 2
+     - ``u_boundaryL.ent_ready``, on the partition's pin
+     - beside partition L
+   * - 3
+     - the partition's grant capture
+     - partition's north edge
+   * - 4
+     - ``ent_valid`` and the entry, on the partition's pins
+     - partition's north edge
+   * - 5
+     - ``u_boundaryL.entry_*``
+     - beside partition L
+   * - 6
+     - the regroup write's stage
+     - beside bank pair L
+
+A beat reaches the regroup write four cycles after its grant and is stored in the stage register, which writes the
+bank, at the sixth edge. The stage is the only place for it: the regroup write grants while the stage stays empty and
+none of its grants of the four cycles before is still on its way, which it counts from a history of its own grants. A
+grant that finds the lane's FIFOs empty lapses in the partition, and its place in the count ends when its beat would
+have arrived.
+
+So the lane gets at most one grant in six cycles, 0.167 entries per cycle, three times its mean rate of 0.055 entries
+per cycle. The 16 entries of a basic frame (two per AxC) complete within a few cycles of each other once in about 293
+core cycles. They drain in 96 cycles, so a bank wait of 128 cycles ahead of them still leaves about 70 cycles to
+spare. A queue of two entries behind the stage would give one entry every other cycle for 2,240 more flops over the
+eight lanes, which the lane's rate has no use for.
 
 Return path
 ~~~~~~~~~~~
@@ -422,14 +470,16 @@ after two edges of its clock. It is not scanned. The ring reset also reaches eve
 side of a handshake through a further ``fhc_reset_sync`` clocked by that domain and fed from the ring's synchronized
 reset: the core domain at the top, and the lane and core domains in each partition. At the top the core reset is
 distributed in two further ways. The valid and ready outputs of the MAC port and of the FFT and C-plane ports are
-gated by two more core reset synchronizers, one at each corner, because the main reset's distribution tree across
-the 700 um band is longer than their port budgets allow. And each of the 16 top units takes the synchronized core
-reset through a register of its own, placed with the unit, so that the distribution has a cycle of its own; every
-unit leaves reset on the same edge, one cycle after the synchronizer releases. The synchronizers and these stages
-are kept as modules of their own, so that synthesis does not merge those with equal inputs. Every other flop takes the
+gated by two more core reset synchronizers, one at each corner, because the main reset's distribution tree across the
+700 um band is longer than their port budgets allow. And each of the 16 top units takes the synchronized core reset
+through a register of its own, placed with the unit, so that the distribution has a cycle of its own; every unit
+leaves reset on the same edge, one cycle after the synchronizer releases. The boundary registers of lane L take the
+reset of that lane's regroup write. The synchronizers, these stages and the boundary registers are kept as modules of
+their own, so that synthesis does not merge those with equal inputs. A boundary's ``ent_ready`` register, for example,
+has the same input and reset as the first register of its regroup write's grant history. Every other flop takes the
 synchronized reset synchronously and maps to an ``SDFH`` scan flop, because ASAP7 has no scan flop with an
-asynchronous reset. Datapath registers with no functional need for a reset have none. Signals that must go safe
-while their clock may be stopped are gated by a synchronizer output directly. In ``shift`` (``test_mode`` = 1) each
+asynchronous reset. Datapath registers with no functional need for a reset have none. Signals that must go safe while
+their clock may be stopped are gated by a synchronizer output directly. In ``shift`` (``test_mode`` = 1) each
 synchronized reset follows its port.
 
 What each reset alone does at the ports is specified in the interface document (Resets of one domain). In short:
@@ -490,7 +540,7 @@ synthesis can still remove some. The final chain count of each domain comes from
 
 The counts are those of the placed netlists (runs records 02 and 03). A partition also holds its synchronizer
 stages and reset-synchronizer flops, which stay off the chains. The top passes each partition's 12 chains to its own
-``scan_in`` and ``scan_out`` pins and adds its own 10, 106 chains in all. Scan ports are declared in the RTL with
+``scan_in`` and ``scan_out`` pins and adds its own 12, 108 chains in all. Scan ports are declared in the RTL with
 outputs tied low, and the flow swaps flops for ``SDFH`` cells and stitches the chains after global placement. Flops
 that share a clock net (one gated row of the elastic buffer, or the ungated flops of a domain) follow each other on
 a chain, in serpentine order by location, so that neighbours on a chain see little clock skew in shift. A scan shift
@@ -525,6 +575,13 @@ estimates until the routed design measures them. The SRAM model is typical-only,
    * - lane input
      - 1.8 ns outside at the pin, about 50 ps to the first flop
      - over 2 ns left of 3.95 ns
+   * - partition core ports
+     - a register on each side of the edge, the top's boundary registers beside the partition, wire and port
+       buffers between
+     - 450 ps outside the partition
+   * - lane status to scheduler
+     - boundary register to the scheduler's register at the band's centre, up to about 350 um
+     - a cycle of its own
    * - ring
      - 4 ns outside
      - 5.7 ns available
@@ -535,9 +592,15 @@ estimates until the routed design measures them. The SRAM model is typical-only,
      - top tree about 350 ps plus partition tree about 150 ps, padded to balance
      - at most 595 ps
 
-The MAC, FFT and C-plane budgets hold against the mean clock arrival at the port registers. The lane inputs are
-timed against the clock at the pin, because the SerDes forwards the clock with the data. The partition's own port
-budgets are derived from these and stand in its configuration.
+The MAC, FFT and C-plane budgets hold against the mean clock arrival at the port registers. The lane inputs are timed
+against the clock at the pin, because the SerDes forwards the clock with the data. The partition's own port budgets
+are derived from these and stand in its configuration. Every core-clock port of a partition runs from a register to a
+register across the edge, the partition's on one side and the top's boundary register on the other. The top's part of
+each such path is the boundary register's clock to output or setup, the wire to the pin and the core skew. The status
+outputs ``lane_hfn``, ``lane_bfn`` and ``lane_up`` go on from the boundary register to the scheduler at the band's
+centre in a cycle of their own, because the path from the partition's register straight to the scheduler missed setup
+by 15 ps (runs record 16). The scheduler therefore sees them one cycle after the partition's pins, as the interface
+specification states.
 
 Power
 -----
@@ -581,9 +644,10 @@ left and the right one MY with its pins to the right, so every pin edge faces a 
 within about 70 um of its partition's centre. The eleven logic columns between and beside the groups are sized by
 the logic each holds, the end columns widest.
 
-Regroup write logic sits beside each bank pair. The 16-bank select register and the scheduler sit at the band's
-centre. The FFT send pipeline, compressor, packer and section-table logic fill the right end, and staging and MAC
-output logic the left end. The packed stream crosses the band to the left in two registers.
+Regroup write logic sits beside each bank pair. The boundary registers of each lane sit in the band straight north of
+the partition's core-clock pins, between the pins and the regroup write. The 16-bank select register and the scheduler
+sit at the band's centre. The FFT send pipeline, compressor, packer and section-table logic fill the right end, and
+staging and MAC output logic the left end. The packed stream crosses the band to the left in two registers.
 
 The south edge carries every wide interface in the neighbour's order: the MAC port at the left corner, then each
 lane's bus, clock and reset within its own partition's span, then C-plane, FFT return and FFT send to the right

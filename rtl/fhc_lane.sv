@@ -76,6 +76,7 @@ module fhc_lane
   logic                     moved;
   logic                     wrapped;
   logic                     up;
+  logic                     lane_up_next;
   logic                     stalled;
   logic                     core_ready;
   logic                     core_ready_lane;
@@ -260,6 +261,7 @@ module fhc_lane
     .moved           (moved),
     .up              (up),
     .lane_up         (lane_up),
+    .lane_up_next    (lane_up_next),
     .stalled         (stalled),
     .core_ready      (core_ready),
     .clk_lane        (clk_lane),
@@ -271,7 +273,7 @@ module fhc_lane
     .clk        (clk_core),
     .rst_n      (rst_core_sync_n),
     .up         (up),
-    .lane_up    (lane_up),
+    .lane_up_next (lane_up_next),
     .head_valid (head_valid),
     .head_data  (head_data),
     .head_pos   (head_pos),

@@ -4,7 +4,7 @@ module fhc_lane_entry_port
   input  logic                     clk,
   input  logic                     rst_n,
   input  logic                     up,
-  input  logic                     lane_up,
+  input  logic                     lane_up_next,
   input  logic [LANE_AXC-1:0]      head_valid,
   input  logic [ENTRY_BITS-1:0]    head_data [LANE_AXC],
   input  logic [POS_BITS-1:0]      head_pos [LANE_AXC],
@@ -17,7 +17,7 @@ module fhc_lane_entry_port
   output logic [ENTRY_BITS-1:0]    ent_data
 );
 
-  logic                  valid;
+  logic                  granted;
   logic                  accept;
   logic [LANE_AXC-1:0]   priority_mask;
   logic [LANE_AXC-1:0]   masked;
@@ -27,12 +27,23 @@ module fhc_lane_entry_port
   logic [ENTRY_BITS-1:0] selected_data;
   logic [ENT_POS_BITS-1:0] selected_pos;
 
+  // ent_ready is a grant from the top. It is captured by this flop alone, so that the port's
+  // input reaches no logic in the cycle it arrives: a grant seen at one edge lets the port send
+  // one entry at the next.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      granted <= 1'b0;
+    end else begin
+      granted <= ent_ready;
+    end
+  end
+
   // round robin: the lowest ready fifo at or above the mask, else the lowest
   assign masked = head_valid & priority_mask;
   assign candidates = (masked != '0) ? masked : head_valid;
   assign grant = candidates & (~candidates + LANE_AXC'(1));
 
-  assign accept = up && (!valid || ent_ready);
+  assign accept = up && granted;
   assign take = accept ? grant : '0;
 
   always_comb begin
@@ -48,15 +59,15 @@ module fhc_lane_entry_port
     end
   end
 
+  // one beat per entry: ent_valid is high for one cycle with each entry taken, and only while
+  // lane_up is high, since both flops see the same next state
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      valid <= 1'b0;
+      ent_valid <= 1'b0;
       priority_mask <= '1;
-    end else if (!up) begin
-      valid <= 1'b0;
-    end else if (accept) begin
-      valid <= (grant != '0);
-      if (grant != '0) begin
+    end else begin
+      ent_valid <= accept && (grant != '0) && lane_up_next;
+      if (accept && grant != '0) begin
         priority_mask <= ~((grant << 1) - LANE_AXC'(1));
       end
     end
@@ -69,7 +80,5 @@ module fhc_lane_entry_port
       ent_data <= selected_data;
     end
   end
-
-  assign ent_valid = valid && lane_up;
 
 endmodule

@@ -8,6 +8,7 @@ module fhc_lane_up_control (
   input  logic  moved,
   output logic  up,
   output logic  lane_up,
+  output logic  lane_up_next,
   output logic  stalled,
   output logic  core_ready,
 
@@ -53,18 +54,30 @@ module fhc_lane_up_control (
     end
   end
 
-  always_ff @(posedge clk_core) begin
-    if (!rst_core_n) begin
-      up <= 1'b0;
-    end else if (!running || !lane_alive || expired) begin
-      up <= 1'b0;
+  logic up_next;
+
+  always_comb begin
+    up_next = up;
+    if (!running || !lane_alive || expired) begin
+      up_next = 1'b0;
     end else if (core_ready && numbers_valid && !stalled) begin
-      up <= 1'b1;
+      up_next = 1'b1;
     end
   end
 
-  // a lane reset drops the status at once through its synchronizer
-  assign lane_up = up && lane_alive && rst_core_n;
+  // lane_up leaves the partition from a flop; a lane reset drops it by the third core edge
+  // through the alive synchronizer, a core reset at the first edge
+  assign lane_up_next = up_next && lane_alive;
+
+  always_ff @(posedge clk_core) begin
+    if (!rst_core_n) begin
+      up <= 1'b0;
+      lane_up <= 1'b0;
+    end else begin
+      up <= up_next;
+      lane_up <= lane_up_next;
+    end
+  end
 
   // to the lane side
   fhc_sync u_ready_sync (

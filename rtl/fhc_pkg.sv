@@ -10,7 +10,7 @@ package fhc_pkg;
   localparam int LANE_CORE_CHAINS = 2;
   localparam int LANE_RING_CHAINS = 1;
   localparam int LANE_CHAINS = LANE_CLOCK_CHAINS + LANE_CORE_CHAINS + LANE_RING_CHAINS;
-  localparam int TOP_CORE_CHAINS = 9;
+  localparam int TOP_CORE_CHAINS = 11;
   localparam int TOP_RING_CHAINS = 1;
   localparam int TOP_CHAINS = TOP_CORE_CHAINS + TOP_RING_CHAINS;
   localparam int SCAN_CHAINS = LANES * LANE_CHAINS + TOP_CHAINS;

@@ -4,7 +4,7 @@ module fhc_regroup_write
   input  logic                     clk,
   input  logic                     rst_n,
 
-  // entry port of one lane
+  // entry beats of one lane through its boundary registers, and the grants back
   input  logic                     lane_up,
   input  logic                     ent_valid,
   output logic                     ent_ready,
@@ -28,33 +28,38 @@ module fhc_regroup_write
 
   localparam int HFN_COUNT = 150;
 
-  // entry stage
+  // entry stage, which writes the bank
   logic stage_valid;
   logic stage_next;
   logic [2:0] stage_axc;
   logic [ENT_POS_BITS-1:0] stage_pos;
   logic [ENTRY_BITS-1:0] stage_data;
-  logic take;
 
-  assign take = ent_valid && ent_ready;
-  assign stage_next = take || (stage_valid && !write_accept);
+  assign stage_next = (stage_valid && !write_accept) || ent_valid;
 
-  // ready comes from a flop, so at most one entry every other cycle
+  always_ff @(posedge clk) begin
+    if (ent_valid) begin
+      stage_axc <= ent_axc;
+      stage_pos <= ent_pos;
+      stage_data <= ent_data;
+    end
+  end
+
+  // A beat arrives four cycles after its grant leaves ent_ready, through the boundary flop, the
+  // partition's grant and ent_valid flops and the boundary capture, and the stage is its only
+  // place: a grant goes out only while the stage stays empty and no grant of the last four cycles
+  // is still on its way, one entry in six cycles at most.
+  logic [2:0] granted;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       stage_valid <= 1'b0;
       ent_ready <= 1'b0;
+      granted <= '0;
     end else begin
       stage_valid <= stage_next;
-      ent_ready <= !stage_next;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (take) begin
-      stage_axc <= ent_axc;
-      stage_pos <= ent_pos;
-      stage_data <= ent_data;
+      ent_ready <= !stage_next && !ent_ready && granted == '0;
+      granted <= {granted[1:0], ent_ready};
     end
   end
 

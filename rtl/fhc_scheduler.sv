@@ -118,6 +118,22 @@ module fhc_scheduler
   assign tracked = lane_up_q & written_valid;
   assign alive = tracked & lane_enable_q;
 
+  // candidate of each lane for the time base, held from the cycle it comes back until the scheduler waits
+  // again, so that a body start the trailing lane writes past during the gather is still joined
+  logic [LANES-1:0][ENT_POS_BITS-1:0] return_pos;
+
+  always_ff @(posedge clk) begin
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (!alive[lane] || state == STATE_WAIT) begin
+        if (written_since_first[lane] < 8'(FRESH_POSITIONS)) begin
+          return_pos[lane] <= first_pos[lane];
+        end else begin
+          return_pos[lane] <= written_pos[lane];
+        end
+      end
+    end
+  end
+
   // next burst to sweep
   logic [3:0] target_symbol;
   logic [4:0] target_burst;
@@ -520,11 +536,7 @@ module fhc_scheduler
           setup_index <= setup_index + 4'd1;
           setup_candidate_valid <= (setup_index < 4'd8) && alive[setup_index[2:0]];
           setup_candidate_lane <= setup_index[2:0];
-          if (written_since_first[setup_index[2:0]] < 8'(FRESH_POSITIONS)) begin
-            setup_candidate <= first_pos[setup_index[2:0]];
-          end else begin
-            setup_candidate <= written_pos[setup_index[2:0]];
-          end
+          setup_candidate <= return_pos[setup_index[2:0]];
           if (setup_index == 4'd8) begin
             state <= STATE_SETUP_LATCH;
           end

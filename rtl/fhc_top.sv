@@ -104,7 +104,19 @@ module fhc_top
   logic [LANES-1:0][POS_BITS-1:0]      unused_lane_pos;
   logic [LANES-1:0][HFN_BITS-1:0]      lane_hfn;
   logic [LANES-1:0][BFN_BITS-1:0]      lane_bfn;
+  logic [LANES-1:0][BFN_BITS-9:0]      unused_lane_bfn;
   logic [LANES-1:0]                    lane_up;
+
+  // lane ports registered beside each partition
+  logic [LANES-1:0]                    entry_valid;
+  logic [LANES-1:0]                    entry_grant;
+  logic [LANES-1:0][2:0]               entry_axc;
+  logic [LANES-1:0][ENT_POS_BITS-1:0]  entry_pos;
+  logic [LANES-1:0][ENTRY_BITS-1:0]    entry_data;
+  logic [LANES-1:0][HFN_BITS-1:0]      status_hfn;
+  logic [LANES-1:0][7:0]               status_frame;
+  logic [LANES-1:0][BFN_BITS-1:0]      status_bfn;
+  logic [LANES-1:0]                    status_up;
 
   // ring, index 0 leaves the top node, index L + 1 leaves u_lane<L>
   logic [LANES:0]                      ring_valid;
@@ -278,7 +290,7 @@ module fhc_top
     .rst_ring_core_n     (rst_ring_core_n),
     .uplane_enable       (uplane_enable),
     .lane_enable         (lane_enable),
-    .lane_up             (lane_up),
+    .lane_up             (status_up),
     .sweep_lanes         (sweep_lanes),
     .stale_entries       (stale_count),
     .dropped_messages    (dropped_messages),
@@ -513,6 +525,181 @@ module fhc_top
     .scan_out       (scan_out[7*LANE_CHAINS +: LANE_CHAINS])
   );
 
+  // boundary registers, one beside each partition
+  fhc_boundary u_boundary0 (
+    .clk          (clk_core),
+    .rst_n        (rst_unit_n[1]),
+    .ent_valid    (ent_valid[0]),
+    .ent_axc      (ent_axc[0]),
+    .ent_pos      (ent_pos[0]),
+    .ent_data     (ent_data[0]),
+    .lane_hfn     (lane_hfn[0]),
+    .lane_frame   (lane_bfn[0][7:0]),
+    .lane_up      (lane_up[0]),
+    .ent_ready    (ent_ready[0]),
+    .grant        (entry_grant[0]),
+    .entry_valid  (entry_valid[0]),
+    .entry_axc    (entry_axc[0]),
+    .entry_pos    (entry_pos[0]),
+    .entry_data   (entry_data[0]),
+    .status_hfn   (status_hfn[0]),
+    .status_frame (status_frame[0]),
+    .status_up    (status_up[0])
+  );
+
+  fhc_boundary u_boundary1 (
+    .clk          (clk_core),
+    .rst_n        (rst_unit_n[2]),
+    .ent_valid    (ent_valid[1]),
+    .ent_axc      (ent_axc[1]),
+    .ent_pos      (ent_pos[1]),
+    .ent_data     (ent_data[1]),
+    .lane_hfn     (lane_hfn[1]),
+    .lane_frame   (lane_bfn[1][7:0]),
+    .lane_up      (lane_up[1]),
+    .ent_ready    (ent_ready[1]),
+    .grant        (entry_grant[1]),
+    .entry_valid  (entry_valid[1]),
+    .entry_axc    (entry_axc[1]),
+    .entry_pos    (entry_pos[1]),
+    .entry_data   (entry_data[1]),
+    .status_hfn   (status_hfn[1]),
+    .status_frame (status_frame[1]),
+    .status_up    (status_up[1])
+  );
+
+  fhc_boundary u_boundary2 (
+    .clk          (clk_core),
+    .rst_n        (rst_unit_n[3]),
+    .ent_valid    (ent_valid[2]),
+    .ent_axc      (ent_axc[2]),
+    .ent_pos      (ent_pos[2]),
+    .ent_data     (ent_data[2]),
+    .lane_hfn     (lane_hfn[2]),
+    .lane_frame   (lane_bfn[2][7:0]),
+    .lane_up      (lane_up[2]),
+    .ent_ready    (ent_ready[2]),
+    .grant        (entry_grant[2]),
+    .entry_valid  (entry_valid[2]),
+    .entry_axc    (entry_axc[2]),
+    .entry_pos    (entry_pos[2]),
+    .entry_data   (entry_data[2]),
+    .status_hfn   (status_hfn[2]),
+    .status_frame (status_frame[2]),
+    .status_up    (status_up[2])
+  );
+
+  fhc_boundary u_boundary3 (
+    .clk          (clk_core),
+    .rst_n        (rst_unit_n[4]),
+    .ent_valid    (ent_valid[3]),
+    .ent_axc      (ent_axc[3]),
+    .ent_pos      (ent_pos[3]),
+    .ent_data     (ent_data[3]),
+    .lane_hfn     (lane_hfn[3]),
+    .lane_frame   (lane_bfn[3][7:0]),
+    .lane_up      (lane_up[3]),
+    .ent_ready    (ent_ready[3]),
+    .grant        (entry_grant[3]),
+    .entry_valid  (entry_valid[3]),
+    .entry_axc    (entry_axc[3]),
+    .entry_pos    (entry_pos[3]),
+    .entry_data   (entry_data[3]),
+    .status_hfn   (status_hfn[3]),
+    .status_frame (status_frame[3]),
+    .status_up    (status_up[3])
+  );
+
+  fhc_boundary u_boundary4 (
+    .clk          (clk_core),
+    .rst_n        (rst_unit_n[5]),
+    .ent_valid    (ent_valid[4]),
+    .ent_axc      (ent_axc[4]),
+    .ent_pos      (ent_pos[4]),
+    .ent_data     (ent_data[4]),
+    .lane_hfn     (lane_hfn[4]),
+    .lane_frame   (lane_bfn[4][7:0]),
+    .lane_up      (lane_up[4]),
+    .ent_ready    (ent_ready[4]),
+    .grant        (entry_grant[4]),
+    .entry_valid  (entry_valid[4]),
+    .entry_axc    (entry_axc[4]),
+    .entry_pos    (entry_pos[4]),
+    .entry_data   (entry_data[4]),
+    .status_hfn   (status_hfn[4]),
+    .status_frame (status_frame[4]),
+    .status_up    (status_up[4])
+  );
+
+  fhc_boundary u_boundary5 (
+    .clk          (clk_core),
+    .rst_n        (rst_unit_n[6]),
+    .ent_valid    (ent_valid[5]),
+    .ent_axc      (ent_axc[5]),
+    .ent_pos      (ent_pos[5]),
+    .ent_data     (ent_data[5]),
+    .lane_hfn     (lane_hfn[5]),
+    .lane_frame   (lane_bfn[5][7:0]),
+    .lane_up      (lane_up[5]),
+    .ent_ready    (ent_ready[5]),
+    .grant        (entry_grant[5]),
+    .entry_valid  (entry_valid[5]),
+    .entry_axc    (entry_axc[5]),
+    .entry_pos    (entry_pos[5]),
+    .entry_data   (entry_data[5]),
+    .status_hfn   (status_hfn[5]),
+    .status_frame (status_frame[5]),
+    .status_up    (status_up[5])
+  );
+
+  fhc_boundary u_boundary6 (
+    .clk          (clk_core),
+    .rst_n        (rst_unit_n[7]),
+    .ent_valid    (ent_valid[6]),
+    .ent_axc      (ent_axc[6]),
+    .ent_pos      (ent_pos[6]),
+    .ent_data     (ent_data[6]),
+    .lane_hfn     (lane_hfn[6]),
+    .lane_frame   (lane_bfn[6][7:0]),
+    .lane_up      (lane_up[6]),
+    .ent_ready    (ent_ready[6]),
+    .grant        (entry_grant[6]),
+    .entry_valid  (entry_valid[6]),
+    .entry_axc    (entry_axc[6]),
+    .entry_pos    (entry_pos[6]),
+    .entry_data   (entry_data[6]),
+    .status_hfn   (status_hfn[6]),
+    .status_frame (status_frame[6]),
+    .status_up    (status_up[6])
+  );
+
+  fhc_boundary u_boundary7 (
+    .clk          (clk_core),
+    .rst_n        (rst_unit_n[8]),
+    .ent_valid    (ent_valid[7]),
+    .ent_axc      (ent_axc[7]),
+    .ent_pos      (ent_pos[7]),
+    .ent_data     (ent_data[7]),
+    .lane_hfn     (lane_hfn[7]),
+    .lane_frame   (lane_bfn[7][7:0]),
+    .lane_up      (lane_up[7]),
+    .ent_ready    (ent_ready[7]),
+    .grant        (entry_grant[7]),
+    .entry_valid  (entry_valid[7]),
+    .entry_axc    (entry_axc[7]),
+    .entry_pos    (entry_pos[7]),
+    .entry_data   (entry_data[7]),
+    .status_hfn   (status_hfn[7]),
+    .status_frame (status_frame[7]),
+    .status_up    (status_up[7])
+  );
+
+  // the scheduler keeps the frame number modulo 256 alone, so only those bits are registered
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_lane_bfn
+    assign status_bfn[lane] = BFN_BITS'(status_frame[lane]);
+    assign unused_lane_bfn[lane] = lane_bfn[lane][BFN_BITS-1:8];
+  end
+
   assign unused_scan_in = scan_in[LANES*LANE_CHAINS +: TOP_CHAINS];
   assign scan_out[LANES*LANE_CHAINS +: TOP_CHAINS] = '0;
 
@@ -520,12 +707,12 @@ module fhc_top
   fhc_regroup_write u_regroup_write0 (
     .clk                 (clk_core),
     .rst_n               (rst_unit_n[1]),
-    .lane_up             (lane_up[0]),
-    .ent_valid           (ent_valid[0]),
-    .ent_ready           (ent_ready[0]),
-    .ent_axc             (ent_axc[0]),
-    .ent_pos             (ent_pos[0]),
-    .ent_data            (ent_data[0]),
+    .lane_up             (status_up[0]),
+    .ent_valid           (entry_valid[0]),
+    .ent_ready           (entry_grant[0]),
+    .ent_axc             (entry_axc[0]),
+    .ent_pos             (entry_pos[0]),
+    .ent_data            (entry_data[0]),
     .write_valid         (write_valid[0]),
     .write_upper         (write_upper[0]),
     .write_address       (write_address[0]),
@@ -540,12 +727,12 @@ module fhc_top
   fhc_regroup_write u_regroup_write1 (
     .clk                 (clk_core),
     .rst_n               (rst_unit_n[2]),
-    .lane_up             (lane_up[1]),
-    .ent_valid           (ent_valid[1]),
-    .ent_ready           (ent_ready[1]),
-    .ent_axc             (ent_axc[1]),
-    .ent_pos             (ent_pos[1]),
-    .ent_data            (ent_data[1]),
+    .lane_up             (status_up[1]),
+    .ent_valid           (entry_valid[1]),
+    .ent_ready           (entry_grant[1]),
+    .ent_axc             (entry_axc[1]),
+    .ent_pos             (entry_pos[1]),
+    .ent_data            (entry_data[1]),
     .write_valid         (write_valid[1]),
     .write_upper         (write_upper[1]),
     .write_address       (write_address[1]),
@@ -560,12 +747,12 @@ module fhc_top
   fhc_regroup_write u_regroup_write2 (
     .clk                 (clk_core),
     .rst_n               (rst_unit_n[3]),
-    .lane_up             (lane_up[2]),
-    .ent_valid           (ent_valid[2]),
-    .ent_ready           (ent_ready[2]),
-    .ent_axc             (ent_axc[2]),
-    .ent_pos             (ent_pos[2]),
-    .ent_data            (ent_data[2]),
+    .lane_up             (status_up[2]),
+    .ent_valid           (entry_valid[2]),
+    .ent_ready           (entry_grant[2]),
+    .ent_axc             (entry_axc[2]),
+    .ent_pos             (entry_pos[2]),
+    .ent_data            (entry_data[2]),
     .write_valid         (write_valid[2]),
     .write_upper         (write_upper[2]),
     .write_address       (write_address[2]),
@@ -580,12 +767,12 @@ module fhc_top
   fhc_regroup_write u_regroup_write3 (
     .clk                 (clk_core),
     .rst_n               (rst_unit_n[4]),
-    .lane_up             (lane_up[3]),
-    .ent_valid           (ent_valid[3]),
-    .ent_ready           (ent_ready[3]),
-    .ent_axc             (ent_axc[3]),
-    .ent_pos             (ent_pos[3]),
-    .ent_data            (ent_data[3]),
+    .lane_up             (status_up[3]),
+    .ent_valid           (entry_valid[3]),
+    .ent_ready           (entry_grant[3]),
+    .ent_axc             (entry_axc[3]),
+    .ent_pos             (entry_pos[3]),
+    .ent_data            (entry_data[3]),
     .write_valid         (write_valid[3]),
     .write_upper         (write_upper[3]),
     .write_address       (write_address[3]),
@@ -600,12 +787,12 @@ module fhc_top
   fhc_regroup_write u_regroup_write4 (
     .clk                 (clk_core),
     .rst_n               (rst_unit_n[5]),
-    .lane_up             (lane_up[4]),
-    .ent_valid           (ent_valid[4]),
-    .ent_ready           (ent_ready[4]),
-    .ent_axc             (ent_axc[4]),
-    .ent_pos             (ent_pos[4]),
-    .ent_data            (ent_data[4]),
+    .lane_up             (status_up[4]),
+    .ent_valid           (entry_valid[4]),
+    .ent_ready           (entry_grant[4]),
+    .ent_axc             (entry_axc[4]),
+    .ent_pos             (entry_pos[4]),
+    .ent_data            (entry_data[4]),
     .write_valid         (write_valid[4]),
     .write_upper         (write_upper[4]),
     .write_address       (write_address[4]),
@@ -620,12 +807,12 @@ module fhc_top
   fhc_regroup_write u_regroup_write5 (
     .clk                 (clk_core),
     .rst_n               (rst_unit_n[6]),
-    .lane_up             (lane_up[5]),
-    .ent_valid           (ent_valid[5]),
-    .ent_ready           (ent_ready[5]),
-    .ent_axc             (ent_axc[5]),
-    .ent_pos             (ent_pos[5]),
-    .ent_data            (ent_data[5]),
+    .lane_up             (status_up[5]),
+    .ent_valid           (entry_valid[5]),
+    .ent_ready           (entry_grant[5]),
+    .ent_axc             (entry_axc[5]),
+    .ent_pos             (entry_pos[5]),
+    .ent_data            (entry_data[5]),
     .write_valid         (write_valid[5]),
     .write_upper         (write_upper[5]),
     .write_address       (write_address[5]),
@@ -640,12 +827,12 @@ module fhc_top
   fhc_regroup_write u_regroup_write6 (
     .clk                 (clk_core),
     .rst_n               (rst_unit_n[7]),
-    .lane_up             (lane_up[6]),
-    .ent_valid           (ent_valid[6]),
-    .ent_ready           (ent_ready[6]),
-    .ent_axc             (ent_axc[6]),
-    .ent_pos             (ent_pos[6]),
-    .ent_data            (ent_data[6]),
+    .lane_up             (status_up[6]),
+    .ent_valid           (entry_valid[6]),
+    .ent_ready           (entry_grant[6]),
+    .ent_axc             (entry_axc[6]),
+    .ent_pos             (entry_pos[6]),
+    .ent_data            (entry_data[6]),
     .write_valid         (write_valid[6]),
     .write_upper         (write_upper[6]),
     .write_address       (write_address[6]),
@@ -660,12 +847,12 @@ module fhc_top
   fhc_regroup_write u_regroup_write7 (
     .clk                 (clk_core),
     .rst_n               (rst_unit_n[8]),
-    .lane_up             (lane_up[7]),
-    .ent_valid           (ent_valid[7]),
-    .ent_ready           (ent_ready[7]),
-    .ent_axc             (ent_axc[7]),
-    .ent_pos             (ent_pos[7]),
-    .ent_data            (ent_data[7]),
+    .lane_up             (status_up[7]),
+    .ent_valid           (entry_valid[7]),
+    .ent_ready           (entry_grant[7]),
+    .ent_axc             (entry_axc[7]),
+    .ent_pos             (entry_pos[7]),
+    .ent_data            (entry_data[7]),
     .write_valid         (write_valid[7]),
     .write_upper         (write_upper[7]),
     .write_address       (write_address[7]),
@@ -693,9 +880,9 @@ module fhc_top
   fhc_scheduler u_scheduler (
     .clk                 (clk_core),
     .rst_n               (rst_unit_n[9]),
-    .lane_up             (lane_up),
-    .lane_hfn            (lane_hfn),
-    .lane_bfn            (lane_bfn),
+    .lane_up             (status_up),
+    .lane_hfn            (status_hfn),
+    .lane_bfn            (status_bfn),
     .lane_enable         (lane_enable),
     .written_valid       (written_valid),
     .written_pos         (written_pos),

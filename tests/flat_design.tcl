@@ -86,11 +86,31 @@ proc read_flat {top_netlist lane_netlist corners} {
   link_design fhc_top
 }
 
+# OpenSTA keeps one set of parasitics per corner, and each read_spef replaces the last: read one
+# by one, the partitions' files were lost when the top's was read. The levels' files are merged
+# into one for the flat design, and too many drivers left without parasitics stop the check.
 proc read_flat_parasitics {top_spef lane_spef corners} {
-  foreach instance $::lane_instances {
-    read_corner_spef $lane_spef $corners $instance
+  global project_root
+  file mkdir $project_root/build/flat
+  foreach corner $corners {
+    set top_file [string map [list "{corner}" $corner] $top_spef]
+    set lane_file [string map [list "{corner}" $corner] $lane_spef]
+    set merged $project_root/build/flat/flat_[pid]_$corner.spef
+    exec python3 $project_root/tests/merge_spef.py $top_file $lane_file $merged {*}$::lane_instances
+    read_spef -corner $corner $merged
+    file delete $merged
   }
-  read_corner_spef $top_spef $corners
+  sta::redirect_string_begin
+  report_parasitic_annotation
+  set text [sta::redirect_string_end]
+  if {![regexp {Found (\d+) unannotated drivers} $text -> unannotated]} {
+    error "parasitic annotation not reported"
+  }
+  set limit [expr {[llength [get_cells -hierarchical *]] / 100}]
+  puts "flat parasitics: $unannotated drivers without parasitics (at most $limit)"
+  if {$unannotated > $limit} {
+    error "flat parasitics: $unannotated drivers without parasitics, over $limit"
+  }
 }
 
 source $project_root/flow/scripts/clock_arrival.tcl

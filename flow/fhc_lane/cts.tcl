@@ -20,13 +20,16 @@ set_propagated_clock [all_clocks]
 report_clock_skew
 report_clock_latency
 
-# setup, then hold with a margin for the top's flat timing
+# setup, then functional hold with scan enable low as sign-off holds it (the scan inputs' hold
+# checks stand in both modes). Global route repairs hold again with its parasitics, so the
+# margin here is small: at 15 ps it buffered 3,053 scan inputs (runs record 15).
 repair_timing -setup -repair_tns 100
-repair_timing -hold -hold_margin 15
+set_case_analysis 0 [get_ports scan_en]
+repair_timing -hold -hold_margin 5
 detailed_placement
 check_placement -verbose
 
 source $project_root/flow/scripts/report_stage.tcl
 set cts_out [expr {[info exists ::env(CTS_OUT)] ? $::env(CTS_OUT) : "$build_dir/6_cts.odb"}]
 write_db $cts_out
-repair_shift_hold $cts_out
+repair_shift_hold $cts_out 5

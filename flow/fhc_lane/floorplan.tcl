@@ -1,9 +1,10 @@
 source $::env(PROJECT_ROOT)/flow/scripts/platform.tcl
 read_netlist $build_dir/synth.v fhc_lane
 
-# outline from the synthesized area: scan flops replace plain ones, placement repair and the
-# clock tree add about a tenth, and the partition is planned at 58% utilization, 1.47 times as
-# tall as wide so that eight fit the top's south edge
+# outline from the synthesized area: scan flops replace plain ones, and placement repair, the
+# clock tree and hold repair add 12% (runs record 15 grew 14% with the scan inputs' hold buffers,
+# which are now repaired in shift mode alone). The partition is planned at 58% utilization and
+# 1.65 times as tall as wide, so that the top's die keeps to its area goal at about 3 : 1.
 set db [ord::get_db]
 set scan_growth [expr {[[$db findMaster SDFHx1_ASAP7_75t_L] getWidth] - [[$db findMaster DFFHQNx1_ASAP7_75t_L] getWidth]}]
 set cell_area 0.0
@@ -16,14 +17,17 @@ foreach inst [[ord::get_db_block] getInsts] {
   }
   set cell_area [expr {$cell_area + double($width) * [$master getHeight] / $dbu / $dbu}]
 }
-set core_area [expr {$cell_area * 1.10 / 0.58}]
+set core_area [expr {$cell_area * 1.12 / 0.58}]
 set site_width 0.054
 set row_height 0.270
 set margin [expr {4 * $row_height}]
-set core_width [expr {sqrt($core_area / 1.47)}]
+set core_width [expr {sqrt($core_area / 1.65)}]
 set die_width [expr {ceil(($core_width + 2 * $margin) / $site_width / 2) * 2 * $site_width}]
 set die_height [expr {ceil(($core_area / $core_width + 2 * $margin) / $row_height) * $row_height}]
 puts [format "outline: cells %.0f um2, core %.0f um2, die %.2f x %.2f um" $cell_area $core_area $die_width $die_height]
+if {$die_width * $die_height > 10850} {
+  error "floorplan: die [format %.0f [expr {$die_width * $die_height}]] um2 over the partition's 10,850 um2"
+}
 initialize_floorplan -site asap7sc7p5t \
   -die_area [list 0 0 $die_width $die_height] \
   -core_area [list $margin $margin [expr {$die_width - $margin}] [expr {$die_height - $margin}]]

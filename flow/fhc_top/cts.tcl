@@ -415,11 +415,15 @@ set_propagated_clock [all_clocks]
 report_clock_skew
 report_clock_latency
 
+# setup, then functional hold with scan enable low as sign-off holds it (the scan inputs' hold
+# checks stand in both modes). Global route repairs hold again with its parasitics, so the
+# margin here is small: at 15 ps it buffered 3,053 scan inputs (runs record 15).
 repair_timing -setup -repair_tns 100
-repair_timing -hold -hold_margin 15
+set_case_analysis 0 [get_ports scan_en]
+repair_timing -hold -hold_margin 5
 detailed_placement
 check_placement -verbose
 
 source $project_root/flow/scripts/report_stage.tcl
 write_db $build_dir/6_cts.odb
-repair_shift_hold $build_dir/6_cts.odb
+repair_shift_hold $build_dir/6_cts.odb 5

@@ -12,17 +12,23 @@ proc master_size {name} {
 lassign [master_size fhc_lane] lane_width lane_height
 lassign [master_size fakeram_256x128] sram_width sram_height
 
-# outline: the partition row on the south edge, the sram band behind it
+# outline: the partition row on the south edge, the sram band behind it. The band is as deep as
+# an SRAM (84 um) with 2 um below it and the core margin and 1.9 um above, which keeps the die
+# within its area goal of 154,100 um2 beside partitions of up to 10,850 um2.
 set site_width 0.054
 set row_height 0.270
 set edge 5.0
 set channel 2.0
 set band_gap 3.0
-set band_depth 96.0
+set band_depth 89.0
 set row_width [expr {8 * $lane_width + 7 * $channel}]
 set die_width [expr {ceil((2 * $edge + $row_width) / $site_width) * $site_width}]
 set die_height [expr {ceil(($edge + $lane_height + $band_gap + $band_depth) / $row_height) * $row_height}]
 set margin [expr {4 * $row_height}]
+puts [format "outline: die %.2f x %.2f um, %.0f um2" $die_width $die_height [expr {$die_width * $die_height}]]
+if {$die_width * $die_height > 154100} {
+  error "floorplan: die over the top's 154,100 um2"
+}
 initialize_floorplan -site asap7sc7p5t \
   -die_area [list 0 0 $die_width $die_height] \
   -core_area [list $margin $margin [expr {$die_width - $margin}] [expr {$die_height - $margin}]]

@@ -45,6 +45,26 @@ foreach bterm [$block getBTerms] {
   }
 }
 
+# The boundary registers of each partition stand in the band's first rows straight north of
+# it, between its core-clock pins and the rest of the top, so that the paths from and to the
+# partition end there and the run to the scheduler has a cycle of its own.
+for {set lane 0} {$lane < 8} {incr lane} {
+  set box [[$block findInst u_lane$lane] getBBox]
+  set region [odb::dbRegion_create $block lane_boundary$lane]
+  $region setRegionType INCLUSIVE
+  odb::dbBox_create $region [$box xMin] [expr {[$box yMax] + 1080}] [$box xMax] [expr {[$box yMax] + 10800}]
+  set members 0
+  foreach inst [$block getInsts] {
+    if {[string match u_boundary$lane/* [$inst getName]]} {
+      $region addInst $inst
+      incr members
+    }
+  }
+  if {!$members} {
+    error "place: no boundary register of lane $lane"
+  }
+}
+
 # scan enable reaches 7,800 scan flops from its port buffer. The timing-driven placer's own
 # buffering stops on that net (RSZ-2008, then a crash), so the net is held through global
 # placement and buffered by repair_design after it.

@@ -1,7 +1,7 @@
 # Repair on the detailed route's database: the signal nets of the router's last markers are routed
-# again, then timing is repaired on extracted parasitics and the changed nets are routed again; the
-# kit's fill and decap cells of every threshold flavor fill the rows, and the level's routed
-# database, DEF, netlist and parasitics are written.
+# again, then setup by threshold swaps and hold by buffers on extracted parasitics, with the new
+# cells' nets routed again; the kit's fill and decap cells of every threshold flavor fill the
+# rows, and the level's routed database, DEF, netlist and parasitics are written.
 source $::env(PROJECT_ROOT)/flow/scripts/platform.tcl
 set ::clock_tree_built 1
 load_stage $build_dir/8_drt.odb
@@ -182,6 +182,47 @@ for {set round 1} {$round <= 4} {incr round} {
 puts "eco_route: $swapped threshold swaps"
 report_worst_slack -max
 report_worst_slack -min
+
+# Hold on the extracted parasitics: buffers go in where the paths miss, only the new cells are
+# legalized, and only their nets lose their wires and are routed again.
+set placed {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend placed $inst
+  }
+}
+set before [llength [$block getInsts]]
+global_route -start_incremental
+repair_timing -hold -hold_margin 3
+set added {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] ni {LOCKED FIRM COVER}} {
+    lappend added $inst
+  }
+}
+puts "eco_route: hold repair added [llength $added] cells"
+if {[llength $added]} {
+  detailed_placement
+  set nets {}
+  foreach inst $added {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ni {POWER GROUND}} {
+        lappend nets [$net getName]
+      }
+    }
+  }
+  destroy_wires [lsort -unique $nets]
+}
+foreach inst $placed {
+  $inst setPlacementStatus PLACED
+}
+global_route -end_incremental
+if {[llength $added]} {
+  route_edit $build_dir/reports/hold_drc.rpt
+  repair_markers $build_dir/reports/hold_drc.rpt hold
+}
 file delete $build_dir/eco_work.odb $build_dir/eco_work.spef
 
 # fill and decap cells of each flavor, so that every gap matches the implant of its neighbours

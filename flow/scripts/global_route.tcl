@@ -3,19 +3,13 @@ load_stage $build_dir/6_cts.odb
 set_propagated_clock [all_clocks]
 source $project_root/flow/scripts/dont_use.tcl
 
-# global route from M2 to the level's top layer, clocks from M4
-set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
-set_global_routing_layer_adjustment M2-$top_layer 0.25
-# a level may set its own adjustments ({layer value ...}) and global_route options
-if {[info exists layer_adjustments]} {
-  foreach {layer value} $layer_adjustments {
-    set_global_routing_layer_adjustment $layer $value
-  }
+if {![info exists layer_adjustments]} {
+  set layer_adjustments {}
 }
 if {![info exists global_route_options]} {
   set global_route_options {}
 }
-global_route -congestion_report_file $build_dir/reports/congestion.rpt -verbose {*}$global_route_options
+route_globally $top_layer $layer_adjustments $global_route_options $build_dir/reports/congestion.rpt
 estimate_parasitics -global_routing
 # the port budgets count from the mean clock arrival with the wires' parasitics (runs record 15)
 read_sdc $project_root/constraints/$level.func.sdc
@@ -25,9 +19,15 @@ set_propagated_clock [all_clocks]
 # routed parasitics
 repair_design -slew_margin 15 -cap_margin 10
 repair_timing -setup -repair_tns 100 -setup_margin 10
-repair_timing -hold -hold_margin 15
+
+# hold in both modes, functional with scan enable low as sign-off holds it, then shift mode in a
+# session of its own. The margin covers the routed parasitics and what flat timing loses inside
+# a block.
+set_case_analysis 0 [get_ports scan_en]
+repair_timing -hold -hold_margin 10
 detailed_placement
 check_placement
 global_route -start_incremental
 global_route -end_incremental -congestion_report_file $build_dir/reports/congestion_repair.rpt
 write_db $build_dir/7_grt.odb
+repair_shift_hold $build_dir/7_grt.odb 10 [list $top_layer $layer_adjustments $global_route_options]

@@ -126,11 +126,23 @@ proc bus_bits {name width} {
 }
 
 # shift-mode hold repair of a database just written, in a child session
-proc repair_shift_hold {database} {
+proc repair_shift_hold {database margin {route {}}} {
   global project_root
   set threads [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 4}]
-  exec env SHIFT_DB=$database openroad -no_init -no_splash -exit -threads $threads \
+  exec env SHIFT_DB=$database SHIFT_MARGIN=$margin SHIFT_ROUTE=$route \
+    openroad -no_init -no_splash -exit -threads $threads \
     $project_root/flow/scripts/shift_hold.tcl >@ stdout 2>@ stderr
+}
+
+# global route of a level: signals from M2, clocks from M4, up to its top layer, with the
+# level's own layer adjustments ({layer value ...}) and options
+proc route_globally {top_layer adjustments options report} {
+  set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
+  set_global_routing_layer_adjustment M2-$top_layer 0.25
+  foreach {layer value} $adjustments {
+    set_global_routing_layer_adjustment $layer $value
+  }
+  global_route -congestion_report_file $report -verbose {*}$options
 }
 
 # parasitics of a database just written, extracted in a child session

@@ -170,7 +170,8 @@
       "+test=cplane_early",
       "+test=lane_clock_stop",
       "+test=workload",
-      "+test=lane_registers"
+      "+test=lane_registers",
+      "+test=sweep_rejoin"
     ]
   },
   "spec": "doc/plan.rst",

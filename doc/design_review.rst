@@ -3,7 +3,9 @@ Mauve-FHC design review
 
 The plan was reviewed against the requirements before design work began, by working concrete cases through it
 and keeping only the faults that a failing case shows. Eleven findings (DR-1 to DR-11) came from the first review
-and four (R2-1 to R2-4) from a second one. Each is fixed in the plan or the interface document.
+and four (R2-1 to R2-4) from a second one. Each is fixed in the plan or the interface document. Eleven more (R3-1 to
+R3-11) came from a review of the registered partition edge and the scheduler's join change, made on the documents,
+the RTL and unit simulations of the grant loop outside the repository; those still open say so.
 Bench runs are named by their plusargs. ``fhc_top_tb`` and ``fhc_lane_tb`` are the top and partition testbenches.
 
 .. list-table::
@@ -120,6 +122,76 @@ Bench runs are named by their plusargs. ``fhc_top_tb`` and ``fhc_lane_tb`` are t
      - A lane that drops inside a symbol keeps its place in the sweeps, and its remaining bursts of that symbol are
        sent as zeros with normal tags.
      - ``fhc_top_tb +test=lane_reset_midtraffic``, ``+test=core_reset_midtraffic``
+   * - R3-1
+     - medium
+     - The interface said that ``ent_ready`` is high in at most one of any six cycles. A grant that lapses brings no
+       beat, so the next goes out five cycles later (4,004 grants in 20,000 idle cycles, never closer than five).
+     - The text gives five cycles after a lapsed grant and six after one that brought an entry.
+     - text only; no committed check of the grant spacing
+   * - R3-2
+     - low
+     - The interface said a grant that comes while the lane is down lapses. A grant in the last cycle before
+       ``lane_up`` rises still brings a beat, because the port looks at ``lane_up`` one and two cycles later.
+     - The rule states the cycles: a grant in cycle n lapses if ``lane_up`` is low in cycle n + 1 or n + 2.
+     - ``fhc_lane_tb`` entry-port checks (a beat only two cycles after a grant, never while ``lane_up`` is low)
+   * - R3-3
+     - low
+     - The plan's drain argument took the 16 entries of a basic frame as arriving together. They complete about
+       every 17 core cycles over 256 of the frame's 293 cycles.
+     - The plan counts the backlog after a 128-cycle bank wait (about 7.5 entries, drained in about 69 cycles).
+     - ``fhc_top_tb +test=workload`` (no overflow, lane samples per cycle 1)
+   * - R3-4
+     - medium
+     - The protocol change was committed without the benches, so the partition bench failed 11 of 13 at that commit,
+       and reverting the scheduler's join change still passed the top bench.
+     - The partition bench checks the grant rule; the top bench gets a directed case that fails on the old join.
+     - ``fhc_lane_tb``, ``fhc_top_tb +test=sweep_rejoin``
+   * - R3-5
+     - low
+     - The plan's scan table and the partition's port table still gave nine top core chains and the partition's
+       chains as 10, 1, 1, while ``fhc_pkg`` has eleven and 9, 2, 1.
+     - Port table and chain text corrected; the scan table takes its counts from the next placed netlist.
+     - the project's scan shift simulation
+   * - R3-6
+     - medium
+     - The partition edge was not register to register throughout: a reset gate stood ahead of the ``ent_ready``
+       capture flop, and synthesis merged ``lane_up`` into ``up``, which drives 33 loads inside the partition. The
+       top's boundary ``entry_valid``, ``status_up`` and ``ent_ready`` flops have a reset gate ahead of D. The top's
+       register-name check does not look inside modules that keep their hierarchy.
+     - The capture flop has no reset, and ``lane_up`` is the ``up`` flop by design. The top's three reset gates
+       stay (one gate, inside the boundary register's own budget). The register-name check is open.
+     - partition global route and sign-off timing of the ``ent_*`` and ``lane_*`` ports; open for the check
+   * - R3-7
+     - medium
+     - Holding each lane's candidate from the cycle it comes back lets the first symbol start up to 38 positions
+       behind a lane that had written 25 to 31 positions, against 31 before. Worked by hand, stale entries then
+       begin at about 4.8 us of skew, below the 5.3 us the plan gave. The required 4 us case keeps about six
+       positions of margin.
+     - The plan and the interface give 4.8 us for lanes that come back to an empty sweep.
+     - not run (open): a top case with 4.8 us of skew and a lane back after 31 positions
+   * - R3-8
+     - low
+     - The reference model starts at the first symbol at or after each lane's run start, with no 1,024-cycle wait
+       and no 32-position rule.
+     - open
+     - not run
+   * - R3-9
+     - low
+     - The instant at which the scheduler takes a returning lane is internal (it waits for the lane's first entries
+       to be written into the banks), and the text gives no tolerance around it.
+     - open: the text states the rule, not the window in which either symbol is right
+     - not run
+   * - R3-10
+     - low
+     - The interface pointed to rules "below" that stand above, and said the scheduler sees ``lane_up`` one cycle
+       after the pin; it registers it once more.
+     - Text corrected (two cycles).
+     - text only
+   * - R3-11
+     - low
+     - The change had no runs record, and the top had not been placed or timed with its boundary registers.
+     - Runs record 18.
+     - runs record 18
 
 The remaining budgets were recomputed and hold: the regroup read path (about 670 of 862 ps), the MAC, FFT and
 C-plane port paths, the lane input budget, the crossing bounds, the lane tree insertion (about 290 ps), core

@@ -421,7 +421,7 @@ Partition ports
      - 12
      - in
      - ``test_clk``
-     - chains 0 to 9 lane domain, 10 core, 11 ring
+     - chains 0 to 8 lane domain, 9 and 10 core, 11 ring
    * - ``scan_out``
      - 12
      - out
@@ -571,8 +571,9 @@ edge, with only wire and port buffers between. Cycle n below is the core clock c
 one entry. The partition captures ``ent_ready`` in one flop and uses nothing else of it: ``ent_ready`` high in
 cycle n lets the partition take one entry from its FIFOs at edge n + 2, which it shows as one beat in cycle n + 2:
 ``ent_valid`` high for that one cycle with ``ent_axc``, ``ent_pos`` and ``ent_data``. So ``ent_valid`` is high in
-cycle n + 2 only if ``ent_ready`` was high in cycle n. A grant that finds no entry at the head of any FIFO, or
-comes while the lane is down, lapses: it is not stored, and the partition sends nothing for it. There is no
+cycle n + 2 only if ``ent_ready`` was high in cycle n. A grant lapses if no FIFO holds an entry at its head in
+cycle n + 1, or if ``lane_up`` is low in cycle n + 1 or n + 2: it is not stored, and the partition sends nothing
+for it. A grant in the last cycle before ``lane_up`` rises can therefore bring a beat. There is no
 back-pressure on a beat. Every cycle in which ``ent_valid`` is high carries a different entry, and the top takes
 it at the next edge, so it must hold room for each entry it has granted and not yet received: at least the
 grants of the last three cycles at the partition's pins. A grant in every cycle gives one entry per cycle.
@@ -641,17 +642,18 @@ Lane ports at the top
 
 The top captures the core-clock outputs of each partition that it uses (``ent_valid``, ``ent_axc``, ``ent_pos``,
 ``ent_data``, ``lane_hfn``, ``lane_bfn[7:0]`` and ``lane_up``) in boundary registers beside the partition, and
-drives ``ent_ready`` from a register there. Its logic sees each of these outputs one core cycle after the
-partition's pin, and the rules below for ``lane_up``, ``lane_hfn`` and ``lane_bfn`` apply to these copies.
+drives ``ent_ready`` from a register there. The copies are one core cycle behind the partition's pins, and the
+rules above for ``lane_up``, ``lane_hfn`` and ``lane_bfn`` apply to them. The scheduler registers ``lane_up`` once
+more, so it acts on ``lane_up`` two cycles after the pin.
 ``lane_pos`` and ``lane_bfn[11:8]`` are not used by the top.
 
 The regroup write of lane L holds one entry, the one it writes into its bank. A grant that it issues is on
 ``ent_ready`` one cycle later, and the beat for it, if there is one, reaches the regroup write four cycles after the
 grant was issued. It issues a grant only while it holds no entry and none of its grants of the four cycles before is
-still on its way, so every beat finds room. ``ent_ready`` is therefore high in at most one of any six consecutive
-cycles, and with its banks free the regroup write takes one entry in six cycles, three times the mean rate of 16
-entries per basic frame. While a burst reads the bank that its entry needs, that entry waits (see `Where requests
-meet`_), no grant goes out, and further entries collect in the elastic buffer.
+still on its way, so every beat finds room. Two grants are therefore at least five cycles apart, and six where the
+first brought an entry, so with its banks free the regroup write takes one entry in six cycles, three times the mean
+rate of 16 entries per basic frame. While a burst reads the bank that its entry needs, that entry waits (see
+`Where requests meet`_), no grant goes out, and further entries collect in the elastic buffer.
 
 Slot and symbol timing
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -675,7 +677,7 @@ one beat per cycle, with no gap inside the sweep.
 Each beat reads one regroup word. A word whose tag differs from the one expected for its position is a stale entry.
 Its beat is sent as zeros with the normal tags and counted in ``STALE_ENTRIES``. Stale entries appear only when an
 entry was dropped by an elastic-buffer overflow or the lanes are skewed by more than the regroup banks hold (about
-5.3 us, see the plan).
+5.3 us, and about 4.8 us when every lane comes back to an empty sweep, see the plan).
 
 A lane joins the sweep at the first symbol y for which both conditions hold:
 
@@ -683,13 +685,14 @@ A lane joins the sweep at the first symbol y for which both conditions hold:
   same for all eight of its AxC,
 * the scheduler has not yet started the sweep of burst 0 of symbol y.
 
-While no lane is in the sweep (after a core reset, or after every lane has left), the scheduler takes each lane as
-it stood when it came back: the first cycle in which its ``lane_up`` is high, its run has been written for all eight
-AxC, its ``LANE_MASK`` bit is set and send enable is 1. A symbol whose body such a lane had already begun to
-write then counts as started, unless the lane had written fewer than 32 positions (128 samples) of its run. The
-scheduler waits 1,024 core cycles after the first lane comes back and then starts with the first symbol that a lane
-back by then may join. What the lanes write during that wait does not change the choice. A lane that comes back
-later joins by the two conditions above.
+While no lane is in the sweep (after a core reset, or after every lane has left), the scheduler takes each lane's
+position as it stood when the lane came back, which is the first cycle in which its ``lane_up`` is high, its run has
+been written for all eight AxC, its ``LANE_MASK`` bit is set and send enable is 1. That position is the first
+position of the run if the lane had written fewer than 32 positions (128 samples) of it, else the last position
+not yet written for all eight AxC. The scheduler waits 1,024 core cycles after the first lane comes back. It then
+starts with the first symbol whose body starts at or after the earliest of these positions among the lanes back by
+then, and those lanes join at that symbol. What the lanes write during the wait does not change the choice. A lane that
+comes back later joins by the two conditions above.
 
 The same rule brings every lane back after a core reset. Until a lane has joined, its AxC are left out of the
 sweeps, and no beat of them is sent.

@@ -219,6 +219,8 @@ sweep has written past it. At that moment the fastest lane is at most 4 us = 123
 sweep of 1,024 core cycles it writes another 28 samples. The word of the burst's first sample is overwritten when
 the fastest lane writes sample 256 after it, so the occupancy is 64 + 123 + 28 = 215 of 256 samples. The margin of
 41 samples (1.3 us) covers the scheduler's start delay and further skew, so skew up to about 5.3 us is absorbed.
+Where every lane comes back to an empty sweep, the first symbol can start up to 38 positions behind a lane that had
+written 25 to 31 positions when it came back, and the limit falls to about 4.8 us by calculation (not simulated).
 Beyond that the tag check finds the overwritten words and sends them as zeros. Counted as in the requirements, two
 bursts (one being read, the next being written) and the 4 us skew take 128 + 123 = 251 of the 256 samples, with the
 sweep inside the second burst.
@@ -286,11 +288,12 @@ none of its grants of the four cycles before is still on its way, which it count
 grant that finds the lane's FIFOs empty lapses in the partition, and its place in the count ends when its beat would
 have arrived.
 
-So the lane gets at most one grant in six cycles, 0.167 entries per cycle, three times its mean rate of 0.055 entries
-per cycle. The 16 entries of a basic frame (two per AxC) complete within a few cycles of each other once in about 293
-core cycles. They drain in 96 cycles, so a bank wait of 128 cycles ahead of them still leaves about 70 cycles to
-spare. A queue of two entries behind the stage would give one entry every other cycle for 2,240 more flops over the
-eight lanes, which the lane's rate has no use for.
+So the lane gets at most one entry in six cycles (a grant that lapses is followed by the next after five), 0.167
+entries per cycle, three times its mean rate of 0.055 entries per cycle. The 16 entries of a basic frame (two per
+AxC) complete one about every 17 core cycles over about 256 of its 293 cycles. A bank wait of 128 cycles leaves a
+backlog of about 7.5 entries, which drains at 1/6 - 1/17.3 entries a cycle in about 69 cycles, well inside the
+elastic buffer's depth. A queue of two entries behind the stage would give one entry every other cycle for 2,240
+more flops over the eight lanes, which the lane's rate has no use for.
 
 Return path
 ~~~~~~~~~~~

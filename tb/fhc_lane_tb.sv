@@ -407,11 +407,6 @@ module fhc_lane_tb;
 
   // port checks in the core domain: inputs are driven and outputs sampled at the falling edge, so each
   // check sees the values that the next rising edge takes
-  logic previous_valid = 1'b0;
-  logic previous_ready = 1'b0;
-  logic [2:0] previous_axc;
-  logic [16:0] previous_pos;
-  logic [119:0] previous_data;
   logic previous_up = 1'b0;
   logic [8:0] previous_lane_pos;
   logic [7:0] previous_lane_hfn;
@@ -420,6 +415,43 @@ module fhc_lane_tb;
   int unsigned up_fall_time = 0;
   int unsigned radio_frame_step_time = 0;
   bit radio_frame_step_seen = 1'b0;
+
+  // ent_ready of this cycle and the two before it
+  logic [2:0] grants = '0;
+
+  // written position of the last cycles: an entry below lane_pos is in its FIFO, and one written WAIT_CYCLES
+  // before a grant is taken to be at the FIFO's head, which allows for the read side's pointer crossing
+  localparam int WAIT_CYCLES = 8;
+  localparam int HISTORY = 16;
+  int unsigned written_history [HISTORY];
+  int unsigned history_slot = 0;
+  int unsigned up_cycles = 0;
+
+  // the oldest entry not yet delivered of AxC k was written WAIT_CYCLES before the grant of two cycles ago
+  function automatic bit axc_waiting(input int k);
+    int unsigned written;
+    int unsigned next_index;
+    if (overflow_expected || up_cycles < WAIT_CYCLES + 3)
+      return 1'b0;
+    written = written_history[(history_slot + HISTORY - 2 - WAIT_CYCLES) % HISTORY];
+    if (run_first_pending[k])
+      next_index = run_first_index;
+    else if (have_last[k])
+      next_index = (last_index[k] + 1) % POSITION_WRAP;
+    else
+      return 1'b0;
+    return wrap_difference(written, next_index, POSITION_WRAP) - 1 < 64;
+  endfunction
+
+  function automatic bit entry_waiting();
+    for (int k = 0; k < 8; k++)
+      if (axc_waiting(k))
+        return 1'b1;
+    return 1'b0;
+  endfunction
+
+  // AxC of the last beat, for the round robin
+  int last_beat_axc = -1;
 
   function automatic void check_core_side();
     if (ent_valid && !lane_up)
@@ -433,16 +465,25 @@ module fhc_lane_tb;
     if (lane_must_stay_up && !lane_up)
       fail("lane_up fell during steady traffic");
 
-    // handshake stability
-    if (previous_valid && !previous_ready && rst_core_n && rst_lane_n) begin
-      if (ent_valid && (ent_axc !== previous_axc || ent_pos !== previous_pos || ent_data !== previous_data))
-        fail("entry changed while ent_valid was high without a transfer");
-      if (!ent_valid && lane_up)
-        fail("ent_valid fell without a transfer while lane_up stayed high");
-    end
+    // grants: a beat only two cycles after a grant, and one whenever an entry waited at that grant
+    if (ent_valid && !grants[2])
+      fail("ent_valid high without ent_ready two cycles earlier");
+    if (!ent_valid && grants[2] && entry_waiting())
+      fail($sformatf("grant two cycles earlier found an entry written %0d core cycles before it and sent nothing",
+                     WAIT_CYCLES));
 
-    if (ent_valid && ent_ready)
+    // round robin: no AxC after the last beat's and before this one had an entry waiting
+    if (ent_valid && last_beat_axc >= 0)
+      for (int k = (last_beat_axc + 1) % 8; k != int'(ent_axc); k = (k + 1) % 8)
+        if (axc_waiting(k))
+          fail($sformatf("beat of AxC %0d after AxC %0d passes over AxC %0d with an entry waiting", ent_axc,
+                         last_beat_axc, k));
+
+    // every beat is one entry
+    if (ent_valid) begin
       check_entry(ent_axc, ent_pos, ent_data);
+      last_beat_axc = int'(ent_axc);
+    end
 
     // lane position
     if (lane_up && !previous_up) begin
@@ -512,15 +553,19 @@ module fhc_lane_tb;
       ent_ready = (int'(lfsr[6:0]) * 100 / 128) < ready_percent;
     else
       ent_ready = 1'b1;
+    grants = {grants[1:0], ent_ready};
 
     if (checks_on)
       check_core_side();
 
-    previous_valid = ent_valid;
-    previous_ready = ent_ready;
-    previous_axc = ent_axc;
-    previous_pos = ent_pos;
-    previous_data = ent_data;
+    if (lane_up) begin
+      up_cycles++;
+      written_history[history_slot % HISTORY] = hyperframe_number(lane_bfn, lane_hfn) * 512 + lane_pos;
+    end
+    else begin
+      up_cycles = 0;
+    end
+    history_slot++;
     previous_up = lane_up;
     previous_lane_pos = lane_pos;
     previous_lane_hfn = lane_hfn;
@@ -1307,53 +1352,78 @@ module fhc_lane_tb;
     expect_timeout("lane-domain write after a ring reset, lane clock stopped");
   endtask
 
-  // ent_ready low from a given basic frame and word: every AxC gives the same count before the gap, its FIFO's
-  // EB_DEPTH entries and at most one more held on the read side, in order; the AxC of the entry offered on
-  // ent_valid during the stall may give one more than the others
+  // ent_ready low from a given basic frame and word: the grants already given still bring their beats in the two
+  // cycles after, then each AxC collects EB_DEPTH entries in its FIFO and one in its head, and gives exactly those
+  // in order once the grants return, before the first position dropped
   task automatic entry_stall(input int unsigned first_frame, input int unsigned first_word, input int unsigned frames);
     logic [31:0] overflow_before;
     logic [31:0] overflow_after;
     int unsigned skipped_before;
-    int held_axc;
-    int buffered;
     read_register(OVERFLOWS, overflow_before);
     wait_frame(first_frame);
     while (src_cycle % 64 != first_word)
       @(posedge clk_lane);
     overflow_expected = 1'b1;
     ready_mode = READY_LOW;
-    @(negedge clk_core);
-    @(posedge clk_core);
+    repeat (3) @(posedge clk_core);
     for (int k = 0; k < 8; k++) begin
       gap_seen[k] = 1'b0;
       delivered_after_last[k] = 0;
     end
     skipped_before = skipped_entries;
     wait_frame(first_frame + frames);
-    @(posedge clk_core);
-    held_axc = ent_valid ? int'(ent_axc) : -1;
     ready_mode = READY_HIGH;
 
     wait_frame(first_frame + frames + 3);
     overflow_expected = 1'b0;
-    buffered = -1;
     for (int k = 0; k < 8; k++) begin
       if (!gap_seen[k])
         fail($sformatf("AxC %0d shows no dropped entries after the stall at frame %0d", k, first_frame % 256));
-      if (k != held_axc && buffered < 0)
-        buffered = run_before_gap[k];
+      else if (run_before_gap[k] != EB_DEPTH + 1)
+        fail($sformatf("AxC %0d gave %0d entries after the stall at frame %0d word %0d, EB_DEPTH is %0d", k,
+                       run_before_gap[k], first_frame % 256, first_word, EB_DEPTH));
     end
-    if (buffered < EB_DEPTH || buffered > EB_DEPTH + 1)
-      fail($sformatf("%0d entries buffered per AxC in the stall at frame %0d, EB_DEPTH is %0d", buffered,
-                     first_frame % 256, EB_DEPTH));
-    for (int k = 0; k < 8; k++)
-      if (run_before_gap[k] != buffered && !(k == held_axc && run_before_gap[k] == buffered + 1))
-        fail($sformatf("AxC %0d gave %0d entries after the stall at frame %0d word %0d, other AxC %0d (offered %0d)",
-                       k, run_before_gap[k], first_frame % 256, first_word, buffered, held_axc));
     read_register(OVERFLOWS, overflow_after);
-    note($sformatf("stall at frame %0d word %0d: %0d buffered per AxC, %0d skipped, OVERFLOWS +%0d, offered AxC %0d",
-                   first_frame % 256, first_word, buffered, skipped_entries - skipped_before,
-                   overflow_after - overflow_before, held_axc));
+    note($sformatf("stall at frame %0d word %0d: %0d skipped, OVERFLOWS +%0d", first_frame % 256, first_word,
+                   skipped_entries - skipped_before, overflow_after - overflow_before));
+    if (overflow_after - overflow_before != skipped_entries - skipped_before)
+      fail($sformatf("OVERFLOWS rose by %0d, %0d positions were skipped", overflow_after - overflow_before,
+                     skipped_entries - skipped_before));
+  endtask
+
+  // ent_ready low for fewer cycles than the FIFOs fill in: nothing dropped, and the backlog leaves at one entry
+  // per grant
+  task automatic short_stall(input int unsigned first_frame, input int cycles);
+    logic [31:0] overflow_before;
+    read_register(OVERFLOWS, overflow_before);
+    wait_frame(first_frame);
+    ready_mode = READY_LOW;
+    wait_core_cycles(cycles);
+    ready_mode = READY_HIGH;
+    wait_core_cycles(200);
+    expect_register(OVERFLOWS, overflow_before, "OVERFLOWS after a short stall");
+  endtask
+
+  // grants at random below the entry rate: every position skipped is counted in OVERFLOWS
+  task automatic random_overflow(input int unsigned first_frame, input int unsigned frames, input int percent);
+    logic [31:0] overflow_before;
+    logic [31:0] overflow_after;
+    int unsigned skipped_before;
+    read_register(OVERFLOWS, overflow_before);
+    wait_frame(first_frame);
+    overflow_expected = 1'b1;
+    skipped_before = skipped_entries;
+    ready_mode = READY_RANDOM;
+    ready_percent = percent;
+    wait_frame(first_frame + frames);
+    ready_mode = READY_HIGH;
+    wait_frame(first_frame + frames + 3);
+    overflow_expected = 1'b0;
+    read_register(OVERFLOWS, overflow_after);
+    note($sformatf("grants at %0d%% for %0d frames: %0d skipped, OVERFLOWS +%0d", percent, frames,
+                   skipped_entries - skipped_before, overflow_after - overflow_before));
+    if (skipped_entries == skipped_before)
+      fail($sformatf("grants at %0d%% dropped no entry", percent));
     if (overflow_after - overflow_before != skipped_entries - skipped_before)
       fail($sformatf("OVERFLOWS rose by %0d, %0d positions were skipped", overflow_after - overflow_before,
                      skipped_entries - skipped_before));
@@ -1368,6 +1438,8 @@ module fhc_lane_tb;
     if (overflow_before != 0)
       fail("OVERFLOWS not 0 after sync");
 
+    short_stall(sync_hyperframe * 256 + 196, 500);
+
     // a long stall, then short ones at other words, so the read pointers stand at other values when full
     first_skipped = skipped_entries;
     entry_stall(sync_hyperframe * 256 + 200, 0, 16);
@@ -1379,12 +1451,13 @@ module fhc_lane_tb;
     entry_stall(sync_hyperframe * 256 + 253, 40, 5);
     entry_stall(sync_hyperframe * 256 + 262, 55, 5);
     entry_stall(sync_hyperframe * 256 + 273, 10, 5);
+    random_overflow(sync_hyperframe * 256 + 282, 20, 3);
     read_register(OVERFLOWS, overflow_before);
 
     // slow reader above the entry rate: nothing lost
     ready_mode = READY_RANDOM;
     ready_percent = 12;
-    wait_frame(sync_hyperframe * 256 + 300);
+    wait_frame(sync_hyperframe * 256 + 330);
     ready_mode = READY_HIGH;
     wait_core_cycles(200);
     expect_register(OVERFLOWS, overflow_before, "OVERFLOWS with a slow reader");
@@ -1394,13 +1467,13 @@ module fhc_lane_tb;
     real figure;
     bring_up(30, 123, 17, 8'h00, 1'b1);
     reach_sync();
-    ready_mode = READY_RANDOM;
-    ready_percent = 75;
+
+    // a grant in every cycle over the window
+    ready_mode = READY_HIGH;
     window_first_frame = (sync_hyperframe * 256 + 196) % FRAME_WRAP;
     window_frames = 160;
     window_open = 1'b1;
     wait_frame(window_first_frame + window_frames + 4);
-    ready_mode = READY_HIGH;
     wait_core_cycles(300);
     window_open = 1'b0;
     figure = real'(4 * window_entries) / real'(64 * window_frames);

@@ -27,6 +27,12 @@ module fhc_top_tb;
   // lane 0 gives symbol 1 from 24 x 32 on)
   localparam int TOGGLE_CYCLE = 28 * 32;
 
+  // test sweep_rejoin: lane L lags lane 0 by 4 L lane cycles, and the lanes come back into the sweep with lane 0
+  // three positions before the body of symbol 12 (HFN 12, position 476); no lane has begun that body when it comes
+  // back, and every lane, lane 7 last, writes past it within the next 1,024 core cycles
+  localparam int REJOIN_LAG = 4;
+  localparam int REJOIN_POSITION = 473;
+
   // top registers
   localparam logic [7:0] TOP_IDENTITY = 8'h00;
   localparam logic [7:0] TOP_CONTROL = 8'h01;
@@ -1207,6 +1213,152 @@ module fhc_top_tb;
     check_lanes_up(8'hff);
   endtask
 
+  // SECTION_TABLES holds the two given {state, subframeId, frameId} values under their masks, in either table
+  task automatic expect_tables(input logic [13:0] first, input logic [13:0] first_mask, input logic [13:0] second,
+                               input logic [13:0] second_mask, input string what);
+    logic [31:0] tables;
+    u_ring.read_register(0, TOP_SECTION_TABLES, tables);
+    if (!(((tables[13:0] & first_mask) == first && (tables[29:16] & second_mask) == second)
+          || ((tables[29:16] & first_mask) == first && (tables[13:0] & second_mask) == second)))
+      fail($sformatf("%s: SECTION_TABLES reads %h, expected %h and %h under masks %h and %h", what, tables, first,
+                     second, first_mask, second_mask));
+  endtask
+
+  task automatic expect_slot(input int frame, input int subframe, input string what);
+    expect_register(0, TOP_SCHEDULER_TIME, 32'h80fff000, {1'b1, 7'b0, 8'(frame), 4'(subframe), 12'b0}, what);
+  endtask
+
+  task automatic test_table_expiry();
+    int lag [8];
+    int frame;
+    longint stop_cycle;
+    int accepted_before;
+    logic [31:0] dropped_before;
+
+    // slot S is subframe 0 of frame 210, where lane 0 alone joins at symbol 11; the tables of S - 2 and S - 1
+    // (subframes 8 and 9 of frame 209) are filled while the scheduler time is unknown, and no return beat comes
+    watchdog_ns = $realtime + 1.5e6;
+    frame = 1234 % 256;
+    for (int lane = 0; lane < 8; lane++)
+      lag[lane] = 0;
+    park_lanes(8'hfe);
+    start_links(8'h01, 9, 1234, HYPERFRAME_CYCLES - LEAD_CYCLES, lag);
+    hunt_with_core_asleep(11);
+
+    // S - 2 and S - 1 fill both tables, the first descriptor of S waits and one more is taken behind it
+    u_ring.read_register(0, TOP_DROPPED_DESCRIPTORS, dropped_before);
+    accepted_before = cpl_accepted;
+    for (int slot = 0; slot < 3; slot++)
+      for (int g = 0; g < 3; g++)
+        u_cplane.push(descriptor(8'(slot < 2 ? frame - 1 : frame), 4'(slot < 2 ? slot + 8 : 0), 0, 14,
+                                 'h600 + 16 * slot + g, 10 * g, 10, g), g == 2, 0);
+    core_cycles(400);
+    if (cpl_accepted - accepted_before != 8)
+      fail($sformatf("%0d descriptors taken with both tables full, expected 8", cpl_accepted - accepted_before));
+    expect_tables({2'd2, 4'd8, 8'(frame - 1)}, '1, {2'd2, 4'd9, 8'(frame - 1)}, '1, "slots S - 2 and S - 1 closed");
+    expect_register(0, TOP_SCHEDULER_TIME, 32'h80000000, 32'h0, "scheduler time before any lane joined");
+
+    // T = S once lane 0 joins: the table of S - 2 is released and takes the descriptors of S
+    sweep_required = lane_axc(0);
+    wait_sweep_at(burst_time(frame, 0, 11, 1));
+    check_first_sweep(burst_time(frame, 0, 11, 0), lane_axc(0));
+    expect_slot(frame, 0, "scheduler time from lane 0");
+    if (cpl_accepted - accepted_before != 9)
+      fail($sformatf("%0d descriptors taken at T = S, expected 9", cpl_accepted - accepted_before));
+    expect_tables({2'd2, 4'd9, 8'(frame - 1)}, '1, {2'd2, 4'd0, 8'(frame)}, '1, "T = S");
+
+    // lane 0 stops and leaves the sweep when its stall is set, 512 core cycles later; the time then steps one
+    // slot per 1,125,000 core cycles
+    sweep_required = '0;
+    zero_allowed[0] = 1'b1;
+    lane_clock_on[0] = 1'b0;
+    stop_cycle = cycle;
+
+    // still T = S after 0.9 ms: the table of S - 1 stays
+    core_cycles(int'(stop_cycle + 1012500 - cycle));
+    expect_slot(frame, 0, "scheduler time 0.9 ms after lane 0 stopped");
+    expect_tables({2'd2, 4'd9, 8'(frame - 1)}, '1, {2'd2, 4'd0, 8'(frame)}, '1, "0.9 ms after lane 0 stopped");
+
+    // T = S + 1 after 1.1 ms: the table of S - 1 is released and free
+    core_cycles(int'(stop_cycle + 1237500 - cycle));
+    expect_slot(frame, 1, "scheduler time 1.1 ms after lane 0 stopped");
+    expect_tables(14'h0, 14'h3000, {2'd2, 4'd0, 8'(frame)}, '1, "T = S + 1");
+
+    // a descriptor of S, now before T, and one of S + 4, after T + 2, are discarded; S + 2 takes the free table
+    accepted_before = cpl_accepted;
+    u_cplane.push(descriptor(8'(frame), 4'd0, 0, 14, 'h6f0, 50, 10, 5), 1'b0, 0);
+    u_cplane.push(descriptor(8'(frame), 4'd4, 0, 14, 'h6f4, 50, 10, 5), 1'b0, 0);
+    for (int g = 0; g < 2; g++)
+      u_cplane.push(descriptor(8'(frame), 4'd2, 2, 5, 'h640 + g, 20 * g, 20, 8 + g), g == 1, 0);
+    wait_cplane_idle();
+    if (cpl_accepted - accepted_before != 4)
+      fail($sformatf("%0d of 4 descriptors taken at T = S + 1", cpl_accepted - accepted_before));
+    expect_register(0, TOP_DROPPED_DESCRIPTORS, 32'hffff, dropped_before + 2,
+                    "descriptors of S and S + 4 at T = S + 1");
+    expect_tables({2'd2, 4'd2, 8'(frame)}, '1, {2'd2, 4'd0, 8'(frame)}, '1, "slot S + 2 in the free table");
+    $display("table expiry: tables of slots S - 2 and S - 1 released at T = S and S + 1 with no return beat");
+  endtask
+
+  task automatic test_sweep_rejoin();
+    int lag [8];
+    int frame;
+    int left_sweeps;
+    int first_back;
+    logic [63:0] first_back_mask;
+
+    // every lane leaves the sweep in symbol 11 and comes back before the body of symbol 12, which no sweep has
+    // started, so by the join rule every lane joins at symbol 12
+    watchdog_ns = 4.0 * HYPERFRAME_NS;
+    frame = 1234 % 256;
+    for (int lane = 0; lane < 8; lane++)
+      lag[lane] = REJOIN_LAG * lane;
+    sweep_required = '1;
+    start_links(8'hff, 9, 1234, HYPERFRAME_CYCLES - LEAD_CYCLES, lag);
+    hunt_with_core_asleep(11);
+    wait_sweep_at(burst_time(frame, 0, 11, 20));
+    check_first_sweep(burst_time(frame, 0, 11, 0), '1);
+
+    // every lane out: the rest of symbol 11 as zeros, then no sweep
+    zero_allowed = 8'hff;
+    u_ring.write_register(0, TOP_LANE_MASK, 32'h0);
+    wait_lane_position(7, 12, 420 * 32);
+    if (u_burst_checker.current_time != burst_time(frame, 0, 11, 31) || cycle - last_burst_cycle < 1000)
+      fail($sformatf("symbol 11 not closed with zero bursts: last sweep at %s, last beat %0d cycles ago",
+                     time_text(u_burst_checker.current_time), cycle - last_burst_cycle));
+    zero_allowed = '0;
+    left_sweeps = sweeps_seen;
+    expect_register(0, TOP_LANE_STATUS, 32'hff00, 32'h0, "no lane in the sweep");
+    expect_slot(frame, 0, "scheduler time with no lane in the sweep");
+
+    // every lane back just before the body of symbol 12
+    wait_lane_position(0, 12, REJOIN_POSITION * 32);
+    if (sweeps_seen != left_sweeps)
+      fail($sformatf("%0d sweeps with no lane in the sweep", sweeps_seen - left_sweeps));
+    u_ring.write_register(0, TOP_LANE_MASK, 32'hff);
+    $display("sweep rejoin: lanes back with lane 7 at HFN %0d cycle %0d, lane 0 at HFN %0d cycle %0d",
+             source_now_hfn[7], source_now_cycle[7], source_now_hfn[0], source_now_cycle[0]);
+
+    // lane 7 past burst 4 of symbol 12: the first sweep after burst 31 of symbol 11 is burst 0 of symbol 12 with
+    // every AxC (a sweep is logged when the next one begins)
+    wait_lane_position(7, 13, 44 * 32);
+    if (sweeps_seen < left_sweeps + 2) begin
+      fail($sformatf("no sweep after every lane came back, the join rule gives %s",
+                     time_text(burst_time(frame, 0, 12, 0))));
+    end
+    else begin
+      first_back = sweep_log_time[left_sweeps + 1];
+      first_back_mask = sweep_log_mask[left_sweeps + 1];
+      if (first_back != burst_time(frame, 0, 12, 0))
+        fail($sformatf("first sweep after every lane came back at %s, the join rule gives %s", time_text(first_back),
+                       time_text(burst_time(frame, 0, 12, 0))));
+      if (first_back_mask != '1)
+        fail($sformatf("first sweep after every lane came back holds AxC %h", first_back_mask));
+      $display("sweep rejoin: first sweep after the return at %s, %0d sweeps since", time_text(first_back),
+               sweeps_seen - left_sweeps - 1);
+    end
+    check_lanes_up(8'hff);
+  endtask
+
   // lane registers against the line: the links reach RF sync in HFN 149 and cross a radio-frame boundary
   task automatic test_lane_registers();
     int lag [8];
@@ -1344,10 +1496,14 @@ module fhc_top_tb;
       "backpressure": test_backpressure();
       "slot14_sections": test_slot14_sections();
       "latency_layouts": test_latency_layouts();
-      "cplane_early": test_cplane_early();
+      "cplane_early": begin
+        test_cplane_early();
+        test_table_expiry();
+      end
       "lane_clock_stop": test_lane_clock_stop();
       "workload": test_workload();
       "lane_registers": test_lane_registers();
+      "sweep_rejoin": test_sweep_rejoin();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();

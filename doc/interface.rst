@@ -688,11 +688,11 @@ A lane joins the sweep at the first symbol y for which both conditions hold:
 While no lane is in the sweep (after a core reset, or after every lane has left), the scheduler takes each lane's
 position as it stood when the lane came back, which is the first cycle in which its ``lane_up`` is high, its run has
 been written for all eight AxC, its ``LANE_MASK`` bit is set and send enable is 1. That position is the first
-position of the run if the lane had written fewer than 32 positions (128 samples) of it, else the last position
+position of the run if the lane had written fewer than 32 positions (128 samples) of it, else the first position
 not yet written for all eight AxC. The scheduler waits 1,024 core cycles after the first lane comes back. It then
 starts with the first symbol whose body starts at or after the earliest of these positions among the lanes back by
-then, and those lanes join at that symbol. What the lanes write during the wait does not change the choice. A lane that
-comes back later joins by the two conditions above.
+then, and those lanes join at that symbol. What the lanes write during the wait does not change the choice. A lane
+that comes back later joins by the two conditions above.
 
 The same rule brings every lane back after a core reset. Until a lane has joined, its AxC are left out of the
 sweeps, and no beat of them is sent.

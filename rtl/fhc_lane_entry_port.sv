@@ -27,15 +27,11 @@ module fhc_lane_entry_port
   logic [ENTRY_BITS-1:0] selected_data;
   logic [ENT_POS_BITS-1:0] selected_pos;
 
-  // ent_ready is a grant from the top. It is captured by this flop alone, so that the port's
-  // input reaches no logic in the cycle it arrives: a grant seen at one edge lets the port send
-  // one entry at the next.
+  // ent_ready is a grant from the top. It is captured by this flop alone, without a reset, so
+  // that the port's input reaches no logic in the cycle it arrives: a grant seen at one edge lets
+  // the port send one entry at the next. The port takes nothing while up is low.
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      granted <= 1'b0;
-    end else begin
-      granted <= ent_ready;
-    end
+    granted <= ent_ready;
   end
 
   // round robin: the lowest ready fifo at or above the mask, else the lowest

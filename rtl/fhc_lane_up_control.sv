@@ -65,19 +65,18 @@ module fhc_lane_up_control (
     end
   end
 
-  // lane_up leaves the partition from a flop; a lane reset drops it by the third core edge
-  // through the alive synchronizer, a core reset at the first edge
-  assign lane_up_next = up_next && lane_alive;
-
+  // lane_up leaves the partition from the up flop, which a lane reset clears by the third core
+  // edge through the alive synchronizer and a core reset at the first edge
   always_ff @(posedge clk_core) begin
     if (!rst_core_n) begin
       up <= 1'b0;
-      lane_up <= 1'b0;
     end else begin
       up <= up_next;
-      lane_up <= lane_up_next;
     end
   end
+
+  assign lane_up = up;
+  assign lane_up_next = up_next;
 
   // to the lane side
   fhc_sync u_ready_sync (

@@ -22,7 +22,9 @@ set site_width 0.054
 set row_height 0.270
 set margin [expr {4 * $row_height}]
 set core_width [expr {sqrt($core_area / 1.65)}]
-set die_width [expr {ceil(($core_width + 2 * $margin) / $site_width / 2) * 2 * $site_width}]
+# the width on the top's 0.432 um placement grid, so that a small change of the synthesized area
+# keeps the outline that the top's floorplan is built around
+set die_width [expr {ceil(($core_width + 2 * $margin) / 0.432) * 0.432}]
 set die_height [expr {ceil(($core_area / $core_width + 2 * $margin) / $row_height) * $row_height}]
 puts [format "outline: cells %.0f um2, core %.0f um2, die %.2f x %.2f um" $cell_area $core_area $die_width $die_height]
 if {$die_width * $die_height > 10850} {

@@ -422,6 +422,7 @@ repair_timing -setup -repair_tns 100
 set_case_analysis 0 [get_ports scan_en]
 repair_timing -hold -hold_margin 5
 detailed_placement
+clear_port_strip
 check_placement -verbose
 
 source $project_root/flow/scripts/report_stage.tcl

@@ -141,12 +141,6 @@ place_pin_row [list clk_core rst_core_n] north M7 $centre 0.256
 place_pin_row $ring north M7 [expr {$centre - 2.0 - [llength $ring] * 0.256}] 0.256
 place_pin_row $test north M7 [expr {$centre + 2.0}] 0.256
 
-# A tie cell of synthesis drove 265 inputs of the bank-select chain's last stage across the band
-# (5.2 ns of slew, runs record 16): each tie output gets a cell of its own.
-foreach tie {TIELOx1_ASAP7_75t_L/L TIEHIx1_ASAP7_75t_L/H} {
-  repair_tie_fanout -separation 1 [lindex [get_lib_pins */$tie] 0]
-}
-
 # taps, with halos around the macros
 tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_L -endcap_master TAPCELL_ASAP7_75t_L \
   -halo_width_x 2 -halo_width_y 2

@@ -151,18 +151,34 @@ proc port_register_chain {bterm} {
     }
     set net [[lindex $onward 0] getNet]
     if {!$input && [llength [$net getITerms]] != 2} {
-      # a register, or a cell whose other loads are buffers of neighbouring ports (a sign bit
-      # on two pins), goes on; anything else stays where the placer put it
+      # a register, with the cells that only feed it back (its hold multiplexer), or a cell
+      # whose other loads are buffers of neighbouring ports (a sign bit on two pins), goes on;
+      # anything else stays where the placer put it
       set shared 1
+      set others {}
       foreach iterm [$net getITerms] {
         if {[$iterm isOutputSignal]} {
           set driver [$iterm getInst]
         } elseif {[$iterm getInst] ne $inst && ![port_buffer [$iterm getInst]]} {
           set shared 0
+          lappend others [$iterm getInst]
         }
       }
       if {[$driver findITerm CLK] ne "NULL"} {
-        return [concat $chain [list $driver]]
+        set feedback {}
+        foreach other $others {
+          set outputs [signal_iterms $other 1]
+          if {[llength $outputs] != 1} {
+            return {}
+          }
+          foreach load [[[lindex $outputs 0] getNet] getITerms] {
+            if {![$load isOutputSignal] && [$load getInst] ne $driver} {
+              return {}
+            }
+          }
+          lappend feedback $other
+        }
+        return [concat $chain [list $driver] $feedback]
       }
       if {!$shared} {
         return {}
@@ -223,6 +239,13 @@ foreach bterm [$block getBTerms] {
   $buffer setPlacementStatus PLACED
 }
 
+# A tie cell of synthesis drove 265 inputs of the bank-select chain's last stage across the band
+# (5.2 ns of slew, runs record 16): each tie output gets a cell of its own, beside its load once
+# the loads are placed (in the floorplan they stood at the origin, off the rails).
+foreach tie {TIELOx1_ASAP7_75t_L/L TIEHIx1_ASAP7_75t_L/H} {
+  repair_tie_fanout -separation 1 [lindex [get_lib_pins */$tie] 0]
+}
+
 write_db $build_dir/5_gpl.odb
 
 # electrical repair, legalization, setup repair
@@ -231,9 +254,11 @@ unset_case_analysis [get_ports test_mode]
 repair_design
 set_case_analysis 0 [get_ports test_mode]
 detailed_placement
+clear_port_strip
 estimate_parasitics -placement
 repair_timing -setup -repair_tns 100
 detailed_placement
+clear_port_strip
 check_placement -verbose
 
 source $project_root/flow/scripts/report_stage.tcl

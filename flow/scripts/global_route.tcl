@@ -26,6 +26,7 @@ repair_timing -setup -repair_tns 100 -setup_margin 10
 set_case_analysis 0 [get_ports scan_en]
 repair_timing -hold -hold_margin 10
 detailed_placement
+clear_port_strip
 check_placement
 global_route -start_incremental
 global_route -end_incremental -congestion_report_file $build_dir/reports/congestion_repair.rpt

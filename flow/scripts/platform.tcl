@@ -134,6 +134,36 @@ proc repair_shift_hold {database margin {route {}}} {
     $project_root/flow/scripts/shift_hold.tcl >@ stdout 2>@ stderr
 }
 
+# The top's strip south of the partition row holds the lane ports' buffers alone. Repair
+# buffers of the long buses over the partitions are legalized into it too (18 after placement,
+# 21 after routing in runs record 16): each goes to the band's first row above the partitions at
+# its own x, and the rows are legalized again. Nothing to do where there is no strip.
+proc clear_port_strip {} {
+  set block [ord::get_db_block]
+  set strip [$block findRegion lane_port_strip]
+  if {$strip eq "NULL"} return
+  set strip_top [[lindex [$strip getBoundaries] 0] yMax]
+  set band_row 0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "fhc_lane"} {
+      set band_row [expr {max($band_row, [[$inst getBBox] yMax] + 1080)}]
+    }
+  }
+  set moved 0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getType] ne "CORE" || [$inst isFixed]} continue
+    if {[[$inst getBBox] yMax] > $strip_top} continue
+    set region [$inst getRegion]
+    if {$region ne "NULL" && [$region getName] eq "lane_port_strip"} continue
+    $inst setLocation [lindex [$inst getLocation] 0] $band_row
+    incr moved
+  }
+  puts "strip: $moved cells moved out of the lane port strip"
+  if {$moved} {
+    detailed_placement
+  }
+}
+
 # global route of a level: signals from M2, clocks from M4, up to its top layer, with the
 # level's own layer adjustments ({layer value ...}) and options
 proc route_globally {top_layer adjustments options report} {

@@ -23,6 +23,7 @@ set_propagated_clock [all_clocks]
 report_worst_slack -min
 repair_timing -hold -hold_margin $::env(SHIFT_MARGIN)
 detailed_placement
+clear_port_strip
 check_placement
 if {$route ne ""} {
   global_route -start_incremental

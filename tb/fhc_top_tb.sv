@@ -20,18 +20,18 @@ module fhc_top_tb;
   localparam int ARRIVAL_LATENCY_MIN = 0;
   localparam int ARRIVAL_LATENCY_MAX = 200;
   localparam int ARRIVAL_SPREAD = 12;
-  // lane 5's line cycle in HFN 0 at which test lane_registers takes every lane out of the sweep a second time:
-  // lane 5 is then at position 28 and back in the sweep at position 31 (lane 0 at 40), so when the scheduler
-  // takes its time after the 1024-cycle gather lane 5 is still before the body of symbol 0 (position 40) and
-  // lane 0 past it (measured: the RTL sweeps symbol 0 for toggles up to 32 x 32 cycles, a time base taken from
-  // lane 0 gives symbol 1 from 24 x 32 on)
-  localparam int TOGGLE_CYCLE = 28 * 32;
 
-  // test sweep_rejoin: lane L lags lane 0 by 4 L lane cycles, and the lanes come back into the sweep with lane 0
-  // three positions before the body of symbol 12 (HFN 12, position 476); no lane has begun that body when it comes
-  // back, and every lane, lane 7 last, writes past it within the next 1,024 core cycles
+  // lane 5's line cycle in HFN 0 at which test lane_registers takes every lane out of the sweep a second time:
+  // lane 5 comes back at position 34 and lane 0 at 44, so lane 0 has written the body start of symbol 0
+  // (position 40) and lane 5 has not, and lane 5 writes past it during the 1,024-cycle wait
+  localparam int TOGGLE_CYCLE = 33 * 32;
+
+  // test sweep_rejoin: lanes 0 to 6 lag lane 0 by 4 L lane cycles and lane 7 by nine positions; the lanes come
+  // back into the sweep with lanes 0 to 6 four to six positions past the body start of symbol 12 (HFN 12,
+  // position 476) and lane 7 four before it, and lane 7 writes past it during the 1,024-cycle wait
   localparam int REJOIN_LAG = 4;
-  localparam int REJOIN_POSITION = 473;
+  localparam int REJOIN_TRAIL = 9 * 32;
+  localparam int REJOIN_POSITION = 482;
 
   // top registers
   localparam logic [7:0] TOP_IDENTITY = 8'h00;
@@ -136,6 +136,13 @@ module fhc_top_tb;
   logic [11:0] source_now_bfn [8];
   logic [13:0] source_now_cycle [8];
 
+  // bits inverted on the way to the block
+  logic [39:0] line_error [8];
+
+  initial
+    for (int lane = 0; lane < 8; lane++)
+      line_error[lane] = '0;
+
   for (genvar lane = 0; lane < 8; lane++) begin : g_source
     fhc_cpri_source u_source (
       .clk         (clk_lane[lane]),
@@ -195,28 +202,28 @@ module fhc_top_tb;
     .rst_core_n    (rst_core_n),
     .clk_lane0     (clk_lane[0]),
     .rst_lane0_n   (rst_lane_n[0]),
-    .lane0_rxd     (lane_rxd[0]),
+    .lane0_rxd     (lane_rxd[0] ^ line_error[0]),
     .clk_lane1     (clk_lane[1]),
     .rst_lane1_n   (rst_lane_n[1]),
-    .lane1_rxd     (lane_rxd[1]),
+    .lane1_rxd     (lane_rxd[1] ^ line_error[1]),
     .clk_lane2     (clk_lane[2]),
     .rst_lane2_n   (rst_lane_n[2]),
-    .lane2_rxd     (lane_rxd[2]),
+    .lane2_rxd     (lane_rxd[2] ^ line_error[2]),
     .clk_lane3     (clk_lane[3]),
     .rst_lane3_n   (rst_lane_n[3]),
-    .lane3_rxd     (lane_rxd[3]),
+    .lane3_rxd     (lane_rxd[3] ^ line_error[3]),
     .clk_lane4     (clk_lane[4]),
     .rst_lane4_n   (rst_lane_n[4]),
-    .lane4_rxd     (lane_rxd[4]),
+    .lane4_rxd     (lane_rxd[4] ^ line_error[4]),
     .clk_lane5     (clk_lane[5]),
     .rst_lane5_n   (rst_lane_n[5]),
-    .lane5_rxd     (lane_rxd[5]),
+    .lane5_rxd     (lane_rxd[5] ^ line_error[5]),
     .clk_lane6     (clk_lane[6]),
     .rst_lane6_n   (rst_lane_n[6]),
-    .lane6_rxd     (lane_rxd[6]),
+    .lane6_rxd     (lane_rxd[6] ^ line_error[6]),
     .clk_lane7     (clk_lane[7]),
     .rst_lane7_n   (rst_lane_n[7]),
-    .lane7_rxd     (lane_rxd[7]),
+    .lane7_rxd     (lane_rxd[7] ^ line_error[7]),
     .mac_valid     (mac_valid),
     .mac_ready     (mac_ready),
     .mac_data      (mac_data),
@@ -675,7 +682,22 @@ module fhc_top_tb;
     end
   endtask
 
+  // bit g of the K28.5 that starts the given hyperframe inverted: the symbol is no code group of either
+  // disparity, and its 4b sub-block still ends at the disparity of the K28.5; the symbol sits at bits offset to
+  // offset + 9 of the lane word
+  task automatic corrupt_comma(input int lane, input int hfn);
+    wait_lane_position(lane, (hfn + HFN_COUNT - 1) % HFN_COUNT, HYPERFRAME_CYCLES - 1);
+    @(negedge clk_lane[lane]);
+    line_error[lane] = 40'h1 << (source_offset[lane] + 7);
+    @(negedge clk_lane[lane]);
+    line_error[lane] = '0;
+  endtask
+
   task automatic check_first_sweep(input int expected_time, input logic [63:0] expected_mask);
+    if (first_sweep_time < 0) begin
+      fail($sformatf("no sweep yet, expected the first at %s", time_text(expected_time)));
+      return;
+    end
     if (first_sweep_time != expected_time)
       fail($sformatf("first sweep at %s, expected %s", time_text(first_sweep_time), time_text(expected_time)));
     if (first_sweep_mask != expected_mask)
@@ -683,13 +705,19 @@ module fhc_top_tb;
   endtask
 
   task automatic test_skew4us_hyperframe();
+    int spread [8];
     int lag [8];
     int frame;
 
     // lanes spread over 4 us, symbol 12 of subframe 9 crossing from HFN 147 to 148 at burst 2
     watchdog_ns = 3.2 * HYPERFRAME_NS;
     frame = 679 % 256;
-    lag_spread(lag, SKEW_CYCLES);
+
+    // lane 1 leads and lane 0 comes last, so the time base and its frameId (167, bit 6 clear) are taken from
+    // lane 1, the first lane back
+    lag_spread(spread, SKEW_CYCLES);
+    for (int lane = 0; lane < 8; lane++)
+      lag[lane] = spread[(lane + 7) % 8];
     sweep_required = '1;
     // the ordinary power-on order here: the core runs while the links hunt
     start_links(8'hff, 145, 679, HYPERFRAME_CYCLES - LEAD_CYCLES, lag);
@@ -1109,11 +1137,12 @@ module fhc_top_tb;
   task automatic test_lane_clock_stop();
     int lag [8];
     int frame;
+    logic [7:0] stopped;
     logic [31:0] data;
     logic error;
     logic answered;
 
-    // the clocks of lanes 5 and 1 stop in symbol 11 without a reset
+    // the clocks of lanes 1, 5 and 6 stop in symbol 11 without a reset
     watchdog_ns = 3.0 * HYPERFRAME_NS;
     frame = 1234 % 256;
     for (int lane = 0; lane < 8; lane++)
@@ -1123,37 +1152,58 @@ module fhc_top_tb;
     hunt_with_core_asleep(11);
     wait_sweep_at(burst_time(frame, 0, 11, 3));
     check_first_sweep(burst_time(frame, 0, 11, 0), '1);
-    sweep_required = ~(lane_axc(5) | lane_axc(1));
-    zero_allowed[5] = 1'b1;
-    zero_allowed[1] = 1'b1;
-    lane_clock_on[5] = 1'b0;
-    lane_clock_on[1] = 1'b0;
-    $display("lane 1 and 5 clocks stopped at %0.3f us", $realtime / 1000.0);
+
+    // a write to lane 6 completes while its clock runs
+    u_ring.write_register(7, LANE_CONTROL, lane_control(24));
+    expect_register(7, LANE_CONTROL, '1, lane_control(24), "lane 6 control with its clock running");
+
+    // clocks stop
+    stopped = 8'h62;
+    sweep_required = ~(lane_axc(1) | lane_axc(5) | lane_axc(6));
+    zero_allowed = stopped;
+    for (int lane = 0; lane < 8; lane++)
+      if (stopped[lane])
+        lane_clock_on[lane] = 1'b0;
+    $display("lane 1, 5 and 6 clocks stopped at %0.3f us", $realtime / 1000.0);
 
     // stall after 512 core cycles: lane_up low, LOS raised from the core side
     core_cycles(700);
-    expect_register(6, LANE_CORE_STATUS, 32'h600, 32'h400, "lane 5 core status with its clock stopped");
     expect_register(2, LANE_CORE_STATUS, 32'h600, 32'h400, "lane 1 core status with its clock stopped");
-    expect_register(0, TOP_LANE_STATUS, 32'h2222, 32'h0, "lanes 1 and 5 out of the sweep");
+    expect_register(6, LANE_CORE_STATUS, 32'h600, 32'h400, "lane 5 core status with its clock stopped");
+    expect_register(7, LANE_CORE_STATUS, 32'h600, 32'h400, "lane 6 core status with its clock stopped");
+    expect_register(0, TOP_LANE_STATUS, {16'b0, stopped, stopped}, 32'h0, "lanes 1, 5 and 6 out of the sweep");
     u_ring.access(1'b0, 6, LANE_CONTROL, 32'h0, data, error, answered);
     if (!answered || !error)
-      fail("lane-domain register of a stopped lane answered without the error bit");
+      fail("read of a lane-domain register of a stopped lane answered without the error bit");
+    u_ring.access(1'b1, 7, LANE_CONTROL, lane_control(40), data, error, answered);
+    if (!answered || !error)
+      fail("write to a lane-domain register of a stopped lane answered without the error bit");
+
+    // a second write waits behind the first, which is still open in the lane domain
+    u_ring.access(1'b1, 7, LANE_CONTROL, lane_control(40), data, error, answered);
+    if (!answered || !error)
+      fail("second write to a lane-domain register of a stopped lane answered without the error bit");
 
     // the other lanes go on, with its clock back the lane raises its own LOS and hunts
     wait_sweep_at(burst_time(frame, 0, 11, 10));
     @(posedge clk_lane[0]);
-    lane_clock_on[5] = 1'b1;
-    lane_clock_on[1] = 1'b1;
+    for (int lane = 0; lane < 8; lane++)
+      if (stopped[lane])
+        lane_clock_on[lane] = 1'b1;
     ring_cycles(60);
-    expect_register(6, LANE_STATUS, 32'h7, 32'h4, "lane 5 status with its clock back");
-    expect_register(6, LANE_CORE_STATUS, 32'h200, 32'h0, "lane 5 still down");
-    expect_register(2, LANE_STATUS, 32'h7, 32'h4, "lane 1 status with its clock back");
-    expect_register(2, LANE_CORE_STATUS, 32'h200, 32'h0, "lane 1 still down");
+    for (int lane = 0; lane < 8; lane++)
+      if (stopped[lane]) begin
+        expect_register(lane + 1, LANE_STATUS, 32'h7, 32'h4, $sformatf("lane %0d status with its clock back", lane));
+        expect_register(lane + 1, LANE_CORE_STATUS, 32'h200, 32'h0, $sformatf("lane %0d still down", lane));
+      end
+
+    // the write that timed out takes effect once the clock is back
+    expect_register(7, LANE_CONTROL, '1, lane_control(40), "lane 6 control after its clock came back");
     wait_sweep_at(burst_time(frame, 0, 11, 14));
     if (zero_bursts == 0)
-      fail("no zero bursts for lanes 1 and 5 after their clocks stopped");
-    $display("lane clock stop: %0d zero bursts for lanes 1 and 5, %0d sweeps", zero_bursts, sweeps_seen);
-    check_lanes_up(8'hdd);
+      fail("no zero bursts for lanes 1, 5 and 6 after their clocks stopped");
+    $display("lane clock stop: %0d zero bursts for lanes 1, 5 and 6, %0d sweeps", zero_bursts, sweeps_seen);
+    check_lanes_up(~stopped);
   endtask
 
   task automatic test_workload();
@@ -1306,12 +1356,14 @@ module fhc_top_tb;
     int first_back;
     logic [63:0] first_back_mask;
 
-    // every lane leaves the sweep in symbol 11 and comes back before the body of symbol 12, which no sweep has
-    // started, so by the join rule every lane joins at symbol 12
+    // every lane leaves the sweep in symbol 11 and comes back when all but lane 7 have written the start of the
+    // body of symbol 12; the time base is taken from the earliest lane as it stood on its return, so every lane
+    // joins at symbol 12
     watchdog_ns = 4.0 * HYPERFRAME_NS;
     frame = 1234 % 256;
     for (int lane = 0; lane < 8; lane++)
       lag[lane] = REJOIN_LAG * lane;
+    lag[7] = REJOIN_TRAIL;
     sweep_required = '1;
     start_links(8'hff, 9, 1234, HYPERFRAME_CYCLES - LEAD_CYCLES, lag);
     hunt_with_core_asleep(11);
@@ -1330,7 +1382,7 @@ module fhc_top_tb;
     expect_register(0, TOP_LANE_STATUS, 32'hff00, 32'h0, "no lane in the sweep");
     expect_slot(frame, 0, "scheduler time with no lane in the sweep");
 
-    // every lane back just before the body of symbol 12
+    // every lane back, lane 7 alone short of the body of symbol 12
     wait_lane_position(0, 12, REJOIN_POSITION * 32);
     if (sweeps_seen != left_sweeps)
       fail($sformatf("%0d sweeps with no lane in the sweep", sweeps_seen - left_sweeps));
@@ -1407,9 +1459,11 @@ module fhc_top_tb;
     wait_lane_position(2, 149, HYPERFRAME_CYCLES - 200);
     source_drop_comma[2] = 1'b1;
 
-    // again at the start of HFN 0, with lane 5 written to just before the body of symbol 0 (position 40) and
-    // lane 0, nine positions ahead, just past it: the time base must come from the trailing lane, so symbol 0
-    // is still swept with every lane
+    // lane 7 receives its K28.5 at the start of HFN 0 with a code violation: one violation, and a single miss
+    corrupt_comma(7, 0);
+
+    // again at the start of HFN 0, with lane 5 short of the body of symbol 0 and lane 0, ten positions ahead,
+    // past it: the time base must come from the trailing lane, so symbol 0 is still swept with every lane
     wait_lane_position(5, 0, TOGGLE_CYCLE);
     u_ring.write_register(0, TOP_LANE_MASK, 32'h0);
     ring_cycles(4);
@@ -1432,7 +1486,15 @@ module fhc_top_tb;
       if (data[11:9] != 3'b101 || data[19:12] != 8'd0 || data[31:20] != 12'd701)
         fail($sformatf("lane %0d core status %h: expected up, ready, no stall, HFN 0, BFN 701", lane, data));
       expect_register(lane + 1, LANE_STATUS, 32'hffc0ff, 32'h00c003, $sformatf("lane %0d status in HFN 0", lane));
-      expect_register(lane + 1, LANE_VIOLATIONS, '1, 32'h0, $sformatf("lane %0d violations", lane));
+      if (lane == 7) begin
+        // the running disparity after an invalid symbol is free, so the next symbol may count as well
+        u_ring.read_register(lane + 1, LANE_VIOLATIONS, data);
+        if (data != 32'd1 && data != 32'd2)
+          fail($sformatf("lane 7 VIOLATIONS reads %0d after one corrupted K28.5", data));
+      end
+      else begin
+        expect_register(lane + 1, LANE_VIOLATIONS, '1, 32'h0, $sformatf("lane %0d violations", lane));
+      end
       expect_register(lane + 1, LANE_SYNC_LOSSES, '1, 32'h0, $sformatf("lane %0d sync losses", lane));
       expect_register(lane + 1, LANE_OVERFLOWS, '1, 32'h0, $sformatf("lane %0d overflows", lane));
     end

@@ -3,69 +3,255 @@ load_stage $build_dir/5_place.odb
 source $project_root/flow/scripts/dont_use.tcl
 source $project_root/flow/scripts/scan_stitch.tcl
 source $project_root/flow/scripts/clock_arrival.tcl
+source $project_root/flow/scripts/port_skew.tcl
 set_routing_layers -signal M2-M7 -clock M4-M7
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
-# The core tree reaches the top's own registers, the eight partitions' clk_core pins and the
-# 20 SRAMs. The tree builder would put the partitions and SRAMs on a macro tree of their own and
-# clock them far from the registers that share their paths, so they leave the net before the
-# tree is built, and each is then driven by a buffer of its own from the point of the register
-# tree whose arrival matches its target: the registers' mean arrival for an SRAM, and that less
-# the partition's own core insertion for a partition, so that the partition's registers land
-# with the top's.
-set macro_sinks {}
-foreach inst [$block getInsts] {
+# The core clock reaches the top's registers through a trunk of our own: an H-tree over the
+# band whose deepest nodes drive taps, a tree by the tree builder under each tap, and delay
+# buffers ahead of each tap that bring all taps to one target. The partitions' clk_core pins and
+# the SRAMs leave the net here and hang on the trunk through chains tuned to their own targets.
+set core_net [[$block findBTerm clk_core] getNet]
+set partition_pins {}
+set sram_pins {}
+set registers {}
+foreach iterm [$core_net getITerms] {
+  set inst [$iterm getInst]
   set master [[$inst getMaster] getName]
-  if {[string match fakeram* $master]} {
-    set pin [$inst findITerm clk]
-  } elseif {$master eq "fhc_lane"} {
-    set pin [$inst findITerm clk_core]
+  if {$master eq "fhc_lane"} {
+    lappend partition_pins $iterm
+  } elseif {[string match fakeram* $master]} {
+    lappend sram_pins $iterm
   } else {
-    continue
+    lappend registers $inst
   }
-  lappend macro_sinks $pin [$pin getNet]
-  $pin disconnect
+}
+set port_set [dict create]
+foreach inst [port_registers clk_core] {
+  dict set port_set [$inst getName] 1
+}
+foreach iterm [concat $partition_pins $sram_pins] {
+  $iterm disconnect
 }
 
+# the band over the partition row: the trunk spans the row's width and the band's depth
+set row_left 1e18
+set row_right -1e18
+set band_bottom -1e18
+foreach iterm $partition_pins {
+  set box [[$iterm getInst] getBBox]
+  set row_left [expr {min($row_left, [$box xMin])}]
+  set row_right [expr {max($row_right, [$box xMax])}]
+  set band_bottom [expr {max($band_bottom, [$box yMax])}]
+}
+set band_top [[$block getCoreArea] yMax]
+set band [list $row_left $band_bottom $row_right $band_top]
+set pin_box [[lindex [[$block findBTerm clk_core] getBPins] 0] getBBox]
+set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+
+# A region is halved across its longer side until that side is at most tap_span long; each half
+# gets a trunk buffer at its centre. Trunk wires longer than segment_limit get repeaters, the
+# same on every branch of a level. A buffer's own delay is most of a stage's at the slow corner
+# (about 27 ps against 4 ps of wire over 45 um), so the stages are long.
+set trunk_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
+set tap_span [expr {50.0 * $dbu}]
+set segment_limit [expr {90.0 * $dbu}]
+
+proc place_buffer {name master input x y} {
+  global block
+  set buffer [odb::dbInst_create $block $master $name]
+  set output [odb::dbNet_create $block ${name}_net]
+  $output setSigType CLOCK
+  [$buffer findITerm A] connect $input
+  [$buffer findITerm Y] connect $output
+  $buffer setLocation [expr {round($x)}] [expr {round($y)}]
+  $buffer setPlacementStatus PLACED
+  return $buffer
+}
+
+proc output_net {buffer} {
+  return [[$buffer findITerm Y] getNet]
+}
+
+# Legalized clock buffers stay where they are: a later legalization would otherwise move a
+# trunk buffer to make room for a delay buffer beside it, and every arrival below it with it.
+# The taps, resized while they are balanced, stay movable until the end.
+proc freeze_clock_cells {{except {}}} {
+  global block
+  foreach inst [$block getInsts] {
+    set output [$inst getFirstOutput]
+    if {$output ne "NULL" && [$output getNet] ne "NULL" && [[$output getNet] getSigType] eq "CLOCK"
+        && [$inst getPlacementStatus] eq "PLACED" && ![string match $except [$inst getName]]} {
+      $inst setPlacementStatus FIRM
+    }
+  }
+}
+
+# repeaters on the straight line between two points
+proc repeaters {net from_x from_y to_x to_y name} {
+  global segment_limit trunk_master
+  set length [expr {abs($to_x - $from_x) + abs($to_y - $from_y)}]
+  set count [expr {int(ceil($length / $segment_limit)) - 1}]
+  set buffers {}
+  for {set index 1} {$index <= $count} {incr index} {
+    set fraction [expr {double($index) / ($count + 1)}]
+    lappend buffers [place_buffer ${name}_repeater$index $trunk_master $net \
+      [expr {$from_x + $fraction * ($to_x - $from_x)}] [expr {$from_y + $fraction * ($to_y - $from_y)}]]
+    set net [output_net [lindex $buffers end]]
+  }
+  return $buffers
+}
+
+# trunk nodes: region, then repeaters and node buffer in order; leaves: region, net, name
+set trunk_nodes {}
+set leaves {}
+proc build_trunk {region net from_x from_y level index} {
+  global tap_span trunk_master trunk_nodes leaves
+  lassign $region x0 y0 x1 y1
+  set name clk_trunk_${level}_$index
+  if {max($x1 - $x0, $y1 - $y0) <= $tap_span} {
+    lappend leaves [list $region $net $name]
+    return
+  }
+  set x [expr {($x0 + $x1) / 2.0}]
+  set y [expr {($y0 + $y1) / 2.0}]
+  set buffers [repeaters $net $from_x $from_y $x $y $name]
+  if {[llength $buffers]} {
+    set net [output_net [lindex $buffers end]]
+  }
+  lappend buffers [place_buffer $name $trunk_master $net $x $y]
+  lappend trunk_nodes [list $region $buffers]
+  set net [output_net [lindex $buffers end]]
+  if {$x1 - $x0 >= $y1 - $y0} {
+    set halves [list [list $x0 $y0 $x $y1] [list $x $y0 $x1 $y1]]
+  } else {
+    set halves [list [list $x0 $y0 $x1 $y] [list $x0 $y $x1 $y1]]
+  }
+  foreach half $halves offset {0 1} {
+    build_trunk $half $net $x $y [expr {$level + 1}] [expr {2 * $index + $offset}]
+  }
+}
+build_trunk $band $core_net $pin_x $pin_y 0 0
+
+# the leaf whose region holds a point, or the nearest one
+proc leaf_at {x y} {
+  global leaves
+  set best ""
+  set best_distance 1e18
+  foreach leaf $leaves {
+    lassign [lindex $leaf 0] x0 y0 x1 y1
+    set distance [expr {max(0, $x0 - $x, $x - $x1) + max(0, $y0 - $y, $y - $y1)}]
+    if {$distance < $best_distance} {
+      set best $leaf
+      set best_distance $distance
+    }
+  }
+  return $best
+}
+
+# Each leaf gets a tap for its registers and, where it has any, one for its port registers,
+# which are balanced as a group of their own. A tap buffer stands at its registers' centroid.
+set groups [dict create]
+foreach inst $registers {
+  set box [$inst getBBox]
+  set leaf [leaf_at [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+  set kind [expr {[dict exists $port_set [$inst getName]] ? "port" : "core"}]
+  dict lappend groups [list [lindex $leaf 2] $kind] $inst
+}
+set taps {}
+foreach leaf $leaves {
+  lassign $leaf region net name
+  foreach kind {core port} {
+    set key [list $name $kind]
+    if {![dict exists $groups $key]} continue
+    set members [dict get $groups $key]
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach inst $members {
+      lassign [$inst getLocation] x y
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+    }
+    set tap_name [string map {clk_trunk clk_tap} $name]_$kind
+    set buffer [place_buffer $tap_name $trunk_master $net \
+      [expr {$sum_x / [llength $members]}] [expr {$sum_y / [llength $members]}]]
+    foreach inst $members {
+      set clock_pin [$inst findITerm CLK]
+      $clock_pin disconnect
+      $clock_pin connect [output_net $buffer]
+    }
+    lappend taps [list $tap_name $buffer $kind $members $net]
+  }
+}
+puts [format "cts: band %.1f x %.1f um, %d trunk buffers, %d leaves, %d taps" \
+  [expr {($row_right - $row_left) / double($dbu)}] [expr {($band_top - $band_bottom) / double($dbu)}] \
+  [llength [get_cells clk_trunk_*]] [llength $leaves] [llength $taps]]
+detailed_placement
+freeze_clock_cells clk_tap_*
+
+# local trees under the taps, and the ring clock's stock tree
+set tree_nets {}
+foreach tap $taps {
+  lappend tree_nets [[output_net [lindex $tap 1]] getName]
+}
 set cluster_diameter [expr {[info exists ::env(CTS_DIAMETER)] ? $::env(CTS_DIAMETER) : 20}]
 set cluster_size [expr {[info exists ::env(CTS_SIZE)] ? $::env(CTS_SIZE) : 16}]
-clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_L -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
+clock_tree_synthesis -clk_nets [concat $tree_nets clk_ring] -root_buf BUFx12f_ASAP7_75t_L \
+  -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
   -sink_clustering_enable -sink_clustering_size $cluster_size -sink_clustering_max_diameter $cluster_diameter \
-  -balance_levels -apply_ndr root_only -dont_use_dummy_load
-repair_clock_nets
+  -apply_ndr root_only -dont_use_dummy_load
+
+# Sign-off holds clock pins to 60 ps of slew at the typical corner. The ring clock's few
+# registers and its partition pins lie far apart (230 to 380 ps over 100 um, runs record 14): its
+# wires over 50 um get repeaters. The core trunk, whose stages are spaced on purpose, is cut from
+# its pin meanwhile, so that the repair does not see it.
+set root_input ""
+foreach iterm [$core_net getITerms] {
+  set root_input $iterm
+}
+$root_input disconnect
+estimate_parasitics -placement
+repair_clock_nets -max_wire_length 50
+$root_input connect $core_net
+detailed_placement
+freeze_clock_cells clk_tap_*
 
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-# the top's core registers and their arrivals at the slow corner
-proc core_register_arrivals {} {
-  global block
-  set arrivals {}
-  sta::find_timing_cmd 1
-  foreach inst [$block getInsts] {
-    set master [[$inst getMaster] getName]
-    if {![string match SDFH* $master] && ![string match DFF* $master]} continue
-    set iterm [$inst findITerm CLK]
-    if {[$iterm getNet] eq "NULL" || [clock_source [$iterm getNet]] ne "clk_core"} continue
-    set arrival [clock_arrival [get_pins [$inst getName]/CLK] clk_core slow max]
-    if {$arrival ne ""} {
-      lappend arrivals $arrival
-    }
-  }
-  return $arrivals
+proc arrival_at {pin} {
+  return [clock_arrival [get_pins $pin] clk_core slow max]
 }
+
+# each tap's mean arrival; every register's arrival and each tap's range aside
+proc tap_means {} {
+  global taps all_arrivals tap_ranges
+  sta::find_timing_cmd 1
+  set means {}
+  set all_arrivals {}
+  set tap_ranges {}
+  foreach tap $taps {
+    set arrivals {}
+    foreach inst [lindex $tap 3] {
+      lappend arrivals [arrival_at [$inst getName]/CLK]
+    }
+    lappend all_arrivals {*}$arrivals
+    lappend tap_ranges [list [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals]]
+    lappend means [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+  }
+  return $means
+}
+
 proc spread_line {what arrivals} {
   set sorted [lsort -real $arrivals]
   set count [llength $sorted]
   set mean [expr {[tcl::mathop::+ {*}$sorted] / $count}]
-  return [format "%-28s %6d sinks  min %6.1f  mean %6.1f  max %6.1f  p1 %6.1f  p99 %6.1f ps" $what $count \
-    [lindex $sorted 0] $mean [lindex $sorted end] [lindex $sorted [expr {$count / 100}]] \
-    [lindex $sorted [expr {$count * 99 / 100}]]]
+  return [format "%-30s %5d sinks  min %6.1f  p1 %6.1f  mean %6.1f  p99 %6.1f  max %6.1f ps" $what $count \
+    [lindex $sorted 0] [lindex $sorted [expr {$count / 100}]] $mean [lindex $sorted [expr {$count * 99 / 100}]] \
+    [lindex $sorted end]]
 }
-set arrivals [core_register_arrivals]
-puts [spread_line "core registers, tree only" $arrivals]
-set register_mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
 
 # the partition's own core insertion at the slow corner, from its views
 set insertion_file $project_root/build/fhc_lane/$lane_views/fhc_lane_slow.insertion
@@ -79,330 +265,318 @@ close $channel
 if {$lane_core_insertion eq ""} {
   error "cts: no clk_core insertion in $insertion_file"
 }
-puts [format "register mean %.1f ps, partition core insertion %.1f ps" $register_mean $lane_core_insertion]
-
-# the input of every buffer of the register tree, as a tap point: its net, location and arrival
-set taps {}
-sta::find_timing_cmd 1
-foreach inst [$block getInsts] {
-  set master [[$inst getMaster] getName]
-  if {![string match BUF* $master]} continue
-  set pin_name A
-  set iterm [$inst findITerm $pin_name]
-  set net [$iterm getNet]
-  if {$net eq "NULL" || [$net getSigType] ne "CLOCK" || [clock_source $net] ne "clk_core"} continue
-  set arrival [clock_arrival [get_pins [$inst getName]/$pin_name] clk_core slow max]
-  if {$arrival eq ""} continue
-  lassign [$inst getLocation] x y
-  lappend taps [list $net $x $y $arrival]
-}
-puts "cts: [llength $taps] tap points on the core register tree"
-
-# a tap buffer's delay beside its tap point, and the delay of its wire to the sink, per um, at the
-# slow corner: estimates that only rank the tap points; the choice among them is measured
-set tap_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
-set buffer_delay 45.0
-set wire_delay_per_um 0.25
-set reach 200.0
-set candidates_per_sink 6
-
-# the tap points that best meet a target by the estimates, best first, at most n
-proc ranked_taps {x y target n} {
-  global taps dbu buffer_delay wire_delay_per_um reach
-  set scored {}
-  foreach tap $taps {
-    lassign $tap net tap_x tap_y arrival
-    set distance [expr {(abs($tap_x - $x) + abs($tap_y - $y)) / double($dbu)}]
-    if {$distance > $reach} continue
-    lappend scored [list [expr {abs($arrival + $buffer_delay + $wire_delay_per_um * $distance - $target) + 0.1 * $distance}] $tap]
-  }
-  if {![llength $scored]} {
-    error "cts: no tap point within $reach um of ($x, $y)"
-  }
-  set ranked {}
-  foreach entry [lrange [lsort -real -index 0 $scored] 0 [expr {$n - 1}]] {
-    lappend ranked [lindex $entry 1]
-  }
-  return $ranked
-}
-
-# the top's core registers with their locations, and the register nearest a point
-set core_registers {}
-foreach inst [$block getInsts] {
-  set master [[$inst getMaster] getName]
-  if {![string match SDFH* $master] && ![string match DFF* $master]} continue
-  set net [[$inst findITerm CLK] getNet]
-  if {$net eq "NULL" || [clock_source $net] ne "clk_core"} continue
-  lappend core_registers [list $inst {*}[$inst getLocation]]
-}
-proc nearest_register {x y} {
-  global core_registers
-  set best ""
-  set best_distance 1e18
-  foreach register $core_registers {
-    lassign $register inst register_x register_y
-    set distance [expr {abs($register_x - $x) + abs($register_y - $y)}]
-    if {$distance < $best_distance} {
-      set best_distance $distance
-      set best $inst
-    }
-  }
-  return $best
-}
-
-# the mean arrival at the n registers nearest a point
-proc local_mean {x y n} {
-  global core_registers
-  set by_distance {}
-  foreach register $core_registers {
-    lassign $register inst register_x register_y
-    lappend by_distance [list [expr {abs($register_x - $x) + abs($register_y - $y)}] $inst]
-  }
-  set sum 0.0
-  set count 0
-  foreach entry [lrange [lsort -real -index 0 $by_distance] 0 [expr {$n - 1}]] {
-    set arrival [clock_arrival [get_pins [[lindex $entry 1] getName]/CLK] clk_core slow max]
-    if {$arrival ne ""} {
-      set sum [expr {$sum + $arrival}]
-      incr count
-    }
-  }
-  return [expr {$sum / $count}]
-}
-
-# the tree's path above a register, as tap points from its leaf buffer upwards
-proc taps_above {register} {
-  global dbu
-  set found {}
-  set net [[$register findITerm CLK] getNet]
-  for {set level 0} {$level < 5} {incr level} {
-    set driver ""
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver [$iterm getInst]
-      }
-    }
-    if {$driver eq ""} break
-    # a clock gate's clock input where a gate drives the register
-    set input [$driver findITerm A]
-    if {$input eq "NULL"} {
-      set input [$driver findITerm CLK]
-    }
-    if {$input eq "NULL" || [$input getNet] eq "NULL"} break
-    set net [$input getNet]
-    lappend found [list $net {*}[$driver getLocation] 0]
-  }
-  return $found
-}
-
-# Each macro sink gets a buffer of its own beside a tap point of the register tree, and the tap
-# point is chosen by measurement. An SRAM is clocked with the registers around it: its target is
-# the arrival at the register nearest to its clock pin, less a lead, and its candidates are the
-# points of the tree above that register, from its leaf buffer up. A partition's target is the mean arrival at
-# the 64 top registers nearest its clock pin, less its own insertion, so that its registers land
-# with those around it; its candidates are the tap points that best meet it by the estimates.
-# Each round hooks every sink on its next candidate and measures; each sink then ends on the
-# candidate of its smallest miss.
-proc hook_sink {number pin tap} {
-  global block tap_master
-  lassign $tap net tap_x tap_y
-  set buffer [odb::dbInst_create $block $tap_master clktap_$number]
-  set tap_net [odb::dbNet_create $block clktap_net_$number]
-  $tap_net setSigType CLOCK
-  [$buffer findITerm A] connect $net
-  [$buffer findITerm Y] connect $tap_net
-  $pin connect $tap_net
-  # the buffer beside its tap point, so that the tree's own nets keep their load
-  $buffer setLocation $tap_x $tap_y
-  $buffer setPlacementStatus PLACED
-  return [list $buffer $tap_net]
-}
-proc unhook_sink {pin buffer tap_net} {
-  $pin disconnect
-  odb::dbInst_destroy $buffer
-  odb::dbNet_destroy $tap_net
-}
-proc sink_arrival {pin} {
-  return [clock_arrival [get_pins [[$pin getInst] getName]/[[$pin getMTerm] getName]] clk_core slow max]
-}
 
 # An SRAM's read path (access, bank select, register) is the band's longest, and its inputs
-# need hold: it is clocked 60 ps before the register nearest to it.
+# need hold: it is clocked 60 ps before the registers.
 set sram_lead 60.0
 
-# sinks: pin, target, candidates, best candidate, its miss, buffer, net
-set sinks {}
-foreach {pin old_net} $macro_sinks {
+# A macro sink hangs on its own branch of the trunk: on a buffer above it, a node whose region
+# holds the sink or a repeater ahead of one. Its chain starts beside that buffer with its delay
+# buffers and a driver, so that the trunk's load stays small and the same, has a stage every
+# segment_limit, and ends in a buffer at the pin, which keeps the pin's slew low.
+set pad_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
+set pin_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
+proc build_chain {name branch pin pads driver_master} {
+  global pad_master trunk_master pin_master segment_limit
+  lassign [$branch getLocation] from_x from_y
   set box [$pin getBBox]
-  set x [expr {([$box xMin] + [$box xMax]) / 2}]
-  set y [expr {([$box yMin] + [$box yMax]) / 2}]
-  if {[[[$pin getInst] getMaster] getName] eq "fhc_lane"} {
-    set target [expr {[local_mean $x $y 64] - $lane_core_insertion}]
-    set candidates [ranked_taps $x $y $target $candidates_per_sink]
-  } else {
-    set register [nearest_register $x $y]
-    set target [expr {[clock_arrival [get_pins [$register getName]/CLK] clk_core slow max] - $sram_lead}]
-    set candidates [taps_above $register]
-  }
-  lappend sinks [list $pin $target $candidates 0 "" "" ""]
-}
-
-set tap_report [open $build_dir/reports/clock_taps.rpt w]
-set number 0
-for {set round 0} {$round <= $candidates_per_sink} {incr round} {
-  set final [expr {$round == $candidates_per_sink}]
-  set hooked {}
-  foreach sink $sinks {
-    lassign $sink pin target candidates best best_miss buffer tap_net
-    if {$buffer ne ""} {
-      unhook_sink $pin $buffer $tap_net
-    }
-    set choice [expr {$final ? $best : min($round, [llength $candidates] - 1)}]
-    lassign [hook_sink $number $pin [lindex $candidates $choice]] buffer tap_net
-    incr number
-    lappend hooked [list $pin $target $candidates $best $best_miss $buffer $tap_net $choice]
-  }
-  detailed_placement
-  estimate_parasitics -placement
-  sta::find_timing_cmd 1
-  puts $tap_report [expr {$final ? "final" : "round $round"}]
-  puts $tap_report [spread_line "core registers" [core_register_arrivals]]
-  set sinks {}
-  set worst 0.0
-  foreach entry $hooked {
-    lassign $entry pin target candidates best best_miss buffer tap_net choice
-    set arrival [sink_arrival $pin]
-    set miss [expr {$arrival - $target}]
-    set worst [expr {max($worst, abs($miss))}]
-    puts $tap_report [format "  %-44s candidate %d  target %6.1f  arrival %6.1f  miss %+6.1f ps" \
-      "[[$pin getInst] getName]/[[$pin getMTerm] getName]" $choice $target $arrival $miss]
-    if {$best_miss eq "" || abs($miss) < abs($best_miss)} {
-      set best $choice
-      set best_miss $miss
-    }
-    lappend sinks [list $pin $target $candidates $best $best_miss $buffer $tap_net]
-  }
-  puts $tap_report [format "  worst miss %.1f ps" $worst]
-}
-
-# A partition at the band's ends finds no tap point early enough within reach: it is driven by
-# a chain of buffers, one every 90 um, from the tap point whose arrival plus the chain's
-# estimated delay best meets its target. The estimate starts at 40 ps a buffer and, in each of
-# three rounds, takes up the measured miss spread over the chain's buffers. Each partition ends
-# on the chain or single tap of its smallest miss.
-set chain_pitch 90.0
-proc chain_sink {number pin target chain_stage_delay} {
-  global block tap_master taps dbu chain_pitch
-  set box [$pin getBBox]
-  set x [expr {([$box xMin] + [$box xMax]) / 2}]
-  set y [expr {([$box yMin] + [$box yMax]) / 2}]
-  set best ""
-  set best_score 1e9
-  foreach tap $taps {
-    lassign $tap net tap_x tap_y arrival
-    set distance [expr {(abs($tap_x - $x) + abs($tap_y - $y)) / double($dbu)}]
-    set stages [expr {max(1, int(ceil($distance / $chain_pitch)))}]
-    set score [expr {abs($arrival + $stages * $chain_stage_delay - $target) + 0.02 * $distance}]
-    if {$score < $best_score} {
-      set best_score $score
-      set best [list $net $tap_x $tap_y $stages]
-    }
-  }
-  lassign $best net tap_x tap_y stages
+  set to_x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set to_y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set net [output_net $branch]
   set buffers {}
-  set nets {}
-  for {set stage 0} {$stage < $stages} {incr stage} {
-    set fraction [expr {double($stage) / $stages}]
-    set buffer [odb::dbInst_create $block $tap_master clkchain_${number}_$stage]
-    set out [odb::dbNet_create $block clkchain_net_${number}_$stage]
-    $out setSigType CLOCK
-    [$buffer findITerm A] connect $net
-    [$buffer findITerm Y] connect $out
-    $buffer setLocation [expr {int($tap_x + $fraction * ($x - $tap_x))}] [expr {int($tap_y + $fraction * ($y - $tap_y))}]
-    $buffer setPlacementStatus PLACED
-    lappend buffers $buffer
-    lappend nets $out
-    set net $out
+  for {set index 0} {$index < $pads} {incr index} {
+    lappend buffers [place_buffer ${name}_delay$index $pad_master $net $from_x $from_y]
+    set net [output_net [lindex $buffers end]]
+  }
+  set stages [expr {max(1, int(ceil((abs($to_x - $from_x) + abs($to_y - $from_y)) / $segment_limit)))}]
+  for {set index 0} {$index <= $stages} {incr index} {
+    set fraction [expr {double($index) / $stages}]
+    set master [expr {$index == 0 ? $driver_master : ($index == $stages ? $pin_master : $trunk_master)}]
+    lappend buffers [place_buffer ${name}_stage$index $master $net \
+      [expr {$from_x + $fraction * ($to_x - $from_x)}] [expr {$from_y + $fraction * ($to_y - $from_y)}]]
+    set net [output_net [lindex $buffers end]]
   }
   $pin connect $net
-  return [list $buffers $nets]
+  return $buffers
 }
-proc unchain_sink {pin buffers nets} {
+proc remove_chain {pin buffers} {
   $pin disconnect
   foreach buffer $buffers {
+    set net [output_net $buffer]
     odb::dbInst_destroy $buffer
-  }
-  foreach net $nets {
     odb::dbNet_destroy $net
   }
 }
 
-# chained: pin, target, tap candidates, best tap, best miss, stage delay, best chain stage delay
-# (empty while the single tap is best), buffers, nets
-set chained {}
-foreach sink $sinks {
-  lassign $sink pin target candidates best best_miss buffer tap_net
-  if {[[[$pin getInst] getMaster] getName] eq "fhc_lane" && abs($best_miss) > 30.0} {
-    unhook_sink $pin $buffer $tap_net
-    lappend chained [list $pin $target $candidates $best $best_miss 40.0 "" {*}[chain_sink $number $pin $target 40.0]]
-    incr number
+proc macro_arrivals {} {
+  global macros
+  sta::find_timing_cmd 1
+  set arrivals {}
+  foreach macro $macros {
+    set pin [lindex $macro 1]
+    lappend arrivals [arrival_at [[$pin getInst] getName]/[[$pin getMTerm] getName]]
   }
+  return $arrivals
 }
-for {set round 0} {$round < 4 && [llength $chained]} {incr round} {
-  set final [expr {$round == 3}]
+
+# macros: name, pin, offset from the register target, trunk buffer, pads, driver master, buffers
+proc rebuild_chains {pad_counts driver_masters {branches {}}} {
+  global macros
+  set rebuilt {}
+  foreach macro $macros pads $pad_counts driver $driver_masters branch $branches {
+    lassign $macro name pin offset old_branch old_pads old_driver buffers
+    if {$branch eq ""} {
+      set branch $old_branch
+    }
+    if {$pads != $old_pads || $branch ne $old_branch} {
+      remove_chain $pin $buffers
+      set buffers [build_chain $name $branch $pin $pads [[ord::get_db] findMaster $driver]]
+    } elseif {$driver ne $old_driver} {
+      [lindex $buffers $pads] swapMaster [[ord::get_db] findMaster $driver]
+    }
+    lappend rebuilt [list $name $pin $offset $branch $pads $driver $buffers]
+  }
+  set macros $rebuilt
+}
+
+# trunk buffers above each macro sink, nearest first
+set macros {}
+set candidates {}
+foreach pin [concat $partition_pins $sram_pins] {
+  set inst [$pin getInst]
+  set box [$pin getBBox]
+  lassign [lindex [leaf_at [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]] 0] \
+    leaf_x0 leaf_y0 leaf_x1 leaf_y1
+  set above {}
+  foreach node $trunk_nodes {
+    lassign [lindex $node 0] x0 y0 x1 y1
+    if {$leaf_x0 >= $x0 && $leaf_x1 <= $x1 && $leaf_y0 >= $y0 && $leaf_y1 <= $y1} {
+      lappend above [list [expr {($x1 - $x0) * double($y1 - $y0)}] [lreverse [lindex $node 1]]]
+    }
+  }
+  set branches {}
+  foreach node [lsort -real -index 0 $above] {
+    lappend branches {*}[lindex $node 1]
+  }
+  lappend candidates $branches
+  set name clk_[string map {. _ [ _ ] _} [$inst getName]]
+  set offset [expr {[[$inst getMaster] getName] eq "fhc_lane" ? $lane_core_insertion : $sram_lead}]
+  set buffers [build_chain [regsub -all {_+} $name _] [lindex $branches 0] $pin 0 $trunk_master]
+  lappend macros [list [regsub -all {_+} $name _] $pin $offset [lindex $branches 0] 0 [$trunk_master getName] $buffers]
+}
+
+# Each macro is hung, without delay buffers, on every buffer above it in turn, and its chain's
+# own delay measured. A candidate's arrival is that delay after the buffer's arrival with every
+# chain on its nearest buffer, where the trunk's load is nearest to the final one. The target is
+# the latest tap's mean, or later where a partition's registers can be clocked no earlier; each
+# macro then hangs on the nearest buffer that is early enough for it.
+set depth [tcl::mathfunc::max {*}[lmap branches $candidates {llength $branches}]]
+set chain_delays {}
+for {set rank 0} {$rank < $depth} {incr rank} {
+  set branches [lmap above $candidates {lindex $above [expr {min($rank, [llength $above] - 1)}]}]
+  rebuild_chains [lrepeat [llength $macros] 0] [lrepeat [llength $macros] [$trunk_master getName]] $branches
   detailed_placement
   estimate_parasitics -placement
-  sta::find_timing_cmd 1
-  puts $tap_report [expr {$final ? "chains, final" : "chains, round $round"}]
-  set next {}
-  foreach entry $chained {
-    lassign $entry pin target candidates best best_miss stage_delay best_stage_delay buffers nets
-    set arrival [sink_arrival $pin]
-    set miss [expr {$arrival - $target}]
-    puts $tap_report [format "  %-44s chain of %d at %.0f ps a buffer  target %6.1f  arrival %6.1f  miss %+6.1f ps" \
-      "[[$pin getInst] getName]/[[$pin getMTerm] getName]" [llength $buffers] $stage_delay $target $arrival $miss]
-    if {$final} continue
-    if {abs($miss) < abs($best_miss)} {
-      set best_miss $miss
-      set best_stage_delay $stage_delay
-    }
-    unchain_sink $pin $buffers $nets
-    if {$round < 2} {
-      set stage_delay [expr {$stage_delay + $miss / [llength $buffers]}]
-      lappend next [list $pin $target $candidates $best $best_miss $stage_delay $best_stage_delay {*}[chain_sink $number $pin $target $stage_delay]]
-    } elseif {$best_stage_delay ne ""} {
-      lappend next [list $pin $target $candidates $best $best_miss $best_stage_delay $best_stage_delay {*}[chain_sink $number $pin $target $best_stage_delay]]
-    } else {
-      set single [hook_sink $number $pin [lindex $candidates $best]]
-      lappend next [list $pin $target $candidates $best $best_miss $stage_delay "" [lindex $single 0] [lindex $single 1]]
-      puts $tap_report "    back on tap candidate $best"
-    }
-    incr number
+  set delays {}
+  foreach arrival [macro_arrivals] branch $branches {
+    lappend delays [expr {$arrival - [arrival_at [$branch getName]/Y]}]
   }
-  if {!$final} {
-    set chained $next
+  lappend chain_delays $delays
+  if {$rank == 0} {
+    set target [tcl::mathfunc::max {*}[tap_means]]
+    set branch_arrivals [dict create]
+    foreach node $trunk_nodes {
+      foreach buffer [lindex $node 1] {
+        dict set branch_arrivals [$buffer getName] [arrival_at [$buffer getName]/Y]
+      }
+    }
   }
 }
-close $tap_report
+set estimates {}
+for {set index 0} {$index < [llength $macros]} {incr index} {
+  set above [lindex $candidates $index]
+  set arrivals {}
+  foreach delays [lrange $chain_delays 0 [llength $above]-1] branch $above {
+    lappend arrivals [expr {[dict get $branch_arrivals [$branch getName]] + [lindex $delays $index]}]
+  }
+  lappend estimates $arrivals
+  set target [expr {max($target, [tcl::mathfunc::min {*}$arrivals] + [lindex [lindex $macros $index] 2])}]
+}
+set branches {}
+foreach macro $macros above $candidates arrivals $estimates {
+  set rank 0
+  while {[lindex $arrivals $rank] > $target - [lindex $macro 2]} {
+    incr rank
+  }
+  lappend branches [lindex $above $rank]
+}
+rebuild_chains [lrepeat [llength $macros] 0] [lrepeat [llength $macros] [$trunk_master getName]] $branches
+
+# delay buffers ahead of each tap
+set pads [dict create]
+proc set_pads {tap count} {
+  global pads pad_master
+  lassign $tap name buffer kind members source
+  set input [$buffer findITerm A]
+  if {[dict exists $pads $name]} {
+    if {[llength [dict get $pads $name]] == $count} return
+    foreach pad [dict get $pads $name] {
+      set net [output_net $pad]
+      odb::dbInst_destroy $pad
+      odb::dbNet_destroy $net
+    }
+  }
+  $input disconnect
+  lassign [$buffer getLocation] x y
+  set net $source
+  set added {}
+  for {set index 0} {$index < $count} {incr index} {
+    set pad [place_buffer ${name}_delay$index $pad_master $net $x $y]
+    lappend added $pad
+    set net [output_net $pad]
+  }
+  $input connect $net
+  dict set pads $name $added
+}
+
+# Delay buffers bring each tap's mean and each macro pin to its target: a first count from an
+# estimate of 20 ps each, then two corrections from the delay that each added.
+detailed_placement
+estimate_parasitics -placement
+set unpadded [tap_means]
+set unpadded_macros [macro_arrivals]
+puts [spread_line "core registers, taps alone" $all_arrivals]
+set target [tcl::mathfunc::max $target {*}$unpadded]
+foreach macro $macros arrival $unpadded_macros {
+  set target [expr {max($target, $arrival + [lindex $macro 2])}]
+}
+puts [format "cts: target %.1f ps" $target]
+set pad_delay 20.0
+set tap_counts [lrepeat [llength $taps] 0]
+set macro_counts [lrepeat [llength $macros] 0]
+set means $unpadded
+set macro_means $unpadded_macros
+for {set round 0} {$round < 3} {incr round} {
+  set next_taps {}
+  foreach tap $taps count $tap_counts mean $means {
+    lappend next_taps [expr {max(0, $count + round(($target - $mean) / $pad_delay))}]
+    set_pads $tap [lindex $next_taps end]
+  }
+  set next_macros {}
+  set drivers {}
+  foreach macro $macros count $macro_counts arrival $macro_means {
+    lappend next_macros [expr {max(0, $count + round(($target - [lindex $macro 2] - $arrival) / $pad_delay))}]
+    lappend drivers [lindex $macro 5]
+  }
+  rebuild_chains $next_macros $drivers
+  set tap_counts $next_taps
+  set macro_counts $next_macros
+  detailed_placement
+  estimate_parasitics -placement
+  set means [tap_means]
+  set macro_means [macro_arrivals]
+  set added 0.0
+  foreach before [concat $unpadded $unpadded_macros] after [concat $means $macro_means] {
+    set added [expr {$added + $after - $before}]
+  }
+  set count [tcl::mathop::+ {*}$tap_counts {*}$macro_counts]
+  if {$count > 0} {
+    set pad_delay [expr {$added / $count}]
+  }
+  puts [spread_line "core registers, delay round $round" $all_arrivals]
+  puts [format "cts: target %.1f ps, %d delay buffers, %.1f ps each" $target $count $pad_delay]
+}
+
+# Each tap and chain then takes, of one delay buffer fewer, as many or one more, and of five
+# sizes of its tap buffer or chain driver, the pair whose measured arrival comes nearest its target
+set sizes {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+set trials {}
+foreach offset {-1 0 1} {
+  foreach size $sizes {
+    foreach tap $taps count $tap_counts {
+      set_pads $tap [expr {max(0, $count + $offset)}]
+      [lindex $tap 1] swapMaster [[ord::get_db] findMaster $size]
+    }
+    rebuild_chains [lmap count $macro_counts {expr {max(0, $count + $offset)}}] [lrepeat [llength $macros] $size]
+    detailed_placement
+    estimate_parasitics -placement
+    lappend trials [list $offset $size [tap_means] [macro_arrivals]]
+  }
+}
+proc best_trial {kind index target} {
+  global trials
+  set best ""
+  foreach trial $trials {
+    lassign $trial offset size tap_arrivals macro_arrivals
+    set miss [expr {abs([lindex [set ${kind}_arrivals] $index] - $target)}]
+    if {$best eq "" || $miss < [lindex $best 0]} {
+      set best [list $miss $offset $size]
+    }
+  }
+  return [lrange $best 1 2]
+}
+set index 0
+foreach tap $taps count $tap_counts {
+  lassign [best_trial tap $index $target] offset size
+  set_pads $tap [expr {max(0, $count + $offset)}]
+  [lindex $tap 1] swapMaster [[ord::get_db] findMaster $size]
+  incr index
+}
+set pad_counts {}
+set drivers {}
+set index 0
+foreach macro $macros count $macro_counts {
+  lassign [best_trial macro $index [expr {$target - [lindex $macro 2]}]] offset size
+  lappend pad_counts [expr {max(0, $count + $offset)}]
+  lappend drivers $size
+  incr index
+}
+rebuild_chains $pad_counts $drivers
+detailed_placement
+freeze_clock_cells
 global_connect
-puts [exec cat $build_dir/reports/clock_taps.rpt]
+estimate_parasitics -placement
+set means [tap_means]
+set macro_means [macro_arrivals]
+
+# tree report
+set trunk_report [open $build_dir/reports/clock_trunk.rpt w]
+puts $trunk_report [format "target %.1f ps, partition core insertion %.1f ps, sram lead %.1f ps" $target $lane_core_insertion $sram_lead]
+puts $trunk_report [spread_line "core registers" $all_arrivals]
+set port_arrivals {}
+foreach tap $taps {
+  if {[lindex $tap 2] eq "port"} {
+    foreach inst [lindex $tap 3] {
+      lappend port_arrivals [arrival_at [$inst getName]/CLK]
+    }
+  }
+}
+puts $trunk_report [spread_line "port registers" $port_arrivals]
+set lane_arrivals {}
+foreach macro $macros arrival $macro_means {
+  if {[lindex $macro 2] == $lane_core_insertion} {
+    lappend lane_arrivals [expr {$arrival + $lane_core_insertion}]
+  }
+}
+puts $trunk_report [spread_line "partition pins plus insertion" $lane_arrivals]
+foreach tap $taps mean $means before $unpadded range $tap_ranges {
+  puts $trunk_report [format "  %-20s %4d registers  %-20s %d delay buffers  mean %6.1f from %6.1f  range %6.1f to %6.1f" \
+    [lindex $tap 0] [llength [lindex $tap 3]] [[[lindex $tap 1] getMaster] getName] \
+    [llength [dict get $pads [lindex $tap 0]]] $mean $before {*}$range]
+}
+foreach macro $macros arrival $macro_means before $unpadded_macros {
+  lassign $macro name pin offset branch pad_count driver buffers
+  puts $trunk_report [format "  %-44s from %-24s %d delay buffers, %d stages, driver %-20s target %6.1f  arrival %6.1f from %6.1f" \
+    "[[$pin getInst] getName]/[[$pin getMTerm] getName]" [$branch getName] $pad_count \
+    [expr {[llength $buffers] - $pad_count}] $driver [expr {$target - $offset}] $arrival $before]
+}
+close $trunk_report
+puts [exec cat $build_dir/reports/clock_trunk.rpt]
 if {[info exists ::env(CTS_TRIAL)]} {
-  report_clock_skew
   exit
 }
 
-# Sign-off holds clock pins to 60 ps of slew at the typical corner. The tap buffers' wires to
-# the macros, the ring clock's few registers and some leaf nets ran over 100 um and reached 230
-# to 380 ps (runs record 14): clock wires over 50 um get repeaters.
-estimate_parasitics -placement
-repair_clock_nets -max_wire_length 50
-detailed_placement
-
-# The core clock's port registers, measured. Moving late ones a stage up the tree and delaying
-# early ones spread them further (388 to 587 ps by the estimates, then 448 to 639 ps after three
-# rounds, runs record 15).
-source $project_root/flow/scripts/port_skew.tcl
-report_port_registers clk_core 44.4 $build_dir/reports/port_skew.rpt
+report_port_registers clk_core 22.2 $build_dir/reports/port_skew.rpt
 puts [exec cat $build_dir/reports/port_skew.rpt]
 
 # port budgets follow the tree
@@ -417,7 +591,7 @@ report_clock_latency
 
 # setup, then functional hold with scan enable low as sign-off holds it (the scan inputs' hold
 # checks stand in both modes). Global route repairs hold again with its parasitics, so the
-# margin here is small: at 15 ps it buffered 3,053 scan inputs (runs record 15).
+# margin here is small.
 repair_timing -setup -repair_tns 100
 set_case_analysis 0 [get_ports scan_en]
 repair_timing -hold -hold_margin 5

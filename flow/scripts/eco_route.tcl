@@ -1,7 +1,7 @@
 # Repair on the detailed route's database: the signal nets of the router's last markers are routed
-# again, then setup by threshold swaps and hold by buffers on extracted parasitics, with the new
-# cells' nets routed again; the kit's fill and decap cells of every threshold flavor fill the
-# rows, and the level's routed database, DEF, netlist and parasitics are written.
+# again, then setup and hold by threshold swaps on extracted parasitics, which leave the routing
+# as it is; the kit's fill and decap cells of every threshold flavor fill the rows, and the
+# level's routed database, DEF, netlist and parasitics are written.
 source $::env(PROJECT_ROOT)/flow/scripts/platform.tcl
 set ::clock_tree_built 1
 load_stage $build_dir/8_drt.odb
@@ -183,46 +183,58 @@ puts "eco_route: $swapped threshold swaps"
 report_worst_slack -max
 report_worst_slack -min
 
-# Hold on the extracted parasitics: buffers go in where the paths miss, only the new cells are
-# legalized, and only their nets lose their wires and are routed again.
-set placed {}
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend placed $inst
+# Hold on the extracted parasitics, also by threshold swaps: each cell on a path that misses hold
+# by less than the margin takes the next slower flavor of the same size, where the setup paths
+# through it keep 20 ps. Buffers would need routing: the router's pass after an incremental global
+# route routed the whole partition again (6,867 markers at 60% of its first iteration, runs
+# record 18).
+proc slower_flavor {master} {
+  set name [$master getName]
+  set slower [string map {_ASAP7_75t_SL _ASAP7_75t_R _ASAP7_75t_R _ASAP7_75t_L} $name]
+  if {$slower eq $name || ![string match *_ASAP7_75t_* $name]} {
+    return ""
   }
-}
-set before [llength [$block getInsts]]
-global_route -start_incremental
-repair_timing -hold -hold_margin 3
-set added {}
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] ni {LOCKED FIRM COVER}} {
-    lappend added $inst
+  set other [[ord::get_db] findMaster $slower]
+  if {$other eq "NULL" || [$other getWidth] != [$master getWidth] || [$other getHeight] != [$master getHeight]} {
+    return ""
   }
+  return $other
 }
-puts "eco_route: hold repair added [llength $added] cells"
-if {[llength $added]} {
-  detailed_placement
-  set nets {}
-  foreach inst $added {
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ni {POWER GROUND}} {
-        lappend nets [$net getName]
-      }
+set slowed 0
+for {set round 1} {$round <= 4} {incr round} {
+  set candidates {}
+  foreach path_end [find_timing_paths -path_delay min -group_path_count 2000 -endpoint_path_count 1 -slack_max 3] {
+    foreach pin [[$path_end path] pins] {
+      set instance [$pin instance]
+      if {$instance eq "NULL"} continue
+      dict set candidates [get_full_name $instance] $instance
     }
   }
-  destroy_wires [lsort -unique $nets]
+  set count 0
+  dict for {name instance} $candidates {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL" || [$inst isBlock] || [[$inst getMaster] isSequential]} continue
+    set master [slower_flavor [$inst getMaster]]
+    if {$master eq ""} continue
+    set setup ""
+    foreach pin [get_pins -of_objects $instance] {
+      set slack [get_property $pin slack_max]
+      if {$slack ne "" && ($setup eq "" || $slack < $setup)} {
+        set setup $slack
+      }
+    }
+    if {$setup eq "" || $setup < 20} continue
+    $inst swapMaster $master
+    incr count
+  }
+  puts "eco_route: hold swaps, round $round: [dict size $candidates] cells on paths within 3 ps, $count slowed"
+  incr slowed $count
+  if {!$count} break
+  report_worst_slack -min
 }
-foreach inst $placed {
-  $inst setPlacementStatus PLACED
-}
-global_route -end_incremental
-if {[llength $added]} {
-  route_edit $build_dir/reports/hold_drc.rpt
-  repair_markers $build_dir/reports/hold_drc.rpt hold
-}
+puts "eco_route: $slowed threshold swaps for hold"
+report_worst_slack -max
+report_worst_slack -min
 file delete $build_dir/eco_work.odb $build_dir/eco_work.spef
 
 # fill and decap cells of each flavor, so that every gap matches the implant of its neighbours

@@ -16,97 +16,80 @@ behind it with the logic between them, coloured by unit. The partition after rou
 
 ## Status
 
-The design is **not signed off**. Both levels ran through the stages of commit fd63a9c to GDS (runs record 15),
-and each has a whole `signoff run --record` on that route (runs record 16): the partition's fails slack alone
-(SIGNOFF FAIL, 24 passed), the top's slack, electrical, clocks and ir (SIGNOFF FAIL, 21 passed, its other
-failures being pending rows with nothing left to cover, since removed). Commits 7905e01 and later change the flow
-for the misses found there and have not run through the stages. Figures name their runs record (in `runs/`) and
-commit; the runs table `runs/table.rst` has every run.
+The design is **not signed off**. The partition edge is registered on both sides since commit 40f6033 (a grant
+protocol on `ent_ready`, boundary registers at the top), and the top's core clock is distributed by a trunk with taps
+along the band (commit 44cdebd). On that design the partition ran from synthesis to GDS and through its whole
+sign-off (runs record 18, commit 03dc738): SIGNOFF FAIL with 25 checks passed, setup met, and hold, output hold and
+rtl open. The top ran through placement and its tree on the same commits and is being routed; the top's last
+sign-off is that of record 16 (commit fd63a9c), on the design before these changes. Figures name their runs record
+(in `runs/`) and commit; the runs table `runs/table.rst` has every run.
 
-RTL freeze is declared at commit 9c2c6f3. The last RTL changes came from the top's `rtl` check (runs record 14),
-which failed where synthesis merged, removed or re-encoded RTL registers: every RTL register now keeps a flip-flop
-of its own name (`tests/register_partners.sh`, run by `make test`), and the top's synthesis keeps the RTL's state
-encoding (`-nofsm`, commit 212e7c6). On the placed top of those commits the check passes (7,821 registers, 311
-outputs and 3,292 SRAM inputs proved equal, runs record 15). A later RTL change needs a reason from a report, a
-review or a failing test.
+RTL freeze was declared at commit 9c2c6f3 and broken for two reasons from reports and a failing test: the
+partition's `ent_ready` paths missed the 450 ps port budget by 30.9 ps in sign-off and could not be repaired
+(records 16 and 17), and the scheduler could start one symbol late after every lane had left and returned (now
+`fhc_top_tb +test=sweep_rejoin`, which fails on the old scheduler). The change was reviewed (R3-1 to R3-11 in the
+review table). Every RTL register of the top keeps a flip-flop of its own name (`tests/register_partners.sh`, run by
+`make test`), and the top's synthesis keeps the RTL's state encoding (`-nofsm`).
 
 Closed:
-- RTL of both levels at full size; benches, coverage and mutants pass on both levels. The 4 us lane-offset case:
-  `fhc_top_tb +test=skew4us_hyperframe` gives aligned bursts over all 64 AxC across a hyperframe boundary; lane
-  throughput 1.000 sample per lane cycle, return throughput 1.000 beat per cycle, return latency 13 cycles
-  (limit 16).
-- The partition from synthesis to GDS at 1.125 GHz (runs record 15): placement +2.07 ps, clock tree +0.23 ps
-  setup and +15 ps hold, shift-mode hold -156 ps to +15 ps in a session of its own, global route without
-  overflow (setup +3.4 ps, hold +15 ps), detailed route from 20,362 markers to none in ten iterations, 252
-  threshold swaps on the extracted parasitics, fill, GDS, and views per corner in a session each.
-- The partition's whole sign-off on that route (`signoff run signoff/fhc_lane.toml --record`, commit fd63a9c):
-  every check passes but slack, among them electrical, sdc, clocks, routing, drc, lvs (traced; the kit has no
-  LVS deck), grid, ir, power, equiv, rtl, gatesim, crossings, constrained, exceptions, bench, coverage and
-  mutants. The misses of record 12 that the flow now repairs are gone: shift-mode hold and removal, the scan-in
-  slews and the lane-clock scan ports' constraints.
-- The top from synthesis to GDS (runs record 15): the lane buses, resets and `test_mode` get port buffers, the
-  south-edge port registers sit beside their port buffers (placement +0.14 ps, -84 ps before on the FFT send
-  outputs), the supply stacks' M6 pads are 0.534 um high (1.574 um before), clock wires over 50 um get
-  repeaters, global route without overflow (setup +10.0 ps, hold +15 ps), detailed route from 26,357 markers to
-  none in six iterations, 148 threshold swaps, fill and GDS.
-- The top's whole sign-off on that route (`signoff run signoff/fhc_top.toml --record`, commit fd63a9c) passes drc
-  (M6.W.2 met), lvs, routing, grid, power, equiv, rtl, gatesim, crossings, sdc, constrained, exceptions, macros,
-  structure, bench, coverage and mutants (record 16).
-- The project's own checks on the routed levels (records 15 and 16): scan shift through all 106 chains of the
-  whole chip (78,053 scan flops) and all 12 of the partition; SLVT share 6.2% in the partition and 7.2% at the
-  top; Gray-bus spread 9 of 9 in the partition (at most 24.1 ps, 379.4 ps from launch) and 72 of 72 over the
-  eight instances; the four-state reset simulation of both levels; the top's utilization 46.1% against 52%.
+- RTL of both levels at full size; benches, coverage and mutants pass on both levels (top mutants 28 of 30, control
+  20 of 20). The 4 us lane-offset case: `fhc_top_tb +test=skew4us_hyperframe` gives aligned bursts over all 64 AxC
+  across a hyperframe boundary; lane throughput 1.000 sample per lane cycle, return throughput 1.000 beat per
+  cycle, return latency 13 cycles (limit 16). Section-table expiry over slots without return beats runs in
+  `+test=cplane_early`.
+- The partition from synthesis to GDS at 1.125 GHz (record 18): placement +44.8 ps, tree +35.7 ps setup and
+  +5.1 ps hold, global route without overflow (+10.0 ps after repair, hold repaired in both modes), detailed route
+  from 14,880 markers to none in six iterations, utilization 55.9% (58% allowed), outline 10,644 um2 within its
+  10,850 um2 goal.
+- The partition's sign-off on that route (`signoff run signoff/fhc_lane.toml --record`, record 18): setup +14.7 ps
+  and every check but slack and rtl passes, among them clocks, electrical, sdc, drc, lvs (traced; the kit has no
+  LVS deck), routing, grid, ir, power, equiv, gatesim, crossings, bench, coverage, mutants and the outline goal.
+- The partition's own checks on that route (record 18): floorplan and scan targets, SLVT 10.0%, scan shift 13 of
+  13, four-state reset, Gray-bus spread 9 of 9 (at most 9.6 ps, 373.4 ps from launch).
+- The top's tree by the estimates (commit 44cdebd, this session's run): core registers 444.6 to 471.0 ps, the 560
+  port registers 447.1 to 461.4 ps (all within the 44.4 ps window), partition registers 453.8 to 462.3 ps with their
+  own insertion; the last sign-off measured 264.3 ps of flat core skew and 121.6 ps of port skew on the old tree.
+- Flat timing and Gray-bus spread over both levels now read every level's parasitics (record 18): before, the
+  partitions were timed without wires.
 
 Open (each miss of a sign-off run is a row of `signoff/pending`, with its figure):
-- Partition setup -30.9 ps (SS) on `ent_ready` into the elastic buffer's enable tree, with every cell of the path
-  already of the fastest flavor; shift-mode output hold -17.7 ps (FF) on the ring outputs (record 16).
-- The flow counted port budgets from a mean clock arrival measured before parasitics were read: the partition's
-  core clock read 149.3 ps there against 173.4 ps in sign-off, so the flow saw -6.9 ps where sign-off sees
-  -30.9 ps (record 16). From commit 7905e01 every stage after the tree reads its constraints again once
-  parasitics are estimated or extracted (-31.5 ps in the flow on the same database). With that, the partition's
-  global route starts at -73.3 ps and its repair ends at -2.9 ps (record 17): the paths from `ent_ready` need a
-  change to the entry port and elastic buffer logic or its placement, not more repair. The later stages have not
-  run with it.
-- The top after routing, by the flow's own extraction: setup -2.4 ps, hold -32.1 ps (functional) and -46.5 ps
-  (shift); the repair stage swaps flavors for setup only, and hold needs buffers, which the router's ECO pass
-  cannot add without routing the whole level again (record 15).
-- Top clocks: the core clock's 560 port registers spread from 388 to 587 ps by the estimates after the tree,
-  against a window of 44.4 ps around their mean; balancing them by moving and delaying sinks spread them further
-  (record 15). The core tree itself spreads 331 to 454 ps (p1 to p99).
-- The top's sign-off (record 16): setup -15.1 ps (a partition output into the scheduler), hold -5.2 ps
-  (functional) and -74.7 ps (shift, FFT return inputs), shift output hold -13.5 ps; 372 pins over the slew limit
-  behind one tie cell (fixed in the floorplan from commit 7905e01, not run); two scan ports without a port buffer
-  (fixed in placement, not run); port skew 121.6 ps against 44.4 ps; clock slew 160 ps at TT on 75 pins against
-  60 ps; IR drop on VSS 1.94% against 1.5%, up from 1.60% with the supply stacks cut to seven rows for M6.W.2;
-  `levels` while the partition's run fails.
-- Flat timing over both levels on the new route (record 16): setup -29.4 ps, hold -152.2 ps (slow) and -91.9 ps
-  (fast), shift hold -213.0 ps; core skew 264.3 ps against 100 ps, insertion 549.5 ps within 595 ps. The flat
-  script's lane-clock figures equal record 14's to 0.1 ps and lie below the views' insertion, and are not trusted
-  until that is explained.
-- The top's floorplan check: 21 hold and repair buffers were legalized into the strip south of the partitions,
-  which holds the lane ports' buffers (record 16).
-- The partition's utilization after routing, 60.3% against 58% (record 15); the lane clock skew reads 162 ps in
-  the partition's tree report and 24.2 ps in the flat script, not reconciled.
-- After every lane leaves the sweep and returns, the scheduler can start one symbol later than the join rule
-  allows, when the trailing lane writes past the symbol's start during the 1,024-cycle gather; the top bench
-  avoids that window (found by the bench, not fixed).
-- Expiry of section tables over several slots without return beats is specified but not run by the bench.
+- Partition hold in shift mode -17.1 ps (SS) and functional -0.5 ps on `scan_in[0]` into a row register's scan
+  input, and shift-mode output hold -5.7 ps (FF) on the ring outputs (record 18). These are port paths counted
+  from the mean clock arrival; the post-route repair can only slow cells by flavor, and a buffer ECO needs a router
+  pass that does not route the whole level again.
+- Partition `rtl`: 6,493 of 8,775 registers differ and 5,561 are unmatched, all in the elastic buffer, where the
+  final netlist names the read pointers `read_pointer[0][0]` to `read_pointer[1][15]` (record 18; record 16 passed).
+  Gate simulation of the routed netlist passes.
+- The top on the new design: routing, sign-off and the project's own checks (flat timing, core skew) are not
+  measured yet. The record 16 misses stand until then: setup, hold, port skew, clock slew at TT, IR on VSS (1.94%
+  against 1.5%), levels.
+- The review's open findings: the 4.8 us skew limit for lanes that return to an empty sweep is worked by hand and
+  not run (R3-7); the reference model has no 1,024-cycle wait (R3-8); the window around a returning lane's capture
+  instant is not given (R3-9); the top's register-name check does not look inside modules that keep their
+  hierarchy (R3-6). The decoder counts K28.x other than K28.5 as violations, where the interface counts only
+  invalid code groups.
+- Two top mutants survive: lane_up one lane cycle early, within the specification's six core cycles, and a comma
+  compare that would also take K28.7, which a valid stream never carries.
+- The lane clock over both levels: skew 162 ps in the partition's tree report (record 12) against 80 ps; no flat
+  figure yet.
 
 ## Targets and results
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, setup at SS with 5% OCV and 3% uncertainty | 1.125 GHz, slack >= 0 | partition -30.9 ps, top -15.1 ps, in sign-off | 16 |
-| hold, both modes | slack >= 0 | partition: func met, shift output hold -17.7 ps; top: func -5.2 ps, shift -74.7 ps; in sign-off | 16 |
-| lane clock skew, insertion | 80 ps, 350 ps | 162 ps and 291 ps in the partition's tree report; 24.2 ps and 207.1 ps in the flat script (not reconciled) | 12, 16 |
-| core skew, insertion over both levels | 100 ps, 595 ps | 264.3 ps (miss), 549.5 ps flat | 16 |
-| partition utilization | 58% | 60.3% after routing (miss) | 15 |
-| top utilization | 52% | 46.1% after routing | 16 |
-| partition cells | 44,000 | 30,648 at synthesis, 35,738 after routing | 15 |
-| scan chains | at most about 900 flops | partition 786, top 852; 78,053 scan flops shift through 106 chains | 15, 16 |
-| SLVT share | at most 35% | partition 6.2%, top 7.2% | 15, 16 |
-| Gray-bus spread, launch | 150 ps, 800 ps | partition 24.1 ps, 379.4 ps | 15 |
-| static IR drop | 1.0% in the partition, 1.5% at the top | partition passes; top VDD passes, VSS 1.94% (miss) | 16 |
+| core clock, setup at SS with 5% OCV and 3% uncertainty | 1.125 GHz, slack >= 0 | partition +14.7 ps in sign-off; top -15.1 ps in sign-off on the old design | 18, 16 |
+| hold, both modes | slack >= 0 | partition: func -0.5 ps, shift -17.1 ps, shift output hold -5.7 ps; top: func -5.2 ps, shift -74.7 ps on the old design | 18, 16 |
+| lane clock skew, insertion | 80 ps, 350 ps | 162 ps and 291 ps in the partition's tree report; no flat figure | 12 |
+| core skew, insertion over both levels | 100 ps, 595 ps | 264.3 ps and 549.5 ps flat on the old tree, measured without the partitions' wires | 16 |
+| port skew, core clock | 44.4 ps window | 14.3 ps spread by the estimates after the new tree; 121.6 ps in sign-off on the old tree | 18, 16 |
+| partition utilization | 58% | 55.9% after routing | 18 |
+| partition outline | 10,850 um2 | 10,644 um2 | 18 |
+| top outline | 154,100 um2 | 153,472 um2 (670.30 x 228.96 um) | 18 |
+| top utilization | 52% | 46.1% after routing on the old design | 16 |
+| scan chains | at most about 900 flops | partition 786; top 11 core chains of about 827 | 18 |
+| SLVT share | at most 35% | partition 10.0%; top 7.2% on the old design | 18, 16 |
+| Gray-bus spread, launch | 150 ps, 800 ps | partition 9.6 ps, 373.4 ps | 18 |
+| static IR drop | 1.0% in the partition, 1.5% at the top | partition passes; top VSS 1.94% on the old design (miss) | 18, 16 |
 | lane throughput | 1.0 sample per lane cycle | 1.000 | bench |
 | return throughput, latency | 1.0 beat per cycle, 16 cycles | 1.000, 13 cycles | bench |
 

@@ -27,18 +27,23 @@ floorplan.
    * - top
      - ``fhc_top``
      - 1
-     - 18,000 own
+     - 18,000 own planned; 45,676 at synthesis (runs record 18)
      - M1 to M7
      - M9
    * - lane partition
      - ``fhc_lane``
      - 8, ``u_lane0`` to ``u_lane7``, all R0
-     - 22,000 each, 30,589 at first synthesis
+     - 22,000 each planned; 30,416 at synthesis and 31,769 after routing (runs record 18)
      - M1 to M5
      - M5
 
-The partition is hardened once and placed eight times. With the 20 SRAMs the block has about 194,000 placed
-instances.
+The partition is hardened once and placed eight times. The plan's first estimate of 194,000 placed instances came
+from 22,000 cells a partition and 18,000 at the top. Measured in runs record 18, the eight partitions hold 254,152
+standard cells after routing (8 x 31,769, without fill and taps) and the top 48,154 after placement, so the block
+holds about 302,000 placed cells and 20 SRAMs before the top's tree. Of the top's 9,253 flops at synthesis the
+regroup writes hold 2,224, the boundary registers 1,272, the packer 1,471, the section tables 1,191, the MAC staging
+905, the compressor 858 and the scheduler 733; its combinational cells carry no unit name after the flat synthesis.
+Nothing was padded or cut to meet the estimate.
 
 Rates
 -----
@@ -618,12 +623,15 @@ levels, because their drops add: 1.5% for the top and 1.0% inside a partition. I
 Floorplan
 ---------
 
-The outline follows the synthesized area at ``EB_DEPTH`` 6. The partition has 5,267 um2 of cells with scan flops
-in place of plain ones; a tenth more for placement repair and the clock tree at 58% utilization gives a core of
-9,990 um2. The partition is 1.47 times as tall as wide, so that eight fit the south edge of a die of about 3 : 1,
-which gives 84.67 x 123.39 um with a 1.08 um margin for pins. The plan's first estimate of 76 x 112 um was made for
-4,800 um2 of cells at depth 8. The top holds 26,685 um2 of SRAM and about 5,000 um2 of its own cells at synthesis.
-Top utilization counts top cells and SRAMs over the core less the partition footprints.
+The outline follows the synthesized area at ``EB_DEPTH`` 6. The partition has 5,271 um2 of cells with scan flops
+in place of plain ones. Placement repair, the clock tree and hold repair add 12% (14% in runs record 15, whose
+3,063 scan-input hold buffers came from a 15 ps margin), and at 58% utilization that gives a core of 10,179 um2.
+The partition is 1.65 times as tall as wide and its width lies on the top's 0.432 um grid, which gives
+80.78 x 131.76 um (10,644 um2) with a 1.08 um margin for pins, within the goal of 10,850 um2. The top holds
+26,685 um2 of SRAM and about 5,500 um2 of its own cells at synthesis. Its die is eight partitions wide with 2 um
+channels and 5 um edges, and as tall as the partition row, a 3 um gap and an SRAM band 89 um deep (an SRAM of 84 um,
+2 um below it, the core margin and 1.9 um above), which gives 670.30 x 228.96 um (153,472 um2, 2.93 : 1) within the
+goal of 154,100 um2. Top utilization counts top cells and SRAMs over the core less the partition footprints.
 
 .. list-table::
    :header-rows: 1
@@ -632,12 +640,12 @@ Top utilization counts top cells and SRAMs over the core less the partition foot
    * - item
      - derived from the synthesized area
    * - die
-     - 701.41 x 227.61 um (3.08 : 1), the south long edge faces the SerDes and MAC subsystem
+     - 670.30 x 228.96 um (2.93 : 1), the south long edge faces the SerDes and MAC subsystem
    * - partitions
-     - ``u_lane0`` to ``u_lane7`` left to right in a row on the south edge, each 84.67 x 123.39 um, 5 um from the
+     - ``u_lane0`` to ``u_lane7`` left to right in a row on the south edge, each 80.78 x 131.76 um, 5 um from the
        die edge, channels of 2 um (at most 12 um)
    * - SRAM band
-     - 3 um behind the row, 96 um deep (SRAM 84 um, 2 um halos, a north margin for pins)
+     - 3 um behind the row, 89 um deep (SRAM 84 um, 2 um below it, the core margin and 1.9 um above)
    * - rows
      - only in the band; the partition row, its channels and the south strip have none
 

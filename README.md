@@ -20,7 +20,7 @@ The design is **not signed off**. The partition edge is registered on both sides
 protocol on `ent_ready`, boundary registers at the top), and the top's core clock is distributed by a trunk with taps
 along the band (commit 44cdebd). On that design the partition ran from synthesis to GDS and through its whole
 sign-off (runs record 18, commit 03dc738): SIGNOFF FAIL with 25 checks passed, setup met, and hold, output hold and
-rtl open. The top ran through placement and its tree on the same commits and is being routed; the top's last
+rtl open. The top ran through placement, its tree and global route on the same commits (runs record 19); the top's last
 sign-off is that of record 16 (commit fd63a9c), on the design before these changes. Figures name their runs record
 (in `runs/`) and commit; the runs table `runs/table.rst` has every run.
 
@@ -60,7 +60,10 @@ Open (each miss of a sign-off run is a row of `signoff/pending`, with its figure
 - Partition `rtl`: 6,493 of 8,775 registers differ and 5,561 are unmatched, all in the elastic buffer, where the
   final netlist names the read pointers `read_pointer[0][0]` to `read_pointer[1][15]` (record 18; record 16 passed).
   Gate simulation of the routed netlist passes.
-- The top on the new design: routing, sign-off and the project's own checks (flat timing, core skew) are not
+- The top on the new design (record 19): placement +5.95 ps; after its tree the core registers span 444.6 to
+  471.0 ps and the port registers 447.1 to 461.4 ps by the estimates; at global route setup -11.3 ps and hold
+  -5.7 ps (functional) are left after repair, on the MAC staging registers and on scan inputs where a hold buffer
+  would break setup. Detailed routing, sign-off and the project's own checks (flat timing, core skew) are not
   measured yet. The record 16 misses stand until then: setup, hold, port skew, clock slew at TT, IR on VSS (1.94%
   against 1.5%), levels.
 - The review's open findings: the 4.8 us skew limit for lanes that return to an empty sweep is worked by hand and

@@ -369,3 +369,23 @@ a run may also include the change that the next commit records.
      - 0
      - -
      - -
+   * - 18
+     - 03dc738
+     - fhc_lane
+     - registered edge: synthesis to GDS (14,880 to 0 markers, six iterations); sign-off FAIL (slack, rtl)
+     - +14.7 (sign-off)
+     - 0
+     - -17.1 (shift, sign-off)
+     - 0
+     - 0
+     - 5,649
+   * - 19
+     - 44cdebd
+     - fhc_top
+     - boundary registers and clock trunk: placement, tree, global route and repair
+     - -11.3 (global route)
+     - -
+     - -5.7 (func, global route)
+     - 0
+     - -
+     - -

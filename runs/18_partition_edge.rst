@@ -51,11 +51,11 @@ rtl registers                  6,493 of 8,775 registers differ and 5,561 are unm
 =============================  ==========================================================================
 
 The hold misses sit on port paths, whose budgets count from the mean clock arrival: global route repaired them with
-10 ps on its own parasitics, and the routed clock came out later at the row registers. The rtl misses follow a
-naming change in synthesis: the final netlist names the eight 4-bit read pointers ``read_pointer[0][0]`` to
-``read_pointer[1][15]`` where the RTL has ``read_pointer[0..7][0..3]``, so the FIFOs' registers pair wrongly or not
-at all; gate simulation of the routed netlist passes 16 of 16, so the netlist is taken to be right and the naming
-is not yet explained. Record 16 passed the same check.
+10 ps on its own parasitics, and the routed clock came out later at the row registers. The rtl misses are all in the
+elastic buffer: the AxC 1 FIFO and its head differ, and the other FIFOs' registers are unmatched. The netlist names
+the eight 4-bit pointer arrays as two groups of 16 bits (``read_pointer[0][0]`` to ``read_pointer[1][15]``), but a
+synthesis of record 16's RTL (commit fd63a9c) names them the same way and that run passed, so the cause is not
+found. Gate simulation of the routed netlist passes 16 of 16.
 
 The project's own checks of the routed partition: floorplan and scan targets pass (utilization 55.9%, 8,782 scan
 flops on 12 chains, longest 786), SLVT 10.0%, scan shift 13 of 13, four-state reset 5 of 5, Gray-bus spread 9 of 9

@@ -57,9 +57,9 @@ Open (each miss of a sign-off run is a row of `signoff/pending`, with its figure
   input, and shift-mode output hold -5.7 ps (FF) on the ring outputs (record 18). These are port paths counted
   from the mean clock arrival; the post-route repair can only slow cells by flavor, and a buffer ECO needs a router
   pass that does not route the whole level again.
-- Partition `rtl`: 6,493 of 8,775 registers differ and 5,561 are unmatched, all in the elastic buffer, where the
-  final netlist names the read pointers `read_pointer[0][0]` to `read_pointer[1][15]` (record 18; record 16 passed).
-  Gate simulation of the routed netlist passes.
+- Partition `rtl`: 6,493 of 8,775 registers differ and 5,561 are unmatched, all in the elastic buffer (record 18;
+  record 16 passed with the same register names in the netlist, so the cause is not found). Gate simulation of
+  the routed netlist passes.
 - The top on the new design (record 19): placement +5.95 ps; after its tree the core registers span 444.6 to
   471.0 ps and the port registers 447.1 to 461.4 ps by the estimates; at global route setup -11.3 ps and hold
   -5.7 ps (functional) are left after repair, on the MAC staging registers and on scan inputs where a hold buffer

@@ -63,8 +63,9 @@ Open (each miss of a sign-off run is a row of `signoff/pending`, with its figure
 - The top on the new design (record 19): placement +5.95 ps; after its tree the core registers span 444.6 to
   471.0 ps and the port registers 447.1 to 461.4 ps by the estimates; at global route setup -11.3 ps and hold
   -5.7 ps (functional) are left after repair, on the MAC staging registers and on scan inputs where a hold buffer
-  would break setup. Detailed routing, sign-off and the project's own checks (flat timing, core skew) are not
-  measured yet. The record 16 misses stand until then: setup, hold, port skew, clock slew at TT, IR on VSS (1.94%
+  would break setup; shift-mode hold starts at -100.4 ps on 874 endpoints, the core tree's 455 ps of insertion
+  against the other domains' trees under one test clock, and its repair did not finish. Detailed routing,
+  sign-off and the project's own checks (flat timing, core skew) are not measured yet. The record 16 misses stand until then: setup, hold, port skew, clock slew at TT, IR on VSS (1.94%
   against 1.5%), levels.
 - The review's open findings: the 4.8 us skew limit for lanes that return to an empty sweep is worked by hand and
   not run (R3-7); the reference model has no 1,024-cycle wait (R3-8); the window around a returning lane's capture

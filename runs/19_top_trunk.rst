@@ -52,6 +52,7 @@ registers beside their pins) to -21.3 ps, that is -11.3 ps against zero (92 endp
 Functional hold went from -59.5 ps to -15.7 ps with its margin, that is -5.7 ps against zero, with 47 buffers: the
 repair stopped (RSZ-0064) on scan inputs such as ``u_top_regs.u_lane_mask.value[6]``, where a buffer would break
 setup. In shift mode, where one test clock drives every domain, hold started at -100.4 ps on 874 endpoints
-(``u_top_regs.u_lane_mask.value[1]``): the core tree's insertion of about 455 ps now stands far from the other
-domains' trees. Its repair had run 40 minutes without finishing when the session's runs had to stop, so the stage
+(``u_top_regs.u_lane_mask.value[1]``), where the same database with placement estimates reads +4.5 ps; the
+global route's parasitics move the core tree's 455 ps of insertion against the other domains' trees (the left half
+of the trunk and the longest partition chains came 15 to 50 ps later there in a sandbox run). Its repair had run 40 minutes without finishing when the session's runs had to stop, so the stage
 has no database of its own, and detailed routing, sign-off and the flat checks of the top were not run.

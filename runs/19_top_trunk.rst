@@ -54,5 +54,14 @@ repair stopped (RSZ-0064) on scan inputs such as ``u_top_regs.u_lane_mask.value[
 setup. In shift mode, where one test clock drives every domain, hold started at -100.4 ps on 874 endpoints
 (``u_top_regs.u_lane_mask.value[1]``), where the same database with placement estimates reads +4.5 ps; the
 global route's parasitics move the core tree's 455 ps of insertion against the other domains' trees (the left half
-of the trunk and the longest partition chains came 15 to 50 ps later there in a sandbox run). Its repair had run 40 minutes without finishing when the session's runs had to stop, so the stage
-has no database of its own, and detailed routing, sign-off and the flat checks of the top were not run.
+of the trunk and the longest partition chains came 15 to 50 ps later there in a sandbox run). After 50 minutes the
+repair ended at -19.8 ps against its 10 ps margin (-9.8 ps against zero) with 264 buffers, on
+``u_boundary7/entry_data[52]``, and the stage wrote its database. Detailed routing, sign-off and the flat checks of
+the top were not run in this session.
+
+The shift-mode repair also moved 205 cells out of the lane ports' strip to the band above the partitions: hold
+buffers of the lane ports in shift mode, which belong between their port buffers and the partitions. From the next
+commit a cell on a net of the strip's own cells joins the strip instead (seen on a copy of this database: a buffer
+added on a port buffer's net joined, a repair buffer placed there moved out); the top's stages from placement on have
+to run again with it.
+

@@ -385,7 +385,7 @@ a run may also include the change that the next commit records.
      - boundary registers and clock trunk: placement, tree, global route and repair
      - -11.3 (global route)
      - -
-     - -5.7 (func, global route)
+     - -5.7 (func), -9.8 (shift), global route
      - 0
      - -
      - -

@@ -137,7 +137,9 @@ proc repair_shift_hold {database margin {route {}}} {
 # The top's strip south of the partition row holds the lane ports' buffers alone. Repair
 # buffers of the long buses over the partitions are legalized into it too (18 after placement,
 # 21 after routing in runs record 16): each goes to the band's first row above the partitions at
-# its own x, and the rows are legalized again. Nothing to do where there is no strip.
+# its own x, and the rows are legalized again. A cell on a net of the strip's own cells (a hold
+# buffer of a lane port) joins the strip instead (205 were moved out in runs record 19). Nothing
+# to do where there is no strip.
 proc clear_port_strip {} {
   set block [ord::get_db_block]
   set strip [$block findRegion lane_port_strip]
@@ -149,17 +151,58 @@ proc clear_port_strip {} {
       set band_row [expr {max($band_row, [[$inst getBBox] yMax] + 1080)}]
     }
   }
-  set moved 0
+  set intruders {}
+  set strip_nets {}
   foreach inst [$block getInsts] {
     if {[[$inst getMaster] getType] ne "CORE" || [$inst isFixed]} continue
     if {[[$inst getBBox] yMax] > $strip_top} continue
     set region [$inst getRegion]
-    if {$region ne "NULL" && [$region getName] eq "lane_port_strip"} continue
-    $inst setLocation [lindex [$inst getLocation] 0] $band_row
-    incr moved
+    if {$region ne "NULL" && [$region getName] eq "lane_port_strip"} {
+      foreach iterm [$inst getITerms] {
+        if {[$iterm getNet] ne "NULL"} {
+          dict set strip_nets [[$iterm getNet] getName] 1
+        }
+      }
+    } else {
+      lappend intruders $inst
+    }
   }
-  puts "strip: $moved cells moved out of the lane port strip"
-  if {$moved} {
+
+  # joins follow chains of hold buffers from the port buffers
+  set joined 0
+  set changed 1
+  while {$changed} {
+    set changed 0
+    set remaining {}
+    foreach inst $intruders {
+      set on_strip 0
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [dict exists $strip_nets [$net getName]]} {
+          set on_strip 1
+        }
+      }
+      if {$on_strip} {
+        $strip addInst $inst
+        foreach iterm [$inst getITerms] {
+          if {[$iterm getNet] ne "NULL"} {
+            dict set strip_nets [[$iterm getNet] getName] 1
+          }
+        }
+        incr joined
+        set changed 1
+      } else {
+        lappend remaining $inst
+      }
+    }
+    set intruders $remaining
+  }
+
+  foreach inst $intruders {
+    $inst setLocation [lindex [$inst getLocation] 0] $band_row
+  }
+  puts "strip: $joined cells joined the lane port strip, [llength $intruders] moved out of it"
+  if {[llength $intruders]} {
     detailed_placement
   }
 }

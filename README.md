@@ -64,7 +64,8 @@ Open (each miss of a sign-off run is a row of `signoff/pending`, with its figure
   471.0 ps and the port registers 447.1 to 461.4 ps by the estimates; at global route setup -11.3 ps and hold
   -5.7 ps (functional) are left after repair, on the MAC staging registers and on scan inputs where a hold buffer
   would break setup; shift-mode hold starts at -100.4 ps on 874 endpoints, the core tree's 455 ps of insertion
-  against the other domains' trees under one test clock, and its repair did not finish. Detailed routing,
+  against the other domains' trees under one test clock; its repair ends at -9.8 ps, and it moved 205 lane-port
+  hold buffers out of the south strip, which the flow now keeps in it (the top's stages have to run again). Detailed routing,
   sign-off and the project's own checks (flat timing, core skew) are not measured yet. The record 16 misses stand until then: setup, hold, port skew, clock slew at TT, IR on VSS (1.94%
   against 1.5%), levels.
 - The review's open findings: the 4.8 us skew limit for lanes that return to an empty sweep is worked by hand and

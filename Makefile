@@ -24,8 +24,8 @@ $(eval $(call synthesis,fhc_top))
 
 # the partition's views for the top: abstract, one timing view per corner in a session each, and
 # the mean clock insertion. views_place (placed partition, ideal clocks) serve the top's floorplan
-# and placement, views_cts (after the partition's tree) the top's tree, views (routed partition)
-# the top's routing, sign-off and the project's own checks.
+# and placement, views (routed partition) the top's tree and routing, sign-off and the project's
+# own checks.
 define views
 build/fhc_lane/$(1)/fhc_lane_%.lib: build/fhc_lane/$(2) flow/fhc_lane/views.tcl flow/scripts/clock_arrival.tcl flow/scripts/abstract_cutouts.py constraints/fhc_lane.func.sdc
 	$$(STAGE) $$@ build/fhc_lane/logs/$(1)_$$*.log $$^ -- \
@@ -33,10 +33,8 @@ build/fhc_lane/$(1)/fhc_lane_%.lib: build/fhc_lane/$(2) flow/fhc_lane/views.tcl 
 build/fhc_lane/$(1)/fhc_lane.lef: build/fhc_lane/$(1)/fhc_lane_slow.lib
 endef
 $(eval $(call views,views_place,5_place.odb))
-$(eval $(call views,views_cts,6_cts.odb))
 $(eval $(call views,views,routed.odb))
 LANE_VIEWS_PLACE := build/fhc_lane/views_place/fhc_lane.lef build/fhc_lane/views_place/fhc_lane_slow.lib build/fhc_lane/views_place/fhc_lane_fast.lib
-LANE_VIEWS_CTS := build/fhc_lane/views_cts/fhc_lane_slow.lib build/fhc_lane/views_cts/fhc_lane_fast.lib
 LANE_VIEWS_FINAL := build/fhc_lane/views/fhc_lane_slow.lib build/fhc_lane/views/fhc_lane_typical.lib build/fhc_lane/views/fhc_lane_fast.lib
 
 # the project's own stages, one database each
@@ -53,20 +51,21 @@ $(eval $(call stage,fhc_top,2_floorplan.odb,build/fhc_top/synth.v $(LANE_VIEWS_P
 $(eval $(call stage,fhc_top,3_pdn.odb,build/fhc_top/2_floorplan.odb,pdn,))
 $(eval $(call stage,fhc_top,5_place.odb,build/fhc_top/4_scan.odb,place,flow/scripts/scan_stitch.tcl flow/scripts/report_stage.tcl flow/scripts/dont_use.tcl rtl/fhc_pkg.sv constraints/fhc_top.func.sdc $(LANE_VIEWS_PLACE),LANE_VIEWS=views_place))
 
-$(eval $(call stage,fhc_top,6_cts.odb,build/fhc_top/5_place.odb,cts,flow/scripts/port_skew.tcl flow/scripts/shift_hold.tcl flow/scripts/report_stage.tcl flow/scripts/dont_use.tcl flow/scripts/clock_arrival.tcl constraints/fhc_top.func.sdc $(LANE_VIEWS_CTS),LANE_VIEWS=views_cts))
-# the top routes against the partition's views after its tree, so that it need not wait for the
-# partition's detailed route; sign-off and the project's own checks read the routed partition's
-$(eval $(call stage,fhc_top,7_grt.odb,build/fhc_top/6_cts.odb,grt,flow/scripts/global_route.tcl flow/scripts/shift_hold.tcl flow/scripts/report_stage.tcl flow/scripts/dont_use.tcl constraints/fhc_top.func.sdc $(LANE_VIEWS_CTS),LANE_VIEWS=views_cts))
-$(eval $(call stage,fhc_top,8_drt.odb,build/fhc_top/7_grt.odb,route,flow/scripts/route.tcl flow/scripts/report_stage.tcl flow/scripts/dont_use.tcl constraints/fhc_top.func.sdc $(LANE_VIEWS_CTS),LANE_VIEWS=views_cts))
+# The top's tree and routing read the routed partition's views: balanced to the views after the
+# partition's tree, whose core insertion read 6.6 ps over the routed one's, the partition's
+# registers came early against the top's.
+$(eval $(call stage,fhc_top,6_cts.odb,build/fhc_top/5_place.odb,cts,flow/scripts/port_skew.tcl flow/scripts/shift_hold.tcl flow/scripts/report_stage.tcl flow/scripts/dont_use.tcl flow/scripts/clock_arrival.tcl constraints/fhc_top.func.sdc $(LANE_VIEWS_FINAL),LANE_VIEWS=views))
+$(eval $(call stage,fhc_top,7_grt.odb,build/fhc_top/6_cts.odb,grt,flow/scripts/global_route.tcl flow/scripts/clock_balance.tcl flow/scripts/shift_hold.tcl flow/scripts/report_stage.tcl flow/scripts/dont_use.tcl constraints/fhc_top.func.sdc $(LANE_VIEWS_FINAL),LANE_VIEWS=views))
+$(eval $(call stage,fhc_top,8_drt.odb,build/fhc_top/7_grt.odb,route,flow/scripts/route.tcl flow/scripts/report_stage.tcl flow/scripts/dont_use.tcl constraints/fhc_top.func.sdc $(LANE_VIEWS_FINAL),LANE_VIEWS=views))
 # routing repair (the nets of the detailed route's last markers routed again) and fill: the routed database
-$(eval $(call stage,fhc_top,routed.odb,build/fhc_top/8_drt.odb,eco,flow/scripts/eco_route.tcl flow/scripts/extract.tcl flow/scripts/shift_report.tcl flow/scripts/report_stage.tcl flow/scripts/dont_use.tcl constraints/fhc_top.func.sdc $(LANE_VIEWS_CTS),LANE_VIEWS=views_cts))
+$(eval $(call stage,fhc_top,routed.odb,build/fhc_top/8_drt.odb,eco,flow/scripts/eco_route.tcl flow/scripts/hold_endpoints.tcl flow/scripts/extract.tcl flow/scripts/shift_report.tcl flow/scripts/report_stage.tcl flow/scripts/dont_use.tcl constraints/fhc_top.func.sdc $(LANE_VIEWS_FINAL),LANE_VIEWS=views))
 build/fhc_top/routed.gds: build/fhc_lane/routed.gds build/fhc_lane/views/fhc_lane.lef
 
 $(eval $(call stage,fhc_lane,6_cts.odb,build/fhc_lane/5_place.odb,cts,flow/scripts/shift_hold.tcl flow/scripts/report_stage.tcl flow/scripts/dont_use.tcl constraints/fhc_lane.func.sdc))
 $(eval $(call stage,fhc_lane,7_grt.odb,build/fhc_lane/6_cts.odb,grt,flow/scripts/global_route.tcl flow/scripts/shift_hold.tcl flow/scripts/report_stage.tcl flow/scripts/dont_use.tcl constraints/fhc_lane.func.sdc))
 $(eval $(call stage,fhc_lane,8_drt.odb,build/fhc_lane/7_grt.odb,route,flow/scripts/route.tcl flow/scripts/report_stage.tcl flow/scripts/dont_use.tcl constraints/fhc_lane.func.sdc))
 # routing repair (the nets of the detailed route's last markers routed again) and fill: the routed database
-$(eval $(call stage,fhc_lane,routed.odb,build/fhc_lane/8_drt.odb,eco,flow/scripts/eco_route.tcl flow/scripts/extract.tcl flow/scripts/shift_report.tcl flow/scripts/report_stage.tcl flow/scripts/dont_use.tcl constraints/fhc_lane.func.sdc))
+$(eval $(call stage,fhc_lane,routed.odb,build/fhc_lane/8_drt.odb,eco,flow/scripts/eco_route.tcl flow/scripts/hold_endpoints.tcl flow/scripts/extract.tcl flow/scripts/shift_report.tcl flow/scripts/report_stage.tcl flow/scripts/dont_use.tcl constraints/fhc_lane.func.sdc))
 
 build/%/routed.gds: build/%/routed.odb flow/scripts/stream.sh
 	$(STAGE) $@ build/$*/logs/stream.log build/$*/routed.odb flow/scripts/stream.sh -- flow/scripts/stream.sh $*

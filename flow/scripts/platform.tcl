@@ -5,8 +5,8 @@ set level $::env(LEVEL)
 set build_dir $project_root/build/$level
 
 # the partition's views that the top reads: views_place (placed partition, ideal clocks) for the
-# top's floorplan and placement, views_cts (after the partition's tree) for the top's tree, views
-# (routed partition) for the top's routing, sign-off and the project's own checks
+# top's floorplan and placement, views (routed partition) for the top's tree and routing,
+# sign-off and the project's own checks
 set lane_views [expr {[info exists ::env(LANE_VIEWS)] ? $::env(LANE_VIEWS) : "views"}]
 
 # the hold margin in ps that the stages repairing hold add on every port path (see the

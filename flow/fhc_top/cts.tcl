@@ -48,6 +48,19 @@ foreach iterm $partition_pins {
 }
 set band_top [[$block getCoreArea] yMax]
 set band [list $row_left $band_bottom $row_right $band_top]
+
+# The band's levels that split it across its width run along the band's lowest row, between the
+# partition row and the SRAMs, where M4 is open and M6 lies between two M8 straps and their via
+# stacks. Along the band's middle they crossed the SRAM pairs on M6 among the band's buses, and
+# the global router took the trunk's right half round them: 317 um for 173, and its taps 100 ps
+# late.
+set spine_y 1e18
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[$box yMin] >= $band_bottom} {
+    set spine_y [expr {min($spine_y, ([$box yMin] + [$box yMax]) / 2.0)}]
+  }
+}
 set pin_box [[lindex [[$block findBTerm clk_core] getBPins] 0] getBBox]
 set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
 set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
@@ -109,7 +122,7 @@ proc repeaters {net from_x from_y to_x to_y name} {
 set trunk_nodes {}
 set leaves {}
 proc build_trunk {region net from_x from_y level index} {
-  global tap_span trunk_master trunk_nodes leaves
+  global tap_span trunk_master trunk_nodes leaves band spine_y
   lassign $region x0 y0 x1 y1
   set name clk_trunk_${level}_$index
   if {max($x1 - $x0, $y1 - $y0) <= $tap_span} {
@@ -118,11 +131,12 @@ proc build_trunk {region net from_x from_y level index} {
   }
   set x [expr {($x0 + $x1) / 2.0}]
   set y [expr {($y0 + $y1) / 2.0}]
-  set buffers [repeaters $net $from_x $from_y $x $y $name]
+  set node_y [expr {$y0 == [lindex $band 1] && $y1 == [lindex $band 3] ? $spine_y : $y}]
+  set buffers [repeaters $net $from_x $from_y $x $node_y $name]
   if {[llength $buffers]} {
     set net [output_net [lindex $buffers end]]
   }
-  lappend buffers [place_buffer $name $trunk_master $net $x $y]
+  lappend buffers [place_buffer $name $trunk_master $net $x $node_y]
   lappend trunk_nodes [list $region $buffers]
   set net [output_net [lindex $buffers end]]
   if {$x1 - $x0 >= $y1 - $y0} {
@@ -131,7 +145,7 @@ proc build_trunk {region net from_x from_y level index} {
     set halves [list [list $x0 $y0 $x1 $y] [list $x0 $y $x1 $y1]]
   }
   foreach half $halves offset {0 1} {
-    build_trunk $half $net $x $y [expr {$level + 1}] [expr {2 * $index + $offset}]
+    build_trunk $half $net $x $node_y [expr {$level + 1}] [expr {2 * $index + $offset}]
   }
 }
 build_trunk $band $core_net $pin_x $pin_y 0 0

@@ -217,14 +217,12 @@ puts "eco_route: $swapped threshold swaps"
 report_worst_slack -max
 report_worst_slack -min
 
-# Hold on the extracted parasitics, also by threshold swaps: each cell on a path that misses hold
-# by less than the margin takes the next slower flavor of the same size, where the setup paths
-# through it keep 20 ps. Buffers would need routing: the router's pass after an incremental global
-# route routed the whole partition again (6,867 markers at 60% of its first iteration, runs
-# record 18).
+# Hold on the extracted parasitics, first by threshold swaps: each cell on a path that misses hold
+# by less than the margin takes the next slower flavor of the same size (SLVT, then LVT, then RVT,
+# the slowest), where the setup paths through it keep 20 ps.
 proc slower_flavor {master} {
   set name [$master getName]
-  set slower [string map {_ASAP7_75t_SL _ASAP7_75t_R _ASAP7_75t_R _ASAP7_75t_L} $name]
+  set slower [string map {_ASAP7_75t_SL _ASAP7_75t_L _ASAP7_75t_L _ASAP7_75t_R} $name]
   if {$slower eq $name || ![string match *_ASAP7_75t_* $name]} {
     return ""
   }
@@ -267,6 +265,115 @@ for {set round 1} {$round <= 4} {incr round} {
 puts "eco_route: $slowed threshold swaps for hold"
 report_worst_slack -max
 report_worst_slack -min
+
+# Then buffers, in both modes as sign-off reads them: each endpoint that still misses hold gets a
+# buffer ahead of its pin where its setup slack takes one, in up to three rounds, each judged in
+# a session of its own per mode. The new buffers are legalized with every other cell held, and
+# their nets and the nets they were cut from lose their wires. The detailed router then routes
+# the whole block again, not only those nets: seven buffers in the partition took a first
+# iteration of 16 minutes with 15,918 markers (runs record 21), so the margin is zero and the
+# global route's repair keeps the margin for flat timing.
+set hold_buffer [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
+set hold_buffer_setup 45.0
+set hold_buffer_margin 0.0
+set hold_buffers {}
+set cut_nets {}
+proc hold_misses {database spef margin} {
+  global project_root build_dir
+  set threads [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 4}]
+  set misses [dict create]
+  foreach mode {func shift} {
+    set list $build_dir/reports/hold_endpoints_$mode.txt
+    exec env HOLD_DB=$database HOLD_SPEF=$spef HOLD_MODE=$mode HOLD_MARGIN=$margin HOLD_OUT=$list \
+      openroad -no_init -no_splash -exit -threads $threads $project_root/flow/scripts/hold_endpoints.tcl \
+      >@ stdout 2>@ stderr
+    set channel [open $list]
+    foreach line [split [string trim [read $channel]] "\n"] {
+      if {$line eq ""} continue
+      if {[llength $line] != 3} {
+        error "eco_route: unreadable hold endpoint line: $line"
+      }
+      lassign $line pin hold setup
+      if {[dict exists $misses $pin]} {
+        lassign [dict get $misses $pin] other_hold other_setup
+        set hold [expr {min($hold, $other_hold)}]
+        set setup [expr {min($setup, $other_setup)}]
+      }
+      dict set misses $pin [list $hold $setup]
+    }
+    close $channel
+  }
+  return $misses
+}
+# insert_buffer legalizes each new cell through the detailed placer, whose map of the macros
+# exists only once it has run in the session (SIGFPE in pointOffMacro at the top otherwise): it
+# runs once with every cell held
+proc hold_all {} {
+  set statuses {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    lappend statuses $inst [$inst getPlacementStatus]
+    $inst setPlacementStatus LOCKED
+  }
+  return $statuses
+}
+proc release_all {statuses} {
+  foreach {inst status} $statuses {
+    $inst setPlacementStatus $status
+  }
+}
+if {[llength [lmap inst [$block getInsts] {expr {[$inst isBlock] ? $inst : [continue]}}]]} {
+  set statuses [hold_all]
+  detailed_placement
+  release_all $statuses
+}
+for {set round 1} {$round <= 3} {incr round} {
+  write_db $build_dir/eco_work.odb
+  set misses [hold_misses $build_dir/eco_work.odb $build_dir/eco_work.spef $hold_buffer_margin]
+  set added {}
+  set refused 0
+  dict for {name slacks} $misses {
+    lassign $slacks hold setup
+    set pin [get_pins -quiet $name]
+    if {[llength $pin] != 1 || [[[sta::sta_to_db_pin $pin] getInst] isBlock]} {
+      puts [format "eco_route: hold at %s (%.1f ps) not buffered: a port or a partition pin" $name $hold]
+      incr refused
+      continue
+    }
+    set iterm [sta::sta_to_db_pin $pin]
+    if {$setup < $hold_buffer_setup} {
+      puts [format "eco_route: hold at %s (%.1f ps) not buffered: setup slack %.1f ps" $name $hold $setup]
+      incr refused
+      continue
+    }
+    set net [$iterm getNet]
+    lappend cut_nets [$net getName]
+    lassign [$iterm getAvgXY] found x y
+    set index [llength $hold_buffers]
+    insert_buffer -buffer_cell [$hold_buffer getName] -load_pins $pin \
+      -location [list [expr {$x / double([$block getDbUnitsPerMicron])}] [expr {$y / double([$block getDbUnitsPerMicron])}]] \
+      -buffer_name eco_hold_$index -net_name eco_hold_${index}_net
+    lappend hold_buffers eco_hold_$index
+    lappend added eco_hold_$index
+  }
+  puts "eco_route: hold buffers, round $round: [dict size $misses] endpoints within $hold_buffer_margin ps, [llength $added] buffered, $refused refused"
+  if {![llength $added]} break
+
+  # only the new buffers move
+  set statuses [hold_all]
+  foreach name $added {
+    [$block findInst $name] setPlacementStatus PLACED
+  }
+  detailed_placement
+  release_all $statuses
+}
+puts "eco_route: [llength $hold_buffers] hold buffers"
+if {[llength $hold_buffers]} {
+  global_route -start_incremental
+  destroy_wires [lsort -unique $cut_nets]
+  global_route -end_incremental
+  route_edit $build_dir/reports/eco_hold_drc.rpt
+  repair_markers $build_dir/reports/eco_hold_drc.rpt eco_hold
+}
 file delete $build_dir/eco_work.odb $build_dir/eco_work.spef
 
 # fill and decap cells of each flavor, so that every gap matches the implant of its neighbours

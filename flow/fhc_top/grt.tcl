@@ -7,4 +7,5 @@ set ::clock_tree_built 1
 # that the detailed route and sign-off show where; a miss stands in the runs records.
 set layer_adjustments {M6 0.05}
 set global_route_options {-allow_congestion -congestion_iterations 30}
+set balance_core_clock 1
 source $::env(PROJECT_ROOT)/flow/scripts/global_route.tcl

@@ -35,6 +35,25 @@ foreach clock [lsort [lmap c [all_clocks] {get_name $c}]] {
     [lindex $sorted [expr {$count * 99 / 100}]] [lindex $sorted end]]
 }
 
+# the top's core clock balanced again on these parasitics, and the port budgets with it
+if {[info exists balance_core_clock]} {
+  source $project_root/flow/scripts/clock_balance.tcl
+  read_sdc $project_root/constraints/$level.func.sdc
+  set_propagated_clock [all_clocks]
+  set arrivals {}
+  foreach pin [all_registers -clock clk_core -clock_pins] {
+    set arrival [clock_arrival $pin clk_core slow max]
+    if {$arrival ne ""} {
+      lappend arrivals $arrival
+    }
+  }
+  set sorted [lsort -real $arrivals]
+  set count [llength $sorted]
+  puts [format "grt: clk_core balanced, at %d registers, slow: min %.1f p1 %.1f mean %.1f p99 %.1f max %.1f ps" \
+    $count [lindex $sorted 0] [lindex $sorted [expr {$count / 100}]] [expr {[tcl::mathop::+ {*}$sorted] / $count}] \
+    [lindex $sorted [expr {$count * 99 / 100}]] [lindex $sorted end]]
+}
+
 # slew with margin, since routed scan wires came out over the limit; setup with margin for the
 # routed parasitics
 repair_design -slew_margin 15 -cap_margin 10

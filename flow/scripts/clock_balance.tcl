@@ -1,0 +1,200 @@
+# The core clock's taps and macro chains balanced again on the global route's parasitics, ahead of
+# the global route's repairs. The trunk's wires route round the band's buses where those crowd
+# M6, so that taps that the tree balanced by placement estimates come out up to 100 ps apart
+# (runs record 21). Each tap and chain takes delay buffers at its input until its arrival meets
+# the latest one's, in two rounds; only the changed nets are routed again.
+set block [ord::get_db_block]
+set pad_master BUFx2_ASAP7_75t_L
+set tap_pattern {^clk_tap_[0-9]+_[0-9]+_(core|port)$}
+
+proc output_iterm {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return ""
+}
+
+proc driver_inst {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return ""
+}
+
+# register and macro clock pins under a tap, through the tree's buffers and clock gates
+proc tap_sinks {tap} {
+  set sinks {}
+  set nets [list [[output_iterm $tap] getNet]]
+  while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[regexp {^(BUF|HB|ICG)} $master]} {
+        set output [output_iterm $inst]
+        if {$output ne "" && [$output getNet] ne "NULL"} {
+          lappend nets [$output getNet]
+        }
+      } else {
+        lappend sinks "[$inst getName]/[[$iterm getMTerm] getName]"
+      }
+    }
+  }
+  return $sinks
+}
+
+# the first buffer of a macro's chain: the one that a trunk buffer drives
+proc chain_head {pin} {
+  set inst [driver_inst [$pin getNet]]
+  for {set step 0} {$step < 40} {incr step} {
+    set input [$inst findITerm A]
+    set driver [driver_inst [$input getNet]]
+    if {[string match clk_trunk_* [$driver getName]]} {
+      return $inst
+    }
+    set inst $driver
+  }
+  error "clock_balance: no trunk buffer ahead of [[$pin getInst] getName]"
+}
+
+proc mean_arrival {pins} {
+  set sum 0.0
+  set count 0
+  foreach pin $pins {
+    set arrival [clock_arrival [get_pins $pin] clk_core slow max]
+    if {$arrival ne ""} {
+      set sum [expr {$sum + $arrival}]
+      incr count
+    }
+  }
+  if {!$count} {
+    error "clock_balance: no clock arrival at [lindex $pins 0]"
+  }
+  return [expr {$sum / $count}]
+}
+
+# groups: name, head instance (the delay buffers go ahead of its input), sinks, offset from the
+# target (the partition's published insertion or the SRAMs' lead), pads added here
+set lane_insertion ""
+set channel [open $project_root/build/fhc_lane/$lane_views/fhc_lane_slow.insertion]
+foreach line [split [string trim [read $channel]] "\n"] {
+  if {[lindex $line 0] eq "clk_core"} {
+    set lane_insertion [lindex $line 1]
+  }
+}
+close $channel
+if {$lane_insertion eq ""} {
+  error "clock_balance: no clk_core insertion in the partition's views"
+}
+set sram_lead 60.0
+set groups {}
+foreach inst [$block getInsts] {
+  if {[regexp $tap_pattern [$inst getName]]} {
+    lappend groups [list [$inst getName] $inst [tap_sinks $inst] 0.0]
+  }
+}
+set core_net [[$block findBTerm clk_core] getNet]
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {$master eq "fhc_lane"} {
+    set pin [$inst findITerm clk_core]
+    set offset $lane_insertion
+  } elseif {[string match fakeram* $master]} {
+    set pin [$inst findITerm clk]
+    set offset $sram_lead
+  } else {
+    continue
+  }
+  lappend groups [list [$inst getName] [chain_head $pin] [list "[$inst getName]/[[$pin getMTerm] getName]"] $offset]
+}
+
+proc group_arrivals {} {
+  global groups
+  sta::find_timing_cmd 1
+  return [lmap group $groups {mean_arrival [lindex $group 2]}]
+}
+
+# insert_buffer legalizes each new cell through the detailed placer, whose map of the macros
+# exists only once it has run in the session (SIGFPE in pointOffMacro otherwise)
+detailed_placement
+# The target is the latest group's arrival before any delay buffer, raised only where a group
+# without one comes later; padded groups then gain or lose buffers towards it. A target taken as
+# the latest arrival of each round ratchets up (runs record 21: 588 then 692 ps).
+set pads [dict create]
+set pad_delay 22.0
+set before [group_arrivals]
+set arrivals $before
+set target -1e18
+for {set round 1} {$round <= 3} {incr round} {
+  foreach group $groups arrival $arrivals {
+    lassign $group name head sinks offset
+    if {![dict exists $pads $name] || ![llength [dict get $pads $name]]} {
+      set target [expr {max($target, $arrival + $offset)}]
+    }
+  }
+  global_route -start_incremental
+  set changed 0
+  foreach group $groups arrival $arrivals {
+    lassign $group name head sinks offset
+    set have [expr {[dict exists $pads $name] ? [llength [dict get $pads $name]] : 0}]
+    set want [expr {max(0, $have + round(($target - $offset - $arrival) / $pad_delay))}]
+    while {$have < $want} {
+      lassign [$head getLocation] x y
+      set pad_name ${name}_grt_delay$have
+      regsub -all {[^A-Za-z0-9_]} $pad_name _ pad_name
+      insert_buffer -buffer_cell $pad_master -load_pins [get_pins [$head getName]/A] \
+        -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] -buffer_name $pad_name -net_name ${pad_name}_net
+      dict lappend pads $name [$block findInst $pad_name]
+      incr have
+      incr changed
+    }
+    while {$have > $want} {
+      set pad [lindex [dict get $pads $name] end]
+      dict set pads $name [lrange [dict get $pads $name] 0 end-1]
+      set input [[$pad findITerm A] getNet]
+      set output [[$pad findITerm Y] getNet]
+      foreach iterm [$output getITerms] {
+        if {[$iterm getInst] ne $pad} {
+          $iterm disconnect
+          $iterm connect $input
+        }
+      }
+      odb::dbInst_destroy $pad
+      odb::dbNet_destroy $output
+      incr have -1
+      incr changed
+    }
+  }
+  detailed_placement
+  global_route -end_incremental
+  estimate_parasitics -global_routing
+  set previous $arrivals
+  set arrivals [group_arrivals]
+  set added 0.0
+  set count 0
+  foreach old $before new $arrivals group $groups {
+    if {[dict exists $pads [lindex $group 0]]} {
+      set added [expr {$added + $new - $old}]
+      incr count [llength [dict get $pads [lindex $group 0]]]
+    }
+  }
+  if {$count > 0 && $added > 0} {
+    set pad_delay [expr {$added / $count}]
+  }
+  puts [format "clock_balance: round %d, target %.1f ps, %d buffers changed, %d in all, %.1f ps each" \
+    $round $target $changed $count $pad_delay]
+}
+
+set report [open $build_dir/reports/clock_balance.rpt w]
+foreach group $groups old $before new $arrivals {
+  lassign $group name head sinks offset
+  puts $report [format "%-44s %5d sinks  %2d delay buffers  %6.1f to %6.1f ps" $name [llength $sinks] \
+    [expr {[dict exists $pads $name] ? [llength [dict get $pads $name]] : 0}] [expr {$old + $offset}] [expr {$new + $offset}]]
+}
+close $report

@@ -156,7 +156,23 @@
       "tb/fhc_top_tb.sv"
     ],
     "inc": [],
-    "data": [],
+    "data": [
+      "tests/cases/top/lanes.txt",
+      "tests/cases/top/skew4us_hyperframe.txt",
+      "tests/cases/top/lane_reset_midtraffic.txt",
+      "tests/cases/top/core_reset_midtraffic.txt",
+      "tests/cases/top/ring_reset_odd_writes.txt",
+      "tests/cases/top/backpressure.txt",
+      "tests/cases/top/slot14_sections.txt",
+      "tests/cases/top/latency_layouts.txt",
+      "tests/cases/top/cplane_early.txt",
+      "tests/cases/top/table_expiry.txt",
+      "tests/cases/top/lane_clock_stop.txt",
+      "tests/cases/top/workload.txt",
+      "tests/cases/top/lane_registers.txt",
+      "tests/cases/top/sweep_rejoin.txt",
+      "tests/cases/top/empty_sweep_skew.txt"
+    ],
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [

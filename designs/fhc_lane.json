@@ -64,7 +64,16 @@
       "tb/fhc_lane_tb.sv"
     ],
     "inc": [],
-    "data": [],
+    "data": [
+      "tests/cases/lane/sync_alarms.txt",
+      "tests/cases/lane/lane_reset.txt",
+      "tests/cases/lane/core_reset.txt",
+      "tests/cases/lane/ring_reset.txt",
+      "tests/cases/lane/ring.txt",
+      "tests/cases/lane/lane_clock_stop.txt",
+      "tests/cases/lane/backpressure.txt",
+      "tests/cases/lane/workload.txt"
+    ],
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [

@@ -25,13 +25,9 @@ module fhc_lane_tb;
   localparam int LOS_BIT = 2;
   localparam int LOF_BIT = 3;
   localparam int RAI_BIT = 4;
-  localparam int SDI_BIT = 5;
-  localparam int FAR_LOS_BIT = 6;
-  localparam int FAR_LOF_BIT = 7;
   localparam int RUN_BIT = 14;
   localparam int READY_BIT = 15;
   localparam logic [31:0] ALARM_MASK = 32'h0000_00ff;
-  localparam logic [31:0] FAR_MASK = 32'h0000_00f0;
   localparam logic [1:0] HUNT = 2'd0;
   localparam logic [1:0] ALIGNED = 2'd1;
   localparam logic [1:0] HF_SYNC = 2'd2;
@@ -218,7 +214,7 @@ module fhc_lane_tb;
   endfunction
 
   task automatic pass();
-    if (!finished) begin
+    if (!finished && !case_broken) begin
       finished = 1'b1;
       $display("BENCH PASS");
       $finish;
@@ -722,6 +718,24 @@ module fhc_lane_tb;
     return {23'd0, enable, 8'(limit)};
   endfunction
 
+  // RAI, SDI, LOS and LOF of the layer-1 byte, as the far-end bits 4 to 7 of LANE_STATUS
+  function automatic logic [31:0] far_bits(input logic [7:0] layer1_byte);
+    return 32'(layer1_byte[4:1]) << RAI_BIT;
+  endfunction
+
+  // case figures of the run, one file per test
+  case_file cases;
+
+  // the stream's start, bit offset and layer-1 byte, and whether the link runs
+  function automatic void read_link(output int unsigned hfn, output int unsigned bfn, output int unsigned offset,
+                                    output logic [7:0] layer1_byte, output bit link);
+    hfn = cases.value("start_hfn");
+    bfn = cases.value("start_bfn");
+    offset = cases.value("bit_offset");
+    layer1_byte = 8'(cases.value("layer1"));
+    link = cases.value("link") != 0;
+  endfunction
+
   // ring-domain answers, and errors given at once
   localparam int IMMEDIATE_LATENCY = 4;
 
@@ -885,23 +899,39 @@ module fhc_lane_tb;
     int unsigned lof_hyperframe;
     int unsigned los_hyperframe;
     int unsigned enable_hyperframe;
+    int unsigned hfn;
+    int unsigned bfn;
+    int unsigned offset;
+    logic [7:0] first_layer1;
+    bit link;
+    case_values_t later_layer1;
+    int at_limit;
+    int over_limit;
 
-    // HFN 147 and BFN 4095: sync in HFN 149, then the radio-frame and BFN wrap; far-end RAI and LOS on the line
-    bring_up(147, 4095, 23, 8'h0a, 1'b1);
+    read_link(hfn, bfn, offset, first_layer1, link);
+    later_layer1 = cases.values("later_layer1", 2);
+    at_limit = cases.value("violations_at_limit");
+    over_limit = cases.value("violations_over_limit");
+    cases.check_all_read();
+
+    // sync two hyperframes after the start, then the radio-frame and BFN wrap
+    bring_up(hfn, bfn, offset, first_layer1, link);
     wait_frame(((sync_hyperframe + HYPERFRAME_WRAP - 1) % HYPERFRAME_WRAP) * 256 + 100);
     check_lane_status(ALARM_MASK | status_bit(RUN_BIT), {30'd0, ALIGNED}, "ALIGNED");
     wait_frame(sync_hyperframe * 256 + 100);
     check_lane_status(ALARM_MASK | status_bit(RUN_BIT), {30'd0, HF_SYNC}, "HF_SYNC before #Z.130.0");
     reach_sync();
-    if (lane_hfn != 149 || lane_bfn != 4095)
-      fail($sformatf("lane_hfn %0d lane_bfn %0d after sync, expected 149 and 4095", lane_hfn, lane_bfn));
+    if (lane_hfn != sync_hyperframe % HFN_COUNT || lane_bfn != sync_hyperframe / HFN_COUNT)
+      fail($sformatf("lane_hfn %0d lane_bfn %0d after sync, expected %0d and %0d", lane_hfn, lane_bfn,
+                     sync_hyperframe % HFN_COUNT, sync_hyperframe / HFN_COUNT));
     wait_frame(sync_hyperframe * 256 + 200);
-    check_steady(status_bit(RAI_BIT) | status_bit(FAR_LOS_BIT), "RAI and far LOS");
+    check_steady(far_bits(first_layer1), "far-end bits of the first layer-1 byte");
 
-    // radio-frame boundary into HFN 0, BFN 0
+    // radio-frame boundary into HFN 0 of the next BFN
     wait_frame((sync_hyperframe + 1) * 256 + 20);
-    if (lane_hfn != 0 || lane_bfn != 0)
-      fail($sformatf("lane_hfn %0d lane_bfn %0d, expected 0 and 0", lane_hfn, lane_bfn));
+    if (lane_hfn != 0 || lane_bfn != (sync_hyperframe / HFN_COUNT + 1) % BFN_COUNT)
+      fail($sformatf("lane_hfn %0d lane_bfn %0d, expected 0 and %0d", lane_hfn, lane_bfn,
+                     (sync_hyperframe / HFN_COUNT + 1) % BFN_COUNT));
     if (!radio_frame_step_seen)
       fail("no radio-frame step of lane_pos seen");
     read_register(ARRIVAL, arrival);
@@ -912,16 +942,16 @@ module fhc_lane_tb;
     if (losses_before != 0)
       fail($sformatf("SYNC_LOSSES %0d after the first sync", losses_before));
 
-    // 16 violations in each of two hyperframes, exactly the limit: no LOS
-    violations = 8'd16;
+    // violations at the limit in each of two hyperframes: no LOS
+    violations = 8'(at_limit);
     wait_frame((sync_hyperframe + 1) * 256 + 210);
-    check_steady(status_bit(RAI_BIT) | status_bit(FAR_LOS_BIT), "RAI and far LOS after the radio-frame boundary");
-    layer1 = 8'h14;
+    check_steady(far_bits(first_layer1), "far-end bits after the radio-frame boundary");
+    layer1 = 8'(later_layer1[0]);
     wait_frame((sync_hyperframe + 3) * 256 + 210);
     violations = 8'd0;
-    check_steady(status_bit(SDI_BIT) | status_bit(FAR_LOF_BIT), "SDI and far LOF, 16 violations per hyperframe");
-    expect_count(VIOLATIONS, violations_before, 32, "16 violations in each of two hyperframes");
-    layer1 = 8'h02;
+    check_steady(far_bits(layer1), "far-end bits of the second layer-1 byte, violations at the limit");
+    expect_count(VIOLATIONS, violations_before, 2 * at_limit, "violations at the limit in each of two hyperframes");
+    layer1 = 8'(later_layer1[1]);
 
     // LOF: K28.5 missing in three hyperframes; RAI is taken while the lane is still in RF_SYNC
     drop_comma = 1'b1;
@@ -937,75 +967,75 @@ module fhc_lane_tb;
     lane_must_be_down = 1'b1;
     expect_first(FIRST_EXACT, ((lof_hyperframe + 2) % HYPERFRAME_WRAP) * 512 + 386);
     wait_frame(lof_hyperframe * 256 + 100);
-    check_lane_status(ALARM_MASK | status_bit(RUN_BIT), {30'd0, HUNT} | status_bit(LOF_BIT) | status_bit(RAI_BIT),
+    check_lane_status(ALARM_MASK | status_bit(RUN_BIT), {30'd0, HUNT} | status_bit(LOF_BIT) | far_bits(layer1),
                       "LOF in HUNT, far-end bits held");
     expect_count(SYNC_LOSSES, losses_before, 1, "sync loss by LOF");
     wait_frame(((lof_hyperframe + 1) % HYPERFRAME_WRAP) * 256 + 100);
-    check_lane_status(ALARM_MASK, {30'd0, ALIGNED} | status_bit(LOF_BIT) | status_bit(RAI_BIT), "LOF in ALIGNED");
+    check_lane_status(ALARM_MASK, {30'd0, ALIGNED} | status_bit(LOF_BIT) | far_bits(layer1), "LOF in ALIGNED");
     wait_frame(((lof_hyperframe + 2) % HYPERFRAME_WRAP) * 256 + 100);
-    check_lane_status(ALARM_MASK, {30'd0, HF_SYNC} | status_bit(LOF_BIT) | status_bit(RAI_BIT), "LOF in HF_SYNC");
+    check_lane_status(ALARM_MASK, {30'd0, HF_SYNC} | status_bit(LOF_BIT) | far_bits(layer1), "LOF in HF_SYNC");
     arm_up_rise(lof_hyperframe + 2);
     rejoin(lof_hyperframe + 2);
     wait_frame(((lof_hyperframe + 2) % HYPERFRAME_WRAP) * 256 + 215);
-    check_steady(status_bit(RAI_BIT), "LOF cleared at RF_SYNC");
+    check_steady(far_bits(layer1), "LOF cleared at RF_SYNC");
 
-    // LOS: 17 violations in one hyperframe, one above the limit
+    // LOS: violations above the limit in one hyperframe
     read_register(VIOLATIONS, violations_before);
-    violations = 8'd17;
+    violations = 8'(over_limit);
     los_hyperframe = (lof_hyperframe + 3) % HYPERFRAME_WRAP;
     wait_frame(los_hyperframe * 256 + 17);
     lane_must_stay_up = 1'b0;
     wait_frame(los_hyperframe * 256 + 20);
     violations = 8'd0;
     if (lane_up)
-      fail("lane_up still high after 17 violations in a hyperframe");
+      fail($sformatf("lane_up still high after %0d violations in a hyperframe", over_limit));
     lane_must_be_down = 1'b1;
     expect_first(FIRST_EXACT, ((los_hyperframe + 2) % HYPERFRAME_WRAP) * 512 + 386);
-    check_lane_status(ALARM_MASK, {30'd0, HUNT} | status_bit(LOS_BIT) | status_bit(RAI_BIT), "LOS in HUNT");
-    expect_count(VIOLATIONS, violations_before, 17, "17 violations");
+    check_lane_status(ALARM_MASK, {30'd0, HUNT} | status_bit(LOS_BIT) | far_bits(layer1), "LOS in HUNT");
+    expect_count(VIOLATIONS, violations_before, over_limit, "violations above the limit");
     expect_count(SYNC_LOSSES, losses_before, 2, "sync loss by LOS");
 
     // the lane hunts with LOS set; LOS clears at RF_SYNC
     wait_frame(((los_hyperframe + 1) % HYPERFRAME_WRAP) * 256 + 100);
-    check_lane_status(ALARM_MASK, {30'd0, ALIGNED} | status_bit(LOS_BIT) | status_bit(RAI_BIT), "LOS in ALIGNED");
+    check_lane_status(ALARM_MASK, {30'd0, ALIGNED} | status_bit(LOS_BIT) | far_bits(layer1), "LOS in ALIGNED");
     wait_frame(((los_hyperframe + 2) % HYPERFRAME_WRAP) * 256 + 100);
-    check_lane_status(ALARM_MASK, {30'd0, HF_SYNC} | status_bit(LOS_BIT) | status_bit(RAI_BIT), "LOS in HF_SYNC");
+    check_lane_status(ALARM_MASK, {30'd0, HF_SYNC} | status_bit(LOS_BIT) | far_bits(layer1), "LOS in HF_SYNC");
     arm_up_rise(los_hyperframe + 2);
     rejoin(los_hyperframe + 2);
     wait_frame(((los_hyperframe + 2) % HYPERFRAME_WRAP) * 256 + 215);
-    check_steady(status_bit(RAI_BIT), "LOS cleared at RF_SYNC");
-    expect_count(VIOLATIONS, violations_before, 17, "no violations after LOS");
+    check_steady(far_bits(layer1), "LOS cleared at RF_SYNC");
+    expect_count(VIOLATIONS, violations_before, over_limit, "no violations after LOS");
 
     // more losses, each counted once: lane disable in RF_SYNC, LOS in HF_SYNC, none for LOS in ALIGNED, lane
     // disable in HF_SYNC
     wait_frame(((los_hyperframe + 2) % HYPERFRAME_WRAP) * 256 + 230);
     lane_must_stay_up = 1'b0;
-    write_register(CONTROL, control_value(16, 1'b0));
+    write_register(CONTROL, control_value(at_limit, 1'b0));
     wait_lane_down(600);
     lane_must_be_down = 1'b1;
-    check_lane_status(ALARM_MASK, {30'd0, HUNT} | status_bit(RAI_BIT), "lane disabled in RF_SYNC");
+    check_lane_status(ALARM_MASK, {30'd0, HUNT} | far_bits(layer1), "lane disabled in RF_SYNC");
     expect_count(SYNC_LOSSES, losses_before, 3, "sync loss by lane disable in RF_SYNC");
     enable_hyperframe = (los_hyperframe + 3) % HYPERFRAME_WRAP;
     wait_frame(enable_hyperframe * 256 + 20);
-    write_register(CONTROL, control_value(16, 1'b1));
+    write_register(CONTROL, control_value(at_limit, 1'b1));
     wait_frame(((enable_hyperframe + 1) % HYPERFRAME_WRAP) * 256 + 100);
-    check_lane_status(ALARM_MASK, {30'd0, ALIGNED} | status_bit(RAI_BIT), "enabled again");
+    check_lane_status(ALARM_MASK, {30'd0, ALIGNED} | far_bits(layer1), "enabled again");
     read_register(VIOLATIONS, violations_before);
-    violations = 8'd17;
+    violations = 8'(over_limit);
     wait_frame(((enable_hyperframe + 2) % HYPERFRAME_WRAP) * 256 + 20);
-    check_lane_status(ALARM_MASK, {30'd0, HUNT} | status_bit(LOS_BIT) | status_bit(RAI_BIT), "LOS in HF_SYNC");
+    check_lane_status(ALARM_MASK, {30'd0, HUNT} | status_bit(LOS_BIT) | far_bits(layer1), "LOS in HF_SYNC");
     expect_count(SYNC_LOSSES, losses_before, 4, "sync loss by LOS in HF_SYNC");
     wait_frame(((enable_hyperframe + 3) % HYPERFRAME_WRAP) * 256 + 20);
     violations = 8'd0;
-    check_lane_status(ALARM_MASK, {30'd0, HUNT} | status_bit(LOS_BIT) | status_bit(RAI_BIT), "LOS in ALIGNED");
+    check_lane_status(ALARM_MASK, {30'd0, HUNT} | status_bit(LOS_BIT) | far_bits(layer1), "LOS in ALIGNED");
     expect_count(SYNC_LOSSES, losses_before, 4, "LOS in ALIGNED not counted");
-    expect_count(VIOLATIONS, violations_before, 34, "17 violations in HF_SYNC and 17 in ALIGNED");
+    expect_count(VIOLATIONS, violations_before, 2 * over_limit, "violations above the limit in HF_SYNC and in ALIGNED");
     wait_frame(((enable_hyperframe + 4) % HYPERFRAME_WRAP) * 256 + 100);
-    check_lane_status(ALARM_MASK, {30'd0, ALIGNED} | status_bit(LOS_BIT) | status_bit(RAI_BIT), "aligned after LOS");
+    check_lane_status(ALARM_MASK, {30'd0, ALIGNED} | status_bit(LOS_BIT) | far_bits(layer1), "aligned after LOS");
     wait_frame(((enable_hyperframe + 5) % HYPERFRAME_WRAP) * 256 + 100);
-    check_lane_status(ALARM_MASK, {30'd0, HF_SYNC} | status_bit(LOS_BIT) | status_bit(RAI_BIT), "HF_SYNC again");
-    write_register(CONTROL, control_value(16, 1'b0));
-    check_lane_status(ALARM_MASK, {30'd0, HUNT} | status_bit(LOS_BIT) | status_bit(RAI_BIT),
+    check_lane_status(ALARM_MASK, {30'd0, HF_SYNC} | status_bit(LOS_BIT) | far_bits(layer1), "HF_SYNC again");
+    write_register(CONTROL, control_value(at_limit, 1'b0));
+    check_lane_status(ALARM_MASK, {30'd0, HUNT} | status_bit(LOS_BIT) | far_bits(layer1),
                       "lane disabled in HF_SYNC");
     expect_count(SYNC_LOSSES, losses_before, 5, "sync loss by lane disable in HF_SYNC");
   endtask
@@ -1013,15 +1043,26 @@ module fhc_lane_tb;
   task automatic run_lane_reset();
     int unsigned reset_hyperframe;
     logic [31:0] arrival;
-    bring_up(147, 300, 7, 8'h1e, 1'b1);
+    int unsigned hfn;
+    int unsigned bfn;
+    int unsigned offset;
+    logic [7:0] layer1_byte;
+    bit link;
+    case_values_t limits;
+
+    read_link(hfn, bfn, offset, layer1_byte, link);
+    limits = cases.values("los_limits", 2);
+    cases.check_all_read();
+
+    bring_up(hfn, bfn, offset, layer1_byte, link);
     reach_sync();
-    write_register(CONTROL, control_value(40, 1'b1));
-    expect_register(CONTROL, control_value(40, 1'b1), "CONTROL before lane reset");
+    write_register(CONTROL, control_value(limits[0], 1'b1));
+    expect_register(CONTROL, control_value(limits[0], 1'b1), "CONTROL before lane reset");
     wait_frame((sync_hyperframe + 1) * 256 + 20);
     read_register(ARRIVAL, arrival);
     if (!radio_frame_step_seen || arrival + 1 < radio_frame_step_time || arrival > radio_frame_step_time + 1)
       fail($sformatf("ARRIVAL %0d, lane_pos stepped into HFN 0 at core cycle %0d", arrival, radio_frame_step_time));
-    check_steady(FAR_MASK, "far-end bits before lane reset");
+    check_steady(far_bits(layer1_byte), "far-end bits before lane reset");
 
     // reset in mid-traffic, released so that K28.5 meets the first edge after it
     wait_frame((sync_hyperframe + 1) * 256 + 230);
@@ -1030,7 +1071,7 @@ module fhc_lane_tb;
     rst_lane_n = 1'b0;
     reset_hyperframe = source_hyperframe();
     expect_error(1'b0, VIOLATIONS, '0, "lane-domain read during lane reset");
-    expect_error(1'b1, CONTROL, control_value(51, 1'b1), "lane-domain write during lane reset");
+    expect_error(1'b1, CONTROL, control_value(limits[1], 1'b1), "lane-domain write during lane reset");
     expect_error(1'b0, LANE_STATUS, '0, "LANE_STATUS during lane reset");
     check_core_status(status_bit(UP_BIT) | status_bit(STALL_BIT), 32'd0, "CORE_STATUS during lane reset");
     expect_register(ARRIVAL, arrival, "ARRIVAL during lane reset");
@@ -1057,7 +1098,7 @@ module fhc_lane_tb;
     rejoin(reset_hyperframe + 4);
     wait_frame(((reset_hyperframe + 4) % HYPERFRAME_WRAP) * 256 + 210);
     expect_register(SYNC_LOSSES, 32'd0, "SYNC_LOSSES after a miss in ALIGNED");
-    check_steady(FAR_MASK, "far-end bits after resync");
+    check_steady(far_bits(layer1_byte), "far-end bits after resync");
     expect_register(ARRIVAL, arrival, "ARRIVAL kept through a lane reset");
   endtask
 
@@ -1066,9 +1107,22 @@ module fhc_lane_tb;
     int unsigned enable_hyperframe;
     logic [31:0] violations_before;
     logic [31:0] arrival;
-    bring_up(147, 1000, 31, 8'h00, 1'b1);
+    int unsigned hfn;
+    int unsigned bfn;
+    int unsigned offset;
+    logic [7:0] layer1_byte;
+    bit link;
+    int limit;
+    int hunt_violations;
+
+    read_link(hfn, bfn, offset, layer1_byte, link);
+    limit = cases.value("los_limit");
+    hunt_violations = cases.value("hunt_violations");
+    cases.check_all_read();
+
+    bring_up(hfn, bfn, offset, layer1_byte, link);
     reach_sync();
-    write_register(CONTROL, control_value(33, 1'b1));
+    write_register(CONTROL, control_value(limit, 1'b1));
     wait_frame((sync_hyperframe + 1) * 256 + 20);
     read_register(ARRIVAL, arrival);
     if (arrival == 0)
@@ -1091,22 +1145,22 @@ module fhc_lane_tb;
     if (wrap_difference(frame_start_index / 2, release_frame, FRAME_WRAP) > 3)
       fail($sformatf("entries restarted at frame %0d, core reset released in frame %0d", frame_start_index / 2,
                      release_frame));
-    expect_register(CONTROL, control_value(33, 1'b1), "lane configuration after core reset");
+    expect_register(CONTROL, control_value(limit, 1'b1), "lane configuration after core reset");
     expect_register(VIOLATIONS, violations_before, "lane counter after core reset");
     expect_register(ARRIVAL, 32'd0, "ARRIVAL after core reset");
-    check_steady(32'd0, "after core reset");
+    check_steady(far_bits(layer1_byte), "after core reset");
     expect_register(SYNC_LOSSES, 32'd0, "SYNC_LOSSES after core reset");
     wait_frame((sync_hyperframe + 1) * 256 + 220);
 
     // lane enable cleared: HUNT, no entries, lane_up low, nothing counted
     lane_must_stay_up = 1'b0;
-    write_register(CONTROL, control_value(33, 1'b0));
+    write_register(CONTROL, control_value(limit, 1'b0));
     wait_lane_down(600);
     lane_must_be_down = 1'b1;
     check_lane_status(ALARM_MASK | status_bit(RUN_BIT), {30'd0, HUNT}, "lane disabled");
     expect_register(SYNC_LOSSES, 32'd1, "SYNC_LOSSES after lane disable");
     read_register(VIOLATIONS, violations_before);
-    violations = 8'd40;
+    violations = 8'(hunt_violations);
     wait_frame((sync_hyperframe + 2) * 256 + 50);
     violations = 8'd0;
     check_lane_status(ALARM_MASK | status_bit(RUN_BIT), {30'd0, HUNT}, "lane disabled over a K28.5 and violations");
@@ -1114,25 +1168,37 @@ module fhc_lane_tb;
 
     // lane enable set again: fresh sync from the next K28.5
     enable_hyperframe = source_hyperframe();
-    write_register(CONTROL, control_value(33, 1'b1));
+    write_register(CONTROL, control_value(limit, 1'b1));
     expect_first(FIRST_EXACT, ((enable_hyperframe + 2) % HYPERFRAME_WRAP) * 512 + 386);
     arm_up_rise(enable_hyperframe + 2);
     wait_frame(((enable_hyperframe + 1) % HYPERFRAME_WRAP) * 256 + 100);
     check_lane_status(ALARM_MASK, {30'd0, ALIGNED}, "lane enabled again");
     rejoin(enable_hyperframe + 2);
     wait_frame(((enable_hyperframe + 2) % HYPERFRAME_WRAP) * 256 + 210);
-    check_steady(32'd0, "after lane enable");
+    check_steady(far_bits(layer1_byte), "after lane enable");
   endtask
 
   task automatic run_ring_reset();
     logic [31:0] count_before;
-    bring_up(100, 17, 11, 8'h00, 1'b1);
+    int unsigned hfn;
+    int unsigned bfn;
+    int unsigned offset;
+    logic [7:0] layer1_byte;
+    bit link;
+    case_values_t limits;
+    int limit;
+
+    read_link(hfn, bfn, offset, layer1_byte, link);
+    limits = cases.values("los_limit_writes", 3);
+    limit = limits[2];
+    cases.check_all_read();
+
+    bring_up(hfn, bfn, offset, layer1_byte, link);
     reach_sync();
 
     // three writes, so the request toggle is left at one
-    write_register(CONTROL, control_value(32, 1'b1));
-    write_register(CONTROL, control_value(48, 1'b1));
-    write_register(CONTROL, control_value(100, 1'b1));
+    foreach (limits[i])
+      write_register(CONTROL, control_value(limits[i], 1'b1));
     read_register(VIOLATIONS, count_before);
 
     // ring reset alone in mid-traffic, a read at the first edge after it
@@ -1142,16 +1208,16 @@ module fhc_lane_tb;
     repeat (5) @(negedge clk_ring);
     rst_ring_n = 1'b1;
     repeat (2) @(posedge clk_ring);
-    expect_register(CONTROL, control_value(100, 1'b1), "CONTROL read at the first edge after a ring reset");
+    expect_register(CONTROL, control_value(limit, 1'b1), "CONTROL read at the first edge after a ring reset");
     repeat (20) @(posedge clk_ring);
-    expect_register(CONTROL, control_value(100, 1'b1), "CONTROL after a ring reset");
+    expect_register(CONTROL, control_value(limit, 1'b1), "CONTROL after a ring reset");
 
-    // 100 violations in one hyperframe, exactly the written limit: no LOS
-    violations = 8'd100;
+    // violations in one hyperframe, exactly the written limit: no LOS
+    violations = 8'(limit);
     wait_frame((sync_hyperframe + 1) * 256 + 105);
     violations = 8'd0;
-    check_steady(32'd0, "100 violations at a limit of 100");
-    expect_count(VIOLATIONS, count_before, 100, "100 violations");
+    check_steady(far_bits(layer1_byte), "violations at the written limit");
+    expect_count(VIOLATIONS, count_before, limit, "violations at the written limit");
 
     // x.7 code groups swapped on all four symbol lanes for one LOS window, at most 96, within the limit
     read_register(VIOLATIONS, count_before);
@@ -1172,14 +1238,23 @@ module fhc_lane_tb;
           fail($sformatf("bench: no swap of kind %0d on symbol %0d", kind, b));
     end
     wait_frame((sync_hyperframe + 3) * 256 + 10);
-    check_steady(32'd0, "x.7 code groups swapped");
+    check_steady(far_bits(layer1_byte), "x.7 code groups swapped");
     expect_count(VIOLATIONS, count_before, swaps, "one violation per swapped code group");
   endtask
 
   task automatic run_ring();
     logic [47:0] frame;
     int unsigned latency;
-    bring_up(0, 0, 0, 8'h00, 1'b0);
+    int unsigned hfn;
+    int unsigned bfn;
+    int unsigned offset;
+    logic [7:0] layer1_byte;
+    bit link;
+
+    read_link(hfn, bfn, offset, layer1_byte, link);
+    cases.check_all_read();
+
+    bring_up(hfn, bfn, offset, layer1_byte, link);
 
     expect_register(IDENTITY, LANE_IDENTITY, "IDENTITY");
     expect_immediate("IDENTITY");
@@ -1291,10 +1366,21 @@ module fhc_lane_tb;
     int unsigned stop_time;
     int unsigned restart_hyperframe;
     logic [31:0] status;
-    bring_up(2, 77, 39, 8'h00, 1'b1);
+    int unsigned hfn;
+    int unsigned bfn;
+    int unsigned offset;
+    logic [7:0] layer1_byte;
+    bit link;
+    case_values_t limits;
+
+    read_link(hfn, bfn, offset, layer1_byte, link);
+    limits = cases.values("los_limits", 2);
+    cases.check_all_read();
+
+    bring_up(hfn, bfn, offset, layer1_byte, link);
     reach_sync();
     wait_frame(sync_hyperframe * 256 + 200);
-    check_steady(32'd0, "before the clock stops");
+    check_steady(far_bits(layer1_byte), "before the clock stops");
 
     // stop the lane clock, no reset
     wait_frame(sync_hyperframe * 256 + 207);
@@ -1312,9 +1398,10 @@ module fhc_lane_tb;
     expect_register(ARRIVAL, 32'd0, "ARRIVAL with the lane clock stopped");
     expect_error(1'b0, VIOLATIONS, '0, "lane-domain read with the lane clock stopped");
     expect_timeout("lane-domain read with the lane clock stopped");
-    expect_error(1'b1, CONTROL, control_value(24, 1'b1), "lane-domain write with the lane clock stopped");
+    expect_error(1'b1, CONTROL, control_value(limits[0], 1'b1), "lane-domain write with the lane clock stopped");
     expect_timeout("lane-domain write with the lane clock stopped");
-    expect_error(1'b1, CONTROL, control_value(24, 1'b1), "second lane-domain write with the lane clock stopped");
+    expect_error(1'b1, CONTROL, control_value(limits[0], 1'b1),
+                 "second lane-domain write with the lane clock stopped");
     expect_timeout("second lane-domain write with the lane clock stopped");
     expect_error(1'b0, LANE_STATUS, '0, "second lane-domain read with the lane clock stopped");
     expect_timeout("second lane-domain read with the lane clock stopped");
@@ -1329,7 +1416,8 @@ module fhc_lane_tb;
     expect_first(FIRST_EXACT, ((restart_hyperframe + 2) % HYPERFRAME_WRAP) * 512 + 386);
     arm_up_rise(restart_hyperframe + 2);
     repeat (40) @(posedge clk_ring);
-    expect_register(CONTROL, control_value(24, 1'b1), "write that timed out takes effect when the clock returns");
+    expect_register(CONTROL, control_value(limits[0], 1'b1),
+                    "write that timed out takes effect when the clock returns");
     wait_frame(((restart_hyperframe + 1) % HYPERFRAME_WRAP) * 256 + 10);
     check_lane_status(ALARM_MASK | status_bit(RUN_BIT), {30'd0, ALIGNED} | status_bit(LOS_BIT),
                       "lane side LOS after the stall");
@@ -1337,7 +1425,7 @@ module fhc_lane_tb;
     expect_register(SYNC_LOSSES, 32'd1, "SYNC_LOSSES after the stall");
     rejoin(restart_hyperframe + 2);
     wait_frame(((restart_hyperframe + 2) % HYPERFRAME_WRAP) * 256 + 215);
-    check_steady(32'd0, "after fresh sync");
+    check_steady(far_bits(layer1_byte), "after fresh sync");
 
     // clock stopped again, then a ring reset alone: a write at the first edge after it still waits the full
     // 32 ring cycles for the stopped domain
@@ -1348,7 +1436,8 @@ module fhc_lane_tb;
     repeat (5) @(negedge clk_ring);
     rst_ring_n = 1'b1;
     repeat (2) @(posedge clk_ring);
-    expect_error(1'b1, CONTROL, control_value(40, 1'b1), "lane-domain write after a ring reset, lane clock stopped");
+    expect_error(1'b1, CONTROL, control_value(limits[1], 1'b1),
+                 "lane-domain write after a ring reset, lane clock stopped");
     expect_timeout("lane-domain write after a ring reset, lane clock stopped");
   endtask
 
@@ -1432,32 +1521,46 @@ module fhc_lane_tb;
   task automatic run_backpressure();
     logic [31:0] overflow_before;
     int unsigned first_skipped;
-    bring_up(75, 2048, 5, 8'h00, 1'b1);
+    int unsigned hfn;
+    int unsigned bfn;
+    int unsigned offset;
+    logic [7:0] layer1_byte;
+    bit link;
+    case_values_t short_figures;
+    case_values_t stall;
+    case_values_t random_figures;
+    case_values_t slow_figures;
+
+    read_link(hfn, bfn, offset, layer1_byte, link);
+    short_figures = cases.values("short_stall", 2);
+    void'(cases.need("entry_stall", 3));
+    random_figures = cases.values("random_grants", 3);
+    slow_figures = cases.values("slow_reader", 2);
+    cases.check_all_read();
+
+    bring_up(hfn, bfn, offset, layer1_byte, link);
     reach_sync();
     read_register(OVERFLOWS, overflow_before);
     if (overflow_before != 0)
       fail("OVERFLOWS not 0 after sync");
 
-    short_stall(sync_hyperframe * 256 + 196, 500);
+    short_stall(sync_hyperframe * 256 + short_figures[0], short_figures[1]);
 
     // a long stall, then short ones at other words, so the read pointers stand at other values when full
-    first_skipped = skipped_entries;
-    entry_stall(sync_hyperframe * 256 + 200, 0, 16);
-    if (skipped_entries - first_skipped < 8 * 20)
-      fail($sformatf("only %0d entries dropped in a 16-frame stall", skipped_entries - first_skipped));
-    entry_stall(sync_hyperframe * 256 + 222, 55, 5);
-    entry_stall(sync_hyperframe * 256 + 232, 20, 5);
-    entry_stall(sync_hyperframe * 256 + 243, 55, 5);
-    entry_stall(sync_hyperframe * 256 + 253, 40, 5);
-    entry_stall(sync_hyperframe * 256 + 262, 55, 5);
-    entry_stall(sync_hyperframe * 256 + 273, 10, 5);
-    random_overflow(sync_hyperframe * 256 + 282, 20, 3);
+    for (int i = 0; i < cases.lines("entry_stall", 3); i++) begin
+      stall = cases.line_values("entry_stall", i, 3);
+      first_skipped = skipped_entries;
+      entry_stall(sync_hyperframe * 256 + stall[0], stall[1], stall[2]);
+      if (i == 0 && skipped_entries - first_skipped < 8 * 20)
+        fail($sformatf("only %0d entries dropped in a %0d-frame stall", skipped_entries - first_skipped, stall[2]));
+    end
+    random_overflow(sync_hyperframe * 256 + random_figures[0], random_figures[1], random_figures[2]);
     read_register(OVERFLOWS, overflow_before);
 
     // slow reader above the entry rate: nothing lost
     ready_mode = READY_RANDOM;
-    ready_percent = 12;
-    wait_frame(sync_hyperframe * 256 + 330);
+    ready_percent = slow_figures[0];
+    wait_frame(sync_hyperframe * 256 + slow_figures[1]);
     ready_mode = READY_HIGH;
     wait_core_cycles(200);
     expect_register(OVERFLOWS, overflow_before, "OVERFLOWS with a slow reader");
@@ -1465,13 +1568,24 @@ module fhc_lane_tb;
 
   task automatic run_workload();
     real figure;
-    bring_up(30, 123, 17, 8'h00, 1'b1);
+    int unsigned hfn;
+    int unsigned bfn;
+    int unsigned offset;
+    logic [7:0] layer1_byte;
+    bit link;
+    case_values_t window;
+
+    read_link(hfn, bfn, offset, layer1_byte, link);
+    window = cases.values("window", 2);
+    cases.check_all_read();
+
+    bring_up(hfn, bfn, offset, layer1_byte, link);
     reach_sync();
 
     // a grant in every cycle over the window
     ready_mode = READY_HIGH;
-    window_first_frame = (sync_hyperframe * 256 + 196) % FRAME_WRAP;
-    window_frames = 160;
+    window_first_frame = (sync_hyperframe * 256 + window[0]) % FRAME_WRAP;
+    window_frames = window[1];
     window_open = 1'b1;
     wait_frame(window_first_frame + window_frames + 4);
     wait_core_cycles(300);
@@ -1495,6 +1609,7 @@ module fhc_lane_tb;
       run_first_pending[k] = 1'b0;
       delivered_after_last[k] = 0;
     end
+    cases = new({"tests/cases/lane/", test_name, ".txt"});
     case (test_name)
       "sync_alarms": limit_us = 1600;
       "lane_reset": limit_us = 500;

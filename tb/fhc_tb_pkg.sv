@@ -138,4 +138,195 @@ package fhc_tb_pkg;
     return {kind, hop, 1'b0, 1'b0, address};
   endfunction
 
+  // bench cases: a keyword and its values on each line, decimal, 0x hex or a range FIRST..LAST, with # starting a
+  // comment. A case that cannot be read stops the run, so that no figure is ever taken from a default.
+  typedef int case_values_t [$];
+
+  bit case_broken = 1'b0;
+
+  class case_file;
+    string path;
+    string keys [$];
+    case_values_t rows [$];
+    int line_numbers [$];
+    bit taken [$];
+
+    function new(input string file_path);
+      int fd;
+      int line;
+      string text;
+      path = file_path;
+      fd = $fopen(path, "r");
+      if (fd == 0) begin
+        stop(0, "cannot be opened");
+        return;
+      end
+      line = 0;
+      while ($fgets(text, fd) > 0) begin
+        line++;
+        parse(text, line);
+      end
+      $fclose(fd);
+      if (keys.size() == 0)
+        stop(0, "holds no figures");
+    endfunction
+
+    // the run goes on to the end of the time step, so only the first fault is shown and no verdict follows it
+    function void stop(input int line, input string reason);
+      if (case_broken)
+        return;
+      case_broken = 1'b1;
+      if (line > 0)
+        $display("BENCH FAIL case file %s line %0d: %s", path, line, reason);
+      else
+        $display("BENCH FAIL case file %s: %s", path, reason);
+      $finish;
+    endfunction
+
+    function void parse(input string text, input int line);
+      string words [$];
+      case_values_t numbers;
+      int first;
+      int last;
+      byte character;
+
+      // words up to a comment
+      last = text.len();
+      foreach (text[i])
+        if (text[i] == "#" && i < last)
+          last = i;
+      first = -1;
+      for (int i = 0; i <= last; i++) begin
+        character = (i < last) ? text[i] : 8'h20;
+        if (character == " " || character == "\t" || character == "\n" || character == "\r") begin
+          if (first >= 0)
+            words.push_back(text.substr(first, i - 1));
+          first = -1;
+        end
+        else if (first < 0) begin
+          first = i;
+        end
+      end
+      if (words.size() == 0)
+        return;
+      if (!is_word(words[0]))
+        stop(line, $sformatf("%s is not a keyword", words[0]));
+
+      for (int w = 1; w < words.size(); w++) begin
+        int split;
+        split = -1;
+        for (int i = 0; i + 1 < words[w].len(); i++)
+          if (words[w][i] == "." && words[w][i+1] == ".")
+            split = i;
+        if (split > 0) begin
+          first = number(words[w].substr(0, split - 1), line);
+          last = number(words[w].substr(split + 2, words[w].len() - 1), line);
+          if (last < first)
+            stop(line, $sformatf("range %s runs backwards", words[w]));
+          for (int value = first; value <= last; value++)
+            numbers.push_back(value);
+        end
+        else begin
+          numbers.push_back(number(words[w], line));
+        end
+      end
+      keys.push_back(words[0]);
+      rows.push_back(numbers);
+      line_numbers.push_back(line);
+      taken.push_back(1'b0);
+    endfunction
+
+    function bit is_word(input string word);
+      foreach (word[i])
+        if (!((word[i] >= "a" && word[i] <= "z") || word[i] == "_" || (i > 0 && word[i] >= "0" && word[i] <= "9")))
+          return 1'b0;
+      return 1'b1;
+    endfunction
+
+    function int number(input string word, input int line);
+      bit hex;
+      int first;
+      hex = word.len() > 2 && word.substr(0, 1) == "0x";
+      first = hex ? 2 : ((word.len() > 1 && word[0] == "-") ? 1 : 0);
+      if (word.len() == 0 || first >= word.len()) begin
+        stop(line, $sformatf("%s is not a number", word));
+        return 0;
+      end
+      for (int i = first; i < word.len(); i++)
+        if (!((word[i] >= "0" && word[i] <= "9")
+              || (hex && ((word[i] >= "a" && word[i] <= "f") || (word[i] >= "A" && word[i] <= "F"))))) begin
+          stop(line, $sformatf("%s is not a number", word));
+          return 0;
+        end
+      if (hex)
+        return word.substr(2, word.len() - 1).atohex();
+      return word.atoi();
+    endfunction
+
+    // every line of a keyword, each with exactly count values, or at least -count
+    function int lines(input string key, input int count);
+      int found;
+      found = 0;
+      foreach (keys[i])
+        if (keys[i] == key) begin
+          if (count >= 0 && rows[i].size() != count)
+            stop(line_numbers[i], $sformatf("%s has %0d values, expected %0d", key, rows[i].size(), count));
+          if (count < 0 && rows[i].size() < -count)
+            stop(line_numbers[i], $sformatf("%s has %0d values, expected at least %0d", key, rows[i].size(), -count));
+          taken[i] = 1'b1;
+          found++;
+        end
+      return found;
+    endfunction
+
+    function int need(input string key, input int count);
+      int found;
+      found = lines(key, count);
+      if (found == 0)
+        stop(0, $sformatf("has no line %s", key));
+      return found;
+    endfunction
+
+    // values of the index-th line of a keyword, padded to at least count once the case is broken
+    function case_values_t line_values(input string key, input int index, input int count);
+      int found;
+      case_values_t result;
+      found = 0;
+      foreach (keys[i])
+        if (keys[i] == key) begin
+          if (found == index)
+            result = rows[i];
+          found++;
+        end
+      if (index >= found)
+        stop(0, $sformatf("has no line %0d of %s", index + 1, key));
+      if (case_broken)
+        while (result.size() < count)
+          result.push_back(0);
+      return result;
+    endfunction
+
+    // the one line of a keyword, with exactly count values
+    function case_values_t values(input string key, input int count);
+      int found;
+      found = need(key, count);
+      if (found > 1)
+        stop(0, $sformatf("has %0d lines %s, expected one", found, key));
+      return line_values(key, 0, count);
+    endfunction
+
+    function int value(input string key);
+      case_values_t result;
+      result = values(key, 1);
+      return result[0];
+    endfunction
+
+    // a line that the run did not read is a misspelt keyword or a figure of another case
+    function void check_all_read();
+      foreach (keys[i])
+        if (!taken[i])
+          stop(line_numbers[i], $sformatf("%s is not a figure of this case", keys[i]));
+    endfunction
+  endclass
+
 endpackage

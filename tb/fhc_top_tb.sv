@@ -11,27 +11,12 @@ module fhc_top_tb;
   localparam real RING_HALF = 5.0;
   localparam real HYPERFRAME_NS = 66666.7;
 
-  // 4 us in lane cycles
-  localparam int SKEW_CYCLES = 983;
-
   // ARRIVAL after the line's radio-frame boundary, in core cycles: decoding, the entry write, the count step, the
   // Gray synchronizer and the arrival register (measured 29 in every lane); the lanes agree within about a lane
   // cycle, and a wrong count or a wrong boundary is off by hundreds of cycles
   localparam int ARRIVAL_LATENCY_MIN = 0;
   localparam int ARRIVAL_LATENCY_MAX = 200;
   localparam int ARRIVAL_SPREAD = 12;
-
-  // lane 5's line cycle in HFN 0 at which test lane_registers takes every lane out of the sweep a second time:
-  // lane 5 comes back at position 34 and lane 0 at 44, so lane 0 has written the body start of symbol 0
-  // (position 40) and lane 5 has not, and lane 5 writes past it during the 1,024-cycle wait
-  localparam int TOGGLE_CYCLE = 33 * 32;
-
-  // test sweep_rejoin: lanes 0 to 6 lag lane 0 by 4 L lane cycles and lane 7 by nine positions; the lanes come
-  // back into the sweep with lanes 0 to 6 four to six positions past the body start of symbol 12 (HFN 12,
-  // position 476) and lane 7 four before it, and lane 7 writes past it during the 1,024-cycle wait
-  localparam int REJOIN_LAG = 4;
-  localparam int REJOIN_TRAIL = 9 * 32;
-  localparam int REJOIN_POSITION = 482;
 
   // top registers
   localparam logic [7:0] TOP_IDENTITY = 8'h00;
@@ -445,11 +430,11 @@ module fhc_top_tb;
         boundary_cycle[lane] = cycle;
   end
 
-  // failure, watchdog and the last line
+  // failure, watchdog and the last line, which a broken case file has already given
   task automatic finish_run();
-    if (errors == 0)
+    if (!case_broken && errors == 0)
       $display("BENCH PASS");
-    else
+    else if (!case_broken)
       $display("BENCH FAIL %s", first_error);
     $finish;
   endtask
@@ -481,6 +466,20 @@ module fhc_top_tb;
 
   function automatic logic [63:0] lane_axc(input int lane);
     return 64'hff << (8 * lane);
+  endfunction
+
+  function automatic logic [63:0] lanes_axc(input logic [7:0] lanes);
+    logic [63:0] mask;
+    mask = '0;
+    for (int lane = 0; lane < 8; lane++)
+      if (lanes[lane])
+        mask = mask | lane_axc(lane);
+    return mask;
+  endfunction
+
+  // hyperframe of the slot in which the body of a symbol starts
+  function automatic int body_hfn(input int subframe, input int symbol);
+    return subframe * 15 + symbol_body_start(symbol) / SAMPLES_PER_HYPERFRAME;
   endfunction
 
   task automatic core_cycles(input int count);
@@ -527,8 +526,67 @@ module fhc_top_tb;
     return -1;
   endfunction
 
+  // case figures, one file per test and the lanes' bit offsets for all of them
+  function automatic case_file open_case(input string name);
+    case_file cases;
+    cases = new({"tests/cases/top/", name, ".txt"});
+    return cases;
+  endfunction
+
+  // lanes that run, the HFN and BFN that lane 0 starts from, and each lane's lag behind it in lane cycles
+  function automatic void read_links(input case_file cases, output logic [7:0] lanes, output int hfn, output int bfn,
+                                     output int lag [8]);
+    case_values_t values;
+    lanes = 8'(cases.value("lanes"));
+    hfn = cases.value("start_hfn");
+    bfn = cases.value("start_bfn");
+    values = cases.values("lag_cycles", 8);
+    for (int lane = 0; lane < 8; lane++)
+      lag[lane] = values[lane];
+  endfunction
+
+  // frameId, subframe and symbol of the first sweep
+  function automatic void read_first_sweep(input case_file cases, output int frame, output int subframe,
+                                           output int symbol);
+    case_values_t values;
+    values = cases.values("first_sweep", 3);
+    frame = values[0];
+    subframe = values[1];
+    symbol = values[2];
+  endfunction
+
+  // descriptor lines: frame, subframe, first symbol, symbols, section, first PRB, PRBs, AxC and cpl_last
+  task automatic push_descriptors(input case_file cases, input string key);
+    case_values_t row;
+    for (int i = 0; i < cases.lines(key, 9); i++) begin
+      row = cases.line_values(key, i, 9);
+      u_cplane.push(descriptor(8'(row[0]), 4'(row[1]), row[2], row[3], row[4], row[5], row[6], row[7]), row[8] != 0,
+                    0);
+    end
+  endtask
+
+  // return lines: frame, subframe, symbol and idle cycles before each stream, then the AxC of the streams
+  task automatic push_returns(input case_file cases, input string key, output int streams);
+    case_values_t row;
+    streams = 0;
+    for (int i = 0; i < cases.lines(key, -5); i++) begin
+      row = cases.line_values(key, i, 5);
+      for (int n = 4; n < row.size(); n++) begin
+        u_fft_return.push(8'(row[0]), 4'(row[1]), row[2], row[n], row[3]);
+        streams = streams + 1;
+      end
+    end
+  endtask
+
   // power-on: every domain in reset with its clock running
   task automatic power_on();
+    case_file lines;
+    case_values_t offsets;
+
+    lines = new("tests/cases/top/lanes.txt");
+    offsets = lines.values("bit_offset", 8);
+    lines.check_all_read();
+
     rst_core_n = 1'b0;
     rst_ring_n = 1'b0;
     for (int lane = 0; lane < 8; lane++) begin
@@ -537,7 +595,7 @@ module fhc_top_tb;
       source_hfn[lane] = '0;
       source_bfn[lane] = '0;
       source_cycle[lane] = '0;
-      source_offset[lane] = 6'((13 * lane + 5) % 40);
+      source_offset[lane] = 6'(offsets[lane]);
       source_layer1[lane] = '0;
       source_violations[lane] = '0;
       source_drop_comma[lane] = 1'b0;
@@ -598,13 +656,6 @@ module fhc_top_tb;
         source_start[lane] = 1'b1;
   endtask
 
-  // descriptors: one section per listed AxC over all 14 symbols
-  task automatic load_full_sections(input logic [7:0] frame, input logic [3:0] subframe, input int first_g,
-                                    input int count);
-    for (int g = first_g; g < first_g + count; g++)
-      u_cplane.push(descriptor(frame, subframe, 0, 14, 'h300 + g, 0, 100, g), g == first_g + count - 1, 0);
-  endtask
-
   task automatic wait_return_idle();
     while (u_fft_return.pending() != 0)
       @(posedge clk_core);
@@ -645,11 +696,6 @@ module fhc_top_tb;
   // lane timelines: sources start 96 lane cycles before a hyperframe, so the first K28.5 comes at once and
   // radio-frame sync follows 1.75 hyperframes later
   localparam int LEAD_CYCLES = 96;
-
-  task automatic lag_spread(output int lag [8], input int total);
-    for (int lane = 0; lane < 8; lane++)
-      lag[lane] = lane * total / 7;
-  endtask
 
   // core held in reset with its clock stopped while the links hunt, which saves two thirds of the simulation time
   // of that phase, the core then leaves reset before the first symbol and the lanes join by the join rule
@@ -705,101 +751,135 @@ module fhc_top_tb;
   endtask
 
   task automatic test_skew4us_hyperframe();
-    int spread [8];
+    case_file cases;
+    logic [7:0] lanes;
+    int hfn;
+    int bfn;
     int lag [8];
     int frame;
+    int subframe;
+    int symbol;
 
-    // lanes spread over 4 us, symbol 12 of subframe 9 crossing from HFN 147 to 148 at burst 2
-    watchdog_ns = 3.2 * HYPERFRAME_NS;
-    frame = 679 % 256;
+    cases = open_case("skew4us_hyperframe");
+    read_links(cases, lanes, hfn, bfn, lag);
+    read_first_sweep(cases, frame, subframe, symbol);
+    cases.check_all_read();
 
-    // lane 1 leads and lane 0 comes last, so the time base and its frameId (167, bit 6 clear) are taken from
-    // lane 1, the first lane back
-    lag_spread(spread, SKEW_CYCLES);
-    for (int lane = 0; lane < 8; lane++)
-      lag[lane] = spread[(lane + 7) % 8];
-    sweep_required = '1;
     // the ordinary power-on order here: the core runs while the links hunt
-    start_links(8'hff, 145, 679, HYPERFRAME_CYCLES - LEAD_CYCLES, lag);
-    wait_sweep_at(burst_time(frame, 9, 12, 7));
-    check_first_sweep(burst_time(frame, 9, 12, 0), '1);
-    $display("skew: %0d sweeps of 64 AxC from %s, through HFN 147 to 148", sweeps_seen, time_text(first_sweep_time));
-    check_lanes_up(8'hff);
+    watchdog_ns = 3.2 * HYPERFRAME_NS;
+    sweep_required = lanes_axc(lanes);
+    start_links(lanes, hfn, bfn, HYPERFRAME_CYCLES - LEAD_CYCLES, lag);
+    wait_sweep_at(burst_time(frame, subframe, symbol, 7));
+    check_first_sweep(burst_time(frame, subframe, symbol, 0), lanes_axc(lanes));
+    $display("skew: %0d sweeps of 64 AxC from %s, through HFN %0d to %0d", sweeps_seen, time_text(first_sweep_time),
+             body_hfn(subframe, symbol), body_hfn(subframe, symbol) + 1);
+    check_lanes_up(lanes);
   endtask
 
   task automatic test_lane_reset_midtraffic();
+    case_file cases;
+    logic [7:0] lanes;
+    int hfn;
+    int bfn;
     int lag [8];
     int frame;
+    int subframe;
+    int symbol;
+    int reset_lane;
+    int limit;
+    int rejoin_symbol;
     int rejoin;
 
-    // lane 3 trails the others by 4 us, is reset in symbol 11 and rejoins at symbol 13
-    watchdog_ns = 4.6 * HYPERFRAME_NS;
-    frame = 1234 % 256;
-    for (int lane = 0; lane < 8; lane++)
-      lag[lane] = lane * 40;
-    lag[3] = SKEW_CYCLES;
-    sweep_required = '1;
-    start_links(8'hff, 9, 1234, HYPERFRAME_CYCLES - LEAD_CYCLES, lag);
-    hunt_with_core_asleep(11);
-    wait_sweep_at(burst_time(frame, 0, 11, 0));
-    check_first_sweep(burst_time(frame, 0, 11, 0), '1);
+    cases = open_case("lane_reset_midtraffic");
+    read_links(cases, lanes, hfn, bfn, lag);
+    read_first_sweep(cases, frame, subframe, symbol);
+    reset_lane = cases.value("reset_lane");
+    limit = cases.value("los_limit");
+    rejoin_symbol = cases.value("rejoin_symbol");
+    cases.check_all_read();
 
-    // reset lane 3 alone, in mid-symbol
-    sweep_required = ~lane_axc(3);
-    zero_allowed[3] = 1'b1;
-    rst_lane_n[3] = 1'b0;
+    // the reset lane leaves in the first symbol, misses the next and rejoins by the join rule
+    watchdog_ns = 4.6 * HYPERFRAME_NS;
+    sweep_required = lanes_axc(lanes);
+    start_links(lanes, hfn, bfn, HYPERFRAME_CYCLES - LEAD_CYCLES, lag);
+    hunt_with_core_asleep((hfn + 2) % HFN_COUNT);
+    wait_sweep_at(burst_time(frame, subframe, symbol, 0));
+    check_first_sweep(burst_time(frame, subframe, symbol, 0), lanes_axc(lanes));
+
+    // one lane reset alone, in mid-symbol
+    sweep_required = lanes_axc(lanes) & ~lane_axc(reset_lane);
+    zero_allowed[reset_lane] = 1'b1;
+    rst_lane_n[reset_lane] = 1'b0;
     #100ns;
-    rst_lane_n[3] = 1'b1;
-    $display("lane 3 reset at %0.3f us, lane 3 at HFN %0d cycle %0d", $realtime / 1000.0, source_now_hfn[3],
-             source_now_cycle[3]);
-    if (source_now_hfn[3] != 8'd11 || source_now_cycle[3] > 14'(HYPERFRAME_CYCLES - 200))
-      fail("lane 3 reset released too close to its next K28.5");
+    rst_lane_n[reset_lane] = 1'b1;
+    $display("lane %0d reset at %0.3f us, lane %0d at HFN %0d cycle %0d", reset_lane, $realtime / 1000.0, reset_lane,
+             source_now_hfn[reset_lane], source_now_cycle[reset_lane]);
+    if (source_now_hfn[reset_lane] != 8'(body_hfn(subframe, symbol))
+        || source_now_cycle[reset_lane] > 14'(HYPERFRAME_CYCLES - 200))
+      fail($sformatf("lane %0d reset released too close to its next K28.5", reset_lane));
 
     // lane domain access right after the reset
-    u_ring.write_register(4, LANE_CONTROL, lane_control(17));
-    expect_register(4, LANE_CONTROL, '1, lane_control(17), "lane 3 control after reset");
-    expect_register(4, LANE_CORE_STATUS, 32'h200, 32'h0, "lane 3 down");
-    expect_register(0, TOP_LANE_STATUS, 32'h0808, 32'h0, "lane 3 out of the sweep");
+    u_ring.write_register(reset_lane + 1, LANE_CONTROL, lane_control(limit));
+    expect_register(reset_lane + 1, LANE_CONTROL, '1, lane_control(limit),
+                    $sformatf("lane %0d control after reset", reset_lane));
+    expect_register(reset_lane + 1, LANE_CORE_STATUS, 32'h200, 32'h0, $sformatf("lane %0d down", reset_lane));
+    expect_register(0, TOP_LANE_STATUS, 32'h0101 << reset_lane, 32'h0,
+                    $sformatf("lane %0d out of the sweep", reset_lane));
 
-    // symbol 12 without lane 3, symbol 13 with it again
-    wait_sweep_at(burst_time(frame, 0, 11, 31));
-    sweep_forbidden = lane_axc(3);
-    wait_sweep_at(burst_time(frame, 0, 12, 31));
+    // the next symbol without the lane, the rejoin symbol with it again
+    wait_sweep_at(burst_time(frame, subframe, symbol, 31));
+    sweep_forbidden = lane_axc(reset_lane);
+    wait_sweep_at(burst_time(frame, subframe, symbol + 1, 31));
     sweep_forbidden = '0;
-    sweep_required = '1;
-    wait_sweep_at(burst_time(frame, 0, 13, 4));
-    rejoin = first_sweep_with(burst_time(frame, 0, 12, 0), lane_axc(3));
-    if (rejoin != burst_time(frame, 0, 13, 0))
-      fail($sformatf("lane 3 rejoins at %s", time_text(rejoin)));
+    sweep_required = lanes_axc(lanes);
+    wait_sweep_at(burst_time(frame, subframe, rejoin_symbol, 4));
+    rejoin = first_sweep_with(burst_time(frame, subframe, symbol + 1, 0), lane_axc(reset_lane));
+    if (rejoin != burst_time(frame, subframe, rejoin_symbol, 0))
+      fail($sformatf("lane %0d rejoins at %s", reset_lane, time_text(rejoin)));
     if (zero_bursts != 8 * 31 && zero_bursts != 8 * 30)
-      fail($sformatf("%0d zero bursts for lane 3 after its reset in burst 1", zero_bursts));
+      fail($sformatf("%0d zero bursts for lane %0d after its reset in burst 1", zero_bursts, reset_lane));
     $display("lane reset: %0d zero bursts, rejoin at %s", zero_bursts, time_text(rejoin));
-    check_lanes_up(8'hff);
+    check_lanes_up(lanes);
   endtask
 
   task automatic test_core_reset_midtraffic();
+    case_file cases;
+    logic [7:0] lanes;
+    int hfn;
+    int bfn;
     int lag [8];
     int frame;
+    int subframe;
+    int symbol;
+    int restart_symbol;
+    int streams;
     int restart;
     logic [31:0] data;
 
-    // core reset in symbol 11, every lane joining again at symbol 12
+    cases = open_case("core_reset_midtraffic");
+    read_links(cases, lanes, hfn, bfn, lag);
+    read_first_sweep(cases, frame, subframe, symbol);
+    restart_symbol = cases.value("restart_symbol");
+    void'(cases.need("sections", 9));
+    void'(cases.need("return_before_reset", -5));
+    void'(cases.need("waiting_descriptor", 9));
+    void'(cases.need("descriptor", 9));
+    void'(cases.need("return_after_reset", -5));
+    cases.check_all_read();
+
+    // core reset in the first symbol, every lane joining again at the next
     watchdog_ns = 3.6 * HYPERFRAME_NS;
-    frame = 1234 % 256;
-    for (int lane = 0; lane < 8; lane++)
-      lag[lane] = lane * 60;
-    sweep_required = '1;
-    start_links(8'hff, 9, 1234, HYPERFRAME_CYCLES - LEAD_CYCLES, lag);
+    sweep_required = lanes_axc(lanes);
+    start_links(lanes, hfn, bfn, HYPERFRAME_CYCLES - LEAD_CYCLES, lag);
 
-    hunt_with_core_asleep(11);
+    hunt_with_core_asleep((hfn + 2) % HFN_COUNT);
 
-    // messages of slot 0 in flight at the reset
-    load_full_sections(8'(frame), 4'd0, 0, 64);
-    wait_sweep_at(burst_time(frame, 0, 11, 2));
-    for (int g = 0; g < 64; g++)
-      u_fft_return.push(8'(frame), 4'd0, g % 14, g, 40);
-    wait_sweep_at(burst_time(frame, 0, 11, 8));
-    check_first_sweep(burst_time(frame, 0, 11, 0), '1);
+    // messages in flight at the reset
+    push_descriptors(cases, "sections");
+    wait_sweep_at(burst_time(frame, subframe, symbol, 2));
+    push_returns(cases, "return_before_reset", streams);
+    wait_sweep_at(burst_time(frame, subframe, symbol, 8));
+    check_first_sweep(burst_time(frame, subframe, symbol, 0), lanes_axc(lanes));
     if (messages_checked == 0) begin
       u_ring.read_register(0, TOP_SECTION_TABLES, data);
       $display("section tables %h", data);
@@ -811,7 +891,7 @@ module fhc_top_tb;
     end
 
     // descriptor waiting through the reset, taken by the second edge after the first
-    u_cplane.push(descriptor(8'(frame), 4'd1, 0, 14, 'h7a1, 3, 40, 9), 1'b0, 0);
+    push_descriptors(cases, "waiting_descriptor");
     rst_core_n = 1'b0;
     $display("core reset at %0.3f us, %0d messages checked", $realtime / 1000.0, messages_checked);
     core_cycles(200);
@@ -826,66 +906,80 @@ module fhc_top_tb;
     if (u_cplane.pending() != 0)
       fail("descriptor not taken by the second edge after the first after the core reset");
 
-    // slot 1 messages after the reset
-    for (int g = 0; g < 64; g++)
-      if (g != 9)
-        u_cplane.push(descriptor(8'(frame), 4'd1, 0, 14, 'h7a1, 3, 40, g), g == 63, 0);
+    // messages of the next slot after the reset
+    push_descriptors(cases, "descriptor");
     wait_cplane_idle();
-    for (int g = 0; g < 64; g += 5)
-      u_fft_return.push(8'(frame), 4'd1, g % 14, g, 0);
+    push_returns(cases, "return_after_reset", streams);
 
-    wait_sweep_at(burst_time(frame, 0, 12, 4));
-    restart = first_sweep_with(burst_time(frame, 0, 11, 9), '1);
-    if (restart != burst_time(frame, 0, 12, 0))
+    wait_sweep_at(burst_time(frame, subframe, restart_symbol, 4));
+    restart = first_sweep_with(burst_time(frame, subframe, symbol, 9), lanes_axc(lanes));
+    if (restart != burst_time(frame, subframe, restart_symbol, 0))
       fail($sformatf("bursts restart at %s after the core reset", time_text(restart)));
     wait_return_idle();
     drain_messages(2000);
     $display("core reset: restart at %s, %0d messages checked", time_text(restart), messages_checked);
-    check_lanes_up(8'hff);
+    check_lanes_up(lanes);
   endtask
 
   task automatic test_ring_reset_odd_writes();
+    case_file cases;
+    logic [7:0] lanes;
+    int hfn;
+    int bfn;
     int lag [8];
     int frame;
+    int subframe;
+    int symbol;
+    case_values_t limits;
+    case_values_t masks;
+    int top_control;
+    int hop;
+    int streams;
     logic [31:0] data;
     logic error;
     logic answered;
     int messages_before;
 
+    cases = open_case("ring_reset_odd_writes");
+    read_links(cases, lanes, hfn, bfn, lag);
+    read_first_sweep(cases, frame, subframe, symbol);
+    void'(cases.need("los_limit_writes", -2));
+    top_control = cases.value("top_control");
+    masks = cases.values("lane_mask_writes", 3);
+    hop = cases.value("in_flight_hop");
+    void'(cases.need("sections", 9));
+    void'(cases.need("return", -5));
+    cases.check_all_read();
+
     // bursts of all lanes and return traffic run through a ring reset that follows odd numbers of writes
     watchdog_ns = 2.6 * HYPERFRAME_NS;
-    frame = 1234 % 256;
-    for (int lane = 0; lane < 8; lane++)
-      lag[lane] = (7 - lane) * 31;
-    start_links(8'hff, 9, 1234, HYPERFRAME_CYCLES - LEAD_CYCLES, lag);
+    start_links(lanes, hfn, bfn, HYPERFRAME_CYCLES - LEAD_CYCLES, lag);
     core_asleep();
 
     // lane configuration, three writes each, while the links hunt
-    for (int lane = 0; lane < 8; lane++) begin
-      u_ring.write_register(lane + 1, LANE_CONTROL, lane_control(40));
-      u_ring.write_register(lane + 1, LANE_CONTROL, lane_control(31));
-      u_ring.write_register(lane + 1, LANE_CONTROL, lane_control(20 + lane));
+    for (int i = 0; i < cases.lines("los_limit_writes", -2); i++) begin
+      limits = cases.line_values("los_limit_writes", i, 2);
+      for (int n = 1; n < limits.size(); n++)
+        u_ring.write_register(limits[0] + 1, LANE_CONTROL, lane_control(limits[n]));
     end
-    wait_lane_position(0, 11, 190 * 64);
+    wait_lane_position(0, (hfn + 2) % HFN_COUNT, 190 * 64);
     core_awake();
 
     // core configuration: one write, and three to the lane mask before any lane joins
-    u_ring.write_register(0, TOP_CONTROL, 32'h3);
-    u_ring.write_register(0, TOP_LANE_MASK, 32'h5a);
-    u_ring.write_register(0, TOP_LANE_MASK, 32'h00);
-    u_ring.write_register(0, TOP_LANE_MASK, 32'hff);
-    load_full_sections(8'(frame), 4'd0, 0, 64);
-    sweep_required = '1;
-    wait_sweep_at(burst_time(frame, 0, 11, 1));
-    check_first_sweep(burst_time(frame, 0, 11, 0), '1);
-    for (int g = 0; g < 40; g++)
-      u_fft_return.push(8'(frame), 4'd0, g % 14, g, 7);
-    wait_sweep_at(burst_time(frame, 0, 11, 3));
+    u_ring.write_register(0, TOP_CONTROL, 32'(top_control));
+    foreach (masks[i])
+      u_ring.write_register(0, TOP_LANE_MASK, 32'(masks[i]));
+    push_descriptors(cases, "sections");
+    sweep_required = lanes_axc(lanes);
+    wait_sweep_at(burst_time(frame, subframe, symbol, 1));
+    check_first_sweep(burst_time(frame, subframe, symbol, 0), lanes_axc(lanes));
+    push_returns(cases, "return", streams);
+    wait_sweep_at(burst_time(frame, subframe, symbol, 3));
     messages_before = messages_checked;
 
     // ring reset alone, a frame in flight
     fork
-      u_ring.send_frame({2'b10, 4'd5, 2'b00, LANE_CONTROL}, 32'h0);
+      u_ring.send_frame({2'b10, 4'(hop), 2'b00, LANE_CONTROL}, 32'h0);
     join_none
     ring_cycles(1);
     rst_ring_n = 1'b0;
@@ -903,50 +997,52 @@ module fhc_top_tb;
                      data));
 
     // configuration as written, traffic as before
-    for (int lane = 0; lane < 8; lane++)
-      expect_register(lane + 1, LANE_CONTROL, '1, lane_control(20 + lane),
-                      $sformatf("lane %0d control after ring reset", lane));
-    expect_register(0, TOP_CONTROL, 32'h3, 32'h3, "top control after ring reset");
-    expect_register(0, TOP_LANE_MASK, 32'hff, 32'hff, "lane mask after ring reset");
-    wait_sweep_at(burst_time(frame, 0, 11, 12));
+    for (int i = 0; i < cases.lines("los_limit_writes", -2); i++) begin
+      limits = cases.line_values("los_limit_writes", i, 2);
+      expect_register(limits[0] + 1, LANE_CONTROL, '1, lane_control(limits[limits.size() - 1]),
+                      $sformatf("lane %0d control after ring reset", limits[0]));
+    end
+    expect_register(0, TOP_CONTROL, 32'h3, 32'(top_control), "top control after ring reset");
+    expect_register(0, TOP_LANE_MASK, 32'hff, 32'(masks[masks.size() - 1]), "lane mask after ring reset");
+    wait_sweep_at(burst_time(frame, subframe, symbol, 12));
     wait_return_idle();
     drain_messages(2000);
-    if (messages_checked != 40)
-      fail($sformatf("%0d messages through the ring reset, expected 40", messages_checked));
-    if (messages_before == 0 || messages_before == 40)
-      fail($sformatf("ring reset after %0d of 40 messages, not in mid-traffic", messages_before));
+    if (messages_checked != streams)
+      fail($sformatf("%0d messages through the ring reset, expected %0d", messages_checked, streams));
+    if (messages_before == 0 || messages_before == streams)
+      fail($sformatf("ring reset after %0d of %0d messages, not in mid-traffic", messages_before, streams));
     expect_register(0, TOP_DROPPED_MESSAGES, 32'hffff, 32'h0, "dropped messages");
-    check_lanes_up(8'hff);
+    check_lanes_up(lanes);
   endtask
 
   task automatic test_backpressure();
-    int layouts [4];
+    case_file cases;
+    case_values_t sizes;
+    int percent;
+    int streams;
     logic [31:0] dropped;
     int total_dropped;
+
+    cases = open_case("backpressure");
+    void'(cases.need("descriptor", 9));
+    sizes = cases.values("section_prbs", -1);
+    void'(cases.need("return_stopped", -5));
+    percent = cases.value("ready_percent");
+    void'(cases.need("return_random", -5));
+    void'(cases.need("return_long_stop", -5));
+    cases.check_all_read();
 
     // return path only
     watchdog_ns = 200000.0;
     park_lanes(8'hff);
     drops_allowed = 1'b1;
     latency_checked = 1'b0;
-
-    // sections of 100, 1, 2 and 3 PRBs give mac_empty 14, 2, 6 and 10
-    layouts = '{100, 1, 2, 3};
-    for (int g = 0; g < 16; g++)
-      u_cplane.push(descriptor(8'h31, 4'd2, 0, 14, 'h100 + g, (g * 7) % (101 - layouts[g % 4]), layouts[g % 4],
-                               g), 1'b0, 0);
-    for (int g = 16; g < 20; g++) begin
-      u_cplane.push(descriptor(8'h31, 4'd2, 0, 7, 'h200 + g, 0, 1, g), 1'b0, 0);
-      u_cplane.push(descriptor(8'h31, 4'd2, 0, 7, 'h210 + g, 10, 2, g), 1'b0, 0);
-      u_cplane.push(descriptor(8'h31, 4'd2, 0, 7, 'h220 + g, 20, 3, g), 1'b0, 0);
-      u_cplane.push(descriptor(8'h31, 4'd2, 0, 7, 'h230 + g, 30, 70, g), g == 19, 0);
-    end
+    push_descriptors(cases, "descriptor");
     wait_cplane_idle();
 
-    // mac_ready low past the staging capacity: 12 messages of 177 beats against 512 beats
+    // mac_ready low past the staging capacity
     mac_ready_mode = 1;
-    for (int n = 0; n < 12; n++)
-      u_fft_return.push(8'h31, 4'd2, n, 4 * (n % 4), 0);
+    push_returns(cases, "return_stopped", streams);
     wait_return_idle();
     core_cycles(100);
     mac_ready_mode = 0;
@@ -955,15 +1051,13 @@ module fhc_top_tb;
       fail($sformatf("only %0d messages left the staging", messages_checked));
 
     // ready toggling at random with every message length
-    mac_ready_mode = 45;
-    for (int n = 0; n < 60; n++)
-      u_fft_return.push(8'h31, 4'd2, n % 7, 1 + n % 19, n % 3);
+    mac_ready_mode = percent;
+    push_returns(cases, "return_random", streams);
     wait_return_idle();
 
     // a long stop with small messages queued
     mac_ready_mode = 1;
-    for (int n = 0; n < 20; n++)
-      u_fft_return.push(8'h31, 4'd2, 7 + n % 7, 1 + 4 * (n % 4) + (n / 4) % 4, 0);
+    push_returns(cases, "return_long_stop", streams);
     wait_return_idle();
     core_cycles(300);
     mac_ready_mode = 0;
@@ -976,32 +1070,28 @@ module fhc_top_tb;
       fail($sformatf("DROPPED_MESSAGES reads %0d, the MAC port lacks %0d messages", dropped[15:0], total_dropped));
     if (total_dropped == 0)
       fail("backpressure dropped no message");
-    foreach (layouts[i])
-      if (!empty_seen[empty_bytes(message_bytes(layouts[i]))])
-        fail($sformatf("mac_empty %0d never seen", empty_bytes(message_bytes(layouts[i]))));
+    foreach (sizes[i])
+      if (!empty_seen[empty_bytes(message_bytes(sizes[i]))])
+        fail($sformatf("mac_empty %0d never seen", empty_bytes(message_bytes(sizes[i]))));
     $display("backpressure: %0d messages whole, %0d dropped, empty values seen %b", messages_checked, total_dropped,
              empty_seen[15:0]);
   endtask
 
   task automatic test_slot14_sections();
+    case_file cases;
     int streams;
 
-    // one section over all 14 symbols for every AxC, return path only
+    cases = open_case("slot14_sections");
+    void'(cases.need("descriptor", 9));
+    void'(cases.need("return", -5));
+    cases.check_all_read();
+
+    // return path only
     watchdog_ns = 400000.0;
     park_lanes(8'hff);
-    for (int g = 0; g < 64; g++)
-      u_cplane.push(descriptor(8'h52, 4'd4, 0, 14, 'h400 + g, g % 37, 1 + (g * 13) % (100 - g % 37), g), g == 63,
-                    0);
+    push_descriptors(cases, "descriptor");
     wait_cplane_idle();
-
-    // every symbol for eight AxC, symbols 0, 6, 7 and 13 for the rest, in symbol order
-    streams = 0;
-    for (int symbol = 0; symbol < 14; symbol++)
-      for (int g = 0; g < 64; g++)
-        if (g % 9 == 0 || symbol == 0 || symbol == 6 || symbol == 7 || symbol == 13) begin
-          u_fft_return.push(8'h52, 4'd4, symbol, g, 0);
-          streams = streams + 1;
-        end
+    push_returns(cases, "return", streams);
     wait_return_idle();
     drain_messages(4000);
     if (messages_checked != streams)
@@ -1011,45 +1101,20 @@ module fhc_top_tb;
   endtask
 
   task automatic test_latency_layouts();
+    case_file cases;
     int layout_streams;
+
+    cases = open_case("latency_layouts");
+    void'(cases.need("descriptor", 9));
+    void'(cases.need("return", -5));
+    cases.check_all_read();
 
     // return path only, mac_ready high
     watchdog_ns = 100000.0;
     park_lanes(8'hff);
-    u_cplane.push(descriptor(8'h10, 4'd3, 0, 14, 'h001, 0, 100, 0), 1'b0, 0);
-    u_cplane.push(descriptor(8'h10, 4'd3, 0, 14, 'h011, 0, 4, 1), 1'b0, 0);
-    u_cplane.push(descriptor(8'h10, 4'd3, 0, 14, 'h012, 96, 4, 1), 1'b0, 0);
-    u_cplane.push(descriptor(8'h10, 4'd3, 0, 14, 'h021, 0, 1, 2), 1'b0, 0);
-    u_cplane.push(descriptor(8'h10, 4'd3, 0, 14, 'h022, 1, 25, 2), 1'b0, 0);
-    u_cplane.push(descriptor(8'h10, 4'd3, 0, 14, 'h023, 26, 50, 2), 1'b0, 0);
-    u_cplane.push(descriptor(8'h10, 4'd3, 0, 14, 'h024, 76, 24, 2), 1'b0, 0);
-    u_cplane.push(descriptor(8'h10, 4'd3, 0, 14, 'h031, 99, 1, 3), 1'b0, 0);
-    u_cplane.push(descriptor(8'h10, 4'd3, 0, 14, 'h041, 10, 5, 4), 1'b0, 0);
-    u_cplane.push(descriptor(8'h10, 4'd3, 0, 14, 'h042, 40, 7, 4), 1'b0, 0);
-    u_cplane.push(descriptor(8'h10, 4'd3, 0, 14, 'h043, 60, 13, 4), 1'b0, 0);
-    u_cplane.push(descriptor(8'h10, 4'd3, 0, 14, 'h044, 99, 1, 4), 1'b0, 0);
-    u_cplane.push(descriptor(8'h10, 4'd3, 0, 14, 'h051, 0, 1, 5), 1'b0, 0);
-    u_cplane.push(descriptor(8'h10, 4'd3, 0, 14, 'h052, 1, 1, 5), 1'b0, 0);
-    u_cplane.push(descriptor(8'h10, 4'd3, 0, 14, 'h053, 2, 1, 5), 1'b0, 0);
-    u_cplane.push(descriptor(8'h10, 4'd3, 0, 14, 'h054, 3, 1, 5), 1'b0, 0);
-    u_cplane.push(descriptor(8'h10, 4'd3, 0, 14, 'h061, 0, 2, 6), 1'b0, 0);
-    u_cplane.push(descriptor(8'h10, 4'd3, 0, 14, 'h062, 2, 3, 6), 1'b0, 0);
-    u_cplane.push(descriptor(8'h10, 4'd3, 0, 14, 'h063, 5, 4, 6), 1'b0, 0);
-    u_cplane.push(descriptor(8'h10, 4'd3, 0, 14, 'h064, 9, 91, 6), 1'b0, 0);
-    u_cplane.push(descriptor(8'h10, 4'd3, 3, 3, 'h071, 0, 100, 7), 1'b0, 0);
-    u_cplane.push(descriptor(8'h10, 4'd3, 13, 1, 'h081, 98, 2, 8), 1'b0, 0);
-    u_cplane.push(descriptor(8'h10, 4'd3, 0, 14, 'h091, 33, 33, 9), 1'b0, 0);
-    u_cplane.push(descriptor(8'h10, 4'd3, 0, 14, 'h092, 66, 34, 9), 1'b1, 0);
+    push_descriptors(cases, "descriptor");
     wait_cplane_idle();
-
-    // symbols 2, 3 and 13 of every layout, back to back
-    layout_streams = 0;
-    for (int symbol = 2; symbol < 14; symbol++)
-      if (symbol == 2 || symbol == 3 || symbol == 13)
-        for (int g = 0; g < 10; g++) begin
-          u_fft_return.push(8'h10, 4'd3, symbol, g, 0);
-          layout_streams = layout_streams + 1;
-        end
+    push_returns(cases, "return", layout_streams);
     wait_return_idle();
     drain_messages(1000);
     $display("latency layouts: %0d streams, %0d messages", layout_streams, messages_checked);
@@ -1057,22 +1122,32 @@ module fhc_top_tb;
   endtask
 
   task automatic test_cplane_early();
+    case_file cases;
+    case_values_t slot_n;
+    int frame;
+    int slot;
+    int streams;
     int before_next;
     int before_reset;
     int accepted_at_reset;
     logic [31:0] tables;
 
-    // slots n = 5, n + 1 = 6, n + 2 = 7 of frame 0x20 sent at once, return path only
+    cases = open_case("cplane_early");
+    slot_n = cases.values("slot_n", 2);
+    frame = slot_n[0];
+    slot = slot_n[1];
+    void'(cases.need("descriptor", 9));
+    void'(cases.need("return_slot_n", -5));
+    void'(cases.need("return_slot_n1", -5));
+    void'(cases.need("return_slot_n2", -5));
+    void'(cases.need("reset_descriptor", 9));
+    void'(cases.need("reset_return", -5));
+    cases.check_all_read();
+
+    // slots n, n + 1 and n + 2 sent at once, return path only
     watchdog_ns = 200000.0;
     park_lanes(8'hff);
-    for (int slot = 5; slot < 8; slot++) begin
-      for (int g = 0; g < 4; g++)
-        u_cplane.push(descriptor(8'h20, 4'(slot), 0, 14, 'h500 + 16 * slot + g, 10 * (slot - 5) + g,
-                                 5 + 3 * g + slot, g), g == 3, 0);
-      // a late addition to a closed slot is discarded and counted
-      if (slot == 5)
-        u_cplane.push(descriptor(8'h20, 4'd5, 0, 14, 'h5ff, 90, 5, 7), 1'b0, 0);
-    end
+    push_descriptors(cases, "descriptor");
     core_cycles(400);
 
     // slots n and n + 1 fill both tables, the first descriptor of n + 2 waits inside
@@ -1080,13 +1155,12 @@ module fhc_top_tb;
     if (cpl_accepted != 11)
       fail($sformatf("%0d descriptors taken with both tables full, expected 11", cpl_accepted));
     u_ring.read_register(0, TOP_SECTION_TABLES, tables);
-    if (!((tables[13:0] == {2'd2, 4'd5, 8'h20} && tables[29:16] == {2'd2, 4'd6, 8'h20})
-          || (tables[13:0] == {2'd2, 4'd6, 8'h20} && tables[29:16] == {2'd2, 4'd5, 8'h20})))
-      fail($sformatf("SECTION_TABLES reads %h with slots 5 and 6 closed", tables));
+    if (!((tables[13:0] == {2'd2, 4'(slot), 8'(frame)} && tables[29:16] == {2'd2, 4'(slot + 1), 8'(frame)})
+          || (tables[13:0] == {2'd2, 4'(slot + 1), 8'(frame)} && tables[29:16] == {2'd2, 4'(slot), 8'(frame)})))
+      fail($sformatf("SECTION_TABLES reads %h with slots %0d and %0d closed", tables, slot, slot + 1));
 
     // slot n returns, n + 2 still waits
-    for (int g = 0; g < 4; g++)
-      u_fft_return.push(8'h20, 4'd5, g, g, 0);
+    push_returns(cases, "return_slot_n", streams);
     wait_return_idle();
     core_cycles(200);
     before_next = cpl_accepted;
@@ -1094,12 +1168,10 @@ module fhc_top_tb;
       fail($sformatf("%0d descriptors taken before the first return beat of slot n + 1", before_next));
 
     // slot n + 1 returns and frees slot n's table for n + 2
-    for (int g = 0; g < 4; g++)
-      u_fft_return.push(8'h20, 4'd6, 13 - g, g, 0);
+    push_returns(cases, "return_slot_n1", streams);
     wait_return_idle();
     wait_cplane_idle();
-    for (int g = 0; g < 4; g++)
-      u_fft_return.push(8'h20, 4'd7, 7, g, 0);
+    push_returns(cases, "return_slot_n2", streams);
     wait_return_idle();
     drain_messages(1000);
     if (messages_checked != 12)
@@ -1107,10 +1179,7 @@ module fhc_top_tb;
     expect_register(0, TOP_DROPPED_DESCRIPTORS, 32'hffff, 32'h1, "dropped descriptors");
 
     // second review case 2: n + 3 delivered, n + 4 waiting, then a core reset
-    for (int slot = 8; slot < 10; slot++)
-      for (int g = 0; g < 4; g++)
-        u_cplane.push(descriptor(8'h20, 4'(slot), 0, 14, 'h500 + 16 * slot + g, 20 + g, 7 + g + slot, g),
-                      g == 3, 0);
+    push_descriptors(cases, "reset_descriptor");
     core_cycles(300);
     before_reset = messages_checked;
     accepted_at_reset = cpl_accepted;
@@ -1121,10 +1190,7 @@ module fhc_top_tb;
     wait_cplane_idle();
 
     // n + 3 lost its table with the reset, no messages, n + 4 uses its own descriptors
-    for (int g = 0; g < 4; g++)
-      u_fft_return.push(8'h20, 4'd8, 2, g, 0);
-    for (int g = 0; g < 4; g++)
-      u_fft_return.push(8'h20, 4'd9, 5, g, 0);
+    push_returns(cases, "reset_return", streams);
     wait_return_idle();
     drain_messages(1000);
     $display("cplane early: %0d messages before and %0d after the core reset", before_reset,
@@ -1134,58 +1200,95 @@ module fhc_top_tb;
                      messages_checked - before_reset, cpl_accepted - accepted_at_reset));
   endtask
 
+  // lane numbers of a mask as text, such as "1, 5 and 6"
+  function automatic string lane_list(input logic [7:0] lanes);
+    string text;
+    int count;
+    int seen;
+    count = $countones(lanes);
+    seen = 0;
+    text = "";
+    for (int lane = 0; lane < 8; lane++)
+      if (lanes[lane]) begin
+        seen = seen + 1;
+        if (seen > 1)
+          text = {text, (seen == count) ? " and " : ", "};
+        text = {text, $sformatf("%0d", lane)};
+      end
+    return text;
+  endfunction
+
   task automatic test_lane_clock_stop();
+    case_file cases;
+    logic [7:0] lanes;
+    int hfn;
+    int bfn;
     int lag [8];
     int frame;
+    int subframe;
+    int symbol;
     logic [7:0] stopped;
+    int read_lane;
+    int write_lane;
+    case_values_t limits;
+    logic [63:0] stopped_axc;
     logic [31:0] data;
     logic error;
     logic answered;
 
-    // the clocks of lanes 1, 5 and 6 stop in symbol 11 without a reset
-    watchdog_ns = 3.0 * HYPERFRAME_NS;
-    frame = 1234 % 256;
-    for (int lane = 0; lane < 8; lane++)
-      lag[lane] = (lane * 97) % 300;
-    sweep_required = '1;
-    start_links(8'hff, 9, 1234, HYPERFRAME_CYCLES - LEAD_CYCLES, lag);
-    hunt_with_core_asleep(11);
-    wait_sweep_at(burst_time(frame, 0, 11, 3));
-    check_first_sweep(burst_time(frame, 0, 11, 0), '1);
+    cases = open_case("lane_clock_stop");
+    read_links(cases, lanes, hfn, bfn, lag);
+    read_first_sweep(cases, frame, subframe, symbol);
+    stopped = 8'(cases.value("stopped_lanes"));
+    read_lane = cases.value("read_lane");
+    write_lane = cases.value("write_lane");
+    limits = cases.values("los_limits", 2);
+    cases.check_all_read();
 
-    // a write to lane 6 completes while its clock runs
-    u_ring.write_register(7, LANE_CONTROL, lane_control(24));
-    expect_register(7, LANE_CONTROL, '1, lane_control(24), "lane 6 control with its clock running");
+    // clocks stop in the first symbol without a reset
+    watchdog_ns = 3.0 * HYPERFRAME_NS;
+    sweep_required = lanes_axc(lanes);
+    start_links(lanes, hfn, bfn, HYPERFRAME_CYCLES - LEAD_CYCLES, lag);
+    hunt_with_core_asleep((hfn + 2) % HFN_COUNT);
+    wait_sweep_at(burst_time(frame, subframe, symbol, 3));
+    check_first_sweep(burst_time(frame, subframe, symbol, 0), lanes_axc(lanes));
+
+    // a write completes while the lane's clock runs
+    u_ring.write_register(write_lane + 1, LANE_CONTROL, lane_control(limits[0]));
+    expect_register(write_lane + 1, LANE_CONTROL, '1, lane_control(limits[0]),
+                    $sformatf("lane %0d control with its clock running", write_lane));
 
     // clocks stop
-    stopped = 8'h62;
-    sweep_required = ~(lane_axc(1) | lane_axc(5) | lane_axc(6));
+    stopped_axc = lanes_axc(stopped);
+    sweep_required = lanes_axc(lanes) & ~stopped_axc;
     zero_allowed = stopped;
     for (int lane = 0; lane < 8; lane++)
       if (stopped[lane])
         lane_clock_on[lane] = 1'b0;
-    $display("lane 1, 5 and 6 clocks stopped at %0.3f us", $realtime / 1000.0);
+    $display("lane %s clocks stopped at %0.3f us", lane_list(stopped), $realtime / 1000.0);
 
     // stall after 512 core cycles: lane_up low, LOS raised from the core side
     core_cycles(700);
-    expect_register(2, LANE_CORE_STATUS, 32'h600, 32'h400, "lane 1 core status with its clock stopped");
-    expect_register(6, LANE_CORE_STATUS, 32'h600, 32'h400, "lane 5 core status with its clock stopped");
-    expect_register(7, LANE_CORE_STATUS, 32'h600, 32'h400, "lane 6 core status with its clock stopped");
-    expect_register(0, TOP_LANE_STATUS, {16'b0, stopped, stopped}, 32'h0, "lanes 1, 5 and 6 out of the sweep");
-    u_ring.access(1'b0, 6, LANE_CONTROL, 32'h0, data, error, answered);
+    for (int lane = 0; lane < 8; lane++)
+      if (stopped[lane])
+        expect_register(lane + 1, LANE_CORE_STATUS, 32'h600, 32'h400,
+                        $sformatf("lane %0d core status with its clock stopped", lane));
+    expect_register(0, TOP_LANE_STATUS, {16'b0, stopped, stopped}, 32'h0,
+                    $sformatf("lanes %s out of the sweep", lane_list(stopped)));
+    u_ring.access(1'b0, read_lane + 1, LANE_CONTROL, 32'h0, data, error, answered);
     if (!answered || !error)
       fail("read of a lane-domain register of a stopped lane answered without the error bit");
-    u_ring.access(1'b1, 7, LANE_CONTROL, lane_control(40), data, error, answered);
+    u_ring.access(1'b1, write_lane + 1, LANE_CONTROL, lane_control(limits[1]), data, error, answered);
     if (!answered || !error)
       fail("write to a lane-domain register of a stopped lane answered without the error bit");
 
     // a second write waits behind the first, which is still open in the lane domain
-    u_ring.access(1'b1, 7, LANE_CONTROL, lane_control(40), data, error, answered);
+    u_ring.access(1'b1, write_lane + 1, LANE_CONTROL, lane_control(limits[1]), data, error, answered);
     if (!answered || !error)
       fail("second write to a lane-domain register of a stopped lane answered without the error bit");
 
     // the other lanes go on, with its clock back the lane raises its own LOS and hunts
-    wait_sweep_at(burst_time(frame, 0, 11, 10));
+    wait_sweep_at(burst_time(frame, subframe, symbol, 10));
     @(posedge clk_lane[0]);
     for (int lane = 0; lane < 8; lane++)
       if (stopped[lane])
@@ -1198,43 +1301,55 @@ module fhc_top_tb;
       end
 
     // the write that timed out takes effect once the clock is back
-    expect_register(7, LANE_CONTROL, '1, lane_control(40), "lane 6 control after its clock came back");
-    wait_sweep_at(burst_time(frame, 0, 11, 14));
+    expect_register(write_lane + 1, LANE_CONTROL, '1, lane_control(limits[1]),
+                    $sformatf("lane %0d control after its clock came back", write_lane));
+    wait_sweep_at(burst_time(frame, subframe, symbol, 14));
     if (zero_bursts == 0)
-      fail("no zero bursts for lanes 1, 5 and 6 after their clocks stopped");
-    $display("lane clock stop: %0d zero bursts for lanes 1, 5 and 6, %0d sweeps", zero_bursts, sweeps_seen);
-    check_lanes_up(~stopped);
+      fail($sformatf("no zero bursts for lanes %s after their clocks stopped", lane_list(stopped)));
+    $display("lane clock stop: %0d zero bursts for lanes %s, %0d sweeps", zero_bursts, lane_list(stopped), sweeps_seen);
+    check_lanes_up(lanes & ~stopped);
   endtask
 
   task automatic test_workload();
+    case_file cases;
+    logic [7:0] lanes;
+    int hfn;
+    int bfn;
     int lag [8];
     int frame;
+    int subframe;
+    int symbol;
+    int streams;
     real lane_rate;
     real worst_lane;
     int window_sweeps;
     int good_at_start [8];
 
-    // all lanes spread over 4 us, joining at symbol 0 of subframe 1, the FFT returns a beat every cycle
+    cases = open_case("workload");
+    read_links(cases, lanes, hfn, bfn, lag);
+    read_first_sweep(cases, frame, subframe, symbol);
+    void'(cases.need("sections", 9));
+    void'(cases.need("return", -5));
+    cases.check_all_read();
+
+    // the lanes join at the first symbol of a slot while the FFT returns a beat every cycle
     watchdog_ns = 3.3 * HYPERFRAME_NS;
-    frame = 341 % 256;
-    lag_spread(lag, SKEW_CYCLES);
-    sweep_required = '1;
-    start_links(8'hff, 12, 341, HYPERFRAME_CYCLES - LEAD_CYCLES, lag);
-    hunt_with_core_asleep(14);
-    load_full_sections(8'(frame), 4'd1, 0, 64);
+    sweep_required = lanes_axc(lanes);
+    start_links(lanes, hfn, bfn, HYPERFRAME_CYCLES - LEAD_CYCLES, lag);
+    hunt_with_core_asleep((hfn + 2) % HFN_COUNT);
+    push_descriptors(cases, "sections");
     wait_cplane_idle();
 
     // back-to-back return streams over the whole run
-    for (int n = 0; n < 896; n++)
-      u_fft_return.push(8'(frame), 4'd1, n / 64, n % 64, 0);
+    push_returns(cases, "return", streams);
 
-    wait_sweep_at(burst_time(frame, 1, 0, 0));
+    wait_sweep_at(burst_time(frame, subframe, symbol, 0));
     window_sweeps = sweeps_seen;
     for (int lane = 0; lane < 8; lane++)
       good_at_start[lane] = lane_good_bursts[lane];
-    wait_sweep_at(burst_time(frame, 1, 0, 16));
+    wait_sweep_at(burst_time(frame, subframe, symbol, 16));
     window_sweeps = sweeps_seen - window_sweeps;
-    check_first_sweep(burst_time(frame, 1, 0, 0), '1);
+    check_first_sweep(burst_time(frame, subframe, symbol, 0), lanes_axc(lanes));
 
     // lanes: intact samples per lane cycle over the sweeps seen, 64 samples of 8 AxC per 512 lane cycles
     worst_lane = 2.0;
@@ -1260,7 +1375,7 @@ module fhc_top_tb;
       fail($sformatf("lane samples per cycle %0.3f", worst_lane));
     if (max_latency > 16)
       fail($sformatf("return latency %0d cycles", max_latency));
-    check_lanes_up(8'hff);
+    check_lanes_up(lanes);
   endtask
 
   // SECTION_TABLES holds the two given {state, subframeId, frameId} values under their masks, in either table
@@ -1279,29 +1394,37 @@ module fhc_top_tb;
   endtask
 
   task automatic test_table_expiry();
+    case_file cases;
+    logic [7:0] lanes;
+    int hfn;
+    int bfn;
     int lag [8];
     int frame;
+    int subframe;
+    int symbol;
     longint stop_cycle;
     int accepted_before;
     logic [31:0] dropped_before;
 
-    // slot S is subframe 0 of frame 210, where lane 0 alone joins at symbol 11; the tables of S - 2 and S - 1
-    // (subframes 8 and 9 of frame 209) are filled while the scheduler time is unknown, and no return beat comes
+    // slot S is subframe 0 of the first sweep's frame, where lane 0 alone joins; the tables of S - 2 and S - 1
+    // (subframes 8 and 9 of the frame before) are filled while the scheduler time is unknown, and no return beat
+    // comes
+    cases = open_case("table_expiry");
+    read_links(cases, lanes, hfn, bfn, lag);
+    read_first_sweep(cases, frame, subframe, symbol);
+    void'(cases.need("descriptor", 9));
+    void'(cases.need("late_descriptor", 9));
+    cases.check_all_read();
+
     watchdog_ns = $realtime + 1.5e6;
-    frame = 1234 % 256;
-    for (int lane = 0; lane < 8; lane++)
-      lag[lane] = 0;
-    park_lanes(8'hfe);
-    start_links(8'h01, 9, 1234, HYPERFRAME_CYCLES - LEAD_CYCLES, lag);
-    hunt_with_core_asleep(11);
+    park_lanes(~lanes);
+    start_links(lanes, hfn, bfn, HYPERFRAME_CYCLES - LEAD_CYCLES, lag);
+    hunt_with_core_asleep((hfn + 2) % HFN_COUNT);
 
     // S - 2 and S - 1 fill both tables, the first descriptor of S waits and one more is taken behind it
     u_ring.read_register(0, TOP_DROPPED_DESCRIPTORS, dropped_before);
     accepted_before = cpl_accepted;
-    for (int slot = 0; slot < 3; slot++)
-      for (int g = 0; g < 3; g++)
-        u_cplane.push(descriptor(8'(slot < 2 ? frame - 1 : frame), 4'(slot < 2 ? slot + 8 : 0), 0, 14,
-                                 'h600 + 16 * slot + g, 10 * g, 10, g), g == 2, 0);
+    push_descriptors(cases, "descriptor");
     core_cycles(400);
     if (cpl_accepted - accepted_before != 8)
       fail($sformatf("%0d descriptors taken with both tables full, expected 8", cpl_accepted - accepted_before));
@@ -1310,8 +1433,8 @@ module fhc_top_tb;
 
     // T = S once lane 0 joins: the table of S - 2 is released and takes the descriptors of S
     sweep_required = lane_axc(0);
-    wait_sweep_at(burst_time(frame, 0, 11, 1));
-    check_first_sweep(burst_time(frame, 0, 11, 0), lane_axc(0));
+    wait_sweep_at(burst_time(frame, subframe, symbol, 1));
+    check_first_sweep(burst_time(frame, subframe, symbol, 0), lane_axc(0));
     expect_slot(frame, 0, "scheduler time from lane 0");
     if (cpl_accepted - accepted_before != 9)
       fail($sformatf("%0d descriptors taken at T = S, expected 9", cpl_accepted - accepted_before));
@@ -1336,10 +1459,7 @@ module fhc_top_tb;
 
     // a descriptor of S, now before T, and one of S + 4, after T + 2, are discarded; S + 2 takes the free table
     accepted_before = cpl_accepted;
-    u_cplane.push(descriptor(8'(frame), 4'd0, 0, 14, 'h6f0, 50, 10, 5), 1'b0, 0);
-    u_cplane.push(descriptor(8'(frame), 4'd4, 0, 14, 'h6f4, 50, 10, 5), 1'b0, 0);
-    for (int g = 0; g < 2; g++)
-      u_cplane.push(descriptor(8'(frame), 4'd2, 2, 5, 'h640 + g, 20 * g, 20, 8 + g), g == 1, 0);
+    push_descriptors(cases, "late_descriptor");
     wait_cplane_idle();
     if (cpl_accepted - accepted_before != 4)
       fail($sformatf("%0d of 4 descriptors taken at T = S + 1", cpl_accepted - accepted_before));
@@ -1350,71 +1470,188 @@ module fhc_top_tb;
   endtask
 
   task automatic test_sweep_rejoin();
+    case_file cases;
+    logic [7:0] lanes;
+    int hfn;
+    int bfn;
     int lag [8];
     int frame;
+    int subframe;
+    int symbol;
+    int trailing_lane;
+    case_values_t out_check;
+    case_values_t back_check;
+    int return_position;
     int left_sweeps;
     int first_back;
     logic [63:0] first_back_mask;
 
-    // every lane leaves the sweep in symbol 11 and comes back when all but lane 7 have written the start of the
-    // body of symbol 12; the time base is taken from the earliest lane as it stood on its return, so every lane
-    // joins at symbol 12
-    watchdog_ns = 4.0 * HYPERFRAME_NS;
-    frame = 1234 % 256;
-    for (int lane = 0; lane < 8; lane++)
-      lag[lane] = REJOIN_LAG * lane;
-    lag[7] = REJOIN_TRAIL;
-    sweep_required = '1;
-    start_links(8'hff, 9, 1234, HYPERFRAME_CYCLES - LEAD_CYCLES, lag);
-    hunt_with_core_asleep(11);
-    wait_sweep_at(burst_time(frame, 0, 11, 20));
-    check_first_sweep(burst_time(frame, 0, 11, 0), '1);
+    // every lane leaves the sweep in the first symbol and comes back when all but the trailing lane have written
+    // the start of the body of the next; the time base is taken from the earliest lane as it stood on its return,
+    // so every lane joins at that symbol
+    cases = open_case("sweep_rejoin");
+    read_links(cases, lanes, hfn, bfn, lag);
+    read_first_sweep(cases, frame, subframe, symbol);
+    trailing_lane = cases.value("trailing_lane");
+    out_check = cases.values("out_check", 2);
+    return_position = cases.value("return_position");
+    back_check = cases.values("back_check", 2);
+    cases.check_all_read();
 
-    // every lane out: the rest of symbol 11 as zeros, then no sweep
-    zero_allowed = 8'hff;
+    watchdog_ns = 4.0 * HYPERFRAME_NS;
+    sweep_required = lanes_axc(lanes);
+    start_links(lanes, hfn, bfn, HYPERFRAME_CYCLES - LEAD_CYCLES, lag);
+    hunt_with_core_asleep((hfn + 2) % HFN_COUNT);
+    wait_sweep_at(burst_time(frame, subframe, symbol, 20));
+    check_first_sweep(burst_time(frame, subframe, symbol, 0), lanes_axc(lanes));
+
+    // every lane out: the rest of the symbol as zeros, then no sweep
+    zero_allowed = lanes;
     u_ring.write_register(0, TOP_LANE_MASK, 32'h0);
-    wait_lane_position(7, 12, 420 * 32);
-    if (u_burst_checker.current_time != burst_time(frame, 0, 11, 31) || cycle - last_burst_cycle < 1000)
-      fail($sformatf("symbol 11 not closed with zero bursts: last sweep at %s, last beat %0d cycles ago",
+    wait_lane_position(trailing_lane, out_check[0], out_check[1] * 32);
+    if (u_burst_checker.current_time != burst_time(frame, subframe, symbol, 31) || cycle - last_burst_cycle < 1000)
+      fail($sformatf("symbol %0d not closed with zero bursts: last sweep at %s, last beat %0d cycles ago", symbol,
                      time_text(u_burst_checker.current_time), cycle - last_burst_cycle));
     zero_allowed = '0;
     left_sweeps = sweeps_seen;
     expect_register(0, TOP_LANE_STATUS, 32'hff00, 32'h0, "no lane in the sweep");
-    expect_slot(frame, 0, "scheduler time with no lane in the sweep");
+    expect_slot(frame, subframe, "scheduler time with no lane in the sweep");
 
-    // every lane back, lane 7 alone short of the body of symbol 12
-    wait_lane_position(0, 12, REJOIN_POSITION * 32);
+    // every lane back, the trailing lane alone short of the body of the next symbol
+    wait_lane_position(0, body_hfn(subframe, symbol + 1), return_position * 32);
     if (sweeps_seen != left_sweeps)
       fail($sformatf("%0d sweeps with no lane in the sweep", sweeps_seen - left_sweeps));
-    u_ring.write_register(0, TOP_LANE_MASK, 32'hff);
-    $display("sweep rejoin: lanes back with lane 7 at HFN %0d cycle %0d, lane 0 at HFN %0d cycle %0d",
-             source_now_hfn[7], source_now_cycle[7], source_now_hfn[0], source_now_cycle[0]);
+    u_ring.write_register(0, TOP_LANE_MASK, 32'(lanes));
+    $display("sweep rejoin: lanes back with lane %0d at HFN %0d cycle %0d, lane 0 at HFN %0d cycle %0d", trailing_lane,
+             source_now_hfn[trailing_lane], source_now_cycle[trailing_lane], source_now_hfn[0], source_now_cycle[0]);
 
-    // lane 7 past burst 4 of symbol 12: the first sweep after burst 31 of symbol 11 is burst 0 of symbol 12 with
-    // every AxC (a sweep is logged when the next one begins)
-    wait_lane_position(7, 13, 44 * 32);
+    // the trailing lane past burst 4 of the next symbol: the first sweep after burst 31 of the first symbol is
+    // burst 0 of the next with every AxC (a sweep is logged when the next one begins)
+    wait_lane_position(trailing_lane, back_check[0], back_check[1] * 32);
     if (sweeps_seen < left_sweeps + 2) begin
       fail($sformatf("no sweep after every lane came back, the join rule gives %s",
-                     time_text(burst_time(frame, 0, 12, 0))));
+                     time_text(burst_time(frame, subframe, symbol + 1, 0))));
     end
     else begin
       first_back = sweep_log_time[left_sweeps + 1];
       first_back_mask = sweep_log_mask[left_sweeps + 1];
-      if (first_back != burst_time(frame, 0, 12, 0))
+      if (first_back != burst_time(frame, subframe, symbol + 1, 0))
         fail($sformatf("first sweep after every lane came back at %s, the join rule gives %s", time_text(first_back),
-                       time_text(burst_time(frame, 0, 12, 0))));
-      if (first_back_mask != '1)
+                       time_text(burst_time(frame, subframe, symbol + 1, 0))));
+      if (first_back_mask != lanes_axc(lanes))
         fail($sformatf("first sweep after every lane came back holds AxC %h", first_back_mask));
       $display("sweep rejoin: first sweep after the return at %s, %0d sweeps since", time_text(first_back),
                sweeps_seen - left_sweeps - 1);
     end
-    check_lanes_up(8'hff);
+    check_lanes_up(lanes);
   endtask
 
-  // lane registers against the line: the links reach RF sync in HFN 149 and cross a radio-frame boundary
-  task automatic test_lane_registers();
+  task automatic test_empty_sweep_skew();
+    case_file cases;
+    logic [7:0] lanes;
+    int hfn;
+    int bfn;
     int lag [8];
     int frame;
+    int subframe;
+    int symbol;
+    int reset_lane;
+    case_values_t return_point;
+    int sent_before;
+    int rejoin_symbol;
+    int left_sweeps;
+    int first_back;
+    logic [63:0] first_back_mask;
+    logic [31:0] stale;
+
+    cases = open_case("empty_sweep_skew");
+    read_links(cases, lanes, hfn, bfn, lag);
+    read_first_sweep(cases, frame, subframe, symbol);
+    reset_lane = cases.value("reset_lane");
+    return_point = cases.values("return_point", 2);
+    rejoin_symbol = cases.value("rejoin_symbol");
+    cases.check_all_read();
+
+    watchdog_ns = 5.4 * HYPERFRAME_NS;
+    sweep_required = lanes_axc(lanes);
+    start_links(lanes, hfn, bfn, HYPERFRAME_CYCLES - LEAD_CYCLES, lag);
+    hunt_with_core_asleep((hfn + 2) % HFN_COUNT);
+    wait_sweep_at(burst_time(frame, subframe, symbol, 2));
+    check_first_sweep(burst_time(frame, subframe, symbol, 0), lanes_axc(lanes));
+
+    // every lane out and one lane reset in the first symbol: the rest of it as zeros, then no sweep until the reset
+    // lane has its new run
+    sweep_required = '0;
+    zero_allowed = lanes;
+    continuous = 1'b0;
+    rst_lane_n[reset_lane] = 1'b0;
+    #100ns;
+    rst_lane_n[reset_lane] = 1'b1;
+    u_ring.write_register(0, TOP_LANE_MASK, 32'h0);
+    if (source_now_hfn[reset_lane] != 8'(body_hfn(subframe, symbol))
+        || source_now_cycle[reset_lane] > 14'(HYPERFRAME_CYCLES - 200))
+      fail($sformatf("lane %0d reset released too close to its next K28.5", reset_lane));
+    wait_sweep_at(burst_time(frame, subframe, symbol, 30));
+    core_cycles(3000);
+    if (u_burst_checker.current_time != burst_time(frame, subframe, symbol, 31) || cycle - last_burst_cycle < 1000)
+      fail($sformatf("symbol %0d not closed with zero bursts: last sweep at %s, last beat %0d cycles ago", symbol,
+                     time_text(u_burst_checker.current_time), cycle - last_burst_cycle));
+    zero_allowed = '0;
+    left_sweeps = sweeps_seen;
+    expect_register(0, TOP_LANE_STATUS, 32'hff00, 32'h0, "no lane in the sweep");
+
+    // every lane back while the reset lane has written 31 positions of its new run and the others their whole runs
+    wait_lane_position(reset_lane, return_point[0], return_point[1]);
+    if (sweeps_seen != left_sweeps)
+      fail($sformatf("%0d sweeps with no lane in the sweep", sweeps_seen - left_sweeps));
+    sent_before = int'(source_now_cycle[reset_lane]);
+    u_ring.write_register(0, TOP_LANE_MASK, 32'(lanes));
+    $display("empty sweep: lanes back during lane %0d's cycles %0d to %0d of HFN %0d, its run from position 386",
+             reset_lane, sent_before, source_now_cycle[reset_lane], source_now_hfn[reset_lane]);
+    sweep_required = lanes_axc(lanes);
+
+    // the earliest position taken is the reset lane's run start, so every lane joins at the first symbol whose
+    // body starts at or after it, and no burst of that symbol may hold a stale entry
+    wait_sweep_at(burst_time(frame, subframe, rejoin_symbol, 0));
+    continuous = 1'b1;
+    wait_sweep_at(burst_time(frame, subframe, rejoin_symbol, 4));
+    if (sweeps_seen < left_sweeps + 2) begin
+      fail($sformatf("no sweep after every lane came back, the join rule gives %s",
+                     time_text(burst_time(frame, subframe, rejoin_symbol, 0))));
+    end
+    else begin
+      first_back = sweep_log_time[left_sweeps + 1];
+      first_back_mask = sweep_log_mask[left_sweeps + 1];
+      if (first_back != burst_time(frame, subframe, rejoin_symbol, 0))
+        fail($sformatf("first sweep after every lane came back at %s, the join rule gives %s", time_text(first_back),
+                       time_text(burst_time(frame, subframe, rejoin_symbol, 0))));
+      if (first_back_mask != lanes_axc(lanes))
+        fail($sformatf("first sweep after every lane came back holds AxC %h", first_back_mask));
+      $display("empty sweep: first sweep after the return at %s", time_text(first_back));
+    end
+    u_ring.read_register(0, TOP_STALE_ENTRIES, stale);
+    $display("empty sweep: %0d stale entries", stale);
+    check_lanes_up(lanes);
+  endtask
+
+  // lane registers against the line, across a radio-frame boundary
+  task automatic test_lane_registers();
+    case_file cases;
+    logic [7:0] lanes;
+    int hfn;
+    int bfn;
+    int lag [8];
+    int frame;
+    int subframe;
+    int symbol;
+    int trailing_lane;
+    case_values_t first_toggle;
+    case_values_t second_toggle;
+    int dropped_lane;
+    int corrupted_lane;
+    int stopped_lane;
+    int sync_hfn;
+    int boundary_bfn;
     longint release_cycle;
     longint latency [8];
     longint sorted [$];
@@ -1427,15 +1664,25 @@ module fhc_top_tb;
     int after_position [8];
     int position;
 
+    cases = open_case("lane_registers");
+    read_links(cases, lanes, hfn, bfn, lag);
+    read_first_sweep(cases, frame, subframe, symbol);
+    trailing_lane = cases.value("trailing_lane");
+    first_toggle = cases.values("first_toggle", 2);
+    dropped_lane = cases.value("dropped_comma_lane");
+    corrupted_lane = cases.value("corrupted_comma_lane");
+    second_toggle = cases.values("second_toggle", 2);
+    void'(cases.need("late_descriptor", 9));
+    stopped_lane = cases.value("stopped_lane");
+    cases.check_all_read();
+
+    // the links reach RF sync in the last HFN of a radio frame, and the lanes check in HFN 0 of the next BFN
+    sync_hfn = (hfn + 2) % HFN_COUNT;
+    boundary_bfn = (bfn + 1) % BFN_COUNT;
     watchdog_ns = 4.6 * HYPERFRAME_NS;
-    frame = 701 % 256;
-    for (int lane = 0; lane < 8; lane++)
-      lag[lane] = lane * 30;
-    // lane 5 trails the others, so the scheduler's time base comes from it
-    lag[5] = 300;
-    sweep_required = '1;
-    start_links(8'hff, 147, 700, HYPERFRAME_CYCLES - LEAD_CYCLES, lag);
-    hunt_with_core_asleep(149);
+    sweep_required = lanes_axc(lanes);
+    start_links(lanes, hfn, bfn, HYPERFRAME_CYCLES - LEAD_CYCLES, lag);
+    hunt_with_core_asleep(sync_hfn);
     release_cycle = cycle;
 
     // every lane: IDENTITY answered at once from the ring domain, a write to a read-only register fails at once
@@ -1446,34 +1693,35 @@ module fhc_top_tb;
         fail($sformatf("write to lane %0d LANE_STATUS answered %0d, error %0d", lane, answered, error));
     end
 
-    // every lane up for more than 32 positions in HFN 149: all lanes leave the sweep and join again, so the
+    // every lane up for more than 32 positions in the sync HFN: all lanes leave the sweep and join again, so the
     // scheduler takes its time again from the written positions, and the first sweep is still symbol 0 of the
     // next slot with every lane
-    wait_lane_position(5, 149, 440 * 32);
-    expect_register(6, LANE_CORE_STATUS, 32'h000ffe00, {12'b0, 8'd149, 12'ha00}, "lane 5 up in HFN 149");
+    wait_lane_position(trailing_lane, first_toggle[0], first_toggle[1] * 32);
+    expect_register(trailing_lane + 1, LANE_CORE_STATUS, 32'h000ffe00, {12'b0, 8'(sync_hfn), 12'ha00},
+                    $sformatf("lane %0d up in HFN %0d", trailing_lane, sync_hfn));
     u_ring.write_register(0, TOP_LANE_MASK, 32'h0);
     ring_cycles(4);
-    u_ring.write_register(0, TOP_LANE_MASK, 32'hff);
+    u_ring.write_register(0, TOP_LANE_MASK, 32'(lanes));
 
-    // lane 2 misses its K28.5 at the start of HFN 0 (sent as D.28.5): a single miss has no effect
-    wait_lane_position(2, 149, HYPERFRAME_CYCLES - 200);
-    source_drop_comma[2] = 1'b1;
+    // one lane misses its K28.5 at the start of HFN 0 (sent as D.28.5): a single miss has no effect
+    wait_lane_position(dropped_lane, sync_hfn, HYPERFRAME_CYCLES - 200);
+    source_drop_comma[dropped_lane] = 1'b1;
 
-    // lane 7 receives its K28.5 at the start of HFN 0 with a code violation: one violation, and a single miss
-    corrupt_comma(7, 0);
+    // another receives its K28.5 at the start of HFN 0 with a code violation: one violation, and a single miss
+    corrupt_comma(corrupted_lane, 0);
 
-    // again at the start of HFN 0, with lane 5 short of the body of symbol 0 and lane 0, ten positions ahead,
-    // past it: the time base must come from the trailing lane, so symbol 0 is still swept with every lane
-    wait_lane_position(5, 0, TOGGLE_CYCLE);
+    // again at the start of HFN 0, with the trailing lane short of the body of symbol 0 and a lane ahead past it:
+    // the time base must come from the trailing lane, so symbol 0 is still swept with every lane
+    wait_lane_position(trailing_lane, second_toggle[0], second_toggle[1] * 32);
     u_ring.write_register(0, TOP_LANE_MASK, 32'h0);
     ring_cycles(4);
-    u_ring.write_register(0, TOP_LANE_MASK, 32'hff);
-    $display("lane registers: lanes back in the sweep with lane 5 at cycle %0d, lane 0 at cycle %0d of HFN 0",
-             source_now_cycle[5], source_now_cycle[0]);
-    source_drop_comma[2] = 1'b0;
+    u_ring.write_register(0, TOP_LANE_MASK, 32'(lanes));
+    $display("lane registers: lanes back in the sweep with lane %0d at cycle %0d, lane 0 at cycle %0d of HFN 0",
+             trailing_lane, source_now_cycle[trailing_lane], source_now_cycle[0]);
+    source_drop_comma[dropped_lane] = 1'b0;
 
     // mid-hyperframe in HFN 0: lane position, numbers and status of every lane against its line
-    wait_lane_position(5, 0, 3000);
+    wait_lane_position(trailing_lane, 0, 3000);
     for (int lane = 0; lane < 8; lane++) begin
       before_position[lane] = (source_now_hfn[lane] == 8'd0) ? int'(source_now_cycle[lane]) / 32 : -1;
       u_ring.read_register(lane + 1, LANE_CORE_STATUS, data);
@@ -1483,14 +1731,15 @@ module fhc_top_tb;
       if (before_position[lane] < 8 || position < before_position[lane] - 3 || position > after_position[lane])
         fail($sformatf("lane %0d lane_pos %0d, line at positions %0d to %0d", lane, position,
                        before_position[lane], after_position[lane]));
-      if (data[11:9] != 3'b101 || data[19:12] != 8'd0 || data[31:20] != 12'd701)
-        fail($sformatf("lane %0d core status %h: expected up, ready, no stall, HFN 0, BFN 701", lane, data));
+      if (data[11:9] != 3'b101 || data[19:12] != 8'd0 || data[31:20] != 12'(boundary_bfn))
+        fail($sformatf("lane %0d core status %h: expected up, ready, no stall, HFN 0, BFN %0d", lane, data,
+                       boundary_bfn));
       expect_register(lane + 1, LANE_STATUS, 32'hffc0ff, 32'h00c003, $sformatf("lane %0d status in HFN 0", lane));
-      if (lane == 7) begin
+      if (lane == corrupted_lane) begin
         // the running disparity after an invalid symbol is free, so the next symbol may count as well
         u_ring.read_register(lane + 1, LANE_VIOLATIONS, data);
         if (data != 32'd1 && data != 32'd2)
-          fail($sformatf("lane 7 VIOLATIONS reads %0d after one corrupted K28.5", data));
+          fail($sformatf("lane %0d VIOLATIONS reads %0d after one corrupted K28.5", lane, data));
       end
       else begin
         expect_register(lane + 1, LANE_VIOLATIONS, '1, 32'h0, $sformatf("lane %0d violations", lane));
@@ -1498,18 +1747,19 @@ module fhc_top_tb;
       expect_register(lane + 1, LANE_SYNC_LOSSES, '1, 32'h0, $sformatf("lane %0d sync losses", lane));
       expect_register(lane + 1, LANE_OVERFLOWS, '1, 32'h0, $sformatf("lane %0d overflows", lane));
     end
-    check_first_sweep(burst_time(frame, 0, 0, 0), '1);
+    check_first_sweep(burst_time(frame, subframe, symbol, 0), lanes_axc(lanes));
 
     // the scheduler time is known: descriptors of a slot before T and after T + 2 are discarded and counted
-    expect_register(0, TOP_SCHEDULER_TIME, 32'h80fff000, {1'b1, 7'b0, 8'(frame), 4'd0, 12'b0}, "scheduler time");
+    expect_register(0, TOP_SCHEDULER_TIME, 32'h80fff000, {1'b1, 7'b0, 8'(frame), 4'(subframe), 12'b0},
+                    "scheduler time");
     expect_register(0, TOP_DROPPED_DESCRIPTORS, '1, 32'h0, "dropped descriptors before the window test");
-    u_cplane.push(descriptor(8'(frame), 4'd3, 0, 14, 'h123, 0, 10, 1), 1'b0, 0);
-    u_cplane.push(descriptor(8'(frame - 1), 4'd9, 0, 14, 'h124, 0, 10, 2), 1'b0, 0);
+    push_descriptors(cases, "late_descriptor");
     wait_cplane_idle();
-    expect_register(0, TOP_DROPPED_DESCRIPTORS, '1, 32'h2, "descriptors of slots T - 1 and T + 3");
+    expect_register(0, TOP_DROPPED_DESCRIPTORS, '1, 32'(cases.lines("late_descriptor", 9)),
+                    "descriptors of slots T - 1 and T + 3");
 
     // after the whole of HFN 0: ARRIVAL of every lane is the core-cycle count at its step into HFN 0
-    wait_lane_position(5, 1, 400);
+    wait_lane_position(trailing_lane, 1, 400);
     lowest = 64'h7fffffff;
     highest = -64'h7fffffff;
     for (int lane = 0; lane < 8; lane++) begin
@@ -1529,20 +1779,21 @@ module fhc_top_tb;
           || latency[lane] > sorted[4] + ARRIVAL_SPREAD || latency[lane] < sorted[4] - ARRIVAL_SPREAD)
         fail($sformatf("lane %0d ARRIVAL %0d core cycles after its line's boundary, the lanes' median %0d", lane,
                        latency[lane], sorted[4]));
-    check_lanes_up(8'hff);
+    check_lanes_up(lanes);
 
-    // a core reset while lane 3's clock is stopped in the middle of a run: the core side must not become ready
+    // a core reset while a lane's clock is stopped in the middle of a run: the core side must not become ready
     // before it has seen that run end, which it cannot while the clock is stopped
     sweep_required = '0;
-    @(posedge clk_lane[3]);
-    lane_clock_on[3] = 1'b0;
+    @(posedge clk_lane[stopped_lane]);
+    lane_clock_on[stopped_lane] = 1'b0;
     core_cycles(20);
     rst_core_n = 1'b0;
     core_cycles(8);
     #0.2ns;
     rst_core_n = 1'b1;
     core_cycles(100);
-    expect_register(4, LANE_CORE_STATUS, 32'ha00, 32'h0, "lane 3 core side after a core reset with its clock stopped");
+    expect_register(stopped_lane + 1, LANE_CORE_STATUS, 32'ha00, 32'h0,
+                    $sformatf("lane %0d core side after a core reset with its clock stopped", stopped_lane));
   endtask
 
   initial begin
@@ -1566,6 +1817,7 @@ module fhc_top_tb;
       "workload": test_workload();
       "lane_registers": test_lane_registers();
       "sweep_rejoin": test_sweep_rejoin();
+      "empty_sweep_skew": test_empty_sweep_skew();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();

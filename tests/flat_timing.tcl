@@ -69,6 +69,54 @@ proc judge {pass text} {
   puts "[result_word $pass] $text"
 }
 
+# In shift mode one test clock reaches each partition's core pin through the top's trunk and its
+# lane and ring pins almost directly, which the partitions' own shift-mode timing, with the clock
+# at every pin at once, does not see. No register's data pin is in use while the chains shift:
+# each scan cell selects its scan input (its SE pin held at 1 by the mode's constants, which the
+# cell's own conditional checks on D exclude), and the flops without a scan twin, the
+# synchronizers' stages, shift nothing and reach no scan input. Data pins are therefore not timed
+# in this mode; scan inputs, resets and clock gates are. Both conditions are checked here and fail
+# the check when broken. FLAT_PROBE_SCAN counts one scan flop among the flops without a twin, and
+# FLAT_PROBE_ENABLE holds one scan enable at 0: each must fail.
+if {$mode eq "shift"} {
+  set unscanned_clocks {}
+  set data_pins {}
+  set scan_inputs {}
+  set enables {}
+  foreach cell [all_registers -cells] {
+    set ref [get_property $cell ref_name]
+    if {[string match SDF* $ref]} {
+      lappend scan_inputs [pin_named $cell SI]
+      lappend enables [pin_named $cell SE]
+      lappend data_pins [pin_named $cell D]
+    } elseif {[string match DFF* $ref]} {
+      lappend unscanned_clocks [pin_named $cell CLK]
+      lappend data_pins [pin_named $cell D]
+    }
+  }
+  if {[info exists ::env(FLAT_PROBE_SCAN)]} {
+    set probe [get_cells -of_objects [lindex $scan_inputs 0]]
+    lappend unscanned_clocks [pin_named $probe CLK]
+    puts "probe: [get_full_name $probe] counted as a flop without a scan twin"
+  }
+  if {[info exists ::env(FLAT_PROBE_ENABLE)]} {
+    set_case_analysis 0 [lindex $enables 0]
+    puts "probe: [get_full_name [lindex $enables 0]] held at 0"
+  }
+  set free_enables 0
+  foreach pin $enables {
+    if {[sta::pin_sim_logic_value $pin] ne "1"} {
+      incr free_enables
+    }
+  }
+  set leaks [find_timing_paths -from $unscanned_clocks -to $scan_inputs -unconstrained -path_delay max \
+    -group_path_count 1]
+  judge [expr {[llength $unscanned_clocks] > 0 && [llength $enables] > 0 && !$free_enables && ![llength $leaks]}] \
+    [format "shift: %d scan cells, %d of them with scan enable not at 1; %d flops without a scan twin, %d paths from them to a scan input" \
+      [llength $enables] $free_enables [llength $unscanned_clocks] [llength $leaks]]
+  set_false_path -to $data_pins
+}
+
 # worst slack of every path group, setup and hold, at each corner
 foreach corner $corners {
   foreach {side check} {max setup min hold} {

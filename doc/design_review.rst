@@ -5,7 +5,8 @@ The plan was reviewed against the requirements before design work began, by work
 and keeping only the faults that a failing case shows. Eleven findings (DR-1 to DR-11) came from the first review
 and four (R2-1 to R2-4) from a second one. Each is fixed in the plan or the interface document. Eleven more (R3-1 to
 R3-11) came from a review of the registered partition edge and the scheduler's join change, made on the documents,
-the RTL and unit simulations of the grant loop outside the repository; those still open say so.
+the RTL and unit simulations of the grant loop outside the repository; those still open say so. R3-12 came
+from running the bench case written for R3-7.
 Bench runs are named by their plusargs. ``fhc_top_tb`` and ``fhc_lane_tb`` are the top and partition testbenches.
 
 .. list-table::
@@ -168,7 +169,10 @@ Bench runs are named by their plusargs. ``fhc_top_tb`` and ``fhc_lane_tb`` are t
        begin at about 4.8 us of skew, below the 5.3 us the plan gave. The required 4 us case keeps about six
        positions of margin.
      - The plan and the interface give 4.8 us for lanes that come back to an empty sweep.
-     - not run (open): a top case with 4.8 us of skew and a lane back after 31 positions
+     - ``fhc_top_tb +test=empty_sweep_skew`` (lanes spread over 4.797 us, lane 0 back 31 positions into its run):
+       fails, open. The sweep joins at symbol 10 with all 64 AxC as expected, but leaves 2 stale entries (burst 0
+       of symbol 10, AxC 56, the leading lane's first AxC); at 4.76 us it passes. The test stays in the bench,
+       outside the twelve runs of the plusargs list.
    * - R3-8
      - low
      - The reference model starts at the first symbol at or after each lane's run start, with no 1,024-cycle wait
@@ -192,6 +196,16 @@ Bench runs are named by their plusargs. ``fhc_top_tb`` and ``fhc_lane_tb`` are t
      - The change had no runs record, and the top had not been placed or timed with its boundary registers.
      - Runs record 18.
      - runs record 18
+   * - R3-12
+     - medium
+     - Found with the R3-7 case at spreads of 1,020, 1,060 and 1,160 lane cycles: a lane that counts as covered
+       only in the scheduler's last scan step is left out of the first sweep and of ``LANE_STATUS``, although the
+       join rule puts it in. When that lane is the last one scanned, the decision fires with every lane scanned
+       while the registered candidates still lack it. Whether it shows depends on the phase of the free-running
+       scan counter.
+     - open (RTL)
+     - not covered: the case file of ``empty_sweep_skew`` reproduces it with ``lag_cycles 1020 874 728 582 437
+       291 145 0``; no test in the bench holds that case
 
 The remaining budgets were recomputed and hold: the regroup read path (about 670 of 862 ps), the MAC, FFT and
 C-plane port paths, the lane input budget, the crossing bounds, the lane tree insertion (about 290 ps), core

@@ -2,7 +2,7 @@
 # the global route's repairs. The trunk's wires route round the band's buses where those crowd
 # M6, so that taps that the tree balanced by placement estimates come out up to 100 ps apart
 # (runs record 21). Each tap and chain takes delay buffers at its input until its arrival meets
-# the latest one's, in two rounds; only the changed nets are routed again.
+# the latest one's, in up to three rounds; only the changed nets are routed again.
 set block [ord::get_db_block]
 set pad_master BUFx2_ASAP7_75t_L
 set tap_pattern {^clk_tap_[0-9]+_[0-9]+_(core|port)$}
@@ -124,10 +124,12 @@ proc group_arrivals {} {
 # exists only once it has run in the session (SIGFPE in pointOffMacro otherwise)
 detailed_placement
 # The target is the latest group's arrival before any delay buffer, raised only where a group
-# without one comes later; padded groups then gain or lose buffers towards it. A target taken as
-# the latest arrival of each round ratchets up (runs record 21: 588 then 692 ps).
+# without one comes later; a target taken as the latest arrival of each round ratcheted up (runs
+# record 21: 588 then 692 ps). Groups only gain buffers, from a delay per buffer a little above
+# the measured one so that the first rounds fall short: removing a buffer after an incremental
+# route left the parasitics unusable (EST-0104).
 set pads [dict create]
-set pad_delay 22.0
+set pad_delay 24.0
 set before [group_arrivals]
 set arrivals $before
 set target -1e18
@@ -138,36 +140,32 @@ for {set round 1} {$round <= 3} {incr round} {
       set target [expr {max($target, $arrival + $offset)}]
     }
   }
-  global_route -start_incremental
-  set changed 0
+  set wants {}
+  set changes 0
   foreach group $groups arrival $arrivals {
     lassign $group name head sinks offset
     set have [expr {[dict exists $pads $name] ? [llength [dict get $pads $name]] : 0}]
-    set want [expr {max(0, $have + round(($target - $offset - $arrival) / $pad_delay))}]
+    lappend wants [expr {$have + max(0, int(floor(($target - $offset - $arrival) / $pad_delay + 0.3)))}]
+    incr changes [expr {abs([lindex $wants end] - $have)}]
+  }
+  # an incremental route without a change leaves the parasitics unusable (EST-0104)
+  if {!$changes} {
+    puts [format "clock_balance: round %d, target %.1f ps, no change" $round $target]
+    break
+  }
+  global_route -start_incremental
+  set changed 0
+  foreach group $groups arrival $arrivals want $wants {
+    lassign $group name head sinks offset
+    set have [expr {[dict exists $pads $name] ? [llength [dict get $pads $name]] : 0}]
     while {$have < $want} {
       lassign [$head getLocation] x y
       set pad_name ${name}_grt_delay$have
       regsub -all {[^A-Za-z0-9_]} $pad_name _ pad_name
       insert_buffer -buffer_cell $pad_master -load_pins [get_pins [$head getName]/A] \
         -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] -buffer_name $pad_name -net_name ${pad_name}_net
-      dict lappend pads $name [$block findInst $pad_name]
+      dict lappend pads $name [driver_inst [[$head findITerm A] getNet]]
       incr have
-      incr changed
-    }
-    while {$have > $want} {
-      set pad [lindex [dict get $pads $name] end]
-      dict set pads $name [lrange [dict get $pads $name] 0 end-1]
-      set input [[$pad findITerm A] getNet]
-      set output [[$pad findITerm Y] getNet]
-      foreach iterm [$output getITerms] {
-        if {[$iterm getInst] ne $pad} {
-          $iterm disconnect
-          $iterm connect $input
-        }
-      }
-      odb::dbInst_destroy $pad
-      odb::dbNet_destroy $output
-      incr have -1
       incr changed
     }
   }
@@ -185,7 +183,7 @@ for {set round 1} {$round <= 3} {incr round} {
     }
   }
   if {$count > 0 && $added > 0} {
-    set pad_delay [expr {$added / $count}]
+    set pad_delay [expr {1.1 * $added / $count}]
   }
   puts [format "clock_balance: round %d, target %.1f ps, %d buffers changed, %d in all, %.1f ps each" \
     $round $target $changed $count $pad_delay]

@@ -40,6 +40,7 @@ if {[info exists balance_core_clock]} {
   source $project_root/flow/scripts/clock_balance.tcl
   read_sdc $project_root/constraints/$level.func.sdc
   set_propagated_clock [all_clocks]
+  sta::find_timing_cmd 1
   set arrivals {}
   foreach pin [all_registers -clock clk_core -clock_pins] {
     set arrival [clock_arrival $pin clk_core slow max]
@@ -49,6 +50,9 @@ if {[info exists balance_core_clock]} {
   }
   set sorted [lsort -real $arrivals]
   set count [llength $sorted]
+  if {!$count} {
+    error "grt: no clk_core register with a clock arrival after the balance"
+  }
   puts [format "grt: clk_core balanced, at %d registers, slow: min %.1f p1 %.1f mean %.1f p99 %.1f max %.1f ps" \
     $count [lindex $sorted 0] [lindex $sorted [expr {$count / 100}]] [expr {[tcl::mathop::+ {*}$sorted] / $count}] \
     [lindex $sorted [expr {$count * 99 / 100}]] [lindex $sorted end]]

@@ -18,12 +18,13 @@ behind it with the logic between them, coloured by unit. The partition after rou
 
 The design is **not signed off** as a whole. The partition `fhc_lane` passes its sign-off: `signoff run
 signoff/fhc_lane.toml --record` prints SIGNOFF PASS with 27 checks passed (runs record 20, routed from commit dc9c951
-with the RTL of 9f81d5b). The top `fhc_top` ran to GDS and through its sign-off on that partition (record 20): SIGNOFF
-FAIL with 25 checks passed, clocks, IR and levels among them, and routing, drc, slack and electrical failed. That
-top routed its clock nets on M4 to M8, which kept the core trunk straight but breaks the specification's layer limit
-(M8 is for power), so the flow routes clocks on M4 to M7 again from commit 9e25958 and the top has to run again
-from global route. Figures name their runs record (in `runs/`) and commit; the runs table `runs/table.rst` has
-every run.
+with the RTL of 9f81d5b; record 21 ran it again on the same layout, setup +10.2 ps, hold +2.1 ps). The top `fhc_top`
+last went through its sign-off in record 20 with its clock nets on M4 to M8: SIGNOFF FAIL with 25 checks passed,
+clocks, IR and levels among them, and routing, drc, slack and electrical failed. M8 is for power, so the clocks
+route on M4 to M7 again, and the top is running again from its tree (record 21, commits 71436c5 to 2cac3d1): its
+core trunk's band-wide levels now stand in the band's lowest row, and its global-route stage balances the core
+clock again on the global route's parasitics. Figures name their runs record (in `runs/`) and commit; the runs
+table `runs/table.rst` has every run.
 
 RTL freeze was declared at commit 9c2c6f3 and broken for two reasons from reports and a failing test: the
 partition's `ent_ready` paths missed the 450 ps port budget by 30.9 ps in sign-off (records 16 and 17), and the
@@ -36,9 +37,10 @@ rtl check found in record 18. Every RTL register of the top keeps a flip-flop of
 
 Closed:
 - RTL of both levels at full size; benches, coverage and mutants pass on both levels (top mutants 28 of 30, control
-  20 of 20; partition 86.7% and control 95%). The 4 us lane-offset case: `fhc_top_tb +test=skew4us_hyperframe` gives
-  aligned bursts over all 64 AxC across a hyperframe boundary; lane throughput 1.000 sample per lane cycle, return
-  throughput 1.000 beat per cycle, return latency 13 cycles (limit 16).
+  20 of 20; partition 26 of 30, control 19 of 20). The 4 us lane-offset case: `fhc_top_tb +test=skew4us_hyperframe`
+  gives aligned bursts over all 64 AxC across a hyperframe boundary; lane throughput 1.000 sample per lane cycle,
+  return throughput 1.000 beat per cycle, return latency 13 cycles (limit 16). The benches read the figures of
+  each case from `tests/cases/` (record 21).
 - The partition from synthesis to GDS at 1.125 GHz and its sign-off (record 20): SIGNOFF PASS, setup +16.8 ps at
   SS, hold +2.1 ps at FF in both modes, rtl proved, IR drop 0.17% (limit 1.0%), utilization 56.8% (limit 58%),
   outline 10,666 um2 (goal 10,850 um2), detailed route from 16,280 markers to none in six iterations.
@@ -51,34 +53,38 @@ Closed:
   52%), threshold share, scan shift through all chains (partition 13 of 13, top 109 of 109), four-state reset,
   Gray-bus spread of all eight instances at both corners (72 of 72, `runs/gray_spread.rst`), lane clock skew 26.1
   ps and insertion 207.0 ps in every instance, flat.
+- Flat shift-mode timing no longer counts data pins, none of which is in use while the chains shift; the flat check
+  confirms that every scan cell's enable is held at 1 and that no flop without a scan twin reaches a scan input,
+  and fails when either breaks (two probes, record 21). On record 20's layouts shift-mode hold went from -154.5 ps
+  to -20.7 ps, the top's own shift-mode misses.
 
 Open (each miss of a sign-off run is a row of `signoff/pending`, with its figure):
-- The top on clocks routed to M7: with the trunk on M4 to M7 the global router took the trunk's right half around
-  the band's buses on M6 (324 um for 174 um on one net), that half came about 110 ps late, and setup ended at -61.6
-  ps against the repair's 10 ps margin (record 20). The fix within M7 is open; record 20's misses stand until the
-  top runs again: routing (923 nets above M7), drc (64 M8 spacing markers), hold -20.7 ps on 14 to 18 endpoints,
-  output setup -0.7 ps, slew over 320 ps on 15 pins (worst 404 ps on an input port buffer).
+- The top on clocks routed to M7 (record 21, in progress): after the first global route its core registers read
+  470.8 to 552.4 ps (p1 to p99) at SS, against 444.5 to 458.6 ps by the tree's estimates, as the trunk still
+  routes round the band's crowded M6. Balanced on those parasitics (161 delay buffers, target 550.8 ps) they read
+  533.0 to 585.5 ps; setup repair then met its 10 ps margin and functional hold its 10 ps margin with 1,583
+  buffers. Record 20's sign-off misses stand until the top's next sign-off: routing (923 nets above M7), drc (64
+  M8 spacing markers), hold -20.7 ps on 14 to 18 endpoints, output setup -0.7 ps, slew over 320 ps on 15 pins.
 - Flat timing over both levels (record 20): functional setup -57.1 ps and hold -54.2 ps, core skew 132.1 ps against
-  100 ps (insertion 466.5 ps meets 595 ps).
-- The floorplan script's routing-layer rule read only the flow's settings and passed record 20's top with clock
-  wires on M8. It now also reads the routed DEF: it fails that top (923 nets above M7, the count that sign-off
-  gives) and passes the partition. The top's own checks are to be run again on its next route.
-- Flat shift-mode hold across both levels: in shift mode the top drives each partition's `clk_core` pin early by
-  the partition's core insertion while its `clk_lane` and `clk_ring` pins see the test clock directly, so crossings
-  inside the partition see a skew that the partition's own shift-mode sign-off, with one test clock at every pin,
-  does not (-154.5 ps flat in record 20).
+  100 ps (insertion 466.5 ps meets 595 ps). The SRAMs are clocked 60 ps ahead of the registers and count among the
+  core sinks; with record 21's spread at global route the core skew stays above 100 ps.
+- Hold buffers after routing take only real misses: with any buffer the detailed router routes the whole block
+  again (16 minutes and 15,918 markers in its first iteration on the partition, record 21).
+- `fhc_top_tb +test=empty_sweep_skew` fails (review finding R3-7): lanes spread over 4.797 us back to an empty sweep
+  leave 2 stale entries where the specification allows none; it passes at 4.76 us. It stays in the bench, outside
+  the plusargs list, which holds the bench's twelve runs. The same case at other spreads shows a second fault
+  (R3-12): a lane that counts as covered only in the scheduler's last scan step is left out of the first sweep. No
+  test holds that case yet. Both need an RTL change.
 - Two open points of the interface specification, found in reading the RTL (section Where requests meet): a C-plane
   descriptor placed after its slot expired takes a table without being counted, and a domain whose clock stops
   through a ring reset can later act on a request that was never sent.
-- The review's open findings: the 4.8 us skew limit for lanes that return to an empty sweep is worked by hand and
-  not run (R3-7); the reference model has no 1,024-cycle wait (R3-8); the window around a returning lane's capture
-  instant is not given (R3-9); the top's register-name check does not look inside modules that keep their
-  hierarchy (R3-6). The decoder counts K28.x other than K28.5 as violations, where the interface counts only
-  invalid code groups.
+- The review's other open findings: the reference model has no 1,024-cycle wait (R3-8); the window around a
+  returning lane's capture instant is not given (R3-9); the top's register-name check does not look inside modules
+  that keep their hierarchy (R3-6). The decoder counts K28.x other than K28.5 as violations, where the interface
+  counts only invalid code groups.
 - Two top mutants survive: lane_up one lane cycle early, within the specification's six core cycles, and a comma
   compare that would also take K28.7, which a valid stream never carries.
-- Hand-off: `make views` writes the views with a manifest, not yet run on a signed-off top; the bench cases are
-  written in the benches, not in `tests/cases/`; release 1.0 is not made.
+- Hand-off: `make views` writes the views with a manifest, not yet run on a signed-off top; release 1.0 is not made.
 
 ## Targets and results
 

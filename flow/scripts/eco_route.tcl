@@ -272,10 +272,12 @@ report_worst_slack -min
 # their nets and the nets they were cut from lose their wires. The detailed router then routes
 # the whole block again, not only those nets: seven buffers in the partition took a first
 # iteration of 16 minutes with 15,918 markers (runs record 21), so the margin is zero and the
-# global route's repair keeps the margin for flat timing.
+# global route's repair keeps the margin for flat timing. At the top such a route took over two
+# and a half hours (record 20): its misses are listed instead, and the stage goes on.
 set hold_buffer [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
 set hold_buffer_setup 45.0
 set hold_buffer_margin 0.0
+set hold_buffer_rounds [dict get {fhc_lane 3 fhc_top 0} $level]
 set hold_buffers {}
 set cut_nets {}
 proc hold_misses {database spef margin} {
@@ -326,7 +328,7 @@ if {[llength [lmap inst [$block getInsts] {expr {[$inst isBlock] ? $inst : [cont
   detailed_placement
   release_all $statuses
 }
-for {set round 1} {$round <= 3} {incr round} {
+for {set round 1} {$round <= max(1, $hold_buffer_rounds)} {incr round} {
   write_db $build_dir/eco_work.odb
   set misses [hold_misses $build_dir/eco_work.odb $build_dir/eco_work.spef $hold_buffer_margin]
   set added {}
@@ -340,6 +342,11 @@ for {set round 1} {$round <= 3} {incr round} {
       continue
     }
     set iterm [sta::sta_to_db_pin $pin]
+    if {!$hold_buffer_rounds} {
+      puts [format "eco_route: hold at %s (%.1f ps) not buffered: no buffers after routing at this level" $name $hold]
+      incr refused
+      continue
+    }
     if {$setup < $hold_buffer_setup} {
       puts [format "eco_route: hold at %s (%.1f ps) not buffered: setup slack %.1f ps" $name $hold $setup]
       incr refused

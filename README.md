@@ -68,6 +68,9 @@ Open (each miss of a sign-off run is a row of `signoff/pending`, with its figure
 - Flat timing over both levels (record 20): functional setup -57.1 ps and hold -54.2 ps, core skew 132.1 ps against
   100 ps (insertion 466.5 ps meets 595 ps). The SRAMs are clocked 60 ps ahead of the registers and count among the
   core sinks; with record 21's spread at global route the core skew stays above 100 ps.
+- Top utilization 52.2% at global route (record 21) against 52%: functional and shift-mode hold took 1,583 and
+  1,539 buffers, against 853 in record 20, as the balanced core insertion (556 ps mean) gives on-chip variation more
+  clock path that launch and capture do not share.
 - Hold buffers after routing take only real misses: with any buffer the detailed router routes the whole block
   again (16 minutes and 15,918 markers in its first iteration on the partition, record 21).
 - `fhc_top_tb +test=empty_sweep_skew` fails (review finding R3-7): lanes spread over 4.797 us back to an empty sweep

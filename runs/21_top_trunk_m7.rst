@@ -1,9 +1,9 @@
 Top's core trunk within M7, hold repair after routing, flat shift mode
-=====================================================================
+======================================================================
 
 The partition's layout is that of record 20 (its routed stage ran again with the changes below and wrote the same
-database, byte for byte, and the same GDS). The top ran again from its tree at commit 953ccf4's flow, on the routed
-partition's views, with eight to twelve threads.
+database, byte for byte, and the same GDS). The top ran again from its tree with the flow of commit 897ad76, on the routed
+partition's views, with eight to fourteen threads.
 
 Partition
 ---------
@@ -58,7 +58,7 @@ in up to three rounds with only the changed nets routed again. A target taken af
 then 692 ps in a trial); removing buffers after an incremental route left the parasitics unusable (EST-0104), so
 the groups only gain buffers, counted from a delay a little above the measured one.
 
-The global-route stage of commit 2cac3d1 (twelve threads), core registers at SS on the global route's
+The global-route stage of commit 897ad76 (twelve threads), core registers at SS on the global route's
 parasitics:
 
 =====================================  =====================  =====================
@@ -67,13 +67,30 @@ parasitics:
 core registers, p1 to p99              470.8 to 552.4 ps      533.0 to 585.5 ps
 core registers, mean                   514.8 ps               556.0 ps
 partition pins plus 147.6 ps           -                      533.6 to 553.5 ps
-SRAM pins, earliest eight             -                      477.3 to 481.0 ps
+SRAM pins, earliest eight              -                      477.3 to 481.0 ps
 delay buffers added                    -                      161 (125, then 36)
 =====================================  =====================  =====================
 
 Setup repair then went from -136.9 ps to +10.7 ps (its margin 10 ps, 19 buffers, 66 cells resized), slew repair
 inserted 534 buffers on 299 nets, and functional hold went from -40.8 ps to +10.0 ps (its margin) with 1,583
 buffers. Shift-mode hold started at -79.9 ps on 962 endpoints (``u_top_regs.u_lane_mask.value[0]``).
+
+Shift-mode hold then met its 10 ps margin too, with 1,539 buffers. The hold buffers of both modes (3,122, against
+853 in record 20) follow the larger insertion, whose on-chip variation the hold checks count on the clock paths
+that launch and capture do not share, and they take the top's utilization to 52.2% (the floorplan script on the
+global route's database) against 52%.
+
+The detailed route (fourteen threads) started from 110,049 markers, reached 71 after 13 iterations and 6 after 22,
+all at one spot (x = 622 to 624 um, y = 140 to 143 um, M2 shorts and M3 spacing beside the rails), and stood at one
+M2 short (``net12286`` with ``net17792``) from iteration 28 on; it was still running at the end of the session. The
+routed stage repairs the nets of the router's last markers by an incremental route, and the detailed router then
+routes the whole block again, so the routed stage, the top's GDS and its sign-off on M7 were not run in this
+session.
+
+The partition's global route ran once more in this session on an edit of the shared global-route script that its
+stage does not execute (the core-clock balance is the top's). Its new database equals the one that its detailed
+route was made from in every instance (name, master, location, orientation, status), every net's connections and
+every net's global-route guides (33,967 instances, 32,358 nets with guides), so the detailed route was kept.
 
 Flat timing in shift mode
 -------------------------

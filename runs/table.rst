@@ -410,7 +410,7 @@ a run may also include the change that the next commit records.
      - 0
      - -
    * - 21
-     - 2cac3d1
+     - 96b7ee2
      - fhc_lane
      - routed stage again (hold swaps towards the slower flavor, hold buffers for real misses): same layout; SIGNOFF PASS
      - +10.2 (sign-off)
@@ -420,12 +420,12 @@ a run may also include the change that the next commit records.
      - 0
      - 5,751
    * - 21
-     - 2cac3d1
+     - 897ad76
      - fhc_top
-     - clocks on M4 to M7, trunk along the band's lowest row: tree, global route with the core clock balanced on its parasitics, repair
+     - clocks on M4 to M7, trunk along the band's lowest row: tree, global route with the core clock balanced on its parasitics, repair; detailed route from 110,049 markers to 1 after 28 iterations, not finished
      - +10.7 (global route, repaired to a 10 ps margin)
      - 0
      - +10.0 (func, global route, repaired to a 10 ps margin)
      - 0
-     - -
+     - 1 (detailed route, after 28 iterations)
      - -

@@ -21,9 +21,10 @@ signoff/fhc_lane.toml --record` prints SIGNOFF PASS with 27 checks passed (runs 
 with the RTL of 9f81d5b; record 21 ran it again on the same layout, setup +10.2 ps, hold +2.1 ps). The top `fhc_top`
 last went through its sign-off in record 20 with its clock nets on M4 to M8: SIGNOFF FAIL with 25 checks passed,
 clocks, IR and levels among them, and routing, drc, slack and electrical failed. M8 is for power, so the clocks
-route on M4 to M7 again, and the top is running again from its tree (record 21, commits 71436c5 to 2cac3d1): its
-core trunk's band-wide levels now stand in the band's lowest row, and its global-route stage balances the core
-clock again on the global route's parasitics. Figures name their runs record (in `runs/`) and commit; the runs
+route on M4 to M7 again, and the top ran again from its tree (record 21, flow of commit 897ad76): its core
+trunk's band-wide levels now stand in the band's lowest row, and its global-route stage balances the core clock
+again on the global route's parasitics. Its detailed route came down from 110,049 markers to one in 28 iterations
+and had not finished at the end of the session, so the top's routed stage and its sign-off on M7 are still to run. Figures name their runs record (in `runs/`) and commit; the runs
 table `runs/table.rst` has every run.
 
 RTL freeze was declared at commit 9c2c6f3 and broken for two reasons from reports and a failing test: the
@@ -59,11 +60,11 @@ Closed:
   to -20.7 ps, the top's own shift-mode misses.
 
 Open (each miss of a sign-off run is a row of `signoff/pending`, with its figure):
-- The top on clocks routed to M7 (record 21, in progress): after the first global route its core registers read
+- The top on clocks routed to M7 (record 21, detailed route not finished): after the first global route its core registers read
   470.8 to 552.4 ps (p1 to p99) at SS, against 444.5 to 458.6 ps by the tree's estimates, as the trunk still
   routes round the band's crowded M6. Balanced on those parasitics (161 delay buffers, target 550.8 ps) they read
-  533.0 to 585.5 ps; setup repair then met its 10 ps margin and functional hold its 10 ps margin with 1,583
-  buffers. Record 20's sign-off misses stand until the top's next sign-off: routing (923 nets above M7), drc (64
+  533.0 to 585.5 ps; setup repair then met its 10 ps margin, and hold in both modes its 10 ps margin with 1,583
+  and 1,539 buffers. Record 20's sign-off misses stand until the top's next sign-off: routing (923 nets above M7), drc (64
   M8 spacing markers), hold -20.7 ps on 14 to 18 endpoints, output setup -0.7 ps, slew over 320 ps on 15 pins.
 - Flat timing over both levels (record 20): functional setup -57.1 ps and hold -54.2 ps, core skew 132.1 ps against
   100 ps (insertion 466.5 ps meets 595 ps). The SRAMs are clocked 60 ps ahead of the registers and count among the

@@ -1,16 +1,18 @@
 Top's core trunk within M7, hold repair after routing, flat shift mode
 ======================================================================
 
-The partition's layout is that of record 20 (its routed stage ran again with the changes below and wrote the same
-database, byte for byte, and the same GDS). The top ran again from its tree with the flow of commit 897ad76, on the routed
-partition's views, with eight to fourteen threads.
+The partition's routed stage ran again, since record 20's threshold swaps had been limited to data paths after
+its sign-off (commit 9e25958), and once more with the changes below (a run with hold buffers in between was
+stopped), which wrote the same database byte for byte (and so the same GDS). The top ran again from its tree with the flow of commit
+897ad76, on the routed partition's views, with eight to fourteen threads.
 
 Partition
 ---------
 
 The routed stage's hold swaps took each cell towards the next flavor with ``_L`` after ``_R``, but in this kit LVT
 (``_L``) is the faster of the two: BUFx2 at SS reads 24.4 ps for RVT, 19.1 ps for LVT and 16.1 ps for SLVT. The
-swaps now go from SLVT to LVT to RVT. In record 20 they found no candidate in the partition, so its figures stand.
+swaps now go from SLVT to LVT to RVT. In the partition they find no candidate that setup allows, so its figures
+stand.
 
 The stage also gained buffers for the hold misses that remain after the swaps, judged in a session per mode with
 sign-off's constraints and the extracted parasitics. With a margin of 6 ps (for what flat timing loses inside a
@@ -29,8 +31,9 @@ hold buffers after routing      0
 sign-off                        PASS, 27 checks
 ==============================  ==================
 
-``signoff run signoff/fhc_lane.toml --record`` printed SIGNOFF PASS (27 passed; setup +10.2 ps, hold +2.1 ps) on
-this layout.
+``signoff run signoff/fhc_lane.toml --record`` printed SIGNOFF PASS on this layout (27 passed; setup +10.2 ps,
+against +16.8 ps in record 20 with swaps on clock cells too, hold +2.1 ps) and wrote its figures to
+``runs/signoff.csv``.
 
 Top: the trunk on M4 to M7
 --------------------------
@@ -82,12 +85,11 @@ global route's database) against 52%.
 
 The detailed route (fourteen threads) started from 110,049 markers, reached 71 after 13 iterations and 6 after 22,
 all at one spot (x = 622 to 624 um, y = 140 to 143 um, M2 shorts and M3 spacing beside the rails), and stood at one
-M2 short (``net12286`` with ``net17792``) from iteration 28 on; it was still running at the end of the session. The
+M2 short (``net12286`` with ``net17792``) from iteration 28 on; it was still running when this record was written. The
 routed stage repairs the nets of the router's last markers by an incremental route, and the detailed router then
-routes the whole block again, so the routed stage, the top's GDS and its sign-off on M7 were not run in this
-session.
+routes the whole block again, so the routed stage, the top's GDS and its sign-off on M7 were not run.
 
-The partition's global route ran once more in this session on an edit of the shared global-route script that its
+The partition's global route ran once more, on an edit of the shared global-route script that its
 stage does not execute (the core-clock balance is the top's). Its new database equals the one that its detailed
 route was made from in every instance (name, master, location, orientation, status), every net's connections and
 every net's global-route guides (33,967 instances, 32,358 nets with guides), so the detailed route was kept.

@@ -8,8 +8,8 @@ fhc_lane,exceptions,8
 fhc_lane,hold_slack_ns,0.002104
 fhc_lane,max_delays_ns,0.8
 fhc_lane,period_ns,4.069
-fhc_lane,power_mw,5.0584
-fhc_lane,setup_slack_ns,0.016808
+fhc_lane,power_mw,5.05179
+fhc_lane,setup_slack_ns,0.010164
 fhc_lane,synth_cells,30500
 fhc_lane,timed_endpoints,35823
 fhc_lane,wire_length_um,263161

@@ -18,14 +18,15 @@ behind it with the logic between them, coloured by unit. The partition after rou
 
 The design is **not signed off** as a whole. The partition `fhc_lane` passes its sign-off: `signoff run
 signoff/fhc_lane.toml --record` prints SIGNOFF PASS with 27 checks passed (runs record 20, routed from commit dc9c951
-with the RTL of 9f81d5b; record 21 ran it again on the same layout, setup +10.2 ps, hold +2.1 ps). The top `fhc_top`
+with the RTL of 9f81d5b; again in record 21 on its routed stage with threshold swaps on data paths only, setup
++10.2 ps, hold +2.1 ps). The top `fhc_top`
 last went through its sign-off in record 20 with its clock nets on M4 to M8: SIGNOFF FAIL with 25 checks passed,
 clocks, IR and levels among them, and routing, drc, slack and electrical failed. M8 is for power, so the clocks
 route on M4 to M7 again, and the top ran again from its tree (record 21, flow of commit 897ad76): its core
 trunk's band-wide levels now stand in the band's lowest row, and its global-route stage balances the core clock
 again on the global route's parasitics. Its detailed route came down from 110,049 markers to one in 28 iterations
-and had not finished at the end of the session, so the top's routed stage and its sign-off on M7 are still to run. Figures name their runs record (in `runs/`) and commit; the runs
-table `runs/table.rst` has every run.
+and had not finished when this was written, so the top's routed stage and its sign-off on M7 are still to run.
+Figures name their runs record (in `runs/`) and commit; the runs table `runs/table.rst` has every run.
 
 RTL freeze was declared at commit 9c2c6f3 and broken for two reasons from reports and a failing test: the
 partition's `ent_ready` paths missed the 450 ps port budget by 30.9 ps in sign-off (records 16 and 17), and the

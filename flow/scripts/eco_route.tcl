@@ -1,7 +1,8 @@
-# Repair on the detailed route's database: the signal nets of the router's last markers are routed
-# again, then setup and hold by threshold swaps on extracted parasitics, which leave the routing
-# as it is; the kit's fill and decap cells of every threshold flavor fill the rows, and the
-# level's routed database, DEF, netlist and parasitics are written.
+# Repair on the detailed route's database: setup and hold by threshold swaps on extracted
+# parasitics, which leave the routing as it is, then hold buffers; the nets of the buffers and of
+# the router's last markers are routed locally (see route_locally); the kit's fill and decap cells
+# of every threshold flavor fill the rows, and the level's routed database, DEF, netlist and
+# parasitics are written (eco_finish.tcl).
 source $::env(PROJECT_ROOT)/flow/scripts/platform.tcl
 set ::clock_tree_built 1
 load_stage $build_dir/8_drt.odb
@@ -43,58 +44,28 @@ proc marked_nets {report} {
   return [lsort -unique $nets]
 }
 
-# the marker nets of a detailed route lose their wires and are routed again, up to three rounds
-proc repair_markers {report label} {
-  global block build_dir
-  for {set round 1} {$round <= 3} {incr round} {
-    if {![file exists $report]} {
-      error "eco_route: marker report $report missing"
-    }
-    set nets [marked_nets $report]
-    puts "eco_route: $label round $round, [llength $nets] signal nets in markers"
-    if {![llength $nets]} return
-    global_route -start_incremental
-    foreach net $nets {
-      set wire [$net getWire]
-      if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-      }
-    }
-    global_route -end_incremental
-    set report $build_dir/reports/${label}_drc_$round.rpt
-    route_edit $report
-  }
-}
-
-# the signal nets of the given instances and of every instance within a row and a micron of them
-proc neighbourhood_nets {names} {
+# the signal nets within a micron of the markers of a detailed router's report
+proc nets_near_markers {report} {
   global block
-  set bin 2000
+  set margin 1000
+  set boxes {}
+  set channel [open $report]
+  foreach line [split [read $channel] "\n"] {
+    if {[regexp {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $line -> x1 y1 x2 y2]} {
+      lappend boxes [lmap value [list $x1 $y1 $x2 $y2] {expr {round($value * 1000)}}]
+    }
+  }
+  close $channel
+  set nets {}
   foreach inst [$block getInsts] {
     set box [$inst getBBox]
-    dict lappend bins "[expr {[$box xMin] / $bin}],[expr {[$box yMin] / $bin}]" $inst
-  }
-  set nets {}
-  foreach name $names {
-    set inst [$block findInst $name]
-    if {$inst eq "NULL"} continue
-    set box [$inst getBBox]
-    set x_min [expr {[$box xMin] - 1000}]
-    set x_max [expr {[$box xMax] + 1000}]
-    set y_min [expr {[$box yMin] - 270}]
-    set y_max [expr {[$box yMax] + 270}]
-    for {set bx [expr {$x_min / $bin - 1}]} {$bx <= $x_max / $bin} {incr bx} {
-      for {set by [expr {$y_min / $bin - 1}]} {$by <= $y_max / $bin} {incr by} {
-        if {![dict exists $bins "$bx,$by"]} continue
-        foreach other [dict get $bins "$bx,$by"] {
-          set other_box [$other getBBox]
-          if {[$other_box xMax] < $x_min || [$other_box xMin] > $x_max || [$other_box yMax] < $y_min || [$other_box yMin] > $y_max} continue
-          foreach iterm [$other getITerms] {
-            set net [$iterm getNet]
-            if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ni {POWER GROUND}} {
-              lappend nets [$net getName]
-            }
-          }
+    foreach marker $boxes {
+      lassign $marker x1 y1 x2 y2
+      if {[$box xMax] < $x1 - $margin || [$box xMin] > $x2 + $margin || [$box yMax] < $y1 - $margin || [$box yMin] > $y2 + $margin} continue
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ni {POWER GROUND}} {
+          lappend nets $net
         }
       }
     }
@@ -114,31 +85,44 @@ proc destroy_wires {names} {
   }
 }
 
-# detailed route after an edit. A pin that the edit left without an access point stops the router
-# (DRT-1231), on nets that were not touched: the pin's neighbourhood loses its wires and the route
-# runs again, which needs the router's message from this session's log.
-proc route_edit {report} {
-  for {set attempt 1} {$attempt <= 4} {incr attempt} {
-    if {![catch {detailed_route -output_drc $report -droute_end_iter 30 -verbose 1} message]} return
-    set log [file readlink /proc/self/fd/1]
-    set channel [open $log]
-    set text [read $channel]
+# Local routing in sessions of their own (local_route.tcl): access points once, then up to three
+# routes of the given nets on the database written here, each of all nets so far, since each
+# starts from that database again; after a route with markers, the nets within a micron of them
+# join. The database in memory no longer holds the routing: the stage finishes on the result in
+# a session of its own (eco_finish.tcl).
+proc route_locally {nets label} {
+  global build_dir project_root
+  set threads [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 4}]
+  set placed $build_dir/${label}_placed.odb
+  set access $build_dir/${label}_access.odb
+  set routed $build_dir/${label}_routed.odb
+  set list $build_dir/${label}_nets.txt
+  write_db $placed
+  exec env LOCAL_STEP=access LOCAL_DB_IN=$placed LOCAL_DB_OUT=$access openroad -no_init -no_splash -exit \
+    -threads $threads $project_root/flow/scripts/local_route.tcl >@ stdout 2>@ stderr
+  set names [lsort -unique [lmap net $nets {$net getName}]]
+  for {set round 1} {$round <= 3} {incr round} {
+    set report $build_dir/reports/${label}_drc_$round.rpt
+    set channel [open $list w]
+    puts $channel [join $names "\n"]
     close $channel
-    set pins [regexp -all -inline {Pin (\S+) does not have access point} $text]
-    if {![llength $pins]} {
-      error "eco_route: detailed route failed: $message"
+    puts "eco_route: $label, local route $round of [llength $names] nets"
+    exec env LOCAL_STEP=route LOCAL_DB_IN=$access LOCAL_DB_OUT=$routed LOCAL_NETS=$list LOCAL_REPORT=$report \
+      openroad -no_init -no_splash -exit -threads $threads $project_root/flow/scripts/local_route.tcl \
+      >@ stdout 2>@ stderr
+    set marked [concat [marked_nets $report] [nets_near_markers $report]]
+    puts "eco_route: $label, local route $round: [llength [marked_nets $report]] nets in markers"
+    if {![llength [marked_nets $report]]} break
+    if {$round == 3} {
+      puts "eco_route: $label, markers left after three local routes, listed in $report"
+      break
     }
-    set pin [string map {\\ {}} [lindex $pins end]]
-    set inst [string range $pin 0 [expr {[string last / $pin] - 1}]]
-    puts "eco_route: no access point on $pin, its neighbourhood routed again"
-    global_route -start_incremental
-    destroy_wires [neighbourhood_nets [list $inst]]
-    global_route -end_incremental
+    set names [lsort -unique [concat $names [lmap net $marked {$net getName}]]]
   }
-  error "eco_route: detailed route failed after $attempt attempts"
+  file delete $placed $access $list
+  return $routed
 }
 
-repair_markers $build_dir/reports/route_drc.rpt eco
 
 # Setup repair on the extracted parasitics by threshold swaps alone. The flavors of a cell share
 # its layout, so the routing stands; the router's ECO pass on the partition ripped up and
@@ -267,17 +251,13 @@ report_worst_slack -max
 report_worst_slack -min
 
 # Then buffers, in both modes as sign-off reads them: each endpoint that still misses hold gets a
-# buffer ahead of its pin where its setup slack takes one, in up to three rounds, each judged in
-# a session of its own per mode. The new buffers are legalized with every other cell held, and
-# their nets and the nets they were cut from lose their wires. The detailed router then routes
-# the whole block again, not only those nets: seven buffers in the partition took a first
-# iteration of 16 minutes with 15,918 markers (runs record 21), so the margin is zero and the
-# global route's repair keeps the margin for flat timing. At the top such a route took over two
-# and a half hours (record 20): its misses are listed instead, and the stage goes on.
+# buffer ahead of its pin where its setup slack takes one, in up to three rounds at the partition
+# and two at the top, each judged in a session of its own per mode. The new buffers are legalized
+# with every other cell held, and their nets and the nets they were cut from are routed locally.
 set hold_buffer [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
 set hold_buffer_setup 45.0
 set hold_buffer_margin 0.0
-set hold_buffer_rounds [dict get {fhc_lane 3 fhc_top 0} $level]
+set hold_buffer_rounds [dict get {fhc_lane 3 fhc_top 2} $level]
 set hold_buffers {}
 set cut_nets {}
 proc hold_misses {database spef margin} {
@@ -328,6 +308,7 @@ if {[llength [lmap inst [$block getInsts] {expr {[$inst isBlock] ? $inst : [cont
   detailed_placement
   release_all $statuses
 }
+set incremental 0
 for {set round 1} {$round <= max(1, $hold_buffer_rounds)} {incr round} {
   write_db $build_dir/eco_work.odb
   set misses [hold_misses $build_dir/eco_work.odb $build_dir/eco_work.spef $hold_buffer_margin]
@@ -342,25 +323,29 @@ for {set round 1} {$round <= max(1, $hold_buffer_rounds)} {incr round} {
       continue
     }
     set iterm [sta::sta_to_db_pin $pin]
-    if {!$hold_buffer_rounds} {
-      puts [format "eco_route: hold at %s (%.1f ps) not buffered: no buffers after routing at this level" $name $hold]
-      incr refused
-      continue
-    }
     if {$setup < $hold_buffer_setup} {
       puts [format "eco_route: hold at %s (%.1f ps) not buffered: setup slack %.1f ps" $name $hold $setup]
       incr refused
       continue
     }
+    # the global router follows the edits from the first buffer on, for the new nets' guides
+    if {!$incremental} {
+      global_route -start_incremental
+      set incremental 1
+    }
     set net [$iterm getNet]
     lappend cut_nets [$net getName]
     lassign [$iterm getAvgXY] found x y
     set index [llength $hold_buffers]
-    insert_buffer -buffer_cell [$hold_buffer getName] -load_pins $pin \
+    # insert_buffer appends a number to the names that it is given: the instance is its result
+    set buffer [sta::sta_to_db_inst [insert_buffer -buffer_cell [$hold_buffer getName] -load_pins $pin \
       -location [list [expr {$x / double([$block getDbUnitsPerMicron])}] [expr {$y / double([$block getDbUnitsPerMicron])}]] \
-      -buffer_name eco_hold_$index -net_name eco_hold_${index}_net
-    lappend hold_buffers eco_hold_$index
-    lappend added eco_hold_$index
+      -buffer_name eco_hold_$index -net_name eco_hold_${index}_net]]
+    foreach pin_name {A Y} {
+      lappend cut_nets [[[$buffer findITerm $pin_name] getNet] getName]
+    }
+    lappend hold_buffers [$buffer getName]
+    lappend added [$buffer getName]
   }
   puts "eco_route: hold buffers, round $round: [dict size $misses] endpoints within $hold_buffer_margin ps, [llength $added] buffered, $refused refused"
   if {![llength $added]} break
@@ -374,35 +359,24 @@ for {set round 1} {$round <= max(1, $hold_buffer_rounds)} {incr round} {
   release_all $statuses
 }
 puts "eco_route: [llength $hold_buffers] hold buffers"
-if {[llength $hold_buffers]} {
-  global_route -start_incremental
+
+# the nets of the hold buffers and of the detailed route's last markers are routed locally
+set local_nets [marked_nets $build_dir/reports/route_drc.rpt]
+puts "eco_route: [llength $local_nets] signal nets in the detailed route's markers"
+if {$incremental} {
   destroy_wires [lsort -unique $cut_nets]
   global_route -end_incremental
-  route_edit $build_dir/reports/eco_hold_drc.rpt
-  repair_markers $build_dir/reports/eco_hold_drc.rpt eco_hold
-}
-file delete $build_dir/eco_work.odb $build_dir/eco_work.spef
-
-# fill and decap cells of each flavor, so that every gap matches the implant of its neighbours
-set fillers {}
-foreach flavor {L R SL} {
-  foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
-    lappend fillers ${cell}_ASAP7_75t_$flavor
+  foreach name $cut_nets {
+    lappend local_nets [$block findNet $name]
   }
 }
-filler_placement $fillers
-global_connect
-check_placement
-
-source $project_root/flow/scripts/report_stage.tcl
-write_db $build_dir/routed.odb
-write_def $build_dir/routed.def
-write_verilog $build_dir/routed.v
-
-# parasitics for the partition's views and the project's own timing scripts
-extract_child $build_dir/routed.odb $build_dir/routed.spef
-
-# the shift mode's timing on the same parasitics, for the log
-set threads [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 4}]
-exec env SHIFT_DB=$build_dir/routed.odb SHIFT_SPEF=$build_dir/routed.spef openroad -no_init -no_splash -exit \
-  -threads $threads $project_root/flow/scripts/shift_report.tcl >@ stdout 2>@ stderr
+if {[llength $local_nets]} {
+  set finish_db [route_locally $local_nets eco_local]
+  exec env FINISH_DB=$finish_db FINISH_SPEF=$build_dir/eco_work.spef openroad -no_init -no_splash -exit \
+    -threads [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 4}] \
+    $project_root/flow/scripts/eco_finish.tcl >@ stdout 2>@ stderr
+  file delete $finish_db
+} else {
+  source $project_root/flow/scripts/eco_finish.tcl
+}
+file delete $build_dir/eco_work.odb $build_dir/eco_work.spef

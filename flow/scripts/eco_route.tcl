@@ -30,9 +30,14 @@ proc marked_nets {report} {
   set channel [open $report]
   foreach line [split [read $channel] "\n"] {
     if {![regexp {^\s*srcs:\s*(.*)$} $line -> sources]} continue
-    foreach source $sources {
+    # words, not a list, which would drop the backslashes of escaped names; the database keeps
+    # them in some names (see above), and not in others
+    foreach source [regexp -all -inline {\S+} $sources] {
       if {![regexp {^net:(.*)$} $source -> name]} continue
-      set net [$block findNet [string map {\\ {}} $name]]
+      set net [$block findNet $name]
+      if {$net eq "NULL"} {
+        set net [$block findNet [string map {\\ {}} $name]]
+      }
       if {$net eq "NULL"} {
         error "eco_route: no net $name in the database"
       }

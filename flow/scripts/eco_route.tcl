@@ -90,23 +90,34 @@ proc destroy_wires {names} {
   }
 }
 
-# Local routing in sessions of their own (local_route.tcl): access points once, then up to three
-# routes of the given nets on the database written here, each of all nets so far, since each
-# starts from that database again; after a route with markers, the nets within a micron of them
-# join. The database in memory no longer holds the routing: the stage finishes on the result in
-# a session of its own (eco_finish.tcl).
-proc route_locally {nets label} {
+# Local routing in sessions of their own (local_route.tcl): access points once, then routes of
+# the given nets on the database written here, each of all nets so far, since each starts from
+# that database again; after a route with markers, the nets within a micron of them join, up to
+# the level's rounds. The route with the fewest markers stands, and none if no route has fewer
+# than the detailed route left (the database written here then stands, with its markers). The
+# database in memory no longer holds the routing: the stage finishes on the result in a session
+# of its own (eco_finish.tcl).
+proc marker_count {report} {
+  set channel [open $report]
+  set count [regexp -all -line {^violation type:} [read $channel]]
+  close $channel
+  return $count
+}
+proc route_locally {nets label rounds markers} {
   global build_dir project_root
   set threads [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 4}]
   set placed $build_dir/${label}_placed.odb
   set access $build_dir/${label}_access.odb
   set routed $build_dir/${label}_routed.odb
+  set best $build_dir/${label}_best.odb
   set list $build_dir/${label}_nets.txt
   write_db $placed
   exec env LOCAL_STEP=access LOCAL_DB_IN=$placed LOCAL_DB_OUT=$access openroad -no_init -no_splash -exit \
     -threads $threads $project_root/flow/scripts/local_route.tcl >@ stdout 2>@ stderr
   set names [lsort -unique [lmap net $nets {$net getName}]]
-  for {set round 1} {$round <= 3} {incr round} {
+  set fewest $markers
+  file copy -force $placed $best
+  for {set round 1} {$round <= $rounds} {incr round} {
     set report $build_dir/reports/${label}_drc_$round.rpt
     set channel [open $list w]
     puts $channel [join $names "\n"]
@@ -115,17 +126,21 @@ proc route_locally {nets label} {
     exec env LOCAL_STEP=route LOCAL_DB_IN=$access LOCAL_DB_OUT=$routed LOCAL_NETS=$list LOCAL_REPORT=$report \
       openroad -no_init -no_splash -exit -threads $threads $project_root/flow/scripts/local_route.tcl \
       >@ stdout 2>@ stderr
-    set marked [concat [marked_nets $report] [nets_near_markers $report]]
-    puts "eco_route: $label, local route $round: [llength [marked_nets $report]] nets in markers"
-    if {![llength [marked_nets $report]]} break
-    if {$round == 3} {
-      puts "eco_route: $label, markers left after three local routes, listed in $report"
-      break
+    set count [marker_count $report]
+    puts "eco_route: $label, local route $round: $count markers, [llength [marked_nets $report]] nets in them"
+    if {$count < $fewest} {
+      set fewest $count
+      file rename -force $routed $best
     }
+    if {!$count} break
+    set marked [concat [marked_nets $report] [nets_near_markers $report]]
     set names [lsort -unique [concat $names [lmap net $marked {$net getName}]]]
   }
-  file delete $placed $access $list
-  return $routed
+  if {$fewest} {
+    puts "eco_route: $label, $fewest markers left after $rounds local routes (from $markers)"
+  }
+  file delete $placed $access $routed $list
+  return $best
 }
 
 
@@ -375,8 +390,13 @@ if {$incremental} {
     lappend local_nets [$block findNet $name]
   }
 }
+# At the top a second round, of the 247 nets near its five last markers, went from 9,928 markers
+# to 700 in six iterations (runs record 22): one round there.
+set local_rounds [dict get {fhc_lane 3 fhc_top 1} $level]
 if {[llength $local_nets]} {
-  set finish_db [route_locally $local_nets eco_local]
+  # with hold buffers any route stands, since their nets have no wires before it
+  set markers [expr {[llength $hold_buffers] ? 1000000 : [marker_count $build_dir/reports/route_drc.rpt]}]
+  set finish_db [route_locally $local_nets eco_local $local_rounds $markers]
   exec env FINISH_DB=$finish_db FINISH_SPEF=$build_dir/eco_work.spef openroad -no_init -no_splash -exit \
     -threads [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 4}] \
     $project_root/flow/scripts/eco_finish.tcl >@ stdout 2>@ stderr

@@ -429,3 +429,13 @@ a run may also include the change that the next commit records.
      - 0
      - 1 (detailed route, after 28 iterations)
      - -
+   * - 22
+     - 1b99601
+     - fhc_top
+     - detailed route stopped after 24 iterations (6 markers), routed stage with a local route of the markers' nets, GDS, sign-off: SIGNOFF FAIL, 24 checks passed (routing, lvs, drc and slew at one spot)
+     - +7.3 (sign-off)
+     - 0
+     - +1.6 (sign-off, FF, both modes)
+     - 0
+     - 7 markers, 2 shorts (sign-off)
+     - 7,693

@@ -10,8 +10,8 @@ cover them are in `doc/design_review.rst`.
 
 ![fhc_top after routing](runs/fhc_top_routed.png)
 
-*The top after routing (runs record 15): the partition row along the south edge, the ten SRAM groups in the band
-behind it with the logic between them, coloured by unit. The partition after routing is
+*The top after routing (runs record 22): the partition row along the south edge, the ten SRAM groups in the band
+behind it with the logic between them, coloured by unit (hold and repair buffers in grey). The partition after routing is
 `runs/fhc_lane_routed.png`.*
 
 ## Status
@@ -19,14 +19,13 @@ behind it with the logic between them, coloured by unit. The partition after rou
 The design is **not signed off** as a whole. The partition `fhc_lane` passes its sign-off: `signoff run
 signoff/fhc_lane.toml --record` prints SIGNOFF PASS with 27 checks passed (runs record 20, routed from commit dc9c951
 with the RTL of 9f81d5b; again in record 21 on its routed stage with threshold swaps on data paths only, setup
-+10.2 ps, hold +2.1 ps). The top `fhc_top`
-last went through its sign-off in record 20 with its clock nets on M4 to M8: SIGNOFF FAIL with 25 checks passed,
-clocks, IR and levels among them, and routing, drc, slack and electrical failed. M8 is for power, so the clocks
-route on M4 to M7 again, and the top ran again from its tree (record 21, flow of commit 897ad76): its core
-trunk's band-wide levels now stand in the band's lowest row, and its global-route stage balances the core clock
-again on the global route's parasitics. Its detailed route came down from 110,049 markers to one in 28 iterations
-and had not finished when this was written, so the top's routed stage and its sign-off on M7 are still to run.
-Figures name their runs record (in `runs/`) and commit; the runs table `runs/table.rst` has every run.
++10.2 ps, hold +2.1 ps). The top `fhc_top`, with its clocks on M4 to M7, went through its routed stage, GDS and
+sign-off in runs record 22 (flow of commit 1b99601): SIGNOFF FAIL with 24 checks passed. Its timing meets every
+target in both modes and at every corner (setup +7.3 ps at SS, hold +1.6 ps at FF), and its clocks, IR drop, rtl,
+equiv, levels and goals pass. What fails lies at one spot in front of the section table SRAMs' pin edge, where
+repair and hold buffers fill the rows: 7 routing markers with 2 shorts (routing, lvs, drc), and 136 pins over the
+slew limit at SS (electrical). Figures name their runs record (in `runs/`) and commit; the runs table
+`runs/table.rst` has every run.
 
 RTL freeze was declared at commit 9c2c6f3 and broken for two reasons from reports and a failing test: the
 partition's `ent_ready` paths missed the 450 ps port budget by 30.9 ps in sign-off (records 16 and 17), and the
@@ -48,11 +47,16 @@ Closed:
   outline 10,666 um2 (goal 10,850 um2), detailed route from 16,280 markers to none in six iterations.
 - The partition's own checks on that route (record 20): floorplan and scan targets, SLVT 5.4%, scan shift 13 of 13,
   four-state reset 5 of 5, Gray-bus spread 9 of 9 at both corners.
-- The top's sign-off of record 20 (trunk on M8): clocks (port skew and clock slew at TT), IR drop 1.39% (limit
-  1.5%), lvs, grid, rtl, equiv, gatesim, mutants, levels and goals pass; detailed route from 97,282 markers to
-  none in 15 iterations.
-- The project's own checks on record 20's routed levels: floorplan and scan targets (top utilization 51.8%, limit
-  52%), threshold share, scan shift through all chains (partition 13 of 13, top 109 of 109), four-state reset,
+- The top's sign-off of record 22 (clocks on M4 to M7): slack in both modes at every corner (setup +7.3 ps at SS,
+  hold +1.6 ps at FF, output setup +23.0 ps), clocks (core port skew 21.5 ps against its 44.4 ps window, clock slew
+  49.9 ps at TT), IR drop 1.39% (limit 1.5%), no net above M7, grid, rtl, equiv, gatesim, mutants, levels and goals
+  pass; detailed route from 110,049 markers to 6 in 24 iterations.
+- Local routing after the detailed route (record 22): the routed stage routes only the nets of the router's last
+  markers and of any hold buffers, with every other net held as fixed wiring; at the top 8 nets in about ten
+  minutes, where the router alone routes the whole block again (over two hours at the top). The top took no hold
+  buffer after routing: no endpoint missed hold in either mode.
+- The project's own checks on record 22's routed levels, but for the top's utilization and flat timing: floorplan
+  and scan targets, threshold share (top SLVT 8.0%), scan shift through all chains (partition 13 of 13, top 109 of 109), four-state reset,
   Gray-bus spread of all eight instances at both corners (72 of 72, `runs/gray_spread.rst`), lane clock skew 26.1
   ps and insertion 207.0 ps in every instance, flat.
 - Flat shift-mode timing no longer counts data pins, none of which is in use while the chains shift; the flat check
@@ -61,25 +65,30 @@ Closed:
   to -20.7 ps, the top's own shift-mode misses.
 
 Open (each miss of a sign-off run is a row of `signoff/pending`, with its figure):
-- The top on clocks routed to M7 (record 21, detailed route not finished): after the first global route its core registers read
-  470.8 to 552.4 ps (p1 to p99) at SS, against 444.5 to 458.6 ps by the tree's estimates, as the trunk still
-  routes round the band's crowded M6. Balanced on those parasitics (161 delay buffers, target 550.8 ps) they read
-  533.0 to 585.5 ps; setup repair then met its 10 ps margin, and hold in both modes its 10 ps margin with 1,583
-  and 1,539 buffers. Record 20's sign-off misses stand until the top's next sign-off: routing (923 nets above M7), drc (64
-  M8 spacing markers), hold -20.7 ps on 14 to 18 endpoints, output setup -0.7 ps, slew over 320 ps on 15 pins.
-- Flat timing over both levels (record 20): functional setup -57.1 ps and hold -54.2 ps, core skew 132.1 ps against
-  100 ps (insertion 466.5 ps meets 595 ps). The SRAMs are clocked 60 ps ahead of the registers and count among the
-  core sinks; with record 21's spread at global route the core skew stays above 100 ps.
-- Top utilization 52.2% at global route (record 21) against 52%: functional and shift-mode hold took 1,583 and
-  1,539 buffers, against 853 in record 20, as the balanced core insertion (556 ps mean) gives on-chip variation more
-  clock path that launch and capture do not share.
-- Hold buffers after routing take only real misses: with any buffer the detailed router routes the whole block
-  again (16 minutes and 15,918 markers in its first iteration on the partition, record 21).
+- The top's spot (record 22): at x = 621 to 625 um, y = 140 to 143 um, beside the left edge of the section table's
+  SRAMs, whose input pins take hold buffers, the placement's repair buffers and those hold buffers fill the rows to
+  89 to 99%. The detailed router left 6 markers there after 24 iterations and a local route of their nets 5;
+  sign-off reads 7 markers (M3 spacing to the rails' via stacks, M3 corner spacing, an M2 short between two buffer
+  pins) and 2 shorts, so routing, lvs and drc fail. Spreading the spot's cells by a site each side and routing their
+  402 nets again came down to 27 markers in a trial, not to none. The rows in front of an SRAM's pin edge need room
+  for its hold buffers, which is a change of the placement and so of every stage after it.
+- Slew at SS on the routed top: 136 pins over 320 ps (13 at TT and FF), worst the hold buffer `hold17509/A` at
+  488 ps and the input port buffer `input146/A` at 453 ps; the global route's slew repair works on estimated wires.
+- Flat timing over both levels (record 22): setup +7.3 ps (met), hold -63.8 ps (SS) and -61.7 ps (FF) in the
+  functional mode and -50.5 ps and -24.4 ps in shift mode, though each level meets hold in its own sign-off; core
+  skew 105.6 ps against 100 ps (insertion 531.6 ps meets 595 ps), with the SRAMs clocked 60 ps ahead among the core
+  sinks.
+- Top utilization 52.2% after routing (record 22) against 52%: functional and shift-mode hold took 1,583 and 1,539
+  buffers at global route, against 853 in record 20, as the balanced core insertion (556 ps mean) gives on-chip
+  variation more clock path that launch and capture do not share.
 - `fhc_top_tb +test=empty_sweep_skew` fails (review finding R3-7): lanes spread over 4.797 us back to an empty sweep
   leave 2 stale entries where the specification allows none; it passes at 4.76 us. It stays in the bench, outside
   the plusargs list, which holds the bench's twelve runs. The same case at other spreads shows a second fault
   (R3-12): a lane that counts as covered only in the scheduler's last scan step is left out of the first sweep. No
-  test holds that case yet. Both need an RTL change.
+  test on this branch holds that case. Both need an RTL change: the branch `scheduler-fixes` holds one (the first
+  sweep's setup runs during the 1,024-cycle wait, and the decision waits for a settled scan, 12 flops more), with
+  the bench tests `last_scan_join` and `rejoin_restart`, and passes the bench, coverage and mutants there; it is not
+  merged, since it takes the top through every stage again from synthesis, and no layout of it has been run.
 - Two open points of the interface specification, found in reading the RTL (section Where requests meet): a C-plane
   descriptor placed after its slot expired takes a table without being counted, and a domain whose clock stops
   through a ring reset can later act on a request that was never sent.
@@ -95,20 +104,20 @@ Open (each miss of a sign-off run is a row of `signoff/pending`, with its figure
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, setup at SS with 5% OCV and 3% uncertainty | 1.125 GHz, slack >= 0 | partition +16.8 ps in sign-off; top -0.7 ps (one output) in sign-off with its trunk on M8 | 20 |
-| hold, both modes | slack >= 0 | partition +2.1 ps (FF) in both modes; top -20.7 ps (SS) in both modes, 14 to 18 endpoints | 20 |
-| lane clock skew, insertion | 80 ps, 350 ps | 26.1 ps and 207.0 ps flat in each of the eight instances | 20 |
-| core skew, insertion over both levels | 100 ps, 595 ps | 132.1 ps (miss) and 466.5 ps flat, trunk on M8 | 20 |
-| port skew, core clock | 44.4 ps window | met in sign-off (clocks passes), trunk on M8 | 20 |
+| core clock, setup at SS with 5% OCV and 3% uncertainty | 1.125 GHz, slack >= 0 | partition +16.8 ps in sign-off (record 20, +10.2 ps in 21); top +7.3 ps in sign-off; flat +7.3 ps | 20, 22 |
+| hold, both modes | slack >= 0 | partition +2.1 ps (FF) in both modes; top +1.6 ps (FF) in both modes; flat -63.8 ps (miss) | 20, 22 |
+| lane clock skew, insertion | 80 ps, 350 ps | 26.1 ps and 207.0 ps flat in each of the eight instances | 22 |
+| core skew, insertion over both levels | 100 ps, 595 ps | 105.6 ps (miss) and 531.6 ps flat | 22 |
+| port skew, core clock | 44.4 ps window | 21.5 ps at SS in sign-off, 0 of 581 port registers outside | 22 |
 | partition utilization | 58% | 56.8% after routing | 20 |
 | partition outline | 10,850 um2 | 10,666 um2 (80.78 x 132.03 um) | 20 |
 | top outline | 154,100 um2 | 153,653 um2 by sign-off (670.30 x 228.96 um) | 20 |
-| top utilization | 52% | 51.8% after routing | 20 |
+| top utilization | 52% | 52.2% after routing (miss) | 22 |
 | scan chains | at most about 900 flops | partition 786; top 827, 108 chains | 20 |
-| SLVT share | at most 35% | partition 5.4%; top 8.2% | 20 |
-| Gray-bus spread, launch | 150 ps, 800 ps | all eight instances: at most 38.8 ps and 131.8 ps at SS, flat (`runs/gray_spread.rst`) | 20 |
-| routing layers | partition to M5, top to M7 | partition M5; top M8 (miss: its clock nets and some signals) | 20 |
-| static IR drop | 1.0% in the partition, 1.5% at the top | partition 0.17%; top 1.39% | 20 |
+| SLVT share | at most 35% | partition 5.4%; top 8.0% | 20, 22 |
+| Gray-bus spread, launch | 150 ps, 800 ps | all eight instances: at most 38.8 ps and 131.8 ps at SS, flat (`runs/gray_spread.rst`) | 22 |
+| routing layers | partition to M5, top to M7 | partition M5; top M7 | 20, 22 |
+| static IR drop | 1.0% in the partition, 1.5% at the top | partition 0.17%; top 1.39% | 20, 22 |
 | lane throughput | 1.0 sample per lane cycle | 1.000 | 20 |
 | return throughput, latency | 1.0 beat per cycle, 16 cycles | 1.000, 13 cycles | bench |
 

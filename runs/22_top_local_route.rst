@@ -3,7 +3,8 @@ Top on M7 through its routed stage and sign-off, local routing after the detaile
 
 The top's detailed route ran again from record 21's global route and tree (the flow of commit 1f41729, twelve
 threads), then with the flow of commits ff4c9c1 to 1b99601 (fourteen threads) from the same global route, through
-the routed stage, the GDS and sign-off. The partition's databases are those of record 21.
+the routed stage, the GDS and sign-off. The partition's databases are those of record 21. The figures of the
+sections below are those of commit 1b99601's flow unless a trial is named.
 
 A detailed route that does not end
 ----------------------------------
@@ -45,7 +46,9 @@ three hold buffers and routed their six nets and one net taken from an earlier m
 32,354 held) without a marker; functional hold went from +2.1 to +3.3 ps, and sign-off's drc passed on that GDS (3
 of 3, on 36 of the die's 126 windows). The stage also had its hold buffers looked up by the names given to
 ``insert_buffer``, which appends a number to them; it now takes the instance that the command returns. The
-partition's own stages are unchanged: its detailed route leaves no marker and its routed stage no hold buffer.
+partition's own stages are unchanged: its detailed route leaves no marker and its routed stage no hold buffer. The
+held nets are special wiring to the router, which checks new wires against them with fewer rules than sign-off's
+deck applies between two signal nets (see the spot below).
 
 The spot
 --------
@@ -56,19 +59,26 @@ hold buffers of the SRAM inputs (``hold*``, BUFx2) fill the rows at 89 to 99% ov
 45% in the rows 4 um further west. Four of the markers are M3 spacing and a short to the rails' via stacks at
 x = 622.4 to 622.6 um, one is an M2 short between two buffer pins with one cell between them.
 
-=======================================================  ===============  ==============================
+=======================================================  ===============  ============================================
 local route at the spot                                  nets routed      markers
-=======================================================  ===============  ==============================
+=======================================================  ===============  ============================================
 detailed route, iteration 24                             (all)            6
-marker nets only (the stage's round)                     8                5 (the router); 7 (sign-off)
+marker nets only (the stage's round)                     8                5 (the router); 7 and 2 shorts (sign-off)
 with the nets of every cell within 1 um of a marker      247              9,928, then 700 after 6 iterations, stopped
-cells within 2 um spread by a site either side           402              1,509, then 31 after 18 iterations
-=======================================================  ===============  ==============================
+cells within 2 um spread by a site either side           402              1,509, then 0 after 27 iterations
+=======================================================  ===============  ============================================
 
-The last row was a trial outside the flow: 249 of 275 cells moved, by up to 6.4 um. None cleared the spot, so the
-routed stage keeps one round at the top and takes the route with the fewest markers. The cause is the placement:
-the SRAM's input pins need hold buffers, and the rows in front of the pin edge need room for them (the kit's
-SRAM views need about 50 ps of hold at every corner, about five buffers an input).
+The spread (249 of 275 cells moved, by up to 6.4 um, legalized with every other cell held) ran first as a trial
+and then as the routed stage of the flow on the branch ``spot-spread`` (commit b88714a), with the same counts.
+Sign-off on that layout found no short (lvs saw none), but 158 rule markers (corner spacing on M2 to M6, end-of-line
+rules on M4 and M5, none a short) around the spot and along the rerouted nets, and 20 setup endpoints at SS missing
+by up to 362 ps: the moved repair buffers' nets took detours round the held wiring (``place12244`` to
+``u_lane7/scan_in[10]``: 737 ps of wire, 2.2 ns of slew). The router checks its new wires against the held nets'
+special wiring with fewer rules than sign-off's deck applies between two signal nets, so a local route of many
+nets in a crowded place leaves markers that only sign-off sees; on the partition's trial (7 nets) and on the top's
+stage (8 nets) it added none or few. The spread stays off the main flow, and the run was stopped before its drc.
+The cause is the placement: the SRAM's input pins need hold buffers, and the rows in front of the pin edge need
+room for them (the kit's SRAM views need about 50 ps of hold at every corner, about five buffers an input).
 
 Routed stage and sign-off
 -------------------------

@@ -70,8 +70,12 @@ Open (each miss of a sign-off run is a row of `signoff/pending`, with its figure
   89 to 99%. The detailed router left 6 markers there after 24 iterations and a local route of their nets 5;
   sign-off reads 7 markers (M3 spacing to the rails' via stacks, M3 corner spacing, an M2 short between two buffer
   pins) and 2 shorts, so routing, lvs and drc fail. Spreading the spot's cells by a site each side and routing their
-  402 nets again came down to 27 markers in a trial, not to none. The rows in front of an SRAM's pin edge need room
-  for its hold buffers, which is a change of the placement and so of every stage after it.
+  402 nets again (branch `spot-spread`, not merged) left no marker by the router's count and no short, but sign-off
+  found 158 rule markers and 20 setup endpoints missing by up to 362 ps on detoured nets. The rows in front of an
+  SRAM's pin edge need room for its hold buffers, which is a change of the placement and so of every stage after it.
+- The local route's weakness: the router checks its new wires against the held nets' special wiring with fewer
+  rules than sign-off's deck applies between signal nets. At the top's spot 8 nets gave 5 markers by the router and
+  7 by sign-off; in the spread trial 402 nets gave none and 158.
 - Slew at SS on the routed top: 136 pins over 320 ps (13 at TT and FF), worst the hold buffer `hold17509/A` at
   488 ps and the input port buffer `input146/A` at 453 ps; the global route's slew repair works on estimated wires.
 - Flat timing over both levels (record 22): setup +7.3 ps (met), hold -63.8 ps (SS) and -61.7 ps (FF) in the

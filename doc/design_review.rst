@@ -204,8 +204,10 @@ Bench runs are named by their plusargs. ``fhc_top_tb`` and ``fhc_lane_tb`` are t
        while the registered candidates still lack it. Whether it shows depends on the phase of the free-running
        scan counter.
      - open (RTL)
-     - not covered: the case file of ``empty_sweep_skew`` reproduces it with ``lag_cycles 1020 874 728 582 437
-       291 145 0``; no test in the bench holds that case
+     - ``fhc_top_tb +test=last_scan_join`` (the R3-7 case with lanes spread over 4.150 us): fails, open. Lane 0
+       is missing from the first sweep after the return and from ``LANE_STATUS``. At 1,040 lane cycles, where
+       lane 0 is not the last lane scanned, it passes. The test stays in the bench, outside the twelve runs of
+       the plusargs list.
 
 The remaining budgets were recomputed and hold: the regroup read path (about 670 of 862 ps), the MAC, FFT and
 C-plane port paths, the lane input budget, the crossing bounds, the lane tree insertion (about 290 ps), core

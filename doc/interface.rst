@@ -691,7 +691,8 @@ been written for all eight AxC, its ``LANE_MASK`` bit is set and send enable is 
 position of the run if the lane had written fewer than 32 positions (128 samples) of it, else the first position
 not yet written for all eight AxC. The scheduler waits 1,024 core cycles after the first lane comes back. It then
 starts with the first symbol whose body starts at or after the earliest of these positions among the lanes back by
-then, and those lanes join at that symbol. What the lanes write during the wait does not change the choice. A lane
+then, and those lanes join at that symbol. What the lanes write during the wait does not change the choice. The
+choice is made during the wait, so the sweep of the first burst can start as soon as the wait has ended. A lane
 that comes back later joins by the two conditions above.
 
 The same rule brings every lane back after a core reset. Until a lane has joined, its AxC are left out of the

@@ -224,8 +224,13 @@ sweep has written past it. At that moment the fastest lane is at most 4 us = 123
 sweep of 1,024 core cycles it writes another 28 samples. The word of the burst's first sample is overwritten when
 the fastest lane writes sample 256 after it, so the occupancy is 64 + 123 + 28 = 215 of 256 samples. The margin of
 41 samples (1.3 us) covers the scheduler's start delay and further skew, so skew up to about 5.3 us is absorbed.
-Where every lane comes back to an empty sweep, the first symbol can start up to 38 positions behind a lane that had
-written 25 to 31 positions when it came back, and the limit falls to about 4.8 us by calculation (not simulated).
+Where every lane comes back to an empty sweep, the first burst can be read later than that. A lane that comes back
+with fewer than 32 positions of its run written is taken at the run's first position, and it writes seven more
+positions during the wait of 1,024 core cycles. A run after RF sync begins at position 386, at least 18 positions
+before the nearest body start, so the trailing lane can be 20 positions (80 samples) past the burst's start when the
+sweep begins, instead of 16. The scheduler chooses the first symbol during the wait and starts the sweep as soon as
+the wait ends. The occupancy is then 80 + 28 samples plus the skew, which absorbs skew up to about 4.8 us (148
+samples). In the top testbench stale entries begin between 4.80 and 4.84 us of skew.
 Beyond that the tag check finds the overwritten words and sends them as zeros. Counted as in the requirements, two
 bursts (one being read, the next being written) and the 4 us skew take 128 + 123 = 251 of the 256 samples, with the
 sweep inside the second burst.

@@ -98,33 +98,41 @@ module fhc_scheduler
   endfunction
 
   (* fsm_encoding = "none" *) state_t state;
+  logic gather_done;
+  logic setup_restart;
 
   // registered lane status
   logic [LANES-1:0] lane_up_q;
   logic [LANES-1:0] lane_enable_q;
   logic [LANES-1:0] tracked;
   logic [LANES-1:0] alive;
+  logic [LANES-1:0] alive_previous;
+  logic alive_change;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       lane_up_q <= '0;
       lane_enable_q <= '0;
+      alive_previous <= '0;
+      alive_change <= 1'b0;
     end else begin
       lane_up_q <= lane_up;
       lane_enable_q <= lane_enable;
+      alive_previous <= alive;
+      alive_change <= (alive != alive_previous);
     end
   end
 
   assign tracked = lane_up_q & written_valid;
   assign alive = tracked & lane_enable_q;
 
-  // candidate of each lane for the time base, held from the cycle it comes back until the scheduler waits
-  // again, so that a body start the trailing lane writes past during the gather is still joined
+  // candidate of each lane for the time base, held from the cycle it comes back until the gather has ended and
+  // the scheduler waits, so that a body start the trailing lane writes past during the gather is still joined
   logic [LANES-1:0][ENT_POS_BITS-1:0] return_pos;
 
   always_ff @(posedge clk) begin
     for (int lane = 0; lane < LANES; lane++) begin
-      if (!alive[lane] || state == STATE_WAIT) begin
+      if (!alive[lane] || (state == STATE_WAIT && gather_done)) begin
         if (written_since_first[lane] < 8'(FRESH_POSITIONS)) begin
           return_pos[lane] <= first_pos[lane];
         end else begin
@@ -273,7 +281,7 @@ module fhc_scheduler
       scanned <= '0;
     end else begin
       for (int lane = 0; lane < LANES; lane++) begin
-        if (!tracked[lane]) begin
+        if (!tracked[lane] || setup_restart) begin
           covered[lane] <= 1'b0;
           reached[lane] <= 1'b0;
           scanned[lane] <= 1'b0;
@@ -292,17 +300,23 @@ module fhc_scheduler
   // lanes in the sweep of the current symbol, and lanes that may start the next
   logic [LANES-1:0] sweep_mask;
   logic [LANES-1:0] candidates;
+  logic [LANES-1:0] candidates_next;
+  logic candidates_change;
   logic [LANES-1:0] members;
   logic burst_first;
 
   assign burst_first = (target_burst == 5'd0);
   assign members = burst_first ? candidates : (sweep_mask & alive);
+  assign candidates_next = alive & (sweep_mask | covered_effective);
 
+  // candidates_change is high in the first cycle of a new set, before the settle count has seen it
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       candidates <= '0;
+      candidates_change <= 1'b0;
     end else begin
-      candidates <= alive & (sweep_mask | covered_effective);
+      candidates <= candidates_next;
+      candidates_change <= (candidates_next != candidates);
     end
   end
 
@@ -357,7 +371,8 @@ module fhc_scheduler
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       settle_count <= 4'd0;
-    end else if (target_change || members_q != members_previous || state != STATE_WAIT) begin
+    end else if (target_change || members_q != members_previous || state != STATE_WAIT
+                 || (burst_first && candidates_change)) begin
       settle_count <= 4'd0;
     end else if (!settled) begin
       settle_count <= settle_count + 4'd1;
@@ -401,6 +416,8 @@ module fhc_scheduler
   logic need_setup;
   logic lost_lanes;
   logic scanned_all;
+  logic scanned_all_previous;
+  logic scan_complete;
   logic reached_all;
 
   logic decide_first;
@@ -410,8 +427,19 @@ module fhc_scheduler
 
   assign scanned_all = &(scanned | ~alive);
   assign reached_all = &(reached | ~candidates);
-  assign decide = (state == STATE_WAIT) && settled && engine_idle && !target_change && !start_burst;
-  assign decide_first = decide && burst_first && scanned_all && (candidates != '0) && reached_all && written_past;
+
+  // the last scan result reaches the registered candidates one cycle after scanned_all
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      scanned_all_previous <= 1'b0;
+    end else begin
+      scanned_all_previous <= scanned_all;
+    end
+  end
+
+  assign scan_complete = scanned_all && scanned_all_previous && !candidates_change;
+  assign decide = (state == STATE_WAIT) && gather_done && settled && engine_idle && !target_change && !start_burst;
+  assign decide_first = decide && burst_first && scan_complete && (candidates != '0) && reached_all && written_past;
   assign decide_later = decide && !burst_first && written_past;
 
   // the decision is registered and applied in the next cycle
@@ -431,7 +459,7 @@ module fhc_scheduler
   end
 
   assign start_burst = start_first || start_later;
-  assign need_setup = decide && burst_first && scanned_all && (candidates == '0) && (alive != '0);
+  assign need_setup = decide && burst_first && scan_complete && (candidates == '0) && (alive != '0);
   assign lost_lanes = (state == STATE_WAIT) && burst_first && (alive == '0) && engine_idle;
 
   // setup of the time base from the earliest lane
@@ -477,11 +505,25 @@ module fhc_scheduler
     end
   end
 
+  // the setup runs during the gather and again whenever a lane comes or goes, so that its target is ready when
+  // the decision is let through, 1,024 cycles after the first lane came back
+  always_ff @(posedge clk) begin
+    if (!rst_n || state == STATE_UNKNOWN) begin
+      gather_count <= 10'd0;
+      gather_done <= 1'b0;
+    end else if (!gather_done) begin
+      gather_count <= gather_count + 10'd1;
+      gather_done <= (gather_count == 10'(GATHER_CYCLES - 2));
+    end
+  end
+
+  assign setup_restart = (state != STATE_UNKNOWN) && !gather_done && alive_change;
+
   // candidates are valid only while the lanes are scanned
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       setup_found <= 1'b0;
-    end else if (state == STATE_UNKNOWN || need_setup) begin
+    end else if (state == STATE_UNKNOWN || need_setup || setup_restart) begin
       setup_found <= 1'b0;
     end else if (setup_candidate_valid) begin
       setup_found <= 1'b1;
@@ -507,7 +549,6 @@ module fhc_scheduler
       target_hfn_base <= 8'd0;
       target_change <= 1'b0;
       sweep_mask <= '0;
-      gather_count <= 10'd0;
       setup_index <= 4'd0;
       setup_candidate_valid <= 1'b0;
       setup_symbol <= 4'd0;
@@ -516,18 +557,12 @@ module fhc_scheduler
     end else begin
       target_change <= 1'b0;
       case (state)
-        // lanes restarting together after a core reset come up within this window
+        // lanes restarting together after a core reset come up within the gather that the first one starts
         STATE_UNKNOWN: begin
           sweep_mask <= '0;
-          if (alive == '0) begin
-            gather_count <= 10'd0;
-          end else if (gather_count != 10'(GATHER_CYCLES - 1)) begin
-            gather_count <= gather_count + 10'd1;
-          end else begin
-            gather_count <= 10'd0;
+          if (alive != '0) begin
             state <= STATE_SETUP_SCAN;
             setup_index <= 4'd0;
-            setup_candidate_valid <= 1'b0;
           end
         end
 
@@ -628,6 +663,13 @@ module fhc_scheduler
           state <= STATE_UNKNOWN;
         end
       endcase
+
+      // a lane that comes or goes during the gather starts the setup again
+      if (setup_restart) begin
+        state <= STATE_SETUP_SCAN;
+        setup_index <= 4'd0;
+        setup_candidate_valid <= 1'b0;
+      end
     end
   end
 

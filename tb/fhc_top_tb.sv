@@ -1546,7 +1546,8 @@ module fhc_top_tb;
     check_lanes_up(lanes);
   endtask
 
-  task automatic test_empty_sweep_skew();
+  // every lane back to an empty sweep, one of them on a new run; the cases differ in the lanes' spread
+  task automatic test_empty_sweep(input string name);
     case_file cases;
     logic [7:0] lanes;
     int hfn;
@@ -1564,7 +1565,7 @@ module fhc_top_tb;
     logic [63:0] first_back_mask;
     logic [31:0] stale;
 
-    cases = open_case("empty_sweep_skew");
+    cases = open_case(name);
     read_links(cases, lanes, hfn, bfn, lag);
     read_first_sweep(cases, frame, subframe, symbol);
     reset_lane = cases.value("reset_lane");
@@ -1612,6 +1613,10 @@ module fhc_top_tb;
 
     // the earliest position taken is the reset lane's run start, so every lane joins at the first symbol whose
     // body starts at or after it, and no burst of that symbol may hold a stale entry
+    while (u_burst_checker.current_time < burst_time(frame, subframe, rejoin_symbol, 0))
+      @(posedge clk_core);
+    expect_register(0, TOP_LANE_STATUS, 32'hffff, {16'b0, lanes, lanes},
+                    $sformatf("lanes in the sweep once symbol %0d has begun", rejoin_symbol));
     wait_sweep_at(burst_time(frame, subframe, rejoin_symbol, 0));
     continuous = 1'b1;
     wait_sweep_at(burst_time(frame, subframe, rejoin_symbol, 4));
@@ -1817,7 +1822,8 @@ module fhc_top_tb;
       "workload": test_workload();
       "lane_registers": test_lane_registers();
       "sweep_rejoin": test_sweep_rejoin();
-      "empty_sweep_skew": test_empty_sweep_skew();
+      "empty_sweep_skew": test_empty_sweep("empty_sweep_skew");
+      "last_scan_join": test_empty_sweep("last_scan_join");
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();

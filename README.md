@@ -78,8 +78,9 @@ Open (each miss of a sign-off run is a row of `signoff/pending`, with its figure
 - `fhc_top_tb +test=empty_sweep_skew` fails (review finding R3-7): lanes spread over 4.797 us back to an empty sweep
   leave 2 stale entries where the specification allows none; it passes at 4.76 us. It stays in the bench, outside
   the plusargs list, which holds the bench's twelve runs. The same case at other spreads shows a second fault
-  (R3-12): a lane that counts as covered only in the scheduler's last scan step is left out of the first sweep. No
-  test holds that case yet. Both need an RTL change.
+  (R3-12): a lane that counts as covered only in the scheduler's last scan step is left out of the first sweep and
+  of `LANE_STATUS`. `fhc_top_tb +test=last_scan_join` holds it at a spread of 4.150 us and fails, and it stays
+  outside the plusargs list as well. Both need an RTL change.
 - Two open points of the interface specification, found in reading the RTL (section Where requests meet): a C-plane
   descriptor placed after its slot expired takes a table without being counted, and a domain whose clock stops
   through a ring reset can later act on a request that was never sent.

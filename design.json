@@ -172,7 +172,8 @@
       "tests/cases/top/lane_registers.txt",
       "tests/cases/top/sweep_rejoin.txt",
       "tests/cases/top/empty_sweep_skew.txt",
-      "tests/cases/top/last_scan_join.txt"
+      "tests/cases/top/last_scan_join.txt",
+      "tests/cases/top/rejoin_restart.txt"
     ],
     "seconds": 40,
     "timescale": "1ns/1ps",

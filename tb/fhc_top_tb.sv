@@ -1546,42 +1546,20 @@ module fhc_top_tb;
     check_lanes_up(lanes);
   endtask
 
-  // every lane back to an empty sweep, one of them on a new run; the cases differ in the lanes' spread
-  task automatic test_empty_sweep(input string name);
-    case_file cases;
-    logic [7:0] lanes;
-    int hfn;
-    int bfn;
-    int lag [8];
-    int frame;
-    int subframe;
-    int symbol;
-    int reset_lane;
-    case_values_t return_point;
+  // every lane out and one lane reset in the first symbol, then every lane back to an empty sweep while the reset
+  // lane has written 31 positions of its new run and the others their whole runs
+  task automatic empty_sweep_return(input logic [7:0] lanes, input int hfn, input int bfn, input int lag [8],
+                                    input int frame, input int subframe, input int symbol, input int reset_lane,
+                                    input case_values_t return_point, output int left_sweeps);
     int sent_before;
-    int rejoin_symbol;
-    int left_sweeps;
-    int first_back;
-    logic [63:0] first_back_mask;
-    logic [31:0] stale;
 
-    cases = open_case(name);
-    read_links(cases, lanes, hfn, bfn, lag);
-    read_first_sweep(cases, frame, subframe, symbol);
-    reset_lane = cases.value("reset_lane");
-    return_point = cases.values("return_point", 2);
-    rejoin_symbol = cases.value("rejoin_symbol");
-    cases.check_all_read();
-
-    watchdog_ns = 5.4 * HYPERFRAME_NS;
     sweep_required = lanes_axc(lanes);
     start_links(lanes, hfn, bfn, HYPERFRAME_CYCLES - LEAD_CYCLES, lag);
     hunt_with_core_asleep((hfn + 2) % HFN_COUNT);
     wait_sweep_at(burst_time(frame, subframe, symbol, 2));
     check_first_sweep(burst_time(frame, subframe, symbol, 0), lanes_axc(lanes));
 
-    // every lane out and one lane reset in the first symbol: the rest of it as zeros, then no sweep until the reset
-    // lane has its new run
+    // the rest of the first symbol as zeros, then no sweep until the reset lane has its new run
     sweep_required = '0;
     zero_allowed = lanes;
     continuous = 1'b0;
@@ -1601,7 +1579,7 @@ module fhc_top_tb;
     left_sweeps = sweeps_seen;
     expect_register(0, TOP_LANE_STATUS, 32'hff00, 32'h0, "no lane in the sweep");
 
-    // every lane back while the reset lane has written 31 positions of its new run and the others their whole runs
+    // every lane back
     wait_lane_position(reset_lane, return_point[0], return_point[1]);
     if (sweeps_seen != left_sweeps)
       fail($sformatf("%0d sweeps with no lane in the sweep", sweeps_seen - left_sweeps));
@@ -1609,6 +1587,55 @@ module fhc_top_tb;
     u_ring.write_register(0, TOP_LANE_MASK, 32'(lanes));
     $display("empty sweep: lanes back during lane %0d's cycles %0d to %0d of HFN %0d, its run from position 386",
              reset_lane, sent_before, source_now_cycle[reset_lane], source_now_hfn[reset_lane]);
+  endtask
+
+  // first sweep after the return, from the sweep log: the last zero sweep of the first symbol is logged when the
+  // next sweep begins
+  task automatic check_first_back(input int left_sweeps, input int expected_time, input logic [63:0] expected_mask,
+                                  input string prefix);
+    int first_back;
+    logic [63:0] first_back_mask;
+
+    if (sweeps_seen < left_sweeps + 2) begin
+      fail($sformatf("no sweep after the return, the join rule gives %s", time_text(expected_time)));
+      return;
+    end
+    first_back = sweep_log_time[left_sweeps + 1];
+    first_back_mask = sweep_log_mask[left_sweeps + 1];
+    if (first_back != expected_time)
+      fail($sformatf("first sweep after the return at %s, the join rule gives %s", time_text(first_back),
+                     time_text(expected_time)));
+    if (first_back_mask != expected_mask)
+      fail($sformatf("first sweep after the return holds AxC %h, expected %h", first_back_mask, expected_mask));
+    $display("%s: first sweep after the return at %s", prefix, time_text(first_back));
+  endtask
+
+  // every lane back to an empty sweep, one of them on a new run; the cases differ in the lanes' spread
+  task automatic test_empty_sweep(input string name);
+    case_file cases;
+    logic [7:0] lanes;
+    int hfn;
+    int bfn;
+    int lag [8];
+    int frame;
+    int subframe;
+    int symbol;
+    int reset_lane;
+    case_values_t return_point;
+    int rejoin_symbol;
+    int left_sweeps;
+    logic [31:0] stale;
+
+    cases = open_case(name);
+    read_links(cases, lanes, hfn, bfn, lag);
+    read_first_sweep(cases, frame, subframe, symbol);
+    reset_lane = cases.value("reset_lane");
+    return_point = cases.values("return_point", 2);
+    rejoin_symbol = cases.value("rejoin_symbol");
+    cases.check_all_read();
+
+    watchdog_ns = 5.4 * HYPERFRAME_NS;
+    empty_sweep_return(lanes, hfn, bfn, lag, frame, subframe, symbol, reset_lane, return_point, left_sweeps);
     sweep_required = lanes_axc(lanes);
 
     // the earliest position taken is the reset lane's run start, so every lane joins at the first symbol whose
@@ -1620,22 +1647,80 @@ module fhc_top_tb;
     wait_sweep_at(burst_time(frame, subframe, rejoin_symbol, 0));
     continuous = 1'b1;
     wait_sweep_at(burst_time(frame, subframe, rejoin_symbol, 4));
-    if (sweeps_seen < left_sweeps + 2) begin
-      fail($sformatf("no sweep after every lane came back, the join rule gives %s",
-                     time_text(burst_time(frame, subframe, rejoin_symbol, 0))));
-    end
-    else begin
-      first_back = sweep_log_time[left_sweeps + 1];
-      first_back_mask = sweep_log_mask[left_sweeps + 1];
-      if (first_back != burst_time(frame, subframe, rejoin_symbol, 0))
-        fail($sformatf("first sweep after every lane came back at %s, the join rule gives %s", time_text(first_back),
-                       time_text(burst_time(frame, subframe, rejoin_symbol, 0))));
-      if (first_back_mask != lanes_axc(lanes))
-        fail($sformatf("first sweep after every lane came back holds AxC %h", first_back_mask));
-      $display("empty sweep: first sweep after the return at %s", time_text(first_back));
-    end
+    check_first_back(left_sweeps, burst_time(frame, subframe, rejoin_symbol, 0), lanes_axc(lanes), "empty sweep");
     u_ring.read_register(0, TOP_STALE_ENTRIES, stale);
     $display("empty sweep: %0d stale entries", stale);
+    check_lanes_up(lanes);
+  endtask
+
+  // the return of test_empty_sweep, then one more lane reset while the scheduler still waits
+  task automatic test_rejoin_restart();
+    case_file cases;
+    logic [7:0] lanes;
+    logic [7:0] remaining;
+    int hfn;
+    int bfn;
+    int lag [8];
+    int frame;
+    int subframe;
+    int symbol;
+    int reset_lane;
+    case_values_t return_point;
+    int removed_lane;
+    int removal_cycles;
+    int rejoin_symbol;
+    int removed_rejoin_symbol;
+    int left_sweeps;
+    int removed_first;
+
+    cases = open_case("rejoin_restart");
+    read_links(cases, lanes, hfn, bfn, lag);
+    read_first_sweep(cases, frame, subframe, symbol);
+    reset_lane = cases.value("reset_lane");
+    return_point = cases.values("return_point", 2);
+    removed_lane = cases.value("removed_lane");
+    removal_cycles = cases.value("removal_cycles");
+    rejoin_symbol = cases.value("rejoin_symbol");
+    removed_rejoin_symbol = cases.value("removed_rejoin_symbol");
+    cases.check_all_read();
+    remaining = lanes & ~(8'b1 << removed_lane);
+
+    watchdog_ns = 7.6 * HYPERFRAME_NS;
+    empty_sweep_return(lanes, hfn, bfn, lag, frame, subframe, symbol, reset_lane, return_point, left_sweeps);
+    sweep_required = lanes_axc(remaining);
+
+    // removed lane reset late in the wait, once the reset lane has written more than 32 positions of its run
+    core_cycles(removal_cycles);
+    if (sweeps_seen != left_sweeps || u_burst_checker.current_time != burst_time(frame, subframe, symbol, 31))
+      fail($sformatf("sweep at %s before the wait ended", time_text(u_burst_checker.current_time)));
+    rst_lane_n[removed_lane] = 1'b0;
+    #100ns;
+    rst_lane_n[removed_lane] = 1'b1;
+    $display("rejoin restart: lane %0d reset %0d core cycles after the mask write was answered, at HFN %0d cycle %0d",
+             removed_lane, removal_cycles, source_now_hfn[removed_lane], source_now_cycle[removed_lane]);
+
+    // the choice is made again from the positions that the remaining lanes held when they came back, and the reset
+    // lane's run start is still the earliest of them
+    while (u_burst_checker.current_time < burst_time(frame, subframe, rejoin_symbol, 0))
+      @(posedge clk_core);
+    expect_register(0, TOP_LANE_STATUS, 32'hffff, {16'b0, remaining, remaining},
+                    $sformatf("lanes in the sweep once symbol %0d has begun", rejoin_symbol));
+    wait_sweep_at(burst_time(frame, subframe, rejoin_symbol, 0));
+    continuous = 1'b1;
+    wait_sweep_at(burst_time(frame, subframe, rejoin_symbol, 4));
+    check_first_back(left_sweeps, burst_time(frame, subframe, rejoin_symbol, 0), lanes_axc(remaining),
+                     "rejoin restart");
+    expect_register(0, TOP_STALE_ENTRIES, '1, 32'h0, "stale entries after the restarted choice");
+
+    // the removed lane regains RF sync on a run of its own and joins by the two conditions
+    wait_sweep_at(burst_time(frame, subframe, removed_rejoin_symbol, 4));
+    removed_first = first_sweep_with(burst_time(frame, subframe, rejoin_symbol, 0), lane_axc(removed_lane));
+    if (removed_first != burst_time(frame, subframe, removed_rejoin_symbol, 0))
+      fail($sformatf("lane %0d back in the sweep at %s, the join rule gives %s", removed_lane,
+                     removed_first < 0 ? "no sweep" : time_text(removed_first),
+                     time_text(burst_time(frame, subframe, removed_rejoin_symbol, 0))));
+    else
+      $display("rejoin restart: lane %0d back in the sweep at %s", removed_lane, time_text(removed_first));
     check_lanes_up(lanes);
   endtask
 
@@ -1824,6 +1909,7 @@ module fhc_top_tb;
       "sweep_rejoin": test_sweep_rejoin();
       "empty_sweep_skew": test_empty_sweep("empty_sweep_skew");
       "last_scan_join": test_empty_sweep("last_scan_join");
+      "rejoin_restart": test_rejoin_restart();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();

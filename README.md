@@ -85,14 +85,10 @@ Open (each miss of a sign-off run is a row of `signoff/pending`, with its figure
 - Top utilization 52.2% after routing (record 22) against 52%: functional and shift-mode hold took 1,583 and 1,539
   buffers at global route, against 853 in record 20, as the balanced core insertion (556 ps mean) gives on-chip
   variation more clock path that launch and capture do not share.
-- `fhc_top_tb +test=empty_sweep_skew` fails (review finding R3-7): lanes spread over 4.797 us back to an empty sweep
-  leave 2 stale entries where the specification allows none; it passes at 4.76 us. It stays in the bench, outside
-  the plusargs list, which holds the bench's twelve runs. The same case at other spreads shows a second fault
-  (R3-12): a lane that counts as covered only in the scheduler's last scan step is left out of the first sweep. No
-  test on this branch holds that case. Both need an RTL change: the branch `scheduler-fixes` holds one (the first
-  sweep's setup runs during the 1,024-cycle wait, and the decision waits for a settled scan, 12 flops more), with
-  the bench tests `last_scan_join` and `rejoin_restart`, and passes the bench, coverage and mutants there; it is not
-  merged, since it takes the top through every stage again from synthesis, and no layout of it has been run.
+- Review findings R3-7 and R3-12 are fixed in the scheduler: the first sweep's setup runs during the 1,024-cycle
+  wait, and the first decision waits for a settled scan (12 flops more). `fhc_top_tb +test=empty_sweep_skew`
+  (lanes spread over 4.797 us back to an empty sweep) and `+test=last_scan_join` (R3-12 at a spread of 4.150 us)
+  failed before the change and pass with it, as does `+test=rejoin_restart` (a lane taken out during the wait).
 - Two open points of the interface specification, found in reading the RTL (section Where requests meet): a C-plane
   descriptor placed after its slot expired takes a table without being counted, and a domain whose clock stops
   through a ring reset can later act on a request that was never sent.

@@ -100,6 +100,12 @@ proc read_flat_parasitics {top_spef lane_spef corners} {
     read_spef -corner $corner $merged
     file delete $merged
   }
+  require_annotation
+}
+
+# A later read_spef replaces the merged parasitics and leaves every partition net without wires
+# (flat hold -63.8 ps in runs record 22 came from that): counted again once all is read.
+proc require_annotation {} {
   sta::redirect_string_begin
   report_parasitic_annotation
   set text [sta::redirect_string_end]

@@ -56,9 +56,13 @@ attempt {
   set_propagated_clock [all_clocks]
 }
 
-# the top's output loads are set after its parasitics were read
+# FLAT_PROBE_REREAD reads the top's parasitics again, which drops the partitions' wires: it must fail
 attempt {
-  read_corner_spef $top_spef $corners
+  if {[info exists ::env(FLAT_PROBE_REREAD)]} {
+    read_corner_spef $top_spef $corners
+    puts "probe: the top's parasitics read again"
+  }
+  require_annotation
 }
 
 set passed 0

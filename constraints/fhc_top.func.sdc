@@ -5,6 +5,10 @@ source /opt/signoff/sdc.tcl
 # the clock's mean arrival of that moment, and both move in the routed layout (a partition scan
 # input missed by 17.1 ps in runs record 18). Sign-off reads these constraints without it.
 set port_hold [expr {[info exists ::flow_port_hold_margin] ? $::flow_port_hold_margin : 0}]
+# The flow's global route and routed stages ask the scan inputs for ::flow_scan_hold_extra (ps)
+# more: the partitions' timing views read their scan inputs' hold up to 26 ps easier than their
+# netlists do (flat timing, runs record 23).
+set scan_hold [expr {$port_hold + ([info exists ::flow_scan_hold_extra] ? $::flow_scan_hold_extra : 0)}]
 
 # clocks
 create_clock -name clk_core -period 888.8 [get_ports clk_core]
@@ -116,7 +120,7 @@ for {set index 0} {$index < 108} {incr index} {
     set budget 5000
   }
   set_input_delay {*}$clock -max $budget [get_ports "scan_in\[$index\]"]
-  set_input_delay {*}$clock -min [expr {0 - $port_hold}] [get_ports "scan_in\[$index\]"]
+  set_input_delay {*}$clock -min [expr {0 - $scan_hold}] [get_ports "scan_in\[$index\]"]
   set_output_delay {*}$clock -max $budget [get_ports "scan_out\[$index\]"]
   set_output_delay {*}$clock -min [expr {0 - $port_hold}] [get_ports "scan_out\[$index\]"]
 }

@@ -5,6 +5,10 @@ source /opt/signoff/sdc.tcl
 # the clock's mean arrival of that moment, and both move in the routed layout (a partition scan
 # input missed by 17.1 ps in runs record 18). Sign-off reads these constraints without it.
 set port_hold [expr {[info exists ::flow_port_hold_margin] ? $::flow_port_hold_margin : 0}]
+# The flow's global route and routed stages ask the scan inputs for ::flow_scan_hold_extra (ps)
+# more: the partitions' timing views read their scan inputs' hold up to 26 ps easier than their
+# netlists do (flat timing, runs record 23).
+set scan_hold [expr {$port_hold + ([info exists ::flow_scan_hold_extra] ? $::flow_scan_hold_extra : 0)}]
 
 # one test clock on every clock port
 create_clock -name test_clk -period 10000 [get_ports {clk_core clk_lane* clk_ring}]
@@ -28,9 +32,11 @@ set_load 4 [all_outputs]
 
 # scan and functional ports, against the mean test clock arrival
 set test_clock [at_mean_arrival test_clk]
-set inputs [get_ports {scan_in* lane*_rxd* mac_ready cpl_valid cpl_data* cpl_last fftr_* ring_rx_* rst_*}]
+set inputs [get_ports {lane*_rxd* mac_ready cpl_valid cpl_data* cpl_last fftr_* ring_rx_* rst_*}]
 set outputs [get_ports {scan_out* mac_valid mac_data* mac_sop mac_eop mac_empty* cpl_ready ffts_* ring_tx_*}]
 set_input_delay {*}$test_clock -max 4000 $inputs
 set_input_delay {*}$test_clock -min [expr {0 - $port_hold}] $inputs
+set_input_delay {*}$test_clock -max 4000 [get_ports scan_in*]
+set_input_delay {*}$test_clock -min [expr {0 - $scan_hold}] [get_ports scan_in*]
 set_output_delay {*}$test_clock -max 4000 $outputs
 set_output_delay {*}$test_clock -min [expr {0 - $port_hold}] $outputs

@@ -281,9 +281,10 @@ if {$lane_core_insertion eq ""} {
   error "cts: no clk_core insertion in $insertion_file"
 }
 
-# An SRAM's read path (access, bank select, register) is the band's longest, and its inputs
-# need hold: it is clocked 60 ps before the registers.
-set sram_lead 60.0
+# The SRAMs are clocked 50 ps before the registers, for the hold of their inputs. At 60 ps the
+# earliest of them set the core skew over both levels (102.4 ps flat, runs record 23), while
+# their read paths had 117 ps of setup slack to spare.
+set sram_lead 50.0
 
 # A macro sink hangs on its own branch of the trunk: on a buffer above it, a node whose region
 # holds the sink or a repeater ahead of one. Its chain starts beside that buffer with its delay

@@ -99,6 +99,37 @@ foreach name [lsort $tables] y [list $sram_y [expr {$sram_y + $table_height}]] {
   place_at [$block findInst $name] [expr {floor(($centre - $table_width / 2) / $track_x) * $track_x}] $y R0
 }
 
+# No rows in the corner before the lower section table's pin edge. The FFT buses come down from
+# M7 there, beside the table's pins and a power via stack, and the repair and hold buffers that
+# filled its rows to 99% left all of the top's routing markers of runs record 22 in it. The rows
+# are cut rather than blocked, so that the taps end them at the corner.
+set table_box [[$block findInst [lindex [lsort $tables] 0]] getBBox]
+set corner_box [list [expr {[$table_box xMin] - round(10.0 * $dbu)}] [expr {round(($row_y + $lane_height) * $dbu)}] \
+  [$table_box xMin] [expr {[$table_box yMin] + round(6.0 * $dbu)}]]
+lassign $corner_box corner_left corner_bottom corner_right corner_top
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[$box yMax] <= $corner_bottom || [$box yMin] >= $corner_top} continue
+  if {[$box xMax] <= $corner_left || [$box xMin] >= $corner_right} continue
+  set name [$row getName]
+  set site [$row getSite]
+  set orient [$row getOrient]
+  set direction [$row getDirection]
+  set pitch [$row getSpacing]
+  lassign [$row getOrigin] row_left row_bottom
+  set row_right [$box xMax]
+  odb::dbRow_destroy $row
+  set left_sites [expr {($corner_left - $row_left) / $pitch}]
+  if {$left_sites > 0} {
+    odb::dbRow_create $block ${name}_west $site $row_left $row_bottom $orient $direction $left_sites $pitch
+  }
+  set east [expr {$row_left + (($corner_right - $row_left + $pitch - 1) / $pitch) * $pitch}]
+  set right_sites [expr {($row_right - $east) / $pitch}]
+  if {$right_sites > 0} {
+    odb::dbRow_create $block ${name}_east $site $east $row_bottom $orient $direction $right_sites $pitch
+  }
+}
+
 # no standard-cell rows in the partition row and its channels. The strip along the south edge
 # keeps its rows, for the port buffers of the lane buses between their pins and the partitions.
 set row_floor [expr {round(($row_y + $lane_height + 1.0) * $dbu)}]

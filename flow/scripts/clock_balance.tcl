@@ -92,7 +92,7 @@ close $channel
 if {$lane_insertion eq ""} {
   error "clock_balance: no clk_core insertion in the partition's views"
 }
-set sram_lead 60.0
+set sram_lead 50.0
 set groups {}
 foreach inst [$block getInsts] {
   if {[regexp $tap_pattern [$inst getName]]} {

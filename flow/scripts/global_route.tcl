@@ -60,8 +60,16 @@ if {[info exists balance_core_clock]} {
 
 # slew with margin, since routed scan wires came out over the limit; setup with margin for the
 # routed parasitics
-repair_design -slew_margin 15 -cap_margin 10
+if {![info exists slew_margin]} {
+  set slew_margin 15
+}
+repair_design -slew_margin $slew_margin -cap_margin 10
 repair_timing -setup -repair_tns 100 -setup_margin 10
+if {[info exists recover_area]} {
+  report_design_area
+  repair_timing -recover_power 100 -setup_margin 10
+  report_design_area
+}
 
 # hold in both modes, functional with scan enable low as sign-off holds it, then shift mode in a
 # session of its own. The margin covers the routed parasitics and what flat timing loses inside

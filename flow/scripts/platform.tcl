@@ -144,7 +144,8 @@ proc bus_bits {name width} {
 proc repair_shift_hold {database margin {route {}}} {
   global project_root
   set threads [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 4}]
-  exec env SHIFT_DB=$database SHIFT_MARGIN=$margin SHIFT_ROUTE=$route \
+  set scan_extra [expr {[info exists ::flow_scan_hold_extra] ? $::flow_scan_hold_extra : ""}]
+  exec env SHIFT_DB=$database SHIFT_MARGIN=$margin SHIFT_ROUTE=$route SHIFT_SCAN_EXTRA=$scan_extra \
     openroad -no_init -no_splash -exit -threads $threads \
     $project_root/flow/scripts/shift_hold.tcl >@ stdout 2>@ stderr
 }

@@ -5,6 +5,9 @@ source $::env(PROJECT_ROOT)/flow/scripts/platform.tcl
 set ::clock_tree_built 1
 set database $::env(SHIFT_DB)
 ask_port_hold_margin
+if {[info exists ::env(SHIFT_SCAN_EXTRA)] && $::env(SHIFT_SCAN_EXTRA) ne ""} {
+  set ::flow_scan_hold_extra $::env(SHIFT_SCAN_EXTRA)
+}
 load_stage $database shift
 set_propagated_clock [all_clocks]
 source $project_root/flow/scripts/dont_use.tcl

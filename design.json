@@ -182,10 +182,10 @@
       "+test=lane_reset_midtraffic",
       "+test=core_reset_midtraffic",
       "+test=ring_reset_odd_writes",
-      "+test=backpressure",
-      "+test=slot14_sections",
-      "+test=latency_layouts",
-      "+test=cplane_early",
+      "+test=backpressure +then=last_scan_join",
+      "+test=slot14_sections +then=empty_sweep_skew",
+      "+test=latency_layouts +then=rejoin_restart",
+      "+test=cplane_early +then=table_expiry",
       "+test=lane_clock_stop",
       "+test=workload",
       "+test=lane_registers",

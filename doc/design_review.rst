@@ -6,7 +6,8 @@ and keeping only the faults that a failing case shows. Eleven findings (DR-1 to 
 and four (R2-1 to R2-4) from a second one. Each is fixed in the plan or the interface document. Eleven more (R3-1 to
 R3-11) came from a review of the registered partition edge and the scheduler's join change, made on the documents,
 the RTL and unit simulations of the grant loop outside the repository; those still open say so. R3-12 came
-from running the bench case written for R3-7.
+from running the bench case written for R3-7. Six (R4-1 to R4-6) came from a review of the scheduler change that
+fixes R3-7 and R3-12, made on the documents, the RTL and bench runs of cases outside the repository.
 Bench runs are named by their plusargs. ``fhc_top_tb`` and ``fhc_lane_tb`` are the top and partition testbenches.
 
 .. list-table::
@@ -107,8 +108,9 @@ Bench runs are named by their plusargs. ``fhc_top_tb`` and ``fhc_lane_tb`` are t
      - Each descriptor carries frameId and subframeId and each table stores them. A table is used only for return
        beats of its slot. Expired tables and late descriptors are discarded by scheduler time, which runs on
        without lanes.
-     - ``fhc_top_tb +test=cplane_early`` and ``+test=core_reset_midtraffic``. Expiry over several slots without
-       return beats needs milliseconds of scheduler time and is not run by the bench yet.
+     - ``fhc_top_tb +test=cplane_early``, ``+test=core_reset_midtraffic`` and ``+test=table_expiry``. The last
+       releases the tables of two slots without a return beat, one when a lane gives the scheduler its time and one
+       when that time steps on by itself 1.1 ms after the lane stopped.
    * - R2-3
      - medium
      - The returning-lane rule read as position lets a late lane start at burst 1, and read as time lets an early
@@ -168,11 +170,12 @@ Bench runs are named by their plusargs. ``fhc_top_tb`` and ``fhc_lane_tb`` are t
        behind a lane that had written 25 to 31 positions, against 31 before. Worked by hand, stale entries then
        begin at about 4.8 us of skew, below the 5.3 us the plan gave. The required 4 us case keeps about six
        positions of margin.
-     - The plan and the interface give 4.8 us for lanes that come back to an empty sweep.
-     - ``fhc_top_tb +test=empty_sweep_skew`` (lanes spread over 4.797 us, lane 0 back 31 positions into its run):
-       fails, open. The sweep joins at symbol 10 with all 64 AxC as expected, but leaves 2 stale entries (burst 0
-       of symbol 10, AxC 56, the leading lane's first AxC); at 4.76 us it passes. The test stays in the bench,
-       outside the twelve runs of the plusargs list.
+     - The scheduler sets up the first symbol during the 1,024-cycle wait and can start its sweep when the wait
+       ends. The plan and the interface give 4.8 us for lanes that come back to an empty sweep.
+     - ``fhc_top_tb +test=empty_sweep_skew`` (lanes spread over 4.797 us, lane 0 back 31 positions into its run).
+       With the scheduler's setup during the 1,024-cycle wait the sweep joins at symbol 10 with all 64 AxC and
+       leaves no stale entry. The earlier scheduler left 2 (burst 0 of symbol 10, AxC 56). The test counts for
+       sign-off in the run ``+test=slot14_sections +then=empty_sweep_skew``.
    * - R3-8
      - low
      - The reference model starts at the first symbol at or after each lane's run start, with no 1,024-cycle wait
@@ -203,11 +206,53 @@ Bench runs are named by their plusargs. ``fhc_top_tb`` and ``fhc_lane_tb`` are t
        join rule puts it in. When that lane is the last one scanned, the decision fires with every lane scanned
        while the registered candidates still lack it. Whether it shows depends on the phase of the free-running
        scan counter.
-     - open (RTL)
-     - ``fhc_top_tb +test=last_scan_join`` (the R3-7 case with lanes spread over 4.150 us): fails, open. Lane 0
-       is missing from the first sweep after the return and from ``LANE_STATUS``. At 1,040 lane cycles, where
-       lane 0 is not the last lane scanned, it passes. The test stays in the bench, outside the twelve runs of
-       the plusargs list.
+     - The first decision waits for a settled scan: every lane scanned in this and the previous step, and no
+       change of the candidates (with R3-7, 12 flops more).
+     - ``fhc_top_tb +test=last_scan_join`` (the R3-7 case with lanes spread over 4.150 us). Lane 0 is in the first
+       sweep after the return at symbol 10 and in ``LANE_STATUS``, with no stale entry. The earlier scheduler left
+       it out of both. The test counts for sign-off in the run ``+test=backpressure +then=last_scan_join``.
+   * - R4-1
+     - medium
+     - The tests that show R3-7 and R3-12 stood outside the twelve runs of the plusargs list, so neither sign-off
+       nor CI ran them, and the bench passed on the scheduler before the change as well.
+     - A run names further tests with ``+then=``, each from a full reset and judged on its own.
+     - ``fhc_top_tb +test=backpressure +then=last_scan_join``, ``+test=slot14_sections +then=empty_sweep_skew``,
+       ``+test=latency_layouts +then=rejoin_restart``, ``+test=cplane_early +then=table_expiry``
+   * - R4-2
+     - low
+     - In ``last_scan_join`` the candidates have been stable for about 950 cycles when the wait ends, so the test
+       passes on the wait and not on the settled-scan guard. No test brings lanes back one at a time during the
+       wait with different positions, or takes out the lane that sets the choice.
+     - open: cases in which the earliest lane leaves during the wait, and in which a lane with an earlier
+       position comes back in its middle
+     - not run
+   * - R4-3
+     - low
+     - ``candidates_change`` is registered, so in the cycle where a lane that is already scanned is enabled again
+       (``LANE_MASK`` or send enable) a first decision can still fire without it. The lane then joins one symbol
+       later. The window is one core cycle.
+     - open (RTL): compare the next candidates with the registered ones in the settled-scan guard
+     - not run; a case needs the mask write in one exact core cycle
+   * - R4-4
+     - low
+     - A lane whose status rises in the wait's last cycle is left out of the choice. A change of the lanes back in
+       the wait's last 50 or so cycles starts the setup again, and the first decision then comes up to about 50
+       cycles after the wait, near the 58 cycles that R3-7 was about.
+     - open: the interface states the case; no bench case for a lane coming back late in the wait at about 4.81 us
+     - not run
+   * - R4-5
+     - low
+     - The interface said nothing of a lane that comes back and leaves during the wait, or of a lane whose run
+       starts after the chosen symbol's body.
+     - Text added (interface, Sweeps).
+     - ``fhc_top_tb +test=latency_layouts +then=rejoin_restart`` for the first; text only for the second
+   * - R4-6
+     - low
+     - The plan's onset of stale entries between 4.80 and 4.84 us rests on review runs at 1,183 and 1,189 lane
+       cycles of lag (no stale entry, one stale beat), which the repository does not hold; ``empty_sweep_skew``
+       at 4.797 us keeps less than one entry of margin.
+     - open
+     - ``fhc_top_tb +test=empty_sweep_skew`` at 4.797 us only
 
 The remaining budgets were recomputed and hold: the regroup read path (about 670 of 862 ps), the MAC, FFT and
 C-plane port paths, the lane input budget, the crossing bounds, the lane tree insertion (about 290 ps), core

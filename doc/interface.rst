@@ -695,6 +695,12 @@ then, and those lanes join at that symbol. What the lanes write during the wait 
 choice is made during the wait, so the sweep of the first burst can start as soon as the wait has ended. A lane
 that comes back later joins by the two conditions above.
 
+A lane that comes back and leaves again during the wait drops out of the choice, which is made again from the lanes
+then back. Each change of the lanes back during the wait starts the choice again, so a change in the wait's last 50
+or so core cycles can delay the first sweep by up to about 50 cycles after the wait. A lane whose status rises in
+the wait's last cycle is not in the choice and joins by the two conditions above, as does a lane whose run starts
+after the body of the chosen symbol.
+
 The same rule brings every lane back after a core reset. Until a lane has joined, its AxC are left out of the
 sweeps, and no beat of them is sent.
 

@@ -230,7 +230,9 @@ positions during the wait of 1,024 core cycles. A run after RF sync begins at po
 before the nearest body start, so the trailing lane can be 20 positions (80 samples) past the burst's start when the
 sweep begins, instead of 16. The scheduler chooses the first symbol during the wait and starts the sweep as soon as
 the wait ends. The occupancy is then 80 + 28 samples plus the skew, which absorbs skew up to about 4.8 us (148
-samples). In the top testbench stale entries begin between 4.80 and 4.84 us of skew.
+samples). Review runs of the top testbench found the first stale entry between 4.81 and 4.84 us of skew; the
+bench holds the case at 4.797 us. A change of the lanes back in the wait's last 50 or so cycles delays the first
+sweep by up to about 50 cycles (design review, R4-4).
 Beyond that the tag check finds the overwritten words and sends them as zeros. Counted as in the requirements, two
 bursts (one being read, the next being written) and the 4 us skew take 128 + 123 = 251 of the 256 samples, with the
 sweep inside the second burst.

@@ -62,7 +62,8 @@ module fhc_top_burst_checker
   int last_time;
   logic have_last;
 
-  initial begin
+  // power-on state, again before each test of a run
+  function automatic void initialize();
     sweep_done = 1'b0;
     sweep_mask = '0;
     sweep_time = 0;
@@ -78,11 +79,17 @@ module fhc_top_burst_checker
     in_sweep = 1'b0;
     in_reset = 1'b0;
     have_last = 1'b0;
+    current_time = 0;
+    current_g = 0;
+    current_mask = '0;
+    last_time = 0;
     for (int g = 0; g < 64; g++) begin
       in_symbol[g] = 1'b0;
       zeroed[g] = 1'b0;
     end
-  end
+  endfunction
+
+  initial initialize();
 
   // bursts are numbered through the 256 frames: 10 slots, 14 symbols, 32 bursts
   function automatic int burst_time(input logic [7:0] frame, input logic [3:0] subframe, input logic [3:0] symbol,

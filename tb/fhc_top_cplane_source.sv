@@ -22,7 +22,9 @@ module fhc_top_cplane_source (
 
   initial trace = $test$plusargs("cpl_trace");
 
-  initial begin
+  // power-on state, again before each test of a run
+  function automatic void initialize();
+    items.delete();
     cpl_valid = 1'b0;
     cpl_data = '0;
     cpl_last = 1'b0;
@@ -30,7 +32,9 @@ module fhc_top_cplane_source (
     last_accept_cycle = -1;
     idle = 0;
     holding = 1'b0;
-  end
+  endfunction
+
+  initial initialize();
 
   task automatic push(input logic [63:0] data, input logic last, input int gap);
     item_t item;

@@ -29,7 +29,9 @@ module fhc_top_fft_return
   logic signed [15:0] prb_limit;
   int prb_class;
 
-  initial begin
+  // power-on state, again before each test of a run
+  function automatic void initialize();
+    jobs.delete();
     fftr_valid = 1'b0;
     fftr_data = '0;
     fftr_sop = 1'b0;
@@ -43,7 +45,9 @@ module fhc_top_fft_return
     beat = 0;
     idle = 0;
     prb_class = 0;
-  end
+  endfunction
+
+  initial initialize();
 
   task automatic push(input logic [7:0] frame, input logic [3:0] subframe, input int symbol, input int axc,
                       input int gap);

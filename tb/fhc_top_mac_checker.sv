@@ -71,23 +71,20 @@ module fhc_top_mac_checker
   int reset_age;
   int empty_value;
 
-  initial begin
+  // power-on state, again before each test of a run
+  function automatic void initialize();
+    clear_model();
     messages_checked = 0;
     messages_dropped = 0;
     beats_delivered = 0;
     max_latency = 0;
     empty_seen = 0;
-    descriptors_discarded = 0;
     first_return_cycle = -1;
     last_return_cycle = -1;
-    current_slot = -1;
-    job_active = 1'b0;
-    in_message = 1'b0;
-    out_beat = 0;
     reset_age = 1;
-    for (int g = 0; g < 64; g++)
-      sequence_next[g] = 0;
-  end
+  endfunction
+
+  initial initialize();
 
   function automatic int slot_key(input logic [7:0] frame, input logic [3:0] subframe);
     return {20'b0, frame, subframe};

@@ -18,13 +18,16 @@ module fhc_top_ring_master
   logic [31:0] frame_data;
   int frames_out;
 
-  initial begin
+  // power-on state, again before each test of a run
+  function automatic void initialize();
     ring_rx_valid = 1'b0;
     ring_rx_data = '0;
     flit = 0;
     frame_done = 1'b0;
     frames_out = 0;
-  end
+  endfunction
+
+  initial initialize();
 
   logic trace;
   initial trace = $test$plusargs("ring_trace");

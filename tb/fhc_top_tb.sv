@@ -48,6 +48,7 @@ module fhc_top_tb;
   endfunction
 
   string test_name;
+  real test_start_ns;
   real watchdog_ns;
 
   // clocks
@@ -57,24 +58,40 @@ module fhc_top_tb;
   logic core_clock_on;
   logic lane_clock_on [8];
 
+  // every clock stops low between the tests of a run and starts again in the phases it had at time zero, so that
+  // each test sees the same edges as when it runs alone
+  bit clocks_held;
+
   initial begin
     clk_core = 1'b0;
     core_clock_on = 1'b1;
     forever begin
-      if (!core_clock_on) begin
-        clk_core = 1'b0;
-        wait (core_clock_on);
+      wait (!clocks_held);
+      while (!clocks_held) begin
+        if (!core_clock_on) begin
+          clk_core = 1'b0;
+          wait (core_clock_on || clocks_held);
+        end
+        else begin
+          #(CORE_HALF * 1ns);
+          if (!clocks_held)
+            clk_core = ~clk_core;
+        end
       end
-      #(CORE_HALF * 1ns);
-      clk_core = ~clk_core;
+      clk_core = 1'b0;
     end
   end
 
   initial begin
     clk_ring = 1'b0;
     forever begin
-      #(RING_HALF * 1ns);
-      clk_ring = ~clk_ring;
+      wait (!clocks_held);
+      while (!clocks_held) begin
+        #(RING_HALF * 1ns);
+        if (!clocks_held)
+          clk_ring = ~clk_ring;
+      end
+      clk_ring = 1'b0;
     end
   end
 
@@ -83,14 +100,21 @@ module fhc_top_tb;
     initial begin
       clk_lane[lane] = 1'b0;
       lane_clock_on[lane] = 1'b1;
-      #0.1ns;
       forever begin
-        if (!lane_clock_on[lane]) begin
-          clk_lane[lane] = 1'b0;
-          wait (lane_clock_on[lane]);
+        wait (!clocks_held);
+        #0.1ns;
+        while (!clocks_held) begin
+          if (!lane_clock_on[lane]) begin
+            clk_lane[lane] = 1'b0;
+            wait (lane_clock_on[lane] || clocks_held);
+          end
+          else begin
+            #(LANE_HALF * 1ns);
+            if (!clocks_held)
+              clk_lane[lane] = ~clk_lane[lane];
+          end
         end
-        #(LANE_HALF * 1ns);
-        clk_lane[lane] = ~clk_lane[lane];
+        clk_lane[lane] = 1'b0;
       end
     end
   end
@@ -397,12 +421,17 @@ module fhc_top_tb;
   int sweep_log_time [$];
   logic [63:0] sweep_log_mask [$];
 
-  initial begin
+  function automatic void clear_sweep_rules();
     sweep_required = '0;
     sweep_forbidden = '0;
     sweeps_seen = 0;
     first_sweep_time = -1;
-  end
+    first_sweep_mask = '0;
+    sweep_log_time.delete();
+    sweep_log_mask.delete();
+  endfunction
+
+  initial clear_sweep_rules();
 
   always @(posedge clk_core) begin
     if (sweep_done) begin
@@ -430,29 +459,59 @@ module fhc_top_tb;
         boundary_cycle[lane] = cycle;
   end
 
-  // failure, watchdog and the last line, which a broken case file has already given
+  // tests of the run, those that failed and the first error of the first of them
+  string tests [$];
+  string failed_tests [$];
+  string run_error;
+
+  // names of a list as text, such as "a, b and c"
+  function automatic string name_list(input string names [$]);
+    string text;
+    text = "";
+    foreach (names[i]) begin
+      if (i > 0)
+        text = {text, (i == names.size() - 1) ? " and " : ", "};
+      text = {text, names[i]};
+    end
+    return text;
+  endfunction
+
+  // the last line, which a broken case file has already given
   task automatic finish_run();
-    if (!case_broken && errors == 0)
+    string noun;
+    noun = (failed_tests.size() > 1) ? "tests" : "test";
+    if (!case_broken && failed_tests.size() == 0)
       $display("BENCH PASS");
     else if (!case_broken)
-      $display("BENCH FAIL %s", first_error);
+      $display("BENCH FAIL %s %s: %s", noun, name_list(failed_tests), run_error);
     $finish;
   endtask
 
-  initial begin
+  // a test ends 1 us after its first error, or at its watchdog
+  task automatic watch_test();
     forever begin
       #1us;
       if (errors > 0) begin
         #1us;
-        $display("test %s: %0d errors", test_name, errors);
-        finish_run();
+        return;
       end
-      if ($realtime > watchdog_ns) begin
-        fail($sformatf("watchdog at %0.1f us in test %s", $realtime / 1000.0, test_name));
-        finish_run();
+      if ($realtime - test_start_ns > watchdog_ns) begin
+        fail($sformatf("watchdog at %0.1f us in test %s", ($realtime - test_start_ns) / 1000.0, test_name));
+        return;
       end
     end
-  end
+  endtask
+
+  function automatic void judge_test();
+    if (errors == 0) begin
+      $display("test %s passed, %0.1f us", test_name, ($realtime - test_start_ns) / 1000.0);
+      return;
+    end
+    $display("test %s: %0d errors", test_name, errors);
+    if (failed_tests.size() == 0)
+      run_error = first_error;
+    failed_tests.push_back(test_name);
+  endfunction
 
   // time and index arithmetic
   function automatic int burst_time(input int frame, input int subframe, input int symbol, input int burst);
@@ -723,7 +782,7 @@ module fhc_top_tb;
   task automatic wait_lane_position(input int lane, input int hfn, input int position);
     forever begin
       @(posedge clk_lane[lane]);
-      if (source_now_hfn[lane] == 8'(hfn) && source_now_cycle[lane] >= 14'(position))
+      if (source_running[lane] && source_now_hfn[lane] == 8'(hfn) && source_now_cycle[lane] >= 14'(position))
         return;
     end
   endtask
@@ -1416,7 +1475,7 @@ module fhc_top_tb;
     void'(cases.need("late_descriptor", 9));
     cases.check_all_read();
 
-    watchdog_ns = $realtime + 1.5e6;
+    watchdog_ns = 1.5e6;
     park_lanes(~lanes);
     start_links(lanes, hfn, bfn, HYPERFRAME_CYCLES - LEAD_CYCLES, lag);
     hunt_with_core_asleep((hfn + 2) % HFN_COUNT);
@@ -1886,12 +1945,8 @@ module fhc_top_tb;
                     $sformatf("lane %0d core side after a core reset with its clock stopped", stopped_lane));
   endtask
 
-  initial begin
-    watchdog_ns = 60000.0;
-    if (!$value$plusargs("test=%s", test_name))
-      test_name = "workload";
-    power_on();
-    case (test_name)
+  task automatic run_test(input string name);
+    case (name)
       "skew4us_hyperframe": test_skew4us_hyperframe();
       "lane_reset_midtraffic": test_lane_reset_midtraffic();
       "core_reset_midtraffic": test_core_reset_midtraffic();
@@ -1899,10 +1954,8 @@ module fhc_top_tb;
       "backpressure": test_backpressure();
       "slot14_sections": test_slot14_sections();
       "latency_layouts": test_latency_layouts();
-      "cplane_early": begin
-        test_cplane_early();
-        test_table_expiry();
-      end
+      "cplane_early": test_cplane_early();
+      "table_expiry": test_table_expiry();
       "lane_clock_stop": test_lane_clock_stop();
       "workload": test_workload();
       "lane_registers": test_lane_registers();
@@ -1910,8 +1963,84 @@ module fhc_top_tb;
       "empty_sweep_skew": test_empty_sweep("empty_sweep_skew");
       "last_scan_join": test_empty_sweep("last_scan_join");
       "rejoin_restart": test_rejoin_restart();
-      default: fail($sformatf("unknown test %s", test_name));
+      default: fail($sformatf("unknown test %s", name));
     endcase
+  endtask
+
+  // every domain in reset, sources silent, then every clock stopped low
+  task automatic hold_domains();
+    rst_core_n = 1'b0;
+    rst_ring_n = 1'b0;
+    core_clock_on = 1'b1;
+    for (int lane = 0; lane < 8; lane++) begin
+      rst_lane_n[lane] = 1'b0;
+      source_start[lane] = 1'b0;
+      line_error[lane] = '0;
+      lane_clock_on[lane] = 1'b1;
+    end
+    #20ns;
+    clocks_held = 1'b1;
+    #12ns;
+  endtask
+
+  // bench state of time zero, with the clocks stopped
+  function automatic void clear_bench();
+    u_cplane.initialize();
+    u_fft_return.initialize();
+    u_mac_checker.initialize();
+    u_burst_checker.initialize();
+    u_ring.initialize();
+    clear_sweep_rules();
+    cycle = 0;
+    for (int lane = 0; lane < 8; lane++)
+      boundary_cycle[lane] = -1;
+    errors = 0;
+    first_error = "";
+  endfunction
+
+  // tests of the run from +test=NAME and +then=NAME,NAME, in that order
+  function automatic void read_tests();
+    string first;
+    string more;
+    int from;
+
+    if (!$value$plusargs("test=%s", first))
+      first = "workload";
+    tests.push_back(first);
+    if (!$value$plusargs("then=%s", more))
+      return;
+    from = 0;
+    for (int i = 0; i <= more.len(); i++)
+      if (i == more.len() || more[i] == ",") begin
+        if (i > from)
+          tests.push_back(more.substr(from, i - 1));
+        from = i + 1;
+      end
+  endfunction
+
+  // each test from power-on of every domain and judged on its own, the next one running after a failure
+  initial begin
+    read_tests();
+    foreach (tests[i]) begin
+      if (i > 0) begin
+        clear_bench();
+        clocks_held = 1'b0;
+      end
+      test_name = tests[i];
+      test_start_ns = $realtime;
+      watchdog_ns = 60000.0;
+      fork
+        begin
+          power_on();
+          run_test(test_name);
+        end
+        watch_test();
+      join_any
+      disable fork;
+      if (i < tests.size() - 1)
+        hold_domains();
+      judge_test();
+    end
     finish_run();
   end
 

@@ -11,9 +11,6 @@ set balance_core_clock 1
 # Routed slews came out up to 15% over the global route's on ordinary nets: 136 pins over the
 # limit at the slow corner in runs record 22, against a margin of 15%.
 set slew_margin 30
-# Cells with setup slack to spare are sized down before the hold repair: the top stood at 52.2%
-# against its 52% (runs record 22), and about 0.1% came back this way in a trial on that route.
-set recover_area 1
 # see the constraints: the partitions' views read their scan inputs' hold easier than their netlists
 set ::flow_scan_hold_extra 30
 source $::env(PROJECT_ROOT)/flow/scripts/global_route.tcl

@@ -65,16 +65,6 @@ if {![info exists slew_margin]} {
 }
 repair_design -slew_margin $slew_margin -cap_margin 10
 repair_timing -setup -repair_tns 100 -setup_margin 10
-# Sizing down for area takes no account of slew: in runs record 23 it left 200 drivers of wide
-# nets (repair and output port buffers among them) at BUFx2 and 2,140 routed pins over the
-# limit, so the electrical repair runs again after it.
-if {[info exists recover_area]} {
-  report_design_area
-  repair_timing -recover_power 100 -setup_margin 10
-  report_design_area
-  repair_design -slew_margin $slew_margin -cap_margin 10
-  report_design_area
-}
 
 # hold in both modes, functional with scan enable low as sign-off holds it, then shift mode in a
 # session of its own. The margin covers the routed parasitics and what flat timing loses inside

@@ -439,3 +439,13 @@ a run may also include the change that the next commit records.
      - 0
      - 7 markers, 2 shorts (sign-off)
      - 7,693
+   * - 23
+     - 4e8d502
+     - fhc_top
+     - from synthesis with the scheduler change, corner rows cut, SRAM lead 50 ps, slew margin 30% and sizing down at global route; detailed route to no marker in 22 iterations, routed stage, GDS, sign-off: SIGNOFF FAIL, 23 checks passed (electrical, clocks, ir; routing and lvs open on one local-route short)
+     - +6.3 (sign-off)
+     - 0
+     - +2.6 (sign-off, FF, both modes)
+     - 0
+     - 2 markers, 1 short (sign-off)
+     - 7,680

@@ -392,9 +392,10 @@ if {$incremental} {
     lappend local_nets [$block findNet $name]
   }
 }
-# At the top a second round, of the 247 nets near its five last markers, went from 9,928 markers
-# to 700 in six iterations (runs record 22): one round there.
-set local_rounds [dict get {fhc_lane 3 fhc_top 1} $level]
+# At the top a second round, of the 247 nets near record 22's five last markers in a crowded
+# corner, went from 9,928 markers to 700 in six iterations, and one round stood there. Record 23's
+# one round left an M2 short at a hold buffer's net: two rounds, the better stands.
+set local_rounds [dict get {fhc_lane 3 fhc_top 2} $level]
 if {[llength $local_nets]} {
   # with hold buffers any route stands, since their nets have no wires before it
   set markers [expr {[llength $hold_buffers] ? 1000000 : [marker_count $build_dir/reports/route_drc.rpt]}]

@@ -183,12 +183,18 @@ hold buffers; every other setup endpoint meets. The core skew runs from the SRAM
 ahead of the top's registers, as in record 22, and their spread (400 to 446 ps) sets the skew. The global route's
 balance saw the SRAM chains within 14 ps of their target; the lead of 50 ps did not move them on the route.
 
-The flat hold misses at FF (-25.0 ps functional, -11.2 ps shift) remain with the scan inputs' extra margin; their
-endpoints were not read for this record.
+The flat hold misses at FF were read after the sign-off (``report_checks`` on the same files). The functional ones
+(24 endpoints, -25.0 ps at ``u_boundary3/entry_data[106]``) are the partition's ``ent_data`` outputs into the top's
+boundary registers: the partition's fast view carries one arc per pin, later than its early path, so the top's
+hold repair saw them met. The shift-mode ones are the removal checks of ``u_core_reset`` from ``rst_core_n``
+(-11.2 ps and -4.0 ps), a path of the top alone, which the top's sign-off meets; the flat check takes the test
+clock's mean arrival over the partitions' registers too, which moves the port's reference (not checked further).
+The scan inputs no longer miss.
 
 Next
 ----
 
 The run from this tree without the sizing down is the next record. Still open besides: the SRAM chains' spread
-on the route (the skew), the utilization (0.2% over), the local route's markers where a hold buffer lands, and the
-FFT and MAC port nets' detours over the partitions.
+on the route (the skew), the utilization (0.2% over), the local route's markers where a hold buffer lands (two
+local routes at the top since commit 3818347), the partition's fast view for hold at its outputs, and the FFT and
+MAC port nets' detours over the partitions.

@@ -278,12 +278,14 @@ registers see the clock at one time. The targets are those of the specification.
    * - ``clk_core``
      - insertion at most 595 ps, skew 100 ps over every core sink of both levels
      - 444.6 to 471.0 ps at the top's core registers, 447.1 to 461.4 ps at its 560 port registers and 453.8 to
-       462.3 ps at the partitions' registers, SS, estimate after the top's tree (runs record 19). Routed: open
-     - open
+       462.3 ps at the partitions' registers, SS, estimate after the top's tree (runs record 19). Routed, flat
+       over both levels: 546.3 ps at SS (runs record 23)
+     - 110.6 ps at SS over 21,835 core sinks, flat (runs record 23), over the 100 ps target: the 20 SRAMs
+       arrive from 400 to 446 ps, the registers from 425 to 510 ps
    * - ``clk_lane0`` to ``clk_lane7``
      - insertion at most 350 ps from the partition pin, skew 80 ps
-     - open
-     - open
+     - 256.1 ps at SS from the partition pin, flat, in each instance (runs record 23)
+     - 38.1 ps at SS, flat, in each instance (runs record 23)
    * - ``clk_ring``
      - none
      - open
@@ -292,7 +294,7 @@ registers see the clock at one time. The targets are those of the specification.
 The figures of runs record 19 are estimates after the top's tree, before routing, and cover registers only. The flat
 figures of runs record 16 (264.3 ps of core skew and 549.5 ps of insertion), and the lane figures of runs records 14
 and 16, are not used here. They belong to the core tree that the trunk replaced, and they were read without the
-partitions' parasitics (runs record 18).
+partitions' parasitics, which the flat check lost until runs record 23.
 
 Insertion and skew at the partition
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -27,15 +27,18 @@ $(eval $(call synthesis,fhc_top))
 # and placement, views (routed partition) the top's tree and routing, sign-off and the project's
 # own checks.
 define views
-build/fhc_lane/$(1)/fhc_lane_%.lib: build/fhc_lane/$(2) flow/fhc_lane/views.tcl flow/scripts/clock_arrival.tcl flow/scripts/abstract_cutouts.py constraints/fhc_lane.func.sdc
+build/fhc_lane/$(1)/fhc_lane_%.lib: build/fhc_lane/$(2) flow/fhc_lane/views.tcl flow/scripts/clock_arrival.tcl flow/scripts/abstract_cutouts.py flow/scripts/early_view.py constraints/fhc_lane.func.sdc
 	$$(STAGE) $$@ build/fhc_lane/logs/$(1)_$$*.log $$^ -- \
 	  env LEVEL=fhc_lane VIEW_CORNER=$$* VIEW_SOURCE=$(2) VIEW_DIR=$(1) $$(OPENROAD) flow/fhc_lane/views.tcl
 build/fhc_lane/$(1)/fhc_lane.lef: build/fhc_lane/$(1)/fhc_lane_slow.lib
+build/fhc_lane/$(1)/early/fhc_lane_%.lib: build/fhc_lane/$(1)/fhc_lane_%.lib
+	test -f $$@
 endef
 $(eval $(call views,views_place,5_place.odb))
 $(eval $(call views,views,routed.odb))
 LANE_VIEWS_PLACE := build/fhc_lane/views_place/fhc_lane.lef build/fhc_lane/views_place/fhc_lane_slow.lib build/fhc_lane/views_place/fhc_lane_fast.lib
-LANE_VIEWS_FINAL := build/fhc_lane/views/fhc_lane_slow.lib build/fhc_lane/views/fhc_lane_typical.lib build/fhc_lane/views/fhc_lane_fast.lib
+LANE_VIEWS_FINAL := build/fhc_lane/views/fhc_lane_slow.lib build/fhc_lane/views/fhc_lane_typical.lib build/fhc_lane/views/fhc_lane_fast.lib \
+  build/fhc_lane/views/early/fhc_lane_slow.lib build/fhc_lane/views/early/fhc_lane_fast.lib
 
 # the project's own stages, one database each
 define stage
@@ -115,6 +118,7 @@ test-flow: build/fhc_lane/5_place.odb $(LANE_VIEWS_PLACE) build/fhc_top/synth.v
 	signoff run signoff/fhc_top.toml --early build/fhc_top/synth.v --out $(SIGNOFF_CI)/fhc_top.early -j $(THREADS)
 	env LEVEL=fhc_lane CHECK_DB=build/fhc_lane/5_place.odb $(OPENROAD) flow/scripts/check_floorplan.tcl
 	tests/floorplan_check_fails.sh
+	tests/early_view_fails.sh
 	tests/register_partners.sh
 
 # the whole sign-off: every level to GDS, the sign-off command on the partition and then the top,

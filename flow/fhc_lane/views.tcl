@@ -55,3 +55,59 @@ foreach clock {clk_core clk_lane clk_ring} {
   puts $insertion [format "%s %.1f %d" $clock [expr {$sum / $count}] $count]
 }
 close $insertion
+
+# the early view: write_timing_model gives each clocked output one arc, from the latest of the
+# paths that reach it, which the top's hold analysis would take as the output's earliest change
+# (flat over both levels, the partition's ent_data outputs changed up to 25 ps before the view's
+# arc at FF, runs record 23). The shifts are each output's earliest arrival less its latest, per
+# clock edge and transition, measured as the model is made: without the derates and the ports'
+# loads. early_view.py moves the arcs by them; the top's stages read the early view on the min
+# side of each corner.
+unset_timing_derate
+set_load 0 [all_outputs]
+sta::find_timing_cmd 1
+set shift_file $view_dir/fhc_lane_$corner.early_shift
+set shifts [open $shift_file w]
+set shifted 0
+foreach port [all_outputs] {
+  set port_name [get_full_name $port]
+  set vertex [lindex [[sta::get_port_pin $port] vertices] 0]
+  foreach rf {rise fall} {
+    set arrivals [dict create]
+    foreach side {min max} {
+      set paths [$vertex path_iterator $rf $side]
+      while {[$paths has_next]} {
+        set path [$paths next]
+        set tag [$path tag]
+        if {[regexp { input \S+ } $tag]} continue
+        if {![regexp {^\S+ \S+ \S(?:min|max) (\S+) (\^|v) } $tag -> clock edge]} {
+          error "views: cannot read the path tag at $port_name: $tag"
+        }
+        set key [list $clock [dict get {^ rise v fall} $edge] $side]
+        set time [$path arrival]
+        if {[dict exists $arrivals $key]} {
+          set time [tcl::mathfunc::$side [dict get $arrivals $key] $time]
+        }
+        dict set arrivals $key $time
+      }
+      $paths finish
+    }
+    foreach key [dict keys $arrivals] {
+      lassign $key clock edge side
+      if {$side ne "max"} continue
+      if {![dict exists $arrivals [list $clock $edge min]]} {
+        error "views: $port_name $rf has a latest arrival from $clock and no earliest"
+      }
+      set shift [expr {[dict get $arrivals [list $clock $edge min]] - [dict get $arrivals $key]}]
+      puts $shifts [format "%s %s %s %s %.3f" $port_name $clock $edge $rf [sta::time_sta_ui $shift]]
+      incr shifted
+    }
+  }
+}
+close $shifts
+if {$shifted == 0} {
+  error "views: no clocked output path to shift"
+}
+file mkdir $view_dir/early
+puts [exec python3 $project_root/flow/scripts/early_view.py $view_dir/fhc_lane_$corner.lib $shift_file \
+  $view_dir/early/fhc_lane_$corner.lib]

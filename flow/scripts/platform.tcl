@@ -51,6 +51,10 @@ proc load_libraries {} {
       read_liberty -corner $corner $lib_dir/fakeram_256x128.lib
       read_liberty -corner $corner $lib_dir/fakeram_256x64.lib
       read_liberty -corner $corner $project_root/build/fhc_lane/$lane_views/fhc_lane_$corner.lib
+      # the routed partition's early view on the min side: its clocked outputs at their earliest
+      if {$lane_views eq "views"} {
+        read_liberty -corner $corner -min $project_root/build/fhc_lane/views/early/fhc_lane_$corner.lib
+      }
     }
   }
 }

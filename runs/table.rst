@@ -449,3 +449,13 @@ a run may also include the change that the next commit records.
      - 0
      - 2 markers, 1 short (sign-off)
      - 7,680
+   * - 24
+     - 7c1f677
+     - fhc_lane, fhc_top
+     - both levels from an empty build folder; the partition to GDS and sign-off: SIGNOFF PASS, 27 checks passed, figures equal to record 21's; the top with the partition's early view through its global route (utilization 52.22%) and into its detailed route (81 markers at iteration 9), cut off by the session's end
+     - +10.2 (partition, sign-off); +10.2 (top, global route)
+     - 0
+     - +2.1 (partition, sign-off, FF, both modes); +10.0 (top, global route)
+     - 0
+     - 81 (top, detailed route, iteration 9, not finished)
+     - -

@@ -19,13 +19,16 @@ behind it with the logic between them, coloured by unit (hold and repair buffers
 The design is **not signed off** as a whole. The partition `fhc_lane` passes its sign-off: `signoff run
 signoff/fhc_lane.toml --record` prints SIGNOFF PASS with 27 checks passed (runs record 20, routed from commit dc9c951
 with the RTL of 9f81d5b; again in record 21 on its routed stage with threshold swaps on data paths only, setup
-+10.2 ps, hold +2.1 ps). The top `fhc_top` ran again from synthesis in runs record 23, with the scheduler change
++10.2 ps, hold +2.1 ps; and in record 24, from an empty build folder at commit 7c1f677, with record 21's figures
+to the digit). The top `fhc_top` ran again from synthesis in runs record 23, with the scheduler change
 of commit e67ecfe and the flow of commit 4e8d502: its detailed route ended without a marker, and `signoff run
 signoff/fhc_top.toml --record` printed SIGNOFF FAIL with 23 checks passed. Its timing meets every target in both
 modes and at every corner (setup +6.3 ps at SS, hold +2.6 ps at FF), and drc, bench, gatesim, mutants, rtl, equiv,
 grid and power pass. It fails on slew (2,139 pins at SS), clock slew (77.5 ps at two pins), VSS drop (1.54%) and a
 short that the routed stage's local route left at a hold buffer; most of these trace to a sizing-down step at the
-global route that is out of the flow since (commit 9949418). Figures name their runs record (in `runs/`) and commit;
+global route that is out of the flow since (commit 9949418). The top's run without that step, with the
+partition's early view (commit 7c1f677, runs record 24), reached its detailed route and was cut off there; the top
+has not been signed off on it. Figures name their runs record (in `runs/`) and commit;
 the runs table `runs/table.rst` has every run.
 
 RTL freeze was declared at commit 9c2c6f3 and broken for two reasons from reports and a failing test: the
@@ -87,13 +90,20 @@ Open (each miss of a sign-off run is a row of `signoff/pending`, with its figure
 - The local route's weakness: the router checks its new wires against the held nets' special wiring with fewer
   rules than sign-off's deck applies between signal nets (record 22: 8 nets gave 5 markers by the router and 7 by
   sign-off; 402 nets gave none and 158).
+- The top's run of record 24 (from an empty build folder, the partition's early view, no sizing down): through its
+  global route (setup +10.2 ps, 1,255 functional and 455 shift-mode hold buffers, utilization 52.22%) and nine
+  iterations of its detailed route (81 markers), then cut off by the session's end. Its routed stage, GDS,
+  sign-off and the project's own checks are not run; `make` takes it on from the global route.
 - Flat timing over both levels (record 23): setup -73.3 ps on the 800 ps reset bound from `rst_core_n` into
   `u_lane6`, through three of the buffers that the sizing down had slowed; hold +7.9 ps (SS) and -25.0 ps (FF)
   functional, +23.1 ps and -11.2 ps in shift mode, though each level meets hold in its own sign-off. The partition's
-  timing view carries one arc per pin, between its early and late paths, so the top's hold repair sees the
-  partition's pins easier than its netlist; the scan inputs get 30 ps more in the flow. Core skew 110.6 ps against
+  timing view carries one arc per clocked output, from its latest path, so the top's hold repair saw the
+  partition's outputs later than they change; the scan inputs get 30 ps more in the flow. Since commit 7c1f677 the
+  top's stages read an early view on the min side (outputs moved by up to 25.2 ps at SS, 12.5 ps at FF, record 24),
+  not yet judged by the flat check on a route; at FF its largest shift is half of the 25.0 ps miss. Core skew 110.6 ps against
   100 ps (insertion 546.3 ps): the SRAMs spread from 400 to 446 ps on the route, 51 ps ahead of the registers.
-- Top utilization 52.2% after routing (records 22 and 23) against 52%: SRAMs 40.2% of the core outside the
+- Top utilization 52.2% after routing (records 22 and 23; 52.22% after record 24's global route, 143.8 um2 over)
+  against 52%: SRAMs 40.2% of the core outside the
   partitions, logic 9.7%, repair and hold buffers 1.4%, the taps' end cells 0.3%.
 - Review findings R4-2 to R4-6 on the scheduler change: the tests pass on the wait rather than on the settled-scan
   guard; a one-cycle window in which a lane enabled again misses the first decision; a lane back in the wait's
@@ -117,7 +127,7 @@ Open (each miss of a sign-off run is a row of `signoff/pending`, with its figure
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, setup at SS with 5% OCV and 3% uncertainty | 1.125 GHz, slack >= 0 | partition +16.8 ps in sign-off (record 20, +10.2 ps in 21); top +6.3 ps in sign-off; flat -73.3 ps on a reset bound (miss) | 20, 23 |
+| core clock, setup at SS with 5% OCV and 3% uncertainty | 1.125 GHz, slack >= 0 | partition +16.8 ps in sign-off (record 20, +10.2 ps in 21 and 24); top +6.3 ps in sign-off; flat -73.3 ps on a reset bound (miss) | 20, 23 |
 | hold, both modes | slack >= 0 | partition +2.1 ps (FF) in both modes; top +2.6 ps (FF) in both modes; flat -25.0 ps (FF, miss) | 20, 23 |
 | lane clock skew, insertion | 80 ps, 350 ps | 38.1 ps and 256.1 ps flat in each of the eight instances | 23 |
 | core skew, insertion over both levels | 100 ps, 595 ps | 110.6 ps (miss) and 546.3 ps flat | 23 |

@@ -61,24 +61,32 @@ cells and SRAMs over the 66,387.7 um2 of core outside the partitions: SRAMs 40.2
 buffers 1.29% (7,612 cells), the taps' end cells 0.39%, clock buffers 0.31%, hold buffers 0.28% (2,525 cells):
 52.22%, 143.8 um2 over the 52% limit (read with a script outside the repository on ``7_grt.odb``).
 
-Detailed route, not finished
-----------------------------
+Detailed route and routed stage
+-------------------------------
 
-Twelve threads; the first two iterations took about 30 minutes each (record 23's whole route took 68 minutes on
-fourteen), peak about 17 GB:
+Twelve threads, 1 h 54 min, peak 18.7 GB (record 23's route took 68 minutes on fourteen). The route ended without
+a marker in its 17th iteration:
 
 =================================  =========  =========  =========  =========  =========  =========
-detailed route, top, markers       iter. 0    iter. 1    iter. 2    iter. 3    iter. 5    iter. 9
+detailed route, top, markers       iter. 0    iter. 1    iter. 2    iter. 3    iter. 5    iter. 16
 =================================  =========  =========  =========  =========  =========  =========
 record 23                          88,203     6,046      -          -          -          -
-this run                           62,285     4,961      2,662      971        438        81
+this run                           62,285     4,961      2,662      971        438        0
 =================================  =========  =========  =========  =========  =========  =========
+
+The routed stage read setup at -168.1 ps on the extracted route and took it to -7.1 ps with 1,143 threshold swaps
+in three rounds; a fourth round found no cell to swap, so setup stays 7.1 ps short in the stage's view. It put 7
+hold buffers on shift-mode misses (one endpoint refused in each of two rounds, ``u_lane1/scan_in[5]``, a partition
+pin, at -38.3 ps against the scan inputs' extra 30 ps of the flow) and routed their 12 nets locally with no
+marker. Its closing report read setup -7.1 ps and hold -8.3 ps in the flow's functional view, with its extra
+margins, and hold -0.6 ps in shift mode at ``u_top_regs.u_control.u_request_sync.sync_first``.
 
 What stands
 -----------
 
-The partition passes sign-off again, with the same figures from an empty build folder. The top's layout of record
-23 remains its last signed-off route; its misses and the flat figures of record 23 stand. The next run takes the
-top from this global route (``build/fhc_top/7_grt.odb`` is rebuilt by ``make`` from committed files) through its
-detailed route, routed stage and sign-off, and then the flat check with the early view. Utilization is expected to
-stay over its limit by about 0.2% on this flow.
+The partition passes sign-off again, with the same figures from an empty build folder. The top's routed stage
+ended with setup and hold short of zero in its own view, and the session ended while its GDS was being written:
+the top's sign-off and the project's own checks were not run on this layout, so record 23's sign-off misses and
+flat figures stand as the last judged. Against record 23 the setup repair after routing needed 1,143 swaps rather
+than 3,091 and the detailed route ended in 17 iterations rather than 22; whether the early view removes the flat
+FF hold miss is not known. Utilization stays over its limit by about 0.2% on this flow.

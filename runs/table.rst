@@ -452,10 +452,10 @@ a run may also include the change that the next commit records.
    * - 24
      - 7c1f677
      - fhc_lane, fhc_top
-     - both levels from an empty build folder; the partition to GDS and sign-off: SIGNOFF PASS, 27 checks passed, figures equal to record 21's; the top with the partition's early view through its global route (utilization 52.22%) and into its detailed route (81 markers at iteration 9), cut off by the session's end
-     - +10.2 (partition, sign-off); +10.2 (top, global route)
+     - both levels from an empty build folder; the partition to GDS and sign-off: SIGNOFF PASS, 27 checks passed, figures equal to record 21's; the top with the partition's early view through its global route (utilization 52.22%), detailed route to no marker in 17 iterations and routed stage (1,143 swaps); top sign-off not run
+     - +10.2 (partition, sign-off); -7.1 (top, routed stage)
      - 0
-     - +2.1 (partition, sign-off, FF, both modes); +10.0 (top, global route)
+     - +2.1 (partition, sign-off, FF, both modes); -8.3 (top, routed stage, func with the flow's margins)
      - 0
-     - 81 (top, detailed route, iteration 9, not finished)
+     - 0 (top, detailed route and local route)
      - -

@@ -27,8 +27,8 @@ modes and at every corner (setup +6.3 ps at SS, hold +2.6 ps at FF), and drc, be
 grid and power pass. It fails on slew (2,139 pins at SS), clock slew (77.5 ps at two pins), VSS drop (1.54%) and a
 short that the routed stage's local route left at a hold buffer; most of these trace to a sizing-down step at the
 global route that is out of the flow since (commit 9949418). The top's run without that step, with the
-partition's early view (commit 7c1f677, runs record 24), reached its detailed route and was cut off there; the top
-has not been signed off on it. Figures name their runs record (in `runs/`) and commit;
+partition's early view (commit 7c1f677, runs record 24), routed to no marker and ended its routed stage with setup
+-7.1 ps and hold -8.3 ps in the flow's view; it has not been signed off. Figures name their runs record (in `runs/`) and commit;
 the runs table `runs/table.rst` has every run.
 
 RTL freeze was declared at commit 9c2c6f3 and broken for two reasons from reports and a failing test: the
@@ -90,10 +90,11 @@ Open (each miss of a sign-off run is a row of `signoff/pending`, with its figure
 - The local route's weakness: the router checks its new wires against the held nets' special wiring with fewer
   rules than sign-off's deck applies between signal nets (record 22: 8 nets gave 5 markers by the router and 7 by
   sign-off; 402 nets gave none and 158).
-- The top's run of record 24 (from an empty build folder, the partition's early view, no sizing down): through its
-  global route (setup +10.2 ps, 1,255 functional and 455 shift-mode hold buffers, utilization 52.22%) and nine
-  iterations of its detailed route (81 markers), then cut off by the session's end. Its routed stage, GDS,
-  sign-off and the project's own checks are not run; `make` takes it on from the global route.
+- The top's run of record 24 (from an empty build folder, the partition's early view, no sizing down): global
+  route with setup +10.2 ps, 1,255 functional and 455 shift-mode hold buffers and utilization 52.22%; detailed
+  route to no marker in 17 iterations; routed stage with 1,143 threshold swaps, setup -7.1 ps and hold -8.3 ps
+  (functional, with the flow's extra scan-input margin) left, and 7 hold buffers routed locally with no marker.
+  Its sign-off and the project's own checks were not run before the session ended.
 - Flat timing over both levels (record 23): setup -73.3 ps on the 800 ps reset bound from `rst_core_n` into
   `u_lane6`, through three of the buffers that the sizing down had slowed; hold +7.9 ps (SS) and -25.0 ps (FF)
   functional, +23.1 ps and -11.2 ps in shift mode, though each level meets hold in its own sign-off. The partition's

@@ -78,6 +78,28 @@ proc nets_near_markers {report} {
   return [lsort -unique $nets]
 }
 
+# a net's routed wire length in um, vias left out
+proc wire_length {net} {
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
+    return 0.0
+  }
+  set length 0
+  set iterator [odb::dbWirePathItr]
+  set path [odb::dbWirePath]
+  set path_shape [odb::dbWirePathShape]
+  $iterator begin $wire
+  while {[$iterator getNextPath $path]} {
+    while {[$iterator getNextShape $path_shape]} {
+      set shape [$path_shape cget -shape]
+      if {![$shape isVia]} {
+        incr length [expr {max([$shape getDX], [$shape getDY])}]
+      }
+    }
+  }
+  return [expr {$length / double([[ord::get_db_block] getDbUnitsPerMicron])}]
+}
+
 proc destroy_wires {names} {
   global block
   foreach name $names {
@@ -470,8 +492,74 @@ if {$level eq "fhc_top"} {
     }
     puts "eco_route: slew, round $round: [dict size $drivers] drivers of nets over 90% of the limit, [llength $changed] sized up or buffered"
   }
+  # A net still over 90% of the limit after the size steps, whose farthest load lies over 50 um
+  # from its driver, is bound by its wire (record 28: place9229 from BUFx6f to BUFx10 took its
+  # 116 um net from 451 to 412 ps, and sign-off read 412 ps). It gets a repeater halfway between
+  # its driver and its farthest load, which drives all its loads; its driver keeps the size that
+  # the steps gave it. Record 29 put such repeaters in place of the size steps, and sign-off read
+  # four of their inputs over the limit behind the small drivers left upstream. The stage has no
+  # parasitics for the two halves until its last extraction: the halves' slew is read there.
+  report_check_types -max_slew -violators > $build_dir/reports/eco_slew_round.rpt
+  set channel [open $build_dir/reports/eco_slew_round.rpt]
+  set long_nets [dict create]
+  set dbu [$block getDbUnitsPerMicron]
+  foreach line [split [read $channel] "\n"] {
+    if {![regexp {^(\S+)\s+[0-9.]+\s+([0-9.]+)\s+-[0-9.]+ \(VIOLATED\)} $line -> pin_name slew]} continue
+    set pin [get_pins -quiet $pin_name]
+    if {[llength $pin] != 1} continue
+    set net [[sta::sta_to_db_pin $pin] getNet]
+    if {$net eq "NULL" || [llength [$net getBTerms]] || [dict exists $long_nets [$net getName]]} continue
+    set output ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set output $iterm
+      }
+    }
+    if {$output eq "" || [[$output getInst] isBlock] || [string match eco_slew_* [[$output getInst] getName]]} continue
+    lassign [$output getAvgXY] found x y
+    set reach 0
+    set far_x $x
+    set far_y $y
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      lassign [$iterm getAvgXY] found load_x load_y
+      set distance [expr {abs($load_x - $x) + abs($load_y - $y)}]
+      if {$distance > $reach} {
+        set reach $distance
+        set far_x $load_x
+        set far_y $load_y
+      }
+      set load [get_pins -quiet [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+      if {[llength $load] != 1} {
+        error "eco_route: no single pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+      }
+      lappend loads $load
+    }
+    if {$reach <= 50 * $dbu} continue
+    dict set long_nets [$net getName] [list $output $loads [expr {($x + $far_x) / 2.0 / $dbu}] [expr {($y + $far_y) / 2.0 / $dbu}] $slew [expr {$reach / double($dbu)}]]
+  }
+  close $channel
+  set repeaters {}
+  dict for {name long} $long_nets {
+    lassign $long output loads x y slew reach
+    if {!$incremental} {
+      global_route -start_incremental
+      set incremental 1
+    }
+    set index [llength $slew_buffers]
+    set buffer [sta::sta_to_db_inst [insert_buffer -buffer_cell BUFx8_ASAP7_75t_L -load_pins $loads \
+      -location [list $x $y] -buffer_name eco_slew_$index -net_name eco_slew_${index}_net]]
+    lappend slew_buffers $buffer
+    lappend repeaters $buffer
+    puts [format "eco_route: slew, repeater %s on %s (driver %s, %.0f ps, farthest load %.1f um) at (%.1f %.1f)" \
+      [$buffer getName] $name [[[$output getInst] getMaster] getName] $slew $reach $x $y]
+  }
+  if {[llength $repeaters]} {
+    legalize_resized $repeaters
+  }
   set_max_transition $slew_limit [current_design]
-  puts "eco_route: slew, [llength $upsized] drivers sized up, [llength $slew_buffers] buffers"
+  puts "eco_route: slew, [llength $upsized] drivers sized up, [llength $slew_buffers] buffers, [llength $repeaters] of them repeaters"
   report_check_types -max_slew -violators > $build_dir/reports/eco_slew_after.rpt
 }
 
@@ -592,6 +680,12 @@ set local_rounds [dict get {fhc_lane 3 fhc_top 2} $level]
 set full_route_nets [dict get {fhc_lane 1000000 fhc_top 0} $level]
 if {[llength [lsort -unique $local_nets]] > $full_route_nets} {
   puts "eco_route: [llength [lsort -unique $local_nets]] nets to route, over $full_route_nets: the whole level is routed again"
+  set clock_lengths [dict create]
+  foreach net [$block getNets] {
+    if {[$net getSigType] eq "CLOCK" && ![$net isSpecial]} {
+      dict set clock_lengths [$net getName] [wire_length $net]
+    }
+  }
   set cleared 0
   foreach net [$block getNets] {
     if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
@@ -606,6 +700,23 @@ if {[llength [lsort -unique $local_nets]] > $full_route_nets} {
     -droute_end_iter 24 -verbose 1
   set markers [marker_count $build_dir/reports/eco_route_drc.rpt]
   puts "eco_route: the level routed again, $markers markers"
+  # The tree was balanced, and hold repaired, on the detailed route's clock wires, and this route
+  # routes them anew (record 29: one ring-clock leaf net from 84 to 152 um, 154.1 ps of clock slew
+  # in sign-off): each clock net whose wire grew by over 10% and 5 um is named here.
+  set before 0.0
+  set after 0.0
+  set grown 0
+  dict for {name length} $clock_lengths {
+    set routed [wire_length [$block findNet $name]]
+    set before [expr {$before + $length}]
+    set after [expr {$after + $routed}]
+    if {$routed > 1.1 * $length && $routed > $length + 5.0} {
+      puts [format "eco_route: clock net %s from %.1f to %.1f um" $name $length $routed]
+      incr grown
+    }
+  }
+  puts [format "eco_route: %d clock nets, %.0f um of wire before and %.0f um after, %d grown" \
+    [dict size $clock_lengths] $before $after $grown]
   if {$markers} {
     set finish_db [route_locally [marked_nets $build_dir/reports/eco_route_drc.rpt] eco_local $local_rounds $markers]
   } else {

@@ -519,3 +519,13 @@ a run may also include the change that the next commit records.
      - 0
      - -
      - -
+   * - 31
+     - 10715c2
+     - fhc_top
+     - the routed stage of record 28 with a BUFx8 repeater halfway on nets over 90% of the slew limit after the size steps and over 50 um (42 repeaters, 36 on partition input pins; 69 hold buffers; the whole top routed again, no marker); no sign-off: by OpenSTA on its extraction one slew pin (361.7 ps at ``u_scheduler.start_later/D``), and the stage read shift-mode hold -0.2 ps on the ring clock, whose leaf net (84 to 139.6 um) and the D net of ``start_later`` (43 to 125 um) the incremental global route had rerouted after their registers were sized; partition SIGNOFF PASS at the same commit
+     - +8.3 (stage)
+     - 0
+     - -0.2 (stage, shift)
+     - 0
+     - 0 (router)
+     - -

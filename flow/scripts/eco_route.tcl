@@ -166,6 +166,14 @@ proc route_locally {nets label rounds markers} {
 }
 
 
+# each clock net's wire length on the detailed route, against which the stage's last route is read
+set clock_lengths [dict create]
+foreach net [$block getNets] {
+  if {[$net getSigType] eq "CLOCK" && ![$net isSpecial]} {
+    dict set clock_lengths [$net getName] [wire_length $net]
+  }
+}
+
 # Setup repair on the extracted parasitics by threshold swaps alone. The flavors of a cell share
 # its layout, so the routing stands; the router's ECO pass on the partition ripped up and
 # routed the whole block again (15,810 markers in its first iteration, runs record 15).
@@ -458,7 +466,11 @@ if {$level eq "fhc_top"} {
     set changed {}
     dict for {name driver} $drivers {
       lassign $driver inst net output
-      set master [larger_master [$inst getMaster]]
+      # A register is not sized: its clock pin's net would be cut and routed anew by the
+      # incremental global route, which gave record 31's ring-clock leaf net low-layer guides (84
+      # to 140 um of wire; hold -0.2 ps in shift mode by the stage) and its D input's net a detour
+      # (43 to 125 um, 362 ps at u_scheduler.start_later). It gets a buffer beside it instead.
+      set master [expr {[[$inst getMaster] isSequential] ? "" : [larger_master [$inst getMaster]]}]
       if {$master ne ""} {
         $inst swapMaster $master
         lappend upsized $inst
@@ -515,7 +527,7 @@ if {$level eq "fhc_top"} {
         set output $iterm
       }
     }
-    if {$output eq "" || [[$output getInst] isBlock] || [string match eco_slew_* [[$output getInst] getName]]} continue
+    if {$output eq "" || [[$output getInst] isBlock]} continue
     lassign [$output getAvgXY] found x y
     set reach 0
     set far_x $x
@@ -680,12 +692,6 @@ set local_rounds [dict get {fhc_lane 3 fhc_top 2} $level]
 set full_route_nets [dict get {fhc_lane 1000000 fhc_top 0} $level]
 if {[llength [lsort -unique $local_nets]] > $full_route_nets} {
   puts "eco_route: [llength [lsort -unique $local_nets]] nets to route, over $full_route_nets: the whole level is routed again"
-  set clock_lengths [dict create]
-  foreach net [$block getNets] {
-    if {[$net getSigType] eq "CLOCK" && ![$net isSpecial]} {
-      dict set clock_lengths [$net getName] [wire_length $net]
-    }
-  }
   set cleared 0
   foreach net [$block getNets] {
     if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue

@@ -529,3 +529,13 @@ a run may also include the change that the next commit records.
      - 0
      - 0 (router)
      - -
+   * - 32
+     - f0321e4, fd98f4e
+     - fhc_lane, fhc_top
+     - the routed stage of record 31 with registers buffered, not sized, for slew (172 sized up, 37 buffers, 42 repeaters, 69 hold buffers; no clock net grown; the whole top routed again, 0 markers after 7 iterations); sign-off at fd98f4e with an empty pending list: SIGNOFF PASS at both levels (top 29 checks, partition 27); own checks 11 of 11
+     - +14.7 (top, sign-off); +10.2 flat
+     - 0
+     - +4.6 (top, sign-off, FF, both modes); +2.1 flat
+     - 0
+     - 0 (sign-off)
+     - 7,698.9 (top cells)

@@ -10,26 +10,46 @@ cover them are in `doc/design_review.rst`.
 
 ![fhc_top after routing](runs/fhc_top_routed.png)
 
-*The top after routing (runs record 28): the partition row along the south edge, the ten SRAM groups in the band
+*The top after routing (runs record 32): the partition row along the south edge, the ten SRAM groups in the band
 behind it with the logic between them, coloured by unit (hold and repair buffers in grey). The partition after routing is
 `runs/fhc_lane_routed.png`.*
 
+## Targets and results
+
+| target | specification | measured | run |
+|---|---|---|---|
+| core clock, setup at SS with 5% OCV and 3% uncertainty | 1.125 GHz, slack >= 0 | partition +10.2 ps in sign-off (records 21 to 32); top +14.7 ps in sign-off; flat +10.2 ps over both levels | 32 (fd98f4e) |
+| hold, both modes | slack >= 0 | partition +2.1 ps (FF) in both modes; top +4.6 ps (FF) in both modes in sign-off; flat +2.1 ps (FF, functional) and +4.6 ps (FF, shift) | 32 (fd98f4e) |
+| lane clock skew, insertion | 80 ps, 350 ps | 35.1 ps and at most 285.8 ps flat in each of the eight instances | 32 (fd98f4e) |
+| core skew, insertion over both levels | 100 ps, 595 ps | 90.0 ps and 511.6 ps flat | 32 (fd98f4e) |
+| port skew, core clock | 44.4 ps window | 11.3 ps at SS in sign-off, 0 of 581 port registers outside | 32 (fd98f4e) |
+| slew | 320 ps (Liberty) | no pin over in sign-off; worst 319.3 ps at SS | 32 (fd98f4e) |
+| clock slew at TT | 60 ps | 34.9 ps in sign-off | 32 (fd98f4e) |
+| partition utilization | 58% | 56.8% after routing | 20 |
+| partition outline | 10,850 um2 | 10,666 um2 (80.78 x 132.03 um) | 20 |
+| top outline | 154,100 um2 | 154,015 um2 by sign-off (670.30 x 229.77 um) | 25 |
+| top utilization | 52% | 51.9% after routing | 32 (fd98f4e) |
+| scan chains | at most about 900 flops | partition 786; top 828, 108 chains | 20, 32 (fd98f4e) |
+| SLVT share | at most 35% | partition 5.4%; top 9.3% | 20, 32 (fd98f4e) |
+| Gray-bus spread, launch | 150 ps, 800 ps | all eight instances: at most 38.8 ps and 131.8 ps at SS, flat (`runs/gray_spread.rst`) | 25 |
+| routing layers | partition to M5, top to M7 | partition M5; top M7 | 20, 23 |
+| static IR drop | 1.0% in the partition, 1.5% at the top | partition 0.17%; top VDD 1.44%, VSS 1.47% | 20, 32 (fd98f4e) |
+| lane throughput | 1.0 sample per lane cycle | 1.000 | 20 |
+| return throughput, latency | 1.0 beat per cycle, 16 cycles | 1.000, 13 cycles | bench |
+
 ## Status
 
-The design is **not signed off** as a whole. The partition `fhc_lane` passes its sign-off: `signoff run
-signoff/fhc_lane.toml --record` prints SIGNOFF PASS with 27 checks passed (runs record 20, routed from commit dc9c951
-with the RTL of 9f81d5b; again with the same figures in records 21, 24 and 25, and at commits 92fe94e and 39b04f1 on
-record 25's layout: setup +10.2 ps, hold +2.1 ps). The top `fhc_top` was last routed and judged in runs record 28
-(flow of commit 39b04f1, from record 27's detailed route): `signoff run signoff/fhc_top.toml --record` reports
-every target met but one: setup +14.0 ps at SS, hold +3.9 ps at FF (functional) and +6.4 ps (shift), no routing
-marker, lvs and drc clean, clock slew and port skew met, VDD and VSS drop 1.44% and 1.47% (limit 1.5%), levels and
-goals pass; 3 pins exceed the 320 ps slew limit at SS (worst 412 ps), on band nets of 110 to 125 um. It printed
-SIGNOFF FAIL with 24 checks passed, the other failures being pending rows of record 26 that nothing failed under any
-more (removed since). The project's own checks all pass on record 28's layouts (11 of 11: flat timing over both
-levels in both modes, core skew 88.2 ps, utilization 51.9%). A routed stage with repeaters halfway on such nets
-(record 29, commit 416c3e5) regressed: 6 slew pins, and hold (-20.5 ps) and clock slew (154.1 ps) misses on the ring
-clock, whose wires the whole-level route after the repair had routed anew; that change is undone (commit 9771068),
-so that the committed flow makes record 28's layout again. Figures name their runs record (in `runs/`) and commit; the runs table `runs/table.rst` has every run.
+Both levels are **signed off**: at commit fd98f4e, `signoff run signoff/fhc_lane.toml --record` prints SIGNOFF
+PASS with 27 checks and `signoff run signoff/fhc_top.toml --record` SIGNOFF PASS with 29 checks, in both modes
+(`func`, `shift`) and at every corner, with an empty pending list (runs record 32: the top routed by the flow of
+commit f0321e4 from record 27's detailed route; the partition's layout is record 25's, from commit dc9c951 with the
+RTL of 9f81d5b). The top: setup +14.7 ps at SS, hold +4.6 ps at FF in both modes, no pin over the slew limit
+(worst 319.3 ps of 320 ps), clock slew 34.9 ps, core port skew 11.3 ps, no routing marker, lvs and drc clean, IR
+drop 1.44% (VDD) and 1.47% (VSS) against 1.5%, levels and goals pass. The partition: setup +10.2 ps, hold +2.1 ps.
+The project's own checks pass on the same layouts (11 of 11: flat timing over both levels in both modes, core skew
+90.0 ps, utilization 51.9% and 56.8%). Release 1.0 is not yet made: it needs a `make signoff` from a clean clone
+recorded and both levels' `--release` runs (below). Figures name their runs record (in `runs/`) and commit; the
+runs table `runs/table.rst` has every run.
 
 RTL freeze was declared at commit 9c2c6f3 and broken for two reasons from reports and a failing test: the
 partition's `ent_ready` paths missed the 450 ps port budget by 30.9 ps in sign-off (records 16 and 17), and the
@@ -41,6 +61,12 @@ rtl check found in record 18. Every RTL register of the top keeps a flip-flop of
 (`tests/register_partners.sh`, run by `make test`), and the top's synthesis keeps the RTL's state encoding (`-nofsm`).
 
 Closed:
+- Sign-off of both levels (record 32, commit fd98f4e): SIGNOFF PASS for `fhc_lane` (27 checks) and `fhc_top` (29
+  checks) in both modes. The top's last misses were closed in records 27 to 32: clock slew (the ring clock's leaf
+  buffers at their registers: 131.4 ps to 34.4 ps), setup (a clock trim held within each group's setup slack),
+  routing (the whole top routed again after the routed stage's repair, in place of a local route: 30 markers and
+  two shorts to none), and slew (sizing in rounds, then a repeater halfway on wire-bound nets, and a buffer beside a
+  register in place of a size step, so that no clock net is routed anew: 30 pins in record 26 to none).
 - RTL of both levels at full size; benches, coverage and mutants pass on both levels (top mutants 28 of 30, control
   19 of 20; partition 26 of 30, control 19 of 20). The twelve runs of the top bench hold all sixteen of its tests,
   a run naming further tests with `+then=`, each from a reset of every domain. The 4 us lane-offset case:
@@ -82,20 +108,13 @@ Closed:
   -34.7 ps of hold; that check is kept as a test (`tests/merge_spef_check.sh`). The margins are small.
 
 Open (each miss of a sign-off run is a row of `signoff/pending`, with its figure):
-- Top sign-off (record 28, `signoff/pending`): 3 pins over the 320 ps slew limit at SS (`_54816_/A` 412 ps,
-  `_61205_/B` 352 ps, `_55024_/B` 348 ps), the wire of band nets of 110 to 125 um behind drivers sized up to BUFx10.
-  Next: a repeater on those nets with its upstream driver sized for it, judged on estimated wires for the nets that
-  the stage makes, and a whole-level route that keeps the clock nets' wires (record 29 shows that it must; record
-  30, with the clock nets held as fixed wiring, stopped in the router's write of access points, which the local
-  route avoids by computing them in a session of its own).
-  Records 27 and 28 closed the other misses of record 26: setup (a clock trim held within each group's setup
-  slack), clock slew (the ring clock's leaf buffers at their registers: 131.4 ps to 34.4 ps), most slew pins (no M3
-  or M5 verticals in the channels beside the partitions, so that the south-edge nets cross on M7: 30 pins to 12,
-  then sizing in rounds: 3), and routing (the whole top routed again after the routed stage's repair, in place of a
-  local route: 30 markers and two shorts to none).
-- The top's margins are small: IR drop 1.44% (VDD) and 1.47% (VSS) against 1.5%, utilization 51.9% against 52%
-  (79.8 um2 of cells to spare on record 28), core skew 89.4 ps flat against 100 ps (record 27) after a trim that
-  stops where setup would suffer.
+- Release 1.0 (hand-off): a `make signoff` from a clean clone with an empty build folder has not been run on this
+  flow (the partition alone took 2 h 12 min from synthesis to GDS in record 24, and the top's stages about four
+  hours more), and neither level has been run with `--release`. `make views` has not been run on the signed-off
+  layouts.
+- The top's margins are small (record 32): the worst slew pin at 319.3 ps of 320 ps (a repeater's input), IR drop
+  1.47% (VSS) against 1.5%, utilization 51.9% against 52%, core skew 90.0 ps flat against 100 ps, hold +4.6 ps in
+  sign-off and +2.1 ps flat.
 - Hold buffers at the top's global route: record 25 took 1,443 functional and 2,325 shift-mode buffers, 336 of the
   384 shift-mode endpoints below zero being scan flops' data pins, which are not captured while scan enable is high
   but which the kit's scan flop times without condition; record 26, with those pins' hold not timed in shift mode
@@ -120,28 +139,6 @@ Open (each miss of a sign-off run is a row of `signoff/pending`, with its figure
 - The top bench's twelve runs take 76 to 92 s together, against the 40 s that sign-off asks for;
   `+test=cplane_early +then=table_expiry` alone takes about 20 s, since `table_expiry` needs 1.2 ms of scheduler
   time.
-- Hand-off: `make views` writes the views with a manifest, not yet run on a signed-off top; release 1.0 is not made.
-
-## Targets and results
-
-| target | specification | measured | run |
-|---|---|---|---|
-| core clock, setup at SS with 5% OCV and 3% uncertainty | 1.125 GHz, slack >= 0 | partition +10.2 ps in sign-off (records 21 to 28); top +14.0 ps in sign-off (record 28; +11.0 ps in record 27); flat +10.2 ps on record 28 | 27, 28 |
-| hold, both modes | slack >= 0 | partition +2.1 ps (FF) in both modes; top +3.9 ps (FF, functional) and +6.4 ps (FF, shift) in sign-off (record 28); flat on record 28: +2.1 ps (FF, functional) and +6.4 ps (FF, shift; record 27: -10.8 ps, the removal at `u_core_reset`) | 28 |
-| lane clock skew, insertion | 80 ps, 350 ps | 35.1 ps and 285.6 ps flat in each of the eight instances | 25 |
-| core skew, insertion over both levels | 100 ps, 595 ps | 88.2 ps and 509.9 ps flat | 28 |
-| port skew, core clock | 44.4 ps window | 8.1 ps at SS in sign-off, 0 of 580 port registers outside | 25 |
-| partition utilization | 58% | 56.8% after routing | 20 |
-| partition outline | 10,850 um2 | 10,666 um2 (80.78 x 132.03 um) | 20 |
-| top outline | 154,100 um2 | 154,015 um2 by sign-off (670.30 x 229.77 um) | 25 |
-| top utilization | 52% | 51.9% after routing (51.88%) | 28 |
-| scan chains | at most about 900 flops | partition 786; top 827, 108 chains | 20 |
-| SLVT share | at most 35% | partition 5.4%; top 9.8% | 20, 25 |
-| Gray-bus spread, launch | 150 ps, 800 ps | all eight instances: at most 38.8 ps and 131.8 ps at SS, flat (`runs/gray_spread.rst`) | 25 |
-| routing layers | partition to M5, top to M7 | partition M5; top M7 | 20, 23 |
-| static IR drop | 1.0% in the partition, 1.5% at the top | partition 0.17%; top VDD 1.44%, VSS 1.47% | 20, 28 |
-| lane throughput | 1.0 sample per lane cycle | 1.000 | 20 |
-| return throughput, latency | 1.0 beat per cycle, 16 cycles | 1.000, 13 cycles | bench |
 
 ## Use
 

@@ -90,3 +90,14 @@ Margins
 Small: the worst slew pin at 319.3 ps of 320 ps (the input of a repeater whose upstream half is driven by a
 BUFx12), VSS drop 1.47% of 1.5%, top utilization 51.9% of 52%, core skew 90.0 of 100 ps flat, hold +4.6 ps at
 the top and +2.1 ps flat.
+
+Release bars and hand-off views
+-------------------------------
+
+At commit 0a2c75b (the flow of fd98f4e; records and README only changed) on the same layouts:
+``signoff run signoff/fhc_lane.toml --release`` printed SIGNOFF PASS with 28 checks and ``signoff run
+signoff/fhc_top.toml --release`` SIGNOFF PASS with 30 checks (each also passing its ``record`` check against
+``runs/signoff.csv``), and ``make views`` wrote the 22 hand-off files of both levels with their manifest in
+``build/views``. CI (``.ci/run`` on a clean clone with an empty HOME) passed at 0a2c75b. The release's other bar,
+a ``make signoff`` from a clean clone with an empty build folder, was not run: both levels from synthesis take
+longer than this session had left.

@@ -47,8 +47,9 @@ RTL of 9f81d5b). The top: setup +14.7 ps at SS, hold +4.6 ps at FF in both modes
 (worst 319.3 ps of 320 ps), clock slew 34.9 ps, core port skew 11.3 ps, no routing marker, lvs and drc clean, IR
 drop 1.44% (VDD) and 1.47% (VSS) against 1.5%, levels and goals pass. The partition: setup +10.2 ps, hold +2.1 ps.
 The project's own checks pass on the same layouts (11 of 11: flat timing over both levels in both modes, core skew
-90.0 ps, utilization 51.9% and 56.8%). Release 1.0 is not yet made: it needs a `make signoff` from a clean clone
-recorded and both levels' `--release` runs (below). Figures name their runs record (in `runs/`) and commit; the
+90.0 ps, utilization 51.9% and 56.8%). Both levels also pass `--release` (SIGNOFF PASS, 28 and 30 checks, at commit 0a2c75b on
+the same layouts), and `make views` has written the hand-off views there. Release 1.0 is not yet made: it needs a
+`make signoff` from a clean clone recorded (below). Figures name their runs record (in `runs/`) and commit; the
 runs table `runs/table.rst` has every run.
 
 RTL freeze was declared at commit 9c2c6f3 and broken for two reasons from reports and a failing test: the
@@ -110,8 +111,8 @@ Closed:
 Open (each miss of a sign-off run is a row of `signoff/pending`, with its figure):
 - Release 1.0 (hand-off): a `make signoff` from a clean clone with an empty build folder has not been run on this
   flow (the partition alone took 2 h 12 min from synthesis to GDS in record 24, and the top's stages about four
-  hours more), and neither level has been run with `--release`. `make views` has not been run on the signed-off
-  layouts.
+  hours more), so the release is not made; both levels' `--release` runs and `make views` passed on record 32's
+  layouts (commit 0a2c75b).
 - The top's margins are small (record 32): the worst slew pin at 319.3 ps of 320 ps (a repeater's input), IR drop
   1.47% (VSS) against 1.5%, utilization 51.9% against 52%, core skew 90.0 ps flat against 100 ps, hold +4.6 ps in
   sign-off and +2.1 ps flat.

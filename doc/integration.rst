@@ -277,24 +277,23 @@ registers see the clock at one time. The targets are those of the specification.
      - skew
    * - ``clk_core``
      - insertion at most 595 ps, skew 100 ps over every core sink of both levels
-     - 444.6 to 471.0 ps at the top's core registers, 447.1 to 461.4 ps at its 560 port registers and 453.8 to
-       462.3 ps at the partitions' registers, SS, estimate after the top's tree (runs record 19). Routed, flat
-       over both levels: 546.3 ps at SS (runs record 23)
-     - 110.6 ps at SS over 21,835 core sinks, flat (runs record 23), over the 100 ps target: the 20 SRAMs
-       arrive from 400 to 446 ps, the registers from 425 to 510 ps
+     - 511.6 ps at SS (332.9 ps at FF) from the ``clk_core`` pin, routed, flat over both levels (runs record 32)
+     - 90.0 ps at SS (65.4 ps at FF) over 21,835 core sinks, flat (runs record 32); the 581 core port registers
+       within 11.3 ps at SS in sign-off (window 44.4 ps)
    * - ``clk_lane0`` to ``clk_lane7``
      - insertion at most 350 ps from the partition pin, skew 80 ps
-     - 256.1 ps at SS from the partition pin, flat, in each instance (runs record 23)
-     - 38.1 ps at SS, flat, in each instance (runs record 23)
+     - 285.5 to 285.8 ps at SS (172.9 to 173.0 ps at FF) from the partition pin, flat, in each instance (runs
+       record 32)
+     - 35.1 ps at SS (30.2 ps at FF), flat, in each instance (runs record 32)
    * - ``clk_ring``
      - none
-     - open
-     - open
+     - the 66 ring port registers of the top at 369.6 ps on average at SS, by sign-off (runs record 32)
+     - the ring port registers within 71.0 ps at SS, by sign-off (runs record 32); over all ring sinks not
+       measured
 
-The figures of runs record 19 are estimates after the top's tree, before routing, and cover registers only. The flat
-figures of runs record 16 (264.3 ps of core skew and 549.5 ps of insertion), and the lane figures of runs records 14
-and 16, are not used here. They belong to the core tree that the trunk replaced, and they were read without the
-partitions' parasitics, which the flat check lost until runs record 23.
+The flat figures come from the project's flat timing check over both levels' routed netlists and parasitics
+(``tests/flat_timing.tcl`` through ``flow/scripts/own_checks.sh``) on the layouts that passed sign-off (runs record
+32, commit fd98f4e). The figures of earlier records (16, 19 and 23) belong to earlier trees and are not used here.
 
 Insertion and skew at the partition
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -331,7 +330,7 @@ partition's extracted parasitics.
      - 238.5
      - 178.3
      - 144.7
-     - open
+     - 35.1 ps at SS, flat, in each instance (runs record 32)
    * - ``clk_ring``
      - 183
      - 77.5
@@ -460,8 +459,9 @@ Port budgets
 Each budget is the time outside the block in one clock cycle. For an input it runs from the reference clock edge to
 the signal's change at the pin. For an output it runs from the pin to the neighbour's capturing register, setup
 included. The reference edge of the core and ring ports is the mean clock arrival at the block's own registers at
-that port, not the clock pin, so the neighbour must be clocked at that mean arrival. For the core ports that is 447.1
-to 461.4 ps after ``clk_core`` at SS (estimate, runs record 19), and the routed figure is open. The lane inputs are
+that port, not the clock pin, so the neighbour must be clocked at that mean arrival. For the core ports that is 442.7
+ps after ``clk_core`` at SS, 339.6 ps at TT and 282.3 ps at FF on the routed top by sign-off, with all 581 core port
+registers within 11.3 ps of it (runs record 32). The lane inputs are
 timed against the forwarded clock at the pin, because the SerDes sends the clock with its data.
 
 Values are in ps, as in the constraints. Where the earliest and the latest are equal, the block's hold checks assume
@@ -615,16 +615,17 @@ outside the block reduces the shift-mode hold slack at the block's crossings and
 
 Partition L's chains are top chains 12 L to 12 L + 11 in the partition's own order, and the top passes them from its
 pins to the partition's pins. No chain mixes domains or holds more than about 900 flops. The 12 chains of the
-partition hold 8,782 scan flops, the longest 786 (runs record 18), and the top's 11 core chains about 827 flops each
-(runs record 19). The length of the top's ring chain is open. Synchronizer and reset synchronizer stages are off the
+partition hold 8,782 scan flops, the longest 786 (runs record 18); the top's own 11 core chains hold 824 to 828
+flops each and its ring chain 145 (runs record 32). Synchronizer and reset synchronizer stages are off the
 chains and start from any value. The chains are stitched after global placement, with flops that share a clock net
 next to each other and in serpentine order by location. Each flop passes its bit on inverted, so a chain of odd
 length delivers its input inverted.
 
 The scan shift simulation of the project shifts a 16-bit preamble and 256 pseudo-random bits through every chain at
 once, compares the output of each chain with its input delayed by the chain length, and counts flops left off the
-chains. It passed 13 of 13 on the routed partition (runs record 18). The run through all 108 chains of the whole
-block is open.
+chains. It passed 13 of 13 on the routed partition (runs record 18), and through all 108 chains of the whole block,
+the eight partitions' 96 and the top's 12 (79,505 scan flops, every one on a chain), on the layouts of runs record
+32.
 
 Supply
 ------
@@ -685,17 +686,17 @@ The specification allows 2.5% static IR drop per rail. The drops of the two leve
      - run
    * - ``fhc_lane``
      - 1.0%
-     - passes (no figure kept in the record)
-     - runs record 18
+     - 0.17%
+     - runs record 20
    * - ``fhc_top``
      - 1.5%
-     - ``VSS`` 1.94% at a tap buffer of the core tree, estimate, on the design before the boundary registers and
-       the core trunk. The current design is open.
-     - runs record 16
+     - ``VDD`` 1.44% (at ``u_lane4``), ``VSS`` 1.47% (at ``u_mac_staging.mac_data[18]``), with the partitions and
+       SRAMs at their stated power, so an estimate
+     - runs record 32
 
-The power figure of sign-off was 5.02 mW for the partition (runs record 12) and 114.6 mW for the top on its trial
-route, with the SRAMs at their stated power and so an estimate (runs record 14). Both are from designs before the
-registered partition edge and the core trunk. The power of the current design is open.
+The power of the workload by sign-off, at TT: 5.05 mW for the partition (runs record 32, its layout of record 25)
+and 116.2 mW for the top with its eight partitions, the SRAMs at their stated power, so an estimate (runs record
+32).
 
 Partition abstracts
 -------------------
@@ -743,4 +744,5 @@ partition's GDS in place of the abstract. The SRAMs are black boxes in it, witho
 Open items
 ----------
 
-The block is not signed off. The open items of this release are listed in the README, section Status.
+Both levels pass sign-off in both modes (runs record 32, commit fd98f4e) and its release bars (commit 0a2c75b).
+Release 1.0 is not yet made; the open items are listed in the README, section Status.

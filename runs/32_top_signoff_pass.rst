@@ -101,3 +101,15 @@ signoff/fhc_top.toml --release`` SIGNOFF PASS with 30 checks (each also passing 
 ``build/views``. CI (``.ci/run`` on a clean clone with an empty HOME) passed at 0a2c75b. The release's other bar,
 a ``make signoff`` from a clean clone with an empty build folder, was not run: both levels from synthesis take
 longer than this session had left.
+
+A probe beyond sign-off's slew check
+------------------------------------
+
+Sign-off holds a pin to its Liberty limit; the top's output ports and the partition's input pins have none (the
+constraints set no ``set_max_transition``, and the partition's Liberty view gives its pins no limit). An OpenSTA
+report on the routed top's database and parasitics with ``set_max_transition 320`` on the whole design (slow corner)
+read 65 pins over 320 ps: 32 ``mac_data`` and 31 ``ffts_data`` output ports and ``ffts_valid`` (worst
+``mac_data[37]`` at 482.3 ps into the 4 fF load of the port constraints), and one partition input,
+``u_lane7/scan_in[5]`` at 351.2 ps. The output budgets count these transitions (output setup met by 19.3 ps at SS),
+but the neighbours receive slow edges. This is listed as open in the README; why the port buffers' wires to those
+pins are long was not read.

@@ -113,6 +113,10 @@ Open (each miss of a sign-off run is a row of `signoff/pending`, with its figure
   flow (the partition alone took 2 h 12 min from synthesis to GDS in record 24, and the top's stages about four
   hours more), so the release is not made; both levels' `--release` runs and `make views` passed on record 32's
   layouts (commit 0a2c75b).
+- Slew beyond sign-off's check (a probe on record 32's routed top, `set_max_transition 320` on every pin): 64 output
+  ports (`mac_data`, `ffts_data`, `ffts_valid`) read up to 482.3 ps at SS into the ports' 4 fF, and the partition
+  input `u_lane7/scan_in[5]` 351.2 ps. Sign-off holds only pins with a Liberty limit, which neither the top's ports
+  nor the partition's view carry; the output budgets count the transitions (output setup +19.3 ps at SS).
 - The top's margins are small (record 32): the worst slew pin at 319.3 ps of 320 ps (a repeater's input), IR drop
   1.47% (VSS) against 1.5%, utilization 51.9% against 52%, core skew 90.0 ps flat against 100 ps, hold +4.6 ps in
   sign-off and +2.1 ps flat.

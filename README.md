@@ -108,7 +108,7 @@ Closed:
   (FF) in shift mode. The first run of the check on that layout, with those nets' far-side wires left out, read
   -34.7 ps of hold; that check is kept as a test (`tests/merge_spef_check.sh`). The margins are small.
 
-Open (each miss of a sign-off run is a row of `signoff/pending`, with its figure):
+Open (a miss of a sign-off run would be a row of `signoff/pending`, with its figure; the list is empty since record 32):
 - Release 1.0 (hand-off): a `make signoff` from a clean clone with an empty build folder has not been run on this
   flow (the partition alone took 2 h 12 min from synthesis to GDS in record 24, and the top's stages about four
   hours more), so the release is not made; both levels' `--release` runs and `make views` passed on record 32's

@@ -111,5 +111,8 @@ report on the routed top's database and parasitics with ``set_max_transition 320
 read 65 pins over 320 ps: 32 ``mac_data`` and 31 ``ffts_data`` output ports and ``ffts_valid`` (worst
 ``mac_data[37]`` at 482.3 ps into the 4 fF load of the port constraints), and one partition input,
 ``u_lane7/scan_in[5]`` at 351.2 ps. The output budgets count these transitions (output setup met by 19.3 ps at SS),
-but the neighbours receive slow edges. This is listed as open in the README; why the port buffers' wires to those
-pins are long was not read.
+but the neighbours receive slow edges. This is listed as open in the README. Read afterwards on the same database (OpenROAD, the ports' nets): all 64
+ports lie on the south edge under the end instances of the partition row (x 2 to 9 um and 650 to 668 um), and their
+port buffers (56 BUFx2, 8 BUFx16f) stand behind the row, 137 to 149 um north of their pins, so that each drives the
+whole wire across the partition; ``mac_data[37]``: BUFx2 ``output872`` at (6.6, 138.8) um, 244.2 ps at its output
+and 482.3 ps at the port. The partition input ``u_lane7/scan_in[5]`` was not read.

@@ -116,7 +116,12 @@ Open (a miss of a sign-off run would be a row of `signoff/pending`, with its fig
 - Slew beyond sign-off's check (a probe on record 32's routed top, `set_max_transition 320` on every pin): 64 output
   ports (`mac_data`, `ffts_data`, `ffts_valid`) read up to 482.3 ps at SS into the ports' 4 fF, and the partition
   input `u_lane7/scan_in[5]` 351.2 ps. Sign-off holds only pins with a Liberty limit, which neither the top's ports
-  nor the partition's view carry; the output budgets count the transitions (output setup +19.3 ps at SS).
+  nor the partition's view carry; the output budgets count the transitions (output setup +19.3 ps at SS). The
+  cause, read on record 32's database: the 64 ports lie on the south edge under the partition row's two end
+  instances (x 2 to 9 um and 650 to 668 um), and their port buffers (56 BUFx2, 8 BUFx16f, all from `buffer_ports`)
+  stand behind the row, 137 to 149 um north of their pins, so each drives the whole wire over the partition; the
+  routed stage's slew repair leaves a port's own net as it is. Placing those buffers in the south strip at their
+  pins, or giving the output ports a transition limit in the constraints, needs another run of the top.
 - The top's margins are small (record 32): the worst slew pin at 319.3 ps of 320 ps (a repeater's input), IR drop
   1.47% (VSS) against 1.5%, utilization 51.9% against 52%, core skew 90.0 ps flat against 100 ps, hold +4.6 ps in
   sign-off and +2.1 ps flat.

@@ -115,4 +115,5 @@ but the neighbours receive slow edges. This is listed as open in the README. Rea
 ports lie on the south edge under the end instances of the partition row (x 2 to 9 um and 650 to 668 um), and their
 port buffers (56 BUFx2, 8 BUFx16f) stand behind the row, 137 to 149 um north of their pins, so that each drives the
 whole wire across the partition; ``mac_data[37]``: BUFx2 ``output872`` at (6.6, 138.8) um, 244.2 ps at its output
-and 482.3 ps at the port. The partition input ``u_lane7/scan_in[5]`` was not read.
+and 482.3 ps at the port. The partition input ``u_lane7/scan_in[5]`` (pin at (654.9, 136.2) um) is
+driven by the BUFx6f ``place12432`` at (403.7, 214.8) um, about 330 um away along the axes, with no buffer between.

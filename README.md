@@ -121,7 +121,9 @@ Open (a miss of a sign-off run would be a row of `signoff/pending`, with its fig
   instances (x 2 to 9 um and 650 to 668 um), and their port buffers (56 BUFx2, 8 BUFx16f, all from `buffer_ports`)
   stand behind the row, 137 to 149 um north of their pins, so each drives the whole wire over the partition; the
   routed stage's slew repair leaves a port's own net as it is. Placing those buffers in the south strip at their
-  pins, or giving the output ports a transition limit in the constraints, needs another run of the top.
+  pins, or giving the output ports a transition limit in the constraints, needs another run of the top. The
+  partition input is driven from 330 um away (a BUFx6f at (403.7, 214.8) um to the pin at (654.9, 136.2) um); the
+  partition's timing view gives its inputs no transition limit, so no repair acts on it.
 - The top's margins are small (record 32): the worst slew pin at 319.3 ps of 320 ps (a repeater's input), IR drop
   1.47% (VSS) against 1.5%, utilization 51.9% against 52%, core skew 90.0 ps flat against 100 ps, hold +4.6 ps in
   sign-off and +2.1 ps flat.

@@ -539,3 +539,13 @@ a run may also include the change that the next commit records.
      - 0
      - 0 (sign-off)
      - 7,698.9 (top cells)
+   * - 33
+     - d045665
+     - fhc_lane, fhc_top
+     - release 1.0: ``make signoff THREADS=12`` from a clean clone with an empty build folder, 4 h 44 min, exit 0: both levels from synthesis to GDS, SIGNOFF PASS at both levels (partition 28 checks, top 30, each with its record check), own checks 11 of 11; every database equal byte for byte to record 32's; both levels' ``--release`` runs after it
+     - +14.7 (top, sign-off); +10.2 flat
+     - 0
+     - +4.6 (top, sign-off, FF, both modes); +2.1 flat
+     - 0
+     - 0 (sign-off)
+     - 7,698.9 (top cells)

@@ -16,6 +16,9 @@ behind it with the logic between them, coloured by unit (hold and repair buffers
 
 ## Targets and results
 
+Figures from runs record 32 (commit fd98f4e); record 33, `make signoff` from a clean clone at commit d045665 (release
+1.0, below), rebuilt every database byte for byte and repeated each figure to the last digit.
+
 | target | specification | measured | run |
 |---|---|---|---|
 | core clock, setup at SS with 5% OCV and 3% uncertainty | 1.125 GHz, slack >= 0 | partition +10.2 ps in sign-off (records 21 to 32); top +14.7 ps in sign-off; flat +10.2 ps over both levels | 32 (fd98f4e) |
@@ -48,8 +51,8 @@ RTL of 9f81d5b). The top: setup +14.7 ps at SS, hold +4.6 ps at FF in both modes
 drop 1.44% (VDD) and 1.47% (VSS) against 1.5%, levels and goals pass. The partition: setup +10.2 ps, hold +2.1 ps.
 The project's own checks pass on the same layouts (11 of 11: flat timing over both levels in both modes, core skew
 90.0 ps, utilization 51.9% and 56.8%). Both levels also pass `--release` (SIGNOFF PASS, 28 and 30 checks, at commit 0a2c75b on
-the same layouts), and `make views` has written the hand-off views there. Release 1.0 is not yet made: it needs a
-`make signoff` from a clean clone recorded (below). Figures name their runs record (in `runs/`) and commit; the
+the same layouts), and `make views` has written the hand-off views there. Release 1.0 is made (section Release 1.0):
+`make signoff` from a clean clone with an empty build folder passed in 4 h 44 min (runs record 33). Figures name their runs record (in `runs/`) and commit; the
 runs table `runs/table.rst` has every run.
 
 RTL freeze was declared at commit 9c2c6f3 and broken for two reasons from reports and a failing test: the
@@ -109,10 +112,6 @@ Closed:
   -34.7 ps of hold; that check is kept as a test (`tests/merge_spef_check.sh`). The margins are small.
 
 Open (a miss of a sign-off run would be a row of `signoff/pending`, with its figure; the list is empty since record 32):
-- Release 1.0 (hand-off): a `make signoff` from a clean clone with an empty build folder has not been run on this
-  flow (the partition alone took 2 h 12 min from synthesis to GDS in record 24, and the top's stages about four
-  hours more), so the release is not made; both levels' `--release` runs and `make views` passed on record 32's
-  layouts (commit 0a2c75b).
 - Slew beyond sign-off's check (a probe on record 32's routed top, `set_max_transition 320` on every pin): 64 output
   ports (`mac_data`, `ffts_data`, `ffts_valid`) read up to 482.3 ps at SS into the ports' 4 fF, and the partition
   input `u_lane7/scan_in[5]` 351.2 ps. Sign-off holds only pins with a Liberty limit, which neither the top's ports
@@ -151,6 +150,28 @@ Open (a miss of a sign-off run would be a row of `signoff/pending`, with its fig
 - The top bench's twelve runs take 76 to 92 s together, against the 40 s that sign-off asks for;
   `+test=cplane_early +then=table_expiry` alone takes about 20 s, since `table_expiry` needs 1.2 ms of scheduler
   time.
+
+## Release 1.0
+
+Release 1.0 is commit d045665's design, constraints, flow and sign-off configuration, with the records and this
+README of the commits after it (none of which changes a design, constraint, flow or sign-off file). Runs record 33:
+
+- `make signoff THREADS=12` on a fresh clone of d045665 with an empty build folder: exit 0 in 4 h 44 min (partition
+  to GDS 53 min, top to GDS 2 h 33 min, the two sign-off runs 43 min, the own checks 34 min). SIGNOFF PASS for
+  `fhc_lane` (28 checks) and `fhc_top` (30 checks), each passing its record check against `runs/signoff.csv`; the
+  project's own checks 11 of 11. Every database equals record 32's byte for byte, so the figures of the targets
+  table are this run's.
+- On that build: `signoff run signoff/fhc_lane.toml --release` and `signoff run signoff/fhc_top.toml --release`
+  both print SIGNOFF PASS (28 and 30 checks), nothing open.
+- The completion case `fhc_top_tb +test=skew4us_hyperframe` (lanes offset by 4 us, aligned bursts over all 64
+  antenna-carriers across a hyperframe boundary) passes on the RTL and, from three random starts and from all
+  ones, on the synthesized and the final netlist, in the top's sign-off runs.
+
+The release leaves open, as listed misses with their figures (section Status, Open): slew beyond sign-off's check
+on 64 output ports (up to 482.3 ps at SS) and one partition input (351.2 ps), with no Liberty limit on those pins;
+small margins (slew 319.3 of 320 ps, VSS drop 1.47 of 1.5%, top utilization 51.9 of 52%, core skew 90.0 of 100 ps
+flat, hold +2.1 ps flat); the review findings R4-2 to R4-6, R3-6, R3-8 and R3-9 and two open points of the interface
+specification; two top mutants surviving; the top bench's twelve runs taking 77 s together in record 33 against sign-off's 40 s.
 
 ## Use
 

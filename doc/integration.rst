@@ -745,4 +745,7 @@ Open items
 ----------
 
 Both levels pass sign-off in both modes (runs record 32, commit fd98f4e) and its release bars (commit 0a2c75b).
-Release 1.0 is not yet made; the open items are listed in the README, section Status.
+Release 1.0 is made at commit 34925ad: ``make signoff`` from a clean clone of commit d045665 with an empty build
+folder rebuilt record 32's layouts byte for byte and passed sign-off at both levels, its release bars and the
+project's own checks (runs record 33). The open items of the release are listed in the README, sections Release
+1.0 and Status.

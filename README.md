@@ -153,8 +153,8 @@ Open (a miss of a sign-off run would be a row of `signoff/pending`, with its fig
 
 ## Release 1.0
 
-Release 1.0 is commit d045665's design, constraints, flow and sign-off configuration, with the records and this
-README of the commits after it (none of which changes a design, constraint, flow or sign-off file). Runs record 33:
+Release 1.0 is commit 34925ad (git tag `release-1.0`): commit d045665's design, constraints, flow and sign-off
+configuration, with the records and this README of the commits after it (none of which changes a design, constraint, flow or sign-off file). Runs record 33:
 
 - `make signoff THREADS=12` on a fresh clone of d045665 with an empty build folder: exit 0 in 4 h 44 min (partition
   to GDS 53 min, top to GDS 2 h 33 min, the two sign-off runs 43 min, the own checks 34 min). SIGNOFF PASS for

@@ -121,6 +121,7 @@ test-flow: build/fhc_lane/5_place.odb $(LANE_VIEWS_PLACE) build/fhc_top/synth.v
 	tests/early_view_fails.sh
 	tests/merge_spef_check.sh
 	tests/register_partners.sh
+	tests/shift_sync_hold_fails.sh
 
 # the whole sign-off: every level to GDS, the sign-off command on the partition and then the top,
 # and the project's own checks; it goes on past a failure and ends with the verdicts

@@ -173,7 +173,8 @@
       "tests/cases/top/sweep_rejoin.txt",
       "tests/cases/top/empty_sweep_skew.txt",
       "tests/cases/top/last_scan_join.txt",
-      "tests/cases/top/rejoin_restart.txt"
+      "tests/cases/top/rejoin_restart.txt",
+      "tests/cases/top/rejoin_within_symbol.txt"
     ],
     "seconds": 40,
     "timescale": "1ns/1ps",
@@ -181,7 +182,7 @@
       "+test=skew4us_hyperframe",
       "+test=lane_reset_midtraffic",
       "+test=core_reset_midtraffic",
-      "+test=ring_reset_odd_writes",
+      "+test=ring_reset_odd_writes +then=rejoin_within_symbol",
       "+test=backpressure +then=last_scan_join",
       "+test=slot14_sections +then=empty_sweep_skew",
       "+test=latency_layouts +then=rejoin_restart",

@@ -71,3 +71,22 @@ foreach cell [get_cells -hierarchical -filter "ref_name =~ SDFH*"] {
 if {[llength $scan_data_pins]} {
   set_false_path -hold -from [all_registers] -to $scan_data_pins
 }
+
+# clock-domain crossings: the paths from the registers into the first stage of every two-stage
+# synchronizer keep the functional mode's 800 ps bound from launch to capture, hold not timed.
+# The single test clock would otherwise time hold on each crossing path, and its repair buffers
+# would use up that bound. Proof that the hold is not needed: a first stage is a plain flop on
+# no chain whose output reaches only its second stage, also on no chain. What the second stage
+# passes on reaches scan flops only at their data pins, which are not captured with scan enable
+# at 1, so what a first stage captures while the chains shift is never observed. Paths from the
+# input ports, which in this mode include each reset port through its synchronizer's bypass,
+# keep their hold checks as clocked ports.
+set sync_first_pins {}
+foreach cell [get_cells -hierarchical *sync_first*] {
+  lappend sync_first_pins [get_pins [get_full_name $cell]/D]
+}
+if {![llength $sync_first_pins]} {
+  error "shift constraints: no synchronizer first stage found"
+}
+set_max_delay 800 -ignore_clock_latency -from [all_registers] -to $sync_first_pins
+set_false_path -hold -from [all_registers] -to $sync_first_pins

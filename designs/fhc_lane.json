@@ -71,6 +71,9 @@
       "tests/cases/lane/ring_reset.txt",
       "tests/cases/lane/ring.txt",
       "tests/cases/lane/lane_clock_stop.txt",
+      "tests/cases/lane/stall_core_reset.txt",
+      "tests/cases/lane/stall_core_reset_early.txt",
+      "tests/cases/lane/ring_reset_clock_stop.txt",
       "tests/cases/lane/backpressure.txt",
       "tests/cases/lane/workload.txt"
     ],
@@ -83,6 +86,9 @@
       "+test=ring_reset",
       "+test=ring",
       "+test=lane_clock_stop",
+      "+test=stall_core_reset",
+      "+test=stall_core_reset_early",
+      "+test=ring_reset_clock_stop",
       "+test=backpressure",
       "+test=workload"
     ]

@@ -106,10 +106,16 @@ module fhc_cfg_handshake #(
   assign pending = (request_sync != acknowledge_toggle);
   assign accept = pending && rst_dest_n && rst_ring_dest_n;
 
-  // the acknowledge follows the request in every state, so a lone reset of either side
-  // is never taken as a new request; during either reset the write is refused
+  // the acknowledge follows the request, so a lone reset of the destination is never taken as a
+  // new request. A ring reset clears the request toggle, and its copy in this domain clears the
+  // acknowledge, so that a request synchronizer that delivers the cleared toggle only once a
+  // stopped clock runs again finds nothing pending. During either reset the write is refused.
   always_ff @(posedge clk_dest) begin
-    acknowledge_toggle <= request_sync;
+    if (!rst_ring_dest_n) begin
+      acknowledge_toggle <= 1'b0;
+    end else begin
+      acknowledge_toggle <= request_sync;
+    end
     if (pending) begin
       refused <= !accept;
     end

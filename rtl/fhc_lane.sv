@@ -214,6 +214,8 @@ module fhc_lane
     .clk_core       (clk_core),
     .rst_core_n     (rst_core_sync_n),
     .flush          (!up),
+    .lane_idle      (!running_core || !lane_alive),
+    .ready          (core_ready),
     .lane_pos       (lane_pos),
     .lane_hfn       (lane_hfn),
     .take           (take),

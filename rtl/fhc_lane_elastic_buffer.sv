@@ -17,6 +17,8 @@ module fhc_lane_elastic_buffer
   input  logic                     clk_core,
   input  logic                     rst_core_n,
   input  logic                     flush,
+  input  logic                     lane_idle,
+  input  logic                     ready,
   input  logic [POS_BITS-1:0]      lane_pos,
   input  logic [HFN_BITS-1:0]      lane_hfn,
   input  logic [LANE_AXC-1:0]      take,
@@ -166,15 +168,18 @@ module fhc_lane_elastic_buffer
     assign load[axc] = !flush && write_pointer_core[axc] != read_pointer[axc] && (!head_valid[axc] || take[axc]);
     assign read_word[axc] = rows[pointer_row(read_pointer[axc])];
 
-    // the fifo is emptied while the lane is down
+    // The fifo is emptied while the lane is down: the read pointer takes the write pointer.
+    // The lane side reads this pointer through its own synchronizer, apart from core_ready, so
+    // the pointer may move by more than one Gray step only while the lane cannot write: its run
+    // has ended or it is in reset (lane_idle). Otherwise it moves one step at a time, as it
+    // does while it follows a running lane's write pointer with core_ready high. A core reset
+    // therefore holds the read pointer until the lane has seen core_ready fall and ended its run.
     always_ff @(posedge clk_core) begin
-      if (!rst_core_n) begin
-        read_pointer_reg <= '0;
-        read_gray_reg <= gray_encode('0);
-        head_valid[axc] <= 1'b0;
-      end else if (flush) begin
-        read_pointer_reg <= write_pointer_core[axc];
-        read_gray_reg <= gray_encode(write_pointer_core[axc]);
+      if (!rst_core_n || flush) begin
+        if (lane_idle || (rst_core_n && ready)) begin
+          read_pointer_reg <= write_pointer_core[axc];
+          read_gray_reg <= gray_encode(write_pointer_core[axc]);
+        end
         head_valid[axc] <= 1'b0;
       end else if (load[axc]) begin
         read_pointer_reg <= pointer_increment(read_pointer_reg);

@@ -43,11 +43,11 @@ module fhc_lane_up_control (
     end
   end
 
-  // a stopped lane stays down until it has lost and regained sync
+  // a stopped lane stays down until it has lost and regained sync. The stall is the only record
+  // that the lane clock stopped, so a core reset leaves it: it ends with the lane's run, which the
+  // lane ends once its clock runs again and it sees the stall, or with a lane reset.
   always_ff @(posedge clk_core) begin
-    if (!rst_core_n) begin
-      stalled <= 1'b0;
-    end else if (!running || !lane_alive) begin
+    if (!running || !lane_alive) begin
       stalled <= 1'b0;
     end else if (up && expired) begin
       stalled <= 1'b1;

@@ -305,8 +305,16 @@ module fhc_scheduler
   logic [LANES-1:0] members;
   logic burst_first;
 
+  // Lanes of the sweep that have left since its symbol began. A lane that leaves inside a symbol
+  // keeps its place with zero bursts to the symbol's end, also when it is enabled or up again
+  // before then; from the next symbol's first burst on it is a candidate like any lane.
+  logic [LANES-1:0] departed;
+  logic [LANES-1:0] staying;
+
+  assign staying = sweep_mask & alive & ~departed;
+
   assign burst_first = (target_burst == 5'd0);
-  assign members = burst_first ? candidates : (sweep_mask & alive);
+  assign members = burst_first ? candidates : staying;
   assign candidates_next = alive & (sweep_mask | covered_effective);
 
   // candidates_change is high in the first cycle of a new set, before the settle count has seen it
@@ -455,10 +463,20 @@ module fhc_scheduler
 
   always_ff @(posedge clk) begin
     decision_lanes <= decide_first ? candidates : sweep_mask;
-    decision_zero <= decide_first ? '0 : (sweep_mask & ~alive);
+    decision_zero <= decide_first ? '0 : (sweep_mask & ~staying);
   end
 
   assign start_burst = start_first || start_later;
+
+  // lanes that left the sweep since its symbol's first burst began
+  always_ff @(posedge clk) begin
+    if (!rst_n || start_first) begin
+      departed <= '0;
+    end else begin
+      departed <= departed | (sweep_mask & ~alive);
+    end
+  end
+
   assign need_setup = decide && burst_first && scan_complete && (candidates == '0) && (alive != '0);
   assign lost_lanes = (state == STATE_WAIT) && burst_first && (alive == '0) && engine_idle;
 
@@ -781,7 +799,7 @@ module fhc_scheduler
       time_burst <= 5'd0;
       idle_cycles <= 21'd0;
     end else begin
-      sweep_lanes <= sweep_mask & alive;
+      sweep_lanes <= staying;
       joined <= start_first;
       if (follow) begin
         time_known <= 1'b1;

@@ -103,10 +103,15 @@ module fhc_status_capture #(
 
   assign pending = (request_sync != acknowledge_toggle);
 
-  // the acknowledge follows the request in every state, so a lone reset of either side
-  // is never taken as a new request; during either reset the read is refused
+  // the acknowledge follows the request, so a lone reset of the destination is never taken as a
+  // new request; a ring reset clears it as it clears the request toggle (as in the configuration
+  // handshake). During either reset the read is refused.
   always_ff @(posedge clk_dest) begin
-    acknowledge_toggle <= request_sync;
+    if (!rst_ring_dest_n) begin
+      acknowledge_toggle <= 1'b0;
+    end else begin
+      acknowledge_toggle <= request_sync;
+    end
     if (pending) begin
       refused <= !(rst_dest_n && rst_ring_dest_n);
       held_status <= status;

@@ -53,6 +53,9 @@ module fhc_lane_tb;
   logic clk_core = 1'b0;
   logic clk_ring = 1'b0;
   logic lane_clock_on = 1'b1;
+  logic line_clock = 1'b0;
+  logic source_clock;
+  bit line_runs_on = 1'b0;
   logic rst_lane_n = 1'b0;
   logic rst_core_n = 1'b0;
   logic rst_ring_n = 1'b0;
@@ -89,16 +92,21 @@ module fhc_lane_tb;
   // clocks: lane 4.069 ns, core 0.8888 ns, ring 10 ns
   always begin
     #2.0345ns;
+    line_clock = ~line_clock;
     if (lane_clock_on || clk_lane)
       clk_lane = ~clk_lane;
   end
+
+  // The source stops with clk_lane, unless a run lets the line go on as it does behind a recovered clock that
+  // stops. The words sent meanwhile are then lost.
+  assign source_clock = line_runs_on ? line_clock : clk_lane;
 
   always #0.4444ns clk_core = ~clk_core;
 
   always #5ns clk_ring = ~clk_ring;
 
   fhc_cpri_source u_source (
-    .clk         (clk_lane),
+    .clk         (source_clock),
     .start       (source_start),
     .lane        (3'(LANE_ID)),
     .start_hfn   (source_hfn),
@@ -130,7 +138,7 @@ module fhc_lane_tb;
     return value[7:5] == 3'd7 && (x == 11 || x == 13 || x == 14 || x == 17 || x == 18 || x == 20);
   endfunction
 
-  always @(negedge clk_lane) begin
+  always @(negedge source_clock) begin
     logic [39:0] flip;
     logic [79:0] both;
     logic [9:0] symbol;
@@ -274,6 +282,54 @@ module fhc_lane_tb;
 
   always @(posedge clk_core)
     core_time <= (core_edges_after_core_reset >= 2) ? core_time + 1 : 0;
+
+  // A Gray pointer of the elastic buffer may change by one bit at an edge while the far side can take it. The
+  // simulation moves all synchronizer bits together, so a larger step is the only trace here of a code that the far
+  // side could capture half changed. Each code is sampled before the edge, so a step is judged against the far
+  // side's state at the edge that made it.
+  localparam int POINTER_BITS = $clog2(2 * EB_DEPTH);
+
+  // larger steps made while the far side could not take the pointer
+  int unsigned idle_pointer_jumps = 0;
+
+  for (genvar axc = 0; axc < LANE_AXC; axc++) begin : g_crossing
+    logic [POINTER_BITS-1:0] read_code;
+    logic [POINTER_BITS-1:0] write_code;
+    bit lane_may_write = 1'b0;
+    bit core_may_load = 1'b0;
+    realtime read_edge = 0.0;
+    realtime write_edge = 0.0;
+
+    // read pointer, against a lane side whose clock runs, out of reset and writing a run
+    always @(posedge clk_core) begin
+      logic [POINTER_BITS-1:0] code;
+      code = dut.u_elastic_buffer.g_fifo[axc].read_gray_reg;
+      if (checks_on && $countones(code ^ read_code) > 1) begin
+        if (lane_may_write)
+          fail($sformatf("read pointer of AxC %0d went from Gray %b to %b at the core edge at %0t, lane writing",
+                         axc, read_code, code, read_edge));
+        idle_pointer_jumps++;
+      end
+      read_code = code;
+      read_edge = $realtime;
+      lane_may_write = lane_clock_on && dut.rst_lane_sync_n && dut.u_position_crossing.running;
+    end
+
+    // write pointer, against a core side that loads from the FIFO while lane_up is high
+    always @(posedge clk_lane) begin
+      logic [POINTER_BITS-1:0] code;
+      code = dut.u_elastic_buffer.g_fifo[axc].write_gray_reg;
+      if (checks_on && $countones(code ^ write_code) > 1) begin
+        if (core_may_load)
+          fail($sformatf("write pointer of AxC %0d went from Gray %b to %b at the lane edge at %0t, lane_up high",
+                         axc, write_code, code, write_edge));
+        idle_pointer_jumps++;
+      end
+      write_code = code;
+      write_edge = $realtime;
+      core_may_load = dut.up;
+    end
+  end
 
   int ready_mode = READY_HIGH;
   int ready_percent = 100;
@@ -781,7 +837,7 @@ module fhc_lane_tb;
   // waiting on the stream
   task automatic wait_frame(input int unsigned target);
     while (!(source_running && wrap_difference(source_frame(), target, FRAME_WRAP) < FRAME_WRAP / 2))
-      @(posedge clk_lane);
+      @(posedge source_clock);
   endtask
 
   task automatic wait_lane_up(input int unsigned limit_us);
@@ -1441,6 +1497,153 @@ module fhc_lane_tb;
     expect_timeout("lane-domain write after a ring reset, lane clock stopped");
   endtask
 
+  // the lane clock comes back at a rising edge of the line clock, so the two stay in phase
+  task automatic restart_lane_clock();
+    @(negedge line_clock);
+    lane_clock_on = 1'b1;
+  endtask
+
+  // the stall, as CORE_STATUS shows it, within a limit counted from the clock stop
+  task automatic wait_stall(input int unsigned stop_time, input int unsigned limit_core_cycles);
+    logic [31:0] status;
+    do begin
+      if (core_time - stop_time > limit_core_cycles)
+        fail($sformatf("CORE_STATUS shows no stall %0d core cycles after the lane clock stopped", limit_core_cycles));
+      read_register(CORE_STATUS, status);
+    end while (!(status[STALL_BIT] && !status[UP_BIT]) && !finished);
+    note($sformatf("CORE_STATUS %h, %0d core cycles after the lane clock stopped", status, core_time - stop_time));
+  endtask
+
+  // A core reset while the stall is set, with the clock back after the release or still inside the reset. The line
+  // goes on meanwhile, so the lane's frame count is stale when its clock returns.
+  task automatic run_stall_core_reset();
+    int unsigned stop_time;
+    int unsigned restart_hyperframe;
+    int unsigned hfn;
+    int unsigned bfn;
+    int unsigned offset;
+    logic [7:0] layer1_byte;
+    bit link;
+    int reset_cycles;
+    bit restart_in_reset;
+    int restart_cycles;
+
+    read_link(hfn, bfn, offset, layer1_byte, link);
+    reset_cycles = cases.value("reset_cycles");
+    restart_in_reset = cases.lines("restart_lane_cycles_before_release", 1) != 0;
+    if (restart_in_reset)
+      restart_cycles = cases.value("restart_lane_cycles_before_release");
+    else
+      restart_cycles = cases.value("restart_core_cycles_after_release");
+    cases.check_all_read();
+
+    line_runs_on = 1'b1;
+    bring_up(hfn, bfn, offset, layer1_byte, link);
+    reach_sync();
+
+    // clock stopped in steady traffic until the stall shows
+    wait_frame(sync_hyperframe * 256 + 207);
+    #1.1ns;
+    lane_must_stay_up = 1'b0;
+    lane_clock_on = 1'b0;
+    stop_time = core_time;
+    wait_stall(stop_time, 1700);
+    lane_must_be_down = 1'b1;
+
+    // core reset during the stall
+    @(negedge clk_core);
+    rst_core_n = 1'b0;
+    wait_core_cycles(reset_cycles);
+    if (restart_in_reset) begin
+      restart_lane_clock();
+      repeat (restart_cycles) @(posedge clk_lane);
+      @(negedge clk_core);
+      rst_core_n = 1'b1;
+    end
+    else begin
+      @(negedge clk_core);
+      rst_core_n = 1'b1;
+      wait_core_cycles(restart_cycles);
+      restart_lane_clock();
+    end
+
+    // the lane sets LOS and hunts again from the next K28.5 of the line
+    restart_hyperframe = source_hyperframe();
+    expect_first(FIRST_EXACT, ((restart_hyperframe + 2) % HYPERFRAME_WRAP) * 512 + 386);
+    arm_up_rise(restart_hyperframe + 2);
+    wait_frame(((restart_hyperframe + 1) % HYPERFRAME_WRAP) * 256 + 10);
+    check_lane_status(ALARM_MASK | status_bit(RUN_BIT), {30'd0, ALIGNED} | status_bit(LOS_BIT),
+                      "LOS after a core reset during the stall");
+    check_core_status(status_bit(UP_BIT) | status_bit(STALL_BIT) | status_bit(CORE_READY_BIT),
+                      status_bit(CORE_READY_BIT), "stall cleared after the run ended");
+    expect_register(SYNC_LOSSES, 32'd1, "SYNC_LOSSES after a core reset during the stall");
+    rejoin(restart_hyperframe + 2);
+  endtask
+
+  // Ring resets while the lane clock is stopped, first after a lane reset that returned CONTROL to its reset value,
+  // then after a write that timed out. In both the lane side's acknowledge toggle stands at one, and CONTROL must
+  // keep its value when the clock comes back.
+  task automatic run_ring_reset_clock_stop();
+    int unsigned hfn;
+    int unsigned bfn;
+    int unsigned offset;
+    logic [7:0] layer1_byte;
+    bit link;
+    logic [31:0] written;
+    logic [31:0] timed_out;
+    logic [31:0] expected;
+    int lane_reset_cycles;
+    int ring_reset_cycles;
+    int read_after;
+    string what;
+
+    read_link(hfn, bfn, offset, layer1_byte, link);
+    written = cases.value("control_write");
+    timed_out = cases.value("timed_out_write");
+    lane_reset_cycles = cases.value("lane_reset_cycles");
+    ring_reset_cycles = cases.value("ring_reset_cycles");
+    read_after = cases.value("read_lane_cycles_after_restart");
+    cases.check_all_read();
+
+    bring_up(hfn, bfn, offset, layer1_byte, link);
+    write_register(CONTROL, written);
+
+    // lane reset with the clock running
+    @(negedge clk_lane);
+    rst_lane_n = 1'b0;
+    repeat (lane_reset_cycles) @(negedge clk_lane);
+    rst_lane_n = 1'b1;
+    repeat (4) @(posedge clk_ring);
+    expected = CONTROL_RESET;
+
+    for (int round = 0; round < 2; round++) begin
+      what = (round == 0) ? "after a lane reset" : "with a timed-out write";
+      expect_register(CONTROL, expected, {"CONTROL before the clock stops for a ring reset ", what});
+      lane_clock_on = 1'b0;
+      repeat (2) @(posedge clk_ring);
+      if (round == 1) begin
+        expect_error(1'b1, CONTROL, timed_out, "CONTROL write with the lane clock stopped");
+        expect_timeout("CONTROL write with the lane clock stopped");
+      end
+
+      // ring reset, then the clock back
+      @(negedge clk_ring);
+      rst_ring_n = 1'b0;
+      repeat (ring_reset_cycles) @(negedge clk_ring);
+      rst_ring_n = 1'b1;
+      repeat (4) @(posedge clk_ring);
+      restart_lane_clock();
+      repeat (read_after) @(posedge clk_lane);
+      expect_register(CONTROL, expected, {"CONTROL with the clock back, ring reset ", what});
+      repeat (40) @(posedge clk_ring);
+      expect_register(CONTROL, expected, {"CONTROL 40 ring cycles later, ring reset ", what});
+
+      // the handshake still serves a write
+      write_register(CONTROL, written);
+      expected = written;
+    end
+  endtask
+
   // ent_ready low from a given basic frame and word: the grants already given still bring their beats in the two
   // cycles after, then each AxC collects EB_DEPTH entries in its FIFO and one in its head, and gives exactly those
   // in order once the grants return, before the first position dropped
@@ -1617,6 +1820,8 @@ module fhc_lane_tb;
       "ring_reset": limit_us = 400;
       "ring": limit_us = 40;
       "lane_clock_stop": limit_us = 600;
+      "stall_core_reset", "stall_core_reset_early": limit_us = 400;
+      "ring_reset_clock_stop": limit_us = 40;
       "backpressure": limit_us = 300;
       "workload": limit_us = 250;
       default: limit_us = 0;
@@ -1636,10 +1841,14 @@ module fhc_lane_tb;
       "ring_reset": run_ring_reset();
       "ring": run_ring();
       "lane_clock_stop": run_lane_clock_stop();
+      "stall_core_reset", "stall_core_reset_early": run_stall_core_reset();
+      "ring_reset_clock_stop": run_ring_reset_clock_stop();
       "backpressure": run_backpressure();
       default: run_workload();
     endcase
     note($sformatf("%s: %0d entries checked", test_name, entries_checked));
+    note($sformatf("%0d elastic-buffer pointer steps of more than one Gray bit, none while the far side could use them",
+                   idle_pointer_jumps));
     pass();
   end
 

@@ -22,9 +22,10 @@ module fhc_top_burst_checker
   input  logic [4:0]   ffts_burst,
   input  logic [5:0]   ffts_axc,
 
-  // each finished sweep: its time and the AxC it held
+  // each finished sweep: its time, the AxC it held and those sent as zeros
   output logic         sweep_done,
   output logic [63:0]  sweep_mask,
+  output logic [63:0]  sweep_zeros,
   output int           sweep_time,
   output int           sweep_hfn,
   output int           sweeps,
@@ -59,6 +60,7 @@ module fhc_top_burst_checker
   int current_time;
   int current_g;
   logic [63:0] current_mask;
+  logic [63:0] current_zeros;
   int last_time;
   logic have_last;
 
@@ -66,6 +68,7 @@ module fhc_top_burst_checker
   function automatic void initialize();
     sweep_done = 1'b0;
     sweep_mask = '0;
+    sweep_zeros = '0;
     sweep_time = 0;
     sweep_hfn = 0;
     sweeps = 0;
@@ -82,6 +85,7 @@ module fhc_top_burst_checker
     current_time = 0;
     current_g = 0;
     current_mask = '0;
+    current_zeros = '0;
     last_time = 0;
     for (int g = 0; g < 64; g++) begin
       in_symbol[g] = 1'b0;
@@ -129,6 +133,7 @@ module fhc_top_burst_checker
   function automatic void close_sweep();
     sweep_done <= 1'b1;
     sweep_mask <= current_mask;
+    sweep_zeros <= current_zeros;
     sweep_time <= current_time;
     sweep_hfn <= 15 * ((current_time / (SYMBOLS * BURSTS)) % 10)
                  + burst_offset((current_time / BURSTS) % SYMBOLS, current_time % BURSTS) / SAMPLES_PER_HYPERFRAME;
@@ -158,6 +163,7 @@ module fhc_top_burst_checker
     current_time = time_value;
     current_g = -1;
     current_mask = '0;
+    current_zeros = '0;
   endfunction
 
   function automatic void close_burst();
@@ -192,10 +198,12 @@ module fhc_top_burst_checker
       next_burst[g] = int'(burst_number);
       zeroed[g] = 1'b0;
     end
-    if (zero)
+    if (zero) begin
       zeroed[g] = 1'b1;
+      current_zeros[g] = 1'b1;
+    end
     else if (zeroed[g])
-      fail($sformatf("AxC %0d has data after zeros in symbol %0d", g, burst_symbol));
+      fail($sformatf("AxC %0d has data after zeros in burst %0d of symbol %0d", g, burst_number, burst_symbol));
     next_burst[g] = int'(burst_number) + 1;
     if (next_burst[g] == BURSTS)
       in_symbol[g] = 1'b0;

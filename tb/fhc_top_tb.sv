@@ -365,6 +365,7 @@ module fhc_top_tb;
   logic continuous;
   logic sweep_done;
   logic [63:0] sweep_mask;
+  logic [63:0] sweep_zeros;
   int sweep_time;
   int sweep_hfn;
   int sweeps;
@@ -392,6 +393,7 @@ module fhc_top_tb;
     .ffts_axc         (ffts_axc),
     .sweep_done       (sweep_done),
     .sweep_mask       (sweep_mask),
+    .sweep_zeros      (sweep_zeros),
     .sweep_time       (sweep_time),
     .sweep_hfn        (sweep_hfn),
     .sweeps           (sweeps),
@@ -420,6 +422,8 @@ module fhc_top_tb;
   logic [63:0] first_sweep_mask;
   int sweep_log_time [$];
   logic [63:0] sweep_log_mask [$];
+  logic [63:0] sweep_log_zeros [$];
+  longint sweep_log_next_cycle [$];
 
   function automatic void clear_sweep_rules();
     sweep_required = '0;
@@ -429,6 +433,8 @@ module fhc_top_tb;
     first_sweep_mask = '0;
     sweep_log_time.delete();
     sweep_log_mask.delete();
+    sweep_log_zeros.delete();
+    sweep_log_next_cycle.delete();
   endfunction
 
   initial clear_sweep_rules();
@@ -445,6 +451,8 @@ module fhc_top_tb;
       end
       sweep_log_time.push_back(sweep_time);
       sweep_log_mask.push_back(sweep_mask);
+      sweep_log_zeros.push_back(sweep_zeros);
+      sweep_log_next_cycle.push_back(cycle);
       sweeps_seen = sweeps_seen + 1;
     end
   end
@@ -755,6 +763,9 @@ module fhc_top_tb;
   // lane timelines: sources start 96 lane cycles before a hyperframe, so the first K28.5 comes at once and
   // radio-frame sync follows 1.75 hyperframes later
   localparam int LEAD_CYCLES = 96;
+
+  // longest start-to-start time of two sweeps sent one after another: 1,024 beats and the scheduler's decision
+  localparam int ZERO_SWEEP_CYCLES = BURST_BEATS * 64 + 100;
 
   // core held in reset with its clock stopped while the links hunt, which saves two thirds of the simulation time
   // of that phase, the core then leaves reset before the first symbol and the lanes join by the join rule
@@ -1783,6 +1794,120 @@ module fhc_top_tb;
     check_lanes_up(lanes);
   endtask
 
+  // until the sweep of the given burst time, or of a later one, has sent its first beat
+  task automatic wait_sweep_begun(input int time_value);
+    while (u_burst_checker.current_time < time_value)
+      @(posedge clk_core);
+  endtask
+
+  // the lanes given leave by one write of the register once the sweep of the first burst given has begun, and are
+  // enabled again by another once that of the second has begun
+  task automatic leave_and_return(input logic [7:0] lanes, input logic [7:0] leaving, input int frame,
+                                  input int subframe, input int symbol, input case_values_t bursts,
+                                  input logic [7:0] address, input logic [31:0] leave_value,
+                                  input logic [31:0] return_value);
+    string noun;
+    noun = "lane";
+    if ($countones(leaving) > 1)
+      noun = "lanes";
+    wait_sweep_begun(burst_time(frame, subframe, symbol, bursts[0]));
+    zero_allowed = leaving;
+    u_ring.write_register(0, address, leave_value);
+    wait_sweep_begun(burst_time(frame, subframe, symbol, bursts[1]));
+    u_ring.write_register(0, address, return_value);
+    expect_register(0, TOP_LANE_STATUS, 32'hffff, {16'b0, lanes & ~leaving, lanes},
+                    $sformatf("%s %s enabled again in symbol %0d", noun, lane_list(leaving), symbol));
+  endtask
+
+  // one lane leaves by its mask bit and is enabled again inside the first symbol, then every lane by send enable
+  // inside the next; the lanes that left finish each symbol with zeros and send data again from burst 0 of the
+  // symbol after it, and the others go on unaffected
+  task automatic test_rejoin_within_symbol();
+    case_file cases;
+    logic [7:0] lanes;
+    int hfn;
+    int bfn;
+    int lag [8];
+    int frame;
+    int subframe;
+    int symbol;
+    int left_lane;
+    case_values_t bursts;
+    logic [7:0] left;
+    longint longest;
+    int start;
+    int index;
+    logic [63:0] expected;
+
+    cases = open_case("rejoin_within_symbol");
+    read_links(cases, lanes, hfn, bfn, lag);
+    read_first_sweep(cases, frame, subframe, symbol);
+    left_lane = cases.value("left_lane");
+    bursts = cases.values("write_bursts", 2);
+    cases.check_all_read();
+    left = 8'b1 << left_lane;
+
+    watchdog_ns = 4.4 * HYPERFRAME_NS;
+    sweep_required = lanes_axc(lanes);
+    start_links(lanes, hfn, bfn, HYPERFRAME_CYCLES - LEAD_CYCLES, lag);
+    hunt_with_core_asleep((hfn + 2) % HFN_COUNT);
+
+    // lane mask: the scheduler time keeps following the lanes that stay
+    leave_and_return(lanes, left, frame, subframe, symbol, bursts, TOP_LANE_MASK, 32'(lanes & ~left), 32'(lanes));
+    check_first_sweep(burst_time(frame, subframe, symbol, 0), lanes_axc(lanes));
+    expect_register(0, TOP_SCHEDULER_TIME, 32'h80ffff00, {1'b1, 7'b0, 8'(frame), 4'(subframe), 4'(symbol), 8'b0},
+                    $sformatf("scheduler time with lane %0d enabled again", left_lane));
+    wait_sweep_at(burst_time(frame, subframe, symbol, 31));
+    zero_allowed = '0;
+
+    // send enable: every lane out, then back while the zero bursts go on; no lane is in the sweep until the symbol
+    // after, so the scheduler time stays at the sweep that was next when the lanes left
+    leave_and_return(lanes, lanes, frame, subframe, symbol + 1, bursts, TOP_CONTROL, 32'h2, 32'h3);
+    wait_sweep_begun(burst_time(frame, subframe, symbol + 1, 31));
+    core_cycles(BURST_BEATS * 64 + 100);
+    expect_register(0, TOP_SCHEDULER_TIME, 32'h80ffff1f,
+                    {1'b1, 7'b0, 8'(frame), 4'(subframe), 4'(symbol + 1), 3'b0, 5'(bursts[0] + 1)},
+                    $sformatf("scheduler time after the zero bursts of symbol %0d", symbol + 1));
+    wait_sweep_at(burst_time(frame, subframe, symbol + 2, 0));
+    zero_allowed = '0;
+
+    // zero bursts in exactly the sweeps after the leaving write to the end of its symbol; a sweep's start is
+    // logged with the sweep before it
+    start = burst_time(frame, subframe, symbol, 0);
+    index = 0;
+    while (index < sweep_log_time.size() && sweep_log_time[index] < start)
+      index = index + 1;
+    longest = 0;
+    for (int t = start; t <= burst_time(frame, subframe, symbol + 2, 0); t++) begin
+      expected = '0;
+      if (t > burst_time(frame, subframe, symbol, bursts[0]) && t < burst_time(frame, subframe, symbol + 1, 0))
+        expected = lanes_axc(left);
+      if (t > burst_time(frame, subframe, symbol + 1, bursts[0]) && t < burst_time(frame, subframe, symbol + 2, 0))
+        expected = lanes_axc(lanes);
+      if (index >= sweep_log_time.size() || sweep_log_time[index] != t) begin
+        fail($sformatf("no sweep at %s", time_text(t)));
+        break;
+      end
+      if (sweep_log_zeros[index] != expected)
+        fail($sformatf("sweep at %s sends zeros for AxC %h, expected %h", time_text(t), sweep_log_zeros[index],
+                       expected));
+      if (expected == lanes_axc(lanes) && sweep_log_zeros[index - 1] == lanes_axc(lanes)
+          && sweep_log_next_cycle[index - 1] - sweep_log_next_cycle[index - 2] > longest)
+        longest = sweep_log_next_cycle[index - 1] - sweep_log_next_cycle[index - 2];
+      index = index + 1;
+    end
+
+    // with no lane in the sweep the zero bursts go one sweep after another, not at the lanes' pace of one burst
+    // in 2,344 core cycles
+    if (longest > ZERO_SWEEP_CYCLES)
+      fail($sformatf("zero sweeps of symbol %0d up to %0d core cycles apart with no lane in the sweep", symbol + 1,
+                     longest));
+    $display("rejoin within symbol: zeros from burst %0d for lane %0d in symbol %0d and for every lane in symbol %0d",
+             bursts[0] + 1, left_lane, symbol, symbol + 1);
+    $display("rejoin within symbol: zero sweeps of symbol %0d up to %0d core cycles apart", symbol + 1, longest);
+    check_lanes_up(lanes);
+  endtask
+
   // lane registers against the line, across a radio-frame boundary
   task automatic test_lane_registers();
     case_file cases;
@@ -1963,6 +2088,7 @@ module fhc_top_tb;
       "empty_sweep_skew": test_empty_sweep("empty_sweep_skew");
       "last_scan_join": test_empty_sweep("last_scan_join");
       "rejoin_restart": test_rejoin_restart();
+      "rejoin_within_symbol": test_rejoin_within_symbol();
       default: fail($sformatf("unknown test %s", name));
     endcase
   endtask

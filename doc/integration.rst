@@ -371,7 +371,7 @@ ports unchanged, partition L's ``rst_lane_n`` from ``rst_lane<L>_n``.
        ``ffts_valid`` fall at once and cut a message or burst in progress, ``cpl_ready`` is low and ``fftr_*`` is
        ignored. Each lane ends its run, holds its write pointers at zero and discards entries until it sees the core
        side ready.
-     - lane sync, lane configuration and counters, the ring
+     - lane sync, lane configuration and counters, the stall of a lane whose clock is stopped, the ring
    * - ``rst_ring_n``
      - the ring synchronizer of each level, and synchronizers fed from it in the top's core domain and in each
        partition's lane and core domains
@@ -577,9 +577,10 @@ boundary register beside the partition.
      - 0
      - 4,000
 
-At both levels the path from each reset port to its synchronizers is bounded at 800 ps with clock latency ignored,
-and every clock-domain crossing inside the block is bounded at 800 ps from launch to capture. Hold is not timed on
-either.
+In ``func``, at both levels, the path from each reset port to its synchronizers is bounded at 800 ps with clock
+latency ignored, and every clock-domain crossing inside the block is bounded at 800 ps from launch to capture. Hold
+is not timed on either. In ``shift`` every path into the first stage of a synchronizer keeps the 800 ps bound
+without a hold check, and the reset ports are timed against the test clock like the other inputs.
 
 Scan and shift mode
 -------------------
@@ -588,7 +589,7 @@ In ``shift`` the chip drives ``test_mode`` and ``scan_en`` high and one 10 ns te
 (``clk_core``, ``clk_lane0`` to ``clk_lane7`` and ``clk_ring``). Every synchronized reset then follows its port,
 every clock gate is open, and the chains shift from ``scan_in`` to ``scan_out``. The shift constraints define a
 single clock on all ten pins, so they assume that the test clock reaches the pins together. Skew between the pins
-outside the block reduces the shift-mode hold slack at the block's crossings and ports.
+outside the block reduces the shift-mode hold slack of the chains and ports.
 
 .. list-table::
    :header-rows: 1

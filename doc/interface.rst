@@ -52,8 +52,8 @@ The block has ten functional clock domains, all asynchronous to each other: the 
 domain per lane (``clk_lane0`` to ``clk_lane7``) and the ring domain (``clk_ring``). Each has its own active-low
 reset port. A reset is asserted at once and released inside the block after two rising edges of the domain's clock.
 The domain's logic is therefore out of reset from the third rising edge of its clock after the reset port rises,
-and that edge is called the first edge after the reset in this document. The top's own core logic takes the
-synchronized core reset through one more register, placed with each unit, so for the ports of the top's core domain
+and that edge is called the first edge after the reset, or edge F, in this document. The top's own core logic takes
+the synchronized core reset through one more register, placed with each unit, so for the ports of the top's core domain
 (MAC, C-plane, FFT return, FFT send) the first edge after a core reset is the fourth rising edge of ``clk_core``. Their
 valid and ready outputs are gated from the reset port by synchronizers of their own and are low from the moment the
 port falls. A reset must be held low for at least
@@ -538,10 +538,11 @@ Alarms
    * - far LOS, far LOF
      - Bits 3 and 4 of #Z.130.0, taken and held as RAI and SDI.
 
-A received symbol that is not a valid 8B/10B code group, or is one of the wrong running disparity, counts as one
-violation. Violations are counted, in the LOS window and in ``VIOLATIONS``, only in ALIGNED, HF_SYNC and RF_SYNC
-and in symbols 1 to 3 of the word that locks the offset. In HUNT nothing is counted, so an idle or unaligned line
-never raises LOS.
+A received symbol that is not a valid 8B/10B code group, is a K character other than K28.5, or has the wrong running
+disparity counts as one violation, and the byte decoded from it is free. Violations are counted, in the LOS window
+and in ``VIOLATIONS``, only in ALIGNED, HF_SYNC and RF_SYNC and in symbols 1 to 3 of the word that locks the offset.
+In HUNT nothing is counted. A line of random bits can still raise LOS, because a false K28.5 locks the aligner and
+the violations that follow are counted.
 
 Entries and the elastic buffer
 ------------------------------
@@ -559,7 +560,8 @@ and when it sees the core side in reset. Entries outside a run are discarded and
 Each AxC FIFO holds ``EB_DEPTH`` (6) entries, and its head register on the core side one more, so an AxC buffers
 ``EB_DEPTH`` + 1 entries while ``ent_ready`` is low. An entry that finds its FIFO full is dropped and counted in
 ``OVERFLOWS``, one count per dropped entry. The entry port reads the FIFOs in the core domain. While ``lane_up`` is
-low the core side empties the FIFOs.
+low the core side empties the FIFOs. A core reset ends the run, and the entries then in the FIFOs are discarded
+without a count.
 
 Entry port
 ~~~~~~~~~~
@@ -621,7 +623,13 @@ The stall stands for a stopped lane clock. It is shown at once as the core-side 
 ``lane_up`` low. When the lane clock runs again the lane side sees the stall through a synchronizer, sets LOS, ends
 the run and returns to HUNT, where it stays while the stall is set. The core side clears the stall once it sees
 that the run has ended, and the lane can then hunt again. So ``lane_up`` stays low until the lane has lost and
-regained RF sync. A lane reset or a core reset also clears the stall.
+regained RF sync. A lane reset also clears the stall. A core reset leaves it, so a lane whose clock runs again after
+or during a core reset also sets LOS and returns to HUNT.
+
+The stall detects every stop of 512 core cycles or more while ``lane_up`` is high, and a shorter stop only when
+``lane_pos`` then goes 512 core cycles without a step. After a stop that it misses, after a stop while the lane is not
+up, or after a slip of the line by whole symbols, the lane keeps its frame count, and its entries are misplaced
+until three missing K28.5 end the sync.
 
 Radio-frame arrival time
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -670,9 +678,11 @@ Sweeps
 
 The lanes in the sweep are those with ``lane_up`` high, their ``LANE_MASK`` bit set, that have joined by the rule
 below and have not been dropped. The scheduler sends the bursts in time order. It starts the sweep of a burst once
-every entry of that burst from every lane in the sweep has been written into its bank. A sweep sends the burst of
-every AxC of the lanes in the sweep, and of the lanes finishing a symbol as zeros, in increasing g, 16 beats per AxC,
-one beat per cycle, with no gap inside the sweep.
+every entry of that burst from every lane in the sweep has been written into its bank. Outside the wait after an
+empty sweep, its first ``ffts_valid`` cycle comes at most 100 core cycles after the line word that completes the
+burst's last entry reaches the pins of every lane in the sweep. A sweep sends the burst of every AxC of the lanes in
+the sweep, and of the lanes finishing a symbol as zeros, in increasing g, 16 beats per AxC, one beat per cycle, with
+no gap inside the sweep.
 
 Each beat reads one regroup word. A word whose tag differs from the one expected for its position is a stale entry.
 Its beat is sent as zeros with the normal tags and counted in ``STALE_ENTRIES``. Stale entries appear only when an
@@ -686,14 +696,14 @@ A lane joins the sweep at the first symbol y for which both conditions hold:
 * the scheduler has not yet started the sweep of burst 0 of symbol y.
 
 While no lane is in the sweep (after a core reset, or after every lane has left), the scheduler takes each lane's
-position as it stood when the lane came back, which is the first cycle in which its ``lane_up`` is high, its run has
-been written for all eight AxC, its ``LANE_MASK`` bit is set and send enable is 1. That position is the first
-position of the run if the lane had written fewer than 32 positions (128 samples) of it, else the first position
-not yet written for all eight AxC. The scheduler waits 1,024 core cycles after the first lane comes back. It then
-starts with the first symbol whose body starts at or after the earliest of these positions among the lanes back by
-then, and those lanes join at that symbol. What the lanes write during the wait does not change the choice. The
-choice is made during the wait, so the sweep of the first burst can start as soon as the wait has ended. A lane
-that comes back later joins by the two conditions above.
+position as it stood when the lane came back, which is the first cycle in which its ``lane_up`` is high, the first
+entry of its run has been written into the regroup bank for each of its eight AxC, its ``LANE_MASK`` bit is set and
+send enable is 1. That position is the first position of the run if the lane had written fewer than 32 positions
+(128 samples) of it, else the first position not yet written for all eight AxC. The scheduler waits 1,024 core
+cycles after the first lane comes back. It then starts with the first symbol whose body starts at or after the
+earliest of these positions among the lanes back by then, and those lanes join at that symbol. What the lanes write
+during the wait does not change the choice. The choice is made during the wait, so the sweep of the first burst can
+start as soon as the wait has ended. A lane that comes back later joins by the two conditions above.
 
 A lane that comes back and leaves again during the wait drops out of the choice, which is made again from the lanes
 then back. Each change of the lanes back during the wait starts the choice again, so a change in the wait's last 50
@@ -707,18 +717,22 @@ sweeps, and no beat of them is sent.
 A lane leaves the sweep when ``lane_up`` falls or its ``LANE_MASK`` bit is cleared. It is removed from the deskew at
 once, so it never holds the other lanes back. If that happens inside a symbol, its AxC keep their place in the
 sweeps for the rest of that symbol and their remaining bursts are sent as zeros with normal tags (not counted as
-stale). The state of each lane is taken at the start of each sweep, so a lane's eight AxC are all data or all zeros
-within one sweep. From the next symbol on they are left out. So the FFT cluster always receives all 32 bursts of a
-symbol for an AxC, or none. When no lane is left in the sweep, the remaining zero bursts of the symbol are sent one
-sweep after another without waiting.
+stale), also when the lane is up and enabled again before the symbol ends. The state of each lane is taken at the
+start of each sweep, so a lane's eight AxC are all data or all zeros within one sweep. From the next symbol on they
+are left out until the lane joins again by the two conditions above. So the FFT cluster always receives all 32
+bursts of a symbol for an AxC, or none. When no lane is left in the sweep, the remaining zero bursts of the symbol are sent one
+sweep after another, at most 16 core cycles apart.
 
 Scheduler time
 ~~~~~~~~~~~~~~
 
 The scheduler time is the slot, symbol and burst of the next sweep. While a lane is in the sweep it follows the
-lanes' timeline. When no lane is in the sweep it advances by one slot every 1,125,000 core cycles (1 ms) from its
-last value, and after a core reset it is unknown until the first lane joins. It is read in ``SCHEDULER_TIME`` and
-decides which C-plane descriptors are late and which section tables have expired.
+lanes' timeline. It moves to the following burst four core cycles before the first ``ffts_valid`` cycle of each
+sweep. When no lane is in the sweep it advances by one slot every 1,125,000 core cycles (1 ms) counted from the cycle
+in which the last lane left the sweep, and after a core reset it is unknown until the first lane joins. After the
+last lane leaves inside a symbol, it holds the slot, symbol and burst of the next sweep as they stood then, also
+while the zero bursts finish the symbol. It is read in ``SCHEDULER_TIME`` and decides which C-plane descriptors are
+late and which section tables have expired.
 
 FFT send
 --------
@@ -804,31 +818,31 @@ Section tables
 ~~~~~~~~~~~~~~
 
 Two section tables hold the descriptors of two slots, each marked with its slot identity (frameId, subframeId).
-Slots are compared as s = 10 frameId + subframeId modulo 2,560, against the scheduler time T. A descriptor of slot
-S is handled in this order:
+Slots are compared as s = 10 frameId + subframeId modulo 2,560, against the scheduler time T. A slot is later than
+another when it is 1 to 1,279 slots ahead. A descriptor of slot S is handled in this order:
 
 #. It is discarded and counted in ``DROPPED_DESCRIPTORS`` if a field breaks its rule, if S is earlier than T or
    later than T + 2, if the table of slot S is closed or in use by the packer, or if its AxC already has four
    sections in slot S.
 #. It is written into the table of slot S if there is one.
-#. It is written into a free table, which then takes slot S.
+#. It is written into a free table, which then takes slot S. Which free table a slot takes is free.
 #. Otherwise it is held inside the block until a table is free.
 
 While the scheduler time is unknown the window check of step 1 is skipped. The window and field checks are made
 once, when the descriptor enters placement, and are not repeated while it waits for a table. A table is in use
 from the edge after the one that samples the ``fftr_sop`` beat of a stream of its slot until it is released. Only
 a stream that begins with U-plane enable at 1 counts here. The table is free from the fifth edge after the one that
-samples the ``fftr_sop`` beat of a stream of a later slot, or a few cycles after T reaches S + 2, whichever comes
-first. A released table is free and empty. The descriptors of one AxC and slot take indexes 0 to 3 in arrival
-order. The sections of one AxC and symbol must not overlap in PRBs, and if they do, the messages that follow are
-not specified beyond being well formed.
+samples the ``fftr_sop`` beat of a stream of a later slot, or from the eighth edge after the one at which T reaches
+S + 2, whichever comes first. A released table is free and empty. The descriptors of one AxC and slot take indexes
+0 to 3 in arrival order. The sections of one AxC and symbol must not overlap in PRBs, and if they do, the messages
+that follow are not specified beyond being well formed.
 
 A descriptor with ``cpl_last`` high is handled as above and then closes the table of its slot, so later
 descriptors of that slot are discarded, also when the descriptor itself is discarded while its slot has a table.
 Descriptors are taken into a queue of two in front of the table logic, so ``cpl_ready`` stays high while they flow.
 When a descriptor waits for a table, the block still takes one more descriptor behind it and then holds
-``cpl_ready`` low until the waiting one has been placed. ``cpl_ready`` is low while the core side is in reset and in
-the first cycle after it.
+``cpl_ready`` low until the waiting one has been placed. ``cpl_ready`` is low while the core side is in reset and
+rises in cycle F, so the first descriptor can be taken at edge F + 1.
 
 U-plane messages
 ----------------
@@ -949,11 +963,11 @@ A frame is three flits on consecutive cycles with valid high: the header, data[3
 
 A node passes each flit on one ring cycle later. It passes a request with hop > 0 on with hop - 1, and a response
 unchanged. A request with hop 0 is held by the node, which makes the access and then sends a response (type 11, hop
-0) with the register's data for a read or the written data for a write. The error bit is set for an unmapped
-address, a write to a read-only register, a register whose domain is in reset (or still holds the ring reset), and
-an access not answered by its domain within 32 ring cycles. A read with the error bit set returns 0, and a write
-with the error bit set is not performed. A request with a hop count above 8 leaves at ``ring_tx`` with hop - 9 and
-no response.
+0) with the register's data for a read or the request's data for a write, also when the error bit is set. The error
+bit is set for an unmapped address, a write to a read-only register, a register whose domain is in reset (or still
+holds the ring reset), and an access not answered by its domain within 32 ring cycles. A read with the error bit set
+returns 0, and a write with the error bit set is not performed. A request with a hop count above 8 leaves at
+``ring_tx`` with hop - 9 and no response.
 
 The host has one transaction outstanding at a time and leaves at least one idle cycle between frames. A node drops
 whole every frame that arrives while it holds a request, from the third flit of its request until the last flit of
@@ -962,16 +976,18 @@ cycle with valid low or directly after the third flit of a frame, counting the c
 a frame cut by a reset is never taken in part. Valid flits that follow a cut frame without a gap are dropped until
 valid is low for a cycle.
 
-A ring-domain register, an unmapped address and a write to a read-only register are answered within one ring
-cycle. A register of the core or lane domain is reached through a toggle handshake and answers after about 4 (core)
-or 5 (lane) ring cycles. The 32 ring cycles count from the cycle after the request's third flit. A write that times
-out because the domain's clock is stopped is answered with the error bit, and it still takes effect if the clock
-comes back without a reset. A read that times out returns 0 with the error bit. Each node reaches a domain through
-separate handshakes: one for each writable register and one for all reads of that domain. A further access through
-the same handshake waits for the first one to complete inside the domain, so while the clock stays stopped it also
-ends with the error bit after 32 ring cycles, and a write that ends this way is never performed. An access through
-another handshake does not wait. An access in the first frame after the domain's reset ends is performed normally.
-Configuration registers hold their value through a ring reset.
+A ring-domain register, an unmapped address and a write to a read-only register are answered within one ring cycle,
+so the response header is taken at ``ring_tx`` 10 ring edges after the edge that takes the request's third flit at
+``ring_rx``, 11 for the top node. A register of the core or lane domain is reached through a toggle handshake and
+answers after about 4 (core) or 5 (lane) ring cycles. The 32 ring cycles count from the cycle after the request's
+third flit. A write that times out because the domain's clock is stopped is answered with the error bit, and it
+still takes effect if the clock comes back without a reset of the domain or of the ring. A read that times out
+returns 0 with the error bit. Each node reaches a domain through separate handshakes: one for each writable register
+and one for all reads of that domain. A further access through the same handshake waits for the first one to
+complete inside the domain, so while the clock stays stopped it also ends with the error bit after 32 ring cycles,
+and a write that ends this way is never performed. An access through another handshake does not wait. An access in
+the first frame after the domain's reset ends is performed normally. Configuration registers hold their value
+through a ring reset.
 
 Top node registers (hop 0)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1032,7 +1048,7 @@ Counters wrap at their width and are reset by their domain's reset only. Reserve
      - RO
      - core
      - [13:0] table 0, [29:16] table 1, each {state[1:0], subframeId[3:0], frameId[7:0]}. State 0 free, 1 open,
-       2 closed, 3 in use.
+       2 closed, 3 in use. The identity of a free table has no meaning.
 
 Addresses 0x09 to 0xFF are unmapped. Send enable at 0 acts as a cleared ``LANE_MASK`` for every lane. Clearing a
 mask bit removes the lane as a drop does, with zero bursts to the end of the symbol, and setting it lets the lane
@@ -1068,9 +1084,9 @@ ignore writes.
      - RO
      - lane
      - [1:0] sync state (0 HUNT, 1 ALIGNED, 2 HF_SYNC, 3 RF_SYNC). [2] LOS. [3] LOF. [4] RAI. [5] SDI. [6] far
-       LOS. [7] far LOF. [13:8] locked bit offset of the aligner (0 to 39). [14] the lane writes a run. [15] the
-       lane sees the core side ready. [23:16] HFN of the lane's frame count, 0 from the lane reset until
-       the lane first takes the HFN at #Z.64.0.
+       LOS. [7] far LOF. [13:8] the ``rx_data`` bit at which the first symbol of each word begins (0 to 39). [14]
+       the lane writes a run. [15] the lane sees the core side ready. [23:16] HFN of the lane's frame count, 0 from
+       the lane reset until the lane first takes the HFN at #Z.64.0.
    * - 0x03
      - ``VIOLATIONS``
      - RO
@@ -1100,9 +1116,10 @@ ignore writes.
 
 Addresses 0x08 to 0xFF are unmapped. A write to any address other than 0x01 is answered at once with the error bit
 and has no effect. ``CONTROL`` and the registers at 0x02 to 0x05 are read in the lane domain. While the lane clock
-is stopped they answer with the error bit after 32 ring cycles, and while the lane domain is in reset they answer
-with the error bit after the usual handshake time. ``CORE_STATUS`` and ``ARRIVAL`` are read in the core domain, so
-they can be read while the lane clock is stopped. Each read returns the bits of one edge of its domain's clock.
+is stopped, in reset or not, they answer with the error bit after 32 ring cycles, and while the lane domain is in
+reset with its clock running, after the usual handshake time. ``CORE_STATUS`` and ``ARRIVAL`` are read in the core
+domain, so they can be read while the lane clock is stopped. Each read returns the bits of one edge of its domain's
+clock.
 
 With the lane enable at 0 the lane returns to HUNT and stays there, writes no entries and keeps ``lane_up`` low.
 The core side is ready once it has seen the lane's run end after the core reset, and the lane begins a run only
@@ -1133,14 +1150,15 @@ Resets of one domain
        Each lane side ends its run, holds its write pointers at zero and discards entries until it sees the core
        side ready again, then begins a new run at a basic frame (see `Entries and the elastic buffer`_). Lanes
        rejoin by the join rule.
-     - Lane sync, lane configuration and counters, the ring.
+     - Lane sync, lane configuration and counters, the stall of a lane whose clock is stopped, the ring.
    * - ring
-     - Resets the ring nodes and transport. A frame in flight is lost without a response. ``ring_tx_valid`` is low.
+     - Resets the ring nodes and transport. A frame in flight is lost without a response. ``ring_tx_valid`` is low
+       from the first rising edge of ``clk_ring`` after ``rst_ring_n`` falls.
      - The data path and every configuration register.
 
 The first edge after a reset is the first at which its port takes a transfer: a flit on ``ring_rx_*`` or
 ``ring_in_*`` (a header there is taken if valid was low in the cycle before), a return beat with ``fftr_sop``, a
-descriptor as soon as ``cpl_ready`` is high (by the second edge after the first), or line data on ``rx_data``.
+descriptor as soon as ``cpl_ready`` is high (from edge F + 1), or line data on ``rx_data``.
 An entry is offered only after ``lane_up`` rises.
 
 Where requests meet
@@ -1239,17 +1257,22 @@ last column names the testbench run that shows the case, as the ``+test=`` name 
    * - Ring write of ``CONTROL`` while the lane clock is stopped
      - lane L's ``CONTROL``
      - Answered with the error bit after 32 ring cycles. The write lands at the third lane edge after the clock
-       comes back, unless a lane reset comes first. A later write that also ends in its timeout while the clock
-       is stopped is never performed, so the first write's value stands. A read of ``CONTROL`` uses the read
+       comes back, unless a lane reset or a ring reset comes first. A later write that also ends in its timeout
+       while the clock is stopped is never performed, so the first write's value stands. A read of ``CONTROL`` uses the read
        handshake and does not wait for the open write, and a read captured at the edge at which the write lands
        returns the old value.
      - partition ``lane_clock_stop``, top ``lane_clock_stop``
    * - Configuration write, and a ring reset, with the destination clock running
      - the configuration register
      - The write takes effect or not (order free). The register holds either its old or its new value, and no write
-       occurs after the ring reset. With the destination clock stopped through the ring reset this does not hold
-       (open point 2).
+       occurs after the ring reset.
      - top ``ring_reset_odd_writes``, partition ``ring_reset``
+   * - Configuration write that timed out with the destination clock stopped, and a ring reset before the clock
+       comes back
+     - the configuration register
+     - The write is never performed. The register keeps the value it held when its clock stopped, and no write
+       occurs when the clock comes back.
+     - partition ``ring_reset_clock_stop``
    * - Ring frame, and a ring reset
      - ring nodes
      - The frame is lost without a response.
@@ -1269,12 +1292,13 @@ last column names the testbench run that shows the case, as the ``+test=`` name 
      - A lane's part in a whole sweep is fixed by its ``lane_up`` at the partition pin and its enable nine core
        cycles before the sweep's first ``ffts_valid`` cycle, ten for burst 0 of a symbol. A change after that acts
        from the next sweep. A lane that leaves inside a symbol gets zero bursts with normal tags to the end of the
-       symbol. ``lane_up`` falling and a cleared mask bit in the same symbol remove the lane once (order free).
-     - top ``lane_reset_midtraffic``, top ``sweep_rejoin``
+       symbol, also when it is up and enabled again before then. ``lane_up`` falling and a cleared mask bit in the
+       same symbol remove the lane once (order free).
+     - top ``lane_reset_midtraffic``, top ``sweep_rejoin``, top ``rejoin_within_symbol``
    * - Lane join
      - scheduler
      - Only at a symbol boundary, by the two-condition rule.
-     - top ``sweep_rejoin``
+     - top ``sweep_rejoin``, top ``rejoin_within_symbol``
    * - Third missing K28.5, and LOS or a cleared lane enable at the same hyperframe boundary
      - lane frame sync
      - With the violation count above the LOS limit or with the stall, LOS is set and LOF is not. With the lane
@@ -1284,8 +1308,8 @@ last column names the testbench run that shows the case, as the ``+test=`` name 
      - lane side
      - ``lane_up`` falls after 512 core cycles without a step and the stall is set, the other lanes go on. The
        lane sets LOS when its clock returns. Lane-domain registers answer with the error bit after 32 ring cycles,
-       and ``CORE_STATUS`` and ``ARRIVAL`` read normally.
-     - top ``lane_clock_stop``
+       and ``CORE_STATUS`` and ``ARRIVAL`` read normally. A core reset during the stop leaves the stall.
+     - top ``lane_clock_stop``, partition ``stall_core_reset``, ``stall_core_reset_early``
 
 Open points
 ~~~~~~~~~~~
@@ -1296,14 +1320,6 @@ The following outcomes are fixed by the RTL but are not safe, and a testbench sh
    or meets the release of its own table, can be placed after its slot has become earlier than T. Its table is
    then released again about five cycles later if T is S + 2 or later. If T is S + 1, it holds a table until a
    stream of a later slot begins or T reaches S + 2. The descriptor is not counted in ``DROPPED_DESCRIPTORS``.
-#. A ring reset clears the ring side's request toggles, and a domain whose clock is stopped through the ring reset
-   sees its ring reset end on the same clock edge as the changed toggle. When that clock comes back, the domain
-   can therefore take a request that was never sent and write the handshake's held data, the last data written to
-   that register, into ``CONTROL`` of a lane, or ``CONTROL`` or ``LANE_MASK`` of the top. This happens when the
-   domain's acknowledge stands at 1, which is after an odd number of requests through that handshake, and it
-   undoes a reset value set by the domain's own reset in between. A write that had timed out before the ring
-   reset is cancelled or performed by the same rule. Rewrite the configuration of every domain whose clock was
-   stopped during a ring reset once its clock runs again.
 
 Modes
 -----

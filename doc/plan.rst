@@ -246,8 +246,8 @@ Burst schedule
 A slot of numerology 0 lasts 1 ms, which is 30,720 samples at 30.72 Msps or 15 hyperframes. Its 14 symbols have a
 cyclic prefix of 160 samples before symbols 0 and 7 and 144 before the others, and a body of 2,048 samples each, so
 2 x 2,208 + 12 x 2,192 = 30,720. The body of symbol y starts at sample 160 + 2,192 y, plus 16 from symbol 7 on. Every
-body start is a multiple of 4, so each burst is 16 whole entries. Body starts are not multiples of 64, so a burst
-can span a hyperframe boundary and is addressed entry by entry.
+body start is a multiple of 4, so each burst is 16 whole entries. Most body starts are not multiples of 64 (those of
+symbols 2, 6, 9 and 13 are), so a burst can span a hyperframe boundary and is addressed entry by entry.
 
 Bursts start every 64 samples (2.083 us, 2,343.75 core cycles) within a body, 32 per symbol. A sweep sends 16
 beats of each of 64 AxC, which is 1,024 core cycles (0.91 us, 28 samples of time). A sweep takes 44% of a burst
@@ -503,18 +503,20 @@ What each reset alone does at the ports is specified in the interface document (
   once, finishes its current symbol with zero bursts and brings it back at a whole symbol. The other lanes run on.
 * A core reset resets every core flop of both levels. The lanes keep their sync, hold their elastic buffers empty
   until the core is out of reset and restart at a basic frame. Bursts restart per lane at the first whole symbol.
+  A lane whose clock is stopped keeps its stall through a core reset and sets LOS when its clock runs again.
 * A ring reset resets the ring nodes and transport. Configuration registers live in the domain they control and
-  keep their values. The receiving side of each handshake follows the request in every cycle, so no reset of either
-  side is taken as a new request.
+  keep their values. The receiving side of each handshake follows the request, and the ring reset clears both the
+  request and, through the receiving domain's copy of the reset, the acknowledge. So no reset of either side is
+  taken as a new request, also when the receiving clock is stopped through a ring reset.
 
 Modes
 -----
 
 ``func`` runs the functional clocks with ``test_mode`` and ``scan_en`` at 0. ``shift`` drives ``test_clk`` (10 ns) on
 every clock port with ``test_mode`` and ``scan_en`` at 1. In ``shift`` the functional paths between domains are not
-exercised, and they keep the same bounded exceptions as in ``func``, because they are still asynchronous crossings of
-the functional design. The change between the modes is made with every reset asserted, and every domain is reset
-after a return to ``func``.
+exercised. The paths into each synchronizer's first stage keep the bound of ``func``, 800 ps and no hold check,
+because they are still asynchronous crossings of the functional design and the first stages are on no chain. The
+change between the modes is made with every reset asserted, and every domain is reset after a return to ``func``.
 
 Scan
 ----
@@ -538,22 +540,22 @@ synthesis can still remove some. The final chain count of each domain comes from
      - 786
    * - partition, core
      - 2
-     - 1,536
-     - 768
+     - 1,537
+     - 769
    * - partition, ring
      - 1
      - 178
      - 178
    * - top, core
-     - 9
-     - 7,673
-     - 853
+     - 11
+     - 9,112
+     - 829
    * - top, ring
      - 1
-     - 149
-     - 149
+     - 145
+     - 145
 
-The counts are those of the placed netlists (runs records 02 and 03). A partition also holds its synchronizer
+The counts are those of the placed netlists. A partition also holds its synchronizer
 stages and reset-synchronizer flops, which stay off the chains. The top passes each partition's 12 chains to its own
 ``scan_in`` and ``scan_out`` pins and adds its own 12, 108 chains in all. Scan ports are declared in the RTL with
 outputs tied low, and the flow swaps flops for ``SDFH`` cells and stitches the chains after global placement. Flops

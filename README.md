@@ -21,8 +21,8 @@ Figures from runs record 32 (commit fd98f4e); record 33, `make signoff` from a c
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, setup at SS with 5% OCV and 3% uncertainty | 1.125 GHz, slack >= 0 | partition +10.2 ps in sign-off (records 21 to 32); top +14.7 ps in sign-off; flat +10.2 ps over both levels | 32 (fd98f4e) |
-| hold, both modes | slack >= 0 | partition +2.1 ps (FF) in both modes; top +4.6 ps (FF) in both modes in sign-off; flat +2.1 ps (FF, functional) and +4.6 ps (FF, shift) | 32 (fd98f4e) |
+| core clock, setup at SS with 5% OCV and 3% uncertainty (top and flat figures are estimates) | 1.125 GHz, slack >= 0 | partition +10.2 ps in sign-off (records 21 to 32); top +14.7 ps in sign-off; flat +10.2 ps over both levels | 32 (fd98f4e) |
+| hold, both modes (top and flat figures are estimates) | slack >= 0 | partition +2.1 ps (FF) in both modes; top +4.6 ps (FF) in both modes in sign-off; flat +2.1 ps (FF, functional) and +4.6 ps (FF, shift) | 32 (fd98f4e) |
 | lane clock skew, insertion | 80 ps, 350 ps | 35.1 ps and at most 285.8 ps flat in each of the eight instances | 32 (fd98f4e) |
 | core skew, insertion over both levels | 100 ps, 595 ps | 90.0 ps and 511.6 ps flat | 32 (fd98f4e) |
 | port skew, core clock | 44.4 ps window | 11.3 ps at SS in sign-off, 0 of 581 port registers outside | 32 (fd98f4e) |
@@ -36,9 +36,16 @@ Figures from runs record 32 (commit fd98f4e); record 33, `make signoff` from a c
 | SLVT share | at most 35% | partition 5.4%; top 9.3% | 20, 32 (fd98f4e) |
 | Gray-bus spread, launch | 150 ps, 800 ps | all eight instances: at most 38.8 ps and 131.8 ps at SS, flat (`runs/gray_spread.rst`) | 25 |
 | routing layers | partition to M5, top to M7 | partition M5; top M7 | 20, 23 |
-| static IR drop | 1.0% in the partition, 1.5% at the top | partition 0.17%; top VDD 1.44%, VSS 1.47% | 20, 32 (fd98f4e) |
+| static IR drop (the top's figure is an estimate) | 1.0% in the partition, 1.5% at the top | partition 0.17%; top VDD 1.44%, VSS 1.47% | 20, 32 (fd98f4e) |
 | lane throughput | 1.0 sample per lane cycle | 1.000 | 20 |
 | return throughput, latency | 1.0 beat per cycle, 16 cycles | 1.000, 13 cycles | bench |
+
+The figures marked as estimates, and every setup, hold and IR-drop figure of the top or over both levels elsewhere
+in this README, rest on a typical-only SRAM model. The 20 SRAMs are the placeholder macros `fakeram_256x128` and
+`fakeram_256x64`. The flow reads their LEF and Liberty from the ASAP7 platform of OpenROAD-flow-scripts
+(`flow/fhc_top/config.mk`), and sign-off takes them by name from its ASAP7 kit (`signoff/fhc_top.toml`). Their one
+Liberty view (TT, 0.7 V, 25 C) is read at both corners, with a 10% derate on the SRAM cells' delays in the top's
+constraints.
 
 ## Status
 
@@ -46,8 +53,8 @@ Both levels are **signed off**: at commit fd98f4e, `signoff run signoff/fhc_lane
 PASS with 27 checks and `signoff run signoff/fhc_top.toml --record` SIGNOFF PASS with 29 checks, in both modes
 (`func`, `shift`) and at every corner, with an empty pending list (runs record 32: the top routed by the flow of
 commit f0321e4 from record 27's detailed route; the partition's layout is record 25's, from commit dc9c951 with the
-RTL of 9f81d5b). The top: setup +14.7 ps at SS, hold +4.6 ps at FF in both modes, no pin over the slew limit
-(worst 319.3 ps of 320 ps), clock slew 34.9 ps, core port skew 11.3 ps, no routing marker, lvs and drc clean, IR
+RTL of 9f81d5b). The top (setup, hold and IR drop are estimates): setup +14.7 ps at SS, hold +4.6 ps
+at FF in both modes, no pin over the slew limit (worst 319.3 ps of 320 ps), clock slew 34.9 ps, core port skew 11.3 ps, no routing marker, lvs and drc clean, IR
 drop 1.44% (VDD) and 1.47% (VSS) against 1.5%, levels and goals pass. The partition: setup +10.2 ps, hold +2.1 ps.
 The project's own checks pass on the same layouts (11 of 11: flat timing over both levels in both modes, core skew
 90.0 ps, utilization 51.9% and 56.8%). Both levels also pass `--release` (SIGNOFF PASS, 28 and 30 checks, at commit 0a2c75b on
@@ -143,8 +150,7 @@ Open (a miss of a sign-off run would be a row of `signoff/pending`, with its fig
   through a ring reset can later act on a request that was never sent.
 - The review's other open findings: the reference model has no 1,024-cycle wait (R3-8); the window around a
   returning lane's capture instant is not given (R3-9); the top's register-name check does not look inside modules
-  that keep their hierarchy (R3-6). The decoder counts K28.x other than K28.5 as violations, where the interface
-  counts only invalid code groups.
+  that keep their hierarchy (R3-6).
 - Two top mutants survive: lane_up one lane cycle early, within the specification's six core cycles, and a comma
   compare that would also take K28.7, which a valid stream never carries.
 - The top bench's twelve runs take 76 to 92 s together, against the 40 s that sign-off asks for;

@@ -112,6 +112,7 @@ test-model:
 test-function:
 	signoff run signoff/fhc_lane.toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_CI)/fhc_lane -j $(THREADS)
 	signoff run signoff/fhc_top.toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_CI)/fhc_top -j $(THREADS)
+	tests/pointer_steps_fails.sh
 
 test-flow: build/fhc_lane/5_place.odb $(LANE_VIEWS_PLACE) build/fhc_top/synth.v
 	signoff run signoff/fhc_lane.toml --early build/fhc_lane/5_place.odb --out $(SIGNOFF_CI)/fhc_lane.early -j $(THREADS)

@@ -283,54 +283,6 @@ module fhc_lane_tb;
   always @(posedge clk_core)
     core_time <= (core_edges_after_core_reset >= 2) ? core_time + 1 : 0;
 
-  // A Gray pointer of the elastic buffer may change by one bit at an edge while the far side can take it. The
-  // simulation moves all synchronizer bits together, so a larger step is the only trace here of a code that the far
-  // side could capture half changed. Each code is sampled before the edge, so a step is judged against the far
-  // side's state at the edge that made it.
-  localparam int POINTER_BITS = $clog2(2 * EB_DEPTH);
-
-  // larger steps made while the far side could not take the pointer
-  int unsigned idle_pointer_jumps = 0;
-
-  for (genvar axc = 0; axc < LANE_AXC; axc++) begin : g_crossing
-    logic [POINTER_BITS-1:0] read_code;
-    logic [POINTER_BITS-1:0] write_code;
-    bit lane_may_write = 1'b0;
-    bit core_may_load = 1'b0;
-    realtime read_edge = 0.0;
-    realtime write_edge = 0.0;
-
-    // read pointer, against a lane side whose clock runs, out of reset and writing a run
-    always @(posedge clk_core) begin
-      logic [POINTER_BITS-1:0] code;
-      code = dut.u_elastic_buffer.g_fifo[axc].read_gray_reg;
-      if (checks_on && $countones(code ^ read_code) > 1) begin
-        if (lane_may_write)
-          fail($sformatf("read pointer of AxC %0d went from Gray %b to %b at the core edge at %0t, lane writing",
-                         axc, read_code, code, read_edge));
-        idle_pointer_jumps++;
-      end
-      read_code = code;
-      read_edge = $realtime;
-      lane_may_write = lane_clock_on && dut.rst_lane_sync_n && dut.u_position_crossing.running;
-    end
-
-    // write pointer, against a core side that loads from the FIFO while lane_up is high
-    always @(posedge clk_lane) begin
-      logic [POINTER_BITS-1:0] code;
-      code = dut.u_elastic_buffer.g_fifo[axc].write_gray_reg;
-      if (checks_on && $countones(code ^ write_code) > 1) begin
-        if (core_may_load)
-          fail($sformatf("write pointer of AxC %0d went from Gray %b to %b at the lane edge at %0t, lane_up high",
-                         axc, write_code, code, write_edge));
-        idle_pointer_jumps++;
-      end
-      write_code = code;
-      write_edge = $realtime;
-      core_may_load = dut.up;
-    end
-  end
-
   int ready_mode = READY_HIGH;
   int ready_percent = 100;
   logic [15:0] lfsr = 16'hace1;
@@ -1847,8 +1799,6 @@ module fhc_lane_tb;
       default: run_workload();
     endcase
     note($sformatf("%s: %0d entries checked", test_name, entries_checked));
-    note($sformatf("%0d elastic-buffer pointer steps of more than one Gray bit, none while the far side could use them",
-                   idle_pointer_jumps));
     pass();
   end
 

@@ -1382,7 +1382,7 @@ module fhc_lane_tb;
     case_values_t limits;
 
     read_link(hfn, bfn, offset, layer1_byte, link);
-    limits = cases.values("los_limits", 2);
+    limits = cases.values("los_limits", 3);
     cases.check_all_read();
 
     bring_up(hfn, bfn, offset, layer1_byte, link);
@@ -1408,7 +1408,9 @@ module fhc_lane_tb;
     expect_timeout("lane-domain read with the lane clock stopped");
     expect_error(1'b1, CONTROL, control_value(limits[0], 1'b1), "lane-domain write with the lane clock stopped");
     expect_timeout("lane-domain write with the lane clock stopped");
-    expect_error(1'b1, CONTROL, control_value(limits[0], 1'b1),
+
+    // a later write while the first is still open: it must never land
+    expect_error(1'b1, CONTROL, control_value(limits[1], 1'b1),
                  "second lane-domain write with the lane clock stopped");
     expect_timeout("second lane-domain write with the lane clock stopped");
     expect_error(1'b0, LANE_STATUS, '0, "second lane-domain read with the lane clock stopped");
@@ -1425,7 +1427,7 @@ module fhc_lane_tb;
     arm_up_rise(restart_hyperframe + 2);
     repeat (40) @(posedge clk_ring);
     expect_register(CONTROL, control_value(limits[0], 1'b1),
-                    "write that timed out takes effect when the clock returns");
+                    "first write that timed out takes effect when the clock returns, the second never");
     wait_frame(((restart_hyperframe + 1) % HYPERFRAME_WRAP) * 256 + 10);
     check_lane_status(ALARM_MASK | status_bit(RUN_BIT), {30'd0, ALIGNED} | status_bit(LOS_BIT),
                       "lane side LOS after the stall");
@@ -1444,7 +1446,7 @@ module fhc_lane_tb;
     repeat (5) @(negedge clk_ring);
     rst_ring_n = 1'b1;
     repeat (2) @(posedge clk_ring);
-    expect_error(1'b1, CONTROL, control_value(limits[1], 1'b1),
+    expect_error(1'b1, CONTROL, control_value(limits[2], 1'b1),
                  "lane-domain write after a ring reset, lane clock stopped");
     expect_timeout("lane-domain write after a ring reset, lane clock stopped");
   endtask

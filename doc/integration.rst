@@ -616,8 +616,8 @@ outside the block reduces the shift-mode hold slack of the chains and ports.
 
 Partition L's chains are top chains 12 L to 12 L + 11 in the partition's own order, and the top passes them from its
 pins to the partition's pins. No chain mixes domains or holds more than about 900 flops. The 12 chains of the
-partition hold 8,782 scan flops, the longest 786 (runs record 18); the top's own 11 core chains hold 824 to 828
-flops each and its ring chain 145 (runs record 32). Synchronizer and reset synchronizer stages are off the
+partition hold 8,782 scan flops, the longest 786, the top's own 11 core chains hold 822 to 829 flops each and its
+ring chain 145 (runs record 34). Synchronizer and reset synchronizer stages are off the
 chains and start from any value. The chains are stitched after global placement, with flops that share a clock net
 next to each other and in serpentine order by location. Each flop passes its bit on inverted, so a chain of odd
 length delivers its input inverted.

@@ -79,7 +79,7 @@ Closed:
   two shorts to none), and slew (sizing in rounds, then a repeater halfway on wire-bound nets, and a buffer beside a
   register in place of a size step, so that no clock net is routed anew: 30 pins in record 26 to none).
 - RTL of both levels at full size; benches, coverage and mutants pass on both levels (top mutants 28 of 30, control
-  19 of 20; partition 26 of 30, control 19 of 20). The twelve runs of the top bench hold all sixteen of its tests,
+  19 of 20; partition 27 of 30, control 19 of 20). The twelve runs of the top bench hold all seventeen of its tests,
   a run naming further tests with `+then=`, each from a reset of every domain. The 4 us lane-offset case:
   `fhc_top_tb +test=skew4us_hyperframe` gives aligned bursts over all 64 AxC across a hyperframe boundary; lane throughput 1.000 sample per lane cycle,
   return throughput 1.000 beat per cycle, return latency 13 cycles (limit 16). The benches read the figures of
@@ -145,17 +145,21 @@ Open (a miss of a sign-off run would be a row of `signoff/pending`, with its fig
   guard; a one-cycle window in which a lane enabled again misses the first decision; a lane back in the wait's
   last cycle, and a change in its last 50 or so cycles, which delays the first sweep up to about 50 cycles; the
   onset of stale entries (4.81 to 4.84 us) rests on review runs that the repository does not hold.
-- Two open points of the interface specification, found in reading the RTL (section Where requests meet): a C-plane
-  descriptor placed after its slot expired takes a table without being counted, and a domain whose clock stops
-  through a ring reset can later act on a request that was never sent.
+- One open point of the interface specification (section Where requests meet): a C-plane descriptor placed after
+  its slot expired takes a table without being counted.
 - The review's other open findings: the reference model has no 1,024-cycle wait (R3-8); the window around a
   returning lane's capture instant is not given (R3-9); the top's register-name check does not look inside modules
   that keep their hierarchy (R3-6).
 - Two top mutants survive: lane_up one lane cycle early, within the specification's six core cycles, and a comma
-  compare that would also take K28.7, which a valid stream never carries.
-- The top bench's twelve runs take 76 to 92 s together, against the 40 s that sign-off asks for;
-  `+test=cplane_early +then=table_expiry` alone takes about 20 s, since `table_expiry` needs 1.2 ms of scheduler
-  time.
+  compare that would also take K28.7, which a valid stream never carries. Four partition mutants survive
+  (27 of 30 over all modules, 19 of 20 in control logic, commit 31630fc): a bit of the position count's reset
+  value, the symbol decoder's disparity choice, a bit of the frame sync's HFN reset value, and, in the elastic
+  buffer's mend, the lane-reset term of the condition for moving the read pointer by more than one step stuck at
+  1. With that term stuck, the read pointer follows the write pointer at most one cycle later while the lane is in
+  reset and the FIFO is flushed, which no port shows (by reasoning, not by a proof).
+- The benches are slower than the 40 s that sign-off asks for: the top's twelve runs take 76 to 92 s together
+  (`+test=cplane_early +then=table_expiry` alone about 20 s, since `table_expiry` needs 1.2 ms of scheduler time),
+  and the partition's eleven runs 46 s on a loaded machine (30 s before its three new runs).
 
 ## Release 1.0
 

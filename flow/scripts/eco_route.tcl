@@ -434,8 +434,11 @@ proc drive_size {point whole fraction fast} {
 }
 # Sign-off read 12 pins over the limit at SS on record 27's top, where this stage, one size step a
 # driver, had left 6 by its own parasitics: the step repeats, in up to three rounds, against 90% of
-# the limit, and a driver with no larger size gets a buffer beside it that drives its loads.
-if {$level eq "fhc_top"} {
+# the limit, and a driver with no larger size gets a buffer beside it that drives its loads. The
+# partition of runs record 34 had 117 pins over the limit at SS in sign-off (up to 420.5 ps at scan
+# inputs fed from flops 60 um away, the chain's step between two groups of one clock gate): the
+# partition takes the same repair.
+if {$level in {fhc_lane fhc_top}} {
   set slew_limit 320.0
   set_max_transition [expr {0.9 * $slew_limit}] [current_design]
   report_check_types -max_slew -violators > $build_dir/reports/eco_slew_before.rpt
@@ -687,9 +690,11 @@ set local_rounds [dict get {fhc_lane 3 fhc_top 2} $level]
 # them; record 27 routed 104 nets locally (4 hold buffers, 27 drivers sized up) to no marker, and
 # sign-off read 30 markers and two M2 shorts. At the top, with any net to route, every signal
 # net loses its wire, keeps its guides, and the level is routed again as at its detailed route
-# stage; the nets of any marker left are then routed locally. The partition's local routes have
-# passed its sign-off (records 20 to 27).
-set full_route_nets [dict get {fhc_lane 1000000 fhc_top 0} $level]
+# stage; the nets of any marker left are then routed locally. The partition's local routes had
+# passed its sign-off in records 20 to 27; in record 34, 154 nets routed locally to no marker of
+# the router's gave sign-off 49 routing markers and an M4 short, so the partition is routed again
+# in the same way.
+set full_route_nets [dict get {fhc_lane 0 fhc_top 0} $level]
 if {[llength [lsort -unique $local_nets]] > $full_route_nets} {
   puts "eco_route: [llength [lsort -unique $local_nets]] nets to route, over $full_route_nets: the whole level is routed again"
   set cleared 0

@@ -549,3 +549,13 @@ a run may also include the change that the next commit records.
      - 0
      - 0 (sign-off)
      - 7,698.9 (top cells)
+   * - 34
+     - b5c76ef
+     - fhc_lane, fhc_top
+     - five mends of release 1.0 laid out from synthesis: the partition routed twice (its first layout 117 slew pins over and a short from its local route; then slew repair and a whole route after repair), sign-off FAIL on slack alone (26 checks pass); the top through its global route with that partition's views
+     - -11.2 (partition, sign-off)
+     - -53.9 (partition, 5 endpoints)
+     - -0.4 (partition, sign-off, FF, both modes)
+     - 0
+     - 0 (partition, sign-off)
+     - 5,717.4 (partition cells)

@@ -16,8 +16,10 @@ behind it with the logic between them, coloured by unit (hold and repair buffers
 
 ## Targets and results
 
-Figures from runs record 32 (commit fd98f4e); record 33, `make signoff` from a clean clone at commit d045665 (release
-1.0, below), rebuilt every database byte for byte and repeated each figure to the last digit.
+Figures of release 1.0's layout: runs record 32 (commit fd98f4e); record 33, `make signoff` from a clean clone at
+commit d045665 (release 1.0, below), rebuilt every database byte for byte and repeated each figure to the last
+digit. The current RTL, with the five mends of runs record 34, no longer matches that layout; its own layout is
+open (section Status), and record 34 gives its figures so far.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -49,7 +51,15 @@ constraints.
 
 ## Status
 
-Both levels are **signed off**: at commit fd98f4e, `signoff run signoff/fhc_lane.toml --record` prints SIGNOFF
+The design at this commit is release 1.0 with five mends (runs record 34, first item of Closed below) and is **not
+signed off**. The partition is laid out again from synthesis and `signoff run signoff/fhc_lane.toml --record`
+(commit b5c76ef) passes every check but slack: setup -11.2 ps at SS on 5 of 17,703 endpoints and hold -0.4 ps at
+FF on one scan input, in both modes. The routed stage's threshold swaps and hold buffers run before it routes the
+whole partition again, and no repair follows that route yet; the three misses are rows of `signoff/pending`. The
+top is laid out again, with that partition's views, through its global route; its later stages, its sign-off and the
+project's own checks on the new layouts are open.
+
+Release 1.0 (commit 34925ad, section Release 1.0) is signed off on its own layout: at commit fd98f4e, `signoff run signoff/fhc_lane.toml --record` prints SIGNOFF
 PASS with 27 checks and `signoff run signoff/fhc_top.toml --record` SIGNOFF PASS with 29 checks, in both modes
 (`func`, `shift`) and at every corner, with an empty pending list (runs record 32: the top routed by the flow of
 commit f0321e4 from record 27's detailed route; the partition's layout is record 25's, from commit dc9c951 with the
@@ -69,9 +79,22 @@ which fails on the old scheduler). That change was reviewed (R3-1 to R3-11 in th
 change (commit 9f81d5b) makes the elastic buffer's pointers registers of their FIFO's generate block: Yosys had
 taken the pointer arrays for memories and dropped the reset of 28 of the 32 read-pointer flops, which the sign-off's
 rtl check found in record 18. Every RTL register of the top keeps a flip-flop of its own name
-(`tests/register_partners.sh`, run by `make test`), and the top's synthesis keeps the RTL's state encoding (`-nofsm`).
+(`tests/register_partners.sh`, run by `make test`), and the top's synthesis keeps the RTL's state encoding (`-nofsm`). The freeze was
+broken again for the five mends of record 34 (commit 644015b), each a fault of release 1.0 that a legal sequence at
+the ports brings out.
 
 Closed:
+- Five faults of release 1.0, mended at their cause in the RTL of commit 644015b and the shift constraints, each
+  with a test that fails on release 1.0 and passes now (runs record 34): a core reset during a stall no longer
+  erases the stall (partition `stall_core_reset`, `stall_core_reset_early`); a lane enabled again inside the
+  symbol it left stays zeroed to the symbol's end (top `rejoin_within_symbol`); a ring reset with the destination
+  clock stopped no longer writes old data into a configuration register (partition `ring_reset_clock_stop`); the
+  elastic buffer's read pointer moves by more than one Gray step only while the lane cannot write, so a core reset
+  counts no false overflow (`tests/pointer_steps_fails.sh`); the shift constraints give every synchronizer's first
+  stage the functional 800 ps bound without a hold check (`tests/shift_sync_hold_fails.sh`). The partition and top
+  benches, coverage and mutants pass on the mended RTL (partition mutants 27 of 30, top 28 of 30), and so does the
+  completion case `fhc_top_tb +test=skew4us_hyperframe`, with lane throughput 1.000, return throughput 1.000 and
+  return latency 13 cycles.
 - Sign-off of both levels (record 32, commit fd98f4e): SIGNOFF PASS for `fhc_lane` (27 checks) and `fhc_top` (29
   checks) in both modes. The top's last misses were closed in records 27 to 32: clock slew (the ring clock's leaf
   buffers at their registers: 131.4 ps to 34.4 ps), setup (a clock trim held within each group's setup slack),
@@ -118,7 +141,16 @@ Closed:
   (FF) in shift mode. The first run of the check on that layout, with those nets' far-side wires left out, read
   -34.7 ps of hold; that check is kept as a test (`tests/merge_spef_check.sh`). The margins are small.
 
-Open (a miss of a sign-off run would be a row of `signoff/pending`, with its figure; the list is empty since record 32):
+Open (a miss of a sign-off run is a row of `signoff/pending`, with its figure):
+- The mended design's sign-off. The partition's layout of record 34 misses setup by 11.2 ps at SS (5 endpoints in
+  the elastic buffer's read path) and hold by 0.4 ps at FF (one scan input), both in sign-off, because the routed
+  stage repairs timing only before it routes the whole partition again; a timing repair after that route, then the
+  partition's views, is the next step. The top's new layout stands at its global route and must be run again from its tree
+  with the partition's new views; neither level's own checks have run on the new layouts.
+- Record 34's partition layout needed the top's slew repair and whole route after repair (commit b5c76ef): its
+  first layout had 117 pins over the slew limit at SS and a short from the local route. The partition's detailed
+  route took 114 minutes (eight threads, beside other work) and its whole route after repair 66 minutes (14
+  threads) in that record, against 39 minutes in record 33.
 - Slew beyond sign-off's check (a probe on record 32's routed top, `set_max_transition 320` on every pin): 64 output
   ports (`mac_data`, `ffts_data`, `ffts_valid`) read up to 482.3 ps at SS into the ports' 4 fF, and the partition
   input `u_lane7/scan_in[5]` 351.2 ps. Sign-off holds only pins with a Liberty limit, which neither the top's ports
@@ -182,6 +214,8 @@ on 64 output ports (up to 482.3 ps at SS) and one partition input (351.2 ps), wi
 small margins (slew 319.3 of 320 ps, VSS drop 1.47 of 1.5%, top utilization 51.9 of 52%, core skew 90.0 of 100 ps
 flat, hold +2.1 ps flat); the review findings R4-2 to R4-6, R3-6, R3-8 and R3-9 and two open points of the interface
 specification; two top mutants surviving; the top bench's twelve runs taking 77 s together in record 33 against sign-off's 40 s.
+It also holds the five faults that the commits after it mend (section Status, Closed), for which no release is made:
+a release needs both levels signed off on the mended design's layout and a clean-build run such as record 33's.
 
 ## Use
 
@@ -210,6 +244,6 @@ and reruns only when the content of its inputs changes.
 | `constraints/` | SDC for `func` and `shift` at both levels |
 | `flow/` | synthesis configurations and the project's own stages by level, and shared scripts |
 | `signoff/` | sign-off configurations, the specification's limits and the pending list |
-| `tests/` | the project's own checks: scan shift, four-state simulation, flat timing, Gray-bus spread, threshold share, register names after synthesis (`register_partners.sh`) |
+| `tests/` | the project's own checks: scan shift, four-state simulation, flat timing, Gray-bus spread, threshold share, register names after synthesis (`register_partners.sh`), the elastic buffer's pointer steps (`pointer_steps.sh`), the shift-mode bound at the synchronizers' first stages (`shift_sync_hold.tcl`) |
 | `doc/` | plan, interface specification, integration notes and design review |
 | `runs/` | the table of runs and a record of each run that decided something |

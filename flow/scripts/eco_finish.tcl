@@ -1,15 +1,30 @@
 # The routed stage's last steps: fill, reports, the level's routed database, DEF, netlist and
 # parasitics. Sourced by eco_route.tcl on the database in memory, or run on its own (FINISH_DB)
-# after a local route, with the parasitics of the threshold swaps (FINISH_SPEF) for the reports.
+# after a route of the whole level or of some nets. After such a route, timing is repaired again by
+# threshold swaps on its own extraction: in runs record 34 the partition's swaps and hold buffers
+# were made on the detailed route's wires, the whole partition was routed again after them, and
+# sign-off read -11.2 ps of setup at SS and -0.4 ps of hold at FF on the new wires, where the stage,
+# still on the old parasitics, had read +8.3 ps and +0.5 ps.
 if {[info exists ::env(FINISH_DB)]} {
   source $::env(PROJECT_ROOT)/flow/scripts/platform.tcl
   set ::clock_tree_built 1
+  set finish_spef [file rootname $::env(FINISH_DB)].spef
+  extract_child $::env(FINISH_DB) $finish_spef
   load_stage $::env(FINISH_DB)
   set_routing_layers -signal M2-$clock_top_layer -clock M4-$clock_top_layer
-  read_spef -corner slow $::env(FINISH_SPEF)
-  read_spef -corner fast $::env(FINISH_SPEF)
+  read_spef -corner slow $finish_spef
+  read_spef -corner fast $finish_spef
   read_sdc $project_root/constraints/$level.func.sdc
   set_propagated_clock [all_clocks]
+  source $project_root/flow/scripts/dont_use.tcl
+  puts "eco_finish: on the last route, before the threshold swaps"
+  report_worst_slack -max
+  report_worst_slack -min
+  report_tns -max
+  source $project_root/flow/scripts/threshold_swaps.tcl
+  setup_swaps eco_finish_setup_swapped
+  hold_swaps
+  file delete $finish_spef
 }
 
 # fill and decap cells of each flavor, so that every gap matches the implant of its neighbours

@@ -199,118 +199,13 @@ report_checks -path_delay max -group_path_count 3000 -endpoint_path_count 1 -for
   > $build_dir/reports/eco_setup_ends.rpt
 report_checks -path_delay max -group_path_count 20 -fields {cap slew fanout} -digits 1 -scenes slow \
   > $build_dir/reports/eco_setup_paths.rpt
-# Every cell on a path that misses by the margin takes its fastest flavor of the same size, in
-# rounds; repair_timing restricted to threshold swaps crashed here (signal 11), runs record 15.
-proc faster_flavor {master} {
-  set name [$master getName]
-  if {![regsub {_ASAP7_75t_[LR]$} $name {_ASAP7_75t_SL} faster]} {
-    return ""
-  }
-  set other [[ord::get_db] findMaster $faster]
-  if {$other eq "NULL" || [$other getWidth] != [$master getWidth] || [$other getHeight] != [$master getHeight]} {
-    return ""
-  }
-  return $other
-}
-# The instances of a path between its startpoint and its endpoint. The path's pins run from the
-# endpoint back to the clock source, and a launch clock buffer that a swap slows delays the capture
-# clock of other paths: in runs record 20 the hold swaps took the top's worst hold from -23.3 to
-# -33.2 ps that way.
-proc data_instances {path_end} {
-  set pins [[$path_end path] pins]
-  set start [lsearch -exact $pins [get_property $path_end startpoint]]
-  if {$start < 0} {
-    error "eco_route: a path without its startpoint among its pins"
-  }
-  if {[lindex $pins 0] ne [get_property $path_end endpoint]} {
-    error "eco_route: a path whose pins do not begin at its endpoint"
-  }
-  set instances {}
-  foreach pin [lrange $pins 0 $start] {
-    set instance [$pin instance]
-    if {$instance ne "NULL"} {
-      lappend instances $instance
-    }
-  }
-  return $instances
-}
-
-set swapped 0
-for {set round 1} {$round <= 4} {incr round} {
-  set candidates {}
-  foreach path_end [find_timing_paths -path_delay max -group_path_count 2000 -endpoint_path_count 1 -slack_max 5] {
-    foreach instance [data_instances $path_end] {
-      dict set candidates [get_full_name $instance] 1
-    }
-  }
-  set count 0
-  foreach name [dict keys $candidates] {
-    set inst [$block findInst $name]
-    if {$inst eq "NULL" || [$inst isBlock]} continue
-    set master [faster_flavor [$inst getMaster]]
-    if {$master eq ""} continue
-    $inst swapMaster $master
-    incr count
-  }
-  puts "eco_route: threshold swaps, round $round: [dict size $candidates] cells on paths within 5 ps, $count swapped"
-  incr swapped $count
-  if {!$count} break
-  report_worst_slack -max
-}
-puts "eco_route: $swapped threshold swaps"
+# threshold swaps for setup and hold
+source $project_root/flow/scripts/threshold_swaps.tcl
+setup_swaps eco_setup_swapped
+hold_swaps
 report_worst_slack -max
 report_worst_slack -min
-report_checks -path_delay max -group_path_count 20 -fields {cap slew fanout} -digits 1 -scenes slow \
-  > $build_dir/reports/eco_setup_swapped.rpt
 
-# Hold on the extracted parasitics, first by threshold swaps: each cell on a path that misses hold
-# by less than the margin takes the next slower flavor of the same size (SLVT, then LVT, then RVT,
-# the slowest), where the setup paths through it keep 20 ps.
-proc slower_flavor {master} {
-  set name [$master getName]
-  set slower [string map {_ASAP7_75t_SL _ASAP7_75t_L _ASAP7_75t_L _ASAP7_75t_R} $name]
-  if {$slower eq $name || ![string match *_ASAP7_75t_* $name]} {
-    return ""
-  }
-  set other [[ord::get_db] findMaster $slower]
-  if {$other eq "NULL" || [$other getWidth] != [$master getWidth] || [$other getHeight] != [$master getHeight]} {
-    return ""
-  }
-  return $other
-}
-set slowed 0
-for {set round 1} {$round <= 4} {incr round} {
-  set candidates {}
-  foreach path_end [find_timing_paths -path_delay min -group_path_count 2000 -endpoint_path_count 1 -slack_max 3] {
-    foreach instance [data_instances $path_end] {
-      dict set candidates [get_full_name $instance] $instance
-    }
-  }
-  set count 0
-  dict for {name instance} $candidates {
-    set inst [$block findInst $name]
-    if {$inst eq "NULL" || [$inst isBlock] || [[$inst getMaster] isSequential]} continue
-    set master [slower_flavor [$inst getMaster]]
-    if {$master eq ""} continue
-    set setup ""
-    foreach pin [get_pins -of_objects $instance] {
-      set slack [get_property $pin slack_max]
-      if {$slack ne "" && ($setup eq "" || $slack < $setup)} {
-        set setup $slack
-      }
-    }
-    if {$setup eq "" || $setup < 20} continue
-    $inst swapMaster $master
-    incr count
-  }
-  puts "eco_route: hold swaps, round $round: [dict size $candidates] cells on paths within 3 ps, $count slowed"
-  incr slowed $count
-  if {!$count} break
-  report_worst_slack -min
-}
-puts "eco_route: $slowed threshold swaps for hold"
-report_worst_slack -max
-report_worst_slack -min
 
 # Then buffers, in both modes as sign-off reads them: each endpoint that still misses hold gets a
 # buffer ahead of its pin where its setup slack takes one, in up to three rounds at the partition
@@ -734,7 +629,7 @@ if {[llength [lsort -unique $local_nets]] > $full_route_nets} {
     set finish_db $build_dir/eco_full.odb
     write_db $finish_db
   }
-  exec env FINISH_DB=$finish_db FINISH_SPEF=$build_dir/eco_work.spef openroad -no_init -no_splash -exit \
+  exec env FINISH_DB=$finish_db openroad -no_init -no_splash -exit \
     -threads [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 4}] \
     $project_root/flow/scripts/eco_finish.tcl >@ stdout 2>@ stderr
   file delete $finish_db
@@ -742,7 +637,7 @@ if {[llength [lsort -unique $local_nets]] > $full_route_nets} {
   # with hold buffers or resized cells any route stands, since their nets have no wires before it
   set markers [expr {[llength $hold_buffers] || [llength $resized] ? 1000000 : [marker_count $build_dir/reports/route_drc.rpt]}]
   set finish_db [route_locally $local_nets eco_local $local_rounds $markers]
-  exec env FINISH_DB=$finish_db FINISH_SPEF=$build_dir/eco_work.spef openroad -no_init -no_splash -exit \
+  exec env FINISH_DB=$finish_db openroad -no_init -no_splash -exit \
     -threads [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 4}] \
     $project_root/flow/scripts/eco_finish.tcl >@ stdout 2>@ stderr
   file delete $finish_db

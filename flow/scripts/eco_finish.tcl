@@ -23,6 +23,7 @@ if {[info exists ::env(FINISH_DB)]} {
   report_tns -max
   source $project_root/flow/scripts/threshold_swaps.tcl
   setup_swaps eco_finish_setup_swapped
+  slew_swaps 320.0
   hold_swaps
   file delete $finish_spef
 }

@@ -99,12 +99,65 @@ proc setup_swaps {report_name} {
     > $build_dir/reports/$report_name.rpt
 }
 
+# Slew on the level's last route: the driver of each net with a pin over 90% of the limit takes its
+# fastest flavor, in up to three rounds. In runs record 35 the partition's routed stage sized and
+# buffered for slew on the detailed route's wires, the whole partition was routed again, and
+# sign-off read 13 scan-enable pins over the 320 ps limit at SS (327.6 ps), all on the net of a
+# BUFx8 LVT slew buffer with 88 loads; its SLVT flavor took them under the limit. Hold swaps leave
+# these drivers alone.
+set slew_swapped [dict create]
+proc slew_report {} {
+  global build_dir
+  set report $build_dir/reports/slew_swaps.rpt
+  report_check_types -max_slew -violators > $report
+  set channel [open $report]
+  set text [read $channel]
+  close $channel
+  return $text
+}
+proc slew_swaps {limit} {
+  global slew_swapped
+  set_max_transition [expr {0.9 * $limit}] [current_design]
+  for {set round 1} {$round <= 3} {incr round} {
+    set count 0
+    set drivers [dict create]
+    foreach line [split [slew_report] "\n"] {
+      if {![regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> pin_name]} continue
+      set pin [get_pins -quiet $pin_name]
+      if {[llength $pin] != 1} {
+        puts "threshold_swaps: slew at $pin_name: no single pin of that name, left"
+        continue
+      }
+      set net [[sta::sta_to_db_pin $pin] getNet]
+      if {$net eq "NULL"} continue
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal] && ![[$iterm getInst] isBlock]} {
+          dict set drivers [[$iterm getInst] getName] [$iterm getInst]
+        }
+      }
+    }
+    dict for {name inst} $drivers {
+      set master [faster_flavor [$inst getMaster]]
+      if {$master eq ""} continue
+      $inst swapMaster $master
+      dict set slew_swapped $name 1
+      incr count
+    }
+    puts "threshold_swaps: slew, round $round: [dict size $drivers] drivers of nets over 90% of the limit, $count swapped"
+    if {!$count} break
+  }
+  set_max_transition $limit [current_design]
+  set over [regexp -all -line {\(VIOLATED\)} [slew_report]]
+  puts "threshold_swaps: slew, [dict size $slew_swapped] drivers swapped, $over pins over the limit"
+}
+
 # Each cell on a path that misses hold by less than the margin takes the next slower flavor, where
 # the setup paths through it keep 20 ps. The capture register is never slowed. The launch register
 # is slowed where its own input pins keep 10 ps of hold as well: a register's output straight into
 # the next register's scan input has no other cell (runs record 34: -0.4 ps at FF at
 # u_elastic_buffer.g_fifo[6].g_row[2].row_word[123]/SI).
 proc hold_swaps {} {
+  global slew_swapped
   set slowed 0
   for {set round 1} {$round <= 4} {incr round} {
     set candidates {}
@@ -124,7 +177,7 @@ proc hold_swaps {} {
     dict for {name candidate} $candidates {
       lassign $candidate instance is_launch
       set inst [sta::sta_to_db_inst $instance]
-      if {$inst eq "NULL" || [$inst isBlock]} continue
+      if {$inst eq "NULL" || [$inst isBlock] || [dict exists $slew_swapped [$inst getName]]} continue
       if {[[$inst getMaster] isSequential]} {
         if {!$is_launch} continue
         set hold_inputs ""

@@ -409,15 +409,24 @@ if {$level in {fhc_lane fhc_top}} {
   # the steps gave it. Record 29 put such repeaters in place of the size steps, and sign-off read
   # four of their inputs over the limit behind the small drivers left upstream. The stage has no
   # parasitics for the two halves until its last extraction: the halves' slew is read there.
+  # The nets of the buffers that the rounds put beside a driver have no parasitics either, so they
+  # are judged by their reach alone: in record 35 the top's eco_slew_15, a BUFx8 beside its driver
+  # with 27 loads up to 150 um away, read 519.8 ps at SS on the last route.
   report_check_types -max_slew -violators > $build_dir/reports/eco_slew_round.rpt
   set channel [open $build_dir/reports/eco_slew_round.rpt]
   set long_nets [dict create]
   set dbu [$block getDbUnitsPerMicron]
+  set slew_nets {}
   foreach line [split [read $channel] "\n"] {
     if {![regexp {^(\S+)\s+[0-9.]+\s+([0-9.]+)\s+-[0-9.]+ \(VIOLATED\)} $line -> pin_name slew]} continue
     set pin [get_pins -quiet $pin_name]
     if {[llength $pin] != 1} continue
-    set net [[sta::sta_to_db_pin $pin] getNet]
+    lappend slew_nets [[sta::sta_to_db_pin $pin] getNet] $slew
+  }
+  foreach buffer $slew_buffers {
+    lappend slew_nets [[$buffer findITerm Y] getNet] 0
+  }
+  foreach {net slew} $slew_nets {
     if {$net eq "NULL" || [llength [$net getBTerms]] || [dict exists $long_nets [$net getName]]} continue
     set output ""
     foreach iterm [$net getITerms] {

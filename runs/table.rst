@@ -559,3 +559,13 @@ a run may also include the change that the next commit records.
      - 0
      - 0 (partition, sign-off)
      - 5,717.4 (partition cells)
+   * - 35
+     - cae1fc7
+     - fhc_lane, fhc_top
+     - timing repair by threshold swaps on the extraction of the routed stage's last route; the partition's routed stage again (sign-off FAIL on slew alone, 13 pins, 26 checks pass), the top from its tree with its views (sign-off FAIL on slew, 27 pins, hold at FF and VSS drop)
+     - +14.2 (partition, sign-off); +23.6 (top, sign-off)
+     - 0
+     - +0.4 (partition, sign-off, FF, both modes); -0.4 (top, sign-off, FF, functional), +0.8 (top, shift)
+     - 0
+     - 0 (sign-off, both levels)
+     - 5,717.0 (partition cells)

@@ -19,7 +19,9 @@ behind it with the logic between them, coloured by unit (hold and repair buffers
 Figures of release 1.0's layout: runs record 32 (commit fd98f4e); record 33, `make signoff` from a clean clone at
 commit d045665 (release 1.0, below), rebuilt every database byte for byte and repeated each figure to the last
 digit. The current RTL, with the five mends of runs record 34, no longer matches that layout; its own layout is
-open (section Status), and record 34 gives its figures so far.
+open (section Status), and records 34 and 35 give its figures so far. Every layout of the project, release 1.0's
+and the mended design's, is made by the stages of `make` alone: no ECO script or metal-change patch stands outside
+the flow.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -36,7 +38,7 @@ open (section Status), and record 34 gives its figures so far.
 | top utilization | 52% | 51.9% after routing | 32 (fd98f4e) |
 | scan chains | at most about 900 flops | partition 786; top 828, 108 chains | 20, 32 (fd98f4e) |
 | SLVT share | at most 35% | partition 5.4%; top 9.3% | 20, 32 (fd98f4e) |
-| Gray-bus spread, launch | 150 ps, 800 ps | all eight instances: at most 38.8 ps and 131.8 ps at SS, flat (`runs/gray_spread.rst`) | 25 |
+| Gray-bus spread, launch | 150 ps, 800 ps | all eight instances: at most 38.8 ps and 131.8 ps at SS, flat; on the mended design's layout of record 35, 39.2 ps and 133.1 ps (`runs/gray_spread.rst`, now of record 35) | 25, 35 (cae1fc7) |
 | routing layers | partition to M5, top to M7 | partition M5; top M7 | 20, 23 |
 | static IR drop (the top's figure is an estimate) | 1.0% in the partition, 1.5% at the top | partition 0.17%; top VDD 1.44%, VSS 1.47% | 20, 32 (fd98f4e) |
 | lane throughput | 1.0 sample per lane cycle | 1.000 | 20 |
@@ -52,12 +54,18 @@ constraints.
 ## Status
 
 The design at this commit is release 1.0 with five mends (runs record 34, first item of Closed below) and is **not
-signed off**. The partition is laid out again from synthesis and `signoff run signoff/fhc_lane.toml --record`
-(commit b5c76ef) passes every check but slack: setup -11.2 ps at SS on 5 of 17,703 endpoints and hold -0.4 ps at
-FF on one scan input, in both modes. The routed stage's threshold swaps and hold buffers run before it routes the
-whole partition again, and no repair follows that route yet; the three misses are rows of `signoff/pending`. The
-top is laid out again, with that partition's views, through its global route; its later stages, its sign-off and the
-project's own checks on the new layouts are open.
+signed off**. Both levels are laid out again with a timing repair after the routed stage's whole route (runs record
+35, commit cae1fc7). `signoff run signoff/fhc_lane.toml --record` there passes slack (setup +14.2 ps at SS, hold
++0.4 ps at FF, both modes) and every other check but slew: 13 scan-enable pins up to 327.6 ps at SS against 320 ps,
+on one slew buffer's net. `signoff run signoff/fhc_top.toml --record` on the top built with those views passes
+setup (+23.6 ps at SS), shift-mode hold, lvs, routing, power, benches and the rest, and fails slew (27 pins, worst
+487.2 ps at SS, on the net of a slew buffer with loads up to 150 um away), functional hold (-0.4 ps at FF on one
+endpoint) and VSS drop (1.51% against 1.5%). These ten misses are rows of `signoff/pending`. Commits e0a3262 (slew
+swaps on the last route; on the partition's database, by trial, no pin stays over) and b0c256b (a repeater on the
+long net of a slew buffer) have not been run through either level; the top's hold miss and IR drop have no mend
+yet. The project's own checks on the two layouts pass 10 of 11: flat timing over both levels fails functional hold
+at FF, -1.8 ps at `u_lane3/u_entry_port.ent_data[101]` to `u_boundary3/entry_data[101]` and four more paths
+(record 35).
 
 Release 1.0 (commit 34925ad, section Release 1.0) is signed off on its own layout: at commit fd98f4e, `signoff run signoff/fhc_lane.toml --record` prints SIGNOFF
 PASS with 27 checks and `signoff run signoff/fhc_top.toml --record` SIGNOFF PASS with 29 checks, in both modes
@@ -142,11 +150,14 @@ Closed:
   -34.7 ps of hold; that check is kept as a test (`tests/merge_spef_check.sh`). The margins are small.
 
 Open (a miss of a sign-off run is a row of `signoff/pending`, with its figure):
-- The mended design's sign-off. The partition's layout of record 34 misses setup by 11.2 ps at SS (5 endpoints in
-  the elastic buffer's read path) and hold by 0.4 ps at FF (one scan input), both in sign-off, because the routed
-  stage repairs timing only before it routes the whole partition again; a timing repair after that route, then the
-  partition's views, is the next step. The top's new layout stands at its global route and must be run again from its tree
-  with the partition's new views; neither level's own checks have run on the new layouts.
+- The mended design's sign-off (runs record 35, ten rows of `signoff/pending`). The partition at commit cae1fc7
+  fails slew alone (13 pins at SS, worst 327.6 ps of 320 ps); the slew swaps of e0a3262 cure it on that database by
+  trial. The top fails slew (27 pins, worst 487.2 ps at SS and 519.8 ps at FF), hold at FF (-0.4 ps, one endpoint,
+  every cell on its path already of the slowest flavor; the routed stage adds no hold buffer after its whole
+  route) and VSS drop (1.51%). Next: lay the partition out with b0c256b, then the top from its tree, with a hold
+  margin ahead of the whole route that covers what that route moves, then both sign-offs and a clean-build
+  `make signoff`. Flat hold over both levels reads -1.8 ps at FF on lane 3's entry port paths into the top, which
+  the top's sign-off, on the partition's views, does not see; utilization of the top is 52.0% of 52%.
 - Record 34's partition layout needed the top's slew repair and whole route after repair (commit b5c76ef): its
   first layout had 117 pins over the slew limit at SS and a short from the local route. The partition's detailed
   route took 114 minutes (eight threads, beside other work) and its whole route after repair 66 minutes (14

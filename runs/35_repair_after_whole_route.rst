@@ -102,8 +102,11 @@ bench, coverage, rtl, equiv,
 crossings, sdc, clocks
 ==============================  ==========================================================================
 
-drc and mutants had not ended when these lines were written, and the run's verdict is not given here; with three
-checks failed it cannot be SIGNOFF PASS.
+drc passes (313 of the die's 1,564 windows, as sign-off draws them), mutants pass (2 of 2; survivors 5 and 10 are
+the README's two), gatesim 24 of 24 and goals pass; levels fails, since the partition's report says FAIL. The run
+took 81 minutes beside the partition's next layout (mutants 61 of them) and printed SIGNOFF FAIL: 25 checks
+passed; ir, slack, electrical and levels failed. Figures are in ``runs/signoff.csv`` (setup +23.6 ps, hold -0.4
+ps, power 116.96 mW, cell area 7,730.5 um2).
 
 The worst slew net is that of ``eco_slew_15``, a BUFx8 that the first repair put beside a driver with no larger
 size, with 27 loads up to 150 um away: the buffer's net had no wires to judge it by until the stage's last
@@ -111,7 +114,8 @@ extraction, and the repeater step, which read only the violator report, never sa
 rounds' buffers by their reach and gives those over 50 um a repeater halfway; it has not run. The hold miss is a
 path whose cells are all of the slowest flavor, which met the stage's 2 ps margin for hold buffers on the detailed
 route's wires and moved by at least 2.4 ps with the whole route after them; no threshold swap can mend it, and the
-stage has no hold buffer after its whole route. The ten misses of both levels are rows of ``signoff/pending``.
+stage has no hold buffer after its whole route. The misses of both levels are rows of ``signoff/pending``, with the top's levels check, which reads the partition's
+verdict.
 
 The top after its routed stage is ``runs/fhc_top_routed_35.png``.
 

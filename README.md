@@ -60,7 +60,7 @@ signed off**. Both levels are laid out again with a timing repair after the rout
 on one slew buffer's net. `signoff run signoff/fhc_top.toml --record` on the top built with those views passes
 setup (+23.6 ps at SS), shift-mode hold, lvs, routing, power, benches and the rest, and fails slew (27 pins, worst
 487.2 ps at SS, on the net of a slew buffer with loads up to 150 um away), functional hold (-0.4 ps at FF on one
-endpoint) and VSS drop (1.51% against 1.5%). These ten misses are rows of `signoff/pending`. Commits e0a3262 (slew
+endpoint) and VSS drop (1.51% against 1.5%). These misses, and the top's levels check that reads the partition's verdict, are rows of `signoff/pending`. Commits e0a3262 (slew
 swaps on the last route; on the partition's database, by trial, no pin stays over) and b0c256b (a repeater on the
 long net of a slew buffer) have not been run through either level; the top's hold miss and IR drop have no mend
 yet. The project's own checks on the two layouts pass 10 of 11: flat timing over both levels fails functional hold
@@ -150,7 +150,7 @@ Closed:
   -34.7 ps of hold; that check is kept as a test (`tests/merge_spef_check.sh`). The margins are small.
 
 Open (a miss of a sign-off run is a row of `signoff/pending`, with its figure):
-- The mended design's sign-off (runs record 35, ten rows of `signoff/pending`). The partition at commit cae1fc7
+- The mended design's sign-off (runs record 35, rows of `signoff/pending`). The partition at commit cae1fc7
   fails slew alone (13 pins at SS, worst 327.6 ps of 320 ps); the slew swaps of e0a3262 cure it on that database by
   trial. The top fails slew (27 pins, worst 487.2 ps at SS and 519.8 ps at FF), hold at FF (-0.4 ps, one endpoint,
   every cell on its path already of the slowest flavor; the routed stage adds no hold buffer after its whole

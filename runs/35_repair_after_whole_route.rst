@@ -132,7 +132,10 @@ insertion at most 303.2 ps in each instance (80 ps and 350 ps).
 What was not run
 ----------------
 
-The partition was not laid out with commits e0a3262 and b0c256b before this record was written, and the top has
-not run with them; no ``make signoff`` from a clean clone was run on the mended design. The bench figures (lane
+The partition's routed stage was started again with commit b0c256b in a build folder of its own (8 threads,
+beside the top's sign-off), from this record's detailed route: the first repair added 136 slew buffers, 35 of them
+repeaters (32 more than at cae1fc7, on the nets of the rounds' buffers), and 2 hold buffers; the whole route then
+went from 19,180 markers after its first iteration to 3 after its ninth, and still 3 after its eleventh, when the
+run was stopped unfinished with the session; nothing of it was judged. The top has not run with e0a3262 or b0c256b; no ``make signoff`` from a clean clone was run on the mended design. The bench figures (lane
 throughput 1.000, return throughput 1.000, return latency 13 cycles, the 4 us completion case) come from the top's
 sign-off benches on the mended RTL (bench check, 24 of 24).

@@ -157,7 +157,9 @@ Open (a miss of a sign-off run is a row of `signoff/pending`, with its figure):
   route) and VSS drop (1.51%). Next: lay the partition out with b0c256b, then the top from its tree, with a hold
   margin ahead of the whole route that covers what that route moves, then both sign-offs and a clean-build
   `make signoff`. Flat hold over both levels reads -1.8 ps at FF on lane 3's entry port paths into the top, which
-  the top's sign-off, on the partition's views, does not see; utilization of the top is 52.0% of 52%.
+  the top's sign-off, on the partition's views, does not see; utilization of the top is 52.0% of 52%. A first
+  routed stage of the partition with b0c256b (35 repeaters, 32 more than before) stood at 3 routing markers after
+  11 iterations of its whole route when it was stopped unfinished (record 35).
 - Record 34's partition layout needed the top's slew repair and whole route after repair (commit b5c76ef): its
   first layout had 117 pins over the slew limit at SS and a short from the local route. The partition's detailed
   route took 114 minutes (eight threads, beside other work) and its whole route after repair 66 minutes (14

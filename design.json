@@ -167,6 +167,7 @@
       "tests/cases/top/latency_layouts.txt",
       "tests/cases/top/cplane_early.txt",
       "tests/cases/top/table_expiry.txt",
+      "tests/cases/top/table_reclaim.txt",
       "tests/cases/top/lane_clock_stop.txt",
       "tests/cases/top/workload.txt",
       "tests/cases/top/lane_registers.txt",
@@ -187,7 +188,7 @@
       "+test=slot14_sections +then=empty_sweep_skew",
       "+test=latency_layouts +then=rejoin_restart",
       "+test=cplane_early +then=table_expiry",
-      "+test=lane_clock_stop",
+      "+test=lane_clock_stop +then=table_reclaim",
       "+test=workload",
       "+test=lane_registers",
       "+test=sweep_rejoin"

@@ -74,6 +74,7 @@
       "tests/cases/lane/stall_core_reset.txt",
       "tests/cases/lane/stall_core_reset_early.txt",
       "tests/cases/lane/ring_reset_clock_stop.txt",
+      "tests/cases/lane/ring_reset_then_write.txt",
       "tests/cases/lane/backpressure.txt",
       "tests/cases/lane/workload.txt"
     ],
@@ -89,6 +90,7 @@
       "+test=stall_core_reset",
       "+test=stall_core_reset_early",
       "+test=ring_reset_clock_stop",
+      "+test=ring_reset_then_write",
       "+test=backpressure",
       "+test=workload"
     ]

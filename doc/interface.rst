@@ -1192,6 +1192,11 @@ last column names the testbench run that shows the case, as the ``+test=`` name 
        cycle E + 5 and is written at edge E + 6. The one descriptor taken behind it then leaves the queue, and
        ``cpl_ready`` is high from cycle E + 6.
      - top ``cplane_early``
+   * - C-plane descriptor waiting for a table, and T reaching S + 2 for the older table's slot S at edge E
+     - release of the older table
+     - The older table is free from edge E + 8, and the waiting descriptor claims it and takes it for its own slot.
+       The table then holds that slot until a stream of a later slot begins or T reaches that slot + 2.
+     - top ``table_reclaim`` (in the run of ``lane_clock_stop``)
    * - C-plane descriptor with no free table
      - queue
      - Held until a table is released. One more descriptor is taken, then ``cpl_ready`` is low.
@@ -1272,7 +1277,13 @@ last column names the testbench run that shows the case, as the ``+test=`` name 
      - the configuration register
      - The write is never performed. The register keeps the value it held when its clock stopped, and no write
        occurs when the clock comes back.
-     - partition ``ring_reset_clock_stop``
+     - partition ``ring_reset_clock_stop``, ``ring_reset_then_write``
+   * - Ring reset with the destination clock stopped, then a configuration write before the clock comes back
+     - the configuration register
+     - The write is launched at once, since the ring reset clears both sides of the handshake whether or not the
+       destination clock runs, and is answered with the error bit after 32 ring cycles. It lands at the third edge
+       after the clock comes back, unless a reset of the domain or a further ring reset comes first.
+     - partition ``ring_reset_then_write``
    * - Ring frame, and a ring reset
      - ring nodes
      - The frame is lost without a response.

@@ -506,8 +506,10 @@ What each reset alone does at the ports is specified in the interface document (
   A lane whose clock is stopped keeps its stall through a core reset and sets LOS when its clock runs again.
 * A ring reset resets the ring nodes and transport. Configuration registers live in the domain they control and
   keep their values. The receiving side of each handshake follows the request, and the ring reset clears both the
-  request and, through the receiving domain's copy of the reset, the acknowledge. So no reset of either side is
-  taken as a new request, also when the receiving clock is stopped through a ring reset.
+  request and, through the receiving domain's copy of the reset, the acknowledge. That copy asserts at once and
+  also gates the acknowledge on its way back to the ring, so both sides read 0 after a ring reset even while the
+  receiving clock is stopped. So no reset of either side is taken as a new request, and a write after the ring
+  reset is launched and lands when the clock runs again.
 
 Modes
 -----

@@ -77,7 +77,7 @@ module fhc_section_table (
   logic [1:0][7:0]       slot_frame;
   logic [1:0][3:0]       slot_subframe;
   logic [1:0][11:0]      slot_linear;
-  logic [1:0]            epoch;
+  logic [1:0][1:0]       epoch;
   logic [1:0]            retire;
 
   // section counts by {table, axc}
@@ -548,15 +548,15 @@ module fhc_section_table (
   logic [11:0]        return_linear;
   logic               return_pending;
   logic               return_linear_valid;
-  logic [1:0]         epoch_delayed;
+  logic [1:0][1:0]    epoch_delayed;
   logic [1:0][12:0]   return_difference;
   logic [1:0][12:1]   time_difference_next;
   logic [1:0][12:1]   time_difference;
   logic               difference_return;
   logic               difference_known;
-  logic [1:0]         difference_epoch;
+  logic [1:0][1:0]    difference_epoch;
   logic [1:0]         retire_request;
-  logic [1:0]         retire_epoch;
+  logic [1:0][1:0]    retire_epoch;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -598,7 +598,9 @@ module fhc_section_table (
   end
 
   // slot_linear follows a claim one cycle late, so the epoch is compared from one cycle before the difference
-  // a release computed before a claim or release of the same table is void
+  // a release computed before a claim or release of the same table is void. Each claim and each release
+  // steps the table's epoch count by one; the three cycles of the comparison hold at most two steps (a
+  // release, then a claim), so a changed table never shows its old count
   for (genvar k = 0; k < 2; k++) begin : g_retire
     assign retire[k] = retire_request[k] && retire_epoch[k] == epoch[k];
   end
@@ -608,7 +610,7 @@ module fhc_section_table (
     if (!rst_n) begin
       state[0] <= TABLE_FREE;
       state[1] <= TABLE_FREE;
-      epoch <= 2'b00;
+      epoch <= '0;
       for (int k = 0; k < 2; k++) begin
         for (int axc = 0; axc < 64; axc++) begin
           section_count[{1'(k), 6'(axc)}] <= 3'd0;
@@ -618,7 +620,7 @@ module fhc_section_table (
       for (int k = 0; k < 2; k++) begin
         if (retire[k]) begin
           state[k] <= TABLE_FREE;
-          epoch[k] <= !epoch[k];
+          epoch[k] <= epoch[k] + 2'd1;
           for (int axc = 0; axc < 64; axc++) begin
             section_count[{1'(k), 6'(axc)}] <= 3'd0;
           end
@@ -627,7 +629,7 @@ module fhc_section_table (
             state[k] <= TABLE_IN_USE;
           end else if (claim && target == 1'(k)) begin
             state[k] <= place_last ? TABLE_CLOSED : TABLE_OPEN;
-            epoch[k] <= !epoch[k];
+            epoch[k] <= epoch[k] + 2'd1;
           end else if (close_table[k]) begin
             state[k] <= TABLE_CLOSED;
           end

@@ -30,14 +30,20 @@ module fhc_status_capture #(
 
   logic              request_sync;
   logic              acknowledge_toggle;
+  logic              acknowledge_out;
   logic              refused;
   logic              pending;
   logic [WIDTH-1:0]  held_status;
 
   // ring side
+  // the acknowledge reaches the ring side gated by the ring reset's copy in the destination domain,
+  // which asserts at once: after a ring reset both sides read 0, whether or not the destination clock
+  // runs, and the next request is launched at once
+  assign acknowledge_out = acknowledge_toggle && rst_ring_dest_n;
+
   fhc_sync u_acknowledge_sync (
     .clk      (clk_ring),
-    .async_in (acknowledge_toggle),
+    .async_in (acknowledge_out),
     .sync_out (acknowledge_sync)
   );
 

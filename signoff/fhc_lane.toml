@@ -74,7 +74,8 @@ reason = "scan flops are swapped in and stitched by location after placement; th
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_elastic_buffer.g_fifo[*].read_gray_reg", "u_elastic_buffer.g_fifo[*].write_gray_reg", "u_position_crossing.count_gray", "u_position_crossing.running", "u_registers.u_control.acknowledge_toggle", "u_registers.u_control.request_toggle", "u_registers.u_core_status.acknowledge_toggle", "u_registers.u_core_status.request_toggle", "u_registers.u_lane_status.acknowledge_toggle", "u_registers.u_lane_status.request_toggle", "u_up_control.core_ready", "u_up_control.stalled"]
-reason = "the elastic buffer's Gray pointers, the frame-position Gray count and its running flag, the request and acknowledge toggles of the three register handshakes, and the lane-up controller's ready and stall flags, each into a two-stage synchronizer"
+reason = "the elastic buffer's Gray pointers, the frame-position Gray count and its running flag, the request and acknowledge toggles of the three register handshakes, and the lane-up controller's ready and stall flags, each into a two-stage synchronizer; each acknowledge toggle is gated by the ring reset's copy in its own domain, so that a ring reset clears it at once with that domain's clock stopped"
+gated_by = ["u_ring_lane_reset.reset_second", "u_ring_core_reset.reset_second"]
 
 [[crossing]]
 scheme = "reset"

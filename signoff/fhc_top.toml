@@ -74,7 +74,8 @@ reason = "the reset ports go straight to the partitions' reset pins, each of whi
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_top_regs.u_control.acknowledge_toggle", "u_top_regs.u_control.request_toggle", "u_top_regs.u_lane_mask.acknowledge_toggle", "u_top_regs.u_lane_mask.request_toggle", "u_top_regs.u_status.acknowledge_toggle", "u_top_regs.u_status.request_toggle"]
-reason = "the request and acknowledge toggles of the top's three register handshakes, each into a two-stage synchronizer"
+reason = "the request and acknowledge toggles of the top's three register handshakes, each into a two-stage synchronizer; each acknowledge toggle is gated by the ring reset's copy in the core domain, so that a ring reset clears it at once with the core clock stopped"
+gated_by = ["u_ring_core_reset.reset_second"]
 
 [[crossing]]
 scheme = "reset"

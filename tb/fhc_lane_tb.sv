@@ -1598,6 +1598,72 @@ module fhc_lane_tb;
     end
   endtask
 
+  task automatic pulse_ring_reset(input int cycles);
+    @(negedge clk_ring);
+    rst_ring_n = 1'b0;
+    repeat (cycles) @(negedge clk_ring);
+    rst_ring_n = 1'b1;
+    repeat (2) @(posedge clk_ring);
+  endtask
+
+  // A ring reset while the lane clock is stopped, then a CONTROL write that times out: the write must land once the
+  // clock is back. Then the other order, a timed-out write and a ring reset after it, which must void the write.
+  // Each round begins with one or two writes through the CONTROL handshake since the last reset.
+  task automatic run_ring_reset_then_write();
+    int unsigned hfn;
+    int unsigned bfn;
+    int unsigned offset;
+    logic [7:0] layer1_byte;
+    bit link;
+    case_values_t earlier;
+    logic [31:0] after_reset;
+    logic [31:0] before_reset;
+    int rounds;
+    int ring_reset_cycles;
+    int read_after;
+    string what;
+
+    read_link(hfn, bfn, offset, layer1_byte, link);
+    rounds = cases.need("earlier_writes", -1);
+    after_reset = cases.value("write_after_ring_reset");
+    before_reset = cases.value("write_before_ring_reset");
+    ring_reset_cycles = cases.value("ring_reset_cycles");
+    read_after = cases.value("read_lane_cycles_after_restart");
+    cases.check_all_read();
+
+    bring_up(hfn, bfn, offset, layer1_byte, link);
+
+    for (int round = 0; round < rounds; round++) begin
+      earlier = cases.line_values("earlier_writes", round, 1);
+      what = (earlier.size() == 1) ? "after one earlier write" : $sformatf("after %0d earlier writes", earlier.size());
+      foreach (earlier[i])
+        write_register(CONTROL, earlier[i]);
+      expect_register(CONTROL, earlier[earlier.size() - 1], {"CONTROL before the clock stops, ", what});
+
+      // ring reset, then the write
+      lane_clock_on = 1'b0;
+      repeat (2) @(posedge clk_ring);
+      pulse_ring_reset(ring_reset_cycles);
+      expect_error(1'b1, CONTROL, after_reset, {"CONTROL write after a ring reset, lane clock stopped, ", what});
+      expect_timeout({"CONTROL write after a ring reset, lane clock stopped, ", what});
+      restart_lane_clock();
+      repeat (read_after) @(posedge clk_lane);
+      expect_register(CONTROL, after_reset, {"write after a ring reset lands when the clock returns, ", what});
+
+      // the write, then a ring reset
+      lane_clock_on = 1'b0;
+      repeat (2) @(posedge clk_ring);
+      expect_error(1'b1, CONTROL, before_reset, {"CONTROL write before a ring reset, lane clock stopped, ", what});
+      expect_timeout({"CONTROL write before a ring reset, lane clock stopped, ", what});
+      pulse_ring_reset(ring_reset_cycles);
+      restart_lane_clock();
+      repeat (read_after) @(posedge clk_lane);
+      expect_register(CONTROL, after_reset, {"write before a ring reset never lands, ", what});
+      repeat (40) @(posedge clk_ring);
+      expect_register(CONTROL, after_reset, {"CONTROL 40 ring cycles later, ", what});
+    end
+  endtask
+
   // ent_ready low from a given basic frame and word: the grants already given still bring their beats in the two
   // cycles after, then each AxC collects EB_DEPTH entries in its FIFO and one in its head, and gives exactly those
   // in order once the grants return, before the first position dropped
@@ -1776,6 +1842,7 @@ module fhc_lane_tb;
       "lane_clock_stop": limit_us = 600;
       "stall_core_reset", "stall_core_reset_early": limit_us = 400;
       "ring_reset_clock_stop": limit_us = 40;
+      "ring_reset_then_write": limit_us = 40;
       "backpressure": limit_us = 300;
       "workload": limit_us = 250;
       default: limit_us = 0;
@@ -1797,6 +1864,7 @@ module fhc_lane_tb;
       "lane_clock_stop": run_lane_clock_stop();
       "stall_core_reset", "stall_core_reset_early": run_stall_core_reset();
       "ring_reset_clock_stop": run_ring_reset_clock_stop();
+      "ring_reset_then_write": run_ring_reset_then_write();
       "backpressure": run_backpressure();
       default: run_workload();
     endcase

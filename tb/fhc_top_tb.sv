@@ -1539,6 +1539,102 @@ module fhc_top_tb;
     $display("table expiry: tables of slots S - 2 and S - 1 released at T = S and S + 1 with no return beat");
   endtask
 
+  task automatic test_table_reclaim();
+    case_file cases;
+    logic [7:0] lanes;
+    int hfn;
+    int bfn;
+    int lag [8];
+    int frame;
+    int subframe;
+    int symbol;
+    int streams;
+    int accepted_before;
+    int ready_cycle;
+    logic [31:0] dropped_before;
+
+    // slot S is subframe 0 of the first sweep's frame, where lane 0 alone joins at symbol 13; S - 1 and S take
+    // both tables while the scheduler time is unknown, so S + 2 waits until the sweep of burst 31 moves T to
+    // S + 1 and frees the table of S - 1, no return beat coming before then
+    cases = open_case("table_reclaim");
+    read_links(cases, lanes, hfn, bfn, lag);
+    read_first_sweep(cases, frame, subframe, symbol);
+    void'(cases.need("descriptor", 9));
+    void'(cases.need("waiting_descriptor", 9));
+    void'(cases.need("return", -5));
+    cases.check_all_read();
+
+    watchdog_ns = 4.6 * HYPERFRAME_NS;
+    park_lanes(~lanes);
+    start_links(lanes, hfn, bfn, HYPERFRAME_CYCLES - LEAD_CYCLES, lag);
+    hunt_with_core_asleep((hfn + 2) % HFN_COUNT);
+
+    // S - 1 and S open, one table each
+    u_ring.read_register(0, TOP_DROPPED_DESCRIPTORS, dropped_before);
+    push_descriptors(cases, "descriptor");
+    wait_cplane_idle();
+    expect_tables({2'd1, 4'd9, 8'(frame - 1)}, '1, {2'd1, 4'(subframe), 8'(frame)}, '1, "slots S - 1 and S open");
+    expect_register(0, TOP_SCHEDULER_TIME, 32'h80000000, 32'h0, "scheduler time before lane 0 joined");
+
+    // T = S once lane 0 joins
+    sweep_required = lane_axc(0);
+    wait_sweep_at(burst_time(frame, subframe, symbol, 1));
+    check_first_sweep(burst_time(frame, subframe, symbol, 0), lane_axc(0));
+    expect_slot(frame, subframe, "scheduler time from lane 0");
+
+    // the first descriptor of S + 2 waits and the second is taken behind it
+    accepted_before = cpl_accepted;
+    push_descriptors(cases, "waiting_descriptor");
+    core_cycles(100);
+    if (cpl_accepted - accepted_before != 2)
+      fail($sformatf("%0d descriptors of slot S + 2 taken with both tables open, expected 2",
+                     cpl_accepted - accepted_before));
+    expect_tables({2'd1, 4'd9, 8'(frame - 1)}, '1, {2'd1, 4'(subframe), 8'(frame)}, '1, "slot S + 2 waiting");
+
+    // ports sampled at the falling edge, so the loop stops in the cycle before edge E, which samples the first
+    // beat of the sweep of burst 31
+    @(negedge clk_core);
+    while (!(ffts_valid && ffts_sop && ffts_frame == 8'(frame) && ffts_subframe == 4'(subframe)
+             && ffts_symbol == 4'(symbol) && ffts_burst == 5'(BURSTS - 1))) begin
+      if (cpl_ready) begin
+        fail("cpl_ready high before T reached S + 1");
+        break;
+      end
+      @(negedge clk_core);
+    end
+
+    // the table of S - 1 is free from edge E + 3, eight edges after T moved
+    ready_cycle = -1;
+    for (int k = 0; k < 100 && ready_cycle < 0; k++) begin
+      @(negedge clk_core);
+      if (cpl_ready)
+        ready_cycle = k;
+    end
+    if (ready_cycle < 0)
+      fail("the descriptor of slot S + 2 still waits 100 cycles after T reached S + 1");
+    else if (ready_cycle < 3)
+      fail($sformatf("cpl_ready high in cycle E + %0d, before the table of S - 1 is free", ready_cycle));
+
+    // S + 2 keeps the table with both descriptors until a stream of a later slot or T = S + 4
+    core_cycles(20);
+    expect_slot(frame, subframe + 1, "scheduler time after the sweep of burst 31");
+    expect_tables({2'd1, 4'(subframe), 8'(frame)}, '1, {2'd1, 4'(subframe + 2), 8'(frame)}, '1,
+                  "slot S + 2 in the table of S - 1");
+    expect_register(0, TOP_DROPPED_DESCRIPTORS, 32'hffff, dropped_before, "descriptors of slot S + 2 placed");
+
+    // one message for each AxC of S + 2, then the table of S is free and that of S + 2 in use
+    push_returns(cases, "return", streams);
+    wait_return_idle();
+    drain_messages(1000);
+    if (messages_checked != streams)
+      fail($sformatf("%0d messages for %0d return streams of slot S + 2", messages_checked, streams));
+    expect_tables({2'd3, 4'(subframe + 2), 8'(frame)}, '1, 14'h0, 14'h3000, "slot S + 2 in use");
+    expect_register(0, TOP_DROPPED_DESCRIPTORS, 32'hffff, dropped_before, "dropped descriptors after the streams");
+    $display("table reclaim: slot S + 2 placed at T = S + 1 with cpl_ready high in cycle E + %0d, %0d messages",
+             ready_cycle, messages_checked);
+    check_lanes_up(lanes);
+  endtask
+
   task automatic test_sweep_rejoin();
     case_file cases;
     logic [7:0] lanes;
@@ -2081,6 +2177,7 @@ module fhc_top_tb;
       "latency_layouts": test_latency_layouts();
       "cplane_early": test_cplane_early();
       "table_expiry": test_table_expiry();
+      "table_reclaim": test_table_reclaim();
       "lane_clock_stop": test_lane_clock_stop();
       "workload": test_workload();
       "lane_registers": test_lane_registers();

@@ -213,10 +213,13 @@ report_worst_slack -min
 # with every other cell held, and their nets and the nets they were cut from are routed locally.
 set hold_buffer [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
 set hold_buffer_setup 45.0
-# At the top the buffers take misses within 2 ps, and a third round: the nets cut for the second
+# At the top the buffers take misses within 4 ps, and a third round: the nets cut for the second
 # round's buffers have no parasitics until the stage's last extraction, which read -0.6 ps of shift
-# hold left at a buffered register in runs record 24.
-set hold_buffer_margin [dict get {fhc_lane 0.0 fhc_top 2.0} $level]
+# hold left at a buffered register in runs record 24. The whole route after these buffers moves
+# hold again, and no buffer follows it: in runs record 35 a path that met the 2 ps margin
+# lost 2.4 ps to that route and signed off at -0.4 ps, with every cell on it already of the
+# slowest flavor.
+set hold_buffer_margin [dict get {fhc_lane 0.0 fhc_top 4.0} $level]
 set hold_buffer_rounds [dict get {fhc_lane 3 fhc_top 3} $level]
 set hold_buffers {}
 set cut_nets {}

@@ -79,6 +79,11 @@ gated_by = ["u_ring_core_reset.reset_second"]
 
 [[crossing]]
 scheme = "reset"
+from = ["u_ring_core_reset.reset_second"]
+reason = "the ring reset's copy in the core domain gates each acknowledge toggle into its ring-side synchronizer; it asserts at once with the ring reset and releases only after the toggle it gates is cleared"
+
+[[crossing]]
+scheme = "reset"
 from = ["rst_ring_n", "rst_core_n"]
 reason = "each reset port is asserted asynchronously and released through reset synchronizers of its own clock: the core's, and one each for the MAC and FFT ports"
 

@@ -29,7 +29,11 @@ name = "fakeram_256x64"
 name = "fhc_lane"
 lef = "build/fhc_lane/views/fhc_lane.lef"
 gds = "build/fhc_lane/routed.gds"
-lib = { slow = "build/fhc_lane/views/fhc_lane_slow.lib", typical = "build/fhc_lane/views/fhc_lane_typical.lib", fast = "build/fhc_lane/views/fhc_lane_fast.lib" }
+# At the fast corner, where hold is judged, the partition's early view: its clocked outputs change at
+# their earliest, where the plain view gives each output the latest of its paths. On runs record 35's
+# layout the plain view read +8.6 ps of hold at u_boundary3/entry_data[101], the early view +1.3 ps
+# and flat timing over both levels -1.8 ps. Setup at the fast corner is then read early too.
+lib = { slow = "build/fhc_lane/views/fhc_lane_slow.lib", typical = "build/fhc_lane/views/fhc_lane_typical.lib", fast = "build/fhc_lane/views/early/fhc_lane_fast.lib" }
 
 # scan ports in functional mode, against their chain's clock, with 100 ps outside for the chip's
 # test multiplexers; in shift mode every port against the test clock

@@ -569,3 +569,13 @@ a run may also include the change that the next commit records.
      - 0
      - 0 (sign-off, both levels)
      - 5,717.0 (partition cells)
+   * - 36
+     - 0b1ee23
+     - fhc_lane, fhc_top
+     - seven mends laid out from synthesis: the partition to sign-off (SIGNOFF PASS, 27 checks); the top with the new power grid, hold margin and fast-corner view
+     - +17.4 (partition, sign-off)
+     - 0
+     - +5.1 (partition, sign-off, FF, both modes)
+     - 0
+     - 0 (partition, sign-off)
+     - 5,756 (partition cells)

@@ -1,0 +1,81 @@
+Seven mends laid out once: both levels from synthesis
+=====================================================
+
+Two more faults of release 1.0 were mended (commit 0b1ee23) beside the five of record 34, and both levels were
+laid out from synthesis with all seven. Three flow and sign-off changes went in ahead of the top's layout, each
+from a cause read on record 35's databases.
+
+The RTL (commit 0b1ee23)
+------------------------
+
+- ``fhc_section_table``: each table's epoch is a two-bit count, stepped by every claim and every release. A
+  release computed from the time comparison in the three cycles before is void when the count has moved. The
+  one-bit epoch was toggled by the scheduler time's release and toggled back by a waiting descriptor's claim one
+  edge later, so the stale request matched and freed the table just claimed. Top test ``table_reclaim`` (in the
+  run of ``lane_clock_stop``): at 38648ab ``SECTION_TABLES reads 106c026c, expected 106c and 126c``; passes now.
+- ``fhc_cfg_handshake`` and ``fhc_status_capture``: the acknowledge reaches the ring side gated by the ring reset's
+  copy in the destination domain, which asserts at once, so after a ring reset both sides read 0 whatever the
+  destination clock does. Partition test ``ring_reset_then_write``: at 38648ab ``register 01 reads 000001a7,
+  expected 000000c5``; passes now. Its second phase, a write and then a ring reset with the clock stopped, passes
+  on both.
+- The crossing lists name the ring-reset copies that gate the acknowledge toggles (``--only crossings`` on both
+  levels' placed netlists: pass, after a first run that found them unlisted).
+
+On that RTL, ``signoff run ... --only lock,design,bench,coverage,mutants`` passes on both levels: partition bench
+17 of 17, mutants 27 of 30 (control 18 of 20); top bench 24 of 24, mutants with survivors 5 and 10 as before. The
+partition's new control survivor, 100, resets the CONTROL handshake's ring-side state to ``RING_LAUNCHED``: with
+the gated acknowledge that state meets an aligned acknowledge in the first ring cycle after the reset and returns
+to idle with a done pulse that no request waits for, since the node's first request follows a whole frame of three
+flits. That it is unobservable at the ports rests on this reasoning; no proof was run.
+
+The flow and sign-off changes
+-----------------------------
+
+- Commit 69e68a2: the top's routed stage gives hold buffers to endpoints within 4 ps (was 2 ps). Record 35's top
+  hold miss (-0.4 ps) had met 2 ps before the whole route and lost 2.4 ps to it.
+- Commit 6f65c99: the top's M8 straps at a 6 um pitch and 1.2 um wide (were 12 um and 1.6 um). On record 35's
+  power grid the VSS M8 strap nearest the band's south edge lay over the partitions (y 135.3 to 136.9 um), and the
+  band's first rows reached the next one (y 147.3 um) through 9 um of M5; the worst VSS drop, 1.51%, ran along
+  the whole row at y = 139.3 um. The bumps stay where they were (``bump_sources.tcl`` writes the same file).
+- Commit 21e88d6: the top's sign-off reads the partition's early view at the fast corner. On record 35's layout,
+  timing the path from ``u_lane3/u_entry_port.ent_data[101]`` to ``u_boundary3/entry_data[101]`` at FF: +8.6 ps
+  with the plain view, +1.3 ps with the early view on the min side (as the top's stages read it), -1.8 ps flat
+  over both levels. ``write_timing_model`` writes each clocked output's latest path and ignores the derates (a
+  model written with and without them was the same); the plain view's arc for that output is 11 ps later than
+  the flat path. The remaining 3.1 ps between early view and flat lie in the partition's clock entry (the top's
+  last clock buffer is 1.6 ps slower into the view's pin capacitance, and the partition's internal clock path
+  2.1 ps longer than flat); not mended.
+
+The partition (commit 0b1ee23's RTL and flow)
+---------------------------------------------
+
+``make -j3 build/fhc_lane/routed.gds views-lane build/fhc_top/5_place.odb THREADS=12`` from an empty partition
+build (19:40 to 22:09 UTC): synthesis 13 minutes, placement 2, tree 2, global route 3, detailed route 63 minutes
+(15,710 markers after the first iteration, none after the ninth), routed stage 65 minutes. The routed stage ran
+with ``eco_route.tcl`` of 38648ab: commit 69e68a2 was written as the stage started, and changes the top's margin
+alone, so its stage record names the older file's digest.
+
+==============================  ==========================================================================
+stage                           figures (by the stage's own reports)
+==============================  ==========================================================================
+global route                    setup -17.9 ps to +15.6 ps at repair (62 endpoints); two hold repairs
+                                with 410 and 42 buffers, worst hold +10.1 ps after them
+routed stage, first repair      setup -13.3 ps to +6.3 ps (162 swaps); slew: 3 drivers sized up, 3 buffers
+                                (2 repeaters); no hold buffer
+whole route                     every signal net routed again, no marker; clock wire 32,883 um before and
+                                32,857 um after, no clock net grown
+last step, on its extraction    setup -2.3 ps to +17.4 ps (59 swaps); slew: 2 drivers swapped, no pin over;
+                                hold +5.1 ps
+==============================  ==========================================================================
+
+``signoff run signoff/fhc_lane.toml --record -j 2`` (22:10 to 22:48 UTC): **SIGNOFF PASS**, 27 checks passed
+(lock, placement, size, structure, grid, design, lvs, crossings, equiv, rtl, parasitics, electrical, slack,
+corners, exceptions, constrained, clocks, sdc, routing, power, ir, coverage, bench, drc, gatesim, mutants, goals).
+Setup +17.4 ps at SS, hold +5.1 ps at FF, power 5.05 mW, cell area 5,756 um2, die 10,644 um2, 30,383 synthesized
+cells (``runs/signoff.csv``). The layout is ``runs/fhc_lane_routed_36.png``.
+
+The top
+-------
+
+``make build/fhc_top/routed.gds THREADS=12`` started at 22:09 UTC with these views, on the top placed at 21:15 UTC
+with the new power grid. Its figures follow below when it has run.

@@ -18,8 +18,9 @@ behind it with the logic between them, coloured by unit (hold and repair buffers
 
 Figures of release 1.0's layout: runs record 32 (commit fd98f4e); record 33, `make signoff` from a clean clone at
 commit d045665 (release 1.0, below), rebuilt every database byte for byte and repeated each figure to the last
-digit. The current RTL, with the five mends of runs record 34, no longer matches that layout; its own layout is
-open (section Status), and records 34 and 35 give its figures so far. Every layout of the project, release 1.0's
+digit. The current RTL, with the seven mends of runs records 34 and 36, no longer matches that layout; its own
+layout is record 36 (section Status): the partition's sign-off there is named in the rows below where it is
+given, the top's is open. Every layout of the project, release 1.0's
 and the mended design's, is made by the stages of `make` alone: no ECO script or metal-change patch stands outside
 the flow.
 
@@ -53,19 +54,17 @@ constraints.
 
 ## Status
 
-The design at this commit is release 1.0 with five mends (runs record 34, first item of Closed below) and is **not
-signed off**. Both levels are laid out again with a timing repair after the routed stage's whole route (runs record
-35, commit cae1fc7). `signoff run signoff/fhc_lane.toml --record` there passes slack (setup +14.2 ps at SS, hold
-+0.4 ps at FF, both modes) and every other check but slew: 13 scan-enable pins up to 327.6 ps at SS against 320 ps,
-on one slew buffer's net. `signoff run signoff/fhc_top.toml --record` on the top built with those views passes
-setup (+23.6 ps at SS), shift-mode hold, lvs, routing, power, benches and the rest, and fails slew (27 pins, worst
-487.2 ps at SS, on the net of a slew buffer with loads up to 150 um away), functional hold (-0.4 ps at FF on one
-endpoint) and VSS drop (1.51% against 1.5%). These misses, and the top's levels check that reads the partition's verdict, are rows of `signoff/pending`. Commits e0a3262 (slew
-swaps on the last route; on the partition's database, by trial, no pin stays over) and b0c256b (a repeater on the
-long net of a slew buffer) have not been run through either level; the top's hold miss and IR drop have no mend
-yet. The project's own checks on the two layouts pass 10 of 11: flat timing over both levels fails functional hold
-at FF, -1.8 ps at `u_lane3/u_entry_port.ent_data[101]` to `u_boundary3/entry_data[101]` and four more paths
-(record 35).
+The design at this commit is release 1.0 with seven mends (runs records 34 and 36, first item of Closed below),
+laid out once from synthesis with all seven (runs record 36). The partition is **signed off** on that layout:
+`signoff run signoff/fhc_lane.toml --record` at commit 0b1ee23's RTL and flow prints SIGNOFF PASS with 27 checks
+(setup +17.4 ps at SS, hold +5.1 ps at FF in both modes, no pin over the slew limit). The top is **not signed
+off**: its layout with these views was started in record 36 and has no sign-off yet; the rows of
+`signoff/pending` are record 35's top misses (slew on a slew buffer's long net, functional hold -0.4 ps at FF, VSS
+drop 1.51%, and the levels check), each with the change made against it since: a repeater on such nets
+(b0c256b), a 4 ps hold-buffer margin ahead of the whole route (69e68a2) and M8 straps at half the pitch
+(6f65c99). The top's sign-off now reads the partition's early view at the fast corner (21e88d6): on record 35's
+layout the plain view read +8.6 ps of hold on a path from lane 3's entry port that flat timing over both levels
+read at -1.8 ps.
 
 Release 1.0 (commit 34925ad, section Release 1.0) is signed off on its own layout: at commit fd98f4e, `signoff run signoff/fhc_lane.toml --record` prints SIGNOFF
 PASS with 27 checks and `signoff run signoff/fhc_top.toml --record` SIGNOFF PASS with 29 checks, in both modes
@@ -92,6 +91,13 @@ broken again for the five mends of record 34 (commit 644015b), each a fault of r
 the ports brings out.
 
 Closed:
+- Two more faults of release 1.0, mended at their cause in commit 0b1ee23, each with a test that fails at commit
+  38648ab and passes now (runs record 36): a section table that the scheduler time released and a waiting
+  descriptor claimed at once is no longer freed again two edges later (each table's epoch is a two-bit count;
+  top `table_reclaim`, in the run of `lane_clock_stop`); a write made after a ring reset while the destination
+  clock is stopped is launched and lands when the clock returns (the acknowledge reaches the ring side gated by
+  the ring reset's copy in the destination domain; partition `ring_reset_then_write`). The partition's layout with
+  all seven mends signs off (record 36).
 - Five faults of release 1.0, mended at their cause in the RTL of commit 644015b and the shift constraints, each
   with a test that fails on release 1.0 and passes now (runs record 34): a core reset during a stall no longer
   erases the stall (partition `stall_core_reset`, `stall_core_reset_early`); a lane enabled again inside the
@@ -150,16 +156,11 @@ Closed:
   -34.7 ps of hold; that check is kept as a test (`tests/merge_spef_check.sh`). The margins are small.
 
 Open (a miss of a sign-off run is a row of `signoff/pending`, with its figure):
-- The mended design's sign-off (runs record 35, rows of `signoff/pending`). The partition at commit cae1fc7
-  fails slew alone (13 pins at SS, worst 327.6 ps of 320 ps); the slew swaps of e0a3262 cure it on that database by
-  trial. The top fails slew (27 pins, worst 487.2 ps at SS and 519.8 ps at FF), hold at FF (-0.4 ps, one endpoint,
-  every cell on its path already of the slowest flavor; the routed stage adds no hold buffer after its whole
-  route) and VSS drop (1.51%). Next: lay the partition out with b0c256b, then the top from its tree, with a hold
-  margin ahead of the whole route that covers what that route moves, then both sign-offs and a clean-build
-  `make signoff`. Flat hold over both levels reads -1.8 ps at FF on lane 3's entry port paths into the top, which
-  the top's sign-off, on the partition's views, does not see; utilization of the top is 52.0% of 52%. A first
-  routed stage of the partition with b0c256b (35 repeaters, 32 more than before) stood at 3 routing markers after
-  11 iterations of its whole route when it was stopped unfinished (record 35).
+- The top's sign-off on the mended design (runs record 36): its layout was started with the partition's views of
+  that record and has not been judged. The rows of `signoff/pending` are record 35's top misses. Flat hold over
+  both levels read -1.8 ps at FF on lane 3's entry port paths on record 35's layouts; the partition's early view
+  still reads such paths 3.1 ps later than flat timing (the partition's clock entry, record 36), which the top's
+  4 ps hold-buffer margin is meant to cover. Utilization of the top was 52.0% of 52% in record 35.
 - Record 34's partition layout needed the top's slew repair and whole route after repair (commit b5c76ef): its
   first layout had 117 pins over the slew limit at SS and a short from the local route. The partition's detailed
   route took 114 minutes (eight threads, beside other work) and its whole route after repair 66 minutes (14

@@ -707,7 +707,7 @@ one Liberty view per corner (``fhc_lane_slow.lib`` for SS, ``fhc_lane_typical.li
 FF) and one insertion file per corner. The flow of the top also uses two earlier sets of the same views. The views of
 the placed partition have ideal clocks and serve the top's floorplan and placement. The views after the partition's
 tree carry its clock insertion and serve the top's tree and routing. Sign-off of the top and the project's own checks
-read the routed partition's views.
+read the routed partition's views: the late views at SS and TT and, at FF, where hold is judged, the early view.
 
 The abstract comes from ``write_abstract_lef -bloat_occupied_layers``, which puts an obstruction on every layer that
 holds metal, over the partition's own pins as well. The flow then widens each obstruction to the whole partition and,
@@ -733,6 +733,14 @@ it. The flow therefore also writes an early view of each corner (``early/fhc_lan
 output's arcs moved by its earliest arrival less its latest, measured without derates and without load; the top's
 stages read it on the min side of each corner. Integration tools that read one view per corner should read the
 late view for setup and the early view for hold.
+
+The early view still reads an output later than flat timing over both levels does. On runs record 35's layout,
+the path from ``u_lane3/u_entry_port.ent_data[101]`` to the top's ``u_boundary3/entry_data[101]`` read +8.6 ps
+of hold at FF with the late view, +1.3 ps with the early view and -1.8 ps flat. Of the 3.1 ps left, 1.6 ps is
+the top's last clock buffer before the partition, which drives the view's pin capacitance more slowly than the
+partition's real clock input, and 2.1 ps the partition's own clock path, which the view's session times from an
+ideal edge at the pin. The top's routed stage gives hold buffers 4 ps of margin. Integration should time the
+paths from the partition's outputs flat, or keep a hold margin of at least that size on them.
 
 Each insertion file gives, per clock pin, the mean clock arrival over the partition's registers at that corner and
 the number of registers. The top's tree drives each partition's ``clk_core`` pin early by that figure, and the driver

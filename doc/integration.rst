@@ -737,9 +737,9 @@ late view for setup and the early view for hold.
 The early view still reads an output later than flat timing over both levels does. On runs record 35's layout,
 the path from ``u_lane3/u_entry_port.ent_data[101]`` to the top's ``u_boundary3/entry_data[101]`` read +8.6 ps
 of hold at FF with the late view, +1.3 ps with the early view and -1.8 ps flat. Of the 3.1 ps left, 1.6 ps is
-the top's last clock buffer before the partition, which drives the view's pin capacitance more slowly than the
-partition's real clock input, and 2.1 ps the partition's own clock path, which the view's session times from an
-ideal edge at the pin. The top's routed stage gives hold buffers 4 ps of margin. Integration should time the
+the top's last clock buffer before the partition, which is 1.6 ps slower into the view's pin capacitance than
+into the partition's real clock input, and 2.1 ps lies in the partition's own path from its clock pin to the
+output, longer in the view than flat; the cause of that part was not read. The top's routed stage gives hold buffers 4 ps of margin. Integration should time the
 paths from the partition's outputs flat, or keep a hold margin of at least that size on them.
 
 Each insertion file gives, per clock pin, the mean clock arrival over the partition's registers at that corner and

@@ -42,9 +42,9 @@ The flow and sign-off changes
   with the plain view, +1.3 ps with the early view on the min side (as the top's stages read it), -1.8 ps flat
   over both levels. ``write_timing_model`` writes each clocked output's latest path and ignores the derates (a
   model written with and without them was the same); the plain view's arc for that output is 11 ps later than
-  the flat path. The remaining 3.1 ps between early view and flat lie in the partition's clock entry (the top's
-  last clock buffer is 1.6 ps slower into the view's pin capacitance, and the partition's internal clock path
-  2.1 ps longer than flat); not mended.
+  the flat path. Of the remaining 3.1 ps between early view and flat, 1.6 ps is the top's last clock buffer, slower
+  into the view's pin capacitance, and 2.1 ps lies in the partition's path from its clock pin to the output,
+  longer in the view than flat (cause not read); not mended.
 
 The partition (commit 0b1ee23's RTL and flow)
 ---------------------------------------------

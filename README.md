@@ -159,8 +159,8 @@ Open (a miss of a sign-off run is a row of `signoff/pending`, with its figure):
 - The top's sign-off on the mended design (runs record 36): its layout was started with the partition's views of
   that record and has not been judged. The rows of `signoff/pending` are record 35's top misses. Flat hold over
   both levels read -1.8 ps at FF on lane 3's entry port paths on record 35's layouts; the partition's early view
-  still reads such paths 3.1 ps later than flat timing (the partition's clock entry, record 36), which the top's
-  4 ps hold-buffer margin is meant to cover. Utilization of the top was 52.0% of 52% in record 35.
+  still reads such paths 3.1 ps later than flat timing (record 36; 1.6 ps at the partition's clock pin, the rest
+  of unread cause), which the top's 4 ps hold-buffer margin is meant to cover. Utilization of the top was 52.0% of 52% in record 35.
 - Record 34's partition layout needed the top's slew repair and whole route after repair (commit b5c76ef): its
   first layout had 117 pins over the slew limit at SS and a short from the local route. The partition's detailed
   route took 114 minutes (eight threads, beside other work) and its whole route after repair 66 minutes (14

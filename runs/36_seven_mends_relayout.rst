@@ -77,5 +77,33 @@ cells (``runs/signoff.csv``). The layout is ``runs/fhc_lane_routed_36.png``.
 The top
 -------
 
-``make build/fhc_top/routed.gds THREADS=12`` started at 22:09 UTC with these views, on the top placed at 21:15 UTC
-with the new power grid. Its figures follow below when it has run.
+``make build/fhc_top/routed.gds THREADS=12`` started at 22:09 UTC with these views, on the top synthesized at
+0b1ee23 and placed at 21:15 UTC with the new power grid (floorplan to placement again at 6f65c99, 3 threads). The
+tree took 12 minutes. The global-route stage started at 22:22 UTC and had not ended when this record was
+written (00:55 UTC); by its log:
+
+==============================  ==========================================================================
+step                            figures
+==============================  ==========================================================================
+global route                    no overflow; 17.9% of the resource (record 35: 16.6%), M3 28.7% (24.4%)
+core clock balance              557 buffers changed in two rounds; slow corner min 540.6, mean 716.6,
+                                max 739.1 ps over 9,159 registers
+slew repair (30% margin)        1,152 slew violations, 2,345 buffers in 1,105 nets
+setup repair                    1,148 endpoints, worst at +9.8 ps of its 10 ps margin after 456 cells
+                                resized and 79 buffers
+functional hold repair          2,273 endpoints (record 35: 915), worst -71.9 ps against the 10 ps margin
+                                at ``u_boundary4/entry_data[30]``; still running after 50 minutes
+==============================  ==========================================================================
+
+The hold repair runs on one thread: a stack taken twice shows each new buffer's parasitics updated through an
+incremental global route of the whole top (``updateDirtyRoutes`` into ``FastRouteCore::getOverflow3D``), so its
+time grows with the buffer count times the top's size. The path named above met hold by +9.5 ps at FF at the tree
+with placement parasitics (a trial on the tree's database), so most of the endpoints are within the stage's
+margin rather than failing. Why there are 2.5 times record 35's count was not read.
+
+What was not run
+----------------
+
+The top's detailed route, routed stage and sign-off, the project's own checks and the Gray-bus table on this
+record's layout: the top's global-route stage did not end within the session. ``runs/gray_spread.rst`` is still
+record 35's.

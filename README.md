@@ -202,15 +202,20 @@ Open (a miss of a sign-off run is a row of `signoff/pending`, with its figure):
   returning lane's capture instant is not given (R3-9); the top's register-name check does not look inside modules
   that keep their hierarchy (R3-6).
 - Two top mutants survive: lane_up one lane cycle early, within the specification's six core cycles, and a comma
-  compare that would also take K28.7, which a valid stream never carries. Four partition mutants survive
-  (27 of 30 over all modules, 19 of 20 in control logic, commit 31630fc): a bit of the position count's reset
+  compare that would also take K28.7, which a valid stream never carries. Five partition mutants survive
+  (27 of 30 over all modules, 18 of 20 in control logic, on commit 0b1ee23's RTL, record 36): the CONTROL
+  handshake's ring-side state reset to its launched state, which with the gated acknowledge returns to idle in
+  the first ring cycle after the reset with a done pulse that no request waits for (by reasoning, not by a
+  proof), a bit of the position count's reset
   value, the symbol decoder's disparity choice, a bit of the frame sync's HFN reset value, and, in the elastic
   buffer's mend, the lane-reset term of the condition for moving the read pointer by more than one step stuck at
   1. With that term stuck, the read pointer follows the write pointer at most one cycle later while the lane is in
   reset and the FIFO is flushed, which no port shows (by reasoning, not by a proof).
 - The benches are slower than the 40 s that sign-off asks for: the top's twelve runs take 76 to 92 s together
   (`+test=cplane_early +then=table_expiry` alone about 20 s, since `table_expiry` needs 1.2 ms of scheduler time),
-  and the partition's eleven runs 46 s on a loaded machine (30 s before its three new runs).
+  and the partition's eleven runs 46 s on a loaded machine (30 s before its three new runs); record 36 adds a
+  twelfth partition run (`ring_reset_then_write`, under 1 s) and a top test inside an existing run (`table_reclaim`,
+  about 2 s), and the top's runs took 72 s in its bench check there.
 
 ## Release 1.0
 

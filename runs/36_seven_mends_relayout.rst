@@ -79,31 +79,43 @@ The top
 
 ``make build/fhc_top/routed.gds THREADS=12`` started at 22:09 UTC with these views, on the top synthesized at
 0b1ee23 and placed at 21:15 UTC with the new power grid (floorplan to placement again at 6f65c99, 3 threads). The
-tree took 12 minutes. The global-route stage started at 22:22 UTC and had not ended when this record was
-written (00:55 UTC); by its log:
+tree took 12 minutes. The global-route stage ran from 22:22 to 02:05 UTC (3 h 43 min; record 35: 47
+minutes). By its log:
 
 ==============================  ==========================================================================
 step                            figures
 ==============================  ==========================================================================
-global route                    no overflow; 17.9% of the resource (record 35: 16.6%), M3 28.7% (24.4%)
+global route                    no overflow; 17.9% of the resource (record 35: 16.6%), M3 28.7% (24.4%);
+                                after the repairs 17.5%, 1,169,747 um of wire
 core clock balance              557 buffers changed in two rounds; slow corner min 540.6, mean 716.6,
                                 max 739.1 ps over 9,159 registers
 slew repair (30% margin)        1,152 slew violations, 2,345 buffers in 1,105 nets
 setup repair                    1,148 endpoints, worst at +9.8 ps of its 10 ps margin after 456 cells
                                 resized and 79 buffers
 functional hold repair          2,273 endpoints (record 35: 915), worst -71.9 ps against the 10 ps margin
-                                at ``u_boundary4/entry_data[30]``; still running after 50 minutes
+                                at ``u_boundary4/entry_data[30]``; 1,187 buffers left 218 endpoints at
+                                -37.7 ps, and the pass that may cost setup added 320 more, to +5.1 ps
+shift-mode hold repair          545 endpoints, worst -135.8 ps; 1,053 buffers, none left
+at the stage's end              setup +9.8 ps at SS (functional, estimated wires), hold +10.0 ps
 ==============================  ==========================================================================
 
-The hold repair runs on one thread: a stack taken twice shows each new buffer's parasitics updated through an
-incremental global route of the whole top (``updateDirtyRoutes`` into ``FastRouteCore::getOverflow3D``), so its
-time grows with the buffer count times the top's size. The path named above met hold by +9.5 ps at FF at the tree
-with placement parasitics (a trial on the tree's database), so most of the endpoints are within the stage's
-margin rather than failing. Why there are 2.5 times record 35's count was not read.
+The hold repair runs on one thread: a stack taken twice during it shows each new buffer's parasitics updated
+through an incremental global route of the whole top (``updateDirtyRoutes`` into
+``FastRouteCore::getOverflow3D``), so its time grows with the buffer count times the top's size; it took about
+3 hours of the stage. The path named above met hold by +9.5 ps at FF at the tree with placement parasitics (a
+trial on the tree's database), and read -71.9 ps, margin included, after the core clock's balance; why the stage
+found 2.5 times record 35's endpoints was not read.
+
+The project's floorplan check on the stage's database (``check_floorplan.tcl`` with ``CHECK_DB`` set to it)
+reads the top's utilization at 52.7% against 52% (record 35: 52.0% after routing): a miss before the routed
+stage's own buffers. Its other items pass (placement, macro orientation, channels, keep-outs, pin sides, routing
+layers, 9,265 scan flops on 108 chains).
+
+The detailed route started at 02:05 UTC and was stopped unfinished with the session.
 
 What was not run
 ----------------
 
-The top's detailed route, routed stage and sign-off, the project's own checks and the Gray-bus table on this
-record's layout: the top's global-route stage did not end within the session. ``runs/gray_spread.rst`` is still
+The top's detailed route (stopped unfinished), routed stage and sign-off, the project's own checks and the
+Gray-bus table on this record's layout. ``runs/gray_spread.rst`` is still
 record 35's.

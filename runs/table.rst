@@ -572,7 +572,7 @@ a run may also include the change that the next commit records.
    * - 36
      - 0b1ee23
      - fhc_lane, fhc_top
-     - seven mends laid out from synthesis: the partition to sign-off (SIGNOFF PASS, 27 checks); the top with the new power grid through its tree, its global-route stage unfinished (hold repair of 2,273 endpoints)
+     - seven mends laid out from synthesis: the partition to sign-off (SIGNOFF PASS, 27 checks); the top with the new power grid through its global route (3 h 43 min, 1,507 functional and 1,053 shift-mode hold buffers, setup +9.8 ps, utilization 52.7% of 52%); its detailed route stopped unfinished
      - +17.4 (partition, sign-off)
      - 0
      - +5.1 (partition, sign-off, FF, both modes)

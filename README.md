@@ -58,9 +58,9 @@ The design at this commit is release 1.0 with seven mends (runs records 34 and 3
 laid out once from synthesis with all seven (runs record 36). The partition is **signed off** on that layout:
 `signoff run signoff/fhc_lane.toml --record` at commit 0b1ee23's RTL and flow prints SIGNOFF PASS with 27 checks
 (setup +17.4 ps at SS, hold +5.1 ps at FF in both modes, no pin over the slew limit). The top is **not signed
-off**: its layout with these views reached its tree in record 36, and its global-route stage was still in its
-hold repair (2,273 endpoints, one buffer at a time, each followed by an incremental global route of the whole
-top) when that record was written; the rows of
+off**: its layout with these views went through its global route in record 36 (3 h 43 min, most of it in a hold
+repair of 2,273 endpoints, one buffer at a time, each followed by an incremental global route of the whole top;
+setup +9.8 ps, utilization 52.7% against 52%), and its detailed route was stopped unfinished; the rows of
 `signoff/pending` are record 35's top misses (slew on a slew buffer's long net, functional hold -0.4 ps at FF, VSS
 drop 1.51%, and the levels check), each with the change made against it since: a repeater on such nets
 (b0c256b), a 4 ps hold-buffer margin ahead of the whole route (69e68a2) and M8 straps at half the pitch
@@ -158,9 +158,11 @@ Closed:
   -34.7 ps of hold; that check is kept as a test (`tests/merge_spef_check.sh`). The margins are small.
 
 Open (a miss of a sign-off run is a row of `signoff/pending`, with its figure):
-- The top's layout and sign-off on the mended design (runs record 36): the top went through its tree with the
-  partition's views of that record; its global-route stage took 2.5 times record 35's hold endpoints and had
-  not ended, and nothing after it has run. Next: the top's global route, detailed route and routed stage
+- The top's layout and sign-off on the mended design (runs record 36): the top went through its global route with
+  the partition's views of that record; that stage took 2.5 times record 35's hold endpoints, 3 h 43 min, and left
+  the top's utilization at 52.7% against 52% (the floorplan check on its database); nothing after it has run to
+  its end. The utilization must come down first (fewer hold buffers at the global route, whose 2,273 endpoints
+  have a cause not yet read). Next: the top's global route, detailed route and routed stage
   (about 3 hours at record 35's pace), then its sign-off, the own checks, the Gray-bus table and a clean-build
   `make signoff`. The rows of `signoff/pending` are record 35's top misses. Flat hold over
   both levels read -1.8 ps at FF on lane 3's entry port paths on record 35's layouts; the partition's early view

@@ -9,8 +9,12 @@ set layer_adjustments {M6 0.05}
 set global_route_options {-allow_congestion -congestion_iterations 30}
 set balance_core_clock 1
 # Routed slews came out up to 15% over the global route's on ordinary nets: 136 pins over the
-# limit at the slow corner in runs record 22, against a margin of 15%.
-set slew_margin 30
+# limit at the slow corner in runs record 22, against a margin of 15%. The margin was 30% from then
+# on; since runs record 27 the routed stage repairs each net over 90% of the limit on its
+# extracted route (size steps, buffers, repeaters), and in runs record 37 the 30% margin's 1,204
+# buffers (about 180 um2) took the top's utilization over its 52% (52.04%). At 20% the stage
+# repairs to 256 ps, which 15% more on the routed wires takes to 294 ps, within the limit.
+set slew_margin 20
 # see the constraints: the partitions' views read their scan inputs' hold easier than their netlists
 set ::flow_scan_hold_extra 30
 source $::env(PROJECT_ROOT)/flow/scripts/global_route.tcl

@@ -12,17 +12,19 @@ define_pdn_grid -name top -voltage_domains CORE -pins M9
 add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
-# M8 at the M9 pitch, 1.6 um wide, placed so that a VSS strap lies over the gap between the
-# partition row and the SRAMs (y = 138.5 to 140.1 um) and no strap over the core clock's spine in
-# the band's lowest rows. At offset 3.0 the VSS strap nearest the band's south edge lay over the
-# partitions, and the band's first rows reached the next one through 9 um of M5 (runs record 35:
-# the worst VSS drop, 1.51%, along the whole row at y = 139.3 um). Halving the pitch instead put
-# two lines of M5-to-M8 via stacks into that gap: the global route took the spine round them over
-# the partitions (the net from clk_trunk_1_1 ran to y = 4 um and back, 173 ps of wire at SS), the
-# core clock's taps came 313 to 693 ps late at the slow corner, and the route needed all 30 rounds
-# against overflow, 41 minutes (runs record 36). On this grid pdngen adds 0.4 um VDD pieces at
-# y = 136.6 to 137.0 um along the SRAM pairs' spans of the gap.
-add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 1.6 -pitch 12.0 -offset 6.2
+# M8 at the M9 pitch, 1.6 um wide with 0.4 um between the rails, placed so that both the VSS and
+# the VDD strap lie over the 5 um gap between the partition row and the SRAMs (y = 136.7 to 138.3
+# and 138.7 to 140.3 um) and no strap over the core clock's spine in the band's lowest rows. At
+# offset 3.0 the VSS strap nearest the band's south edge lay over the partitions, and the band's
+# first rows reached the next one through 9 um of M5 (runs record 35: the worst VSS drop, 1.51%,
+# along the whole row at y = 139.3 um). Halving the pitch instead put two lines of M5-to-M8 via
+# stacks into that gap: the global route took the spine round them over the partitions (the net
+# from clk_trunk_1_1 ran to y = 4 um and back, 173 ps of wire at SS), the core clock's taps came
+# 313 to 693 ps late at the slow corner, and the route needed all 30 rounds against overflow, 41
+# minutes (runs record 36). At 1.6 um spacing with only the VSS strap over the gap, the VDD strap
+# lay over the band's first rows and sign-off read a VDD drop of 2.05% at (629.2, 139.1) um, in the
+# gap at the section-table SRAMs (runs record 37).
+add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 0.4 -pitch 12.0 -offset 4.42
 add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 1.6 -pitch 12.0 -offset 3.0
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}

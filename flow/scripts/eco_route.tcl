@@ -213,13 +213,14 @@ report_worst_slack -min
 # with every other cell held, and their nets and the nets they were cut from are routed locally.
 set hold_buffer [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
 set hold_buffer_setup 45.0
-# At the top the buffers take misses within 4 ps, and a third round: the nets cut for the second
+# At the top the buffers take misses within 8 ps, and a third round: the nets cut for the second
 # round's buffers have no parasitics until the stage's last extraction, which read -0.6 ps of shift
 # hold left at a buffered register in runs record 24. The whole route after these buffers moves
-# hold again, and no buffer follows it: in runs record 35 a path that met the 2 ps margin
-# lost 2.4 ps to that route and signed off at -0.4 ps, with every cell on it already of the
-# slowest flavor.
-set hold_buffer_margin [dict get {fhc_lane 0.0 fhc_top 4.0} $level]
+# hold again, and no buffer follows it: in runs record 35 a path that met a 2 ps margin lost 2.4 ps
+# to that route and signed off at -0.4 ps, and in runs record 37 one that met a 4 ps margin
+# (u_regroup_write4.stage_pos[10] to event_pos[10], +4.42 ps) lost 5.0 ps and signed off at
+# -0.58 ps, with every cell on each path already of the slowest flavor.
+set hold_buffer_margin [dict get {fhc_lane 0.0 fhc_top 8.0} $level]
 set hold_buffer_rounds [dict get {fhc_lane 3 fhc_top 3} $level]
 set hold_buffers {}
 set cut_nets {}
@@ -407,11 +408,14 @@ if {$level in {fhc_lane fhc_top}} {
   }
   # A net still over 90% of the limit after the size steps, whose farthest load lies over 50 um
   # from its driver, is bound by its wire (record 28: place9229 from BUFx6f to BUFx10 took its
-  # 116 um net from 451 to 412 ps, and sign-off read 412 ps). It gets a repeater halfway between
-  # its driver and its farthest load, which drives all its loads; its driver keeps the size that
-  # the steps gave it. Record 29 put such repeaters in place of the size steps, and sign-off read
-  # four of their inputs over the limit behind the small drivers left upstream. The stage has no
-  # parasitics for the two halves until its last extraction: the halves' slew is read there.
+  # 116 um net from 451 to 412 ps, and sign-off read 412 ps). It gets repeaters on the line from
+  # its driver to its farthest load, evenly spaced, one segment for each 130 um of that reach and
+  # at least two; the last repeater drives all its loads, and the driver keeps the size that the
+  # steps gave it. Record 29 put such repeaters in place of the size steps, and sign-off read four
+  # of their inputs over the limit behind the small drivers left upstream. In record 37 one
+  # repeater halfway on nets of 393.4 um (ring_data[0]) and 384.5 um left about 196 um of wire
+  # ahead of each, and sign-off read 383.3 and 326.8 ps at their inputs at SS. The stage has no
+  # parasitics for the segments until its last extraction: their slew is read there.
   # The nets of the buffers that the rounds put beside a driver have no parasitics either, so they
   # are judged by their reach alone: in record 35 the top's eco_slew_15, a BUFx8 beside its driver
   # with 27 loads up to 150 um away, read 519.8 ps at SS on the last route.
@@ -459,23 +463,32 @@ if {$level in {fhc_lane fhc_top}} {
       lappend loads $load
     }
     if {$reach <= 50 * $dbu} continue
-    dict set long_nets [$net getName] [list $output $loads [expr {($x + $far_x) / 2.0 / $dbu}] [expr {($y + $far_y) / 2.0 / $dbu}] $slew [expr {$reach / double($dbu)}]]
+    dict set long_nets [$net getName] [list $output $loads $x $y $far_x $far_y $slew [expr {$reach / double($dbu)}]]
   }
   close $channel
+  set repeater_reach 130.0
   set repeaters {}
   dict for {name long} $long_nets {
-    lassign $long output loads x y slew reach
+    lassign $long output loads x y far_x far_y slew reach
     if {!$incremental} {
       global_route -start_incremental
       set incremental 1
     }
-    set index [llength $slew_buffers]
-    set buffer [sta::sta_to_db_inst [insert_buffer -buffer_cell BUFx8_ASAP7_75t_L -load_pins $loads \
-      -location [list $x $y] -buffer_name eco_slew_$index -net_name eco_slew_${index}_net]]
-    lappend slew_buffers $buffer
-    lappend repeaters $buffer
-    puts [format "eco_route: slew, repeater %s on %s (driver %s, %.0f ps, farthest load %.1f um) at (%.1f %.1f)" \
-      [$buffer getName] $name [[[$output getInst] getMaster] getName] $slew $reach $x $y]
+    # from the farthest repeater back to the nearest: each new one drives the one put before it
+    set segments [expr {max(2, int(ceil($reach / $repeater_reach)))}]
+    set driven $loads
+    for {set step [expr {$segments - 1}]} {$step >= 1} {incr step -1} {
+      set at_x [expr {($x * ($segments - $step) + $far_x * $step) / double($segments) / $dbu}]
+      set at_y [expr {($y * ($segments - $step) + $far_y * $step) / double($segments) / $dbu}]
+      set index [llength $slew_buffers]
+      set buffer [sta::sta_to_db_inst [insert_buffer -buffer_cell BUFx8_ASAP7_75t_L -load_pins $driven \
+        -location [list $at_x $at_y] -buffer_name eco_slew_$index -net_name eco_slew_${index}_net]]
+      lappend slew_buffers $buffer
+      lappend repeaters $buffer
+      set driven [get_pins [$buffer getName]/A]
+      puts [format "eco_route: slew, repeater %s on %s (driver %s, %.0f ps, farthest load %.1f um, %d of %d) at (%.1f %.1f)" \
+        [$buffer getName] $name [[[$output getInst] getMaster] getName] $slew $reach $step [expr {$segments - 1}] $at_x $at_y]
+    }
   }
   if {[llength $repeaters]} {
     legalize_resized $repeaters

@@ -635,10 +635,11 @@ The block has one supply, with the rails ``VDD`` and ``VSS``. The partition has 
 straps, each strap 0.12 um wide and 0.072 um from its partner, every 5.4 um from 0.3 um into the core. The straps run
 the height of the core and are the partition's supply pins. It has no M4 straps, because they would block the via
 stacks from the rails to M5. The top joins the partitions' M5 pins straight up to its M8 straps, has its own rails
-and M5 straps in the band, M5 straps over the SRAMs' M4 pins, and a mesh of 1.6 um M8 and M9 straps, 1.6 um apart on
-a 12 um pitch for each rail. The M8 straps are placed so that a VSS strap lies over the 5 um gap between the
-partition row and the SRAMs, and none over the band's lowest rows, along which the core clock's spine runs. The M9
-straps run north to south over the core and are the top's supply pins, 56 for each rail. Each stack from M5 to M8 has at most seven rows of cuts, which keeps its M6 pads within the kit's 640 nm.
+and M5 straps in the band, M5 straps over the SRAMs' M4 pins, and a mesh of 1.6 um M8 and M9 straps on a 12 um
+pitch for each rail. The M9 straps of the two rails are 1.6 um apart, run north to south over the core and are the
+top's supply pins, 56 for each rail. The M8 straps of the two rails are 0.4 um apart, placed so that a VSS and a VDD
+strap lie over the 5 um gap between the partition row and the SRAMs (y = 136.7 to 138.3 um and 138.7 to 140.3 um),
+and the core clock's spine (its trunk buffers in the rows at y = 138.2 to 138.8 um) runs between their via stacks. Each stack from M5 to M8 has at most seven rows of cuts, which keeps its M6 pads within the kit's 640 nm.
 
 Bumps
 ~~~~~

@@ -19,8 +19,9 @@ behind it with the logic between them, coloured by unit (hold and repair buffers
 Figures of release 1.0's layout: runs record 32 (commit fd98f4e); record 33, `make signoff` from a clean clone at
 commit d045665 (release 1.0, below), rebuilt every database byte for byte and repeated each figure to the last
 digit. The current RTL, with the seven mends of runs records 34 and 36, no longer matches that layout; its own
-layouts are records 36 (partition) and 37 (top), section Status: the partition signs off there, the top does not
-(three sign-off misses and a utilization miss, in the Open list). Every layout of the project, release 1.0's
+layouts are records 36 and 38 (partition) and 37 and 38 (top), section Status: the partition signs off there; the
+top does not on record 37's layout (three sign-off misses and a utilization miss, in the Open list), and record
+38's top had not finished at this commit. Every layout of the project, release 1.0's
 and the mended design's, is made by the stages of `make` alone: no ECO script or metal-change patch stands outside
 the flow.
 
@@ -36,7 +37,7 @@ the flow.
 | partition utilization | 58% | 56.8% after routing | 20 |
 | partition outline | 10,850 um2 | 10,666 um2 (80.78 x 132.03 um) | 20 |
 | top outline | 154,100 um2 | 154,015 um2 by sign-off (670.30 x 229.77 um) | 25 |
-| top utilization | 52% | 51.9% after routing; on the mended design's layout, 52.04% (a miss) | 32 (fd98f4e), 37 (706dc65) |
+| top utilization | 52% | 51.9% after routing; on the mended design's layout, 52.04% (a miss); on the flow of 7a54220, 51.77% at the global route (not yet routed) | 32 (fd98f4e), 37 (706dc65), 38 (7a54220) |
 | scan chains | at most about 900 flops | partition 786; top 828, 108 chains | 20, 32 (fd98f4e) |
 | SLVT share | at most 35% | partition 5.4%; top 9.3% | 20, 32 (fd98f4e) |
 | Gray-bus spread, launch | 150 ps, 800 ps | all eight instances: at most 38.8 ps and 131.8 ps at SS, flat; on the mended design's layout of record 37, 25.2 ps and 128.1 ps (`runs/gray_spread.rst`, now of record 37) | 25, 37 (706dc65) |
@@ -54,21 +55,23 @@ constraints.
 
 ## Status
 
-The design at this commit is release 1.0 with seven mends (runs records 34 and 36, first item of Closed below),
-laid out with all seven: the partition from synthesis in record 36, the top from its power grid in record 37. The
-partition is **signed off** on that layout: `signoff run signoff/fhc_lane.toml --record` at commit 0b1ee23's RTL
-and flow prints SIGNOFF PASS with 27 checks (setup +17.4 ps at SS, hold +5.1 ps at FF in both modes, no pin over
-the slew limit). The top is **not signed off**: on its layout of record 37 (commit 706dc65's flow), `signoff run
-signoff/fhc_top.toml --record` fails three checks, each a row of `signoff/pending` with its cause: hold -0.6 ps at
-FF on one of 21,717 endpoints (a path that met the routed stage's 4 ps hold-buffer margin and lost 5 ps to the
-whole route after it), two repeater inputs over the slew limit (383.3 and 326.8 ps at SS, halfway on nets of
-about 390 um), and the VDD drop, 2.05% against 1.5%, in the gap between the partition row and the section-table
-SRAMs, where record 35's grid missed on VSS. Its setup meets at every corner in both modes and its other checks
-pass. The project's own checks on the same layouts pass 9 of 11: flat hold misses on the same path (-0.6 ps), and
-the top's utilization reads 52.04% against 52%. Record 37 found the cause of record 36's slow global route (3 h
-43 min): its M8 straps at the half pitch put via stacks over the core clock's spine, the route took the spine
-round over the partitions, and the balance padded the whole clock to the late taps; with the straps moved off the
-spine the stage took 68 minutes. The top's layout of record 37 is `runs/fhc_top_routed_37.png`.
+The design at this commit is release 1.0 with seven mends (runs records 34 and 36, first item of Closed below).
+The partition is **signed off** on its layout with all seven: record 36 (commit 0b1ee23's RTL and flow), laid out
+again from an empty build folder in record 38 on the flow of commit 7a54220 to the same figures: `signoff run
+signoff/fhc_lane.toml --record` prints SIGNOFF PASS with 27 checks (setup +17.4 ps at SS, hold +5.1 ps at FF in
+both modes, no pin over the slew limit). The top is **not signed off**. Its last layout that finished is record
+37's (commit 706dc65's flow), on which `signoff run signoff/fhc_top.toml --record` fails three checks, each a row
+of `signoff/pending` with its cause: hold -0.6 ps at FF on one of 21,717 endpoints (a path that met the routed
+stage's 4 ps hold-buffer margin and lost 5 ps to the whole route after it), two repeater inputs over the slew
+limit (383.3 and 326.8 ps at SS, halfway on nets of about 390 um), and the VDD drop, 2.05% against 1.5%, in the
+gap between the partition row and the section-table SRAMs; the project's own checks there pass 9 of 11 (flat hold
+on the same path, -0.6 ps, and the top's utilization, 52.04% against 52%). Commit 7a54220 changes the top's flow at
+each cause (runs record 38): M8 straps of both rails over that gap, with the core clock's spine between their via
+stacks; an 8 ps hold-buffer margin at the routed stage; repeaters one per 130 um on slew-bound nets; a 20% slew
+margin at the global route. The top's layout on that flow (record 38) has passed its global route, with the
+spine's taps where record 37 had them (at most 506.1 ps at SS before the balance), no hold miss left in either
+mode against the 10 ps margin, and 51.77% utilization (52.01% in record 37); its detailed route, routed stage and
+sign-off had not finished at this commit. The top's layout of record 37 is `runs/fhc_top_routed_37.png`.
 
 Release 1.0 (commit 34925ad, section Release 1.0) is signed off on its own layout: at commit fd98f4e, `signoff run signoff/fhc_lane.toml --record` prints SIGNOFF
 PASS with 27 checks and `signoff run signoff/fhc_top.toml --record` SIGNOFF PASS with 29 checks, in both modes
@@ -166,19 +169,16 @@ Closed:
   -34.7 ps of hold; that check is kept as a test (`tests/merge_spef_check.sh`). The margins are small.
 
 Open (a miss of a sign-off run is a row of `signoff/pending`, with its figure):
-- The top's sign-off on the mended design (runs record 37, commit 706dc65's flow): hold -0.6 ps at FF on
+- The top's sign-off on the mended design. On record 37's layout (commit 706dc65's flow): hold -0.6 ps at FF on
   `u_regroup_write4.stage_pos[10]` to `event_pos[10]` (+4.42 ps before the routed stage's whole route, against
-  its 4 ps margin; record 35's miss lost 2.4 ps the same way), slew at two repeater inputs (`eco_slew_3618368/A`
-  383.3 ps, `eco_slew_4818380/A` 326.8 ps at SS: one repeater halfway on nets of 393.4 and 384.5 um leaves about
-  200 um ahead of it), and the VDD drop, 2.05% at (629.2, 139.1) um. That spot, at the section-table SRAMs' west
-  edge in the 5 um gap between the partition row and the SRAMs, is the worst of whichever rail has no M8 strap
-  over the gap (VSS 1.51% on record 35's grid); record 36's grid at half the pitch gave both rails straps there but
-  put via stacks over the core clock's spine, which cost the global route 3 h 43 min. A grid with both rails over
-  the gap and the spine clear has not been tried. The top's utilization is 52.04% against 52% after routing (8,048
-  um2 of cells where 8,021 are allowed; 52.01% at the global route): the row-end tap cells of the band's split rows
-  (212 um2) and the global route's slew buffers at a 30% margin (406 um2) are the flow's largest shares. Flat
-  functional hold over both levels misses on the same path as sign-off (-0.6 ps); every other own check passes on
-  record 37's layouts. A `make signoff` from a clean clone on the current flow has not been run.
+  its 4 ps margin), slew at two repeater inputs (`eco_slew_3618368/A` 383.3 ps, `eco_slew_4818380/A` 326.8 ps at
+  SS: one repeater halfway on nets of 393.4 and 384.5 um leaves about 200 um ahead of it), the VDD drop, 2.05% at
+  (629.2, 139.1) um in the gap between the partition row and the section-table SRAMs, the top's utilization
+  (52.04% against 52%) and flat functional hold over both levels on the same path (-0.6 ps). Commit 7a54220
+  changes the top's flow at each cause (runs record 38); the top's layout on it reached its detailed route at this
+  commit (utilization 51.77% at the global route), and none of these misses is shown closed until its sign-off
+  and own checks run. A `make signoff` from a clean clone on the current flow has not been run; record 38 built
+  both levels from an empty build folder, stage by stage.
 - Record 34's partition layout needed the top's slew repair and whole route after repair (commit b5c76ef): its
   first layout had 117 pins over the slew limit at SS and a short from the local route. The partition's detailed
   route took 114 minutes (eight threads, beside other work) and its whole route after repair 66 minutes (14

@@ -92,12 +92,16 @@ the stage                       04:32 to 05:38 UTC, 66 minutes (68)
 The functional hold repair met its whole margin here, with 780 more buffers than record 37's, whose repair had
 stopped on setup (RSZ-0064); the slew repair's 417 fewer buffers more than paid for them.
 
-The detailed route began at 05:40 UTC.
+The detailed route began at 05:40 UTC at 14 threads: 37,427 markers after its first iteration (36 minutes;
+record 37: 47,140 in the same iteration), 23,291 halfway through its second at 06:41 UTC. It had not finished
+when this record was written, and the top's routed stage did not run. The partition's detailed route and routed
+stage each took about two hours here (63 and 65 minutes in record 36, at the same thread count), which is what
+left the top's stages short.
 
 What was not run
 ----------------
 
-The top's detailed route, routed stage and sign-off had not finished when this record was written, so none of
+The top's detailed route, routed stage and sign-off did not finish, so none of
 record 37's three sign-off misses is shown closed: the VDD drop on the new grid, the hold margin's effect after
 the whole route and the repeater chains' slews are not read yet. No ``make signoff`` from a clean clone;
 ``signoff run --release``; ``make views``.

@@ -592,7 +592,7 @@ a run may also include the change that the next commit records.
    * - 38
      - 7a54220
      - both
-     - both levels from an empty build folder: the partition signed off again (27 checks, every figure as record 36's); the top with both rails' M8 straps over the gap, a 20% slew margin at the global route, an 8 ps routed hold margin and repeater chains, through its global route (utilization 51.77% there, was 52.01%); detailed route, routed stage and sign-off not finished in this record
+     - both levels from an empty build folder: the partition signed off again (27 checks, every figure as record 36's); the top with both rails' M8 straps over the gap, a 20% slew margin at the global route, an 8 ps routed hold margin and repeater chains, through its global route (utilization 51.77% there, was 52.01%); its detailed route did not finish (37,427 markers after the first iteration), no routed stage or sign-off
      - +10.1 (top, global route, by the stage's repair)
      - 0
      - +10.0 (top, global route, functional and shift)

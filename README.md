@@ -21,7 +21,7 @@ commit d045665 (release 1.0, below), rebuilt every database byte for byte and re
 digit. The current RTL, with the seven mends of runs records 34 and 36, no longer matches that layout; its own
 layouts are records 36 and 38 (partition) and 37 and 38 (top), section Status: the partition signs off there; the
 top does not on record 37's layout (three sign-off misses and a utilization miss, in the Open list), and record
-38's top had not finished at this commit. Every layout of the project, release 1.0's
+38's top did not finish. Every layout of the project, release 1.0's
 and the mended design's, is made by the stages of `make` alone: no ECO script or metal-change patch stands outside
 the flow.
 
@@ -37,7 +37,7 @@ the flow.
 | partition utilization | 58% | 56.8% after routing | 20 |
 | partition outline | 10,850 um2 | 10,666 um2 (80.78 x 132.03 um) | 20 |
 | top outline | 154,100 um2 | 154,015 um2 by sign-off (670.30 x 229.77 um) | 25 |
-| top utilization | 52% | 51.9% after routing; on the mended design's layout, 52.04% (a miss); on the flow of 7a54220, 51.77% at the global route (not yet routed) | 32 (fd98f4e), 37 (706dc65), 38 (7a54220) |
+| top utilization | 52% | 51.9% after routing; on the mended design's layout, 52.04% (a miss); on the flow of 7a54220, 51.77% at the global route (not routed) | 32 (fd98f4e), 37 (706dc65), 38 (7a54220) |
 | scan chains | at most about 900 flops | partition 786; top 828, 108 chains | 20, 32 (fd98f4e) |
 | SLVT share | at most 35% | partition 5.4%; top 9.3% | 20, 32 (fd98f4e) |
 | Gray-bus spread, launch | 150 ps, 800 ps | all eight instances: at most 38.8 ps and 131.8 ps at SS, flat; on the mended design's layout of record 37, 25.2 ps and 128.1 ps (`runs/gray_spread.rst`, now of record 37) | 25, 37 (706dc65) |
@@ -70,8 +70,8 @@ each cause (runs record 38): M8 straps of both rails over that gap, with the cor
 stacks; an 8 ps hold-buffer margin at the routed stage; repeaters one per 130 um on slew-bound nets; a 20% slew
 margin at the global route. The top's layout on that flow (record 38) has passed its global route, with the
 spine's taps where record 37 had them (at most 506.1 ps at SS before the balance), no hold miss left in either
-mode against the 10 ps margin, and 51.77% utilization (52.01% in record 37); its detailed route, routed stage and
-sign-off had not finished at this commit. The top's layout of record 37 is `runs/fhc_top_routed_37.png`.
+mode against the 10 ps margin, and 51.77% utilization (52.01% in record 37); its detailed route (37,427 markers after the
+first iteration) did not finish in that run, and its routed stage and sign-off did not run. The top's layout of record 37 is `runs/fhc_top_routed_37.png`.
 
 Release 1.0 (commit 34925ad, section Release 1.0) is signed off on its own layout: at commit fd98f4e, `signoff run signoff/fhc_lane.toml --record` prints SIGNOFF
 PASS with 27 checks and `signoff run signoff/fhc_top.toml --record` SIGNOFF PASS with 29 checks, in both modes
@@ -175,9 +175,9 @@ Open (a miss of a sign-off run is a row of `signoff/pending`, with its figure):
   SS: one repeater halfway on nets of 393.4 and 384.5 um leaves about 200 um ahead of it), the VDD drop, 2.05% at
   (629.2, 139.1) um in the gap between the partition row and the section-table SRAMs, the top's utilization
   (52.04% against 52%) and flat functional hold over both levels on the same path (-0.6 ps). Commit 7a54220
-  changes the top's flow at each cause (runs record 38); the top's layout on it reached its detailed route at this
-  commit (utilization 51.77% at the global route), and none of these misses is shown closed until its sign-off
-  and own checks run. A `make signoff` from a clean clone on the current flow has not been run; record 38 built
+  changes the top's flow at each cause (runs record 38); the top's layout on it reached its detailed route, which did not
+  finish (utilization 51.77% at the global route), and none of these misses is shown closed until a routed
+  layout on that flow is signed off and passes the own checks. A `make signoff` from a clean clone on the current flow has not been run; record 38 built
   both levels from an empty build folder, stage by stage.
 - Record 34's partition layout needed the top's slew repair and whole route after repair (commit b5c76ef): its
   first layout had 117 pins over the slew limit at SS and a short from the local route. The partition's detailed
@@ -251,7 +251,7 @@ on 64 output ports (up to 482.3 ps at SS) and one partition input (351.2 ps), wi
 small margins (slew 319.3 of 320 ps, VSS drop 1.47 of 1.5%, top utilization 51.9 of 52%, core skew 90.0 of 100 ps
 flat, hold +2.1 ps flat); the review findings R4-2 to R4-6, R3-6, R3-8 and R3-9 and two open points of the interface
 specification; two top mutants surviving; the top bench's twelve runs taking 77 s together in record 33 against sign-off's 40 s.
-It also holds the five faults that the commits after it mend (section Status, Closed), for which no release is made:
+It also holds the seven faults that the commits after it mend (section Status, Closed), for which no release is made:
 a release needs both levels signed off on the mended design's layout and a clean-build run such as record 33's.
 
 ## Use
